@@ -1,0 +1,96 @@
+# Siberut-SOS partition sos_part, hardened once and placed four times in sos_top
+include = "signoff/sos_part.limits.toml"
+design = "designs/sos_part.json"
+
+[files]
+synth = "build/part/synth/sos_part.v"
+def = "build/part/final/sos_part.def"
+gds = "build/part/final/sos_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/sos_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/sos_part.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Port budgets, derived from the top's budgets and the floorplan in the partition's constraints
+[[timing.port]]
+name = ["smp_data*", "smp_valid", "smp_ready"]
+input_ns = [0.0, 5.7]
+output_ns = [0.0, 5.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ctl_arm", "ctl_load", "ctl_win_start", "ctl_win_index*", "ctl_captured", "ctl_win_done", "lag_data*", "lag_valid", "lag_ready"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# nbr_in carries a hold margin because it is launched on the neighbor's clock tree
+[[timing.port]]
+name = ["nbr_in*", "nbr_out*"]
+input_ns = [-0.3, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ring_out", "ring_shift", "ring_update", "ring_freeze"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# ring_in carries a hold margin because it is launched on the previous segment's ring_clk tree
+[[timing.port]]
+name = "ring_in"
+input_ns = [-0.5, 22.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Shift paths join flops on different partition trees with nothing between them.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.5, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Resets enter a reset_sync in each domain and test_mode hands them through in shift.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released by the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset_sync, and the tester holds both resets released while it shifts"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
