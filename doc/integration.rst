@@ -58,7 +58,7 @@ x (um)  north edge (y = 2,195 um)  south edge (y = 5 um)
 5,760   VDD                        VSS
 ======  =========================  =====================
 
-TopMetal2 belongs to the block's supply feed. Its straps run north to south across the whole block, and the block routes its own signals on every layer up to TopMetal1, so the chip can route nothing over the block. The specification's IR-drop limit is measured from the taps, and any drop in the chip's ring before the taps is outside the block's budget.
+TopMetal2 belongs to the block's supply feed. Its straps run north to south across the whole block, and the block routes its own signals on every layer up to TopMetal1, so the chip must route no signal or supply of its own over the block. The specification's IR-drop limit is measured from the taps, and any drop in the chip's ring before the taps is outside the block's budget.
 
 Port budgets
 ------------
