@@ -284,7 +284,7 @@ Status. The loaded flag is set by every update and cleared by a ring reset. The 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``reset_sync`` in each domain and again in each partition. ``test_mode`` bypasses every synchronizer. Minimum lengths: ``rst_n`` low for at least 4 ``clk`` cycles, ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles. Both may be asserted at any time and in any order, and each clock may be running or not while its reset is asserted.
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``reset_sync`` in each domain and again in each partition. ``test_mode`` bypasses every synchronizer. Minimum lengths: ``rst_n`` low for at least 40 ns (4 ``clk`` cycles), ``ring_rst_n`` low for at least 160 ns (4 ``ring_clk`` cycles). Both may be asserted at any time and in any order, and each clock may be running or not while its reset is asserted.
 
 Core reset alone (``rst_n``). All core state returns to its reset value: the streams stop taking beats, results not yet sent are lost, every window's fit state is marked cold, and the core settings return to the reset values in the tables. The ring keeps shifting and keeps its holding and frozen registers, its loaded flag and its status bits. A freeze in progress is abandoned. The next frame requests a freeze as usual, so a set written before the reset is used again from the next frame on.
 
@@ -376,7 +376,7 @@ The ring segment of a partition registers ``ring_shift``, ``ring_update`` and ``
 
 Neighbor bus. ``nbr_out`` carries the raw 16-bit sample of local element 0 from the row that all four SRAMs read. Both partitions issue the same read address in the same cycle, and the neighbor's sample reaches the history 4 cycles after the address, the same as the partition's own rows. ``u_part3``'s ``nbr_in`` is 0.
 
-Control ordering. A partition ignores ``ctl_arm`` while it is capturing, and ``ctl_win_start`` while a window is running. The top never sends them then. ``ctl_load`` is applied at once, and the top sends it only between frames. ``ctl_win_done`` of window ``w`` is sent after the peak trackers of window ``w`` have been copied for the divider, which waits if the divider still holds window ``w-1``.
+Control ordering. A partition ignores ``ctl_arm`` while it is capturing, and ``ctl_win_start`` while a window is running. The top never sends them then. ``ctl_load`` is applied at once, and the top sends it only while no window is running (after the transmit is taken and before window 0). ``ctl_win_done`` of window ``w`` is sent after the peak trackers of window ``w`` have been copied for the divider, which waits if the divider still holds window ``w-1``.
 
 Partition arithmetic
 --------------------
