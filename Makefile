@@ -1,0 +1,64 @@
+# Siberut-SOS build
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+THREADS ?= 6
+SEED ?= 7
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+BUILD := build/flow
+
+include tools/tools.mk
+
+COMMON_RTL := rtl/common/sos_pkg.sv $(filter-out rtl/common/sos_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PART_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+PART_SDC ?= sdc/sos_part.sdc
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC ?= sdc/sos_top.sdc
+
+PART := $(BUILD)/sos_part
+TOP := $(BUILD)/sos_top
+STAGE_VARIABLES = THREADS=$(THREADS) SEED=$(SEED) $(TOOL_VERSIONS)
+
+# Content stamps
+# $(call stamp,KEY,FILES,WORDS) rewrites KEY only when the content of FILES or
+# WORDS changes, and a stage that depends on KEY is then built again.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+# Partition synthesis
+$(PART)/synth.key: FORCE
+	$(call stamp,$@,$(PART_RTL) $(PART_SDC) tools/synth.tcl tools/tools.mk,$(STAGE_VARIABLES))
+
+$(PART)/synth/sos_part.v: $(PART)/synth.key
+	$(call synthesize,sos_part,$(PART_RTL),$(PART_SDC),$(PART)/synth,,$(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
+
+# Layout stages
+# $(call stage,LEVEL_DIR,LEVEL,NAME,PREVIOUS_KEY,PREVIOUS_PRODUCT,SCRIPT,EXTRA_FILES,EXTRA_ENVIRONMENT)
+define stage
+$(1)/$(3).key: FORCE | $(5)
+	$$(call stamp,$$@,$(4) $(6) flow/load.tcl flow/$(2)_settings.tcl $(7),$$(STAGE_VARIABLES))
+
+$(1)/$(3).odb: $(1)/$(3).key
+	$$(call layout,$(2),$(6),$(5),$(1)/$(3),FLOW_SDC=$(8))
+endef
+
+$(eval $(call stage,$(PART),part,1_floorplan,$(PART)/synth.key,$(PART)/synth/sos_part.v,flow/part_floorplan.tcl,,$(PART_SDC)))
+$(eval $(call stage,$(PART),part,2_scan_swap,$(PART)/1_floorplan.key,$(PART)/1_floorplan.odb,flow/scan_swap.tcl,,$(PART_SDC)))
+$(eval $(call stage,$(PART),part,3_power_grid,$(PART)/2_scan_swap.key,$(PART)/2_scan_swap.odb,flow/part_power_grid.tcl,,$(PART_SDC)))
+$(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)/3_power_grid.odb,flow/global_place.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,5_scan_stitch,$(PART)/4_global_place.key,$(PART)/4_global_place.odb,flow/scan_stitch.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,6_detail_place,$(PART)/5_scan_stitch.key,$(PART)/5_scan_stitch.odb,flow/detail_place.tcl,$(PART_SDC),$(PART_SDC)))
+
+$(PART)/%.png: $(PART)/%.odb flow/picture.tcl
+	$(call picture,part,$(PART)/$*.def,$@)
+
+.PHONY: synth-part floorplan-part place-part
+synth-part: $(PART)/synth/sos_part.v
+floorplan-part: $(PART)/3_power_grid.odb $(PART)/3_power_grid.png
+place-part: $(PART)/6_detail_place.odb $(PART)/6_detail_place.png

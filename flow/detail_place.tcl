@@ -1,0 +1,20 @@
+# Repair and detailed placement
+source flow/load.tcl
+read_constraints
+
+set_routing_layers -signal $signal_layers
+set_dont_use $repair_dont_use
+
+# scan_en and the new chain nets get their buffers here
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+detailed_placement
+improve_placement
+check_placement
+
+report_stage detail_place
+report_timing_summary detail_place
+write_stage
+write_verilog $::env(FLOW_OUT).v

@@ -1,0 +1,15 @@
+# Layout picture from a stage's DEF
+set platform $::env(PLATFORM_DIR)
+source flow/$::env(FLOW_LEVEL)_settings.tcl
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach master $block_masters {
+    if {[string match RM_IHPSG13_* $master]} {
+        read_lef $platform/lef/$master.lef
+    }
+}
+if {[info exists ::env(PART_LEF)]} {
+    read_lef $::env(PART_LEF)
+}
+read_def $::env(FLOW_DEF)
+save_image -resolution 2.0 $::env(FLOW_PNG)
