@@ -10,6 +10,7 @@ carries the fit state of every window from frame to frame as the core does.
 
 import argparse
 import os
+import signal
 import sys
 from dataclasses import dataclass, field
 
@@ -360,16 +361,15 @@ def read_hex(path):
 
 
 def read_stream_file(path):
-    beats = read_hex(path)
-    if len(beats) != 4 * SAMPLES:
-        raise ValueError(f"{path}: {len(beats)} beats")
-    data = np.zeros((16, SAMPLES), dtype=np.int16)
-    for n, beat in enumerate(beats):
-        t, k = divmod(n, 4)
-        for j in range(4):
-            field_value = (beat >> (16 * j)) & 0xFFFF
-            data[4 * k + j, t] = field_value - 0x10000 if field_value & 0x8000 else field_value
-    return data
+    """[16][1024] int16 samples of one stream; beat 4t + k holds elements 4k..4k+3 at time t."""
+    beats = np.array(read_hex(path), dtype=np.uint64)
+    if beats.size != 4 * SAMPLES:
+        raise ValueError(f"{path}: {beats.size} beats")
+    beats = beats.reshape(SAMPLES, 4)
+    data = np.zeros((4, 4, SAMPLES), dtype=np.uint16)
+    for j in range(4):
+        data[:, j, :] = ((beats >> np.uint64(16 * j)) & np.uint64(0xFFFF)).T
+    return data.reshape(16, SAMPLES).view(np.int16)
 
 
 def read_case(folder):
@@ -389,6 +389,7 @@ def main():
     parser.add_argument("--records", action="store_true", help="also print every lag record")
     parser.add_argument("--check", action="store_true", help="compare with the res_<f>.hex files")
     args = parser.parse_args()
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 
     transmits, settings, order = read_case(args.case)
     failures = 0
