@@ -3,9 +3,9 @@ include = "signoff/sos_part.limits.toml"
 design = "designs/sos_part.json"
 
 [files]
-synth = "build/part/synth/sos_part.v"
-def = "build/part/final/sos_part.def"
-gds = "build/part/final/sos_part.gds"
+synth = "build/flow/sos_part/synth/sos_part.v"
+def = "build/flow/sos_part/final/sos_part.def"
+gds = "build/flow/sos_part/final/sos_part.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +17,15 @@ sdc = ["sdc/sos_part.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Clocks and resets: the top drives each partition clock from the end of a wide trunk
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+driver = "sg13g2_buf_2"
 
 # Port budgets, derived from the top's budgets and the floorplan in the partition's constraints
 [[timing.port]]
@@ -83,6 +92,14 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses every reset_sync, and the tester holds both resets released while it shifts"
+
+# The top qualifies this crossing: ctl_load follows the freeze answer's synchronizer in sos_top,
+# which the partition does not contain, so it is listed here on its reason.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.frozen*"]
+to = ["u_settings.*"]
+reason = "frozen settings are written by ring_freeze and hold still until the top's ctl_load, which follows the freeze answer through a sync_2ff in sos_top"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

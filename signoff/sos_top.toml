@@ -3,9 +3,9 @@ include = "signoff/sos_top.limits.toml"
 design = "designs/sos_top.json"
 
 [files]
-synth = "build/top/synth/sos_top.v"
-def = "build/top/final/sos_top.def"
-gds = "build/top/final/sos_top.gds"
+synth = "build/flow/sos_top/synth/sos_top.v"
+def = "build/flow/sos_top/final/sos_top.def"
+gds = "build/flow/sos_top/final/sos_top.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +23,18 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "sos_part"
-lef = "build/part/final/sos_part.lef"
-gds = "build/part/final/sos_part.gds"
-lib = { slow = "build/part/final/sos_part_slow.lib", typical = "build/part/final/sos_part_typ.lib", fast = "build/part/final/sos_part_fast.lib" }
+lef = "build/flow/sos_part/final/sos_part.lef"
+gds = "build/flow/sos_part/final/sos_part.gds"
+lib = { slow = "build/flow/sos_part/final/sos_part_slow.lib", typical = "build/flow/sos_part/final/sos_part_typ.lib", fast = "build/flow/sos_part/final/sos_part_fast.lib" }
+
+# Clocks and resets: the chip's clock generator and reset logic
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+driver = "sg13g2_buf_2"
 
 # Scan ports, with the ring's budget in shift and their south-edge neighbors' in func
 [[timing.port]]
