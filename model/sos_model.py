@@ -189,7 +189,8 @@ def cold_state(settings, window):
     a = fmul(r, r)
     tc = itof(128 * window_centre(settings, window))
     c = fmul(tc, tc)
-    # Both scaled by 2^-51 to keep P positive definite in 24 bits (doc/model.rst)
+    # P00 and P22 are scaled down so that the first steps keep P positive definite
+    # in 24 bits (Siberut-SOS reference model, Cold start of the fit)
     p00 = fscale(fmul(a, a), -COLD_SCALE)
     p11 = fmul(p00, itof(15876))
     p22 = fscale(fmul(c, c), -COLD_SCALE)

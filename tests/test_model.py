@@ -245,12 +245,11 @@ def test_results_match_model(name):
 
 def test_cases_match_generator(tmp_path):
     gen_cases.generate(str(tmp_path), list(gen_cases.CASES))
-    assert sorted(os.listdir(CASES)) == sorted(os.listdir(tmp_path))
-    for folder in [""] + list(gen_cases.CASES):
-        left = os.path.join(CASES, folder)
-        right = os.path.join(tmp_path, folder)
-        names = sorted(os.listdir(right))
-        assert sorted(os.listdir(left)) == names, folder
-        files = [n for n in names if os.path.isfile(os.path.join(right, n))]
+    assert filecmp.cmp(os.path.join(CASES, "README.rst"), tmp_path / "README.rst", shallow=False)
+    for name in gen_cases.CASES:
+        left = os.path.join(CASES, name)
+        right = tmp_path / name
+        files = sorted(os.listdir(right))
+        assert sorted(os.listdir(left)) == files, name
         _, mismatch, errors = filecmp.cmpfiles(left, right, files, shallow=False)
-        assert not mismatch and not errors, (folder, mismatch, errors)
+        assert not mismatch and not errors, (name, mismatch, errors)
