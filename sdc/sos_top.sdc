@@ -94,8 +94,9 @@ set_false_path -hold -from $reset_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The toggle and the status words have no hold requirement, for the same reason.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Every ring_clk to clk path is the freeze answer into its sync_2ff or a frozen settings word, which
-# holds still from the freeze until the load pulse that follows the answer.
+# Every ring_clk to clk path is the freeze answer toggle into its sync_2ff, the answer's legal bit, or
+# a frozen settings word. The legal bit is taken only at the synchronized toggle edge, and the frozen
+# words hold still from the freeze until the load pulse that follows the answer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# The answer and the frozen words have no hold requirement, for the same reason.
+# The answer, its legal bit and the frozen words have no hold requirement, for the same reason.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -66,6 +66,32 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses every reset_sync, and the tester holds both resets released while it shifts"
 
+# Freeze handshake, frozen settings and status between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_freeze_core.request_toggle"]
+reason = "the freeze request toggle enters the ring through u_freeze_ring.u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_freeze_ring.answer_toggle"]
+reason = "the freeze answer toggle enters the core through u_freeze_core.u_sync_answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_freeze_ring.answer_legal"]
+reason = "the legal bit changes with the answer toggle and is taken only at the toggle's synchronized edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frozen*"]
+reason = "frozen settings hold still from the freeze until the load pulse, which the sequencer sends only after the synchronized answer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_status.status_window_cycles*", "u_status.status_fit_cycles*"]
+reason = "the status copies change once a frame, after the last result, and the host captures them between frames"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
