@@ -43,3 +43,50 @@ define picture
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_PNG=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(3).log 2>&1
 endef
+
+# $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,LIBRARIES)
+# The reference is the RTL as read, with the scan outputs taken off both
+# sides, because stitching drives them in the netlist alone. scan_en is held
+# at 0, so the scan flops act as plain ones. The checker refuses inputs in
+# its working folder and paths through links, so it runs in the real folder
+# with its inputs one folder below. An x of the RTL (a read past the end of
+# an array) may take any value in the netlist.
+define equivalence
+	rm -rf $(5) && mkdir -p $(5)/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
+		-I rtl/common -o $(5)/in/ref.v --findings $(5)/in/ref.findings $(2)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[4:0\] scan_out;$$/ wire [4:0] scan_out;/' $(3) > $(5)/in/net.v
+	cp -r $(4) $(5)/in/stages
+	cp $(6) $(5)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(6),'in/$(notdir $(lib))')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; } > $(5)/job.yaml
+	cd $$(readlink -f $(5)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+endef
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call flow_checks,LEVEL,DATABASE,SDC,LOG)
+define flow_checks
+	FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_SDC=$(3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(LAYPNR) -threads $(THREADS) -exit flow/ci_checks.tcl 2>&1 | tee $(4)
+endef
+
+# $(call floorplan_check,LEVEL,DEF,LOG)
+define floorplan_check
+	FLOW_LEVEL=$(1) FLOW_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
+endef
