@@ -62,3 +62,31 @@ $(PART)/%.png: $(PART)/%.odb flow/picture.tcl
 synth-part: $(PART)/synth/sos_part.v
 floorplan-part: $(PART)/3_power_grid.odb $(PART)/3_power_grid.png
 place-part: $(PART)/6_detail_place.odb $(PART)/6_detail_place.png
+
+# Continuous flow: the partition through global placement and scan stitching,
+# with its flow checks, the floorplan and scan rules, a bad floorplan that the
+# rules must catch, and equivalence of the stitched netlist with the RTL
+$(PART)/ci_checks.log: $(PART)/5_scan_stitch.odb flow/ci_checks.tcl
+	$(call flow_checks,part,$<,$(PART_SDC),$@)
+
+$(PART)/floorplan_check.log: $(PART)/5_scan_stitch.odb scripts/check_floorplan.tcl
+	$(call floorplan_check,part,$(PART)/5_scan_stitch.def,$@)
+
+.PHONY: floorplan-check-bad
+floorplan-check-bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad_part.def
+	@mkdir -p $(PART)
+	! $(call floorplan_check,part,tests/cases/floorplan_bad_part.def,$(PART)/floorplan_check_bad.log)
+	grep -q '^FAIL orientation_u_mem1:' $(PART)/floorplan_check_bad.log
+	grep -q '^FAIL pin_sides:' $(PART)/floorplan_check_bad.log
+	@echo "the floorplan rules caught the flipped SRAM and the misplaced pin"
+
+$(PART)/eqcheck/eqcheck.log: $(PART)/5_scan_stitch.odb
+	$(call equivalence,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(PART)/synth/stages,$(PART)/eqcheck,$(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
+
+.PHONY: ci-flow eqcheck-part ci
+ci-flow: $(PART)/ci_checks.log $(PART)/floorplan_check.log floorplan-check-bad
+eqcheck-part: $(PART)/eqcheck/eqcheck.log
+
+# Other parts of the project add their own targets to CI_TARGETS
+-include model/model.mk tb/tb.mk signoff/signoff.mk
+ci: ci-flow eqcheck-part $(CI_TARGETS)

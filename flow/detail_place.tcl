@@ -13,8 +13,10 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 report_stage detail_place
 report_timing_summary detail_place
 write_stage
-write_verilog $::env(FLOW_OUT).v

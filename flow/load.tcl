@@ -86,4 +86,5 @@ proc report_timing_summary {stage} {
 proc write_stage {} {
     write_db $::env(FLOW_OUT).odb
     write_def $::env(FLOW_OUT).def
+    write_verilog $::env(FLOW_OUT).v
 }

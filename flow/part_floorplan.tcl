@@ -83,6 +83,12 @@ foreach index {0 1} {
 }
 
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+foreach index {0 1 2 3} {
+    set box [$sram($index) getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - [micron [lindex $macro_halo 0]]}] [expr {[$box yMin] - [micron [lindex $macro_halo 1]]}] \
+        [expr {[$box xMax] + [micron [lindex $macro_halo 0]]}] [expr {[$box yMax] + [micron [lindex $macro_halo 1]]}]
+}
 
 # Read registers in the channels
 # A flop that an SRAM output drives alone is fenced into the channel in front

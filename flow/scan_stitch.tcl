@@ -198,5 +198,8 @@ foreach chain $chains {
         [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 
+# Legal places for the cells, so the continuous flow's checks see rows and keep-outs as they will stay
+detailed_placement
+
 report_stage scan_stitch
 write_stage
