@@ -12,4 +12,11 @@ if {[info exists ::env(PART_LEF)]} {
     read_lef $::env(PART_LEF)
 }
 read_def $::env(FLOW_DEF)
-save_image -resolution 2.0 $::env(FLOW_PNG)
+
+# Cells, macros, pins and the upper grid, without rows and lower rails
+set hidden {Rows/CoreSite Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4}
+set options {}
+foreach control $hidden {
+    lappend options -display_option [list $control false]
+}
+save_image -resolution 2.0 {*}$options $::env(FLOW_PNG)
