@@ -1,0 +1,495 @@
+// Fit engine datapath. Two narrow and two full multipliers, four adders, a reciprocal and a
+// squarer run one statically scheduled fit step template for four contexts, each context's
+// step spanning 28 cycles and the contexts staggered by 7, so every unit serves one operation
+// of each phase. A context's state (A, B, C, J and P) and its long-lived step values (v0 to v2,
+// element) stay in its own registers, and every other value is consumed within 7 cycles of
+// being made, from a unit output or a shared hold register.
+module top_fit (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [3:0]       set_fit_mem,
+
+    input  logic [2:0]       phase,
+    input  logic [1:0]       slot,
+    input  logic [3:0]       step,
+    input  logic [3:0]       prev_step,
+    input  logic [3:0]       prev_load,
+    input  logic [3:0][5:0]  step_num,
+    input  logic [3:0][19:0] anchor,
+    input  logic [3:0]       few,
+
+    input  logic             sw_load,
+    input  logic             sw_cold,
+    input  logic [1:0]       sw_ctx,
+    input  logic [4:0]       sw_count,
+    input  logic [31:0]      load_c,
+    input  logic [31:0]      load_p22,
+    input  logic [31:0]      const_a0,
+    input  logic [31:0]      const_p00,
+    input  logic [31:0]      const_p11,
+
+    input  logic [63:0]      rm_rdata_q,
+    input  logic [63:0]      fm_rdata_q,
+
+    // spare adder slot for the end-of-window unit
+    input  logic             add_req,
+    input  logic [31:0]      add_a,
+    input  logic [31:0]      add_b,
+    output logic             add_take,
+    output logic             add_done,
+    output logic [31:0]      add_y,
+
+    output logic [31:0]      rd_a,
+    output logic [31:0]      rd_b,
+    output logic [31:0]      rd_c,
+    output logic [31:0]      rd_j,
+    output logic [63:0]      store_data
+);
+
+    localparam logic [31:0] ONE = 32'h3F800000;
+
+    // context state
+    logic [31:0] p00 [4];
+    logic [31:0] p01 [4];
+    logic [31:0] p02 [4];
+    logic [31:0] p11 [4];
+    logic [31:0] p12 [4];
+    logic [31:0] p22 [4];
+    logic [31:0] fa [4];
+    logic [31:0] fb [4];
+    logic [31:0] fc [4];
+    logic [31:0] fj [4];
+    logic [31:0] v0 [4];
+    logic [31:0] v1 [4];
+    logic [31:0] v2 [4];
+    logic [12:0] elem_w [4];
+    logic [18:0] elem_t [4];
+
+    logic [1:0]  c0;
+    logic [1:0]  c1;
+    logic [1:0]  c2;
+    logic [1:0]  c3;
+
+    logic [31:0] rd_p00;
+    logic [31:0] rd_p01;
+    logic [31:0] rd_p02;
+    logic [31:0] rd_p11;
+    logic [31:0] rd_p12;
+    logic [31:0] rd_p22;
+
+    logic [31:0] nm0_a;
+    logic [19:0] nm0_b;
+    logic [31:0] nm0_y;
+    logic [31:0] nm1_a;
+    logic [19:0] nm1_b;
+    logic [31:0] nm1_y;
+    logic [31:0] fm0_a;
+    logic [31:0] fm0_b;
+    logic [31:0] fm0_y;
+    logic [31:0] fm1_a;
+    logic [31:0] fm1_b;
+    logic [31:0] fm1_y;
+    logic [31:0] ad0_a;
+    logic [31:0] ad0_b;
+    logic [31:0] ad0_y;
+    logic [31:0] ad1_a;
+    logic [31:0] ad1_b;
+    logic [31:0] ad1_y;
+    logic [31:0] ad2_a;
+    logic [31:0] ad2_b;
+    logic [31:0] ad2_y;
+    logic [31:0] ad3_a;
+    logic [31:0] ad3_b;
+    logic [31:0] ad3_y;
+    logic [31:0] rc_y;
+    logic [31:0] sq_y;
+
+    logic [31:0] hold_ms0;
+    logic [31:0] hold_h;
+    logic [31:0] hold_g;
+    logic [31:0] hold_k0;
+    logic [31:0] hold_k1;
+    logic [31:0] hold_k2;
+    logic [31:0] hold_err;
+    logic [31:0] hold_e2;
+
+    logic        load_mul;
+    logic [31:0] load_k;
+    logic [31:0] element;
+    logic        take_1;
+    logic        take_2;
+
+    // itof of an integer below 2^13, as sign, exponent and the top 11 fraction bits
+    function automatic logic [19:0] small_float(input logic sign, input logic [12:0] n);
+        logic [3:0]  lead;
+        logic [10:0] fraction;
+        lead = 4'd0;
+        for (int i = 0; i < 13; i++) begin
+            if (n[i]) begin
+                lead = 4'(i);
+            end
+        end
+        fraction = 11'((n << (4'd12 - lead)) >> 1);
+        if (n == 13'd0) begin
+            return 20'd0;
+        end
+        return {sign, 8'd127 + {4'd0, lead}, fraction};
+    endfunction
+
+    // u = 2e - 63
+    function automatic logic [5:0] position(input logic [5:0] e);
+        if (e[5]) begin
+            return {e[4:0], 1'b1};
+        end
+        return 6'd63 - {e[4:0], 1'b0};
+    endfunction
+
+    function automatic logic [19:0] unit_u(input logic [5:0] e);
+        return small_float(!e[5], {7'd0, position(e)});
+    endfunction
+
+    function automatic logic [19:0] unit_u2(input logic [5:0] e);
+        logic [11:0] square;
+        square = position(e) * position(e);
+        return small_float(1'b0, {1'b0, square});
+    endfunction
+
+    assign c0 = slot;
+    assign c1 = slot - 2'd1;
+    assign c2 = slot - 2'd2;
+    assign c3 = slot - 2'd3;
+
+    // read ports, each serving one context a cycle
+    assign rd_p00 = p00[(phase == 3'd5) ? c3 : c0];
+    assign rd_p01 = p01[(phase == 3'd5) ? c3 : c0];
+    assign rd_p02 = p02[(phase == 3'd6) ? c3 : c0];
+    assign rd_p11 = p11[(phase == 3'd6) ? c3 : c0];
+    assign rd_p12 = p12[c0];
+    assign rd_p22 = p22[c0];
+    assign rd_a   = fa[(phase == 3'd4) ? c1 : c0];
+    assign rd_b   = fb[(phase == 3'd4) ? c1 : c0];
+    assign rd_j   = fj[(phase == 3'd1) ? c1 : c0];
+
+    always_comb begin
+        case (phase)
+            3'd0: rd_c = fc[c2];
+            3'd1: rd_c = fc[c1];
+            default: rd_c = fc[c0];
+        endcase
+    end
+
+    // narrow operands, registered a cycle ahead
+    always_ff @(posedge clk) begin
+        case (phase)
+            3'd3: nm0_b <= unit_u2(step_num[c1]);
+            3'd4: nm0_b <= small_float(1'b0, elem_w[c1]);
+            3'd6: nm0_b <= small_float(1'b0, elem_w[c2]);
+            default: nm0_b <= unit_u2(step_num[c0]);
+        endcase
+        if (phase == 3'd3) begin
+            nm1_b <= unit_u(step_num[c1]);
+        end else begin
+            nm1_b <= unit_u(step_num[c0]);
+        end
+    end
+
+    // wide operands of the narrow multipliers
+    always_comb begin
+        case (phase)
+            3'd0: nm0_a = rc_y;
+            3'd1: nm0_a = rd_p00;
+            3'd2: nm0_a = rd_p01;
+            3'd3: nm0_a = rd_p02;
+            3'd4: nm0_a = rd_a;
+            default: nm0_a = ad0_y;
+        endcase
+        case (phase)
+            3'd0: nm1_a = ad1_y;
+            3'd1: nm1_a = rd_p01;
+            3'd2: nm1_a = rd_p11;
+            3'd3: nm1_a = rd_p12;
+            default: nm1_a = rd_b;
+        endcase
+    end
+
+    fp_mul #(.NARROW(12), .STAGES(1)) u_nm0 (.clk(clk), .a(nm0_a), .b(nm0_b), .y(nm0_y));
+    fp_mul #(.NARROW(12), .STAGES(1)) u_nm1 (.clk(clk), .a(nm1_a), .b(nm1_b), .y(nm1_y));
+
+    // adder 0: v0, s, h and d
+    always_comb begin
+        case (phase)
+            3'd0: begin
+                ad0_a = ad0_y;
+                ad0_b = rd_c;
+            end
+            3'd1: begin
+                ad0_a = hold_ms0;
+                ad0_b = nm1_y;
+            end
+            3'd3: begin
+                ad0_a = ad0_y;
+                ad0_b = v2[c1];
+            end
+            3'd4: begin
+                ad0_a = ad0_y;
+                ad0_b = rd_p02;
+            end
+            3'd6: begin
+                ad0_a = ONE;
+                ad0_b = nm0_y;
+            end
+            default: begin
+                ad0_a = nm0_y;
+                ad0_b = nm1_y;
+            end
+        endcase
+    end
+
+    // adder 1: v1, v2, err and the end-of-window unit's sums
+    always_comb begin
+        case (phase)
+            3'd0: begin
+                ad1_a = sq_y;
+                ad1_b = {!hold_h[31], hold_h[30:0]};
+            end
+            3'd5: begin
+                ad1_a = ad1_y;
+                ad1_b = rd_p12;
+            end
+            3'd6: begin
+                ad1_a = ad1_y;
+                ad1_b = rd_p22;
+            end
+            3'd3, 3'd4: begin
+                ad1_a = nm0_y;
+                ad1_b = nm1_y;
+            end
+            default: begin
+                ad1_a = add_a;
+                ad1_b = add_b;
+            end
+        endcase
+    end
+
+    // adders 2 and 3: state updates, differences on the covariance
+    always_comb begin
+        case (phase)
+            3'd5: begin
+                ad2_a = rd_p00;
+                ad3_a = rd_p01;
+            end
+            3'd6: begin
+                ad2_a = rd_p02;
+                ad3_a = rd_p11;
+            end
+            3'd0: begin
+                ad2_a = rd_p12;
+                ad3_a = rd_p22;
+            end
+            3'd1: begin
+                ad2_a = rd_a;
+                ad3_a = rd_b;
+            end
+            default: begin
+                ad2_a = rd_c;
+                ad3_a = rd_j;
+            end
+        endcase
+        if (phase == 3'd5 || phase == 3'd6 || phase == 3'd0) begin
+            ad2_b = {!fm0_y[31], fm0_y[30:0]};
+            ad3_b = {!fm1_y[31], fm1_y[30:0]};
+        end else begin
+            ad2_b = fm0_y;
+            ad3_b = fm1_y;
+        end
+    end
+
+    fp_add u_ad0 (.clk(clk), .a(ad0_a), .b(ad0_b), .y(ad0_y));
+    fp_add u_ad1 (.clk(clk), .a(ad1_a), .b(ad1_b), .y(ad1_y));
+    fp_add u_ad2 (.clk(clk), .a(ad2_a), .b(ad2_b), .y(ad2_y));
+    fp_add u_ad3 (.clk(clk), .a(ad3_a), .b(ad3_b), .y(ad3_y));
+
+    // full multipliers: gains, covariance and state products
+    // In a load turn the covariance products become P * -2^-m, which the adders turn into the
+    // widening P + fscale(P, -m), or zero for a cold window.
+    assign load_mul = sw_load && (sw_count == 5'd24 || sw_count == 5'd25 || sw_count == 5'd26);
+    assign load_k   = sw_cold ? 32'd0 : {1'b1, 8'd127 - {4'd0, set_fit_mem}, 23'd0};
+
+    always_comb begin
+        case (phase)
+            3'd0: begin
+                fm0_a = hold_k2;
+                fm0_b = hold_err;
+                fm1_a = hold_g;
+                fm1_b = hold_e2;
+            end
+            3'd1: begin
+                fm0_a = v0[c3];
+                fm0_b = nm0_y;
+                fm1_a = v1[c3];
+                fm1_b = nm0_y;
+            end
+            3'd2: begin
+                fm0_a = v2[c3];
+                fm0_b = hold_g;
+                fm1_a = ad1_y;
+                fm1_b = ad1_y;
+            end
+            3'd3: begin
+                fm0_a = fm0_y;
+                fm0_b = v0[c3];
+                fm1_a = fm0_y;
+                fm1_b = v1[c3];
+            end
+            3'd4: begin
+                fm0_a = hold_k0;
+                fm0_b = v2[c3];
+                fm1_a = hold_k1;
+                fm1_b = v1[c3];
+            end
+            3'd5: begin
+                fm0_a = hold_k1;
+                fm0_b = v2[c3];
+                fm1_a = hold_k2;
+                fm1_b = v2[c3];
+            end
+            default: begin
+                fm0_a = hold_k0;
+                fm0_b = hold_err;
+                fm1_a = hold_k1;
+                fm1_b = hold_err;
+            end
+        endcase
+        if (load_mul) begin
+            fm0_a = fm_rdata_q[31:0];
+            fm0_b = load_k;
+            fm1_a = fm_rdata_q[63:32];
+            fm1_b = load_k;
+        end
+    end
+
+    fp_mul #(.NARROW(24), .STAGES(2)) u_fm0 (.clk(clk), .a(fm0_a), .b(fm0_b), .y(fm0_y));
+    fp_mul #(.NARROW(24), .STAGES(2)) u_fm1 (.clk(clk), .a(fm1_a), .b(fm1_b), .y(fm1_y));
+
+    // reciprocal of d and square of t
+    fp_recip u_rc (.clk(clk), .rst_n(rst_n), .start(phase == 3'd1), .x(ad0_y), .y(rc_y));
+    fp_square #(.WIDTH(19)) u_sq (.clk(clk), .x(elem_t[c2]), .y(sq_y));
+
+    // hold registers, each rewritten by the next context seven cycles later
+    always_ff @(posedge clk) begin
+        case (phase)
+            3'd0: hold_ms0 <= nm0_y;
+            3'd1: hold_g   <= nm0_y;
+            3'd2: begin
+                hold_h   <= ad0_y;
+                hold_err <= ad1_y;
+            end
+            3'd3: begin
+                hold_k0 <= fm0_y;
+                hold_k1 <= fm1_y;
+            end
+            3'd4: begin
+                hold_k2 <= fm0_y;
+                hold_e2 <= fm1_y;
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // step values of each context
+    assign element = step_num[c0][0] ? rm_rdata_q[63:32] : rm_rdata_q[31:0];
+
+    always_ff @(posedge clk) begin
+        case (phase)
+            3'd6: v0[c0] <= ad0_y;
+            3'd0: v1[c1] <= ad1_y;
+            3'd1: v2[c1] <= ad1_y;
+            3'd3: begin
+                if (step[c0]) begin
+                    elem_w[c0] <= few[c0] ? 13'd0 : element[31:19];
+                    elem_t[c0] <= 19'({element[18], element[18:0]} + anchor[c0]);
+                end
+            end
+            default: begin
+            end
+        endcase
+    end
+
+    // state writes of the step and the widening, and the load of a new window
+    always_ff @(posedge clk) begin
+        if (phase == 3'd0 && (prev_step[c0] || prev_load[c0])) begin
+            p00[c0] <= ad2_y;
+            p01[c0] <= ad3_y;
+        end
+        if (phase == 3'd1 && (prev_step[c0] || prev_load[c0])) begin
+            p02[c0] <= ad2_y;
+            p11[c0] <= ad3_y;
+        end
+        if (phase == 3'd2 && (prev_step[c0] || prev_load[c0])) begin
+            p12[c0] <= ad2_y;
+            p22[c0] <= ad3_y;
+        end
+        if (phase == 3'd3 && prev_step[c0]) begin
+            fa[c0] <= ad2_y;
+            fb[c0] <= ad3_y;
+        end
+        if (phase == 3'd4 && prev_step[c0]) begin
+            fc[c0] <= ad2_y;
+            fj[c0] <= ad3_y;
+        end
+        if (sw_load) begin
+            case (sw_count)
+                5'd22: begin
+                    fa[sw_ctx] <= sw_cold ? const_a0 : fm_rdata_q[31:0];
+                    fb[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
+                end
+                5'd23: begin
+                    fc[sw_ctx] <= sw_cold ? load_c : fm_rdata_q[31:0];
+                    fj[sw_ctx] <= 32'd0;
+                end
+                5'd24: begin
+                    p00[sw_ctx] <= sw_cold ? const_p00 : fm_rdata_q[31:0];
+                    p01[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
+                end
+                5'd25: begin
+                    p02[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[31:0];
+                    p11[sw_ctx] <= sw_cold ? const_p11 : fm_rdata_q[63:32];
+                end
+                5'd26: begin
+                    p12[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[31:0];
+                    p22[sw_ctx] <= sw_cold ? load_p22 : fm_rdata_q[63:32];
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    // stored words, read one cycle before each fit memory write
+    always_comb begin
+        case (phase)
+            3'd1: store_data = {32'd0, rd_c};
+            3'd3: store_data = {rd_p01, rd_p00};
+            3'd4: store_data = {rd_p22, rd_p12};
+            3'd5: store_data = {rd_p11, rd_p02};
+            default: store_data = {rd_b, rd_a};
+        endcase
+    end
+
+    // spare adder slot: phase 1 of adder 1, result two cycles later
+    assign add_take = phase == 3'd1 && add_req;
+    assign add_done = take_2;
+    assign add_y    = ad1_y;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_1 <= 1'b0;
+            take_2 <= 1'b0;
+        end else begin
+            take_1 <= add_take;
+            take_2 <= take_1;
+        end
+    end
+
+endmodule
