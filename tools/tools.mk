@@ -38,9 +38,9 @@ define layout
 	$(LAYPNR) -threads $(THREADS) -exit $(2) 2>&1 | tee $(4).log
 endef
 
-# $(call picture,LEVEL,DEF,PNG)
+# $(call picture,LEVEL,DEF,PNG,EXTRA_ENVIRONMENT)
 define picture
-	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_PNG=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_PNG=$(3) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(3).log 2>&1
 endef
 
