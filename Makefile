@@ -15,7 +15,7 @@ include tools/tools.mk
 COMMON_RTL := rtl/common/sos_pkg.sv $(filter-out rtl/common/sos_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 PART_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
 PART_SDC ?= sdc/sos_part.sdc
-TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= sdc/sos_top.sdc
 
 PART := $(BUILD)/sos_part
@@ -38,6 +38,13 @@ $(PART)/synth.key: FORCE
 $(PART)/synth/sos_part.v: $(PART)/synth.key
 	$(call synthesize,sos_part,$(PART_RTL),$(PART_SDC),$(PART)/synth,,$(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
 
+# Top synthesis, with the partition as a hardened block timed by its own view
+$(TOP)/synth.key: FORCE | $(PART)/sos_part.lef
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) $(PART)/abstract.key tools/synth.tcl tools/tools.mk,$(STAGE_VARIABLES))
+
+$(TOP)/synth/sos_top.v: $(TOP)/synth.key
+	$(call synthesize,sos_top,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,,$(call sram_lib,RM_IHPSG13_1P_256x64_c2_bm_bist) $(PART)/sos_part.lib)
+
 # Layout stages
 # $(call stage,LEVEL_DIR,LEVEL,NAME,PREVIOUS_KEY,PREVIOUS_PRODUCT,SCRIPT,EXTRA_FILES,EXTRA_ENVIRONMENT)
 define stage
@@ -55,13 +62,35 @@ $(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)
 $(eval $(call stage,$(PART),part,5_scan_stitch,$(PART)/4_global_place.key,$(PART)/4_global_place.odb,flow/scan_stitch.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,6_detail_place,$(PART)/5_scan_stitch.key,$(PART)/5_scan_stitch.odb,flow/detail_place.tcl,$(PART_SDC),$(PART_SDC)))
 
+# Abstract and timing view for the top
+$(PART)/abstract.key: FORCE | $(PART)/6_detail_place.odb
+	$(call stamp,$@,$(PART)/6_detail_place.key flow/abstract.tcl flow/load.tcl flow/part_settings.tcl $(PART_SDC),$(STAGE_VARIABLES))
+
+$(PART)/sos_part.lef: $(PART)/abstract.key
+	$(call layout,part,flow/abstract.tcl,$(PART)/6_detail_place.odb,$(PART)/sos_part,FLOW_SDC=$(PART_SDC))
+
+TOP_VIEWS := PART_LEF=$(PART)/sos_part.lef PART_LIB=$(PART)/sos_part.lib
+$(eval $(call stage,$(TOP),top,1_floorplan,$(TOP)/synth.key,$(TOP)/synth/sos_top.v,flow/top_floorplan.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,2_scan_swap,$(TOP)/1_floorplan.key,$(TOP)/1_floorplan.odb,flow/scan_swap.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,3_power_grid,$(TOP)/2_scan_swap.key,$(TOP)/2_scan_swap.odb,flow/top_power_grid.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,4_global_place,$(TOP)/3_power_grid.key,$(TOP)/3_power_grid.odb,flow/global_place.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,5_scan_stitch,$(TOP)/4_global_place.key,$(TOP)/4_global_place.odb,flow/scan_stitch.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,6_detail_place,$(TOP)/5_scan_stitch.key,$(TOP)/5_scan_stitch.odb,flow/detail_place.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_VIEWS)))
+
+$(TOP)/%.png: $(TOP)/%.odb flow/picture.tcl
+	$(call picture,top,$(TOP)/$*.def,$@,$(TOP_VIEWS))
+
 $(PART)/%.png: $(PART)/%.odb flow/picture.tcl
 	$(call picture,part,$(PART)/$*.def,$@)
 
-.PHONY: synth-part floorplan-part place-part
+.PHONY: synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
+synth-top: $(TOP)/synth/sos_top.v
+floorplan-top: $(TOP)/3_power_grid.odb $(TOP)/3_power_grid.png
+place-top: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png
 synth-part: $(PART)/synth/sos_part.v
 floorplan-part: $(PART)/3_power_grid.odb $(PART)/3_power_grid.png
 place-part: $(PART)/6_detail_place.odb $(PART)/6_detail_place.png
+abstract-part: $(PART)/sos_part.lef
 
 # Continuous flow: the partition through global placement and scan stitching,
 # with its flow checks, the floorplan and scan rules, a bad floorplan that the

@@ -61,7 +61,9 @@ proc report_stage {stage} {
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
-        if {[$master isBlock]} {
+        if {[$master isBlock] && [$master getName] eq "sos_part"} {
+            set core_area [expr {$core_area - $area}]
+        } elseif {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
         } elseif {![$master isFiller]} {
             set cell_area [expr {$cell_area + $area}]

@@ -17,12 +17,22 @@ foreach inst [$block getInsts] {
 }
 set core_needed [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_width [expr {sqrt($core_needed / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
 set core_height [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
-set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+
+# The die is widened until the next partition, one gap to the east, starts a
+# whole strap pitch further on, so the top's straps meet every partition's
+# supply pins at the same places. The core keeps its size, and the die's
+# height follows its width.
+set die_width [expr {ceil(($core_width + 2 * $least_margin + $partition_gap) / $core_strap_pitch) \
+    * $core_strap_pitch - $partition_gap}]
+set margin_x [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
+set die_height [expr {$aspect_ratio * $die_width}]
+set die_height [expr {round($die_height / 0.01) * 0.01}]
+set margin_y [expr {floor(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+if {$margin_y < $least_margin} {
+    error [format "core %.2f um tall leaves no margin in a die %.2f um tall" $core_height $die_height]
+}
 puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (height over width %.3f)" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
 

@@ -1,21 +1,19 @@
 # Partition sos_part
 set top sos_part
 set block_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
-
-# synthesis and timing
 set ocv_derate 0.05
 
 # floorplan
 set start_utilization 0.52
 set aspect_ratio 1.25
-set core_margin 7.56
+set least_margin 7.68
+set partition_gap 50.4
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set channel_height 90.72
 set pair_gap 22.68
 set macro_halo {10.0 3.78}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set signal_layers Metal2-Metal5
 
 # power grid
 set rail_width 0.44
@@ -29,12 +27,13 @@ set sram_strap_offset 12.0
 set sram_vdd_band 38.825
 
 # placement
-set place_density 0.62
+set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
+set place_density 0.62
+set pin_register_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+set setup_margin 0.0
 
 # scan
 set scan_chains {clk 4 ring_clk 1}
-set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set scan_stripe_height 60.0
-set setup_margin 0.0
-set pin_register_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}

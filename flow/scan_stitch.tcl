@@ -167,10 +167,20 @@ proc output_net {inst} {
     return $net
 }
 
-set previous_end -1
+# A chain runs from its scan_in port through this level's flops. At the top
+# the port already leads into the partitions' chains, whose pins then move to
+# the end of the top's segment. In a partition the scan_out port, tied low
+# until now, takes the last flop.
 foreach chain $chains {
     lassign $chain index root members
     set net [port_net "scan_in\[$index\]"]
+    set onward {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend onward $iterm
+            $iterm disconnect
+        }
+    }
     foreach inst $members {
         set scan_data [$inst findITerm SCD]
         if {[$scan_data getNet] ne "NULL"} {
@@ -180,22 +190,29 @@ foreach chain $chains {
         set net [output_net $inst]
     }
 
-    # The output port was tied low until now
-    set bterm [$block findBTerm "scan_out\[$index\]"]
-    set old_net [$bterm getNet]
-    if {$old_net ne "NULL"} {
-        $bterm disconnect
-        set driver [$old_net getFirstOutput]
-        if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
-            odb::dbInst_destroy [$driver getInst]
+    if {[llength $onward] > 0} {
+        foreach iterm $onward {
+            $iterm connect $net
         }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
+        set end "[[[lindex $onward 0] getInst] getName]/[[[lindex $onward 0] getMTerm] getName]"
+    } else {
+        set bterm [$block findBTerm "scan_out\[$index\]"]
+        set old_net [$bterm getNet]
+        if {$old_net ne "NULL"} {
+            $bterm disconnect
+            set driver [$old_net getFirstOutput]
+            if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
+                odb::dbInst_destroy [$driver getInst]
+            }
+            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+                odb::dbNet_destroy $old_net
+            }
         }
+        $bterm connect $net
+        set end "scan_out\[$index\]"
     }
-    $bterm connect $net
-    puts [format "SCAN chain %d on %s: %d flops, from %s to %s" $index $root [llength $members] \
-        [[lindex $members 0] getName] [[lindex $members end] getName]]
+    puts [format "SCAN chain %d on %s: %d flops, from %s to %s, then %s" $index $root [llength $members] \
+        [[lindex $members 0] getName] [[lindex $members end] getName] $end]
 }
 
 # Legal places for the cells, so the continuous flow's checks see rows and keep-outs as they will stay

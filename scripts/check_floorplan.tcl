@@ -53,7 +53,13 @@ proc um {value} {
 # Die and utilization
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set ratio [expr {double([$die dy]) / [$die dx]}]
+if {$level eq "part"} {
+    set ratio [expr {double([$die dy]) / [$die dx]}]
+    set ratio_name "height over width"
+} else {
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    set ratio_name "width over height"
+}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -61,17 +67,20 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+        if {[$master getName] ne "sos_part"} {
+            set macro_area [expr {$macro_area + $area}]
+        }
     } elseif {![$master isFiller]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# At the top the rows, and so the core of the DEF, cover only the band
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 lassign $target_ratio ratio_low ratio_high
 rule aspect_ratio [expr {$ratio >= 0.99 * $ratio_low && $ratio <= 1.01 * $ratio_high}] \
-    [format "die %.1f x %.1f um, height over width %.3f, target %s" [um [$die dx]] [um [$die dy]] $ratio [join $target_ratio { to }]]
+    [format "die %.1f x %.1f um, %s %.3f, target %s" [um [$die dx]] [um [$die dy]] $ratio_name $ratio [join $target_ratio { to }]]
 if {$level eq "part"} {
     rule start_utilization [expr {abs($start_utilization - $target_utilization) < 0.005}] \
         "the floorplan starts at $start_utilization, target $target_utilization"
@@ -111,6 +120,65 @@ if {$level eq "part"} {
         set previous $box
     }
     rule sram_column $column_ok "u_mem0 to u_mem3 from north to south on the core's west edge"
+}
+
+if {$level eq "top"} {
+    # partitions west to east along the north side, 40 to 60 um apart
+    set row_ok 1
+    set gaps {}
+    for {set index 0} {$index < 4} {incr index} {
+        if {![dict exists $macro_of u_part$index]} {
+            set row_ok 0
+            continue
+        }
+        set box [[dict get $macro_of u_part$index] getBBox]
+        if {[$die yMax] - [$box yMax] > [expr {round(20 * $dbu)}]} {
+            set row_ok 0
+        }
+        if {$index > 0 && [dict exists $macro_of u_part[expr {$index - 1}]]} {
+            set gap [um [expr {[$box xMin] - [[[dict get $macro_of u_part[expr {$index - 1}]] getBBox] xMax]}]]
+            lappend gaps [format %.1f $gap]
+            if {$gap < 40 || $gap > 60} {
+                set row_ok 0
+            }
+        }
+    }
+    rule partition_row $row_ok "u_part0 to u_part3 along the north edge, gaps [join $gaps {, }] um"
+    set band_ok 1
+    foreach name {u_mem_fit u_mem_res} {
+        if {![dict exists $macro_of $name]
+            || [[[dict get $macro_of $name] getBBox] yMax] > [[[dict get $macro_of u_part0] getBBox] yMin]} {
+            set band_ok 0
+        }
+    }
+    rule band_srams $band_ok "u_mem_fit and u_mem_res in the band below the partitions"
+
+    # five taps a rail on each edge, alternating, a north VDD tap opposite a south VSS tap
+    set taps {}
+    foreach net {VDD VSS} {
+        set bterm [$block findBTerm $net]
+        if {$bterm eq "NULL"} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set edge [expr {[$box yMax] >= [$die yMax] ? "north" : ([$box yMin] <= [$die yMin] ? "south" : "side")}]
+                lappend taps [list $edge [expr {([$box xMin] + [$box xMax]) / 2}] $net [[$box getTechLayer] getName]]
+            }
+        }
+    }
+    set order {}
+    foreach edge {north south} {
+        set nets {}
+        foreach tap [lsort -integer -index 1 $taps] {
+            if {[lindex $tap 0] eq $edge && [lindex $tap 3] eq "TopMetal2"} {
+                lappend nets [lindex $tap 2]
+            }
+        }
+        lappend order $nets
+    }
+    rule feed_taps [expr {[lindex $order 0] eq {VDD VSS VDD VSS VDD} && [lindex $order 1] eq {VSS VDD VSS VDD VSS}
+        && [llength $taps] == 10}] "north [join [lindex $order 0] -], south [join [lindex $order 1] -], [llength $taps] supply pins"
 }
 
 # Pin sides
@@ -281,6 +349,25 @@ proc scan_loads {net} {
     }
     return $loads
 }
+proc block_input {net pin} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq $pin} {
+            return $iterm
+        }
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [block_input [$output getNet] $pin]
+                    if {$found ne ""} {
+                        return $found
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
 proc reaches_port {net port} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $port} {
@@ -294,6 +381,40 @@ proc reaches_port {net port} {
                     return 1
                 }
             }
+        }
+    }
+    return 0
+}
+
+# A synchronizer's first stage takes its D from a tie cell or from a flop on
+# another clock, and its Q drives the D of a second stage on its own clock.
+proc is_first_stage {inst} {
+    set root [clock_root $inst]
+    set from_other_side 0
+    set d_net [[$inst findITerm D] getNet]
+    if {$d_net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$d_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set name [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $name]} {
+            set from_other_side 1
+        } elseif {[string match sg13g2_sdf* $name] && [clock_root $driver] ne $root} {
+            set from_other_side 1
+        }
+    }
+    if {!$from_other_side} {
+        return 0
+    }
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$load getMaster] getName]]
+            && [clock_root $load] eq $root} {
+            return 1
         }
     }
     return 0
@@ -322,36 +443,41 @@ dict for {clock count} $target_chains {
         set ok [expr {$bterm ne "NULL" && [$bterm getNet] ne "NULL"}]
         set net [expr {$ok ? [$bterm getNet] : "NULL"}]
         set last ""
+        set blocks 0
         while {$ok} {
             set loads [scan_loads $net]
-            if {[llength $loads] != 1} {
+            if {[llength $loads] == 1} {
+                set last [lindex $loads 0]
+                incr length
+                set root [clock_root $last]
+                if {$root ni $clocks} {
+                    lappend clocks $root
+                }
+                set net [[$last findITerm Q] getNet]
+                if {$net eq "NULL" || $length > 100000} {
+                    set ok 0
+                }
+                continue
+            }
+            # at the top the chain goes on through each partition's own chain
+            set block_pin [block_input $net "scan_in\[$chain_index\]"]
+            if {$block_pin eq "" || $blocks > 8} {
                 break
             }
-            set last [lindex $loads 0]
-            incr length
-            set root [clock_root $last]
-            if {$root ni $clocks} {
-                lappend clocks $root
-            }
-            set net [[$last findITerm Q] getNet]
-            if {$net eq "NULL" || $length > 100000} {
+            incr blocks
+            set net [[[$block_pin getInst] findITerm "scan_out\[$chain_index\]"] getNet]
+            if {$net eq "NULL"} {
                 set ok 0
             }
         }
-        set ends [expr {$ok && [reaches_port $net "scan_out\[$chain_index\]"]}]
+        set wanted_blocks [expr {$level eq "top" ? 4 : 0}]
+        set ends [expr {$ok && $blocks == $wanted_blocks && [reaches_port $net "scan_out\[$chain_index\]"]}]
         set first_stage 0
         if {$last ne ""} {
-            set d_net [[$last findITerm D] getNet]
-            if {$d_net ne "NULL"} {
-                foreach iterm [$d_net getITerms] {
-                    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                        set first_stage 1
-                    }
-                }
-            }
+            set first_stage [is_first_stage $last]
         }
         rule "scan_chain_$chain_index" [expr {$ends && $length > 0 && $clocks eq [list $clock] && !$first_stage}] \
-            "$length flops from scan_in\[$chain_index\] to scan_out\[$chain_index\] on [join $clocks {, }], expected $clock[expr {$first_stage ? {, ends on a synchronizer} : {}}]"
+            "$length flops and $blocks partitions from scan_in\[$chain_index\] to scan_out\[$chain_index\] on [join $clocks {, }], expected $clock[expr {$first_stage ? {, ends on a synchronizer} : {}}]"
         incr chained $length
         incr chain_index
     }

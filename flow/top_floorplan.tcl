@@ -1,0 +1,210 @@
+# Top floorplan: partitions in a row along the north side, the band below
+source flow/load.tcl
+
+set site_width 0.48
+set row_height 3.78
+
+# Partitions
+# The gap is the least from 40 um on that starts each partition a whole
+# strap pitch after the one before, so the feed straps meet every
+# partition's supply pins at the same places.
+set parts [instances_of sos_part]
+if {[llength $parts] != 4} {
+    error "expected four sos_part, found [llength $parts]"
+}
+foreach inst $parts {
+    if {![regexp {u_part([0-3])} [$inst getName] -> index]} {
+        error "partition [$inst getName] has no u_part index"
+    }
+    set part($index) $inst
+}
+set part_master [$part(0) getMaster]
+set part_width [expr {double([$part_master getWidth]) / $dbu}]
+set part_height [expr {double([$part_master getHeight]) / $dbu}]
+set gap [expr {ceil(($part_width + $least_gap) / $strap_pitch) * $strap_pitch - $part_width}]
+if {$gap > $most_gap} {
+    error [format "partitions %.2f um wide need a gap of %.2f um to keep the strap pitch" $part_width $gap]
+}
+
+# Die
+# Width from the row of partitions. Height for 3:1, or more where the band
+# below the partitions cannot hold the top's own cells and SRAMs.
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq $sram_master} {
+        set sram_area [expr {$sram_area + $area}]
+    } elseif {![$master isBlock]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_width [expr {ceil((4 * $part_width + 3 * $gap) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set band_needed [expr {($cell_area / $band_utilization + $sram_area) / $core_width}]
+set core_height [expr {$die_width / $target_ratio - 2 * $margin_y}]
+if {$core_height < $part_height + $band_needed} {
+    set core_height [expr {$part_height + $band_needed}]
+}
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+if {$die_width / $die_height < $least_ratio} {
+    error [format "the band needs %.1f um, which makes the die %.2f to 1" $band_needed [expr {$die_width / $die_height}]]
+}
+set band_height [expr {$core_height - $part_height}]
+puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, partitions %.2f x %.2f um %.2f um apart, die %.2f x %.2f um (%.2f to 1), band %.1f um" \
+    $cell_area $sram_area $part_width $part_height $gap $die_width $die_height [expr {$die_width / $die_height}] $band_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set core_lx $margin_x
+set core_ly $margin_y
+set core_ux [expr {$margin_x + $core_width}]
+set core_uy [expr {$margin_y + $core_height}]
+set part_y [expr {$core_uy - $part_height}]
+foreach index {0 1 2 3} {
+    set part_x($index) [expr {$core_lx + $index * ($part_width + $gap)}]
+    place_macro -macro_name [$part($index) getName] -location [list $part_x($index) $part_y] -orientation R0 -exact
+    $part($index) setPlacementStatus FIRM
+}
+
+# The top's cells stay in the band: the partition row is blocked whole
+odb::dbBlockage_create $block [micron 0] [micron [expr {$part_y - [lindex $macro_halo 1]}]] \
+    [micron $die_width] [micron $die_height]
+
+# SRAMs of the band
+# Both stand on the south edge at the middle of the band, near the fit
+# engine, mirrored so that their pins face the logic above them.
+set srams [instances_of $sram_master]
+foreach inst $srams {
+    if {[regexp {u_mem_fit} [$inst getName]]} {
+        set fit $inst
+    } elseif {[regexp {u_mem_res} [$inst getName]]} {
+        set res $inst
+    }
+}
+set sram_width [expr {double([[$fit getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[$fit getMaster] getHeight]) / $dbu}]
+set middle [expr {$die_width / 2}]
+set fit_x [expr {floor(($middle - $sram_gap / 2 - $sram_width) / $site_width) * $site_width}]
+set res_x [expr {ceil(($middle + $sram_gap / 2) / $site_width) * $site_width}]
+place_macro -macro_name [$fit getName] -location [list $fit_x $core_ly] -orientation MX -exact
+place_macro -macro_name [$res getName] -location [list $res_x $core_ly] -orientation MX -exact
+foreach inst [list $fit $res] {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - [micron [lindex $macro_halo 0]]}] [expr {[$box yMin] - [micron [lindex $macro_halo 1]]}] \
+        [expr {[$box xMax] + [micron [lindex $macro_halo 0]]}] [expr {[$box yMax] + [micron [lindex $macro_halo 1]]}]
+}
+
+cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# No rows between the partitions, where nothing is placed
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > [micron [expr {$part_y - [lindex $macro_halo 1]}]]} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# Pins
+proc spread_pins {ports side low high} {
+    set count [llength $ports]
+    set step [expr {($high - $low) / max(1, $count - 1)}]
+    set index 0
+    foreach port $ports {
+        set position [expr {$low + $index * $step}]
+        place_side_pin $port $side $position
+        incr index
+    }
+}
+proc place_side_pin {port side position} {
+    switch $side {
+        north { set layer $::pin_layer_vertical; set location [list $position $::die_height] }
+        south { set layer $::pin_layer_vertical; set location [list $position 0] }
+        west  { set layer $::pin_layer_horizontal; set location [list 0 $position] }
+    }
+    place_pin -pin_name [get_full_name $port] -layer $layer -location $location -force_to_die_boundary
+}
+proc ports_in_order {patterns} {
+    set ports {}
+    foreach pattern $patterns {
+        set names {}
+        foreach port [get_ports $pattern] {
+            lappend names [get_full_name $port]
+        }
+        foreach name [lsort -dictionary $names] {
+            lappend ports [get_ports $name]
+        }
+    }
+    return $ports
+}
+
+# Each sample stream stands right above the partition's own pin of that bit
+set placed 0
+foreach index {0 1 2 3} {
+    foreach mterm [$part_master getMTerms] {
+        set name [$mterm getName]
+        if {![regexp {^smp_(.*)$} $name -> field]} {
+            continue
+        }
+        set box [$mterm getBBox]
+        set x [expr {$part_x($index) + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        place_side_pin [get_ports smp${index}_$field] north $x
+        incr placed
+    }
+}
+
+# The core clock and reset enter the west edge at the middle of the band
+set band_middle [expr {$core_ly + $band_height / 2}]
+place_side_pin [get_ports clk] west $band_middle
+place_side_pin [get_ports rst_n] west [expr {$band_middle - 10}]
+incr placed 2
+
+# The result stream leaves below the result SRAM, ring and scan west of it
+set south_ports [ports_in_order {ring_clk ring_rst_n ring_in ring_out ring_shift ring_update scan_en test_mode scan_in[*] scan_out[*]}]
+spread_pins $south_ports south 40 [expr {$fit_x - 40}]
+set result_ports [ports_in_order {res_valid res_ready res_data[*]}]
+spread_pins $result_ports south $res_x [expr {$res_x + $sram_width}]
+incr placed [expr {[llength $south_ports] + [llength $result_ports]}]
+if {$placed != [llength [get_ports *]]} {
+    error "placed $placed pins of [llength [get_ports *]] ports"
+}
+
+# Clock root gates
+# The gates that the clock port drives stand in a column by the clk pin, so
+# the ungated tree is only the stub from the pin.
+set gate_x [expr {$core_lx + 2 * $site_width}]
+set gate_y [expr {$core_ly + floor(($band_middle - $core_ly) / $row_height) * $row_height}]
+set roots 0
+foreach inst [instances_of sg13g2_slgcp_1] {
+    set net [[$inst findITerm CLK] getNet]
+    if {[llength [$net getBTerms]] == 0} {
+        continue
+    }
+    set y [micron [expr {$gate_y + ($roots - 2) * $row_height}]]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y && [[$row getBBox] xMin] <= [micron $gate_x]} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation [micron $gate_x] $y
+    $inst setPlacementStatus FIRM
+    incr roots
+}
+puts "FLOORPLAN $roots clock root gates by the clk pin"
+
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+report_stage floorplan
+write_stage

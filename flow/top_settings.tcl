@@ -1,0 +1,45 @@
+# Top sos_top
+set top sos_top
+set block_masters {RM_IHPSG13_1P_256x64_c2_bm_bist sos_part}
+set ocv_derate 0.05
+
+# floorplan
+set target_ratio 3.0
+set least_ratio 2.8
+set least_gap 40.0
+set most_gap 60.0
+set margin_x 7.68
+set margin_y 7.56
+set band_utilization 0.45
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_gap 20.16
+set macro_halo {10.0 3.78}
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# power grid
+set rail_width 0.44
+set strap_pitch 60.0
+set strap_width 4.0
+set band_sram_strap_width 4.0
+set band_sram_strap_spacing 4.0
+set band_sram_strap_pitch 30.0
+set band_sram_strap_offset 10.0
+set feed_taps 5
+set feed_spine_height 12.0
+set feed_spine_gap 20.0
+set feed_tap_width 20.0
+set feed_north {VDD VSS VDD VSS VDD}
+set feed_south {VSS VDD VSS VDD VSS}
+
+# placement
+set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+set place_density 0.60
+set pin_register_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
+set setup_margin 0.0
+
+# scan
+set scan_chains {clk 4 ring_clk 1}
+set scan_stripe_height 30.0
