@@ -21,12 +21,23 @@
     "rtl/part/part_settings.sv",
     "rtl/part/part_window_seq.sv",
     "rtl/part/sos_part.sv",
+    "rtl/top/fp_add.sv",
+    "rtl/top/fp_mul.sv",
+    "rtl/top/fp_recip.sv",
+    "rtl/top/fp_serial.sv",
+    "rtl/top/fp_square.sv",
     "rtl/top/sos_top.sv",
     "rtl/top/top_core_settings.sv",
+    "rtl/top/top_datapath.sv",
+    "rtl/top/top_fit.sv",
+    "rtl/top/top_fit_seq.sv",
     "rtl/top/top_freeze_core.sv",
     "rtl/top/top_freeze_ring.sv",
+    "rtl/top/top_profile.sv",
+    "rtl/top/top_results.sv",
     "rtl/top/top_ring.sv",
     "rtl/top/top_seq.sv",
+    "rtl/top/top_speed.sv",
     "rtl/top/top_status.sv"
   ],
   "inc": [],

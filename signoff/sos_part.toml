@@ -4,8 +4,8 @@ design = "designs/sos_part.json"
 
 [files]
 synth = "build/flow/sos_part/synth/sos_part.v"
-def = "build/flow/sos_part/final/sos_part.def"
-gds = "build/flow/sos_part/final/sos_part.gds"
+def = "build/flow/sos_part/sos_part.def"
+gds = "build/flow/sos_part/sos_part.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,16 @@
 include = "signoff/sos_top.limits.toml"
 design = "designs/sos_top.json"
 
+# Partition views by corner; an early run may point them at the placed partition's view with -D.
+[vars]
+part_lib_slow = "build/flow/sos_part/sos_part.lib"
+part_lib_typical = "build/flow/sos_part/sos_part_typ.lib"
+part_lib_fast = "build/flow/sos_part/sos_part_fast.lib"
+
 [files]
 synth = "build/flow/sos_top/synth/sos_top.v"
-def = "build/flow/sos_top/final/sos_top.def"
-gds = "build/flow/sos_top/final/sos_top.gds"
+def = "build/flow/sos_top/sos_top.def"
+gds = "build/flow/sos_top/sos_top.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +29,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "sos_part"
-lef = "build/flow/sos_part/final/sos_part.lef"
-gds = "build/flow/sos_part/final/sos_part.gds"
-lib = { slow = "build/flow/sos_part/final/sos_part_slow.lib", typical = "build/flow/sos_part/final/sos_part_typ.lib", fast = "build/flow/sos_part/final/sos_part_fast.lib" }
+lef = "build/flow/sos_part/sos_part.lef"
+gds = "build/flow/sos_part/sos_part.gds"
+lib = { slow = "$part_lib_slow", typical = "$part_lib_typical", fast = "$part_lib_fast" }
 
 # Clocks and resets: the chip's clock generator and reset logic
 [[timing.port]]
@@ -35,6 +41,31 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = ["rst_n", "ring_rst_n"]
 driver = "sg13g2_buf_2"
+
+# In shift the functional ports keep their functional budgets against the tester's 40 ns clocks.
+[[timing.port]]
+name = ["smp0_*", "smp1_*", "smp2_*", "smp3_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["res_data*", "res_valid", "res_ready"]
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["ring_in", "ring_out", "ring_shift", "ring_update"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
 
 # Scan ports, with the ring's budget in shift and their south-edge neighbors' in func
 [[timing.port]]
@@ -104,21 +135,22 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
 # Supply taps on TopMetal2, five a rail, from the chip's core ring.
-# These points must match the floorplan script: a die of 6400 x 2200 um, taps at the centres of five
-# 1280 um strips, each on its comb's spine 5 um inside the north (y = 2195) or south (y = 5) edge.
+# These points must match the top's floorplan and power grid: a die of 6685.44 x 2230.2 um whose core
+# is cut into five strips of 1334.016 um, with each tap at its strip's middle on a 12 um spine along
+# the north edge (y = 2224.2) or the south edge (y = 6.0).
 # North edge VDD-VSS-VDD-VSS-VDD, south edge VSS-VDD-VSS-VDD-VSS.
 [power.sources]
 VDD = [
-    ["TopMetal2", 640.0, 2195.0],
-    ["TopMetal2", 3200.0, 2195.0],
-    ["TopMetal2", 5760.0, 2195.0],
-    ["TopMetal2", 1920.0, 5.0],
-    ["TopMetal2", 4480.0, 5.0],
+    ["TopMetal2", 674.688, 2224.2],
+    ["TopMetal2", 3342.72, 2224.2],
+    ["TopMetal2", 6010.752, 2224.2],
+    ["TopMetal2", 2008.704, 6.0],
+    ["TopMetal2", 4676.736, 6.0],
 ]
 VSS = [
-    ["TopMetal2", 1920.0, 2195.0],
-    ["TopMetal2", 4480.0, 2195.0],
-    ["TopMetal2", 640.0, 5.0],
-    ["TopMetal2", 3200.0, 5.0],
-    ["TopMetal2", 5760.0, 5.0],
+    ["TopMetal2", 2008.704, 2224.2],
+    ["TopMetal2", 4676.736, 2224.2],
+    ["TopMetal2", 674.688, 6.0],
+    ["TopMetal2", 3342.72, 6.0],
+    ["TopMetal2", 6010.752, 6.0],
 ]
