@@ -85,8 +85,8 @@ define flow_checks
 	$(LAYPNR) -threads $(THREADS) -exit flow/ci_checks.tcl 2>&1 | tee $(4)
 endef
 
-# $(call floorplan_check,LEVEL,DEF,LOG)
+# $(call floorplan_check,LEVEL,DEF,LOG,EXTRA_ENVIRONMENT)
 define floorplan_check
-	FLOW_LEVEL=$(1) FLOW_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_LEVEL=$(1) FLOW_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	$(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
 endef
