@@ -86,7 +86,7 @@ $(PART)/%.png: $(PART)/%.odb flow/picture.tcl
 .PHONY: synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
 synth-top: $(TOP)/synth/sos_top.v
 floorplan-top: $(TOP)/3_power_grid.odb $(TOP)/3_power_grid.png
-place-top: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png
+place-top: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png $(TOP)/floorplan_check.log
 synth-part: $(PART)/synth/sos_part.v
 floorplan-part: $(PART)/3_power_grid.odb $(PART)/3_power_grid.png
 place-part: $(PART)/6_detail_place.odb $(PART)/6_detail_place.png
@@ -100,6 +100,9 @@ $(PART)/ci_checks.log: $(PART)/5_scan_stitch.odb flow/ci_checks.tcl
 
 $(PART)/floorplan_check.log: $(PART)/5_scan_stitch.odb scripts/check_floorplan.tcl
 	$(call floorplan_check,part,$(PART)/5_scan_stitch.def,$@)
+
+$(TOP)/floorplan_check.log: $(TOP)/6_detail_place.odb scripts/check_floorplan.tcl
+	$(call floorplan_check,top,$(TOP)/6_detail_place.def,$@,$(TOP_VIEWS))
 
 .PHONY: floorplan-check-bad
 floorplan-check-bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad_part.def
