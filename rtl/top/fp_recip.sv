@@ -13,7 +13,7 @@ module fp_recip (
 
     logic [2:0]  round;
     logic        busy;
-    logic [23:0] divisor;
+    logic [22:0] divisor;
     logic [24:0] remainder;
     logic [22-BITS:0] quotient;
     logic        sign;
@@ -29,7 +29,7 @@ module fp_recip (
 
     // The first round works on the new operand, the five others on the held remainder. The
     // leading quotient bit is always 1 and is not kept.
-    assign divisor_use   = start ? {1'b1, x[22:0]} : divisor;
+    assign divisor_use   = start ? {1'b1, x[22:0]} : {1'b1, divisor};
     assign remainder_use = start ? 25'h0800000 : remainder;
 
     always_comb begin
@@ -61,7 +61,7 @@ module fp_recip (
 
     always_ff @(posedge clk) begin
         if (start) begin
-            divisor   <= divisor_use;
+            divisor   <= x[22:0];
             remainder <= partial[BITS];
             quotient  <= {{(20-BITS){1'b0}}, digits[BITS-2:0]};
             sign      <= x[31];

@@ -20,7 +20,7 @@ module fp_serial (
     logic [4:0]  count;
     logic [23:0] high;
     logic [23:0] low;
-    logic [23:0] operand;
+    logic [22:0] operand;
     logic [25:0] triple;
     logic [24:0] radicand;
     logic [24:0] remainder;
@@ -47,16 +47,16 @@ module fp_serial (
     always_comb begin
         case (low[1:0])
             2'd0: mul_addend = 26'd0;
-            2'd1: mul_addend = {2'b00, operand};
-            2'd2: mul_addend = {1'b0, operand, 1'b0};
+            2'd1: mul_addend = {3'b001, operand};
+            2'd2: mul_addend = {2'b01, operand, 1'b0};
             default: mul_addend = triple;
         endcase
     end
 
     assign mul_sum    = {2'b00, high} + mul_addend;
     assign div_twice  = {remainder, 1'b0};
-    assign div_fits   = div_twice >= {2'b00, operand};
-    assign div_rest   = 25'(div_twice - {2'b00, operand});
+    assign div_fits   = div_twice >= {3'b001, operand};
+    assign div_rest   = 25'(div_twice - {3'b001, operand});
     assign sqrt_in    = {remainder, radicand[24:23]};
     assign sqrt_trial = {1'b0, low, 2'b01};
     assign sqrt_fits  = sqrt_in >= sqrt_trial;
@@ -92,14 +92,14 @@ module fp_serial (
             special   <= a[22:0] == 23'd0;
             case (op)
                 OP_MUL: begin
-                    operand <= {1'b1, a[22:0]};
+                    operand <= a[22:0];
                     triple  <= {2'b01, a[22:0]} + {1'b1, a[22:0], 1'b0};
                     low     <= {1'b1, b[22:0]};
                     zero    <= a[30:23] == 8'd0 || b[30:23] == 8'd0;
                     exp_out <= $signed({2'b00, a[30:23]}) + $signed({2'b00, b[30:23]}) - 10'sd127;
                 end
                 OP_RECIP: begin
-                    operand <= {1'b1, a[22:0]};
+                    operand <= a[22:0];
                     low     <= 24'd0;
                     zero    <= a[30:23] == 8'd0;
                     exp_out <= (a[22:0] == 23'd0) ? 10'sd254 - $signed({2'b00, a[30:23]})

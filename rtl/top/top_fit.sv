@@ -22,8 +22,7 @@ module top_fit (
     input  logic             sw_cold,
     input  logic [1:0]       sw_ctx,
     input  logic [4:0]       sw_count,
-    input  logic [31:0]      load_c,
-    input  logic [31:0]      load_p22,
+    input  logic [9:0]       sw_centre,
     input  logic [31:0]      const_a0,
     input  logic [31:0]      const_p00,
     input  logic [31:0]      const_p11,
@@ -46,7 +45,8 @@ module top_fit (
     output logic [63:0]      store_data
 );
 
-    localparam logic [31:0] ONE = 32'h3F800000;
+    localparam logic [31:0] ONE        = 32'h3F800000;
+    localparam logic [7:0]  COLD_SCALE = 8'd51;
 
     // context state
     logic [31:0] p00 [4];
@@ -78,10 +78,12 @@ module top_fit (
     logic [31:0] rd_p22;
 
     logic [31:0] nm0_a;
+    logic [15:0] nm0_code;
     logic [19:0] nm0_b;
     logic [31:0] nm0_y;
     logic [31:0] nm1_a;
-    logic [19:0] nm1_b;
+    logic [8:0]  nm1_code;
+    logic [13:0] nm1_b;
     logic [31:0] nm1_y;
     logic [31:0] fm0_a;
     logic [31:0] fm0_b;
@@ -115,12 +117,15 @@ module top_fit (
 
     logic        load_mul;
     logic [31:0] load_k;
+    logic [30:0] load_c;
+    logic [18:0] sq_x;
     logic [31:0] element;
     logic        take_1;
     logic        take_2;
 
-    // itof of an integer below 2^13, as sign, exponent and the top 11 fraction bits
-    function automatic logic [19:0] small_float(input logic sign, input logic [12:0] n);
+    // Narrow operands are kept as {zero, lead, fraction}, the value being 1.fraction * 2^lead,
+    // so that no register bit is constant; the exponent is put back at the multiplier.
+    function automatic logic [15:0] small_code(input logic [12:0] n);
         logic [3:0]  lead;
         logic [10:0] fraction;
         lead = 4'd0;
@@ -130,10 +135,7 @@ module top_fit (
             end
         end
         fraction = 11'((n << (4'd12 - lead)) >> 1);
-        if (n == 13'd0) begin
-            return 20'd0;
-        end
-        return {sign, 8'd127 + {4'd0, lead}, fraction};
+        return {n == 13'd0, lead, fraction};
     endfunction
 
     // u = 2e - 63
@@ -144,14 +146,24 @@ module top_fit (
         return 6'd63 - {e[4:0], 1'b0};
     endfunction
 
-    function automatic logic [19:0] unit_u(input logic [5:0] e);
-        return small_float(!e[5], {7'd0, position(e)});
+    // U as {sign, lead, fraction}; |u| is never 0
+    function automatic logic [8:0] unit_u(input logic [5:0] e);
+        logic [5:0] n;
+        logic [2:0] lead;
+        n = position(e);
+        lead = 3'd0;
+        for (int i = 0; i < 6; i++) begin
+            if (n[i]) begin
+                lead = 3'(i);
+            end
+        end
+        return {!e[5], lead, 5'(n << (3'd5 - lead))};
     endfunction
 
-    function automatic logic [19:0] unit_u2(input logic [5:0] e);
+    function automatic logic [15:0] unit_u2(input logic [5:0] e);
         logic [11:0] square;
         square = position(e) * position(e);
-        return small_float(1'b0, {1'b0, square});
+        return small_code({1'b0, square});
     endfunction
 
     assign c0 = slot;
@@ -181,17 +193,20 @@ module top_fit (
     // narrow operands, registered a cycle ahead
     always_ff @(posedge clk) begin
         case (phase)
-            3'd3: nm0_b <= unit_u2(step_num[c1]);
-            3'd4: nm0_b <= small_float(1'b0, elem_w[c1]);
-            3'd6: nm0_b <= small_float(1'b0, elem_w[c2]);
-            default: nm0_b <= unit_u2(step_num[c0]);
+            3'd3: nm0_code <= unit_u2(step_num[c1]);
+            3'd4: nm0_code <= small_code(elem_w[c1]);
+            3'd6: nm0_code <= small_code(elem_w[c2]);
+            default: nm0_code <= unit_u2(step_num[c0]);
         endcase
         if (phase == 3'd3) begin
-            nm1_b <= unit_u(step_num[c1]);
+            nm1_code <= unit_u(step_num[c1]);
         end else begin
-            nm1_b <= unit_u(step_num[c0]);
+            nm1_code <= unit_u(step_num[c0]);
         end
     end
+
+    assign nm0_b = {1'b0, nm0_code[15] ? 8'd0 : 8'd127 + {4'd0, nm0_code[14:11]}, nm0_code[10:0]};
+    assign nm1_b = {nm1_code[8], 8'd127 + {5'd0, nm1_code[7:5]}, nm1_code[4:0]};
 
     // wide operands of the narrow multipliers
     always_comb begin
@@ -213,7 +228,7 @@ module top_fit (
     end
 
     fp_mul #(.NARROW(12), .STAGES(1)) u_nm0 (.clk(clk), .a(nm0_a), .b(nm0_b), .y(nm0_y));
-    fp_mul #(.NARROW(12), .STAGES(1)) u_nm1 (.clk(clk), .a(nm1_a), .b(nm1_b), .y(nm1_y));
+    fp_mul #(.NARROW(6), .STAGES(1)) u_nm1 (.clk(clk), .a(nm1_a), .b(nm1_b), .y(nm1_y));
 
     // adder 0: v0, s, h and d
     always_comb begin
@@ -311,7 +326,8 @@ module top_fit (
 
     // full multipliers: gains, covariance and state products
     // In a load turn the covariance products become P * -2^-m, which the adders turn into the
-    // widening P + fscale(P, -m), or zero for a cold window.
+    // widening P + fscale(P, -m). A cold window's products are zero but the last, C * -C 2^-51,
+    // which makes its P22 = fscale(fmul(C, C), -51) from a cleared register.
     assign load_mul = sw_load && (sw_count == 5'd24 || sw_count == 5'd25 || sw_count == 5'd26);
     assign load_k   = sw_cold ? 32'd0 : {1'b1, 8'd127 - {4'd0, set_fit_mem}, 23'd0};
 
@@ -365,15 +381,31 @@ module top_fit (
             fm0_b = load_k;
             fm1_a = fm_rdata_q[63:32];
             fm1_b = load_k;
+            if (sw_cold && sw_count == 5'd26) begin
+                fm1_a = {1'b0, load_c};
+                fm1_b = {1'b1, load_c[30:23] - COLD_SCALE, load_c[22:0]};
+            end
         end
     end
 
     fp_mul #(.NARROW(24), .STAGES(2)) u_fm0 (.clk(clk), .a(fm0_a), .b(fm0_b), .y(fm0_y));
     fp_mul #(.NARROW(24), .STAGES(2)) u_fm1 (.clk(clk), .a(fm1_a), .b(fm1_b), .y(fm1_y));
 
-    // reciprocal of d and square of t
+    // reciprocal of d and square of t; a cold load squares Tc = 128 c_w for its C
     fp_recip u_rc (.clk(clk), .rst_n(rst_n), .start(phase == 3'd1), .x(ad0_y), .y(rc_y));
-    fp_square #(.WIDTH(19)) u_sq (.clk(clk), .x(elem_t[c2]), .y(sq_y));
+
+    always_ff @(posedge clk) begin
+        if (sw_load && sw_count == 5'd18) begin
+            sq_x <= {2'd0, sw_centre, 7'd0};
+        end else begin
+            sq_x <= elem_t[c2];
+        end
+        if (sw_load && sw_count == 5'd21) begin
+            load_c <= sq_y[30:0];
+        end
+    end
+
+    fp_square #(.WIDTH(19)) u_sq (.clk(clk), .x(sq_x), .y(sq_y));
 
     // hold registers, each rewritten by the next context seven cycles later
     always_ff @(posedge clk) begin
@@ -445,7 +477,7 @@ module top_fit (
                     fb[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
                 end
                 5'd23: begin
-                    fc[sw_ctx] <= sw_cold ? load_c : fm_rdata_q[31:0];
+                    fc[sw_ctx] <= sw_cold ? {1'b0, load_c} : fm_rdata_q[31:0];
                     fj[sw_ctx] <= 32'd0;
                 end
                 5'd24: begin
@@ -458,7 +490,7 @@ module top_fit (
                 end
                 5'd26: begin
                     p12[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[31:0];
-                    p22[sw_ctx] <= sw_cold ? load_p22 : fm_rdata_q[63:32];
+                    p22[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
                 end
                 default: begin
                 end

@@ -16,8 +16,7 @@ module top_fit_seq (
     input  logic [17:0]        win_wsum,
     input  logic [19:0]        win_anchor,
     input  logic [2:0]         win_seq,
-    input  logic [31:0]        win_c,
-    input  logic [31:0]        win_p22,
+    input  logic [9:0]         win_centre,
     output logic               win_take,
 
     input  logic               const_ok,
@@ -37,8 +36,7 @@ module top_fit_seq (
     output logic               sw_cold,
     output logic [1:0]         sw_ctx,
     output logic [4:0]         sw_count,
-    output logic [31:0]        load_c,
-    output logic [31:0]        load_p22,
+    output logic [9:0]         sw_centre,
 
     // end-of-window unit
     input  logic               end_ready,
@@ -87,6 +85,7 @@ module top_fit_seq (
     logic               do_step;
     logic               do_store;
     logic               do_load;
+    logic               win_warm;
     logic [7:0]         old_base;
     logic [7:0]         new_base;
 
@@ -110,7 +109,8 @@ module top_fit_seq (
     assign sw_free  = !sw_busy || sw_count == 5'd27;
     assign do_step  = live[next] && step_num[next] != 6'd63;
     assign do_store = finished && sw_free && end_ready && ctx_seq[next] == hand_next;
-    assign do_load  = win_ready && sw_free && (warm[win_index] || const_ok) && (!live[next] || do_store);
+    assign win_warm = win_index < 6'd48 && warm[win_index];
+    assign do_load  = win_ready && sw_free && (win_warm || const_ok) && (!live[next] || do_store);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -207,9 +207,8 @@ module top_fit_seq (
             sw_few   <= few[next];
             sw_old   <= ctx_index[next];
             sw_new   <= win_index;
-            sw_cold  <= !warm[win_index];
-            load_c   <= win_c;
-            load_p22 <= win_p22;
+            sw_cold   <= !win_warm;
+            sw_centre <= win_centre;
         end
     end
 
