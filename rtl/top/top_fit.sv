@@ -69,6 +69,14 @@ module top_fit (
     logic [1:0]  c1;
     logic [1:0]  c2;
     logic [1:0]  c3;
+    logic [2:0]  phase_next;
+    logic [1:0]  slot_next;
+    logic [6:0]  hot;
+    logic [1:0]  sel_p00;
+    logic [1:0]  sel_p02;
+    logic [1:0]  sel_ab;
+    logic [1:0]  sel_c;
+    logic [1:0]  sel_j;
 
     logic [31:0] rd_p00;
     logic [31:0] rd_p01;
@@ -116,6 +124,7 @@ module top_fit (
     logic [31:0] hold_e2;
 
     logic        load_mul;
+    logic        load_p22;
     logic [31:0] load_k;
     logic [30:0] load_c;
     logic [18:0] sq_x;
@@ -171,34 +180,53 @@ module top_fit (
     assign c2 = slot - 2'd2;
     assign c3 = slot - 2'd3;
 
+    // One-hot phase and the read ports' contexts, registered a cycle ahead for the operand muxes
+    assign phase_next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+    assign slot_next  = (phase == 3'd6) ? slot + 2'd1 : slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hot     <= 7'd1;
+            sel_p00 <= 2'd0;
+            sel_p02 <= 2'd0;
+            sel_ab  <= 2'd0;
+            sel_c   <= 2'd2;
+            sel_j   <= 2'd0;
+        end else begin
+            hot     <= 7'd1 << phase_next;
+            sel_p00 <= (phase_next == 3'd5) ? slot_next - 2'd3 : slot_next;
+            sel_p02 <= (phase_next == 3'd6) ? slot_next - 2'd3 : slot_next;
+            sel_ab  <= (phase_next == 3'd4) ? slot_next - 2'd1 : slot_next;
+            sel_j   <= (phase_next == 3'd1) ? slot_next - 2'd1 : slot_next;
+            case (phase_next)
+                3'd0: sel_c <= slot_next - 2'd2;
+                3'd1: sel_c <= slot_next - 2'd1;
+                default: sel_c <= slot_next;
+            endcase
+        end
+    end
+
     // read ports, each serving one context a cycle
-    assign rd_p00 = p00[(phase == 3'd5) ? c3 : c0];
-    assign rd_p01 = p01[(phase == 3'd5) ? c3 : c0];
-    assign rd_p02 = p02[(phase == 3'd6) ? c3 : c0];
-    assign rd_p11 = p11[(phase == 3'd6) ? c3 : c0];
+    assign rd_p00 = p00[sel_p00];
+    assign rd_p01 = p01[sel_p00];
+    assign rd_p02 = p02[sel_p02];
+    assign rd_p11 = p11[sel_p02];
     assign rd_p12 = p12[c0];
     assign rd_p22 = p22[c0];
-    assign rd_a   = fa[(phase == 3'd4) ? c1 : c0];
-    assign rd_b   = fb[(phase == 3'd4) ? c1 : c0];
-    assign rd_j   = fj[(phase == 3'd1) ? c1 : c0];
-
-    always_comb begin
-        case (phase)
-            3'd0: rd_c = fc[c2];
-            3'd1: rd_c = fc[c1];
-            default: rd_c = fc[c0];
-        endcase
-    end
+    assign rd_a   = fa[sel_ab];
+    assign rd_b   = fb[sel_ab];
+    assign rd_c   = fc[sel_c];
+    assign rd_j   = fj[sel_j];
 
     // narrow operands, registered a cycle ahead
     always_ff @(posedge clk) begin
-        case (phase)
-            3'd3: nm0_code <= unit_u2(step_num[c1]);
-            3'd4: nm0_code <= small_code(elem_w[c1]);
-            3'd6: nm0_code <= small_code(elem_w[c2]);
+        unique case (1'b1)
+            hot[3]: nm0_code <= unit_u2(step_num[c1]);
+            hot[4]: nm0_code <= small_code(elem_w[c1]);
+            hot[6]: nm0_code <= small_code(elem_w[c2]);
             default: nm0_code <= unit_u2(step_num[c0]);
         endcase
-        if (phase == 3'd3) begin
+        if (hot[3]) begin
             nm1_code <= unit_u(step_num[c1]);
         end else begin
             nm1_code <= unit_u(step_num[c0]);
@@ -210,19 +238,19 @@ module top_fit (
 
     // wide operands of the narrow multipliers
     always_comb begin
-        case (phase)
-            3'd0: nm0_a = rc_y;
-            3'd1: nm0_a = rd_p00;
-            3'd2: nm0_a = rd_p01;
-            3'd3: nm0_a = rd_p02;
-            3'd4: nm0_a = rd_a;
+        unique case (1'b1)
+            hot[0]: nm0_a = rc_y;
+            hot[1]: nm0_a = rd_p00;
+            hot[2]: nm0_a = rd_p01;
+            hot[3]: nm0_a = rd_p02;
+            hot[4]: nm0_a = rd_a;
             default: nm0_a = ad0_y;
         endcase
-        case (phase)
-            3'd0: nm1_a = ad1_y;
-            3'd1: nm1_a = rd_p01;
-            3'd2: nm1_a = rd_p11;
-            3'd3: nm1_a = rd_p12;
+        unique case (1'b1)
+            hot[0]: nm1_a = ad1_y;
+            hot[1]: nm1_a = rd_p01;
+            hot[2]: nm1_a = rd_p11;
+            hot[3]: nm1_a = rd_p12;
             default: nm1_a = rd_b;
         endcase
     end
@@ -232,24 +260,24 @@ module top_fit (
 
     // adder 0: v0, s, h and d
     always_comb begin
-        case (phase)
-            3'd0: begin
+        unique case (1'b1)
+            hot[0]: begin
                 ad0_a = ad0_y;
                 ad0_b = rd_c;
             end
-            3'd1: begin
+            hot[1]: begin
                 ad0_a = hold_ms0;
                 ad0_b = nm1_y;
             end
-            3'd3: begin
+            hot[3]: begin
                 ad0_a = ad0_y;
                 ad0_b = v2[c1];
             end
-            3'd4: begin
+            hot[4]: begin
                 ad0_a = ad0_y;
                 ad0_b = rd_p02;
             end
-            3'd6: begin
+            hot[6]: begin
                 ad0_a = ONE;
                 ad0_b = nm0_y;
             end
@@ -262,20 +290,20 @@ module top_fit (
 
     // adder 1: v1, v2, err and the end-of-window unit's sums
     always_comb begin
-        case (phase)
-            3'd0: begin
+        unique case (1'b1)
+            hot[0]: begin
                 ad1_a = sq_y;
                 ad1_b = {!hold_h[31], hold_h[30:0]};
             end
-            3'd5: begin
+            hot[5]: begin
                 ad1_a = ad1_y;
                 ad1_b = rd_p12;
             end
-            3'd6: begin
+            hot[6]: begin
                 ad1_a = ad1_y;
                 ad1_b = rd_p22;
             end
-            3'd3, 3'd4: begin
+            hot[3], hot[4]: begin
                 ad1_a = nm0_y;
                 ad1_b = nm1_y;
             end
@@ -288,20 +316,20 @@ module top_fit (
 
     // adders 2 and 3: state updates, differences on the covariance
     always_comb begin
-        case (phase)
-            3'd5: begin
+        unique case (1'b1)
+            hot[5]: begin
                 ad2_a = rd_p00;
                 ad3_a = rd_p01;
             end
-            3'd6: begin
+            hot[6]: begin
                 ad2_a = rd_p02;
                 ad3_a = rd_p11;
             end
-            3'd0: begin
+            hot[0]: begin
                 ad2_a = rd_p12;
                 ad3_a = rd_p22;
             end
-            3'd1: begin
+            hot[1]: begin
                 ad2_a = rd_a;
                 ad3_a = rd_b;
             end
@@ -310,7 +338,7 @@ module top_fit (
                 ad3_a = rd_j;
             end
         endcase
-        if (phase == 3'd5 || phase == 3'd6 || phase == 3'd0) begin
+        if (hot[5] || hot[6] || hot[0]) begin
             ad2_b = {!fm0_y[31], fm0_y[30:0]};
             ad3_b = {!fm1_y[31], fm1_y[30:0]};
         end else begin
@@ -328,42 +356,51 @@ module top_fit (
     // In a load turn the covariance products become P * -2^-m, which the adders turn into the
     // widening P + fscale(P, -m). A cold window's products are zero but the last, C * -C 2^-51,
     // which makes its P22 = fscale(fmul(C, C), -51) from a cleared register.
-    assign load_mul = sw_load && (sw_count == 5'd24 || sw_count == 5'd25 || sw_count == 5'd26);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_mul <= 1'b0;
+            load_p22 <= 1'b0;
+        end else begin
+            load_mul <= sw_load && (sw_count == 5'd23 || sw_count == 5'd24 || sw_count == 5'd25);
+            load_p22 <= sw_load && sw_cold && sw_count == 5'd25;
+        end
+    end
+
     assign load_k   = sw_cold ? 32'd0 : {1'b1, 8'd127 - {4'd0, set_fit_mem}, 23'd0};
 
     always_comb begin
-        case (phase)
-            3'd0: begin
+        unique case (1'b1)
+            hot[0]: begin
                 fm0_a = hold_k2;
                 fm0_b = hold_err;
                 fm1_a = hold_g;
                 fm1_b = hold_e2;
             end
-            3'd1: begin
+            hot[1]: begin
                 fm0_a = v0[c3];
                 fm0_b = nm0_y;
                 fm1_a = v1[c3];
                 fm1_b = nm0_y;
             end
-            3'd2: begin
+            hot[2]: begin
                 fm0_a = v2[c3];
                 fm0_b = hold_g;
                 fm1_a = ad1_y;
                 fm1_b = ad1_y;
             end
-            3'd3: begin
+            hot[3]: begin
                 fm0_a = fm0_y;
                 fm0_b = v0[c3];
                 fm1_a = fm0_y;
                 fm1_b = v1[c3];
             end
-            3'd4: begin
+            hot[4]: begin
                 fm0_a = hold_k0;
                 fm0_b = v2[c3];
                 fm1_a = hold_k1;
                 fm1_b = v1[c3];
             end
-            3'd5: begin
+            hot[5]: begin
                 fm0_a = hold_k1;
                 fm0_b = v2[c3];
                 fm1_a = hold_k2;
@@ -381,7 +418,7 @@ module top_fit (
             fm0_b = load_k;
             fm1_a = fm_rdata_q[63:32];
             fm1_b = load_k;
-            if (sw_cold && sw_count == 5'd26) begin
+            if (load_p22) begin
                 fm1_a = {1'b0, load_c};
                 fm1_b = {1'b1, load_c[30:23] - COLD_SCALE, load_c[22:0]};
             end
@@ -392,7 +429,7 @@ module top_fit (
     fp_mul #(.NARROW(24), .STAGES(2)) u_fm1 (.clk(clk), .a(fm1_a), .b(fm1_b), .y(fm1_y));
 
     // reciprocal of d and square of t; a cold load squares Tc = 128 c_w for its C
-    fp_recip u_rc (.clk(clk), .rst_n(rst_n), .start(phase == 3'd1), .x(ad0_y), .y(rc_y));
+    fp_recip u_rc (.clk(clk), .rst_n(rst_n), .start(hot[1]), .x(ad0_y), .y(rc_y));
 
     always_ff @(posedge clk) begin
         if (sw_load && sw_count == 5'd18) begin
@@ -409,18 +446,18 @@ module top_fit (
 
     // hold registers, each rewritten by the next context seven cycles later
     always_ff @(posedge clk) begin
-        case (phase)
-            3'd0: hold_ms0 <= nm0_y;
-            3'd1: hold_g   <= nm0_y;
-            3'd2: begin
+        unique case (1'b1)
+            hot[0]: hold_ms0 <= nm0_y;
+            hot[1]: hold_g   <= nm0_y;
+            hot[2]: begin
                 hold_h   <= ad0_y;
                 hold_err <= ad1_y;
             end
-            3'd3: begin
+            hot[3]: begin
                 hold_k0 <= fm0_y;
                 hold_k1 <= fm1_y;
             end
-            3'd4: begin
+            hot[4]: begin
                 hold_k2 <= fm0_y;
                 hold_e2 <= fm1_y;
             end
@@ -433,11 +470,11 @@ module top_fit (
     assign element = step_num[c0][0] ? rm_rdata_q[63:32] : rm_rdata_q[31:0];
 
     always_ff @(posedge clk) begin
-        case (phase)
-            3'd6: v0[c0] <= ad0_y;
-            3'd0: v1[c1] <= ad1_y;
-            3'd1: v2[c1] <= ad1_y;
-            3'd3: begin
+        unique case (1'b1)
+            hot[6]: v0[c0] <= ad0_y;
+            hot[0]: v1[c1] <= ad1_y;
+            hot[1]: v2[c1] <= ad1_y;
+            hot[3]: begin
                 if (step[c0]) begin
                     elem_w[c0] <= few[c0] ? 13'd0 : element[31:19];
                     elem_t[c0] <= 19'({element[18], element[18:0]} + anchor[c0]);
@@ -450,23 +487,23 @@ module top_fit (
 
     // state writes of the step and the widening, and the load of a new window
     always_ff @(posedge clk) begin
-        if (phase == 3'd0 && (prev_step[c0] || prev_load[c0])) begin
+        if (hot[0] && (prev_step[c0] || prev_load[c0])) begin
             p00[c0] <= ad2_y;
             p01[c0] <= ad3_y;
         end
-        if (phase == 3'd1 && (prev_step[c0] || prev_load[c0])) begin
+        if (hot[1] && (prev_step[c0] || prev_load[c0])) begin
             p02[c0] <= ad2_y;
             p11[c0] <= ad3_y;
         end
-        if (phase == 3'd2 && (prev_step[c0] || prev_load[c0])) begin
+        if (hot[2] && (prev_step[c0] || prev_load[c0])) begin
             p12[c0] <= ad2_y;
             p22[c0] <= ad3_y;
         end
-        if (phase == 3'd3 && prev_step[c0]) begin
+        if (hot[3] && prev_step[c0]) begin
             fa[c0] <= ad2_y;
             fb[c0] <= ad3_y;
         end
-        if (phase == 3'd4 && prev_step[c0]) begin
+        if (hot[4] && prev_step[c0]) begin
             fc[c0] <= ad2_y;
             fj[c0] <= ad3_y;
         end
@@ -500,17 +537,17 @@ module top_fit (
 
     // stored words, read one cycle before each fit memory write
     always_comb begin
-        case (phase)
-            3'd1: store_data = {32'd0, rd_c};
-            3'd3: store_data = {rd_p01, rd_p00};
-            3'd4: store_data = {rd_p22, rd_p12};
-            3'd5: store_data = {rd_p11, rd_p02};
+        unique case (1'b1)
+            hot[1]: store_data = {32'd0, rd_c};
+            hot[3]: store_data = {rd_p01, rd_p00};
+            hot[4]: store_data = {rd_p22, rd_p12};
+            hot[5]: store_data = {rd_p11, rd_p02};
             default: store_data = {rd_b, rd_a};
         endcase
     end
 
     // spare adder slot: phase 1 of adder 1, result two cycles later
-    assign add_take = phase == 3'd1 && add_req;
+    assign add_take = hot[1] && add_req;
     assign add_done = take_2;
     assign add_y    = ad1_y;
 
