@@ -35,11 +35,6 @@ set_case_analysis $test_level [get_ports test_mode]
 
 # Drivers and loads
 # A timing-view run sets SDC_FOR_VIEWS=1, because the model would otherwise carry the port driver in every arc.
-set core_inputs [get_ports {smp_data* smp_valid nbr_in* ctl_arm ctl_load ctl_win_start ctl_win_index* lag_ready}]
-set core_outputs [get_ports {smp_ready nbr_out* ctl_captured ctl_win_done lag_data* lag_valid}]
-set ring_inputs [get_ports {ring_in ring_shift ring_update ring_freeze}]
-set ring_outputs [get_ports ring_out]
-set reset_inputs [get_ports {rst_n ring_rst_n}]
 if {!([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS) eq "1")} {
     set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
@@ -70,8 +65,8 @@ set_output_delay {*}$core_arrival -min 0.0 $control_outputs
 
 # Neighbor bus, west and east edges
 # nbr_out of one partition is captured by nbr_in of its western neighbor across a 40 to 60 um channel.
-# The two budgets must add up to the period less uncertainty, channel wire and the skew between the
-# two partitions' trees: 5.0 + 5.0 = 10.0 against 9.408 + 0.05 + 0.15, which leaves 0.4 ns.
+# The two budgets must cover the period less uncertainty, plus channel wire and the skew between the
+# two partitions' trees (see the hold margin below): 5.0 + 5.0 = 10.0 against 9.408 + 0.05 + 0.25.
 set_output_delay {*}$core_arrival -max 5.0 [get_ports nbr_out*]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports nbr_out*]
 set_input_delay {*}$core_arrival -max 5.0 [get_ports nbr_in*]
@@ -82,15 +77,16 @@ set_input_delay {*}$core_arrival -min -0.3 [get_ports nbr_in*]
 
 # Settings ring, south edge
 # The top budget is 16 ns of 40. ring_shift and ring_update reach us straight from the top's pins
-# through up to 6 mm of corridor, so we hand the top 22 ns and keep 17.7 ns. Between two partitions
-# this is 22 + 22 = 44 ns against 39.7 ns.
+# through up to 6 mm of corridor, so we hand the top 22 ns and keep 17.7 ns. From one partition's
+# ring_out to the next one's ring_in this gives 22 + 22 = 44 ns against 39.7 ns and the corridor.
+set ring_inputs [get_ports {ring_in ring_shift ring_update ring_freeze}]
 set_input_delay {*}$ring_arrival -max 22.0 $ring_inputs
 set_input_delay {*}$ring_arrival -min 0.0 [get_ports {ring_shift ring_update ring_freeze}]
 # Hold margin on ring_in. It comes from the last shift stage of the previous segment on another
 # ring_clk tree, and the top does not match ring_clk trunks as it does for clk.
 set_input_delay {*}$ring_arrival -min -0.5 [get_ports ring_in]
-set_output_delay {*}$ring_arrival -max 22.0 $ring_outputs
-set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
+set_output_delay {*}$ring_arrival -max 22.0 [get_ports ring_out]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
 
 # Scan chains
 # Chains 0 to 3 hold clk registers and chain 4 ring_clk registers. In func the chain ends still drive
@@ -118,6 +114,7 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[4]}]
 # rst_n and ring_rst_n assert asynchronously and are released by the reset_sync of their domain, so
 # we bound their delay to one functional core period and leave removal to the synchronizers.
 set crossing_bound 9.708
+set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -34,11 +34,6 @@ set_case_analysis $test_level [get_ports scan_en]
 set_case_analysis $test_level [get_ports test_mode]
 
 # Drivers and loads
-set stream_ports [get_ports {smp0_* smp1_* smp2_* smp3_*}]
-set result_ports [get_ports {res_data* res_valid res_ready}]
-set ring_inputs [get_ports {ring_in ring_shift ring_update}]
-set ring_outputs [get_ports ring_out]
-set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
@@ -60,10 +55,11 @@ set_output_delay {*}$core_arrival -max 3.9 [get_ports {res_data* res_valid}]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports {res_data* res_valid}]
 
 # Settings ring, south edge
+set ring_inputs [get_ports {ring_in ring_shift ring_update}]
 set_input_delay {*}$ring_arrival -max 16.0 $ring_inputs
 set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
-set_output_delay {*}$ring_arrival -max 16.0 $ring_outputs
-set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
+set_output_delay {*}$ring_arrival -max 16.0 [get_ports ring_out]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
 
 # Scan chains
 # Chains 0 to 3 hold clk registers and chain 4 ring_clk registers. The tester shifts at 40 ns with the
@@ -85,6 +81,7 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[4]}]
 # rst_n and ring_rst_n assert asynchronously and are released by the reset_sync of their domain, so
 # we bound their delay to one functional core period and leave removal to the synchronizers.
 set crossing_bound 9.708
+set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
