@@ -1,7 +1,8 @@
 // Serial divider: turns each pair of the bank into a record while the next window correlates.
-// Per pair it forms num and D from the three correlations around the peak, then takes eight
-// restoring steps of one compare-subtract each for q = (|num| * 256) // D, and pushes the record
-// once the FIFO has room. An interior peak has |num| <= D/2, so eight quotient bits cover q.
+// Per pair it takes the three correlations around the peak from the bank, forms num and D over two
+// cycles, then eight restoring steps of one compare-subtract each give q = (|num| * 256) // D.
+// An interior peak has |num| <= D/2, so eight quotient bits cover q, and the remainder stays below D.
+// The record is pushed once the FIFO has room, 12 cycles per pair without a wait.
 module part_divider (
     input  logic        clk,
     input  logic        gclk,
@@ -20,73 +21,72 @@ module part_divider (
     output logic [31:0] record
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         LOAD,
+        PREPARE,
+        MAGNITUDE,
         STEP,
         PUSH
     } state_t;
 
     state_t             state;
     logic [2:0]         step;
-    logic signed [21:0] minus;
-    logic signed [21:0] zero;
-    logic signed [21:0] plus;
+    logic [4:0]         peak;
+    logic signed [20:0] c_minus;
+    logic signed [20:0] c_zero;
+    logic signed [20:0] c_plus;
+    logic [12:0]        weight;
     logic signed [21:0] num;
-    logic signed [23:0] half_den;
-    logic signed [24:0] den_next;
-    logic [21:0]        magnitude;
+    logic signed [22:0] half_den;
     logic [3:0]         limit;
     logic [4:0]         lowest;
     logic [4:0]         highest;
-    logic               skip_next;
-    logic [23:0]        remainder;
-    logic [24:0]        den;
+    logic [21:0]        remainder;
+    logic [21:0]        den;
     logic [7:0]         quotient;
     logic               negative;
-    logic [4:0]         peak;
-    logic [12:0]        weight;
     logic               skip;
-    logic [24:0]        doubled;
+    logic [22:0]        doubled;
     logic               fits;
     logic [4:0]         peak_lag;
     logic signed [15:0] centre;
     logic signed [15:0] lag;
 
-    // pair setup
-    assign minus     = 22'(signed'(pair_minus));
-    assign zero      = 22'(signed'(pair_zero));
-    assign plus      = 22'(signed'(pair_plus));
-    assign num       = minus - plus;
-    assign half_den  = 24'(2 * zero) - 24'(minus) - 24'(plus);
-    assign den_next  = {half_den, 1'b0};
-    assign magnitude = num[21] ? 22'(-num) : 22'(num);
-    assign limit     = (lag_limit > 4'd8) ? 4'd8 : lag_limit;
-    assign lowest    = 5'd8 - {1'b0, limit};
-    assign highest   = 5'd8 + {1'b0, limit};
-    assign skip_next = (pair_peak == lowest) || (pair_peak == highest) || (den_next <= 25'sd0);
+    assign limit   = (lag_limit > 4'd8) ? 4'd8 : lag_limit;
+    assign lowest  = 5'd8 - {1'b0, limit};
+    assign highest = 5'd8 + {1'b0, limit};
 
     // restoring step
     assign doubled = {remainder, 1'b0};
-    assign fits    = (doubled >= den);
+    assign fits    = (doubled >= 23'(den));
 
     always_ff @(posedge gclk) begin
         case (state)
             LOAD: begin
-                remainder <= {2'd0, magnitude};
-                den       <= den_next;
+                peak    <= pair_peak;
+                c_minus <= pair_minus;
+                c_zero  <= pair_zero;
+                c_plus  <= pair_plus;
+                weight  <= pair_weight;
+            end
+            PREPARE: begin
+                num      <= 22'(c_minus) - 22'(c_plus);
+                half_den <= 23'(2 * c_zero) - 23'(c_minus) - 23'(c_plus);
+            end
+            MAGNITUDE: begin
+                remainder <= num[21] ? 22'(-num) : 22'(num);
+                den       <= {half_den[20:0], 1'b0};
                 quotient  <= '0;
                 negative  <= num[21];
-                peak      <= pair_peak;
-                weight    <= pair_weight;
-                skip      <= skip_next;
+                skip      <= (peak == lowest) || (peak == highest) || (half_den <= 23'sd0);
             end
             STEP: begin
                 if (fits) begin
-                    remainder <= 24'(doubled - den);
+                    remainder <= 22'(doubled - 23'(den));
                     quotient  <= {quotient[6:0], 1'b1};
                 end else begin
-                    remainder <= doubled[23:0];
+                    remainder <= doubled[21:0];
                     quotient  <= {quotient[6:0], 1'b0};
                 end
             end
@@ -112,6 +112,12 @@ module part_divider (
                     end
                 end
                 LOAD: begin
+                    state <= PREPARE;
+                end
+                PREPARE: begin
+                    state <= MAGNITUDE;
+                end
+                MAGNITUDE: begin
                     state <= STEP;
                     step  <= '0;
                 end

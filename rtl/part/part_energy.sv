@@ -4,7 +4,7 @@ module part_energy (
     input  logic                   clk,
     input  logic                   gclk_pass,
     input  logic [16:0][7:0]       centre,
-    input  logic [5:0]             pass,
+    input  logic [16:0]            select,
     input  logic                   first,
     input  logic [5:0]             done_pass,
     output logic [15:0][12:0]      weight
@@ -12,6 +12,8 @@ module part_energy (
 
     logic signed [7:0]  tap;
     logic [7:0]         tap_next;
+    logic               tap_first;
+    logic               clear;
     logic [14:0]        square;
     logic [19:0]        energy;
     logic [19:0]        previous;
@@ -21,21 +23,25 @@ module part_energy (
     always_comb begin
         tap_next = '0;
         for (int e = 0; e < 17; e++) begin
-            if (pass == 6'(e)) begin
-                tap_next = centre[e];
+            if (select[e]) begin
+                tap_next = tap_next | centre[e];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        tap <= tap_next;
+        tap       <= tap_next;
+        tap_first <= first;
     end
 
     // square of at most 2^14, sum of 32 at most 2^19
-    assign square = 15'(tap * tap);
+    always_ff @(posedge clk) begin
+        square <= 15'(tap * tap);
+        clear  <= tap_first;
+    end
 
     always_ff @(posedge clk) begin
-        if (first) begin
+        if (clear) begin
             energy <= {5'd0, square};
         end else begin
             energy <= energy + {5'd0, square};

@@ -1,61 +1,88 @@
 // Peak tracker of one pair: running maximum over the lags as they complete, with the lags on each side.
-// The first lag in_range the limit always loads the maximum, and a later lag replaces it only when larger,
-// so a tie keeps the lowest lag. The lag after the maximum is kept as it arrives.
+// The first lag inside the limit always loads the maximum, and a later lag replaces it only when larger,
+// so a tie keeps the lowest lag. The lag after the maximum is kept as it arrives. Which lane holds the
+// pair in a pass is registered while the lanes take their last product, one cycle ahead of the update.
 module part_peak #(
     parameter int PAIR   = 0,
     parameter int LANES  = 12,
     parameter int PASSES = 23
 ) (
-    input  logic                              clk,
-    input  logic [LANES-1:0][20:0]            sums,
-    input  logic [5:0]                        done_pass,
-    input  logic [3:0]                        lag_limit,
-    output logic [4:0]                        peak,
-    output logic signed [20:0]                c_minus,
-    output logic signed [20:0]                c_zero,
-    output logic signed [20:0]                c_plus
+    input  logic                   clk,
+    input  logic                   lane_clk,
+    input  logic [LANES-1:0][20:0] sums,
+    input  logic [PASSES-1:0]      select,
+    input  logic [3:0]             lag_limit,
+    output logic [4:0]             peak,
+    output logic signed [20:0]     c_minus,
+    output logic signed [20:0]     c_zero,
+    output logic signed [20:0]     c_plus
 );
 
     localparam int JOBS = 16 * 17;
 
+    // passes in which a lane works on this pair
+    function automatic logic [PASSES-1:0] lane_passes(input int lane);
+        logic [PASSES-1:0] passes;
+        passes = '0;
+        for (int p = 0; p < PASSES; p++) begin
+            if ((p * LANES + lane < JOBS) && ((p * LANES + lane) % 16 == PAIR)) begin
+                passes[p] = 1'b1;
+            end
+        end
+        return passes;
+    endfunction
+
     logic [LANES-1:0]   from_lane;
+    logic [4:0]         lag_next;
+    logic [4:0]         lag;
     logic               hit;
     logic signed [20:0] value;
-    logic [4:0]         lag;
     logic [3:0]         limit;
     logic [4:0]         lowest;
     logic [4:0]         highest;
     logic               in_range;
     logic signed [20:0] previous;
 
-    // which lane finished this pair in the pass just done
+    for (genvar l = 0; l < LANES; l++) begin : g_source
+        localparam logic [PASSES-1:0] PASSES_OF_LANE = lane_passes(l);
+        if (PASSES_OF_LANE != '0) begin : g_used
+            always_ff @(posedge lane_clk) begin
+                from_lane[l] <= |(select & PASSES_OF_LANE);
+            end
+        end else begin : g_unused
+            assign from_lane[l] = 1'b0;
+        end
+    end
+
     always_comb begin
-        from_lane = '0;
-        lag       = '0;
+        lag_next = '0;
         for (int p = 0; p < PASSES; p++) begin
             for (int l = 0; l < LANES; l++) begin
-                if ((p * LANES + l < JOBS) && ((p * LANES + l) % 16 == PAIR) && (done_pass == 6'(p))) begin
-                    from_lane[l] = 1'b1;
-                    lag          = 5'((p * LANES + l) / 16);
+                if ((p * LANES + l < JOBS) && ((p * LANES + l) % 16 == PAIR) && select[p]) begin
+                    lag_next = lag_next | 5'((p * LANES + l) / 16);
                 end
             end
         end
+    end
+
+    always_ff @(posedge lane_clk) begin
+        lag <= lag_next;
     end
 
     always_comb begin
         value = '0;
         for (int l = 0; l < LANES; l++) begin
             if (from_lane[l]) begin
-                value = sums[l];
+                value = value | sums[l];
             end
         end
     end
 
-    assign hit     = |from_lane;
-    assign limit   = (lag_limit > 4'd8) ? 4'd8 : lag_limit;
-    assign lowest  = 5'd8 - {1'b0, limit};
-    assign highest = 5'd8 + {1'b0, limit};
-    assign in_range  = (lag >= lowest) && (lag <= highest);
+    assign hit      = |from_lane;
+    assign limit    = (lag_limit > 4'd8) ? 4'd8 : lag_limit;
+    assign lowest   = 5'd8 - {1'b0, limit};
+    assign highest  = 5'd8 + {1'b0, limit};
+    assign in_range = (lag >= lowest) && (lag <= highest);
 
     always_ff @(posedge clk) begin
         if (hit) begin

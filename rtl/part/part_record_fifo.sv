@@ -25,6 +25,7 @@ module part_record_fifo (
     logic        store_write;
     logic        store_read;
     logic        head_load;
+    logic [31:0] oldest_stored;
     logic [31:0] head_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -43,7 +44,16 @@ module part_record_fifo (
     assign store_read  = pop && (count > 5'd1);
     assign store_write = push && (count > 5'd1 || (count == 5'd1 && !pop));
     assign head_load   = store_read || (push && (count == 5'd0 || (count == 5'd1 && pop)));
-    assign head_next   = store_read ? stored[read_index] : record;
+    assign head_next   = store_read ? oldest_stored : record;
+
+    always_comb begin
+        oldest_stored = '0;
+        for (int i = 0; i < STORED; i++) begin
+            if (read_index == 4'(i)) begin
+                oldest_stored = stored[i];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

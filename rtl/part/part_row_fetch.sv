@@ -10,7 +10,7 @@ module part_row_fetch (
     input  logic [1:0]            write_beat,
     input  logic                  read_valid,
     input  logic [9:0]            read_row,
-    input  logic [3:0]            op_shift,
+    input  logic [8:0]            op_shift,
     output logic [3:0]            mem_en,
     output logic                  mem_we,
     output logic [9:0]            mem_addr,

@@ -18,11 +18,12 @@ module part_window_seq #(
     output logic       fetch_enable,
     output logic       shift,
     output logic       shift_ascending,
-    output logic       lane_enable,
-    output logic [5:0] tap_pass,
-    output logic       acc_first,
-    output logic       pass_done,
-    output logic [5:0] done_pass,
+    output logic              lane_enable,
+    output logic [PASSES-1:0] tap_select,
+    output logic              tap_first,
+    output logic              pass_done,
+    output logic [PASSES-1:0] done_select,
+    output logic [5:0]        done_pass,
     input  logic       bank_busy,
     output logic       copy
 );
@@ -53,10 +54,10 @@ module part_window_seq #(
     // step pipeline, index = cycles after the read address
     logic [3:0]      read_pipe;
     logic [3:0]      descending_pipe;
-    logic [5:0]      mac_pipe;
-    logic [5:0]      first_pipe;
-    logic [6:0]      last_pipe;
-    logic [6:0][5:0] pass_pipe;
+    logic [6:0]      mac_pipe;
+    logic [4:0]      first_pipe;
+    logic [7:0]      last_pipe;
+    logic [7:0][5:0] pass_pipe;
 
     // port registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -84,7 +85,7 @@ module part_window_seq #(
         end
     end
 
-    assign final_pass_done = last_pipe[6] && (pass_pipe[6] == LAST_PASS);
+    assign final_pass_done = last_pipe[7] && (pass_pipe[7] == LAST_PASS);
     assign copy            = (state == HANDOFF) && !bank_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -155,21 +156,34 @@ module part_window_seq #(
         end else begin
             read_pipe       <= {read_pipe[2:0], step_read};
             descending_pipe <= {descending_pipe[2:0], step_descending};
-            mac_pipe        <= {mac_pipe[4:0], step_mac};
-            first_pipe      <= {first_pipe[4:0], step_mac && (cycle == 5'd0)};
-            last_pipe       <= {last_pipe[5:0], step_mac && (cycle == 5'd31)};
-            pass_pipe       <= {pass_pipe[5:0], pass};
+            mac_pipe        <= {mac_pipe[5:0], step_mac};
+            first_pipe      <= {first_pipe[3:0], step_mac && (cycle == 5'd0)};
+            last_pipe       <= {last_pipe[6:0], step_mac && (cycle == 5'd31)};
+            pass_pipe       <= {pass_pipe[6:0], pass};
         end
     end
 
-    // read registers at 2, operand registers at 3, history at 4, taps at 5, accumulators at 6, trackers at 7
+    // The pass number is decoded into registers ahead of the taps and the trackers' lane
+    // selection, since every lane and every tracker selects by it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_select  <= '0;
+            done_select <= '0;
+        end else begin
+            for (int p = 0; p < PASSES; p++) begin
+                tap_select[p]  <= (pass_pipe[3] == 6'(p));
+                done_select[p] <= (pass_pipe[5] == 6'(p));
+            end
+        end
+    end
+
+    // read registers at 2, operands at 3, history at 4, taps at 5, products at 6, sums at 7, trackers at 8
     assign fetch_enable    = read_pipe[1] || read_pipe[2];
     assign shift           = read_pipe[3];
     assign shift_ascending = !descending_pipe[3];
-    assign lane_enable     = mac_pipe[4] || mac_pipe[5];
-    assign tap_pass        = pass_pipe[4];
-    assign acc_first       = first_pipe[5];
-    assign pass_done       = last_pipe[6];
-    assign done_pass       = pass_pipe[6];
+    assign lane_enable     = mac_pipe[4] || mac_pipe[5] || mac_pipe[6];
+    assign tap_first       = first_pipe[4];
+    assign pass_done       = last_pipe[7];
+    assign done_pass       = pass_pipe[7];
 
 endmodule

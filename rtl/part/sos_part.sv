@@ -144,7 +144,7 @@ module sos_part #(
     logic [9:0]  win_start;
     logic [7:0]  win_hop;
     logic [3:0]  lag_limit;
-    logic [3:0]  op_shift;
+    logic [8:0]  op_shift;
 
     part_ring u_ring (
         .clk         (ring_clk),
@@ -196,9 +196,10 @@ module sos_part #(
     logic       read_valid;
     logic [9:0] read_row;
     logic       shift_ascending;
-    logic [5:0] tap_pass;
-    logic       acc_first;
-    logic [5:0] done_pass;
+    logic [PASSES-1:0] tap_select;
+    logic              tap_first;
+    logic [PASSES-1:0] done_select;
+    logic [5:0]        done_pass;
 
     part_window_seq #(
         .PASSES (PASSES)
@@ -216,9 +217,10 @@ module sos_part #(
         .shift           (shift),
         .shift_ascending (shift_ascending),
         .lane_enable     (lane_enable),
-        .tap_pass        (tap_pass),
-        .acc_first       (acc_first),
+        .tap_select      (tap_select),
+        .tap_first       (tap_first),
         .pass_done       (pass_done),
+        .done_select     (done_select),
         .done_pass       (done_pass),
         .bank_busy       (bank_busy),
         .copy            (copy)
@@ -305,8 +307,8 @@ module sos_part #(
         ) u_lane (
             .clk     (lane_clk),
             .history (history),
-            .pass    (tap_pass),
-            .first   (acc_first),
+            .select  (tap_select),
+            .first   (tap_first),
             .sum     (sums[l])
         );
     end
@@ -314,13 +316,13 @@ module sos_part #(
     logic [15:0][12:0] weight;
 
     part_energy u_energy (
-        .clk       (lane_clk),
-        .gclk_pass (pass_clk),
-        .centre    (history[8]),
-        .pass      (tap_pass),
-        .first     (acc_first),
-        .done_pass (done_pass),
-        .weight    (weight)
+        .clk         (lane_clk),
+        .gclk_pass   (pass_clk),
+        .centre      (history[8]),
+        .select      (tap_select[16:0]),
+        .first       (tap_first),
+        .done_pass   (done_pass),
+        .weight      (weight)
     );
 
     // peaks
@@ -336,8 +338,9 @@ module sos_part #(
             .PASSES (PASSES)
         ) u_peak (
             .clk       (pass_clk),
+            .lane_clk  (lane_clk),
             .sums      (sums),
-            .done_pass (done_pass),
+            .select    (done_select),
             .lag_limit (lag_limit),
             .peak      (peak[p]),
             .c_minus   (c_minus[p]),
