@@ -156,7 +156,7 @@ A frame is one transmit on all four streams and the results of its windows.
 3. Settings. At the first wake of a frame the top requests a settings freeze from the ring. Once all four transmits are taken, the freeze has been answered, and the previous frame's last result has been written into the result buffer, the top sends one load pulse to every partition in the same cycle, if the freeze produced a legal set. Every level then uses that set for the whole frame. Without a legal frozen set the levels keep the set they had.
 4. Windows. Windows ``w`` = 0 to ``count``-1 are correlated in order, in all four partitions together. Window ``w+1`` starts when every partition has finished window ``w``, the profile buffer has room, and the result buffer has room.
 5. Fit and results. Each window's 63 lags are profiled and fitted while later windows correlate, and its result is written to the result buffer in window order.
-6. After the last window has been correlated and every record has been taken, each partition is disarmed. Its clock stops unless its stream already offers the next transmit, in which case the partition is armed again at once.
+6. Once the last window has been correlated, a partition whose stream already offers the next transmit is armed again at once, because capture writes only the SRAMs while the divider and record FIFO finish the last window. A partition whose stream offers nothing keeps its clock until every record has been taken, and its clock then stops.
 
 The frame time is the capture time (4,096 beats at the front end's rate, about 5,274 cycles at 80 Mbeat/s), the wake and settings overhead (under 100 cycles), and ``count`` windows.
 
@@ -248,7 +248,7 @@ Top segment, bits relative to the segment:
      - 0
      - read only
    * - 75:60
-     - status: fit busy cycles of the last frame
+     - status: fit cost of the last frame (cycles)
      - 0
      - read only
 
@@ -279,7 +279,7 @@ A set is legal when ``1 <= count <= 48``, ``1 <= L <= 8``, ``start >= L``, ``sta
 
 Freeze and load. At the first wake of each frame the core requests a freeze through a toggle handshake (``sync_2ff`` in each direction). If the loaded flag is set, one ``ring_clk`` edge copies every holding register into its frozen register in all five levels. The top then checks its frozen copy. The answer carries one bit, which is 1 when the frozen set is legal. If it is 0 (no update since the last ring reset, or an illegal set), no load pulse is sent, and if the set was illegal the refused status bit is set. A legal freeze clears it. When the answer is 1, the load pulse copies every frozen register into its core register in all five levels in the same ``clk`` cycle. An update that lands during a frame takes effect at the next frame. An update at the same ``ring_clk`` edge as the freeze copy leaves the old holding value in the frozen register.
 
-Status. The loaded flag is set by every update and cleared by a ring reset. The two cycle counters are copied from the core once per frame, when its last result has been written. They must be read between frames, because a capture during that copy can take a mix of old and new bits. The window cycle counter is the number of ``clk`` cycles from the start of the last window of the frame until the last partition finished it. The fit busy counter is the number of ``clk`` cycles of that frame in which the fit had at least one window in progress, saturating at 65,535.
+Status. The loaded flag is set by every update and cleared by a ring reset. The two cycle counters are copied from the core once per frame, when its last result has been written. They must be read between frames, because a capture during that copy can take a mix of old and new bits. The window cycle counter is the number of ``clk`` cycles from the start of the last window of the frame until the last partition finished it. The fit cost counter measures how much of the fit engine the frame used. The engine interleaves four windows, so it adds a quarter of the number of windows in progress in each ``clk`` cycle of the frame (the count of window-cycles divided by 4), saturating at 65,535. Divided by ``count`` it gives the cycles per window that the engine needs when windows arrive back to back, which must stay at or under 550. A single window's fit takes longer than that from start to end, because it shares the engine with three others.
 
 Resets
 ------
@@ -291,6 +291,8 @@ Core reset alone (``rst_n``). All core state returns to its reset value: the str
 Ring reset alone (``ring_rst_n``). The shift registers, holding registers, loaded flag and status bits return to their reset values. Frozen registers are not reset. The core is not disturbed: a frame in progress finishes on its own settings. A freeze request that has not been answered when the ring reset arrives is cancelled, and the frame goes on without a load pulse. An answer already received by the core stands, and its load pulse copies the intact frozen registers. Until the next update the loaded flag is 0, so later frames keep the core settings they have.
 
 Both ends of the freeze handshake are reset by either reset.
+
+The ring takes commands again from the fifth ``ring_clk`` rising edge after ``ring_rst_n`` rises (200 ns), because the ring reset is retimed once at the top and once in each partition. A host must not shift, update or capture before then. The core takes beats and results flow again once ``smp<i>_ready`` or ``res_valid`` rises, and ``smp<i>_ready`` stays 0 for at least three ``clk`` cycles after ``rst_n`` rises.
 
 Scan and test
 -------------
