@@ -36,7 +36,7 @@ read_sdc -read_dir $::env(SYN_SDC_DIR) $::env(SYN_SDC)
 # gate that is always open folds to a constant, so every gate is held.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-synthesize -stages $out_dir/stages
+synthesize -effort $::env(SYN_EFFORT) -stages $out_dir/stages
 report_results
 report_estimate -path_count 5
 report_cell_usage

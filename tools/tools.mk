@@ -17,6 +17,9 @@ SYN_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g
 # The constraints source the sign-off command's helper for port arrivals
 SIGNOFF_HOME ?= /opt/signoff
 
+# high builds at medium too and keeps the faster netlist
+SYN_EFFORT ?= high
+
 SYN_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SYN_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lib = $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib
@@ -26,7 +29,7 @@ define synthesize
 	@mkdir -p $(4)
 	SYN_TOP=$(1) SYN_FILES="$(2)" SYN_SDC=$(3) SYN_SDC_DIR=$(SIGNOFF_HOME) SYN_OUT=$(4) SYN_BLACKBOX="$(5)" \
 	SYN_LIBS="$(SYN_CELL_LIB) $(6)" SYN_TECH_LEF=$(SYN_TECH_LEF) SYN_INCLUDE="rtl/common" \
-	SYN_DONT_USE="$(SYN_DONT_USE)" THREADS=$(THREADS) \
+	SYN_DONT_USE="$(SYN_DONT_USE)" SYN_EFFORT=$(SYN_EFFORT) THREADS=$(THREADS) \
 	$(GATESYN) tools/synth.tcl 2>&1 | tee $(4)/synth.log
 endef
 
