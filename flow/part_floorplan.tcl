@@ -140,7 +140,9 @@ foreach index {0 1 2 3} {
 }
 
 # Pins
-# The sample stream enters the north edge over the logic, east of the column.
+# The sample stream enters the north edge over the logic, east of the column,
+# with valid and ready at the east end, next to the gap that the top keeps
+# for their own buffers.
 # nbr_out leaves the west edge at the u_mem0 channel, and nbr_in enters the
 # east edge at the same height, so the neighbor bus crosses straight over.
 # Every other port is on the south edge, in the order below.
@@ -174,8 +176,8 @@ proc ports_in_order {patterns} {
     return $ports
 }
 
-set north_ports [ports_in_order {smp_valid smp_ready smp_data[*]}]
-spread_pins $north_ports north [expr {$column_east + 40}] [expr {$die_width - 40}]
+set north_ports [ports_in_order {smp_data[*] smp_valid smp_ready}]
+spread_pins $north_ports north [expr {$column_east + 40}] [expr {$die_width - 24}]
 
 set bus_low [expr {$channel_low(0) + 10}]
 set bus_high [expr {$channel_high(0) - 10}]

@@ -12,7 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Metal1 rails drop from vertical TopMetal1 straps, which are also the
-# partition's supply pins for the straps of the top above them.
+# partition's supply pins for the straps of the top above them. The straps
+# are set so that their pattern, continued by the top, puts one strap of
+# each net in the middle of the gap east of the partition, where the top has
+# rows of its own.
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set core_lx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set gap_strap [expr {($partition_gap - $core_strap_width - $core_strap_pitch / 2) / 2}]
+set vdd_left [expr {$die_width + $gap_strap + $core_strap_pitch / 2}]
+set core_strap_offset [expr {fmod($vdd_left + $core_strap_width / 2 - $core_lx, $core_strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $core_strap_width -pitch $core_strap_pitch \

@@ -19,7 +19,6 @@ set pin_layer_horizontal Metal3
 set rail_width 0.44
 set core_strap_width 4.0
 set core_strap_pitch 60.0
-set core_strap_offset 20.0
 set sram_strap_width 4.0
 set sram_strap_spacing 4.0
 set sram_strap_pitch 42.0

@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_width [expr {ceil((4 * $part_width + 3 * $gap) / $site_width) * $site_width}]
+# A gap's width of rows also stands west of u_part0 and east of u_part3
+set core_width [expr {ceil((4 * $part_width + 5 * $gap) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set band_needed [expr {($cell_area / $band_utilization + $sram_area) / $core_width}]
 set core_height [expr {$die_width / $target_ratio - 2 * $margin_y}]
@@ -72,14 +73,18 @@ set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
 set part_y [expr {$core_uy - $part_height}]
 foreach index {0 1 2 3} {
-    set part_x($index) [expr {$core_lx + $index * ($part_width + $gap)}]
+    set part_x($index) [expr {$core_lx + $gap + $index * ($part_width + $gap)}]
     place_macro -macro_name [$part($index) getName] -location [list $part_x($index) $part_y] -orientation R0 -exact
     $part($index) setPlacementStatus FIRM
 }
 
-# The top's cells stay in the band: the partition row is blocked whole
-odb::dbBlockage_create $block [micron 0] [micron [expr {$part_y - [lindex $macro_halo 1]}]] \
-    [micron $die_width] [micron $die_height]
+# The top's cells stay in the band and in the rows of the gaps, which hold
+# the buffers of the north ports
+set row_low [expr {$part_y - [lindex $macro_halo 1]}]
+foreach index {0 1 2 3} {
+    odb::dbBlockage_create $block [micron [expr {$part_x($index) - [lindex $macro_halo 0]}]] [micron $row_low] \
+        [micron [expr {$part_x($index) + $part_width + [lindex $macro_halo 0]}]] [micron $die_height]
+}
 
 # SRAMs of the band
 # Both stand on the south edge at the middle of the band, near the fit
@@ -108,13 +113,6 @@ foreach inst [list $fit $res] {
 }
 
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-
-# No rows between the partitions, where nothing is placed
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > [micron [expr {$part_y - [lindex $macro_halo 1]}]]} {
-        odb::dbRow_destroy $row
-    }
-}
 
 # Pins
 proc spread_pins {ports side low high} {
@@ -179,6 +177,75 @@ incr placed [expr {[llength $south_ports] + [llength $result_ports]}]
 if {$placed != [llength [get_ports *]]} {
     error "placed $placed pins of [llength [get_ports *]] ports"
 }
+
+# North port buffers
+# A north port that serves both its partition and the top's own logic is
+# split at the pin: the partition's pin keeps the short wire to the port,
+# and a buffer in the gap right east of the pin takes the top's loads down
+# to the band. That wire is held as it is, since the partition's budget
+# leaves the top 0.4 ns from port to pin.
+set db_libs [[ord::get_db] getLibs]
+set buffer_master ""
+foreach lib $db_libs {
+    if {[set found [$lib findMaster $port_buffer]] ne "NULL"} {
+        set buffer_master $found
+    }
+}
+proc gap_row {pin_x} {
+    set best ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] < $pin_x || [$box xMin] > $pin_x + [micron 100]} {
+            continue
+        }
+        if {$best eq "" || [$box yMin] > [[$best getBBox] yMin]} {
+            set best $row
+        }
+    }
+    return $best
+}
+set split 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [[$bterm getBBox] yMax] < [micron $die_height]} {
+        continue
+    }
+    set part_pins {}
+    set own_loads {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sos_part"} {
+            lappend part_pins $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend own_loads $iterm
+        }
+    }
+    if {[llength $part_pins] == 0 || [llength $own_loads] == 0} {
+        continue
+    }
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[string map {[ _ ] {}} $name]"]
+    set branch [odb::dbNet_create $block "port_branch_[string map {[ _ ] {}} $name]"]
+    foreach iterm $own_loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+    set row [gap_row $pin_x]
+    if {$row eq ""} {
+        error "no gap row east of port $name"
+    }
+    set taken [expr {[info exists used($row)] ? $used($row) : 0}]
+    set x [expr {[[$row getBBox] xMin] + $taken}]
+    set used($row) [expr {$taken + [$buffer_master getWidth]}]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    $net setDoNotTouch 1
+    incr split
+}
+puts "FLOORPLAN $split north ports split between partition and band"
 
 # Clock root gates
 # The gates that the clock port drives stand in a column by the clk pin, so

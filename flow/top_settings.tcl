@@ -10,7 +10,8 @@ set least_gap 40.0
 set most_gap 60.0
 set margin_x 7.68
 set margin_y 7.56
-set band_utilization 0.45
+set band_utilization 0.32
+set port_buffer sg13g2_buf_4
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_gap 20.16
 set macro_halo {10.0 3.78}
@@ -26,8 +27,9 @@ set band_sram_strap_spacing 4.0
 set band_sram_strap_pitch 30.0
 set band_sram_strap_offset 10.0
 set feed_taps 5
-set feed_spine_height 12.0
+set feed_spine_height 6.0
 set feed_spine_gap 20.0
+set feed_strap_clearance 3.0
 set feed_tap_width 20.0
 set feed_north {VDD VSS VDD VSS VDD}
 set feed_south {VSS VDD VSS VDD VSS}
@@ -35,7 +37,7 @@ set feed_south {VSS VDD VSS VDD VSS}
 # placement
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
-set place_density 0.60
+set place_density 0.70
 set pin_register_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.0
