@@ -32,15 +32,41 @@ module part_peak #(
         return passes;
     endfunction
 
+    // lanes that ever work on this pair
+    function automatic int source_count();
+        int count;
+        count = 0;
+        for (int l = 0; l < LANES; l++) begin
+            if (lane_passes(l) != '0) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic int first_source();
+        for (int l = 0; l < LANES; l++) begin
+            if (lane_passes(l) != '0) begin
+                return l;
+            end
+        end
+        return 0;
+    endfunction
+
+    localparam int SOURCES = source_count();
+    localparam int SOURCE  = first_source();
+
     logic [LANES-1:0]   from_lane;
     logic [4:0]         lag_next;
     logic [4:0]         lag;
-    logic               hit;
-    logic signed [20:0] value;
     logic [3:0]         limit;
     logic [4:0]         lowest;
     logic [4:0]         highest;
-    logic               in_range;
+    logic               first_lag;
+    logic               later_lag;
+    logic               after_peak;
+    logic               hit;
+    logic signed [20:0] value;
     logic signed [20:0] previous;
 
     for (genvar l = 0; l < LANES; l++) begin : g_source
@@ -65,32 +91,42 @@ module part_peak #(
         end
     end
 
+    // The lag comparisons are registered with the lane choice, since the peak
+    // and the limit hold still until the update.
+    assign limit   = (lag_limit > 4'd8) ? 4'd8 : lag_limit;
+    assign lowest  = 5'd8 - {1'b0, limit};
+    assign highest = 5'd8 + {1'b0, limit};
+
     always_ff @(posedge lane_clk) begin
-        lag <= lag_next;
+        lag        <= lag_next;
+        first_lag  <= (lag_next == lowest);
+        later_lag  <= (lag_next > lowest) && (lag_next <= highest);
+        after_peak <= (lag_next == peak + 5'd1);
     end
 
-    always_comb begin
-        value = '0;
-        for (int l = 0; l < LANES; l++) begin
-            if (from_lane[l]) begin
-                value = value | sums[l];
+    // A pair with one source lane takes its sum unmasked.
+    if (SOURCES == 1) begin : g_one_source
+        assign value = sums[SOURCE];
+    end else begin : g_sources
+        always_comb begin
+            value = '0;
+            for (int l = 0; l < LANES; l++) begin
+                if (from_lane[l]) begin
+                    value = value | sums[l];
+                end
             end
         end
     end
 
-    assign hit      = |from_lane;
-    assign limit    = (lag_limit > 4'd8) ? 4'd8 : lag_limit;
-    assign lowest   = 5'd8 - {1'b0, limit};
-    assign highest  = 5'd8 + {1'b0, limit};
-    assign in_range = (lag >= lowest) && (lag <= highest);
+    assign hit = |from_lane;
 
     always_ff @(posedge clk) begin
         if (hit) begin
             previous <= value;
-            if (lag == peak + 5'd1) begin
+            if (after_peak) begin
                 c_plus <= value;
             end
-            if (in_range && ((lag == lowest) || (value > c_zero))) begin
+            if (first_lag || (later_lag && (value > c_zero))) begin
                 peak    <= lag;
                 c_zero  <= value;
                 c_minus <= previous;

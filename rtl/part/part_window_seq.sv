@@ -6,26 +6,26 @@
 module part_window_seq #(
     parameter int PASSES = 23
 ) (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       ctl_win_start,
-    input  logic [5:0] ctl_win_index,
-    output logic       ctl_win_done,
-    input  logic [9:0] win_start,
-    input  logic [7:0] win_hop,
-    output logic       read_valid,
-    output logic [9:0] read_row,
-    output logic       fetch_enable,
-    output logic       shift,
-    output logic       shift_ascending,
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              ctl_win_start,
+    input  logic [5:0]        ctl_win_index,
+    output logic              ctl_win_done,
+    input  logic [9:0]        win_start,
+    input  logic [7:0]        win_hop,
+    output logic              read_valid,
+    output logic [9:0]        read_row,
+    output logic              fetch_enable,
+    output logic              shift,
+    output logic              shift_ascending,
     output logic              lane_enable,
     output logic [PASSES-1:0] tap_select,
     output logic              tap_first,
     output logic              pass_done,
     output logic [PASSES-1:0] done_select,
     output logic [5:0]        done_pass,
-    input  logic       bank_busy,
-    output logic       copy
+    input  logic              bank_busy,
+    output logic              copy
 );
 
     typedef enum logic [2:0] {
