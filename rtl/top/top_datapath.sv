@@ -19,6 +19,7 @@ module top_datapath (
     output logic             records_drained,
     output logic             frame_done,
     output logic             fit_busy,
+    output logic [2:0]       fit_windows,
     output logic             active,
     output logic             fm_en,
     output logic             fm_we,
@@ -73,6 +74,7 @@ module top_datapath (
     logic [7:0]       el_addr;
     logic [63:0]      store_data;
     logic             fit_live;
+    logic [2:0]       live_count;
 
     // fit to end-of-window unit
     logic             end_ready;
@@ -194,7 +196,8 @@ module top_datapath (
         .fm_addr       (fm_addr),
         .fm_wdata      (fm_wdata),
         .store_data    (store_data),
-        .busy          (fit_live)
+        .busy          (fit_live),
+        .live_count    (live_count)
     );
 
     top_fit u_fit (
@@ -331,6 +334,7 @@ module top_datapath (
             prof_room       <= 1'b1;
             records_drained <= 1'b1;
             fit_busy        <= 1'b0;
+            fit_windows     <= 3'd0;
             active          <= 1'b0;
         end else begin
             issued          <= issued + {2'd0, win_issued};
@@ -339,6 +343,7 @@ module top_datapath (
             prof_room       <= pending + {2'd0, win_issued} - {2'd0, claim} < 3'd2;
             records_drained <= issued + {2'd0, win_issued} == drained_count + {2'd0, drained};
             fit_busy        <= fit_live || speed_busy;
+            fit_windows     <= live_count;
             active          <= issued != drained_count || win_issued || profile_busy || fit_live
                                || speed_busy || !end_ready || results_busy;
         end

@@ -59,7 +59,8 @@ module top_fit_seq (
     output logic [63:0]        fm_wdata,
     input  logic [63:0]        store_data,
 
-    output logic               busy
+    output logic               busy,
+    output logic [2:0]         live_count
 );
 
     logic [3:0]         live;
@@ -309,7 +310,8 @@ module top_fit_seq (
         slot_released <= ctx_slot[slot];
     end
 
-    assign busy = |live;
+    assign busy       = |live;
+    assign live_count = 3'(live[0]) + 3'(live[1]) + 3'(live[2]) + 3'(live[3]);
 
     // Settings change only between frames, when every window has been stored.
     assert property (@(posedge clk) cold_all |-> !busy);
