@@ -127,23 +127,30 @@ A warm load reads the window's words and runs them through the step's covariance
 Cycles per window
 -----------------
 
-A window takes one load turn and 63 step turns of its context. With four contexts the engine therefore finishes four windows every 64 x 28 cycles, which is 448 cycles per window when windows wait for it. The profile of the next window can start only when a context releases its slot after the last element read, and draining 64 records takes about 70 cycles, so the load usually comes two turns after the store. That gives about 462 cycles per window in steady state. A window alone takes 2,157 cycles from its load to its written result, of which 1,792 are its 64 turns and about 350 are the end-of-window work.
+A window takes one load turn and 63 step turns of its context. With four contexts the engine therefore finishes four windows every 64 x 28 cycles, which is 448 cycles per window when windows wait for it. The profile of the next window can start only when a context releases its slot after the last element read, and draining 64 records takes about 70 cycles, so the load usually comes two turns after the store, and windows then leave the engine about every 462 cycles. A window alone takes 2,157 cycles from its load to its written result, of which 1,792 are its 64 turns and about 350 are the end-of-window work.
 
-``fit_busy`` is 1 while at least one window is between its load and its written result. The status counter therefore counts the fit's capacity only when windows arrive faster than the fit takes them. When they arrive at a longer interval than that but within 2,157 cycles, the windows overlap in the fit and the counter reads the window interval. These are the per-window figures of a bench run of ``top_datapath`` alone (six frames of 48 windows, records offered after the window's correlation time and 20 cycles a record):
+``fit_windows`` gives the number of contexts that hold a window, from its load to its hand-off, and the fit cost counter of *Siberut-SOS interface*, section Settings ring, adds a quarter of it in each cycle. Divided by the window count this is the engine's cycles per window, whatever the windows' arrival rate. ``fit_busy`` is 1 while at least one window is between its load and its written result, so it reads the window interval whenever windows arrive less than 2,157 cycles apart. These are the per-window figures of a bench run of ``top_datapath`` alone (six frames of 48 windows, records offered after the window's correlation time and 20 cycles a record):
 
 .. list-table::
    :header-rows: 1
 
    * - window interval (cycles)
-     - fit busy per window
+     - fit cost per window
+     - cycles with ``fit_busy`` per window
    * - records waiting
+     - 462
      - 494
    * - 570 (16 lanes)
+     - 448
      - 602
    * - 760 (12 lanes)
+     - 448
      - 788
    * - 1,115 (8 lanes)
+     - 448
      - 1,135
+
+With records waiting the cost is above 448 because at the start of a frame four windows finish within a few turns and wait for the end-of-window unit.
 
 Profile
 -------
