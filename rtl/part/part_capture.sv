@@ -82,4 +82,6 @@ module part_capture (
         end
     end
 
+    assert property (@(posedge clk) take |-> capturing);
+
 endmodule

@@ -87,4 +87,6 @@ module part_record_fifo (
         end
     end
 
+    assert property (@(posedge clk) push |-> !full);
+
 endmodule
