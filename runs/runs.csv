@@ -3,3 +3,10 @@ part_synth_1,sos_part,3092daa,synthesis,0.000,0.00,,,,1634615,,part_first_synthe
 part_place_1,sos_part,3092daa,detailed placement,-0.661,-20.84,-0.230,0.099,,1767062,56.1,part_sram_read_path.rst
 part_place_2,sos_part,3092daa,detailed placement,0.000,0.00,-0.244,0.095,,1767541,56.1,part_sram_read_path.rst
 part_ci_1,sos_part,3092daa,scan stitching,0.000,0.00,-0.394,0.095,,1766821,56.1,part_continuous_flow.rst
+top_place_1,sos_top,before 03eaa33,detailed placement,-4.354,-429.86,-0.635,,,916541,50.2,top_north_ports.rst
+top_place_2,sos_top,before 03eaa33,detailed placement,-0.739,-55.56,-0.676,,,909681,38.6,top_north_ports.rst
+top_place_3,sos_top,before 03eaa33,detailed placement,-0.756,-47.46,-0.689,0.099,,887570,38.5,top_north_ports.rst
+top_place_4,sos_top,before 03eaa33,detailed placement,-1.723,-52.97,-0.679,0.099,,,,top_north_ports.rst
+top_place_5,sos_top,before 03eaa33,detailed placement,0.000,0.00,-0.683,0.099,,899729,35.8,top_north_ports.rst
+part_place_3,sos_part,7e61a9a,detailed placement,0.000,0.00,-0.367,0.096,,1814511,56.5,part_sram_read_path.rst
+top_place_6,sos_top,7e61a9a,detailed placement,-0.204,-1.16,-0.692,0.099,,894852,35.6,top_north_ports.rst
