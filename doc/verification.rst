@@ -1,0 +1,155 @@
+Siberut-SOS verification
+========================
+
+The testbench ``sos_tb`` (``tb/sos_tb.sv``) holds one ``sos_top`` as ``dut`` and works only at its ports. It plays the front end on the four sample streams, the receiver on the result stream and the host on the settings ring, and it compares every result word with the reference model bit for bit. It was written from *Siberut-SOS interface* alone, without the RTL's internals, so it checks the design against the text and not against itself. A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the bench's own random choices, which give the same run in every simulator.
+
+How the bench works
+-------------------
+
+Everything the bench drives changes at the falling edge of ``clk`` (or of ``ring_clk`` for the ring), and it reads the outputs at the same falling edge. A read then gives the value that the next rising edge sees, so a transfer is known before it happens and gated clocks inside the design cannot race the bench.
+
+The front end offers a transmit as 4,096 beats in the order of the case files, holds ``smp<i>_valid`` and the beat until the beat is taken, and moves to the next frame's beat 0 as soon as the last beat was taken. A stream can offer a beat every cycle, in 80 of every 103 cycles spread evenly (80 Mbeat/s), or with random pauses, and each stream can start a frame at its own cycle. Data is random while valid is low. On a core reset the front end drops what it was sending, and the first beat it offers afterwards is beat 0 of a new transmit.
+
+The receiver keeps a queue of expected frames. A frame has one set of expected words, or two when either of two settings may legally apply. In that case the first word chooses the set, and the two sets are generated so that their first words differ. ``res_ready`` is always 1, held at 0, or random.
+
+The ring host (``tb/sos_ring_host.sv``) has one task per operation: ``shift_in`` (bit 0 first, 180 bits), ``update``, ``read_back`` (capture, then shift out, bit 0 first) and ``shift_through`` (back-to-back shifts that read out the old contents). Field positions come from ``tb/sos_tb_pkg.sv``, which builds a 180-bit vector from a settings record and decodes a read-back. ``shift_in`` and ``read_back`` hold each bit for two or three ``ring_clk`` cycles, so they work whether a level takes ``ring_in`` at the edge that samples the command or at the edge that acts on it. ``shift_through`` runs one bit per cycle and is where the one-cycle command latency of the interface is checked exactly.
+
+Resets are driven at their minimum lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for 160 ns. A core reset falls a quarter of a ``clk`` cycle after a rising edge. Both resets fall 0.05 ns after time 0, before the first clock edge, so that the asynchronous resets act from the start.
+
+Checks at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - result words
+     - every word equal to the expected file, in order, exactly ``count`` a frame, none left over and none extra
+   * - result handshake
+     - once ``res_valid`` is 1 without a transfer, it stays 1 and ``res_data`` does not change until the transfer
+   * - outputs in reset
+     - ``smp_ready`` and ``res_valid`` are 0 from the first ``clk`` edge in a core reset to the third edge after it, and known after that
+   * - end of transmit
+     - ``smp<i>_ready`` is 0 at the edge after beat 4,095 is taken
+   * - wake
+     - on an idle block ``smp<i>_ready`` rises at most 12 cycles after ``smp<i>_valid`` is first seen (after a core reset, counted from two edges after the release)
+   * - idle
+     - with no frame in flight, ``res_valid`` and every ``smp_ready`` stay 0
+   * - capture rate
+     - in the workload run a transmit is taken in the time of 4,096 beats at 80 Mbeat/s (5,274 cycles), so no beat waits
+   * - ring
+     - read-back of every segment's holding fields, the loaded flag and the refused bit, ``ring_out`` timing, status counters kept by a core reset and cleared by a ring reset
+
+A failed check prints a line starting with ``BENCH FAIL``, and the run ends with ``BENCH PASS`` only when nothing failed. Every run has a watchdog on simulated time, which prints where each stream and the result queue stood.
+
+Runs
+----
+
+The times are for the RTL at 12 lanes in Verilator on one thread, about 20 s for all runs together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 22 8
+
+   * - run
+     - what it does and checks
+     - covers
+     - time
+   * - ``workload``
+     - Three frames at the reset settings on two transmits, every stream at 80 Mbeat/s and each next transmit offered as soon as the last one is taken. Results, capture rate, and the figures below.
+     - throughput, peak power window, DR-1, DR-12, DR-13
+     - 1.5 s
+   * - ``idle``
+     - No frame. Ring read-back after reset, 180 bits shifted through twice at one bit a cycle (the second pass must return the first pattern), an update with every status position written as 1 (ignored), then 60 us with the ring shifted now and then. Nothing may appear at the result or ready ports.
+     - idle power window, ring layout, DR-15, DR-21
+     - 0.1 s
+   * - ``settings``
+     - Twenty frames from idle, streams starting up to 21 cycles apart. ``ring_update`` lands from 6 cycles before to 32 cycles after the first valid edge (about -12 ns to +356 ns), and each frame must match exactly one of the two sets in force before and after the update. The sweep must see both outcomes. Then six frames back to back, each on a new set written just after the previous frame's freeze.
+     - DR-5, DR-15, DR-16
+     - 1.9 s
+   * - ``ring_reset``
+     - A ring reset in mid-capture and one in mid-windows: the frame and the next two keep their set, the read-back shows the reset status, and a new update then takes effect. Then nine ring resets at 0 to 32 cycles after the first valid edge, one ring cycle apart, across the freeze. Each frame must either load the new set cold or keep the old one warm.
+     - DR-7, DR-18
+     - 1.7 s
+   * - ``core_reset``
+     - A core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset.
+     - DR-17, reset rules
+     - 0.4 s
+   * - ``both_resets``
+     - Both resets from power-up, both at a random point of a frame (``+seed``), and both at each of the 28 cycles after the first valid edge. After each, the set is written again and a one-window frame must equal a cold start.
+     - DR-18, reset rules
+     - 2.4 s
+   * - ``backpressure``
+     - Four frames with random stream pauses and ``res_ready`` held at 0 until two frames of results wait and the third frame's correlation waits: the fourth transmit must not be taken. Then random ``res_ready`` until every word is out.
+     - result buffer, handshakes
+     - 0.4 s
+   * - ``illegal``
+     - A legal set, then seven sets that each break one rule (count 0, count 49, lag limit 0, lag limit 9, start below the lag limit, last row 1,027, pitch 0), then a legal set. After each frame the refused bit must match, and the frames must equal the last legal set.
+     - DR-10, DR-19
+     - 0.9 s
+   * - ``case_faults``
+     - Model cases dead_element, flat_pair and all_zero, each from a core reset.
+     - DR-4
+     - 3.4 s
+   * - ``case_speeds``
+     - Model cases inversion, fast_layer and step.
+     - DR-3, DR-11
+     - 4.0 s
+   * - ``case_settings``
+     - Model cases settings_change (a new set while the previous frame still correlates) and short_count (count 12, hop 24).
+     - DR-16, DR-19
+     - 1.8 s
+
+In the model cases a new set is written after the previous frame's first result, when its freeze is over, and the next transmit is offered only once the update is in. Frames with the same set follow each other back to back.
+
+Workload figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - how it is taken
+   * - ``lanes``
+     - ``sos_pkg::LANES``
+   * - ``window_cycles``
+     - the ring's window cycle counter, read back after the last frame
+   * - ``frame_cycles``
+     - ``clk`` cycles from the first beat of frame 1 to the first beat of frame 2
+   * - ``fit_window_cycles``
+     - the ring's fit busy counter divided by the frame's count
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - the window of frame 1's correlation phase in which the fit also runs
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - the idle run's 60 us of ring shifting
+
+The peak window starts at frame 1's first result, when the fit has finished one window of the frame and goes on with the next ones while all four partitions correlate. It ends two window times before the first beat of frame 2 is taken. That beat is taken as soon as the last window of frame 1 has been correlated, so the window stays inside the correlation phase with a margin of two windows. Frame 1 is the second frame, warm-started, and its neighbours on both sides are full frames. At 12 lanes this is about 313 us of the frame's 410 us.
+
+Note that the fit busy counter counts every cycle in which the fit has a window in progress. At 12 lanes a new window reaches the fit every 765 cycles and the fit is never empty, so the counter reads 38,064 for 48 windows (793 a window) and follows the window period rather than the fit's own rate.
+
+Expected results
+----------------
+
+The model's cases are read from ``tests/cases/<case>/``. The bench's own runs read ``tests/cases/bench_*``, which ``tests/gen_bench_cases.py`` writes with the reference model and must not be edited by hand. ``bench_workload`` is a case in the usual format with two transmits (a uniform 1,540 m/s medium and two layers of 1,500 and 1,580 m/s), and every other bench folder uses those transmits. A folder holds named settings (``set_<name>.hex``) with the results of one frame after a stated history (``res_<name>.hex``), or a sequence of frames in the case format without transmits, where ``written.hex`` is what the host writes and ``settings.hex`` what is in force. The short frames' settings put their windows deep in the transmit, between rows 350 and 560. Run ``python3 tests/gen_bench_cases.py`` again whenever the model changes.
+
+The bench itself
+----------------
+
+Before the RTL was complete, every run was shaken out on a behavioural stand-in with hash results, and each check was seen to fail on a stand-in that broke its rule (a held word that changes, a 4,097th beat, a late ready, ``res_valid`` high in reset, reset values loaded after a ring reset, settings mixed across levels, the refused bit not set). On the RTL, one expected word of ``bench_workload`` (frame 1, window 7) was changed by one bit in a copy of the cases, and the workload run failed with exactly one line::
+
+    BENCH FAIL at 558161.6 ns (bench_workload frame 2): frame result 1 window 7: expected 000e050c5e6e58d1 (bench_workload frame 1), seen 000e050c5e7e58d1
+
+The runs also pass in the team's four-state simulator, where an unknown ``res_valid`` or ``smp_ready`` out of reset fails.
+
+What is not checked
+-------------------
+
+* Lane counts other than the package's value. DR-1 asks for 8 and 16 lanes as well, which needs ``LANES`` changed in ``sos_pkg``, so CI runs 12 only.
+* Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read. The chains have their own shift simulation.
+* A random start of the registers. The bench cannot set the design's initial state, and the runs start from what the simulator gives. With Verilator's ``+verilator+rand+reset+2 +verilator+seed+N`` added to the ``both_resets`` entry, the design's own assertions fail at the first edge for most seeds.
+* A clock stopped while its reset is asserted. Both clocks always run.
+* The exact status counter values. They are printed and checked to be non-zero after a frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
+* The result buffer's size. The run shows that a fourth frame waits while two frames of results wait, not that exactly two frames fit.
+* A core reset while the loaded flag is 0, after which the next frame runs on the reset settings (48 windows), and a core reset in mid-frame with the same geometry before and after. The cold start after a core reset with unchanged geometry is seen only between model cases, after complete frames.
+* The reset values of the holding registers, which the interface gives only for the core registers. The RTL reads 0 where the field tables give the reset settings, so the idle and ring_reset runs fail on this read-back until the interface settles it.
