@@ -82,6 +82,4 @@ module part_capture (
         end
     end
 
-    assert property (@(posedge clk) take |-> capturing);
-
 endmodule

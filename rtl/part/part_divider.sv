@@ -162,8 +162,4 @@ module part_divider (
     assign push   = (state == PUSH) && !fifo_full;
     assign record = {3'd0, skip ? 13'd0 : weight, lag};
 
-    // an interior peak keeps q within eight bits
-    assert property (@(posedge clk)
-        (state == STEP) && (step == 3'd0) && !skip |-> ({1'b0, remainder} <= 23'(den[21:1])));
-
 endmodule

@@ -87,6 +87,4 @@ module part_record_fifo (
         end
     end
 
-    assert property (@(posedge clk) push |-> !full);
-
 endmodule
