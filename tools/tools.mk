@@ -52,8 +52,8 @@ endef
 # sides, because stitching drives them in the netlist alone. scan_en is held
 # at 0, so the scan flops act as plain ones. The checker refuses inputs in
 # its working folder and paths through links, so it runs in the real folder
-# with its inputs one folder below. An x of the RTL (a read past the end of
-# an array) may take any value in the netlist.
+# with its inputs one folder below. An x that the RTL leaves (a constant x or
+# a read past the end of an array) may take any value in the netlist.
 define equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
 	$(GATESYN) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
