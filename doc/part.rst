@@ -147,12 +147,12 @@ lanes  passes  cycles per window   LANES x cycles
 16     17      572                 9,152
 =====  ======  ==================  ==================
 
-Every lane count stays inside the specification's window budget of ``LANES`` x cycles at most 9,600.
+Every lane count from 8 to 16 stays inside the specification's window budget of ``LANES`` x cycles at most 9,600. The tightest is 15 lanes, with 19 passes, 636 cycles and 9,540.
 
 Size
 ----
 
-Synthesis at the slow corner (1.08 V, 125 C) with every register kept gave these figures. The cell area leaves out the four SRAMs (1,055,785 um2). They are estimates before layout, and the timing margin is the synthesis estimate of the layout without on-chip variation.
+Synthesis at the slow corner (1.08 V, 125 C) with every register kept gave these figures. The cell area leaves out the four SRAMs (1,055,785 um2). They come from synthesis alone and are estimates, and the timing margin is the synthesis estimate of the layout without on-chip variation.
 
 =====  ======  ==================  =========  ==============  ===============
 lanes  cells   cells less buffers  registers  cell area um2   timing margin
