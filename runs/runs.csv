@@ -10,3 +10,4 @@ top_place_4,sos_top,before 03eaa33,detailed placement,-1.723,-52.97,-0.679,0.099
 top_place_5,sos_top,before 03eaa33,detailed placement,0.000,0.00,-0.683,0.099,,899729,35.8,top_north_ports.rst
 part_place_3,sos_part,7e61a9a,detailed placement,0.000,0.00,-0.367,0.096,,1814511,56.5,part_sram_read_path.rst
 top_place_6,sos_top,7e61a9a,detailed placement,-0.204,-1.16,-0.692,0.099,,894852,35.6,top_north_ports.rst
+part_lanes,sos_part,2413209,synthesis (8/12/16 lanes),,,,,,,,part_lane_count.rst
