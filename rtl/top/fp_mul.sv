@@ -14,12 +14,12 @@ module fp_mul #(
 
     logic [23:0]       mant_a;
     logic [NARROW-1:0] mant_b;
-    logic [PW-1:0]     product;
+    logic [24:0]       product;
     logic signed [9:0] exp_sum;
     logic              zero;
     logic              sign;
 
-    logic [PW-1:0]     product_s;
+    logic [24:0]       product_s;
     logic signed [9:0] exp_sum_s;
     logic              zero_s;
     logic              sign_s;
@@ -28,10 +28,10 @@ module fp_mul #(
     logic [22:0]       fraction;
     logic signed [9:0] exp_out;
 
-    // stage 1: mantissa product
+    // stage 1: mantissa product, of which truncation keeps the top 25 bits
     assign mant_a  = {1'b1, a[22:0]};
     assign mant_b  = {1'b1, b[NARROW-2:0]};
-    assign product = mant_a * mant_b;
+    assign product = 25'(({{NARROW{1'b0}}, mant_a} * {24'd0, mant_b}) >> (PW - 25));
     assign exp_sum = $signed({2'b00, a[30:23]}) + $signed({2'b00, b[NARROW+6:NARROW-1]}) - 10'sd127;
     assign zero    = a[30:23] == 8'd0 || b[NARROW+6:NARROW-1] == 8'd0;
     assign sign    = a[31] ^ b[NARROW+7];
@@ -51,8 +51,8 @@ module fp_mul #(
     end
 
     // last stage: one-bit normalize and pack
-    assign top      = product_s[PW-1];
-    assign fraction = top ? product_s[PW-2 -: 23] : product_s[PW-3 -: 23];
+    assign top      = product_s[24];
+    assign fraction = top ? product_s[23:1] : product_s[22:0];
     assign exp_out  = exp_sum_s + $signed({9'd0, top});
 
     always_ff @(posedge clk) begin

@@ -43,7 +43,7 @@ module top_datapath (
     logic             win_parity;
     logic             win_few;
     logic [17:0]      win_wsum;
-    logic [19:0]      win_anchor;
+    logic [18:0]      win_anchor;
     logic [2:0]       win_seq;
     logic [9:0]       win_centre;
     logic             win_take;
@@ -63,7 +63,7 @@ module top_datapath (
     logic [3:0]       prev_step;
     logic [3:0]       prev_load;
     logic [3:0][5:0]  step_num;
-    logic [3:0][19:0] anchor;
+    logic [3:0][18:0] anchor;
     logic [3:0]       few;
     logic             sw_load;
     logic             sw_cold;

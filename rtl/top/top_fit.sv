@@ -15,7 +15,7 @@ module top_fit (
     input  logic [3:0]       prev_step,
     input  logic [3:0]       prev_load,
     input  logic [3:0][5:0]  step_num,
-    input  logic [3:0][19:0] anchor,
+    input  logic [3:0][18:0] anchor,
     input  logic [3:0]       few,
 
     input  logic             sw_load,
@@ -477,7 +477,7 @@ module top_fit (
             hot[3]: begin
                 if (step[c0]) begin
                     elem_w[c0] <= few[c0] ? 13'd0 : element[31:19];
-                    elem_t[c0] <= 19'({element[18], element[18:0]} + anchor[c0]);
+                    elem_t[c0] <= element[18:0] + anchor[c0];
                 end
             end
             default: begin

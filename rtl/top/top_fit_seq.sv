@@ -14,7 +14,7 @@ module top_fit_seq (
     input  logic               win_parity,
     input  logic               win_few,
     input  logic [17:0]        win_wsum,
-    input  logic [19:0]        win_anchor,
+    input  logic [18:0]        win_anchor,
     input  logic [2:0]         win_seq,
     input  logic [9:0]         win_centre,
     output logic               win_take,
@@ -28,7 +28,7 @@ module top_fit_seq (
     output logic [3:0]         prev_step,
     output logic [3:0]         prev_load,
     output logic [3:0][5:0]    step_num,
-    output logic [3:0][19:0]   anchor,
+    output logic [3:0][18:0]   anchor,
     output logic [3:0]         few,
 
     // switch turn

@@ -27,7 +27,7 @@ module top_profile (
     output logic             win_parity,
     output logic             win_few,
     output logic [17:0]      win_wsum,
-    output logic [19:0]      win_anchor,
+    output logic [18:0]      win_anchor,
     output logic [2:0]       win_seq,
     output logic [9:0]       win_centre,
     input  logic             win_take,
@@ -81,7 +81,7 @@ module top_profile (
     logic signed [15:0] run_tau;
     logic signed [15:0] last_lag;
     logic        have_last;
-    logic [6:0]  element;
+    logic [5:0]  element;
     logic signed [18:0] total;
     logic signed [18:0] lowest;
     logic [5:0]  weighted;
@@ -228,7 +228,7 @@ module top_profile (
             run       <= 6'd0;
             run_left  <= 6'd0;
             have_last <= 1'b0;
-            element   <= 7'd1;
+            element   <= 6'd1;
             weighted  <= 6'd0;
             wsum      <= 18'd0;
         end else if (claim) begin
@@ -236,7 +236,7 @@ module top_profile (
             run       <= 6'd0;
             run_left  <= 6'd0;
             have_last <= 1'b0;
-            element   <= 7'd1;
+            element   <= 6'd1;
             weighted  <= 6'd0;
             wsum      <= 18'd0;
         end else if (state == DRAIN && elem_ready) begin
@@ -265,7 +265,7 @@ module top_profile (
                 end
             end
             if (emit) begin
-                element <= element + 7'd1;
+                element <= element + 6'd1;
             end
         end
     end
@@ -386,7 +386,7 @@ module top_profile (
             win_parity <= parity;
             win_few    <= weighted < 6'd3;
             win_wsum   <= wsum;
-            win_anchor <= 20'({3'd0, centre, 7'd0} - 20'(lowest));
+            win_anchor <= 19'({2'd0, centre, 7'd0} - lowest);
             win_seq    <= seq;
             win_centre <= centre;
         end
