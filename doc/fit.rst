@@ -174,7 +174,7 @@ Results of frame parity p go to words 48p + w of ``u_mem_res``, and each frame's
 Size
 ----
 
-A synthesis of ``top_datapath`` alone (slow corner, 9.708 ns, without layout) gives these cells:
+A synthesis of ``top_datapath`` alone (slow corner, 9.708 ns, registers kept one to one, without layout) gives these cells:
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +182,16 @@ A synthesis of ``top_datapath`` alone (slow corner, 9.708 ns, without layout) gi
    * - part
      - cells
    * - float units of the engine
-     - 15,400
+     - 15,100
    * - engine contexts, operand selection and hold registers
-     - 12,700
+     - 14,000
    * - end-of-window unit with its serial unit
-     - 5,200
+     - 5,300
    * - profile
      - 2,400
    * - turn control, result buffer and memory order
-     - 2,600
+     - 2,800
    * - total, 4,800 of them flip-flops
-     - 38,300
+     - 39,500
 
 Most of it is fixed by the pace of 550 cycles per window. A step has 26 products, a square and 22 sums, so the engine needs about four multipliers and three to four adders, and a recursion of 28 cycles needs four windows in flight to keep them busy. The engine's flip-flops have no clock gates, because the datapath has no test enable for them.
