@@ -153,7 +153,7 @@ module sos_top (
     logic        res_frame_room;
     logic        records_drained;
     logic        frame_done;
-    logic        fit_busy;
+    logic [2:0]  fit_windows;
     logic        active;
 
     logic [9:0]  set_start;
@@ -282,7 +282,7 @@ module sos_top (
         .window_start         (ctl_win_start),
         .window_busy          (window_busy),
         .frame_start          (frame_start),
-        .fit_busy             (fit_busy),
+        .fit_windows          (fit_windows),
         .frame_done           (frame_done),
         .status_window_cycles (status_window_cycles),
         .status_fit_cycles    (status_fit_cycles)
@@ -453,7 +453,8 @@ module sos_top (
         .res_frame_room  (res_frame_room),
         .records_drained (records_drained),
         .frame_done      (frame_done),
-        .fit_busy        (fit_busy),
+        .fit_busy        (),
+        .fit_windows     (fit_windows),
         .active          (active),
         .fm_en           (fm_en),
         .fm_we           (fm_we),

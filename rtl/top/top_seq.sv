@@ -3,6 +3,8 @@
 // synchronizer has seen enough gated edges the partition is armed. The first wake of a frame requests the
 // settings freeze. With all four transmits taken, the freeze answered and the previous frame's results
 // written, one load pulse goes to every level, then windows 0 to count-1 run in all four partitions together.
+// After the last window a partition is disarmed at once, so its next transmit can start while the divider
+// and record FIFO finish, but its clock stops only once every record has been taken.
 module top_seq (
     input  logic       clk,
     input  logic       rst_n,
@@ -77,6 +79,9 @@ module top_seq (
     logic         last_window;
     logic         frame_done_edge;
 
+    logic         draining;
+    logic         first_wake;
+    logic         next_woken;
     logic         freeze_waiting;
     logic         freeze_granted;
     logic         results_due;
@@ -120,7 +125,7 @@ module top_seq (
                     if (valid_q[i]) begin
                         part_next[i] = PART_WAKE;
                         wake[i]      = 1'b1;
-                    end else if (!smp_ready[i]) begin
+                    end else if (!smp_ready[i] && !draining) begin
                         part_next[i] = PART_OFF;
                     end
                 end
@@ -169,6 +174,8 @@ module top_seq (
 
     // frame state
     assign last_window = ctl_win_index == set_count - 6'd1;
+    assign draining    = frame_state == FRAME_DRAIN;
+    assign first_wake  = |wake && (frame_state == FRAME_IDLE || (draining && !next_woken));
     assign window_end  = window_busy && ((done_mask | done_q) == 4'hf);
 
     always_comb begin
@@ -203,14 +210,14 @@ module top_seq (
             FRAME_WINDOWS: begin
                 if (window_end && last_window) begin
                     frame_next = FRAME_DRAIN;
+                    disarm     = 1'b1;
                 end else if ((window_end || !window_busy) && prof_room) begin
                     window_start_next = 1'b1;
                 end
             end
             FRAME_DRAIN: begin
                 if (records_drained) begin
-                    frame_next = FRAME_IDLE;
-                    disarm     = 1'b1;
+                    frame_next = (next_woken || |wake) ? FRAME_CAPTURE : FRAME_IDLE;
                 end
             end
             default: begin
@@ -230,7 +237,7 @@ module top_seq (
         end else begin
             frame_state    <= frame_next;
             band_clock_en  <= frame_next != FRAME_IDLE || active;
-            freeze_request <= frame_state == FRAME_IDLE && |wake;
+            freeze_request <= first_wake;
             ctl_load       <= load_next;
             frame_start    <= frame_start_next;
             if (frame_state != FRAME_SETTLE) begin
@@ -248,12 +255,23 @@ module top_seq (
         if (!rst_n) begin
             freeze_waiting <= 1'b0;
             freeze_granted <= 1'b0;
-        end else if (frame_state == FRAME_IDLE && |wake) begin
+        end else if (first_wake) begin
             freeze_waiting <= 1'b1;
             freeze_granted <= 1'b0;
         end else if (freeze_waiting && !freeze_request && !freeze_pending) begin
             freeze_waiting <= 1'b0;
             freeze_granted <= freeze_answer && freeze_legal;
+        end
+    end
+
+    // next frame woken while this one drains
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_woken <= 1'b0;
+        end else if (!draining) begin
+            next_woken <= 1'b0;
+        end else if (|wake) begin
+            next_woken <= 1'b1;
         end
     end
 

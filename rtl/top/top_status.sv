@@ -7,7 +7,7 @@ module top_status (
     input  logic        window_start,
     input  logic        window_busy,
     input  logic        frame_start,
-    input  logic        fit_busy,
+    input  logic [2:0]  fit_windows,
     input  logic        frame_done,
 
     output logic [15:0] status_window_cycles,
@@ -15,7 +15,8 @@ module top_status (
 );
 
     logic [15:0] window_cycles;
-    logic [15:0] fit_cycles;
+    logic [17:0] fit_window_cycles;
+    logic [18:0] fit_sum;
 
     // counters
     always_ff @(posedge clk or negedge rst_n) begin
@@ -28,13 +29,18 @@ module top_status (
         end
     end
 
+    // The fit interleaves four windows, so its cost is the window-cycles over four.
+    assign fit_sum = {1'b0, fit_window_cycles} + {16'd0, fit_windows};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fit_cycles <= '0;
+            fit_window_cycles <= '0;
         end else if (frame_start) begin
-            fit_cycles <= '0;
-        end else if (fit_busy && fit_cycles != 16'hffff) begin
-            fit_cycles <= fit_cycles + 16'd1;
+            fit_window_cycles <= '0;
+        end else if (fit_sum[18]) begin
+            fit_window_cycles <= '1;
+        end else begin
+            fit_window_cycles <= fit_sum[17:0];
         end
     end
 
@@ -46,7 +52,7 @@ module top_status (
             status_fit_cycles    <= '0;
         end else if (frame_done) begin
             status_window_cycles <= window_cycles;
-            status_fit_cycles    <= fit_cycles;
+            status_fit_cycles    <= fit_window_cycles[17:2];
         end
     end
 
