@@ -14,7 +14,7 @@ The receiver keeps a queue of expected frames. A frame has one set of expected w
 
 The ring host (``tb/sos_ring_host.sv``) has one task per operation: ``shift_in`` (bit 0 first, 180 bits), ``update``, ``read_back`` (capture, then shift out, bit 0 first) and ``shift_through`` (back-to-back shifts that read out the old contents). Field positions come from ``tb/sos_tb_pkg.sv``, which builds a 180-bit vector from a settings record and decodes a read-back. ``shift_in`` and ``read_back`` hold each bit for two or three ``ring_clk`` cycles, so they work whether a level takes ``ring_in`` at the edge that samples the command or at the edge that acts on it. ``shift_through`` runs one bit per cycle and is where the one-cycle command latency of the interface is checked exactly.
 
-Resets are driven at their minimum lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for 160 ns. A core reset falls a quarter of a ``clk`` cycle after a rising edge. Both resets fall 0.05 ns after time 0, before the first clock edge, so that the asynchronous resets act from the start.
+Resets are driven at their minimum lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for 160 ns. A core reset falls a quarter of a ``clk`` cycle after a rising edge. Both resets fall 0.05 ns after time 0, before the first clock edge, so that the asynchronous resets act from the start. After a ring reset the host sends no command before the fifth ``ring_clk`` edge.
 
 Checks at the ports
 -------------------
@@ -46,7 +46,7 @@ A failed check prints a line starting with ``BENCH FAIL``, and the run ends with
 Runs
 ----
 
-The times are for the RTL at 12 lanes in Verilator on one thread, about 20 s for all runs together.
+The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ The times are for the RTL at 12 lanes in Verilator on one thread, about 20 s for
    * - ``workload``
      - Three frames at the reset settings on two transmits, every stream at 80 Mbeat/s and each next transmit offered as soon as the last one is taken. Results, capture rate, and the figures below.
      - throughput, peak power window, DR-1, DR-12, DR-13
-     - 1.5 s
+     - 1.6 s
    * - ``idle``
      - No frame. Ring read-back after reset, 180 bits shifted through twice at one bit a cycle (the second pass must return the first pattern), an update with every status position written as 1 (ignored), then 60 us with the ring shifted now and then. Nothing may appear at the result or ready ports.
      - idle power window, ring layout, DR-15, DR-21
@@ -67,7 +67,7 @@ The times are for the RTL at 12 lanes in Verilator on one thread, about 20 s for
    * - ``settings``
      - Twenty frames from idle, streams starting up to 21 cycles apart. ``ring_update`` lands from 6 cycles before to 32 cycles after the first valid edge (about -12 ns to +356 ns), and each frame must match exactly one of the two sets in force before and after the update. The sweep must see both outcomes. Then six frames back to back, each on a new set written just after the previous frame's freeze.
      - DR-5, DR-15, DR-16
-     - 1.9 s
+     - 3.0 s
    * - ``ring_reset``
      - A ring reset in mid-capture and one in mid-windows: the frame and the next two keep their set, the read-back shows the reset status, and a new update then takes effect. Then nine ring resets at 0 to 32 cycles after the first valid edge, one ring cycle apart, across the freeze. Each frame must either load the new set cold or keep the old one warm.
      - DR-7, DR-18
@@ -87,19 +87,19 @@ The times are for the RTL at 12 lanes in Verilator on one thread, about 20 s for
    * - ``illegal``
      - A legal set, then seven sets that each break one rule (count 0, count 49, lag limit 0, lag limit 9, start below the lag limit, last row 1,027, pitch 0), then a legal set. After each frame the refused bit must match, and the frames must equal the last legal set.
      - DR-10, DR-19
-     - 0.9 s
+     - 0.8 s
    * - ``case_faults``
      - Model cases dead_element, flat_pair and all_zero, each from a core reset.
      - DR-4
-     - 3.4 s
+     - 4.0 s
    * - ``case_speeds``
      - Model cases inversion, fast_layer and step.
      - DR-3, DR-11
-     - 4.0 s
+     - 5.8 s
    * - ``case_settings``
      - Model cases settings_change (a new set while the previous frame still correlates) and short_count (count 12, hop 24).
      - DR-16, DR-19
-     - 1.8 s
+     - 2.4 s
 
 In the model cases a new set is written after the previous frame's first result, when its freeze is over, and the next transmit is offered only once the update is in. Frames with the same set follow each other back to back.
 
@@ -118,15 +118,13 @@ Workload figures
    * - ``frame_cycles``
      - ``clk`` cycles from the first beat of frame 1 to the first beat of frame 2
    * - ``fit_window_cycles``
-     - the ring's fit busy counter divided by the frame's count
+     - the ring's fit cost counter divided by the frame's count
    * - ``peak_start_ns``, ``peak_end_ns``
      - the window of frame 1's correlation phase in which the fit also runs
    * - ``idle_start_ns``, ``idle_end_ns``
      - the idle run's 60 us of ring shifting
 
-The peak window starts at frame 1's first result, when the fit has finished one window of the frame and goes on with the next ones while all four partitions correlate. It ends two window times before the first beat of frame 2 is taken. That beat is taken as soon as the last window of frame 1 has been correlated, so the window stays inside the correlation phase with a margin of two windows. Frame 1 is the second frame, warm-started, and its neighbours on both sides are full frames. At 12 lanes this is about 313 us of the frame's 410 us.
-
-Note that the fit busy counter counts every cycle in which the fit has a window in progress. At 12 lanes a new window reaches the fit every 765 cycles and the fit is never empty, so the counter reads 38,064 for 48 windows (793 a window) and follows the window period rather than the fit's own rate.
+The peak window starts at frame 1's first result, when the fit has finished one window of the frame and goes on with the next ones while all four partitions correlate. It ends two window times before the first beat of frame 2 is taken. That beat is taken as soon as the last window of frame 1 has been correlated, so the window stays inside the correlation phase with a margin of two windows. Frame 1 is the second frame, warm-started, and its neighbours on both sides are full frames. The window covers about four fifths of the frame (465 us of 572 us at 8 lanes).
 
 Expected results
 ----------------
@@ -145,11 +143,11 @@ The runs also pass in the team's four-state simulator, where an unknown ``res_va
 What is not checked
 -------------------
 
-* Lane counts other than the package's value. DR-1 asks for 8 and 16 lanes as well, which needs ``LANES`` changed in ``sos_pkg``, so CI runs 12 only.
+* Lane counts other than the package's value. DR-1 asks for 8, 12 and 16 lanes, which needs ``LANES`` changed in ``sos_pkg``, so CI runs the package's 8 only.
 * Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read. The chains have their own shift simulation.
 * A random start of the registers. The bench cannot set the design's initial state, and the runs start from what the simulator gives. With Verilator's ``+verilator+rand+reset+2 +verilator+seed+N`` added to the ``both_resets`` entry, the design's own assertions fail at the first edge for most seeds.
 * A clock stopped while its reset is asserted. Both clocks always run.
 * The exact status counter values. They are printed and checked to be non-zero after a frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
 * The result buffer's size. The run shows that a fourth frame waits while two frames of results wait, not that exactly two frames fit.
 * A core reset while the loaded flag is 0, after which the next frame runs on the reset settings (48 windows), and a core reset in mid-frame with the same geometry before and after. The cold start after a core reset with unchanged geometry is seen only between model cases, after complete frames.
-* The reset values of the holding registers, which the interface gives only for the core registers. The RTL reads 0 where the field tables give the reset settings, so the idle and ring_reset runs fail on this read-back until the interface settles it.
+* Which reset values the holding registers take. The interface gives the field tables' values for the core registers and only says that the holding registers return to their reset values. The bench expects the tables' values in every segment, after power-up and after a ring reset alone.
