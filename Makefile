@@ -120,5 +120,7 @@ ci-flow: $(PART)/ci_checks.log $(PART)/floorplan_check.log floorplan-check-bad
 eqcheck-part: $(PART)/eqcheck/eqcheck.log
 
 # Other parts of the project add their own targets to CI_TARGETS
+CI_TARGETS := ci-flow eqcheck-part
 -include model/model.mk tb/tb.mk signoff/signoff.mk
-ci: ci-flow eqcheck-part $(CI_TARGETS)
+ci:
+	bash scripts/run_ci.sh $(CI_TARGETS)
