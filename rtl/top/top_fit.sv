@@ -3,7 +3,9 @@
 // step spanning 28 cycles and the contexts staggered by 7, so every unit serves one operation
 // of each phase. A context's state (A, B, C, J and P) and its long-lived step values (v0 to v2,
 // element) stay in its own registers, and every other value is consumed within 7 cycles of
-// being made, from a unit output or a shared hold register.
+// being made, from a unit output or a shared hold register. The state is read through
+// registered ports that take the value being written in the same cycle, so a unit's operand
+// comes from a flop rather than through a context multiplexer.
 module top_fit (
     input  logic             clk,
     input  logic             rst_n,
@@ -62,6 +64,19 @@ module top_fit (
     logic [31:0] v0 [4];
     logic [31:0] v1 [4];
     logic [31:0] v2 [4];
+    logic [31:0] p00_next [4];
+    logic [31:0] p01_next [4];
+    logic [31:0] p02_next [4];
+    logic [31:0] p11_next [4];
+    logic [31:0] p12_next [4];
+    logic [31:0] p22_next [4];
+    logic [31:0] fa_next [4];
+    logic [31:0] fb_next [4];
+    logic [31:0] fc_next [4];
+    logic [31:0] fj_next [4];
+    logic [31:0] v0_next [4];
+    logic [31:0] v1_next [4];
+    logic [31:0] v2_next [4];
     logic [12:0] elem_w [4];
     logic [18:0] elem_t [4];
 
@@ -71,12 +86,17 @@ module top_fit (
     logic [1:0]  c3;
     logic [2:0]  phase_next;
     logic [1:0]  slot_next;
+    logic [2:0]  phase_after;
+    logic [1:0]  slot_after;
     logic [6:0]  hot;
     logic [1:0]  sel_p00;
     logic [1:0]  sel_p02;
+    logic [1:0]  sel_row;
     logic [1:0]  sel_ab;
     logic [1:0]  sel_c;
     logic [1:0]  sel_j;
+    logic [1:0]  sel_v;
+    logic [1:0]  sel_v2;
 
     logic [31:0] rd_p00;
     logic [31:0] rd_p01;
@@ -84,6 +104,9 @@ module top_fit (
     logic [31:0] rd_p11;
     logic [31:0] rd_p12;
     logic [31:0] rd_p22;
+    logic [31:0] rd_v0;
+    logic [31:0] rd_v1;
+    logic [31:0] rd_v2;
 
     logic [31:0] nm0_a;
     logic [15:0] nm0_code;
@@ -180,43 +203,57 @@ module top_fit (
     assign c2 = slot - 2'd2;
     assign c3 = slot - 2'd3;
 
-    // One-hot phase and the read ports' contexts, registered a cycle ahead for the operand muxes
-    assign phase_next = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
-    assign slot_next  = (phase == 3'd6) ? slot + 2'd1 : slot;
+    // One-hot phase, and the read ports' contexts two cycles ahead, because each port
+    // register loads in the cycle before its read.
+    assign phase_next  = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+    assign slot_next   = (phase == 3'd6) ? slot + 2'd1 : slot;
+    assign phase_after = (phase_next == 3'd6) ? 3'd0 : phase_next + 3'd1;
+    assign slot_after  = (phase_next == 3'd6) ? slot_next + 2'd1 : slot_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hot     <= 7'd1;
             sel_p00 <= 2'd0;
             sel_p02 <= 2'd0;
+            sel_row <= 2'd0;
             sel_ab  <= 2'd0;
-            sel_c   <= 2'd2;
-            sel_j   <= 2'd0;
+            sel_c   <= 2'd3;
+            sel_j   <= 2'd3;
+            sel_v   <= 2'd1;
+            sel_v2  <= 2'd1;
         end else begin
             hot     <= 7'd1 << phase_next;
-            sel_p00 <= (phase_next == 3'd5) ? slot_next - 2'd3 : slot_next;
-            sel_p02 <= (phase_next == 3'd6) ? slot_next - 2'd3 : slot_next;
-            sel_ab  <= (phase_next == 3'd4) ? slot_next - 2'd1 : slot_next;
-            sel_j   <= (phase_next == 3'd1) ? slot_next - 2'd1 : slot_next;
-            case (phase_next)
-                3'd0: sel_c <= slot_next - 2'd2;
-                3'd1: sel_c <= slot_next - 2'd1;
-                default: sel_c <= slot_next;
+            sel_p00 <= (phase_after == 3'd5) ? slot_after - 2'd3 : slot_after;
+            sel_p02 <= (phase_after == 3'd6) ? slot_after - 2'd3 : slot_after;
+            sel_row <= slot_after;
+            sel_ab  <= (phase_after == 3'd4) ? slot_after - 2'd1 : slot_after;
+            sel_j   <= (phase_after == 3'd1) ? slot_after - 2'd1 : slot_after;
+            sel_v   <= slot_after - 2'd3;
+            sel_v2  <= (phase_after == 3'd3) ? slot_after - 2'd1 : slot_after - 2'd3;
+            case (phase_after)
+                3'd0: sel_c <= slot_after - 2'd2;
+                3'd1: sel_c <= slot_after - 2'd1;
+                default: sel_c <= slot_after;
             endcase
         end
     end
 
     // read ports, each serving one context a cycle
-    assign rd_p00 = p00[sel_p00];
-    assign rd_p01 = p01[sel_p00];
-    assign rd_p02 = p02[sel_p02];
-    assign rd_p11 = p11[sel_p02];
-    assign rd_p12 = p12[c0];
-    assign rd_p22 = p22[c0];
-    assign rd_a   = fa[sel_ab];
-    assign rd_b   = fb[sel_ab];
-    assign rd_c   = fc[sel_c];
-    assign rd_j   = fj[sel_j];
+    always_ff @(posedge clk) begin
+        rd_p00 <= p00_next[sel_p00];
+        rd_p01 <= p01_next[sel_p00];
+        rd_p02 <= p02_next[sel_p02];
+        rd_p11 <= p11_next[sel_p02];
+        rd_p12 <= p12_next[sel_row];
+        rd_p22 <= p22_next[sel_row];
+        rd_a   <= fa_next[sel_ab];
+        rd_b   <= fb_next[sel_ab];
+        rd_c   <= fc_next[sel_c];
+        rd_j   <= fj_next[sel_j];
+        rd_v0  <= v0_next[sel_v];
+        rd_v1  <= v1_next[sel_v];
+        rd_v2  <= v2_next[sel_v2];
+    end
 
     // narrow operands, registered a cycle ahead
     always_ff @(posedge clk) begin
@@ -271,7 +308,7 @@ module top_fit (
             end
             hot[3]: begin
                 ad0_a = ad0_y;
-                ad0_b = v2[c1];
+                ad0_b = rd_v2;
             end
             hot[4]: begin
                 ad0_a = ad0_y;
@@ -377,34 +414,34 @@ module top_fit (
                 fm1_b = hold_e2;
             end
             hot[1]: begin
-                fm0_a = v0[c3];
+                fm0_a = rd_v0;
                 fm0_b = nm0_y;
-                fm1_a = v1[c3];
+                fm1_a = rd_v1;
                 fm1_b = nm0_y;
             end
             hot[2]: begin
-                fm0_a = v2[c3];
+                fm0_a = rd_v2;
                 fm0_b = hold_g;
                 fm1_a = ad1_y;
                 fm1_b = ad1_y;
             end
             hot[3]: begin
                 fm0_a = fm0_y;
-                fm0_b = v0[c3];
+                fm0_b = rd_v0;
                 fm1_a = fm0_y;
-                fm1_b = v1[c3];
+                fm1_b = rd_v1;
             end
             hot[4]: begin
                 fm0_a = hold_k0;
-                fm0_b = v2[c3];
+                fm0_b = rd_v2;
                 fm1_a = hold_k1;
-                fm1_b = v1[c3];
+                fm1_b = rd_v1;
             end
             hot[5]: begin
                 fm0_a = hold_k1;
-                fm0_b = v2[c3];
+                fm0_b = rd_v2;
                 fm1_a = hold_k2;
-                fm1_b = v2[c3];
+                fm1_b = rd_v2;
             end
             default: begin
                 fm0_a = hold_k0;
@@ -469,69 +506,109 @@ module top_fit (
     // step values of each context
     assign element = step_num[c0][0] ? rm_rdata_q[63:32] : rm_rdata_q[31:0];
 
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            v0_next[i] = v0[i];
+            v1_next[i] = v1[i];
+            v2_next[i] = v2[i];
+        end
+        if (hot[6]) begin
+            v0_next[c0] = ad0_y;
+        end
+        if (hot[0]) begin
+            v1_next[c1] = ad1_y;
+        end
+        if (hot[1]) begin
+            v2_next[c1] = ad1_y;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        unique case (1'b1)
-            hot[6]: v0[c0] <= ad0_y;
-            hot[0]: v1[c1] <= ad1_y;
-            hot[1]: v2[c1] <= ad1_y;
-            hot[3]: begin
-                if (step[c0]) begin
-                    elem_w[c0] <= few[c0] ? 13'd0 : element[31:19];
-                    elem_t[c0] <= element[18:0] + anchor[c0];
-                end
-            end
-            default: begin
-            end
-        endcase
+        for (int i = 0; i < 4; i++) begin
+            v0[i] <= v0_next[i];
+            v1[i] <= v1_next[i];
+            v2[i] <= v2_next[i];
+        end
+        if (hot[3] && step[c0]) begin
+            elem_w[c0] <= few[c0] ? 13'd0 : element[31:19];
+            elem_t[c0] <= element[18:0] + anchor[c0];
+        end
     end
 
     // state writes of the step and the widening, and the load of a new window
-    always_ff @(posedge clk) begin
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            p00_next[i] = p00[i];
+            p01_next[i] = p01[i];
+            p02_next[i] = p02[i];
+            p11_next[i] = p11[i];
+            p12_next[i] = p12[i];
+            p22_next[i] = p22[i];
+            fa_next[i]  = fa[i];
+            fb_next[i]  = fb[i];
+            fc_next[i]  = fc[i];
+            fj_next[i]  = fj[i];
+        end
         if (hot[0] && (prev_step[c0] || prev_load[c0])) begin
-            p00[c0] <= ad2_y;
-            p01[c0] <= ad3_y;
+            p00_next[c0] = ad2_y;
+            p01_next[c0] = ad3_y;
         end
         if (hot[1] && (prev_step[c0] || prev_load[c0])) begin
-            p02[c0] <= ad2_y;
-            p11[c0] <= ad3_y;
+            p02_next[c0] = ad2_y;
+            p11_next[c0] = ad3_y;
         end
         if (hot[2] && (prev_step[c0] || prev_load[c0])) begin
-            p12[c0] <= ad2_y;
-            p22[c0] <= ad3_y;
+            p12_next[c0] = ad2_y;
+            p22_next[c0] = ad3_y;
         end
         if (hot[3] && prev_step[c0]) begin
-            fa[c0] <= ad2_y;
-            fb[c0] <= ad3_y;
+            fa_next[c0] = ad2_y;
+            fb_next[c0] = ad3_y;
         end
         if (hot[4] && prev_step[c0]) begin
-            fc[c0] <= ad2_y;
-            fj[c0] <= ad3_y;
+            fc_next[c0] = ad2_y;
+            fj_next[c0] = ad3_y;
         end
         if (sw_load) begin
             case (sw_count)
                 5'd22: begin
-                    fa[sw_ctx] <= sw_cold ? const_a0 : fm_rdata_q[31:0];
-                    fb[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
+                    fa_next[sw_ctx] = sw_cold ? const_a0 : fm_rdata_q[31:0];
+                    fb_next[sw_ctx] = sw_cold ? 32'd0 : fm_rdata_q[63:32];
                 end
                 5'd23: begin
-                    fc[sw_ctx] <= sw_cold ? {1'b0, load_c} : fm_rdata_q[31:0];
-                    fj[sw_ctx] <= 32'd0;
+                    fc_next[sw_ctx] = sw_cold ? {1'b0, load_c} : fm_rdata_q[31:0];
+                    fj_next[sw_ctx] = 32'd0;
                 end
                 5'd24: begin
-                    p00[sw_ctx] <= sw_cold ? const_p00 : fm_rdata_q[31:0];
-                    p01[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
+                    p00_next[sw_ctx] = sw_cold ? const_p00 : fm_rdata_q[31:0];
+                    p01_next[sw_ctx] = sw_cold ? 32'd0 : fm_rdata_q[63:32];
                 end
                 5'd25: begin
-                    p02[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[31:0];
-                    p11[sw_ctx] <= sw_cold ? const_p11 : fm_rdata_q[63:32];
+                    p02_next[sw_ctx] = sw_cold ? 32'd0 : fm_rdata_q[31:0];
+                    p11_next[sw_ctx] = sw_cold ? const_p11 : fm_rdata_q[63:32];
                 end
                 5'd26: begin
-                    p12[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[31:0];
-                    p22[sw_ctx] <= sw_cold ? 32'd0 : fm_rdata_q[63:32];
+                    p12_next[sw_ctx] = sw_cold ? 32'd0 : fm_rdata_q[31:0];
+                    p22_next[sw_ctx] = sw_cold ? 32'd0 : fm_rdata_q[63:32];
                 end
                 default: begin
                 end
             endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 4; i++) begin
+            p00[i] <= p00_next[i];
+            p01[i] <= p01_next[i];
+            p02[i] <= p02_next[i];
+            p11[i] <= p11_next[i];
+            p12[i] <= p12_next[i];
+            p22[i] <= p22_next[i];
+            fa[i]  <= fa_next[i];
+            fb[i]  <= fb_next[i];
+            fc[i]  <= fc_next[i];
+            fj[i]  <= fj_next[i];
         end
     end
 
