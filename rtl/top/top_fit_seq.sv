@@ -173,14 +173,15 @@ module top_fit_seq (
         end
     end
 
-    // warm windows
+    // Warm windows, marked from the hand-off a cycle after the store decision. The next
+    // decision that reads them comes seven cycles later.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             warm <= '0;
         end else if (cold_all) begin
             warm <= '0;
-        end else if (decide && do_store && !few[next]) begin
-            warm[ctx_index[next]] <= 1'b1;
+        end else if (hand_start && !hand_few) begin
+            warm[hand_index] <= 1'b1;
         end
     end
 
@@ -202,8 +203,10 @@ module top_fit_seq (
         end
     end
 
+    // A switch's fields are taken at every decision that finds the switch free, whether or not
+    // a switch starts, which keeps the load decision off their enables.
     always_ff @(posedge clk) begin
-        if (decide && (do_store || do_load)) begin
+        if (decide && sw_free) begin
             sw_ctx   <= next;
             sw_few   <= few[next];
             sw_old   <= ctx_index[next];

@@ -155,7 +155,12 @@ module top_speed (
         return sign_exp[7:0] == 8'd0 || sign_exp[8];
     endfunction
 
-    assign pitch_float = scale(int_float({6'd0, set_pitch, 2'b00} + {8'd0, set_pitch}), 8'sd13);
+    // The pitch changes only with a load pulse, when no window is in this unit, and its
+    // constants start two cycles later, so its float form can wait a cycle in a register.
+    always_ff @(posedge clk) begin
+        pitch_float <= scale(int_float({6'd0, set_pitch, 2'b00} + {8'd0, set_pitch}), 8'sd13);
+    end
+
     assign wsum_float  = int_float(wsum);
     assign first       = index == 6'd0;
 
