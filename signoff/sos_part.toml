@@ -18,6 +18,10 @@ sdc = ["sdc/sos_part.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The bench runs the whole top, whose own SRAMs need their model here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Clocks and resets: the top drives each partition clock from the end of a wide trunk
 [[timing.port]]
 name = ["clk", "ring_clk"]
