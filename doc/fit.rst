@@ -31,7 +31,7 @@ Every float unit gives the exact result truncated to 24 significant bits, as the
      - 4
      - 2
      - 22, and one spare slot lent to the end-of-window unit
-   * - reciprocal (``fp_recip``), 4 quotient bits a cycle
+   * - reciprocal (``fp_recip``), two radix-4 quotient digits a cycle
      - 1
      - 6
      - 1
@@ -40,7 +40,7 @@ Every float unit gives the exact result truncated to 24 significant bits, as the
      - 2
      - 1
 
-U, U^2 and Wf are integers below 2^13, so their products need only the top bits of one mantissa. S is never summed in float: every partial sum of the weights is an integer below 2^18, so ``fadd`` is exact there and the profile unit gives S as an integer.
+U, U^2 and Wf are integers below 2^13, so their products need only the top bits of one mantissa. The reciprocal is a restoring division of 1 by the mantissa D. Each radix-4 digit compares four times the remainder with D, 2D and 3D at once and keeps the largest difference that is not negative, so a cycle holds two carry chains in a row and gives the same quotient bits as four binary steps. 3D is formed when the operand arrives and held with D. Only two quotient decisions then lie on one path. Each of them reaches all 25 remainder bits, and placement buffers it heavily. S is never summed in float: every partial sum of the weights is an integer below 2^18, so ``fadd`` is exact there and the profile unit gives S as an integer.
 
 Step schedule
 -------------
@@ -82,7 +82,7 @@ Each unit serves one operation in each of the 7 phases of a cycle count modulo 7
 Interleaving
 ------------
 
-The template repeats every 28 cycles for one window, and the units are free in all but one phase per operation, so four windows share them. We call them contexts 0 to 3. A new turn starts every 7 cycles, in context order, and each context's turn lasts 28 cycles, so an operation at offset o of a turn runs in phase o mod 7 for the context whose turn began floor(o/7) slots earlier. A context's own registers hold its state (A, B, C, J and the six P entries) and its long-lived step values (v0 to v2 and the element of the step). Every other value is used within 7 cycles of being made and waits in a unit's output register or in one of eight shared hold registers. Each state register has one read port, which serves one context in each cycle, and no two reads of one register fall in the same phase.
+The template repeats every 28 cycles for one window, and the units are free in all but one phase per operation, so four windows share them. We call them contexts 0 to 3. A new turn starts every 7 cycles, in context order, and each context's turn lasts 28 cycles, so an operation at offset o of a turn runs in phase o mod 7 for the context whose turn began floor(o/7) slots earlier. A context's own registers hold its state (A, B, C, J and the six P entries) and its long-lived step values (v0 to v2 and the element of the step). Every other value is used within 7 cycles of being made and waits in a unit's output register or in one of eight shared hold registers. Each state register has one read port, which serves one context in each cycle, and no two reads of one register fall in the same phase. The read ports of P, A, B, C, J and v0 to v2 are registers. Each one loads in the cycle before its read, from the context's value after that cycle's write, so a value written in one cycle can still be read in the next (P00 at offset 29, for example) and every unit takes its operands from flip-flops rather than through a context multiplexer.
 
 A turn is one of three kinds:
 
@@ -183,15 +183,15 @@ A synthesis of ``top_datapath`` alone (slow corner, 9.708 ns, registers kept one
      - cells
    * - float units of the engine
      - 15,100
-   * - engine contexts, operand selection and hold registers
-     - 14,000
+   * - engine contexts, read ports, operand selection and hold registers
+     - 13,200
    * - end-of-window unit with its serial unit
-     - 5,300
+     - 5,400
    * - profile
      - 2,400
    * - turn control, result buffer and memory order
      - 2,800
-   * - total, 4,800 of them flip-flops
-     - 39,500
+   * - total, 5,300 of them flip-flops
+     - 38,800
 
 Most of it is fixed by the pace of 550 cycles per window. A step has 26 products, a square and 22 sums, so the engine needs about four multipliers and three to four adders, and a recursion of 28 cycles needs four windows in flight to keep them busy. The engine's flip-flops have no clock gates, because the datapath has no test enable for them.
