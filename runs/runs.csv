@@ -11,3 +11,5 @@ top_place_5,sos_top,before 03eaa33,detailed placement,0.000,0.00,-0.683,0.099,,8
 part_place_3,sos_part,7e61a9a,detailed placement,0.000,0.00,-0.367,0.096,,1814511,56.5,part_sram_read_path.rst
 top_place_6,sos_top,7e61a9a,detailed placement,-0.204,-1.16,-0.692,0.099,,894852,35.6,top_north_ports.rst
 part_lanes,sos_part,2413209,synthesis (8/12/16 lanes),,,,,,,,part_lane_count.rst
+top_place_7,sos_top,3fdb9fd,detailed placement,-2.238,-227.21,-0.699,,,896367,35.7,top_fit_paths.rst
+top_place_8,sos_top,65e0c9f,detailed placement,0.000,0.00,-0.673,0.100,,895594,34.9,top_fit_paths.rst
