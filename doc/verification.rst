@@ -73,7 +73,7 @@ The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for 
      - DR-7, DR-18
      - 1.7 s
    * - ``core_reset``
-     - A core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset.
+     - A core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset. At the end the first frame is run again, cold through a change of set, and must give the same status counters.
      - DR-17, reset rules
      - 0.4 s
    * - ``both_resets``
@@ -129,7 +129,7 @@ The peak window starts at frame 1's first result, when the fit has finished one 
 Expected results
 ----------------
 
-The model's cases are read from ``tests/cases/<case>/``. The bench's own runs read ``tests/cases/bench_*``, which ``tests/gen_bench_cases.py`` writes with the reference model and must not be edited by hand. ``bench_workload`` is a case in the usual format with two transmits (a uniform 1,540 m/s medium and two layers of 1,500 and 1,580 m/s), and every other bench folder uses those transmits. A folder holds named settings (``set_<name>.hex``) with the results of one frame after a stated history (``res_<name>.hex``), or a sequence of frames in the case format without transmits, where ``written.hex`` is what the host writes and ``settings.hex`` what is in force. The short frames' settings put their windows deep in the transmit, between rows 350 and 560. Run ``python3 tests/gen_bench_cases.py`` again whenever the model changes.
+The model's cases are read from ``tests/cases/<case>/``. The bench's own runs read ``tests/cases/bench_*``, which ``tests/gen_bench_cases.py`` writes with the reference model and must not be edited by hand. ``bench_workload`` is a case in the usual format with two transmits (a uniform 1,540 m/s medium and two layers of 1,500 and 1,580 m/s), and every other bench folder uses those transmits. A folder holds named settings (``set_<name>.hex``) with the results of one frame after a stated history (``res_<name>.hex``), or a sequence of frames in the case format without transmits, where ``written.hex`` is what the host writes and ``settings.hex`` what is in force. The short frames' settings put their windows deep in the transmit, between rows 350 and 560, and use operand shifts from 0 to 12, so that the low sample bits and the limit of 8 on the shift both show in the results. Run ``python3 tests/gen_bench_cases.py`` again whenever the model changes.
 
 The bench itself
 ----------------
@@ -147,7 +147,7 @@ What is not checked
 * Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read. The chains have their own shift simulation.
 * A random start of the registers. The bench cannot set the design's initial state, and the runs start from what the simulator gives. With Verilator's ``+verilator+rand+reset+2 +verilator+seed+N`` added to the ``both_resets`` entry, the design's own assertions fail at the first edge for most seeds.
 * A clock stopped while its reset is asserted. Both clocks always run.
-* The exact status counter values. They are printed and checked to be non-zero after a frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
+* The exact status counter values. They are printed and checked to be non-zero after a frame, equal for a repeated frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
 * The result buffer's size. The run shows that a fourth frame waits while two frames of results wait, not that exactly two frames fit.
 * A core reset while the loaded flag is 0, after which the next frame runs on the reset settings (48 windows), and a core reset in mid-frame with the same geometry before and after. The cold start after a core reset with unchanged geometry is seen only between model cases, after complete frames.
 * Which reset values the holding registers take. The interface gives the field tables' values for the core registers and only says that the holding registers return to their reset values. The bench expects the tables' values in every segment, after power-up and after a ring reset alone.

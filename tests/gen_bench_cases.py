@@ -24,19 +24,20 @@ from sos_model import Settings, run_frames  # noqa: E402
 
 SEED = 7103
 
-# Four geometries for the settings and ring reset runs, short frames deep in the transmit
-SET_A = Settings(start=400, hop=20, count=2, lag_limit=8, pitch=300, fit_memory=4, shift=8)
+# Four geometries for the settings and ring reset runs, short frames deep in the transmit.
+# The operand shifts reach the low sample bits, and 12 must act as 8.
+SET_A = Settings(start=400, hop=20, count=2, lag_limit=8, pitch=300, fit_memory=4, shift=12)
 SET_B = Settings(start=452, hop=24, count=3, lag_limit=6, pitch=280, fit_memory=3, shift=7)
-SET_C = Settings(start=500, hop=18, count=2, lag_limit=7, pitch=320, fit_memory=5, shift=8)
-SET_D = Settings(start=356, hop=30, count=3, lag_limit=5, pitch=260, fit_memory=2, shift=6)
+SET_C = Settings(start=500, hop=18, count=2, lag_limit=7, pitch=320, fit_memory=5, shift=3)
+SET_D = Settings(start=356, hop=30, count=3, lag_limit=5, pitch=260, fit_memory=2, shift=2)
 
 # Reset runs: s for frames around a reset, t with one window for the sweep
-SET_S = Settings(start=420, hop=20, count=3, lag_limit=8, pitch=300, fit_memory=4, shift=8)
-SET_T = Settings(start=480, hop=20, count=1, lag_limit=8, pitch=300, fit_memory=4, shift=8)
+SET_S = Settings(start=420, hop=20, count=3, lag_limit=8, pitch=300, fit_memory=4, shift=4)
+SET_T = Settings(start=480, hop=20, count=1, lag_limit=8, pitch=300, fit_memory=4, shift=0)
 
 # Refusals: each illegal set breaks one rule and the core stays on LEGAL_X
 LEGAL_X = Settings(start=440, hop=22, count=2, lag_limit=8, pitch=300, fit_memory=4, shift=8)
-LEGAL_Y = Settings(start=404, hop=26, count=3, lag_limit=7, pitch=310, fit_memory=3, shift=7)
+LEGAL_Y = Settings(start=404, hop=26, count=3, lag_limit=7, pitch=310, fit_memory=3, shift=1)
 ILLEGAL = [
     Settings(start=440, hop=22, count=0, lag_limit=8, pitch=300, fit_memory=4, shift=8),
     Settings(start=8, hop=20, count=49, lag_limit=8, pitch=300, fit_memory=4, shift=8),
