@@ -56,6 +56,15 @@ module sos_part #(
     assign scan_out = '0;
 
     // clock gates
+    // Every gate passes the clock while its domain is in reset, so each register behind it is
+    // reset by clock edges too. A reset net that starts low at power-up has no falling edge,
+    // and a simulation from a zero or random start would otherwise leave gated registers unreset.
+    logic core_in_reset;
+    logic ring_in_reset;
+
+    assign core_in_reset = !core_rst_n;
+    assign ring_in_reset = !ring_rst_sync_n;
+
     logic capture_clk;
     logic fetch_clk;
     logic history_clk;
@@ -78,63 +87,63 @@ module sos_part #(
 
     clock_gate u_gate_capture (
         .clk     (clk),
-        .enable  (capturing),
+        .enable  (capturing || core_in_reset),
         .test_en (scan_en),
         .gclk    (capture_clk)
     );
 
     clock_gate u_gate_fetch (
         .clk     (clk),
-        .enable  (fetch_enable),
+        .enable  (fetch_enable || core_in_reset),
         .test_en (scan_en),
         .gclk    (fetch_clk)
     );
 
     clock_gate u_gate_history (
         .clk     (clk),
-        .enable  (shift),
+        .enable  (shift || core_in_reset),
         .test_en (scan_en),
         .gclk    (history_clk)
     );
 
     clock_gate u_gate_lanes (
         .clk     (clk),
-        .enable  (lane_enable),
+        .enable  (lane_enable || core_in_reset),
         .test_en (scan_en),
         .gclk    (lane_clk)
     );
 
     clock_gate u_gate_peaks (
         .clk     (clk),
-        .enable  (pass_done),
+        .enable  (pass_done || core_in_reset),
         .test_en (scan_en),
         .gclk    (pass_clk)
     );
 
     clock_gate u_gate_bank (
         .clk     (clk),
-        .enable  (copy),
+        .enable  (copy || core_in_reset),
         .test_en (scan_en),
         .gclk    (bank_clk)
     );
 
     clock_gate u_gate_divider (
         .clk     (clk),
-        .enable  (bank_busy),
+        .enable  (bank_busy || core_in_reset),
         .test_en (scan_en),
         .gclk    (divider_clk)
     );
 
     clock_gate u_gate_records (
         .clk     (clk),
-        .enable  (record_active),
+        .enable  (record_active || core_in_reset),
         .test_en (scan_en),
         .gclk    (record_clk)
     );
 
     clock_gate u_gate_ring (
         .clk     (ring_clk),
-        .enable  (ring_busy),
+        .enable  (ring_busy || ring_in_reset),
         .test_en (scan_en),
         .gclk    (ring_gated_clk)
     );

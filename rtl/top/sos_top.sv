@@ -99,37 +99,39 @@ module sos_top (
     logic       clk_part3;
     logic       clk_band;
 
+    // The root gates pass the clock while the core is in reset, so the partitions and the band
+    // are reset by clock edges as well as by the reset level.
     clock_gate u_gate_part0 (
         .clk     (clk),
-        .enable  (part_clock_en[0]),
+        .enable  (part_clock_en[0] || !rst_core_n),
         .test_en (scan_en),
         .gclk    (clk_part0)
     );
 
     clock_gate u_gate_part1 (
         .clk     (clk),
-        .enable  (part_clock_en[1]),
+        .enable  (part_clock_en[1] || !rst_core_n),
         .test_en (scan_en),
         .gclk    (clk_part1)
     );
 
     clock_gate u_gate_part2 (
         .clk     (clk),
-        .enable  (part_clock_en[2]),
+        .enable  (part_clock_en[2] || !rst_core_n),
         .test_en (scan_en),
         .gclk    (clk_part2)
     );
 
     clock_gate u_gate_part3 (
         .clk     (clk),
-        .enable  (part_clock_en[3]),
+        .enable  (part_clock_en[3] || !rst_core_n),
         .test_en (scan_en),
         .gclk    (clk_part3)
     );
 
     clock_gate u_gate_band (
         .clk     (clk),
-        .enable  (band_clock_en),
+        .enable  (band_clock_en || !rst_core_n),
         .test_en (scan_en),
         .gclk    (clk_band)
     );
