@@ -42,9 +42,17 @@ define layout
 endef
 
 # $(call picture,LEVEL,DEF,PNG,EXTRA_ENVIRONMENT)
+# The log stays beside the DEF, so a picture for the documents leaves none there.
 define picture
 	QT_QPA_PLATFORM=offscreen FLOW_LEVEL=$(1) FLOW_DEF=$(2) FLOW_PNG=$(3) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
-	THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(3).log 2>&1
+	THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(dir $(2))$(notdir $(3)).log 2>&1
+endef
+
+# $(call stream,DEF,GDS,MACROS)
+KLAYOUT ?= klayout
+define stream
+	$(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2) -rd platform=$(PLATFORM_DIR) -rd masters="$(3)" \
+		-r flow/stream.py 2>&1 | tee $(2).log
 endef
 
 # $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,LIBRARIES)
