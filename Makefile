@@ -61,13 +61,28 @@ $(eval $(call stage,$(PART),part,3_power_grid,$(PART)/2_scan_swap.key,$(PART)/2_
 $(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)/3_power_grid.odb,flow/global_place.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,5_scan_stitch,$(PART)/4_global_place.key,$(PART)/4_global_place.odb,flow/scan_stitch.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,6_detail_place,$(PART)/5_scan_stitch.key,$(PART)/5_scan_stitch.odb,flow/detail_place.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,7_clock_tree,$(PART)/6_detail_place.key,$(PART)/6_detail_place.odb,flow/clock_tree.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,8_global_route,$(PART)/7_clock_tree.key,$(PART)/7_clock_tree.odb,flow/global_route.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,9_detail_route,$(PART)/8_global_route.key,$(PART)/8_global_route.odb,flow/detail_route.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,sos_part,$(PART)/9_detail_route.key,$(PART)/9_detail_route.odb,flow/final.tcl,$(PART_SDC),$(PART_SDC)))
 
-# Abstract and timing view for the top
-$(PART)/abstract.key: FORCE | $(PART)/6_detail_place.odb
-	$(call stamp,$@,$(PART)/6_detail_place.key flow/abstract.tcl flow/load.tcl flow/part_settings.tcl $(PART_SDC),$(STAGE_VARIABLES))
+PART_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+$(PART)/sos_part.gds: $(PART)/sos_part.odb flow/stream.py
+	$(call stream,$(PART)/sos_part.def,$@,$(PART_MACROS))
+
+# Abstract and timing views for the top, from the final database
+$(PART)/abstract.key: FORCE | $(PART)/sos_part.odb
+	$(call stamp,$@,$(PART)/sos_part.key flow/abstract.tcl flow/load.tcl flow/part_settings.tcl $(PART_SDC),$(STAGE_VARIABLES))
 
 $(PART)/sos_part.lef: $(PART)/abstract.key
-	$(call layout,part,flow/abstract.tcl,$(PART)/6_detail_place.odb,$(PART)/sos_part,FLOW_SDC=$(PART_SDC))
+	$(call layout,part,flow/abstract.tcl,$(PART)/sos_part.odb,$(PART)/abstract_slow,FLOW_SDC=$(PART_SDC) FLOW_CORNER=slow FLOW_LEF=$@ FLOW_LIB=$(PART)/sos_part.lib)
+
+$(PART)/sos_part_typ.lib: $(PART)/abstract.key
+	$(call layout,part,flow/abstract.tcl,$(PART)/sos_part.odb,$(PART)/abstract_typ,FLOW_SDC=$(PART_SDC) FLOW_CORNER=typ FLOW_LIB=$@)
+
+$(PART)/sos_part_fast.lib: $(PART)/abstract.key
+	$(call layout,part,flow/abstract.tcl,$(PART)/sos_part.odb,$(PART)/abstract_fast,FLOW_SDC=$(PART_SDC) FLOW_CORNER=fast FLOW_LIB=$@)
 
 TOP_VIEWS := PART_LEF=$(PART)/sos_part.lef PART_LIB=$(PART)/sos_part.lib
 $(eval $(call stage,$(TOP),top,1_floorplan,$(TOP)/synth.key,$(TOP)/synth/sos_top.v,flow/top_floorplan.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
@@ -83,14 +98,21 @@ $(TOP)/%.png: $(TOP)/%.odb flow/picture.tcl
 $(PART)/%.png: $(PART)/%.odb flow/picture.tcl
 	$(call picture,part,$(PART)/$*.def,$@)
 
-.PHONY: synth-part floorplan-part place-part abstract-part synth-top floorplan-top place-top
+# The routed partition's picture in the documents, about 800 pixels high
+doc/pictures/sos_part_routed.png: $(PART)/sos_part.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	$(call picture,part,$(PART)/sos_part.def,$@,FLOW_PNG_HEIGHT=800 FLOW_PNG_ROUTED=1)
+
+.PHONY: synth-part floorplan-part place-part route-part abstract-part picture-part synth-top floorplan-top place-top
 synth-top: $(TOP)/synth/sos_top.v
 floorplan-top: $(TOP)/3_power_grid.odb $(TOP)/3_power_grid.png
 place-top: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png $(TOP)/floorplan_check.log
 synth-part: $(PART)/synth/sos_part.v
 floorplan-part: $(PART)/3_power_grid.odb $(PART)/3_power_grid.png
 place-part: $(PART)/6_detail_place.odb $(PART)/6_detail_place.png
-abstract-part: $(PART)/sos_part.lef
+route-part: $(PART)/sos_part.odb $(PART)/sos_part.gds
+abstract-part: $(PART)/sos_part.lef $(PART)/sos_part_typ.lib $(PART)/sos_part_fast.lib
+picture-part: doc/pictures/sos_part_routed.png
 
 # Continuous flow: the partition through global placement and scan stitching,
 # with its flow checks, the floorplan and scan rules, a bad floorplan that the

@@ -7,8 +7,10 @@ set_dont_use $repair_dont_use
 
 # scan_en and the new chain nets get their buffers here
 estimate_parasitics -placement
+open_regions
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+close_regions
 
 detailed_placement
 improve_placement

@@ -90,7 +90,9 @@ puts "PLACE $fixed_registers read registers fixed at the SRAM pins"
 global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
 
 estimate_parasitics -placement
+open_regions
 repair_design
+close_regions
 
 report_stage global_place
 report_timing_summary global_place

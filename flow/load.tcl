@@ -6,16 +6,46 @@ set_thread_count $::env(THREADS)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $block_masters {
     if {[string match RM_IHPSG13_* $master]} {
         read_lef $platform/lef/$master.lef
-        read_liberty $platform/lib/${master}_slow_1p08V_125C.lib
     }
 }
 if {[info exists ::env(PART_LEF)]} {
     read_lef $::env(PART_LEF)
-    read_liberty $::env(PART_LIB)
+}
+
+# Liberty by corner
+# A stage that sets corners before it sources this file is timed at each of
+# them, and the slow corner alone is read otherwise. The SRAMs' fast view is
+# characterized at -55 C, the cells' at -40 C.
+set corner_suffixes {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![info exists corners]} {
+    set corners slow
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    lassign [dict get $corner_suffixes $corner] cell_suffix sram_suffix
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+    foreach master $block_masters {
+        if {[string match RM_IHPSG13_* $master]} {
+            read_liberty {*}$corner_option $platform/lib/${master}_$sram_suffix.lib
+        }
+    }
+    if {[info exists ::env(PART_LIB)]} {
+        if {[llength $corners] > 1} {
+            read_liberty {*}$corner_option $::env(PART_LIB_[string toupper $corner])
+        } else {
+            read_liberty $::env(PART_LIB)
+        }
+    }
 }
 
 if {[info exists ::env(FLOW_IN)]} {
@@ -52,6 +82,69 @@ proc instances_of {master_name} {
     return $found
 }
 
+# Fenced regions
+# A region admits only its own group, so the cells that repair or the clock
+# tree add beside its members would be pushed out of it at legalization. A
+# step that adds cells takes the regions away first and makes them again
+# after, with its old members and every cell whose centre then lies inside.
+proc open_regions {} {
+    set ::fences {}
+    foreach group [$::block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        set boxes {}
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set members {}
+        foreach inst [$group getInsts] {
+            lappend members [$inst getName]
+        }
+        lappend ::fences [list [$region getName] [$region getRegionType] [$group getName] $boxes $members]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+}
+
+proc close_regions {} {
+    foreach fence $::fences {
+        lassign $fence region_name region_type group_name boxes members
+        set region [odb::dbRegion_create $::block $region_name]
+        $region setRegionType $region_type
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        set group [odb::dbGroup_create $region $group_name]
+        foreach name $members {
+            set inst [$::block findInst $name]
+            if {$inst ne "NULL"} {
+                $group addInst $inst
+            }
+        }
+        set joined 0
+        foreach inst [$::block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set cell [$inst getBBox]
+            set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            foreach box $boxes {
+                lassign $box x_low y_low x_high y_high
+                if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "REGION $region_name keeps [llength $members] cells and takes in $joined more"
+    }
+    set ::fences {}
+}
+
 proc report_stage {stage} {
     set core [$::block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $::dbu / $::dbu}]
@@ -75,13 +168,23 @@ proc report_stage {stage} {
         $stage $cells $cell_area $macro_area $core_area $utilization]
 }
 
-proc report_timing_summary {stage} {
-    estimate_parasitics -placement
+# Parasitics come from the placement unless the stage has better ones
+# (global_routing) or has read them already (none).
+proc report_timing_summary {stage {parasitics placement}} {
+    if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+    }
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
     set hold [sta::worst_slack -min]
     puts [format "TIMING %s worst_slack_ns %.3f wns_ns %.3f tns_ns %.2f hold_ns %.3f" $stage \
         $wns [expr {min(0.0, $wns)}] $tns $hold]
+    if {[llength $::corners] > 1} {
+        foreach corner $::corners {
+            puts [format "TIMING %s corner %s setup_ns %.3f hold_ns %.3f" $stage $corner \
+                [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+        }
+    }
     report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {fanout cap} -digits 3
 }
 

@@ -33,6 +33,23 @@ set pin_register_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.0
 
+# clock tree
+set trunk_buffer sg13g2_buf_8
+set trunk_fanout 4
+set trunk_layers Metal3-Metal5
+set trunk_width_factor 2
+set tree_cluster_size 8
+set tree_max_skew 0.10
+set balance_buffer sg13g2_buf_2
+set balance_tolerance 0.05
+set hold_margin 0.10
+
+# routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # scan
 set scan_chains {clk 4 ring_clk 1}
 set scan_stripe_height 60.0

@@ -13,10 +13,22 @@ if {[info exists ::env(PART_LEF)]} {
 }
 read_def $::env(FLOW_DEF)
 
-# Cells, macros, pins and the upper grid, without rows and lower rails
+# Cells, macros, pins and the upper grid, without rows and lower rails.
+# A routed picture keeps its signal layers and leaves out the rails alone.
 set hidden {Rows/CoreSite Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4}
+if {[info exists ::env(FLOW_PNG_ROUTED)]} {
+    set hidden {Rows/CoreSite Layers/Metal1}
+}
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 2.0 {*}$options $::env(FLOW_PNG)
+
+# Microns per pixel, 2 unless the picture is asked for by its height
+set resolution 2.0
+if {[info exists ::env(FLOW_PNG_HEIGHT)]} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set resolution [expr {double([$die dy]) / $dbu / $::env(FLOW_PNG_HEIGHT)}]
+}
+save_image -resolution $resolution {*}$options $::env(FLOW_PNG)

@@ -1,0 +1,21 @@
+# Fill cells and the final database, DEF and netlist
+set corners {slow fast}
+source flow/load.tcl
+set ::clock_tree_built 1
+read_constraints
+
+filler_placement $fill_cells
+global_connect
+check_placement
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+report_stage final
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_stage
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_timing_summary final none
