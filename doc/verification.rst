@@ -46,7 +46,7 @@ A failed check prints a line starting with ``BENCH FAIL``, and the run ends with
 Runs
 ----
 
-The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for all runs together.
+The times are for the RTL at 8 lanes in Verilator on one thread, 22.4 s for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for 
    * - ``workload``
      - Three frames at the reset settings on two transmits, every stream at 80 Mbeat/s and each next transmit offered as soon as the last one is taken. Results, capture rate, and the figures below.
      - throughput, peak power window, DR-1, DR-12, DR-13
-     - 1.6 s
+     - 2.0 s
    * - ``idle``
      - No frame. Ring read-back after reset, 180 bits shifted through twice at one bit a cycle (the second pass must return the first pattern), an update with every status position written as 1 (ignored), then 60 us with the ring shifted now and then. Nothing may appear at the result or ready ports.
      - idle power window, ring layout, DR-15, DR-21
@@ -67,7 +67,7 @@ The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for 
    * - ``settings``
      - Twenty frames from idle, streams starting up to 21 cycles apart. ``ring_update`` lands from 6 cycles before to 32 cycles after the first valid edge (about -12 ns to +356 ns), and each frame must match exactly one of the two sets in force before and after the update. The sweep must see both outcomes. Then six frames back to back, each on a new set written just after the previous frame's freeze.
      - DR-5, DR-15, DR-16
-     - 3.0 s
+     - 2.2 s
    * - ``ring_reset``
      - A ring reset in mid-capture and one in mid-windows: the frame and the next two keep their set, the read-back shows the reset status, and a new update then takes effect. Then nine ring resets at 0 to 32 cycles after the first valid edge, one ring cycle apart, across the freeze. Each frame must either load the new set cold or keep the old one warm.
      - DR-7, DR-18
@@ -75,11 +75,11 @@ The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for 
    * - ``core_reset``
      - A core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset. At the end the first frame is run again, cold through a change of set, and must give the same status counters.
      - DR-17, reset rules
-     - 0.4 s
+     - 0.6 s
    * - ``both_resets``
      - Both resets from power-up, both at a random point of a frame (``+seed``), and both at each of the 28 cycles after the first valid edge. After each, the set is written again and a one-window frame must equal a cold start.
      - DR-18, reset rules
-     - 2.4 s
+     - 2.5 s
    * - ``backpressure``
      - Four frames with random stream pauses and ``res_ready`` held at 0 until two frames of results wait and the third frame's correlation waits: the fourth transmit must not be taken. Then random ``res_ready`` until every word is out.
      - result buffer, handshakes
@@ -91,15 +91,15 @@ The times are for the RTL at 8 lanes in Verilator on one thread, about 22 s for 
    * - ``case_faults``
      - Model cases dead_element, flat_pair and all_zero, each from a core reset.
      - DR-4
-     - 4.0 s
+     - 5.1 s
    * - ``case_speeds``
      - Model cases inversion, fast_layer and step.
      - DR-3, DR-11
-     - 5.8 s
+     - 5.6 s
    * - ``case_settings``
      - Model cases settings_change (a new set while the previous frame still correlates) and short_count (count 12, hop 24).
      - DR-16, DR-19
-     - 2.4 s
+     - 2.7 s
 
 In the model cases a new set is written after the previous frame's first result, when its freeze is over, and the next transmit is offered only once the update is in. Frames with the same set follow each other back to back.
 
@@ -134,9 +134,10 @@ The model's cases are read from ``tests/cases/<case>/``. The bench's own runs re
 The bench itself
 ----------------
 
-Before the RTL was complete, every run was shaken out on a behavioural stand-in with hash results, and each check was seen to fail on a stand-in that broke its rule (a held word that changes, a 4,097th beat, a late ready, ``res_valid`` high in reset, reset values loaded after a ring reset, settings mixed across levels, the refused bit not set). On the RTL, one expected word of ``bench_workload`` (frame 1, window 7) was changed by one bit in a copy of the cases, and the workload run failed with exactly one line::
+Before the RTL was complete, every run was shaken out on a behavioural stand-in with hash results, and each check was seen to fail on a stand-in that broke its rule (a held word that changes, a 4,097th beat, a late ready, ``res_valid`` high in reset, reset values loaded after a ring reset, settings mixed across levels, the refused bit not set). On the RTL, one expected word of ``bench_workload`` (frame 1, window 7) was changed by one bit in a copy of the cases, and the workload run failed with exactly one line (the phase names the frame that the front end was sending)::
 
-    BENCH FAIL at 558161.6 ns (bench_workload frame 2): frame result 1 window 7: expected 000e050c5e6e58d1 (bench_workload frame 1), seen 000e050c5e7e58d1
+    BENCH FAIL at 748438.4 ns (bench_workload frame 2): frame result 1 window 7: expected 000e050c5e6e58d1 (bench_workload frame 1), seen 000e050c5e7e58d1
+    BENCH FAIL: 1 errors in run workload
 
 The runs also pass in the team's four-state simulator, where an unknown ``res_valid`` or ``smp_ready`` out of reset fails.
 
@@ -145,7 +146,7 @@ What is not checked
 
 * Lane counts other than the package's value. DR-1 asks for 8, 12 and 16 lanes, which needs ``LANES`` changed in ``sos_pkg``, so CI runs the package's 8 only.
 * Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read. The chains have their own shift simulation.
-* A random start of the registers. The bench cannot set the design's initial state, and the runs start from what the simulator gives. With Verilator's ``+verilator+rand+reset+2 +verilator+seed+N`` added to the ``both_resets`` entry, the design's own assertions fail at the first edge for most seeds.
+* A random start of the registers. The bench cannot set the design's initial state, and the runs start from what the simulator gives. With Verilator's ``+verilator+rand+reset+2 +verilator+seed+N`` added to the ``both_resets`` entry, the design stops at time 0 on a ``unique case`` that random register values break, before any reset can act.
 * A clock stopped while its reset is asserted. Both clocks always run.
 * The exact status counter values. They are printed and checked to be non-zero after a frame, equal for a repeated frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
 * The result buffer's size. The run shows that a fourth frame waits while two frames of results wait, not that exactly two frames fit.
