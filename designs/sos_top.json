@@ -88,7 +88,8 @@
       "+test=illegal",
       "+test=case_faults",
       "+test=case_speeds",
-      "+test=case_settings"
+      "+test=case_settings",
+      "+test=both_resets +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -492,6 +492,6 @@ module sos_top (
     );
 
     // The band clock may stop only while no result is offered.
-    assert property (@(posedge clk) !active |-> !res_valid);
+    assert property (@(posedge clk) disable iff (!rst_core_n) !active |-> !res_valid);
 
 endmodule

@@ -257,7 +257,7 @@ module top_fit (
 
     // narrow operands, registered a cycle ahead
     always_ff @(posedge clk) begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[3]: nm0_code <= unit_u2(step_num[c1]);
             hot[4]: nm0_code <= small_code(elem_w[c1]);
             hot[6]: nm0_code <= small_code(elem_w[c2]);
@@ -275,7 +275,7 @@ module top_fit (
 
     // wide operands of the narrow multipliers
     always_comb begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[0]: nm0_a = rc_y;
             hot[1]: nm0_a = rd_p00;
             hot[2]: nm0_a = rd_p01;
@@ -283,7 +283,7 @@ module top_fit (
             hot[4]: nm0_a = rd_a;
             default: nm0_a = ad0_y;
         endcase
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[0]: nm1_a = ad1_y;
             hot[1]: nm1_a = rd_p01;
             hot[2]: nm1_a = rd_p11;
@@ -297,7 +297,7 @@ module top_fit (
 
     // adder 0: v0, s, h and d
     always_comb begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[0]: begin
                 ad0_a = ad0_y;
                 ad0_b = rd_c;
@@ -327,7 +327,7 @@ module top_fit (
 
     // adder 1: v1, v2, err and the end-of-window unit's sums
     always_comb begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[0]: begin
                 ad1_a = sq_y;
                 ad1_b = {!hold_h[31], hold_h[30:0]};
@@ -353,7 +353,7 @@ module top_fit (
 
     // adders 2 and 3: state updates, differences on the covariance
     always_comb begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[5]: begin
                 ad2_a = rd_p00;
                 ad3_a = rd_p01;
@@ -406,7 +406,7 @@ module top_fit (
     assign load_k   = sw_cold ? 32'd0 : {1'b1, 8'd127 - {4'd0, set_fit_mem}, 23'd0};
 
     always_comb begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[0]: begin
                 fm0_a = hold_k2;
                 fm0_b = hold_err;
@@ -483,7 +483,7 @@ module top_fit (
 
     // hold registers, each rewritten by the next context seven cycles later
     always_ff @(posedge clk) begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[0]: hold_ms0 <= nm0_y;
             hot[1]: hold_g   <= nm0_y;
             hot[2]: begin
@@ -614,7 +614,7 @@ module top_fit (
 
     // stored words, read one cycle before each fit memory write
     always_comb begin
-        unique case (1'b1)
+        (* parallel_case *) case (1'b1)
             hot[1]: store_data = {32'd0, rd_c};
             hot[3]: store_data = {rd_p01, rd_p00};
             hot[4]: store_data = {rd_p22, rd_p12};

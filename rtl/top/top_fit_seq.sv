@@ -317,6 +317,6 @@ module top_fit_seq (
     assign live_count = 3'(live[0]) + 3'(live[1]) + 3'(live[2]) + 3'(live[3]);
 
     // Settings change only between frames, when every window has been stored.
-    assert property (@(posedge clk) cold_all |-> !busy);
+    assert property (@(posedge clk) disable iff (!rst_n) cold_all |-> !busy);
 
 endmodule

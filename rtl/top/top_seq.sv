@@ -315,11 +315,11 @@ module top_seq (
 
     // A partition clock never stops while its stream is offered ready, or beats would be lost.
     for (genvar i = 0; i < 4; i++) begin : g_check
-        assert property (@(posedge clk) !part_clock_en[i] |-> !smp_ready[i]);
-        assert property (@(posedge clk) ctl_arm[i] |-> part_clock_en[i]);
+        assert property (@(posedge clk) disable iff (!rst_n) !part_clock_en[i] |-> !smp_ready[i]);
+        assert property (@(posedge clk) disable iff (!rst_n) ctl_arm[i] |-> part_clock_en[i]);
     end
 
-    assert property (@(posedge clk) ctl_load |-> !window_busy);
-    assert property (@(posedge clk) ctl_win_start |-> frame_state == FRAME_WINDOWS);
+    assert property (@(posedge clk) disable iff (!rst_n) ctl_load |-> !window_busy);
+    assert property (@(posedge clk) disable iff (!rst_n) ctl_win_start |-> frame_state == FRAME_WINDOWS);
 
 endmodule
