@@ -7,7 +7,7 @@ CI_OUT := build/ci
 .PHONY: signoff-bench-top signoff-bench-part signoff-early-part signoff-early-top
 
 signoff-bench-top:
-	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench_top
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_top
 
 signoff-bench-part:
 	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench --out $(CI_OUT)/bench_part
