@@ -118,7 +118,7 @@ One transmit is 1,024 sample times of 16 elements per stream. Sample time ``t`` 
 
 A stream has no start marker. The block counts beats from the first beat it takes after it was armed, and takes exactly 4,096 beats a transmit. Then ``smp<i>_ready`` falls and stays 0 until the block is ready for the next transmit. The front end must start each transmit at beat 0 and must not begin a new transmit before the last one was taken whole. After a core reset the front end must drop the transmit that was in progress on all four streams, and the first beat that it offers afterwards is beat 0 of a new transmit. The four streams may start in different cycles and may pause at any beat.
 
-``smp<i>_ready`` can be 1 before ``smp<i>_valid`` rises only between frames that follow each other closely. While the block is idle, ``smp<i>_ready`` is 0 and the block waits for ``smp<i>_valid``. It then starts the partition's clock, and ``smp<i>_ready`` rises at most 12 cycles later. The front end must hold ``smp<i>_valid`` and the beat until it is taken.
+``smp<i>_ready`` can be 1 before ``smp<i>_valid`` rises only between frames that follow each other closely. While the block is idle, ``smp<i>_ready`` is 0 and the block waits for ``smp<i>_valid``. It then starts the partition's clock, and ``smp<i>_ready`` rises at most 12 cycles after the first cycle in which ``smp<i>_valid`` is 1 at the pins. The front end must hold ``smp<i>_valid`` and the beat until it is taken.
 
 Result stream
 -------------
@@ -275,7 +275,7 @@ Partition segment, bits relative to the segment:
 
 The host must write the same start, hop and lag limit into all five segments. The partitions do not check their copies. Writes to the read-only status bits are ignored by an update.
 
-A set is legal when ``1 <= count <= 48``, ``1 <= L <= 8``, ``start >= L``, ``start + hop*(count-1) + 31 + L <= 1023`` and ``pitch >= 1``, all taken from the top segment. Every level has three copies of its fields: the holding register (written by update), the frozen register (written by the freeze, in the ring domain) and the core register (written by the load pulse, in the ``clk`` domain). Core registers are used by the datapath, and their reset values are those in the tables.
+A set is legal when ``1 <= count <= 48``, ``1 <= L <= 8``, ``start >= L``, ``start + hop*(count-1) + 31 + L <= 1023`` and ``pitch >= 1``, all taken from the top segment. Every level has three copies of its fields: the holding register (written by update), the frozen register (written by the freeze, in the ring domain) and the core register (written by the load pulse, in the ``clk`` domain). Core registers are used by the datapath. Holding and core registers both reset to the values in the tables, and the shift registers reset to 0.
 
 Freeze and load. At the first wake of each frame the core requests a freeze through a toggle handshake (``sync_2ff`` in each direction). If the loaded flag is set, one ``ring_clk`` edge copies every holding register into its frozen register in all five levels. The top then checks its frozen copy. The answer carries one bit, which is 1 when the frozen set is legal. If it is 0 (no update since the last ring reset, or an illegal set), no load pulse is sent, and if the set was illegal the refused status bit is set. A legal freeze clears it. When the answer is 1, the load pulse copies every frozen register into its core register in all five levels in the same ``clk`` cycle. An update that lands during a frame takes effect at the next frame. An update at the same ``ring_clk`` edge as the freeze copy leaves the old holding value in the frozen register.
 
