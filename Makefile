@@ -103,7 +103,12 @@ doc/pictures/sos_part_routed.png: $(PART)/sos_part.odb flow/picture.tcl
 	@mkdir -p $(dir $@)
 	$(call picture,part,$(PART)/sos_part.def,$@,FLOW_PNG_HEIGHT=800 FLOW_PNG_ROUTED=1)
 
-.PHONY: synth-part floorplan-part place-part route-part abstract-part picture-part synth-top floorplan-top place-top
+# The placed top's picture in the documents, about 1,000 pixels wide
+doc/pictures/sos_top_placed.png: $(TOP)/6_detail_place.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	$(call picture,top,$(TOP)/6_detail_place.def,$@,$(TOP_VIEWS) FLOW_PNG_HEIGHT=345)
+
+.PHONY: synth-part floorplan-part place-part route-part abstract-part picture-part synth-top floorplan-top place-top picture-top-placed
 synth-top: $(TOP)/synth/sos_top.v
 floorplan-top: $(TOP)/3_power_grid.odb $(TOP)/3_power_grid.png
 place-top: $(TOP)/6_detail_place.odb $(TOP)/6_detail_place.png $(TOP)/floorplan_check.log
@@ -113,6 +118,7 @@ place-part: $(PART)/6_detail_place.odb $(PART)/6_detail_place.png
 route-part: $(PART)/sos_part.odb $(PART)/sos_part.gds
 abstract-part: $(PART)/sos_part.lef $(PART)/sos_part_typ.lib $(PART)/sos_part_fast.lib
 picture-part: doc/pictures/sos_part_routed.png
+picture-top-placed: doc/pictures/sos_top_placed.png
 
 # Continuous flow: the partition through global placement and scan stitching,
 # with its flow checks, the floorplan and scan rules, a bad floorplan that the
