@@ -101,3 +101,29 @@ define floorplan_check
 	FLOW_LEVEL=$(1) FLOW_DEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(4) \
 	$(OPENROAD) -threads $(THREADS) -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
 endef
+
+# Simulation for the project's own checks, which run beside layout jobs on fewer threads
+CHECK_THREADS ?= 3
+
+# $(call simulate,TOP_MODULE,FILES,DEFINES,ARGUMENTS,LOG)
+# Four-state and zero-delay, with the kit's cell models. ARGUMENTS are plusargs or an -f file of them.
+define simulate
+	$(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top $(1) $(addprefix -D,$(3)) $(4) $(2) 2>&1 | tee $(5)
+endef
+
+# $(call simulate_activity,TOP_MODULE,FILES,DEFINES,ARGUMENTS,SCOPE,FROM_PS,TO_PS,SAIF,LOG)
+# Writes the toggles of SCOPE (dotted path) from FROM_PS to TO_PS as SAIF. The run is stopped at TO_PS,
+# which the simulator counts as a failed run, so the recipe reads its status line for the cause instead.
+define simulate_activity
+	$(POPPY) sim -nospecify --threads $(CHECK_THREADS) --top $(1) $(addprefix -D,$(3)) $(4) $(2) \
+		--activity $(8) --activity-scope $(5) --activity-from $(6) -timeout $(7) \
+		--status $(8).status --status-ended > $(9) 2>&1 || true
+	grep -q '^timeout ' $(8).status || { cat $(8).status; tail -20 $(9); exit 1; }
+	! grep -E 'BENCH FAIL|ERROR' $(9)
+endef
+
+# $(call flat_timing,MODE,LOG,EXTRA_ENVIRONMENT)
+define flat_timing
+	FLAT_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	$(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl 2>&1 | tee $(2)
+endef
