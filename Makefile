@@ -150,5 +150,6 @@ eqcheck-part: $(PART)/eqcheck/eqcheck.log
 # Other parts of the project add their own targets to CI_TARGETS
 CI_TARGETS := ci-flow eqcheck-part
 -include model/model.mk tb/tb.mk signoff/signoff.mk
+-include scripts/checks.mk
 ci:
 	bash scripts/run_ci.sh $(CI_TARGETS)

@@ -1,0 +1,239 @@
+# The project's own sign-off checks, beside the sign-off command's
+CHECKS := build/checks
+PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Netlists and layouts
+# Each check takes a level's final netlist once it exists and the placed one until then, and says which.
+CHECK_PART_NETLIST ?= $(firstword $(wildcard $(PART)/sos_part.v) $(PART)/6_detail_place.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/sos_top.v) $(TOP)/6_detail_place.v)
+SCAN_PART_NETLIST ?= $(firstword $(wildcard $(PART)/sos_part.v) $(PART)/5_scan_stitch.v)
+CHECK_PART_DEF ?= $(PART)/sos_part.def
+CHECK_TOP_DEF ?= $(TOP)/sos_top.def
+SIGNOFF_PART_RUN ?= build/signoff/sos_part
+SIGNOFF_TOP_RUN ?= build/signoff/sos_top
+ALL_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_ONLY_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# $(call require,CHECK,FILES)
+define require
+	@for file in $(2); do test -r $$file || { echo "FAIL $(1): cannot read $$file"; exit 1; }; done
+endef
+
+.PHONY: checks checks-bad checks-ci
+.PHONY: scan-shift-part scan-shift-top scan-shift-bad
+.PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad
+.PHONY: idle-power idle-power-bad em-part em-top em-bad
+.PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
+
+checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
+	em-part em-top clock-trunks-part clock-trunks-top flat-timing
+checks-bad: scan-shift-bad reset-state-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad
+
+# Scan shift
+# $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
+define scan_chains
+	@mkdir -p $(CHECKS)/$(1)
+	@echo "scan shift of $(2) on $(3)"
+	python3 scripts/scan_chains.py --top $(2) --plusargs $(CHECKS)/$(1)/lengths.f $(3)
+endef
+
+# $(call scan_shift,NAME,NETLISTS,DEFINES)
+define scan_shift
+	$(call simulate,scan_shift_tb,$(KIT_MODELS) $(2) scripts/scan_shift_tb.sv,FUNCTIONAL $(3),-f $(CHECKS)/$(1)/lengths.f,$(CHECKS)/$(1)/sim.log)
+endef
+
+scan-shift-part:
+	$(call scan_chains,scan_part,sos_part,$(SCAN_PART_NETLIST))
+	$(call scan_shift,scan_part,$(SCAN_PART_NETLIST))
+
+scan-shift-top:
+	$(call scan_chains,scan_top,sos_top,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
+	$(call scan_shift,scan_top,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST),SCAN_TOP)
+
+# One flop of a copy of the stitched partition loses its scan enable, which the structure keeps
+# but the shift must not survive.
+scan-shift-bad: tests/cases/checks_scan_enable_cut.sed
+	@mkdir -p $(CHECKS)/scan_bad
+	sed -f $< $(SCAN_PART_NETLIST) > $(CHECKS)/scan_bad/sos_part.v
+	! cmp -s $(SCAN_PART_NETLIST) $(CHECKS)/scan_bad/sos_part.v
+	$(call scan_chains,scan_bad,sos_part,$(CHECKS)/scan_bad/sos_part.v)
+	! $(call scan_shift,scan_bad,$(CHECKS)/scan_bad/sos_part.v)
+	grep -q '^FAIL scan_chain_' $(CHECKS)/scan_bad/sim.log
+	@echo "the shift caught the flop without scan enable"
+
+# Four-state reset
+# $(call reset_state,NAME,FILES)
+define reset_state
+	$(call simulate,reset_state_tb,$(KIT_MODELS) $(2) scripts/reset_state_tb.sv,FUNCTIONAL,-I rtl/common,$(CHECKS)/$(1)/sim.log)
+endef
+
+reset-state-rtl:
+	@mkdir -p $(CHECKS)/reset_rtl
+	$(call reset_state,reset_rtl,$(ALL_RTL))
+
+reset-state-part:
+	$(call require,reset_state,$(CHECK_PART_NETLIST))
+	@mkdir -p $(CHECKS)/reset_part
+	@echo "partition netlist $(CHECK_PART_NETLIST) inside the top's RTL"
+	$(call reset_state,reset_part,$(TOP_ONLY_RTL) $(CHECK_PART_NETLIST))
+
+reset-state-top:
+	$(call require,reset_state,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
+	@mkdir -p $(CHECKS)/reset_top
+	@echo "top netlist $(CHECK_TOP_NETLIST) with partition netlist $(CHECK_PART_NETLIST)"
+	$(call reset_state,reset_top,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
+
+# A copy of the RTL whose result stream keeps res_valid out of its reset
+reset-state-bad: tests/cases/checks_reset_removed.sed
+	@rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad/rtl
+	cp $(ALL_RTL) $(CHECKS)/reset_bad/rtl/
+	sed -i -f $< $(CHECKS)/reset_bad/rtl/top_results.sv
+	! cmp -s rtl/top/top_results.sv $(CHECKS)/reset_bad/rtl/top_results.sv
+	! $(call reset_state,reset_bad,$(addprefix $(CHECKS)/reset_bad/rtl/,$(notdir $(ALL_RTL))))
+	grep -q '^FAIL res_valid:' $(CHECKS)/reset_bad/sim.log
+	@echo "the four-state run caught res_valid without its reset"
+
+# Idle power
+# The bench runs twice on the netlists for each window: whole, for its verdict and the window's
+# FIGURE lines, then again up to the window's end while the simulator counts toggles in it.
+POWER := $(CHECKS)/power
+POWER_CORNER ?= slow_1p08V_125C
+POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(POWER_CORNER).lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(POWER_CORNER).lib
+POWER_BENCH := rtl/common/sos_pkg.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv
+# The top's and the partition's sign-off parasitics, once routed: POWER_TOP_PARASITICS=DIR POWER_PART_PARASITICS=DIR
+POWER_PARASITICS ?=
+
+$(POWER)/%_run.log: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tb/sos_tb.sv
+	@mkdir -p $(POWER)
+	$(call simulate,sos_tb,$(KIT_MODELS) $(POWER_BENCH),FUNCTIONAL,+test=$*,$@.new)
+	grep -q '^BENCH PASS' $@.new
+	mv $@.new $@
+
+# $(call power_window,RUN,START_FIGURE,END_FIGURE)
+define power_window
+	@mkdir -p $(POWER)
+	start=$$(awk '$$1 == "FIGURE" && $$2 == "$(2)" {print $$3}' $<); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "$(3)" {print $$3}' $<); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "FAIL idle_power: no FIGURE $(2) and $(3) in $<"; exit 1; fi; \
+	echo "activity of the $(1) run from $$start to $$end ns"; \
+	$(call simulate_activity,sos_tb,$(KIT_MODELS) $(POWER_BENCH),FUNCTIONAL,+test=$(1),sos_tb.dut,$$((start * 1000)),$$((end * 1000)),$(POWER)/$(1).saif,$(POWER)/$(1)_activity.log)
+	python3 scripts/saif_pins.py --top sos_top --scope sos_tb/dut $(addprefix --liberty ,$(POWER_LIBS)) \
+		--saif $(POWER)/$(1).saif --out $@ $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+endef
+
+$(POWER)/idle_pins.saif: $(POWER)/idle_run.log scripts/saif_pins.py
+	$(call power_window,idle,idle_start_ns,idle_end_ns)
+
+$(POWER)/workload_pins.saif: $(POWER)/workload_run.log scripts/saif_pins.py
+	$(call power_window,workload,peak_start_ns,peak_end_ns)
+
+# $(call power,IDLE_SAIF,PEAK_SAIF,TOP_NETLIST,PART_NETLIST,SDC,LOG)
+define power
+	PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_SCOPE=sos_tb/dut POWER_SDC=$(5) \
+	POWER_TOP_NETLIST=$(3) POWER_PART_NETLIST=$(4) POWER_IDLE_SAIF=$(1) POWER_PEAK_SAIF=$(2) $(POWER_PARASITICS) \
+	$(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl 2>&1 | tee $(6)
+endef
+
+idle-power: $(POWER)/idle_pins.saif $(POWER)/workload_pins.saif
+	@echo "top netlist $(CHECK_TOP_NETLIST) with partition netlist $(CHECK_PART_NETLIST)"
+	$(call power,$(POWER)/idle_pins.saif,$(POWER)/workload_pins.saif,$(CHECK_TOP_NETLIST),$(CHECK_PART_NETLIST),$(TOP_SDC),$(POWER)/power.log)
+
+# A two-register stand-in whose idle activity is as busy as its full load
+POWER_BAD_CASES := tests/cases/checks_power_top.v tests/cases/checks_power_part.v tests/cases/checks_power.sdc \
+	tests/cases/checks_power_idle.saif tests/cases/checks_power_peak.saif
+idle-power-bad: $(POWER_BAD_CASES)
+	@mkdir -p $(CHECKS)/power_bad
+	for window in idle peak; do \
+		python3 scripts/saif_pins.py --top sos_top --scope sos_tb/dut $(addprefix --liberty ,$(POWER_LIBS)) \
+			--saif tests/cases/checks_power_$$window.saif --out $(CHECKS)/power_bad/$${window}_pins.saif \
+			tests/cases/checks_power_top.v tests/cases/checks_power_part.v || exit 1; \
+	done
+	! $(call power,$(CHECKS)/power_bad/idle_pins.saif,$(CHECKS)/power_bad/peak_pins.saif,tests/cases/checks_power_top.v,tests/cases/checks_power_part.v,tests/cases/checks_power.sdc,$(CHECKS)/power_bad/power.log)
+	grep -q '^FAIL idle_power: standard-cell power idle' $(CHECKS)/power_bad/power.log
+	@echo "the idle power limit caught an idle window as busy as full load"
+
+# Electromigration
+# $(call em,RUN,DEF,LEFS,LOG)
+define em
+	EM_RUN=$(1) EM_DEF=$(2) EM_LEF="$(3)" $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/em_check.tcl 2>&1 | tee $(4)
+endef
+
+em-part:
+	@mkdir -p $(CHECKS)/em
+	$(call em,$(SIGNOFF_PART_RUN),$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/em/part.log)
+
+em-top:
+	@mkdir -p $(CHECKS)/em
+	$(call em,$(SIGNOFF_TOP_RUN),$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/em/top.log)
+
+# A via array of four cuts at 0.8 mA passes unscaled and must fail at 1.25 times
+em-bad: tests/cases/checks_em_tech.lef tests/cases/checks_em_grid.def
+	@mkdir -p $(CHECKS)/em
+	$(call em,tests/cases/checks_em_pass,tests/cases/checks_em_grid.def,tests/cases/checks_em_tech.lef,$(CHECKS)/em/good.log)
+	! $(call em,tests/cases/checks_em_fail,tests/cases/checks_em_grid.def,tests/cases/checks_em_tech.lef,$(CHECKS)/em/bad.log)
+	grep -q '^FAIL em: worst 62.5% of the DC limit on Via4' $(CHECKS)/em/bad.log
+	@echo "the density limit caught the hot via array"
+
+# Clock trunks
+# $(call clock_trunks,LEVEL,DEF,LEFS,LOG)
+define clock_trunks
+	TRUNK_LEVEL=$(1) TRUNK_DEF=$(2) TRUNK_LEF="$(3)" $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/clock_trunks.tcl 2>&1 | tee $(4)
+endef
+
+clock-trunks-part:
+	@mkdir -p $(CHECKS)/trunks
+	$(call clock_trunks,part,$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/trunks/part.log)
+
+clock-trunks-top:
+	@mkdir -p $(CHECKS)/trunks
+	$(call clock_trunks,top,$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/trunks/top.log)
+
+# Each level's fragment passes as drawn, and fails with a Metal2 run or a minimum-width Metal3 run
+TRUNK_CASE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/checks_trunk_block.lef
+clock-trunks-bad: tests/cases/checks_trunk_part_good.def tests/cases/checks_trunk_part_bad.def \
+		tests/cases/checks_trunk_top_good.def tests/cases/checks_trunk_top_bad.def
+	@mkdir -p $(CHECKS)/trunks
+	$(call clock_trunks,part,tests/cases/checks_trunk_part_good.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/part_good.log)
+	$(call clock_trunks,top,tests/cases/checks_trunk_top_good.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_good.log)
+	! $(call clock_trunks,part,tests/cases/checks_trunk_part_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/part_bad.log)
+	! $(call clock_trunks,top,tests/cases/checks_trunk_top_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_bad.log)
+	grep -q 'on Metal2 .*below Metal3' $(CHECKS)/trunks/part_bad.log
+	grep -q 'on Metal3 .*1.0 times the minimum' $(CHECKS)/trunks/part_bad.log
+	grep -q 'on Metal2 .*below Metal3' $(CHECKS)/trunks/top_bad.log
+	@echo "the trunk rules caught the low and the narrow runs"
+
+# Flat timing
+# The top's and the partition's sign-off parasitics, once routed: FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"
+FLAT_PARASITICS ?=
+FLAT_NETLISTS = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_PART_NETLIST=$(CHECK_PART_NETLIST)
+
+flat-timing:
+	$(call require,flat_timing,$(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST))
+	@mkdir -p $(CHECKS)/flat
+	@echo "top netlist $(CHECK_TOP_NETLIST) with partition netlist $(CHECK_PART_NETLIST)"
+	status=0; \
+	for mode in func shift; do \
+		$(call flat_timing,$$mode,$(CHECKS)/flat/$$mode.log,$(FLAT_NETLISTS) FLAT_SDC=$(TOP_SDC) $(FLAT_PARASITICS)) | grep -E '^(PASS|FAIL|FLAT|flat timing)' || status=1; \
+	done; \
+	exit $$status
+
+# The top's constraints with u_part0's clock 1 ns late, which the neighbor bus's hold must not survive
+flat-timing-bad: tests/cases/checks_flat_late_clock.sdc
+	@mkdir -p $(CHECKS)/flat
+	! $(call flat_timing,func,$(CHECKS)/flat/bad.log,$(FLAT_NETLISTS) FLAT_SDC=$<)
+	grep -q '^FAIL neighbor_hold_u_part0_fast' $(CHECKS)/flat/bad.log
+	@echo "the flat timing caught the late clock at u_part0"
+
+# CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
+# needs no layout of the top
+checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad idle-power-bad em-bad clock-trunks-bad
+CI_TARGETS += checks-ci
