@@ -42,7 +42,7 @@ if {$routed} {
     puts "flat timing, mode $mode: extracted parasitics, propagated clocks"
 } else {
     set ::clock_tree_built 0
-    puts "flat timing, mode $mode: no parasitics and ideal clocks (placed netlists), so every slack is an estimate"
+    puts "flat timing, mode $mode: no parasitics and ideal clocks, so every slack is an estimate"
 }
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(FLAT_SDC)

@@ -35,7 +35,7 @@ if {[info exists ::env(POWER_TOP_PARASITICS)] && $::env(POWER_TOP_PARASITICS) ne
     }
     set basis "extracted parasitics"
 } else {
-    set basis "no parasitics (placed netlists): wire capacitance is left out, so every figure is an estimate"
+    set basis "no parasitics: wire capacitance is left out, so every figure is an estimate"
     set estimate ", estimate without parasitics"
 }
 puts "power at $corner, $basis"

@@ -1,0 +1,178 @@
+Siberut-SOS own checks
+======================
+
+The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the clock trunks and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
+
+Until a level has its final netlist, the checks read the placed one and say which netlist they read. Figures taken without extracted parasitics are estimates, and the scripts say so in their output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - checks
+     - limit
+     - failure case (target)
+   * - ``scan-shift-part``, ``scan-shift-top``
+     - ``scan_chains.py``, ``scan_shift_tb.sv``
+     - every chain shifts zeros, ones and alternating bits intact
+     - exactly the traced length, all scan flops on the five chains
+     - one flop's scan enable tied low (``scan-shift-bad``)
+   * - ``reset-state-rtl``, ``reset-state-part``, ``reset-state-top``
+     - ``reset_state_tb.sv``
+     - control outputs of the top and of each partition after reset
+     - never unknown from the first edge after reset
+     - ``res_valid`` left out of its reset (``reset-state-bad``)
+   * - ``idle-power``
+     - ``saif_pins.py``, ``idle_power.tcl``
+     - standard-cell power of the idle and workload windows
+     - idle at most 15% of full load
+     - a stand-in whose idle activity is as busy as its load (``idle-power-bad``)
+   * - ``em-part``, ``em-top``
+     - ``em_check.tcl``
+     - supply current density of every grid wire and via
+     - 1.25 times the current within 60% of the LEF's DC limit
+     - a via array at 62.5% (``em-bad``)
+   * - ``clock-trunks-part``, ``clock-trunks-top``
+     - ``clock_trunks.tcl``
+     - layer and width of every clock trunk wire
+     - Metal3 or above, at least twice the minimum width
+     - a Metal2 run and a minimum-width run (``clock-trunks-bad``)
+   * - ``flat-timing``
+     - ``flat_timing.tcl``
+     - setup and hold of the top with four partition netlists, both modes, slow and fast corners
+     - no negative slack, neighbor bus hold reported
+     - ``u_part0``'s clock 1 ns late (``flat-timing-bad``)
+
+``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset check of the RTL, and every failure case that needs no layout of the top, in about ten seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
+
+Scan shift
+----------
+
+``scan_chains.py`` traces each chain in the netlist from ``scan_in[k]`` through the scan input (``SCD``) and output of every flop, passing through buffers, inverters and hold delay cells, and at the top through each partition's own chain from its ``scan_in[k]`` to its ``scan_out[k]``. The five lengths must add up to the count of scan flops in the netlist, so no flop is left off a chain.
+
+The testbench then holds the level in shift mode: ``scan_en`` and ``test_mode`` at 1, both resets released, and both clocks at 40 ns, with ``ring_clk`` a quarter period behind ``clk``. Each chain takes, one bit per edge of its own clock, its length L in zeros, then L ones, L alternating bits and L zeros again. From edge L-1 on, ``scan_out[k]`` must equal the bit that entered L edges earlier, which checks 3L+1 bits of each chain and shows both a broken bit and a wrong length. The simulator runs four-state with the kit's cell models and the SRAMs' functional models, so an unknown bit fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - chains 0 to 4 (flops)
+     - scan flops
+     - result
+   * - ``sos_part``, routed
+     - 1,845, 1,846, 1,846, 1,846, 83
+     - 7,466
+     - pass
+   * - ``sos_top`` placed, with the routed ``sos_part`` four times
+     - 8,748, 8,752, 8,752, 8,752, 513
+     - 35,517
+     - pass
+
+The failure case applies ``checks_scan_enable_cut.sed`` to a copy of the partition's netlist, which ties the scan enable of its first flop to 0. The trace still finds the chain, and the shift fails on chain 1::
+
+    FAIL scan_chain_1: 1846 flops, 4 of 5539 bits wrong from shift 3689, first one out after 1844 shifts
+
+Four-state reset
+----------------
+
+The testbench holds one ``sos_top`` and watches 51 outputs: ``smp<i>_ready``, ``res_valid``, ``ring_out`` and ``scan_out[4:0]`` of the top, and ``smp_ready``, ``ctl_captured``, ``ctl_win_done``, ``lag_valid``, ``scan_out[4:0]`` and ``ring_out`` of each partition at its ports inside the top. Both resets fall 0.05 ns after time 0. ``rst_n`` rises after 40 ns and ``ring_rst_n`` after 160 ns, their minimum lengths. After 200 idle cycles all four streams offer beats and ``res_ready`` is 1 for 400 more. Each output is read 1 ns after every edge of its own clock (``ring_clk`` for the ring outputs and chain 4, ``clk`` for the rest), from the first edge after the resets are asserted, and any unknown value fails. Every ``smp<i>_ready`` must also rise, which shows that the run got past reset with the partitions clocked. The scan inputs are 0 and ``scan_en`` and ``test_mode`` are 0.
+
+The check runs on the RTL, on the partition's netlist inside the top's RTL, and on the top's netlist with the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - result
+   * - RTL
+     - pass, all 51 outputs known
+   * - routed ``sos_part`` in the top's RTL
+     - fail, ``scan_out[1]`` and ``scan_out[2]`` of every partition and of the top
+   * - placed ``sos_top`` with the routed ``sos_part``
+     - fail, the same 10 outputs
+
+Scan stitching ends chains 1 and 2 of the partition on registers without a reset (``u_peak_bank.held_minus[195]`` and ``u_history.taps[552]``), so these scan outputs stay unknown in functional mode until the datapath writes the registers, and the top's chains end in ``u_part3``'s. *Siberut-SOS interface* (Top ports) requires every output to be defined from the first edge after its reset. On the placed partition all five chains ended that way. The fix is to end each chain on a register with a reset. The RTL ties ``scan_out`` to 0, so it passes.
+
+The failure case applies ``checks_reset_removed.sed`` to a copy of the RTL, which drops ``res_valid`` from the reset of ``top_results.sv``::
+
+    FAIL res_valid: unknown at 5.9 ns
+
+Idle power
+----------
+
+Power is taken from the bench's own runs on the netlists, the top's netlist with the partition's for its four instances. For each window the bench runs twice in the simulator. The first run goes to its end and must print ``BENCH PASS`` with the window's ``FIGURE`` lines: ``idle_start_ns`` and ``idle_end_ns`` from ``+test=idle`` (ring shifting with no frame in flight), and ``peak_start_ns`` and ``peak_end_ns`` from ``+test=workload`` (the correlation phase with the fit running). The second run stops at the window's end while the simulator counts each net's toggles and time high inside the window, and writes them as SAIF.
+
+The timer reads activity by pin, not by net, so ``saif_pins.py`` moves each net's figures onto the output pin that drives it, using the directions of the Liberty files. ``idle_power.tcl`` then reads the kit's Liberty at the slow corner (the corner that sign-off takes for power), links the netlists, reads the top's constraints in ``func`` and each window's activity, and reports power by group. Standard-cell power is the sequential, combinational and clock groups together. The SRAMs' power is printed apart and is not part of the limit. At least 95% of the driver pins written must take activity. With the final netlists, the top's and the partition's extracted parasitics are given as ``POWER_PARASITICS="POWER_TOP_PARASITICS=DIR POWER_PART_PARASITICS=DIR"``, where each folder holds ``slow_1p08V_125C.spef``, and each partition copy reads the partition's under its instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells (mW)
+     - SRAMs (mW)
+   * - idle
+     - 1.700
+     - 0.086
+   * - workload
+     - 117.085
+     - 108.265
+
+These figures come from the placed ``sos_top`` and the routed ``sos_part`` without parasitics, so they are estimates and leave out all wire capacitance. Idle is 1.5% of full load against the limit of 15%. The whole check takes about nine minutes, most of it in the workload's activity run.
+
+The failure case is a two-register stand-in (``checks_power_top.v``, ``checks_power_part.v``) with typed-in activity, in which the idle window toggles at 80% of the load's rate. It fails at 89.9%.
+
+Electromigration
+----------------
+
+``em_check.tcl`` reads the current files that the sign-off command's IR-drop check leaves in its run folder (``ir/NET.current.csv``, one row per resistor of the grid, in amperes), the technology LEF and the level's final DEF. The LEF gives each layer's ``DCCURRENTDENSITY AVERAGE``, in mA per um of width for a metal and in mA per cut for a cut layer. A row within one layer is a wire, whose width is the cross dimension of the supply wire or supply pin shape that holds it. A row between two layers is one via array, whose current its cuts share equally. Every current is scaled by 1.25 before it is compared with 60% of the limit, and the worst wire or via of each layer is listed. A row that falls on no supply shape of the layout fails the check.
+
+The failure case is a hand-made grid (``checks_em_grid.def`` with ``checks_em_tech.lef``): Metal4 and Metal5 straps 2 um wide, joined by a via array of four cuts. With 0.6 mA in the via array it passes at 46.9% (0.1875 mA a cut against 0.4). With 0.8 mA it passes unscaled (50%) and fails at 1.25 times::
+
+    FAIL em: worst 62.5% of the DC limit on Via4 at 1.25 times the measured current, limit 60%
+
+Neither level has a sign-off run with the IR-drop check yet, so ``em-part`` and ``em-top`` fail with ``no current files``.
+
+Clock trunks
+------------
+
+``clock_trunks.tcl`` reads a routed DEF and follows the ``clk`` trunk through buffers and inverters. At the top it goes back from each partition's ``clk`` pin to the root clock gate that drives it, and fails if no clock gate does. In the partition it goes forward from the ``clk`` pin to every clock gate's ``CLK`` pin, and keeps the nets that lead to one. Every wire segment of those nets must lie on Metal3 or above and be at least twice the layer's minimum width from the LEF. A wire within 2 um of a pin on its net is counted as that pin's access and is exempt, since the router reaches a cell's Metal1 pin, or a port drawn at minimum width, through short default-width pieces. The length exempted this way is printed beside the trunk's.
+
+The routed partition passes: 6 nets and 4,745 um of trunk from ``clk`` to its 8 clock gates on ``clk``, 21.7 um of pin access, nothing below Metal3 and nothing narrower than twice the minimum. The top has no routed layout yet, so ``clock-trunks-top`` fails on the missing DEF.
+
+The failure cases are hand-made DEF fragments of each level using the kit's cells and a stand-in block (``checks_trunk_block.lef``). Each passes as drawn (``*_good.def``), and fails with one trunk run moved to Metal2 or drawn at minimum width on Metal3 (``*_bad.def``).
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the top's netlist and the partition's, links ``sos_top`` with its hierarchy, and loads the slow and fast corners (with the SRAMs' slow and fast views). It reads the top's constraints once for each mode, in a session of its own, and reports the worst setup and hold slack with the five worst paths at each corner. For the neighbor bus it reports the hold margin through ``nbr_in`` of ``u_part0`` to ``u_part2``, whose data is launched by ``nbr_out`` of the next partition on that partition's own clock tree. With the final netlists, ``FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"`` names the folders of the extracted parasitics (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), each partition copy takes the partition's under its instance name, and the clocks are propagated. Without them the clocks are ideal. A run takes a few seconds a mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow / fast (ns)
+     - hold slow / fast (ns)
+     - neighbor bus hold slow / fast (ns)
+   * - ``func``
+     - 1.437 / 3.711
+     - -0.739 / -0.307
+     - 1.641 / 0.674
+   * - ``shift``
+     - -0.194 / 5.513
+     - -0.739 / -0.307
+     - 1.641 / 0.674
+
+These come from the placed ``sos_top`` and the routed ``sos_part`` with ideal clocks and no parasitics, so they are estimates. The worst hold misses are the top's paths from ``u_datapath.u_fit_seq.fm_wdata`` into ``u_mem_fit``, which have had no hold repair in a placed netlist. The setup miss in ``shift`` is the recovery path from ``rst_n`` through the reset bypass to the partitions' registers, against its 9.708 ns bound.
+
+The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
+
+    FAIL neighbor_hold_u_part0_fast: hold margin -0.326 ns from u_part1/nbr_out to u_part0/nbr_in
+
+What is not checked yet
+-----------------------
+
+* Electromigration on real currents, at either level, since no sign-off run has the IR-drop check.
+* The clock trunks and the final netlist of the top, which is not routed.
+* Parasitics in idle power and flat timing. Reading the partition's parasitics once for each instance (``read_spef -path``) has not run, and the folder and file names of the sign-off command's parasitics are assumed.
+* Glitch power, since the activity comes from a run without delays.
