@@ -14,7 +14,7 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null | head -1; $(LAYPNR) -
 SYN_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
 	sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
 
-# The constraints source the sign-off command's helper for port arrivals
+# The constraints source the sign-off command's procedures for port arrivals
 SIGNOFF_HOME ?= /opt/signoff
 
 # high builds at medium too and keeps the faster netlist
