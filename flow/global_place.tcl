@@ -10,12 +10,15 @@ set_dont_use $repair_dont_use
 
 # Read registers at the SRAM pins
 # A flop that an SRAM output drives alone is fixed in the first free rows in
-# front of that output before placement. Sorted by pin position, the flops fill
-# the rows next to the pin edge from west to east, each as close to its pin as
-# the one before it allows. The SRAM reads late in the cycle and its output
-# takes at most 64 fF, so these wires must stay short. The nets are held as
-# they are, because the SRAM's Liberty states that limit a thousand times too
-# small (6.4e-14 in pF), and repair would otherwise buffer every one of them.
+# front of that output before placement. Sorted by pin position, each flop
+# takes the place nearest its pin, counting a row's distance from the edge,
+# that the flops before it leave free in the first four rows. The outputs are
+# closer together (11.24 um) than a scan flop is wide (16.8 um), so the flops
+# alternate between rows and none drifts away from its pin. The SRAM reads
+# late in the cycle and its output takes at most 64 fF, so these wires must
+# stay short. The nets are held as they are, because the SRAM's Liberty
+# states that limit a thousand times too small (6.4e-14 in pF), and repair
+# would otherwise buffer every one of them.
 proc register_rows {macro} {
     set box [$macro getBBox]
     set pins_low [expr {[$macro getOrient] eq "R0"}]
@@ -60,32 +63,67 @@ foreach master_name $pin_register_masters {
                 $net setDoNotTouch 1
             }
         }
-        set rows [register_rows $macro]
-        set row_index 0
-        set cursor [[$macro getBBox] xMin]
+        set rows [lrange [register_rows $macro] 0 3]
+        set cursors {}
+        foreach row $rows {
+            lappend cursors [[$macro getBBox] xMin]
+        }
         set site [[[lindex $rows 0] getSite] getWidth]
         foreach entry [lsort -integer -index 0 $wanted] {
             lassign $entry pin_x flop
             set width [[$flop getMaster] getWidth]
-            set x [expr {max($cursor, $pin_x - $width / 2)}]
-            set x [expr {(($x + $site - 1) / $site) * $site}]
-            if {$x + $width > [[$macro getBBox] xMax]} {
-                incr row_index
-                set cursor [[$macro getBBox] xMin]
-                set x $cursor
+            set best_cost Inf
+            for {set index 0} {$index < [llength $rows]} {incr index} {
+                set row_box [[lindex $rows $index] getBBox]
+                set x [expr {max([lindex $cursors $index], $pin_x - $width / 2)}]
+                set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
+                if {$x + $width > [[$macro getBBox] xMax]} {
+                    continue
+                }
+                set cost [expr {abs($x + $width / 2 - $pin_x) + $index * [$row_box dy]}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best_index $index
+                    set best_x $x
+                }
             }
-            set row [lindex $rows $row_index]
-            set row_box [$row getBBox]
-            set x [expr {[$row_box xMin] + (($x - [$row_box xMin] + $site - 1) / $site) * $site}]
+            if {$best_cost == Inf} {
+                error "no room for [$flop getName] in front of [$macro getName]"
+            }
+            set row [lindex $rows $best_index]
             $flop setOrient [$row getOrient]
-            $flop setLocation $x [$row_box yMin]
+            $flop setLocation $best_x [[$row getBBox] yMin]
             $flop setPlacementStatus FIRM
-            set cursor [expr {$x + $width}]
+            lset cursors $best_index [expr {$best_x + $width}]
             incr fixed_registers
         }
     }
 }
 puts "PLACE $fixed_registers read registers fixed at the SRAM pins"
+
+# Port buffers
+# A level whose floorplan has none of its own gets a buffer on every port
+# that switches, so its registers see the same load and drive whatever the
+# level above joins to them. The buffers are kept as they are, because hold
+# repair would otherwise turn them into delay cells that drive the whole
+# wire from the pin.
+if {[info exists port_buffer_cell]} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer_cell]} {
+                [$iterm getInst] setDoNotTouch 1
+                incr port_buffers
+            }
+        }
+    }
+    puts "PLACE $port_buffers port buffers"
+}
 
 global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
 

@@ -29,6 +29,7 @@ set sram_vdd_band 38.825
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
 set place_density 0.62
+set port_buffer_cell sg13g2_buf_4
 set pin_register_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.0

@@ -157,6 +157,26 @@ proc port_net {name} {
     }
     return $net
 }
+
+# A level with port buffers gives each chain port one of its own on the pin,
+# kept as it is. The chain's last flop also drives its own logic, and the
+# first one may stand far from its pin.
+proc port_buffer {port_name input_net} {
+    set bterm [$::block findBTerm $port_name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] \
+        "[string map {[ _ ] {}} $port_name]_buffer"]
+    set pin [$bterm getBBox]
+    set core [$::block getCoreArea]
+    $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}] \
+        [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set output_net [odb::dbNet_create $::block "[string map {[ _ ] {}} $port_name]_buffered"]
+    [$buffer findITerm X] connect $output_net
+    $buffer setDoNotTouch 1
+    return $output_net
+}
+
 proc output_net {inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -180,6 +200,9 @@ foreach chain $chains {
             lappend onward $iterm
             $iterm disconnect
         }
+    }
+    if {[llength $onward] == 0 && [info exists port_buffer_cell]} {
+        set net [port_buffer "scan_in\[$index\]" $net]
     }
     foreach inst $members {
         set scan_data [$inst findITerm SCD]
@@ -208,6 +231,9 @@ foreach chain $chains {
                 odb::dbNet_destroy $old_net
             }
         }
+        if {[info exists port_buffer_cell]} {
+            set net [port_buffer "scan_out\[$index\]" $net]
+        }
         $bterm connect $net
         set end "scan_out\[$index\]"
     }
@@ -215,7 +241,9 @@ foreach chain $chains {
         [[lindex $members 0] getName] [[lindex $members end] getName] $end]
 }
 
-# Legal places for the cells, so the continuous flow's checks see rows and keep-outs as they will stay
+# Supplies of the port buffers, and legal places for the cells, so the
+# continuous flow's checks see rows and keep-outs as they will stay
+global_connect
 detailed_placement
 
 report_stage scan_stitch
