@@ -269,6 +269,12 @@ report_clock_skew
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
+# Scan shift has hold budgets of its own at the scan ports
+read_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+puts [format "TIMING %s mode shift hold_ns %.3f" clock_tree [sta::worst_slack -min]]
+read_constraints
+
 close_regions
 detailed_placement
 check_placement

@@ -19,3 +19,5 @@ write_stage
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_timing_summary final none
+read_constraints shift
+puts [format "TIMING final mode shift hold_ns %.3f" [sta::worst_slack -min]]

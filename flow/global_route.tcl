@@ -18,6 +18,10 @@ global_route -start_incremental
 open_regions
 repair_design
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+read_constraints shift
+repair_timing -hold -hold_margin $hold_margin
+puts [format "TIMING %s mode shift hold_ns %.3f" global_route [sta::worst_slack -min]]
+read_constraints
 close_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUT).congestion_repair.rpt

@@ -57,14 +57,41 @@ if {[info exists ::env(FLOW_IN)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Constraints of the functional mode at the slow corner, with OCV on top
-proc read_constraints {} {
-    set ::mode func
-    set ::env(SIGNOFF_MODE) func
+# Constraints of a mode, the functional one unless named, with OCV on top
+proc read_constraints {{mode func}} {
+    set ::mode $mode
+    set ::env(SIGNOFF_MODE) $mode
     read_sdc $::env(FLOW_SDC)
     set_timing_derate -early [expr {1.0 - $::ocv_derate}]
     set_timing_derate -late [expr {1.0 + $::ocv_derate}]
     source $::platform/setRC.tcl
+    if {[llength $::corners] > 1} {
+        set_corner_rc
+    }
+}
+
+# Wire parasitics by corner
+# The kit's values are nominal. Sign-off takes 1.12 times their capacitance at
+# the slow corner and 0.88 times at the fast one, so the estimates of a stage
+# timed at several corners do too. Hold at the fast corner was otherwise seen
+# 0.1 ns better in the flow than at sign-off on long wires.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+proc set_corner_rc {} {
+    set file [open $::platform/setRC.tcl]
+    set commands [split [read $file] \n]
+    close $file
+    foreach corner $::corners {
+        foreach command $commands {
+            if {![regexp {^set_(layer|wire)_rc } $command]} {
+                continue
+            }
+            set index [lsearch -exact $command -capacitance]
+            if {$index >= 0} {
+                lset command $index+1 [expr {[lindex $command $index+1] * [dict get $::corner_capacitance $corner]}]
+            }
+            {*}$command -corner $corner
+        }
+    }
 }
 
 proc micron {value} {
