@@ -103,7 +103,7 @@ Idle power
 
 Power is taken from the bench's own runs on the netlists, the top's netlist with the partition's for its four instances. For each window the bench runs twice in the simulator. The first run goes to its end and must print ``BENCH PASS`` with the window's ``FIGURE`` lines: ``idle_start_ns`` and ``idle_end_ns`` from ``+test=idle`` (ring shifting with no frame in flight), and ``peak_start_ns`` and ``peak_end_ns`` from ``+test=workload`` (the correlation phase with the fit running). The second run stops at the window's end while the simulator counts each net's toggles and time high inside the window, and writes them as SAIF.
 
-The timer reads activity by pin, not by net, so ``saif_pins.py`` moves each net's figures onto the output pin that drives it, using the directions of the Liberty files. ``idle_power.tcl`` then reads the kit's Liberty at the slow corner (the corner that sign-off takes for power), links the netlists, reads the top's constraints in ``func`` and each window's activity, and reports power by group. Standard-cell power is the sequential, combinational and clock groups together. The SRAMs' power is printed apart and is not part of the limit. At least 95% of the driver pins written must take activity. With the final netlists, the top's and the partition's extracted parasitics are given as ``POWER_PARASITICS="POWER_TOP_PARASITICS=DIR POWER_PART_PARASITICS=DIR"``, where each folder holds ``slow_1p08V_125C.spef``, and each partition copy reads the partition's under its instance name.
+The runs read copies of the two netlists, taken when the check starts, so a layout run that writes them meanwhile cannot mix two versions. The timer reads activity by pin, not by net, so ``saif_pins.py`` moves each net's figures onto the output pin that drives it, using the directions of the Liberty files. Time at an unknown value is split evenly between 0 and 1. Such a net belongs to a register without a reset in a partition whose clock is stopped, and a timer skips a pin that was never known in the window and gives it a default activity instead. ``idle_power.tcl`` then runs in OpenROAD's static timer (``sta``), which links the partition's netlist under all four instance names and reads its parasitics under each. It reads the kit's Liberty at the slow corner (the corner that sign-off takes for power), reads the top's constraints in ``func`` and each window's activity, and reports power by group. Standard-cell power is the sequential, combinational and clock groups together. The SRAMs' power is printed apart and is not part of the limit. At least 95% of the driver pins written must take activity. With the final netlists, the top's and the partition's extracted parasitics are given as ``POWER_PARASITICS="POWER_TOP_PARASITICS=DIR POWER_PART_PARASITICS=DIR"``, where each folder holds ``slow_1p08V_125C.spef``, and each partition copy reads the partition's under its instance name. The check fails if more than 1% of the nets are left without parasitics, since a reader that cannot follow an instance path leaves them bare without an error.
 
 .. list-table::
    :header-rows: 1
@@ -112,13 +112,13 @@ The timer reads activity by pin, not by net, so ``saif_pins.py`` moves each net'
      - standard cells (mW)
      - SRAMs (mW)
    * - idle
-     - 1.700
+     - 2.001
      - 0.086
    * - workload
-     - 117.085
+     - 118.227
      - 108.265
 
-These figures come from the placed ``sos_top`` and the routed ``sos_part`` without parasitics, so they are estimates and leave out all wire capacitance. Idle is 1.5% of full load against the limit of 15%. The whole check takes about nine minutes, most of it in the workload's activity run.
+These figures come from the placed ``sos_top`` and the routed ``sos_part`` without parasitics, so they are estimates and leave out all wire capacitance. Idle is 1.7% of full load against the limit of 15%. The whole check takes about eight minutes, most of it in the workload's activity run. Reading the partition's parasitics under each instance name was tried with an extraction of the routed partition made for the purpose, and every partition net took its parasitics.
 
 The failure case is a two-register stand-in (``checks_power_top.v``, ``checks_power_part.v``) with typed-in activity, in which the idle window toggles at 80% of the load's rate. It fails at 89.9%.
 
@@ -145,7 +145,7 @@ The failure cases are hand-made DEF fragments of each level using the kit's cell
 Flat timing
 -----------
 
-``flat_timing.tcl`` reads the top's netlist and the partition's, links ``sos_top`` with its hierarchy, and loads the slow and fast corners (with the SRAMs' slow and fast views). It reads the top's constraints once for each mode, in a session of its own, and reports the worst setup and hold slack with the five worst paths at each corner. For the neighbor bus it reports the hold margin through ``nbr_in`` of ``u_part0`` to ``u_part2``, whose data is launched by ``nbr_out`` of the next partition on that partition's own clock tree. With the final netlists, ``FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"`` names the folders of the extracted parasitics (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), each partition copy takes the partition's under its instance name, and the clocks are propagated. Without them the clocks are ideal. A run takes a few seconds a mode.
+``flat_timing.tcl`` reads the top's netlist and the partition's, links ``sos_top`` with its hierarchy, and loads the slow and fast corners (with the SRAMs' slow and fast views). It reads the top's constraints once for each mode, in a session of its own, and reports the worst setup and hold slack with the five worst paths at each corner. For the neighbor bus it reports the hold margin through ``nbr_in`` of ``u_part0`` to ``u_part2``, whose data is launched by ``nbr_out`` of the next partition on that partition's own clock tree. With the final netlists, ``FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"`` names the folders of the extracted parasitics (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), each partition copy takes the partition's under its instance name, and the clocks are propagated. As in the power check, more than 1% of the nets without parasitics fails. Without parasitics the clocks are ideal. A run takes a few seconds a mode.
 
 .. list-table::
    :header-rows: 1
@@ -174,5 +174,5 @@ What is not checked yet
 
 * Electromigration on real currents, at either level, since no sign-off run has the IR-drop check.
 * The clock trunks and the final netlist of the top, which is not routed.
-* Parasitics in idle power and flat timing. Reading the partition's parasitics once for each instance (``read_spef -path``) has not run, and the folder and file names of the sign-off command's parasitics are assumed.
+* Parasitics in idle power and flat timing. The folder and file names of the sign-off command's parasitics are assumed.
 * Glitch power, since the activity comes from a run without delays.

@@ -103,31 +103,41 @@ reset-state-bad: tests/cases/checks_reset_removed.sed
 # Idle power
 # The bench runs twice on the netlists for each window: whole, for its verdict and the window's
 # FIGURE lines, then again up to the window's end while the simulator counts toggles in it.
+# Every step reads copies of the netlists, since a layout run may write them meanwhile.
 POWER := $(CHECKS)/power
 POWER_CORNER ?= slow_1p08V_125C
 POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(POWER_CORNER).lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(POWER_CORNER).lib \
 	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(POWER_CORNER).lib
-POWER_BENCH := rtl/common/sos_pkg.sv $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv
+POWER_NETLISTS := $(POWER)/sos_top.v $(POWER)/sos_part.v
+POWER_BENCH := rtl/common/sos_pkg.sv $(POWER_NETLISTS) tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv
 # The top's and the partition's sign-off parasitics, once routed: POWER_TOP_PARASITICS=DIR POWER_PART_PARASITICS=DIR
 POWER_PARASITICS ?=
 
-$(POWER)/%_run.log: $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) tb/sos_tb.sv
+$(POWER)/sos_top.v: $(CHECK_TOP_NETLIST)
 	@mkdir -p $(POWER)
+	@echo "top netlist $<"
+	cp $< $@
+
+$(POWER)/sos_part.v: $(CHECK_PART_NETLIST)
+	@mkdir -p $(POWER)
+	@echo "partition netlist $<"
+	cp $< $@
+
+$(POWER)/%_run.log: $(POWER_NETLISTS) tb/sos_tb.sv
 	$(call simulate,sos_tb,$(KIT_MODELS) $(POWER_BENCH),FUNCTIONAL,+test=$*,$@.new)
 	grep -q '^BENCH PASS' $@.new
 	mv $@.new $@
 
 # $(call power_window,RUN,START_FIGURE,END_FIGURE)
 define power_window
-	@mkdir -p $(POWER)
 	start=$$(awk '$$1 == "FIGURE" && $$2 == "$(2)" {print $$3}' $<); \
 	end=$$(awk '$$1 == "FIGURE" && $$2 == "$(3)" {print $$3}' $<); \
 	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "FAIL idle_power: no FIGURE $(2) and $(3) in $<"; exit 1; fi; \
 	echo "activity of the $(1) run from $$start to $$end ns"; \
 	$(call simulate_activity,sos_tb,$(KIT_MODELS) $(POWER_BENCH),FUNCTIONAL,+test=$(1),sos_tb.dut,$$((start * 1000)),$$((end * 1000)),$(POWER)/$(1).saif,$(POWER)/$(1)_activity.log)
 	python3 scripts/saif_pins.py --top sos_top --scope sos_tb/dut $(addprefix --liberty ,$(POWER_LIBS)) \
-		--saif $(POWER)/$(1).saif --out $@ $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST)
+		--saif $(POWER)/$(1).saif --out $@ $(POWER_NETLISTS)
 endef
 
 $(POWER)/idle_pins.saif: $(POWER)/idle_run.log scripts/saif_pins.py
@@ -136,16 +146,19 @@ $(POWER)/idle_pins.saif: $(POWER)/idle_run.log scripts/saif_pins.py
 $(POWER)/workload_pins.saif: $(POWER)/workload_run.log scripts/saif_pins.py
 	$(call power_window,workload,peak_start_ns,peak_end_ns)
 
+# The static timer reads one partition netlist under four instance paths, with parasitics, which the
+# layout tools' own reader of a hierarchy does not.
+STA ?= sta
+
 # $(call power,IDLE_SAIF,PEAK_SAIF,TOP_NETLIST,PART_NETLIST,SDC,LOG)
 define power
 	PLATFORM_DIR=$(PLATFORM_DIR) POWER_CORNER=$(POWER_CORNER) POWER_SCOPE=sos_tb/dut POWER_SDC=$(5) \
 	POWER_TOP_NETLIST=$(3) POWER_PART_NETLIST=$(4) POWER_IDLE_SAIF=$(1) POWER_PEAK_SAIF=$(2) $(POWER_PARASITICS) \
-	$(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl 2>&1 | tee $(6)
+	$(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl 2>&1 | tee $(6)
 endef
 
 idle-power: $(POWER)/idle_pins.saif $(POWER)/workload_pins.saif
-	@echo "top netlist $(CHECK_TOP_NETLIST) with partition netlist $(CHECK_PART_NETLIST)"
-	$(call power,$(POWER)/idle_pins.saif,$(POWER)/workload_pins.saif,$(CHECK_TOP_NETLIST),$(CHECK_PART_NETLIST),$(TOP_SDC),$(POWER)/power.log)
+	$(call power,$(POWER)/idle_pins.saif,$(POWER)/workload_pins.saif,$(POWER)/sos_top.v,$(POWER)/sos_part.v,$(TOP_SDC),$(POWER)/power.log)
 
 # A two-register stand-in whose idle activity is as busy as its full load
 POWER_BAD_CASES := tests/cases/checks_power_top.v tests/cases/checks_power_part.v tests/cases/checks_power.sdc \

@@ -40,6 +40,19 @@ if {$routed} {
     }
     set ::clock_tree_built 1
     puts "flat timing, mode $mode: extracted parasitics, propagated clocks"
+
+    # Every partition copy must take its parasitics: a reader that cannot follow the instance path
+    # leaves the nets bare without an error.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set said [sta::redirect_string_end]
+    set bare 0
+    regexp {Found (\d+) unannotated drivers} $said -> bare
+    set nets [llength [get_nets -hierarchical *]]
+    if {$bare > 0.01 * $nets} {
+        puts "FAIL flat_timing: parasitics reach all but $bare of $nets nets"
+        exit 1
+    }
 } else {
     set ::clock_tree_built 0
     puts "flat timing, mode $mode: no parasitics and ideal clocks, so every slack is an estimate"

@@ -11,16 +11,13 @@ foreach name {POWER_TOP_NETLIST POWER_PART_NETLIST POWER_SDC POWER_IDLE_SAIF POW
     }
 }
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach sram {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-    read_lef $platform/lef/$sram.lef
     read_liberty $platform/lib/${sram}_$corner.lib
 }
 read_verilog $::env(POWER_TOP_NETLIST)
 read_verilog $::env(POWER_PART_NETLIST)
-link_design -hier sos_top
+link_design sos_top
 
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(POWER_SDC)
@@ -34,6 +31,19 @@ if {[info exists ::env(POWER_TOP_PARASITICS)] && $::env(POWER_TOP_PARASITICS) ne
         read_spef -path u_part$index $::env(POWER_PART_PARASITICS)/$corner.spef
     }
     set basis "extracted parasitics"
+
+    # Every partition copy must take its parasitics: a reader that cannot follow the instance path
+    # leaves the nets bare without an error.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set said [sta::redirect_string_end]
+    set bare 0
+    regexp {Found (\d+) unannotated drivers} $said -> bare
+    set nets [llength [get_nets -hierarchical *]]
+    if {$bare > 0.01 * $nets} {
+        puts "FAIL idle_power: parasitics reach all but $bare of $nets nets"
+        exit 1
+    }
 } else {
     set basis "no parasitics: wire capacitance is left out, so every figure is an estimate"
     set estimate ", estimate without parasitics"

@@ -8,6 +8,17 @@ import sys
 from netlist import bits, read_netlists
 
 NET_LINE = re.compile(r"^\((\S+)\s+(\(T0 .*\))\)\s*$")
+DURATIONS = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)")
+
+
+# Time at an unknown value is split evenly between 0 and 1, because the timer skips a pin that
+# was never known in the window (a register of a stopped partition that has no reset).
+def known(durations):
+    found = DURATIONS.search(durations)
+    if not found:
+        raise SystemExit(f"FAIL saif_pins: unparsed durations {durations}")
+    low, high, unknown = map(int, found.groups())
+    return DURATIONS.sub(f"(T0 {low + unknown // 2}) (T1 {high + unknown - unknown // 2}) (TX 0)", durations)
 
 
 def output_pins(liberty_paths):
@@ -88,7 +99,7 @@ def read_saif(path):
                 found = NET_LINE.match(text)
                 if not in_nets or not found:
                     raise SystemExit(f"FAIL saif_pins: unparsed line in {path}: {text}")
-                scopes[tuple(stack)].append((unescape(found.group(1)), found.group(2)))
+                scopes[tuple(stack)].append((unescape(found.group(1)), known(found.group(2))))
     return header, scopes
 
 
