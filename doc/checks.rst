@@ -69,7 +69,7 @@ The testbench then holds the level in shift mode: ``scan_en`` and ``test_mode`` 
      - 35,517
      - pass
 
-The failure case applies ``checks_scan_enable_cut.sed`` to a copy of the partition's netlist, which ties the scan enable of its first flop to 0. The trace still finds the chain, and the shift fails on chain 1::
+The failure case applies ``checks_scan_enable_cut.sed`` to a copy of the partition's netlist, which ties the scan enable of its first flop to 0. The trace still finds the chain, and the shift fails on that flop's chain, for example::
 
     FAIL scan_chain_1: 1846 flops, 4 of 5539 bits wrong from shift 3689, first one out after 1844 shifts
 
@@ -88,11 +88,11 @@ The check runs on the RTL, on the partition's netlist inside the top's RTL, and 
    * - RTL
      - pass, all 51 outputs known
    * - routed ``sos_part`` in the top's RTL
-     - fail, ``scan_out[1]`` and ``scan_out[2]`` of every partition and of the top
+     - fail, ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[4]`` of every partition and of the top
    * - placed ``sos_top`` with the routed ``sos_part``
-     - fail, the same 10 outputs
+     - fail, the same 20 outputs
 
-Scan stitching ends chains 1 and 2 of the partition on registers without a reset (``u_peak_bank.held_minus[195]`` and ``u_history.taps[552]``), so these scan outputs stay unknown in functional mode until the datapath writes the registers, and the top's chains end in ``u_part3``'s. *Siberut-SOS interface* (Top ports) requires every output to be defined from the first edge after its reset. On the placed partition all five chains ended that way. The fix is to end each chain on a register with a reset. The RTL ties ``scan_out`` to 0, so it passes.
+Scan stitching ends four of the partition's chains on registers without a reset (``g_peak[1].u_peak.c_zero[20]``, ``g_peak[7].u_peak.c_plus[2]``, ``u_history.taps[838]`` and ``u_ring.frozen[24]``), so these scan outputs stay unknown in functional mode until the registers are written, and the top's chains end in ``u_part3``'s. Which chains fail changes with each stitching. *Siberut-SOS interface* (Top ports) requires every output to be defined from the first edge after its reset. The fix is to end each chain on a register with a reset. The RTL ties ``scan_out`` to 0, so it passes.
 
 The failure case applies ``checks_reset_removed.sed`` to a copy of the RTL, which drops ``res_valid`` from the reset of ``top_results.sv``::
 
@@ -138,7 +138,7 @@ Clock trunks
 
 ``clock_trunks.tcl`` reads a routed DEF and follows the ``clk`` trunk through buffers and inverters. At the top it goes back from each partition's ``clk`` pin to the root clock gate that drives it, and fails if no clock gate does. In the partition it goes forward from the ``clk`` pin to every clock gate's ``CLK`` pin, and keeps the nets that lead to one. Every wire segment of those nets must lie on Metal3 or above and be at least twice the layer's minimum width from the LEF. A wire within 2 um of a pin on its net is counted as that pin's access and is exempt, since the router reaches a cell's Metal1 pin, or a port drawn at minimum width, through short default-width pieces. The length exempted this way is printed beside the trunk's.
 
-The routed partition passes: 6 nets and 4,745 um of trunk from ``clk`` to its 8 clock gates on ``clk``, 21.7 um of pin access, nothing below Metal3 and nothing narrower than twice the minimum. The top has no routed layout yet, so ``clock-trunks-top`` fails on the missing DEF.
+The routed partition passes: 6 nets and 4,375 um of trunk from ``clk`` to its 8 clock gates on ``clk``, 19.6 um of pin access, nothing below Metal3 and nothing narrower than twice the minimum. The top has no routed layout yet, so ``clock-trunks-top`` fails on the missing DEF.
 
 The failure cases are hand-made DEF fragments of each level using the kit's cells and a stand-in block (``checks_trunk_block.lef``). Each passes as drawn (``*_good.def``), and fails with one trunk run moved to Metal2 or drawn at minimum width on Metal3 (``*_bad.def``).
 
@@ -155,15 +155,15 @@ Flat timing
      - hold slow / fast (ns)
      - neighbor bus hold slow / fast (ns)
    * - ``func``
-     - 1.437 / 3.711
+     - 1.437 / 3.622
      - -0.739 / -0.307
-     - 1.641 / 0.674
+     - 1.806 / 0.732
    * - ``shift``
-     - -0.194 / 5.513
+     - -1.283 / 5.042
      - -0.739 / -0.307
-     - 1.641 / 0.674
+     - 1.806 / 0.732
 
-These come from the placed ``sos_top`` and the routed ``sos_part`` with ideal clocks and no parasitics, so they are estimates. The worst hold misses are the top's paths from ``u_datapath.u_fit_seq.fm_wdata`` into ``u_mem_fit``, which have had no hold repair in a placed netlist. The setup miss in ``shift`` is the recovery path from ``rst_n`` through the reset bypass to the partitions' registers, against its 9.708 ns bound.
+These come from the placed ``sos_top`` and the routed ``sos_part`` with ideal clocks and no parasitics, so they are estimates. The worst hold misses are the top's paths from ``u_datapath.u_fit_seq.fm_wdata`` into ``u_mem_fit``, which have had no hold repair in a placed netlist. The setup miss in ``shift`` is the recovery path from ``rst_n`` through the reset bypass to the partitions' registers (``u_part0/u_row_fetch.nbr_out[0]`` the worst), against its 9.708 ns bound.
 
 The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
 
