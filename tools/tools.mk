@@ -84,7 +84,7 @@ define equivalence
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; } > $(5)/job.yaml
-	cd $$(readlink -f $(5)) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+	cd $$(readlink -f $(5)) && $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
 endef
 comma := ,
 empty :=
