@@ -140,15 +140,15 @@ floorplan-check-bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad_part.
 	grep -q '^FAIL pin_sides:' $(PART)/floorplan_check_bad.log
 	@echo "the floorplan rules caught the flipped SRAM and the misplaced pin"
 
-$(PART)/eqcheck/eqcheck.log: $(PART)/5_scan_stitch.odb
-	$(call equivalence,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(PART)/synth/stages,$(PART)/eqcheck,$(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
+$(PART)/equivalence/equivalence.log: $(PART)/5_scan_stitch.odb
+	$(call equivalence,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(PART)/synth/stages,$(PART)/equivalence,$(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
 
-.PHONY: ci-flow eqcheck-part ci
+.PHONY: ci-flow equivalence-part ci
 ci-flow: $(PART)/ci_checks.log $(PART)/floorplan_check.log floorplan-check-bad
-eqcheck-part: $(PART)/eqcheck/eqcheck.log
+equivalence-part: $(PART)/equivalence/equivalence.log
 
 # Other parts of the project add their own targets to CI_TARGETS
-CI_TARGETS := ci-flow eqcheck-part
+CI_TARGETS := ci-flow equivalence-part
 -include model/model.mk tb/tb.mk signoff/signoff.mk
 -include scripts/checks.mk
 ci:
