@@ -13,7 +13,8 @@ Partition: the continuous flow
     PASS scan_coverage: 7125 of 7125 scan flops on the 5 chains
     CHECK FAILED: 11 rules broken in tests/cases/floorplan_bad_part.def
     the floorplan rules caught the flipped SRAM and the misplaced pin
-    equivalence of the stitched netlist with the RTL: proved
+
+The equivalence check proved the stitched netlist equal to the RTL (exit 0).
 
 The four ``clk`` chains hold 1,760 or 1,761 flops (7,042 in all) and the ``ring_clk`` chain 83. Each of the two reset synchronizers stays in its chain with the second stage right behind the first.
 
