@@ -35,6 +35,9 @@ SET_D = Settings(start=356, hop=30, count=3, lag_limit=5, pitch=260, fit_memory=
 SET_S = Settings(start=420, hop=20, count=3, lag_limit=8, pitch=300, fit_memory=4, shift=4)
 SET_T = Settings(start=480, hop=20, count=1, lag_limit=8, pitch=300, fit_memory=4, shift=0)
 
+# Element 2 silent: pairs 1 and 2 take the mean of the lags of pairs 0 and 3
+SILENT_ELEMENT = 2
+
 # Refusals: each illegal set breaks one rule and the core stays on LEGAL_X
 LEGAL_X = Settings(start=440, hop=22, count=2, lag_limit=8, pitch=300, fit_memory=4, shift=8)
 LEGAL_Y = Settings(start=404, hop=26, count=3, lag_limit=7, pitch=310, fit_memory=3, shift=1)
@@ -136,6 +139,14 @@ def resets(root, transmits):
     write_named(os.path.join(root, "bench_resets"), {"s": SET_S, "t": SET_T}, results)
 
 
+def faults(root, transmits):
+    silent = dict(transmits)
+    silent[0] = transmits[0].copy()
+    silent[0][SILENT_ELEMENT] = 0
+    results = {"s_silent": last_frame(silent, [(0, SET_S)])}
+    write_named(os.path.join(root, "bench_faults"), {"s": SET_S}, results)
+
+
 def backpressure(root, transmits):
     write_sequence(os.path.join(root, "bench_backpressure"), transmits, [SET_S] * 4, [0, 1, 0, 1])
 
@@ -154,6 +165,7 @@ GENERATORS = {
     "bench_settings": settings_sweep,
     "bench_ring_reset": ring_reset,
     "bench_resets": resets,
+    "bench_faults": faults,
     "bench_backpressure": backpressure,
     "bench_illegal": refusals,
 }
