@@ -1,20 +1,20 @@
 Siberut-SOS verification
 ========================
 
-The testbench ``sos_tb`` (``tb/sos_tb.sv``) holds one ``sos_top`` as ``dut`` and works only at its ports. It plays the front end on the four sample streams, the receiver on the result stream and the host on the settings ring, and it compares every result word with the reference model bit for bit. It was written from *Siberut-SOS interface* alone, without the RTL's internals, so it checks the design against the text and not against itself. A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the bench's own random choices, which give the same run in every simulator.
+The testbench ``sos_tb`` (``tb/sos_tb.sv``) holds one ``sos_top`` as ``dut`` and works only at its ports. It plays the front end on the four sample streams, the receiver on the result stream and the host on the settings ring, and it compares every result word with the reference model bit for bit. Its checks were written from *Siberut-SOS interface* alone, without the RTL's internals, so it checks the design against the text and not against itself. A run is chosen with ``+test=NAME``, and ``+seed=N`` seeds the bench's own random choices, which give the same run in every simulator.
 
 How the bench works
 -------------------
 
 Everything the bench drives changes at the falling edge of ``clk`` (or of ``ring_clk`` for the ring), and it reads the outputs at the same falling edge. A read then gives the value that the next rising edge sees, so a transfer is known before it happens and gated clocks inside the design cannot race the bench.
 
-The front end offers a transmit as 4,096 beats in the order of the case files, holds ``smp<i>_valid`` and the beat until the beat is taken, and moves to the next frame's beat 0 as soon as the last beat was taken. A stream can offer a beat every cycle, in 80 of every 103 cycles spread evenly (80 Mbeat/s), or with random pauses, and each stream can start a frame at its own cycle. Data is random while valid is low. On a core reset the front end drops what it was sending, and the first beat it offers afterwards is beat 0 of a new transmit.
+The front end offers a transmit as 4,096 beats in the order of the case files, holds ``smp<i>_valid`` and the beat until the beat is taken, and moves to the next frame's beat 0 as soon as the last beat was taken. A stream can offer a beat every cycle, in 80 of every 103 cycles spread evenly (80 Mbeat/s), or with random pauses, and each stream can start a frame at its own cycle. Data is random while valid is low. A frame can also be offered with one element silent, all its samples 0. On a core reset the front end drops what it was sending, and the first beat it offers afterwards is beat 0 of a new transmit.
 
 The receiver keeps a queue of expected frames. A frame has one set of expected words, or two when either of two settings may legally apply. In that case the first word chooses the set, and the two sets are generated so that their first words differ. ``res_ready`` is always 1, held at 0, or random.
 
 The ring host (``tb/sos_ring_host.sv``) has one task per operation: ``shift_in`` (bit 0 first, 180 bits), ``update``, ``read_back`` (capture, then shift out, bit 0 first) and ``shift_through`` (back-to-back shifts that read out the old contents). Field positions come from ``tb/sos_tb_pkg.sv``, which builds a 180-bit vector from a settings record and decodes a read-back. ``shift_in`` and ``read_back`` hold each bit for two or three ``ring_clk`` cycles, so they work whether a level takes ``ring_in`` at the edge that samples the command or at the edge that acts on it. ``shift_through`` runs one bit per cycle and is where the one-cycle command latency of the interface is checked exactly.
 
-Resets are driven at their minimum lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for 160 ns. A core reset falls a quarter of a ``clk`` cycle after a rising edge. Both resets fall 0.05 ns after time 0, before the first clock edge, so that the asynchronous resets act from the start. After a ring reset the host sends no command before the fifth ``ring_clk`` edge.
+Resets are driven at their minimum lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for 160 ns. A core reset falls a quarter of a ``clk`` cycle after a rising edge. Both resets fall 0.05 ns after time 0, before the first clock edge, so that the asynchronous resets act from the start. In ``both_resets`` they are released at exactly their minimum lengths from time 0, and the last run repeats it with every register of the design starting from a random value (Verilator's ``+verilator+rand+reset+2``). The sign-off command adds ``+verilator+seed+1`` to every run, so this start is one fixed draw. After a ring reset the host sends no command before the fifth ``ring_clk`` edge.
 
 Checks at the ports
 -------------------
@@ -39,14 +39,18 @@ Checks at the ports
    * - capture rate
      - in the workload run a transmit is taken in the time of 4,096 beats at 80 Mbeat/s (5,274 cycles), so no beat waits
    * - ring
-     - read-back of every segment's holding fields, the loaded flag and the refused bit, ``ring_out`` timing, status counters kept by a core reset and cleared by a ring reset
+     - read-back of every segment's holding fields (the tables' reset values after power-up and after a ring reset), the loaded flag and the refused bit, ``ring_out`` timing, shift registers 0 after power-up and after a ring reset, status counters kept by a core reset and cleared by a ring reset
+   * - core reset alone
+     - the ring keeps its holding fields, loaded flag, refused bit and status counters, and no freeze follows (an illegal set waiting in the holding registers leaves the refused bit at 0)
+   * - core settings at reset
+     - a frame after power-up with nothing written to the ring runs on the tables' reset values
 
 A failed check prints a line starting with ``BENCH FAIL``, and the run ends with ``BENCH PASS`` only when nothing failed. Every run has a watchdog on simulated time, which prints where each stream and the result queue stood.
 
 Runs
 ----
 
-The times are for the RTL at 8 lanes in Verilator on one thread, 22.4 s for all runs together.
+The times are for the RTL at 8 lanes in Verilator on one thread, one run at a time on a shared machine, 26.6 s for all twelve runs together.
 
 .. list-table::
    :header-rows: 1
@@ -59,49 +63,53 @@ The times are for the RTL at 8 lanes in Verilator on one thread, 22.4 s for all 
    * - ``workload``
      - Three frames at the reset settings on two transmits, every stream at 80 Mbeat/s and each next transmit offered as soon as the last one is taken. Results, capture rate, and the figures below.
      - throughput, peak power window, DR-1, DR-12, DR-13
-     - 2.0 s
+     - 1.6 s
    * - ``idle``
-     - No frame. Ring read-back after reset, 180 bits shifted through twice at one bit a cycle (the second pass must return the first pattern), an update with every status position written as 1 (ignored), then 60 us with the ring shifted now and then. Nothing may appear at the result or ready ports.
+     - No frame. The shift registers are read out by shifting (all 0 after reset), then the ring is read back, 180 bits are shifted through twice at one bit a cycle (the second pass must return the first pattern), an update writes every status position as 1 (ignored), and 60 us pass with the ring shifted now and then. Nothing may appear at the result or ready ports.
      - idle power window, ring layout, DR-15, DR-21
      - 0.1 s
    * - ``settings``
      - Twenty frames from idle, streams starting up to 21 cycles apart. ``ring_update`` lands from 6 cycles before to 32 cycles after the first valid edge (about -12 ns to +356 ns), and each frame must match exactly one of the two sets in force before and after the update. The sweep must see both outcomes. Then six frames back to back, each on a new set written just after the previous frame's freeze.
      - DR-5, DR-15, DR-16
-     - 2.2 s
+     - 1.9 s
    * - ``ring_reset``
-     - A ring reset in mid-capture and one in mid-windows: the frame and the next two keep their set, the read-back shows the reset status, and a new update then takes effect. Then nine ring resets at 0 to 32 cycles after the first valid edge, one ring cycle apart, across the freeze. Each frame must either load the new set cold or keep the old one warm.
+     - A ring reset in mid-capture and one in mid-windows: the frame and the next two keep their set, the shift registers read 0 and the read-back shows the reset values and status, and a new update then takes effect. Then nine ring resets at 0 to 32 cycles after the first valid edge, one ring cycle apart, across the freeze. Each frame must either load the new set cold or keep the old one warm.
      - DR-7, DR-18
-     - 1.7 s
+     - 1.8 s
    * - ``core_reset``
-     - A core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset. At the end the first frame is run again, cold through a change of set, and must give the same status counters.
+     - A core reset with an illegal set waiting in the holding registers, after which the read-back must show that set with the loaded flag at 1 and the refused bit still 0. Then a core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset. At the end the first frame is run again, cold through a change of set, and must give the same status counters.
      - DR-17, reset rules
      - 0.6 s
    * - ``both_resets``
      - Both resets from power-up, both at a random point of a frame (``+seed``), and both at each of the 28 cycles after the first valid edge. After each, the set is written again and a one-window frame must equal a cold start.
      - DR-18, reset rules
-     - 2.5 s
+     - 3.1 s
    * - ``backpressure``
      - Four frames with random stream pauses and ``res_ready`` held at 0 until two frames of results wait and the third frame's correlation waits: the fourth transmit must not be taken. Then random ``res_ready`` until every word is out.
      - result buffer, handshakes
-     - 0.4 s
+     - 0.7 s
    * - ``illegal``
      - A legal set, then seven sets that each break one rule (count 0, count 49, lag limit 0, lag limit 9, start below the lag limit, last row 1,027, pitch 0), then a legal set. After each frame the refused bit must match, and the frames must equal the last legal set.
      - DR-10, DR-19
-     - 0.8 s
+     - 0.7 s
    * - ``case_faults``
-     - Model cases dead_element, flat_pair and all_zero, each from a core reset.
+     - Model cases dead_element (on the core's reset settings, nothing written), flat_pair and all_zero, each from a core reset. Then a three-window frame with element 2 silent. Pairs 1 and 2 lose their weight and take the mean of the lags of pairs 0 and 3, so the lowest pair's own lag shows in the results.
      - DR-4
-     - 5.1 s
+     - 4.9 s
    * - ``case_speeds``
-     - Model cases inversion, fast_layer and step.
+     - Model cases inversion (on the reset settings, nothing written), fast_layer and step.
      - DR-3, DR-11
-     - 5.6 s
+     - 5.5 s
    * - ``case_settings``
-     - Model cases settings_change (a new set while the previous frame still correlates) and short_count (count 12, hop 24).
+     - Model cases settings_change (a new set while the previous frame still correlates, its first frames on the reset settings with nothing written) and short_count (count 12, hop 24).
      - DR-16, DR-19
      - 2.7 s
+   * - ``both_resets`` from a random start
+     - ``both_resets`` with ``+seed=2`` and every register of the design starting from a random value.
+     - reset rules
+     - 2.9 s
 
-In the model cases a new set is written after the previous frame's first result, when its freeze is over, and the next transmit is offered only once the update is in. Frames with the same set follow each other back to back.
+In the model cases a new set is written after the previous frame's first result, when its freeze is over, and the next transmit is offered only once the update is in. Frames with the same set follow each other back to back. The first case of each model-case run starts right after power-up and writes nothing, so its frames show the core settings' reset values.
 
 Workload figures
 ----------------
@@ -129,7 +137,7 @@ The peak window starts at frame 1's first result, when the fit has finished one 
 Expected results
 ----------------
 
-The model's cases are read from ``tests/cases/<case>/``. The bench's own runs read ``tests/cases/bench_*``, which ``tests/gen_bench_cases.py`` writes with the reference model and must not be edited by hand. ``bench_workload`` is a case in the usual format with two transmits (a uniform 1,540 m/s medium and two layers of 1,500 and 1,580 m/s), and every other bench folder uses those transmits. A folder holds named settings (``set_<name>.hex``) with the results of one frame after a stated history (``res_<name>.hex``), or a sequence of frames in the case format without transmits, where ``written.hex`` is what the host writes and ``settings.hex`` what is in force. The short frames' settings put their windows deep in the transmit, between rows 350 and 560, and use operand shifts from 0 to 12, so that the low sample bits and the limit of 8 on the shift both show in the results. Run ``python3 tests/gen_bench_cases.py`` again whenever the model changes.
+The model's cases are read from ``tests/cases/<case>/``. The bench's own runs read ``tests/cases/bench_*``, which ``tests/gen_bench_cases.py`` writes with the reference model and must not be edited by hand. ``bench_workload`` is a case in the usual format with two transmits (a uniform 1,540 m/s medium and two layers of 1,500 and 1,580 m/s), and every other bench folder uses those transmits. A folder holds named settings (``set_<name>.hex``) with the results of one frame after a stated history (``res_<name>.hex``, where ``bench_faults`` has transmit 0 with element 2 silent), or a sequence of frames in the case format without transmits, where ``written.hex`` is what the host writes and ``settings.hex`` what is in force. The short frames' settings put their windows deep in the transmit, between rows 350 and 560, and use operand shifts from 0 to 12, so that the low sample bits and the limit of 8 on the shift both show in the results. Run ``python3 tests/gen_bench_cases.py`` again whenever the model changes.
 
 The bench itself
 ----------------
@@ -139,16 +147,51 @@ Before the RTL was complete, every run was shaken out on a behavioural stand-in 
     BENCH FAIL at 748438.4 ns (bench_workload frame 2): frame result 1 window 7: expected 000e050c5e6e58d1 (bench_workload frame 1), seen 000e050c5e7e58d1
     BENCH FAIL: 1 errors in run workload
 
-The runs also pass in the team's four-state simulator, where an unknown ``res_valid`` or ``smp_ready`` out of reset fails.
+The first eleven runs also pass in the team's four-state simulator, where an unknown ``res_valid`` or ``smp_ready`` out of reset fails.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over the whole RTL and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. With the runs as they stood before the tests below were added, it caught 26 of 30 and 17 of 20 (one more mutant in control logic was proved equivalent and replaced), and seven survived. The tests added for them stay at the ports and follow the interface. Finding out why a mutant survives needs the RTL, though, and the reasons below are read from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - mutant
+     - what it changes
+     - answer
+   * - ``sync_2ff.sv:13``, ``u_freeze_ring.u_sync_request.meta`` inverted
+     - The ring end sees a freeze request each time the handshake leaves reset. After a core reset alone, with the loaded flag set, it freezes the holding registers and rewrites the refused bit.
+     - caught by ``core_reset``, where an illegal set waits in the holding registers through a core reset and the refused bit must stay 0
+   * - ``part_peak.sv:129``, ``c_minus`` of pair 0 in ``u_part0`` never loaded
+     - The lag of pair 0 is wrong. It moves the arrival times of elements 1 to 63 together, the profile is anchored at its earliest arrival and the fit uses elements 1 to 63 only, so the error shows only when element 0 arrives first or a weight-0 pair takes its lag from pair 0.
+     - caught by ``case_faults``, in the frame with element 2 silent
+   * - ``top_fit_seq.sv:285``, the ``5'd23`` item of ``fm_en``
+     - The fit memory is also read in other cycles of a switch that loads a window. Every access of the design keeps its cycle, address and data, and the loads take none of the extra read data, so only power changes.
+     - not reachable at the ports
+   * - ``top_freeze_ring.sv:35``, ``request_seen`` not reset
+     - ``request_seen`` copies ``request_sync`` at every ``ring_clk`` edge, and ``request_sync`` is held at 0 from the start of either reset until the second ``ring_clk`` edge after it ends. So ``request_seen`` is 0 when the ring end leaves reset, as if it had been reset.
+     - not reachable at the ports
+   * - ``reset_sync.sv:12``, ``u_part3.u_core_reset.meta`` stuck at 1
+     - ``u_part3`` leaves core reset one gated ``clk`` edge early. The top arms a woken partition only after two gated edges have released its synchronizer, so ``ctl_arm`` and everything after it keep their cycles. Apart from this, the first stage of a synchronizer only guards against metastability.
+     - not reachable at the ports
+   * - ``sos_part.sv:65``, ``u_part3.core_in_reset`` stuck at 0
+     - The clock gates of ``u_part3`` stay closed in reset. Registers with a reset are reset asynchronously whatever their clock does, and those without one are written before they are read. A simulation can only tell the difference when the released reset of ``u_part3`` is low from time 0 and never falls. Then the two gated registers with a reset (the record FIFO's head and ``nbr_out``) keep their start values, but both are written before use.
+     - not reachable at the ports
+   * - ``sos_part.sv:125``, ``core_in_reset`` of the peak bank's gate in ``u_part0`` stuck at 0
+     - The peak bank has no reset, and every copy writes it before the divider reads it.
+     - not reachable at the ports
+
+For the five that stay, a copy of the bench printed ``smp_ready``, ``res_valid``, ``res_data`` and ``ring_out`` at every ``clk`` edge. The traces of each mutant were the same as the design's, edge for edge, in ``core_reset``, ``ring_reset``, ``workload`` and ``both_resets``, from a start of all ones and from two random starts. The last three also passed ``both_resets`` from eight random starts. With the new tests the check catches 26 of 30 and 19 of 20.
 
 What is not checked
 -------------------
 
 * Lane counts other than the package's value. DR-1 asks for 8, 12 and 16 lanes, which needs ``LANES`` changed in ``sos_pkg``, so CI runs the package's 8 only.
 * Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read. The chains have their own shift simulation.
-* A random start of the registers. The bench cannot set the design's initial state, and the runs start from what the simulator gives. With Verilator's ``+verilator+rand+reset+2 +verilator+seed+N`` added to the ``both_resets`` entry, the design stops at time 0 on a ``unique case`` that random register values break, before any reset can act.
+* More than one random start. The bench cannot set the design's initial state, so each random start is a whole run, and CI makes one draw. Eight other draws (Verilator seeds 2 to 9) were run by hand and passed.
 * A clock stopped while its reset is asserted. Both clocks always run.
 * The exact status counter values. They are printed and checked to be non-zero after a frame, equal for a repeated frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
 * The result buffer's size. The run shows that a fourth frame waits while two frames of results wait, not that exactly two frames fit.
-* A core reset while the loaded flag is 0, after which the next frame runs on the reset settings (48 windows), and a core reset in mid-frame with the same geometry before and after. The cold start after a core reset with unchanged geometry is seen only between model cases, after complete frames.
-* Which reset values the holding registers take. The interface gives the field tables' values for the core registers and only says that the holding registers return to their reset values. The bench expects the tables' values in every segment, after power-up and after a ring reset alone.
+* A core reset alone while the loaded flag is 0, and a core reset in mid-frame with the same geometry before and after. Frames on the reset settings are seen only after power-up, and the cold start after a core reset with unchanged geometry only between model cases, after complete frames.
