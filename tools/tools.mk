@@ -127,3 +127,9 @@ define flat_timing
 	FLAT_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
 	$(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl 2>&1 | tee $(2)
 endef
+
+# $(call stream_blocks,DEF,GDS,MACROS,BLOCKS), with hardened blocks given as LEF:GDS pairs
+define stream_blocks
+	$(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2) -rd platform=$(PLATFORM_DIR) -rd masters="$(3)" \
+		-rd blocks="$(4)" -r flow/stream.py 2>&1 | tee $(2).log
+endef
