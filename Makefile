@@ -153,3 +153,44 @@ CI_TARGETS := ci-flow equivalence-part
 -include scripts/checks.mk
 ci:
 	bash scripts/run_ci.sh $(CI_TARGETS)
+
+# Top back end
+# From the clock tree on the top is timed at both corners, on the partition's
+# final views, and its trunks allow for the clock latency inside the partition.
+TOP_CORNER_VIEWS := $(TOP_VIEWS) PART_LIB_SLOW=$(PART)/sos_part.lib PART_LIB_TYP=$(PART)/sos_part_typ.lib \
+	PART_LIB_FAST=$(PART)/sos_part_fast.lib
+TOP_LATENCY := $(TOP)/part_latency_slow.tcl $(TOP)/part_latency_fast.tcl
+TOP_LATENCY_VIEWS := PART_LATENCY_SLOW=$(TOP)/part_latency_slow.tcl PART_LATENCY_FAST=$(TOP)/part_latency_fast.tcl
+
+$(TOP)/part_latency_%.tcl: $(PART)/abstract.key flow/top_part_latency.tcl | $(PART)/sos_part.lef
+	@mkdir -p $(TOP)
+	$(call layout,part,flow/top_part_latency.tcl,$(PART)/sos_part.odb,$(TOP)/part_latency_$*,FLOW_SDC=$(PART_SDC) FLOW_CORNER=$*)
+
+$(TOP)/7_clock_tree.key: $(TOP_LATENCY)
+$(eval $(call stage,$(TOP),top,7_clock_tree,$(TOP)/6_detail_place.key,$(TOP)/6_detail_place.odb,flow/top_clock_tree.tcl,$(TOP_SDC) $(TOP_LATENCY),$(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_LATENCY_VIEWS)))
+$(eval $(call stage,$(TOP),top,8_block_diodes,$(TOP)/7_clock_tree.key,$(TOP)/7_clock_tree.odb,flow/top_block_diodes.tcl,,$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+$(eval $(call stage,$(TOP),top,9_global_route,$(TOP)/8_block_diodes.key,$(TOP)/8_block_diodes.odb,flow/global_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+$(eval $(call stage,$(TOP),top,10_detail_route,$(TOP)/9_global_route.key,$(TOP)/9_global_route.odb,flow/detail_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+$(eval $(call stage,$(TOP),top,sos_top,$(TOP)/10_detail_route.key,$(TOP)/10_detail_route.odb,flow/final.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+$(TOP)/sos_top.gds: $(TOP)/sos_top.odb $(PART)/sos_part.gds flow/stream.py
+	$(call stream_blocks,$(TOP)/sos_top.def,$@,$(TOP_MACROS),$(PART)/sos_part.lef:$(PART)/sos_part.gds)
+
+# Clock insertion of the top's branches after the tree, the global route and the extraction
+CLOCK_PARASITICS_7_clock_tree := placement
+CLOCK_PARASITICS_9_global_route := global_routing
+$(TOP)/%.clock.log: $(TOP)/%.odb flow/top_clock_report.tcl $(TOP_LATENCY)
+	$(call layout,top,flow/top_clock_report.tcl,$<,$(TOP)/$*.clock,FLOW_SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_LATENCY_VIEWS) \
+		FLOW_PARASITICS=$(or $(CLOCK_PARASITICS_$*),extract))
+
+# The routed top's picture in the documents, about 1,000 pixels wide
+doc/pictures/sos_top_routed.png: $(TOP)/sos_top.odb flow/picture.tcl
+	@mkdir -p $(dir $@)
+	$(call picture,top,$(TOP)/sos_top.def,$@,$(TOP_VIEWS) FLOW_PNG_HEIGHT=357 FLOW_PNG_ROUTED=1)
+
+.PHONY: route-top clocks-top picture-top
+route-top: $(TOP)/sos_top.odb $(TOP)/sos_top.gds
+clocks-top: $(TOP)/7_clock_tree.clock.log $(TOP)/9_global_route.clock.log $(TOP)/sos_top.clock.log
+picture-top: doc/pictures/sos_top_routed.png

@@ -10,7 +10,9 @@ set least_gap 40.0
 set most_gap 60.0
 set margin_x 7.68
 set margin_y 7.56
-set band_utilization 0.32
+# The band is as tall as 2.8 to 1 allows (367 um), because at 303 um the
+# nets that cross above the two SRAMs outnumbered the horizontal tracks there.
+set band_utilization 0.26
 set port_buffer sg13g2_buf_4
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_gap 20.16
@@ -45,3 +47,33 @@ set setup_margin 0.0
 # scan
 set scan_chains {clk 4 ring_clk 1}
 set scan_stripe_height 30.0
+
+# clock tree
+set trunk_buffer sg13g2_buf_8
+set trunk_spacing 600.0
+set trunk_layers Metal3-Metal5
+# twice-wide Metal5 as extracted on the routed top, per um
+set trunk_wire_resistance 2.6e-4
+set trunk_wire_capacitance 1.3e-4
+set trunk_width_factor 2
+set trunk_spacing_factor 1
+set corridor_depth 8.0
+set lane_pitch 7.56
+set root_offset 20.0
+set tree_cluster_size 8
+set tree_max_skew 0.10
+set balance_buffer sg13g2_buf_2
+set balance_pitch 12.0
+set balance_tolerance 0.04
+set balance_rounds 80
+set hold_margin 0.10
+
+# antenna diodes at the partitions
+set antenna_diode sg13g2_antennanp
+set diode_least_span 20.0
+set diode_reach 30.0
+
+# routing
+set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,442 @@
+# Top clock trunks, trees, balance and repair at both corners
+set corners {slow fast}
+source flow/load.tcl
+foreach corner $corners {
+    source $::env(PART_LATENCY_[string toupper $corner])
+}
+read_constraints
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_dont_use $repair_dont_use
+create_ndr -name clock_trunk -width *$trunk_width_factor -spacing *$trunk_spacing_factor
+
+proc um_xy {dbu_x dbu_y} {
+    return [list [expr {double($dbu_x) / $::dbu}] [expr {double($dbu_y) / $::dbu}]]
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [um_xy $x $y]
+}
+
+proc pin_xy {pin} {
+    return [iterm_xy [sta::sta_to_db_pin $pin]]
+}
+
+proc inst_xy {inst} {
+    set box [$inst getBBox]
+    return [um_xy [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_xy $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc input_pin {inst} {
+    return [get_pins -of_objects $inst -filter "direction == input"]
+}
+
+proc output_net {inst} {
+    return [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+}
+
+proc driver_net {pin} {
+    return [get_full_name [get_nets -of_objects $pin]]
+}
+
+# Trunk nets are clock nets, so they take the clock's layers and wire
+# values, and they are twice the width
+proc trunk_net {name} {
+    [$::block findNet $name] setSigType CLOCK
+    assign_ndr -ndr clock_trunk -net $name
+}
+
+# Chain of trunk buffers
+# The buffers stand every trunk_spacing along a path that leaves the driver
+# vertically to the row at lane_y, runs along that row and turns to the load.
+# They are placed from the load back to the driver, so the last one stands
+# beside the driver. Returns the chain's nets, its head (the input pin of
+# the buffer at the driver), each buffer's output net with its distance
+# from the driver along the path, and the input pin that the buffer at the
+# driver feeds.
+proc build_chain {name load_pins driver_xy lane_y load_xy} {
+    lassign $driver_xy driver_x driver_y
+    lassign $load_xy load_x load_y
+    set points [list $load_xy [list $load_x $lane_y] [list $driver_x $lane_y] $driver_xy]
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set stages [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+    set step [expr {$length / $stages}]
+
+    set nets {}
+    set taps {}
+    set loads $load_pins
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set follower $loads
+        set where [point_along $points [expr {$stage * $step}]]
+        set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $loads -location $where \
+            -buffer_name ${name}_trunk -net_name ${name}_trunk]
+        lappend nets [output_net $buffer]
+        lappend taps [list [expr {$length - $stage * $step}] [output_net $buffer]]
+        set loads [input_pin $buffer]
+    }
+    lappend nets [driver_net $loads]
+    puts [format "CLOCK %s trunk of %d buffers over %.0f um" $name [expr {$stages + 1}] $length]
+    return [list $nets $loads [lsort -real -index 0 $taps] $follower]
+}
+
+proc point_along {points distance} {
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set segment [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $segment || $b eq [lindex $points end]} {
+            set share [expr {$segment > 0 ? min(1.0, $distance / $segment) : 0.0}]
+            return [list [expr {$ax + $share * ($bx - $ax)}] [expr {$ay + $share * ($by - $ay)}]]
+        }
+        set distance [expr {$distance - $segment}]
+    }
+}
+
+# Clock pins that a net reaches through buffers and inverters
+proc tree_sinks {net_name} {
+    set sinks {}
+    set nets [list [$::block findNet $net_name]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend sinks [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Clock arrival at a pin, midway between early and late, at one corner
+proc arrival {pin corner clock} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no rising $clock arrival at [get_full_name $pin]"
+}
+
+proc mean_arrival {pins corner clock} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin $corner $clock]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# A branch is timed at one pin plus what follows it: the partition's own
+# latency behind its clock pin, or the mean depth of a tree of the top's
+# registers behind the input of the tree's root buffer.
+proc branch_arrival {branch corner} {
+    lassign [dict get $::branches $branch] clock pin
+    return [expr {[arrival [get_pins $pin] $corner $clock] + [dict get $::behind $branch $corner]}]
+}
+
+proc measure_trees {} {
+    dict for {branch info} $::branches {
+        lassign $info clock pin tree
+        foreach corner $::corners {
+            if {$tree eq ""} {
+                dict set ::behind $branch $corner $::part_latency($corner,$clock)
+            } else {
+                set depth [expr {[mean_arrival [tree_sinks $tree] $corner $clock] - [arrival [get_pins $pin] $corner $clock]}]
+                dict set ::behind $branch $corner $depth
+            }
+        }
+    }
+}
+
+proc report_branches {title} {
+    measure_trees
+    foreach clock {clk ring_clk} {
+        foreach corner $::corners {
+            set arrivals {}
+            dict for {branch info} $::branches {
+                if {[lindex $info 0] eq $clock} {
+                    lappend arrivals [branch_arrival $branch $corner]
+                    puts [format "CLOCK %s %s %s %s: %.3f ns" $title $clock $corner $branch [lindex $arrivals end]]
+                }
+            }
+            set sorted [lsort -real $arrivals]
+            puts [format "CLOCK %s %s %s: insertion %.3f to %.3f ns, skew %.3f ns" $title $clock $corner \
+                [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+        }
+    }
+}
+
+open_regions
+
+# Core clock
+# The port drives a root buffer at the pin, which drives the five root
+# gates beside it and the trunk of the ungated registers (the sequencer and
+# the core end of the freeze handshake). Each partition's gate drives a trunk
+# along the corridor under the partitions to that partition's clock pin, and
+# the band's gate a trunk to the centre of the band's registers.
+set trunk_nets {}
+set branches [dict create]
+set heads [dict create]
+set pad_rows [dict create]
+set core [$block getCoreArea]
+set part_edge [[[lindex [instances_of sos_part] 0] getBBox] yMin]
+set corridor_y [expr {double($part_edge) / $dbu - $corridor_depth}]
+set lane 0
+
+proc tree_root {name pins} {
+    set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $pins -location [centre $pins] \
+        -buffer_name $name -net_name $name]
+    return [list [input_pin $buffer] [output_net $buffer] [inst_xy [sta::sta_to_db_inst $buffer]]]
+}
+
+set free_pins {}
+set gate_pins {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} {
+        lappend gate_pins $pin
+    } else {
+        lappend free_pins $pin
+    }
+}
+puts "CLOCK clk reaches [llength $gate_pins] root gates and [llength $free_pins] ungated registers"
+set root_xy [list [expr {double([$core xMin]) / $dbu + $root_offset}] [lindex [pin_xy [lindex $gate_pins 0]] 1]]
+
+lassign [tree_root clk_free $free_pins] tree_pin tree_net tree_xy
+lassign [build_chain clk_free $tree_pin $root_xy [lindex $root_xy 1] $tree_xy] nets head taps follower
+lappend trunk_nets {*}$nets
+dict set branches free [list clk [get_full_name $tree_pin] $tree_net]
+dict set heads free $follower
+dict set pad_rows free $root_xy
+set free_head $head
+
+foreach pin $gate_pins {
+    set gate [get_cells -of_objects $pin]
+    set gclk [get_pins -of_objects $gate -filter "direction == output"]
+    set gate_xy [pin_xy $gclk]
+    if {[regexp {u_gate_part([0-3])} [get_full_name $gate] -> index]} {
+        set branch part$index
+        set part_pin [get_pins u_part$index/clk]
+        set lane_y [expr {$corridor_y - $lane * $lane_pitch}]
+        incr lane
+        lassign [build_chain clk_$branch $part_pin $gate_xy $lane_y [pin_xy $part_pin]] nets head taps follower
+        dict set pad_rows $branch [list [lindex $gate_xy 0] $lane_y]
+        dict set branches $branch [list clk u_part$index/clk {}]
+    } else {
+        set branch band
+        lassign [tree_root clk_band [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]] \
+            tree_pin tree_net tree_xy
+        lassign [build_chain clk_band $tree_pin $gate_xy [lindex $gate_xy 1] $tree_xy] nets head taps follower
+        dict set pad_rows $branch $gate_xy
+        dict set branches $branch [list clk [get_full_name $tree_pin] $tree_net]
+    }
+    lappend trunk_nets {*}$nets
+    dict set heads $branch $follower
+}
+
+set root [insert_buffer -buffer_cell $trunk_buffer -load_pins [concat $gate_pins [list $free_head]] \
+    -location $root_xy -buffer_name clk_root -net_name clk_root]
+lappend trunk_nets [output_net $root] clk
+
+# Ring clock
+# The ring clock has no gate at its root, so one spine serves all its loads
+# and leaves the corridor's lanes to the core clock. From a root buffer at
+# the south pin the spine runs along a lane to the farthest load. Each load,
+# every partition's ring_clk pin and the root of the top segment's tree,
+# has a tap buffer on the lane below it, fed by the spine net that passes it.
+set ring_loads {}
+set ring_free {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports ring_clk]] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sos_part"} {
+        regexp {u_part([0-3])} [get_full_name [get_cells -of_objects $pin]] -> index
+        lappend ring_loads [list ring_part$index [get_full_name $pin] {}]
+    } else {
+        lappend ring_free $pin
+    }
+}
+lassign [tree_root ring_free $ring_free] tree_pin tree_net tree_xy
+lappend ring_loads [list ring_free [get_full_name $tree_pin] $tree_net]
+
+set ring_pin [[$block findBTerm ring_clk] getBBox]
+set ring_root_xy [list [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2.0 / $dbu}] \
+    [expr {double([$core yMin]) / $dbu + $root_offset}]]
+set lane_y [expr {$corridor_y - $lane * $lane_pitch}]
+incr lane
+
+set ring_taps {}
+foreach load $ring_loads {
+    lassign $load branch pin tree
+    lassign [pin_xy [get_pins $pin]] x y
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pin] -location [list $x $lane_y] \
+        -buffer_name ${branch}_tap -net_name ${branch}_tap]
+    lappend trunk_nets [output_net $buffer]
+    lappend ring_taps [list $x [input_pin $buffer]]
+    dict set branches $branch [list ring_clk $pin $tree]
+    dict set heads $branch [input_pin $buffer]
+}
+set ring_taps [lsort -real -index 0 $ring_taps]
+lassign [lindex $ring_taps end] far_x far_pin
+lassign [build_chain ring_spine $far_pin $ring_root_xy $lane_y [list $far_x $lane_y]] nets head spine
+lappend trunk_nets {*}$nets
+set rise [expr {$lane_y - [lindex $ring_root_xy 1]}]
+foreach tap [lrange $ring_taps 0 end-1] {
+    lassign $tap x pin
+    set along [expr {$rise + $x - [lindex $ring_root_xy 0]}]
+    set feed [lindex $spine 0 1]
+    foreach point $spine {
+        if {[lindex $point 0] <= $along} {
+            set feed [lindex $point 1]
+        }
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [$block findNet $feed]
+}
+
+set ring_root [insert_buffer -buffer_cell $trunk_buffer -load_pins [list $head] -location $ring_root_xy \
+    -buffer_name ring_root -net_name ring_root]
+lappend trunk_nets [output_net $ring_root] ring_clk
+
+foreach net [lsort -unique $trunk_nets] {
+    trunk_net $net
+}
+detailed_placement
+
+# Trees below the trunks
+set tree_nets {}
+dict for {branch info} $branches {
+    if {[lindex $info 2] ne ""} {
+        lappend tree_nets [lindex $info 2]
+    }
+}
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $tree_cluster_size \
+    -max_skew $tree_max_skew -apply_ndr none
+report_cts
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_branches "before balance"
+
+# Balance
+# Every branch of a clock is delayed at its head, right after the trunk
+# buffer beside its gate or root (or at a ring tap), until it reaches the
+# latest branch of that clock at the slow corner. These buffers scale with
+# the corner as the partition's own tree does, so the fast corner stays
+# close. Each one stands balance_pitch east of the one before, so that the
+# wire between them is a trunk wire like the others, on the clock's layers
+# at twice the width.
+#
+# The trunks are timed with the resistance and capacitance that their wide
+# wires take once routed, a tenth of the resistance that placement gives
+# every clock wire, which over 5 mm made up half a nanosecond of skew. The
+# trees' own depth is taken before, with the placement's wires, which suit
+# their narrow ones.
+measure_trees
+set_wire_rc -clock -resistance $trunk_wire_resistance -capacitance $trunk_wire_capacitance
+estimate_parasitics -placement
+foreach clock {clk ring_clk} {
+    set latest 0.0
+    dict for {branch info} $branches {
+        if {[lindex $info 0] eq $clock} {
+            set latest [expr {max($latest, [branch_arrival $branch slow])}]
+        }
+    }
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set added 0
+        dict for {branch info} $branches {
+            if {[lindex $info 0] ne $clock || [branch_arrival $branch slow] >= $latest - $balance_tolerance} {
+                continue
+            }
+            set head [dict get $heads $branch]
+            if {[dict exists $pad_rows $branch]} {
+                lassign [dict get $pad_rows $branch] x y
+                dict set pad_rows $branch [list [expr {$x + $balance_pitch}] $y]
+            } else {
+                lassign [pin_xy $head] x y
+            }
+            set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [list $head] \
+                -location [list [expr {$x + $balance_pitch}] $y] -buffer_name ${branch}_delay -net_name ${branch}_delay]
+            trunk_net [output_net $buffer]
+            dict set heads $branch [input_pin $buffer]
+            incr added
+        }
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+    puts "CLOCK $clock balanced in $round rounds"
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock {clk ring_clk} {
+    foreach corner $corners {
+        set arrivals {}
+        dict for {branch info} $branches {
+            if {[lindex $info 0] eq $clock} {
+                lappend arrivals [format "%s %.3f" $branch [branch_arrival $branch $corner]]
+            }
+        }
+        puts "CLOCK balanced with trunk wires $clock $corner: [join $arrivals {, }] ns"
+    }
+}
+source $platform/setRC.tcl
+estimate_parasitics -placement
+report_branches balanced
+report_clock_latency
+report_clock_skew
+
+# Repair at both corners
+# The north ports stand right above their partition pins, with no row
+# within reach, so repair could only lead their nets out to the gaps and
+# back. Their nets are held as the floorplan drew them.
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [[$bterm getBBox] yMax] < [[$block getDieArea] yMax]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            $net setDoNotTouch 1
+            incr held
+            break
+        }
+    }
+}
+puts "REPAIR $held north port nets held"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+close_regions
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_branches repaired
+report_stage clock_tree
+report_timing_summary clock_tree
+write_stage
