@@ -135,22 +135,22 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
 # Supply taps on TopMetal2, five a rail, from the chip's core ring.
-# These points must match the top's floorplan and power grid: a die of 6685.44 x 2230.2 um whose core
-# is cut into five strips of 1334.016 um, with each tap at its strip's middle on a 12 um spine along
-# the north edge (y = 2224.2) or the south edge (y = 6.0).
+# These points must match the top's floorplan and power grid: a die of 6785.76 x 2419.2 um whose core
+# is cut into five strips of 1354.176 um, with each tap at its strip's middle on a 6 um spine along
+# the north edge (y = 2416.2) or the south edge (y = 3.0).
 # North edge VDD-VSS-VDD-VSS-VDD, south edge VSS-VDD-VSS-VDD-VSS.
 [power.sources]
 VDD = [
-    ["TopMetal2", 674.688, 2224.2],
-    ["TopMetal2", 3342.72, 2224.2],
-    ["TopMetal2", 6010.752, 2224.2],
-    ["TopMetal2", 2008.704, 6.0],
-    ["TopMetal2", 4676.736, 6.0],
+    ["TopMetal2", 684.72, 2416.2],
+    ["TopMetal2", 3392.88, 2416.2],
+    ["TopMetal2", 6101.04, 2416.2],
+    ["TopMetal2", 2038.8, 3.0],
+    ["TopMetal2", 4746.96, 3.0],
 ]
 VSS = [
-    ["TopMetal2", 2008.704, 2224.2],
-    ["TopMetal2", 4676.736, 2224.2],
-    ["TopMetal2", 674.688, 6.0],
-    ["TopMetal2", 3342.72, 6.0],
-    ["TopMetal2", 6010.752, 6.0],
+    ["TopMetal2", 2038.8, 2416.2],
+    ["TopMetal2", 4746.96, 2416.2],
+    ["TopMetal2", 684.72, 3.0],
+    ["TopMetal2", 3392.88, 3.0],
+    ["TopMetal2", 6101.04, 3.0],
 ]
