@@ -13,3 +13,5 @@ top_place_6,sos_top,7e61a9a,detailed placement,-0.204,-1.16,-0.692,0.099,,894852
 part_lanes,sos_part,2413209,synthesis (8/12/16 lanes),,,,,,,,part_lane_count.rst
 top_place_7,sos_top,3fdb9fd,detailed placement,-2.238,-227.21,-0.699,,,896367,35.7,top_fit_paths.rst
 top_place_8,sos_top,65e0c9f,detailed placement,0.000,0.00,-0.673,0.100,,895594,34.9,top_fit_paths.rst
+part_route_1,sos_part,d1df8e1,sign-off (first routed layout),0.000,0.00,-0.437,0,0,1809153,57.5,part_first_signoff.rst
+part_route_2,sos_part,d1df8e1,sign-off,0.000,0.00,0.082,0,0,1802563,57.3,part_first_signoff.rst
