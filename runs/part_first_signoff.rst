@@ -128,6 +128,14 @@ The one failure was the pending row of ``gatesim``, under which nothing failed a
 
 Setup fell by 1.28 ns because the worst path is now ``scan_in[3]`` to its chain head in the functional mode: the hold fix of the shift mode put a delay cell on that 1.5 mm wire, which the functional budget of 6.0 ns still covers.
 
+With that row and the ``record`` row taken off the pending list, a third whole run on the same layout, with ``--record``, wrote its 21 main figures to the run table of the sign-off command and ended:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1148 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sos_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
 Left open
 ---------
 
