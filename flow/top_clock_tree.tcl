@@ -416,7 +416,8 @@ report_clock_skew
 set held 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch] || [[$bterm getBBox] yMax] < [[$block getDieArea] yMax]} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]
+        || [[$bterm getBBox] yMax] < [[$block getDieArea] yMax]} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -429,6 +430,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "REPAIR $held north port nets held"
 repair_design
+
+# In scan shift test_mode passes rst_n around the reset synchronizers, so
+# the reset tree from the port must fit the reset's bound in that mode too.
+# This goes first, because the functional repair after it keeps what it gains.
+read_constraints shift
+repair_timing -setup -setup_margin $setup_margin
+puts [format "TIMING %s mode shift setup_ns %.3f" clock_tree [sta::worst_slack -max]]
+read_constraints
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
