@@ -409,6 +409,34 @@ report_branches balanced
 report_clock_latency
 report_clock_skew
 
+# Port buffers
+# Every port on the south and west edges that switches gets a buffer at
+# its pin, so the registers behind it see one load and one driver. The
+# clocks have their trunks, and scan_en and test_mode hold still in
+# each mode.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in {clk ring_clk scan_en test_mode}
+        || [[$bterm getBBox] yMax] >= [[$block getDieArea] yMax]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set where [um_xy $x $y]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $where \
+            -buffer_name port_in -net_name port_in
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $where \
+            -buffer_name port_out -net_name port_out
+    }
+    incr buffered
+}
+puts "PORTS $buffered ports on the south and west edges buffered"
+
 # Repair at both corners
 # The north ports stand right above their partition pins, with no row
 # within reach, so repair could only lead their nets out to the gaps and
