@@ -15,3 +15,7 @@ top_place_7,sos_top,3fdb9fd,detailed placement,-2.238,-227.21,-0.699,,,896367,35
 top_place_8,sos_top,65e0c9f,detailed placement,0.000,0.00,-0.673,0.100,,895594,34.9,top_fit_paths.rst
 part_route_1,sos_part,d1df8e1,sign-off (first routed layout),0.000,0.00,-0.437,0,0,1809153,57.5,part_first_signoff.rst
 part_route_2,sos_part,d1df8e1,sign-off,0.000,0.00,0.082,0,0,1802563,57.3,part_first_signoff.rst
+top_route_1,sos_top,5c2909f,global route (failed),0.000,0.00,-0.011,8160,,920587,35.9,top_first_route.rst
+top_route_2,sos_top,5c2909f,final,0.000,0.00,-0.032,0,2,938753,31.3,top_first_route.rst
+top_signoff_1,sos_top,5c2909f,sign-off (first full run),-2.868,-101.79,0.081,0,,930561,31.0,top_first_route.rst
+top_route_3,sos_top,5c2909f,sign-off (layout and timing),-1.479,-12.52,0.029,0,2,931550,31.1,top_first_route.rst
