@@ -146,4 +146,4 @@ The run on the fixed layout, limited to placement, grid, routing, antenna, power
 
 The 264 ports are the north ports, which join a partition pin 7.56 um from the die edge where no row stands. Clock skew at the top's own registers is 0.26 ns and port skew 0.19 ns of the 0.5 ns allowed. The own checks on this layout: electromigration at 48.0% of the DC limit (Metal1, at 1.25 times the measured current), functional flat timing at +0.334 ns setup and +0.027 ns hold with a neighbor bus hold margin of at least 0.637 ns at the fast corner, and shift flat timing at -7.49 ns setup through the same reset bypass. The trunk check fails on 11.3 um of default-width Metal4 where the router tapers each partition trunk into the 0.2 um ``clk`` pin, 2.2 to 3.0 um from it against the 2 um that the check takes as pin access.
 
-Not run on the final layout: DRC (started again with one process), equivalence, the RTL comparison, gate simulation and the levels check. These last passed or stayed open in the first full run for reasons outside the layout.
+Not run to its end on the final layout: DRC, whose extra rules alone in one process had not ended after 45 minutes at 28 GB and were stopped. Not run on it: equivalence, the RTL comparison, gate simulation and the levels check. These last passed or stayed open in the first full run for reasons outside the layout.
