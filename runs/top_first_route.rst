@@ -1,51 +1,9 @@
 Top: clock trunks, routing and the first sign-off
 =================================================
 
-These runs took ``sos_top`` (RTL of commit 5c2909f, seed 7, 5 threads) from detailed placement through the clock tree, the partition diodes, global and detailed routing, fill and GDS, on the partition's final abstract and its slow, typical and fast views. The sign-off command then judged the result. Run top_route_1 kept the band of the placed top, top_route_2 is the first routed layout, and top_route_3 the flow after the fixes below.
+These runs took ``sos_top`` (RTL of commit 5c2909f, seed 7, 5 threads) from detailed placement through the clock tree, the partition diodes, global and detailed routing, fill and GDS, on the partition's final abstract and its slow, typical and fast views. The sign-off command then judged the result. Run top_route_1 kept the band of 302.8 um from the placed top. Its first global route failed with 8,160 gcell edges over capacity, all between x = 2,000 and 4,500 um. The router found 1,984 nets that must cross the edge from (2599.2, 115.2) to (3816.0, 316.8) um, over the two SRAMs and u_part1, against 1,560 tracks across it (its own warning is kept in the tools folder's excerpts).
 
-The clock structure
--------------------
-
-The clk port drives a root buffer at the pin, which drives the five root gates beside it and a trunk to the 85 registers on the ungated clock (the sequencer and the core end of the freeze handshake). Each partition's gate drives a chain of ``sg13g2_buf_8`` every 600 um along its own lane of the corridor under the partitions, ending one row below that partition's ``clk`` pin. The band's gate drives a chain to the centre of its 5,387 registers, with the tree built below it. The ring clock has no root gate, so a single spine runs from its south pin along one lane and taps off for each partition's ``ring_clk`` pin and the top's ring segment. Trunk nets are clock nets with a rule of twice the minimum width, routed on Metal3 to Metal5.
-
-Every branch is delayed at its head until it reaches the latest branch of its clock at the slow corner. A partition branch counts the partition's own clock latency, which a session on the partition's database reads as its views were written: 1.787 ns slow and 0.778 ns fast for ``clk``, 0.560 and 0.246 ns for ``ring_clk``.
-
-.. list-table:: Insertion and skew of the ``clk`` branches, top_route_3 (ns)
-   :header-rows: 1
-
-   * - stage
-     - slow insertion
-     - slow skew
-     - fast skew
-     - next partition later by, slow
-   * - clock tree (placement estimates)
-     - 3.878 to 3.944
-     - 0.066
-     - 0.068
-     - -0.019, 0.002, -0.036
-   * - global route (route estimates)
-     - 3.858 to 4.520
-     - 0.663
-     - 0.201
-     - -0.043, -0.093, -0.157
-   * - final (the flow's extraction)
-     - 3.922 to 4.094
-     - 0.172
-     - 0.093
-     - 0.001, -0.029, 0.011
-
-After extraction the band is the latest branch, 0.17 ns after the earliest partition, and adjacent partitions lie within 0.03 ns of each other. The ring clock's branches lie within 0.062 ns (slow) and 0.030 ns (fast). The global route's estimate overstates the wide trunks' resistance, so its skew is no guide.
-
-Band height
------------
-
-Run top_route_1 kept the band of 302.8 um from the placed top. Its first global route ended with GRT-0116 and 8,160 gcell edges over capacity, all between x = 2,000 and 4,500 um::
-
-    [WARNING GRT-1285] 1984 nets must cross the edge of the area from (2599.2, 115.2) to (3816.0, 316.8) um,
-    but at these settings the router counts 1560 tracks across it, so the route can't finish.
-    Macros there: u_mem_fit.u_macro, u_mem_res.u_macro, u_part1 and 1 more.
-
-The two SRAMs fill the lower 119 um of the band's middle, and only Metal3 and Metal5 carry horizontal signals above them. Even with no layer adjustment the route kept 113 edges over and GRT-9012 foresaw 200% demand at (2620.8, 86.4) um. A band utilization of 0.26 in place of 0.32 makes the band 367.1 um tall and the die 6785.76 x 2419.2 um, exactly 2.80 to 1, the least ratio allowed. The same route then finished with no edge short of tracks. A placement density of 0.55 instead was tried too. Its first route left 1,836 edges over the adjusted capacity against 1,698 at 0.70, and detailed placement missed setup by 0.33 ns, so 0.70 stays.
+The two SRAMs fill the lower 119 um of the band's middle, and only Metal3 and Metal5 carry horizontal signals above them. Even with no layer adjustment the route kept 113 edges over and the router foresaw 200% demand at (2620.8, 86.4) um. A band utilization of 0.26 in place of 0.32 makes the band 367.1 um tall and the die 6785.76 x 2419.2 um, exactly 2.80 to 1, the least ratio allowed. The same route then finished with no edge short of tracks. A placement density of 0.55 instead was tried too. Its first route left 1,836 edges over the adjusted capacity against 1,698 at 0.70, and detailed placement missed setup by 0.33 ns, so 0.70 stays.
 
 Trunk wires
 -----------
