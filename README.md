@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-The block is not signed off. The partition `sos_part` gives SIGNOFF PASS on its own. The top `sos_top` is routed and has had its first full sign-off run, whose open items stand in `signoff/pending`. The RTL is not frozen yet.
+The block is not signed off. The partition `sos_part` gives SIGNOFF PASS on its own. The top `sos_top` is routed to GDS; its first full sign-off run and a later run of the layout and timing checks leave the items in `signoff/pending` open. The RTL is not frozen yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,7 +22,12 @@ The block is not signed off. The partition `sos_part` gives SIGNOFF PASS on its 
 | partition clock trunks on Metal3+ at twice minimum width | every trunk segment | met (4,375 um to 8 gates) | `make clock-trunks-part` |
 | partition cells | 34,000 (planned 17,000) | 30,736 synthesized, 37,783 placed | partition sign-off |
 | top's own cells | 32,000 (planned 16,000) | 40,154 synthesized | `runs/top_first_synthesis.rst` |
-| top timing, IR drop, EM, trunks | as above, top IR at most 1.0% | open | first top sign-off, `signoff/pending` |
+| top setup / hold slack, functional mode | at least 0 | +0.334 ns (slow) / +0.029 ns (fast) | run top_route_3, RTL 5c2909f, `runs/top_first_route.rst` |
+| top slack, shift mode | at least 0 | -1.479 ns (rst_n through the reset bypass): open | run top_route_3 |
+| top IR drop at peak | at most 1.0% | 0.383% | run top_route_3 |
+| top supply EM at 1.25 x peak | at most 60% of the DC limit | 48% | `make em-top` on run top_route_3 |
+| top clock trunks on Metal3+ at twice minimum width | every trunk segment | fails on 11.3 um of taper at a partition `clk` pin: open | `make clock-trunks-top` |
+| top DRC, levels, equivalence | clean, passed | open: no DRC verdict, see `signoff/pending` | first top sign-off |
 | idle power | at most 15% of full load | 1.7% (estimate: placed top, no parasitics) | `make idle-power` |
 
 Figures marked as estimates rest on a layout without parasitics. SRAM timing and power come from the kit's SRAM Liberty views, which are models.
