@@ -31,10 +31,11 @@ endef
 .PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad
 .PHONY: idle-power idle-power-bad em-part em-top em-bad
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
+.PHONY: antenna-top antenna-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
-	em-part em-top clock-trunks-part clock-trunks-top flat-timing
-checks-bad: scan-shift-bad reset-state-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad
+	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top
+checks-bad: scan-shift-bad reset-state-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -245,6 +246,38 @@ flat-timing-bad: tests/cases/checks_flat_late_clock.sdc
 	! $(call flat_timing,func,$(CHECKS)/flat/bad.log,$(FLAT_NETLISTS) FLAT_SDC=$<)
 	grep -q '^FAIL neighbor_hold_u_part0_fast' $(CHECKS)/flat/bad.log
 	@echo "the flat timing caught the late clock at u_part0"
+
+# Strict antennas
+# The partitions' abstracts carry no antenna values, so the top's nets into them are judged in the GDS.
+# The derived deck counts a driver as the gate's diode only from the layer that joins it.
+ANTENNA := $(CHECKS)/antenna
+ANTENNA_GDS ?= $(TOP)/sos_top.gds
+ANTENNA_TOP_CELL ?= sos_top
+ANTENNA_REPORT ?= $(ANTENNA)/sos_top.lyrdb
+ANTENNA_TIMEOUT ?= 10800
+
+# $(call antenna,GDS,TOP_CELL,REPORT)
+define antenna
+	PDK_ROOT=$(PDK_ROOT) KLAYOUT=$(KLAYOUT) python3 scripts/antenna_strict.py --gds $(1) --top-cell $(2) \
+		--report $(3) --threads $(CHECK_THREADS) --timeout $(ANTENNA_TIMEOUT) 2>&1 | tee $(basename $(3)).log
+endef
+
+antenna-top:
+	@mkdir -p $(dir $(ANTENNA_REPORT))
+	$(call antenna,$(ANTENNA_GDS),$(ANTENNA_TOP_CELL),$(ANTENNA_REPORT))
+
+# A gate at 210 passes with a note. Gates at 400 fail where the driver joins on Metal2 or not at all,
+# and pass where it joins on Metal1.
+antenna-bad: tests/cases/checks_antenna_gds.py
+	@mkdir -p $(ANTENNA)/cases
+	python3 $< $(ANTENNA)/cases
+	$(call antenna,$(ANTENNA)/cases/antenna_note.gds,antenna_note,$(ANTENNA)/cases/antenna_note.lyrdb)
+	grep -q '^note 210.0 on Ant.b_Metal1 .* at (1.000, 0.500)' $(ANTENNA)/cases/antenna_note.log
+	! $(call antenna,$(ANTENNA)/cases/antenna_bad.gds,antenna_bad,$(ANTENNA)/cases/antenna_bad.lyrdb)
+	grep -q '^FAIL antenna_strict: 2 of 2 gates marked' $(ANTENNA)/cases/antenna_bad.log
+	grep -q '^over 400.0 on Ant.b_Metal1 .* at (21.000, 0.500)' $(ANTENNA)/cases/antenna_bad.log
+	grep -q '^over 400.0 on Ant.b_Metal1 .* at (41.000, 0.500)' $(ANTENNA)/cases/antenna_bad.log
+	@echo "the strict deck caught the gate whose driver joins on Metal2 and the gate with none"
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
