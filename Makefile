@@ -61,7 +61,7 @@ $(eval $(call stage,$(PART),part,3_power_grid,$(PART)/2_scan_swap.key,$(PART)/2_
 $(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)/3_power_grid.odb,flow/global_place.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,5_scan_stitch,$(PART)/4_global_place.key,$(PART)/4_global_place.odb,flow/scan_stitch.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,6_detail_place,$(PART)/5_scan_stitch.key,$(PART)/5_scan_stitch.odb,flow/detail_place.tcl,$(PART_SDC),$(PART_SDC)))
-$(eval $(call stage,$(PART),part,7_clock_tree,$(PART)/6_detail_place.key,$(PART)/6_detail_place.odb,flow/clock_tree.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,7_clock_tree,$(PART)/6_detail_place.key,$(PART)/6_detail_place.odb,flow/clock_tree.tcl,$(PART_SDC) flow/clock_procs.tcl,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,8_global_route,$(PART)/7_clock_tree.key,$(PART)/7_clock_tree.odb,flow/global_route.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,9_detail_route,$(PART)/8_global_route.key,$(PART)/8_global_route.odb,flow/detail_route.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,sos_part,$(PART)/9_detail_route.key,$(PART)/9_detail_route.odb,flow/final.tcl,$(PART_SDC),$(PART_SDC)))
@@ -167,7 +167,7 @@ $(TOP)/part_latency_%.tcl: $(PART)/abstract.key flow/top_part_latency.tcl | $(PA
 	$(call layout,part,flow/top_part_latency.tcl,$(PART)/sos_part.odb,$(TOP)/part_latency_$*,FLOW_SDC=$(PART_SDC) FLOW_CORNER=$*)
 
 $(TOP)/7_clock_tree.key: $(TOP_LATENCY)
-$(eval $(call stage,$(TOP),top,7_clock_tree,$(TOP)/6_detail_place.key,$(TOP)/6_detail_place.odb,flow/top_clock_tree.tcl,$(TOP_SDC) $(TOP_LATENCY),$(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_LATENCY_VIEWS)))
+$(eval $(call stage,$(TOP),top,7_clock_tree,$(TOP)/6_detail_place.key,$(TOP)/6_detail_place.odb,flow/top_clock_tree.tcl,$(TOP_SDC) $(TOP_LATENCY) flow/clock_procs.tcl,$(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_LATENCY_VIEWS)))
 $(eval $(call stage,$(TOP),top,8_block_diodes,$(TOP)/7_clock_tree.key,$(TOP)/7_clock_tree.odb,flow/top_block_diodes.tcl,,$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,9_global_route,$(TOP)/8_block_diodes.key,$(TOP)/8_block_diodes.odb,flow/global_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,10_detail_route,$(TOP)/9_global_route.key,$(TOP)/9_global_route.odb,flow/detail_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
@@ -181,7 +181,7 @@ $(TOP)/sos_top.gds: $(TOP)/sos_top.odb $(PART)/sos_part.gds flow/stream.py
 # Clock insertion of the top's branches after the tree, the global route and the extraction
 CLOCK_PARASITICS_7_clock_tree := placement
 CLOCK_PARASITICS_9_global_route := global_routing
-$(TOP)/%.clock.log: $(TOP)/%.odb flow/top_clock_report.tcl $(TOP_LATENCY)
+$(TOP)/%.clock.log: $(TOP)/%.odb flow/top_clock_report.tcl flow/clock_procs.tcl $(TOP_LATENCY)
 	$(call layout,top,flow/top_clock_report.tcl,$<,$(TOP)/$*.clock,FLOW_SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_LATENCY_VIEWS) \
 		FLOW_PARASITICS=$(or $(CLOCK_PARASITICS_$*),extract))
 

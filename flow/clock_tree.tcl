@@ -1,26 +1,11 @@
 # Clock trunks, clock trees and repair at both corners
 set corners {slow fast}
 source flow/load.tcl
+source flow/clock_procs.tcl
 read_constraints
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $repair_dont_use
-
-proc pin_xy {pin} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
-
-proc centre {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [pin_xy $pin] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
 
 # A root buffer stands on its port's pin, moved into the core
 proc root_xy {port} {
@@ -35,28 +20,12 @@ proc input_pins {net} {
     return [get_pins -quiet -of_objects $net -filter "direction == input"]
 }
 
-proc input_pin {inst} {
-    return [get_pins -of_objects $inst -filter "direction == input"]
-}
-
-proc driven_net {inst} {
-    return [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
-}
-
 proc ref_of {pin} {
     return [get_property [get_cells -of_objects $pin] ref_name]
 }
 
 proc is_clock_gate {pin} {
     return [string match sg13g2_*lgcp_* [ref_of $pin]]
-}
-
-proc output_terminal {inst} {
-    foreach mterm [[$inst getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "OUTPUT"} {
-            return [$mterm getName]
-        }
-    }
 }
 
 # Clusters of at most size pins, by halving along the longer side
@@ -85,31 +54,10 @@ proc clusters {pins size} {
     return $result
 }
 
-# Clock pins that a net reaches through buffers and inverters
-proc tree_sinks {net_name} {
-    set sinks {}
-    set nets [list [$::block findNet $net_name]]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm [output_terminal $inst]] getNet]
-            } else {
-                lappend sinks [sta::db_to_sta_pin $iterm]
-            }
-        }
-    }
-    return $sinks
-}
-
 # Late arrivals at the sinks of a tree: count, least, mean and most
 proc tree_arrival {net_name} {
     set arrivals {}
-    foreach pin [tree_sinks $net_name] {
+    foreach pin [clock_sinks [$::block findNet $net_name]] {
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
             lappend arrivals $arrival
@@ -172,16 +120,16 @@ proc build_trunk {port} {
         set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $pair -location [centre $pair] \
             -buffer_name ${port}_sram -net_name ${port}_sram]
         lappend loads [input_pin $buffer]
-        lappend sram_nets [driven_net $buffer]
+        lappend sram_nets [output_net $buffer]
     }
     if {[llength $free_pins] > 0} {
         set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $free_pins -location [centre $free_pins] \
             -buffer_name ${port}_free -net_name ${port}_free]
         lappend loads [input_pin $buffer]
-        lappend tree_nets [driven_net $buffer]
+        lappend tree_nets [output_net $buffer]
     }
     foreach pin $gate_pins {
-        lappend tree_nets [driven_net [get_cells -of_objects $pin]]
+        lappend tree_nets [output_net [get_cells -of_objects $pin]]
     }
 
     set trunk_nets [list $port_net]
@@ -192,14 +140,14 @@ proc build_trunk {port} {
             set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $cluster -location [centre $cluster] \
                 -buffer_name ${port}_trunk_$level -net_name ${port}_trunk_$level]
             lappend next_loads [input_pin $buffer]
-            lappend trunk_nets [driven_net $buffer]
+            lappend trunk_nets [output_net $buffer]
         }
         set loads $next_loads
         incr level
     }
     set root [insert_buffer -buffer_cell $::trunk_buffer -load_pins $loads -location [root_xy $port] \
         -buffer_name ${port}_root -net_name ${port}_root]
-    lappend trunk_nets [driven_net $root]
+    lappend trunk_nets [output_net $root]
     puts "CLOCK $port trunk of [expr {[llength $trunk_nets] - 1}] buffers in [expr {$level + 1}] levels"
 
     foreach net $trunk_nets {

@@ -4,6 +4,7 @@
 # placement, the global routes or an extraction (FLOW_PARASITICS).
 set corners {slow fast}
 source flow/load.tcl
+source flow/clock_procs.tcl
 foreach corner $corners {
     source $::env(PART_LATENCY_[string toupper $corner])
 }
@@ -20,40 +21,6 @@ switch $::env(FLOW_PARASITICS) {
     }
 }
 
-proc arrival {pin corner clock} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    error "no rising $clock arrival at [get_full_name $pin]"
-}
-
-# Register clock pins behind a net, through buffers and inverters
-proc registers_behind {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-                foreach out [$inst getITerms] {
-                    if {[$out getIoType] eq "OUTPUT"} {
-                        lappend nets [$out getNet]
-                    }
-                }
-            } elseif {[regexp {^sg13g2_s?df} $master]} {
-                lappend sinks [sta::db_to_sta_pin $iterm]
-            }
-        }
-    }
-    return $sinks
-}
-
 set branches {}
 foreach part [instances_of sos_part] {
     regexp {u_part([0-3])} [$part getName] -> index
@@ -62,11 +29,11 @@ foreach part [instances_of sos_part] {
 }
 foreach gate [instances_of sg13g2_slgcp_1] {
     if {[string match u_gate_band* [$gate getName]]} {
-        lappend branches [list clk band registers [registers_behind [[$gate findITerm GCLK] getNet]]]
+        lappend branches [list clk band registers [clock_sinks [[$gate findITerm GCLK] getNet] registers]]
     }
 }
-lappend branches [list clk free registers [registers_behind [[$block findBTerm clk] getNet]]]
-lappend branches [list ring_clk ring_free registers [registers_behind [[$block findBTerm ring_clk] getNet]]]
+lappend branches [list clk free registers [clock_sinks [[$block findBTerm clk] getNet] registers]]
+lappend branches [list ring_clk ring_free registers [clock_sinks [[$block findBTerm ring_clk] getNet] registers]]
 
 foreach clock {clk ring_clk} {
     foreach corner $corners {
@@ -76,11 +43,7 @@ foreach clock {clk ring_clk} {
             if {$branch_clock ne $clock} {
                 continue
             }
-            set sum 0.0
-            foreach pin $pins {
-                set sum [expr {$sum + [arrival $pin $corner $clock]}]
-            }
-            set time [expr {$sum / [llength $pins]}]
+            set time [mean_arrival $pins $corner $clock]
             if {$kind eq "part"} {
                 set time [expr {$time + $part_latency($corner,$clock)}]
             }

@@ -1,6 +1,7 @@
 # Top clock trunks, trees, balance and repair at both corners
 set corners {slow fast}
 source flow/load.tcl
+source flow/clock_procs.tcl
 foreach corner $corners {
     source $::env(PART_LATENCY_[string toupper $corner])
 }
@@ -14,37 +15,9 @@ proc um_xy {dbu_x dbu_y} {
     return [list [expr {double($dbu_x) / $::dbu}] [expr {double($dbu_y) / $::dbu}]]
 }
 
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    return [um_xy $x $y]
-}
-
-proc pin_xy {pin} {
-    return [iterm_xy [sta::sta_to_db_pin $pin]]
-}
-
 proc inst_xy {inst} {
     set box [$inst getBBox]
     return [um_xy [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc centre {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [pin_xy $pin] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
-proc input_pin {inst} {
-    return [get_pins -of_objects $inst -filter "direction == input"]
-}
-
-proc output_net {inst} {
-    return [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
 }
 
 proc driver_net {pin} {
@@ -107,48 +80,6 @@ proc point_along {points distance} {
     }
 }
 
-# Clock pins that a net reaches through buffers and inverters
-proc tree_sinks {net_name} {
-    set sinks {}
-    set nets [list [$::block findNet $net_name]]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out getIoType] eq "OUTPUT"} {
-                        lappend nets [$out getNet]
-                    }
-                }
-            } elseif {![[$inst getMaster] isBlock]} {
-                lappend sinks [sta::db_to_sta_pin $iterm]
-            }
-        }
-    }
-    return $sinks
-}
-
-# Clock arrival at a pin, midway between early and late, at one corner
-proc arrival {pin corner clock} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2}]
-    }
-    error "no rising $clock arrival at [get_full_name $pin]"
-}
-
-proc mean_arrival {pins corner clock} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [arrival $pin $corner $clock]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 # A branch is timed at one pin plus what follows it: the partition's own
 # latency behind its clock pin, or the mean depth of a tree of the top's
 # registers behind the input of the tree's root buffer.
@@ -164,7 +95,8 @@ proc measure_trees {} {
             if {$tree eq ""} {
                 dict set ::behind $branch $corner $::part_latency($corner,$clock)
             } else {
-                set depth [expr {[mean_arrival [tree_sinks $tree] $corner $clock] - [arrival [get_pins $pin] $corner $clock]}]
+                set sinks [clock_sinks [$::block findNet $tree] cells]
+                set depth [expr {[mean_arrival $sinks $corner $clock] - [arrival [get_pins $pin] $corner $clock]}]
                 dict set ::behind $branch $corner $depth
             }
         }
