@@ -144,6 +144,185 @@ dict for {root count} $scan_chains {
     }
 }
 
+# Chain ends
+# The last flop of a chain drives scan_out, which must be known from reset
+# while scan_en is 0. Where the cut leaves a flop whose reset is tied, a
+# synchronizer stage or a port register, a flop that the level's reset
+# clears is moved to the end, the one that adds the least wire on the way to
+# the chain's exit. Synchronizer stages never move, so the pairs stay
+# together and no chain ends on a first stage.
+set reset_ports {rst_n ring_rst_n}
+
+# The reset port that a flop's RESET_B comes from, through the reset tree and
+# the synchronizer's test bypass, or "" where it is tied
+proc reset_source {inst} {
+    set pending [list [[$inst findITerm RESET_B] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT" && [$bterm getName] in $::reset_ports} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]} {
+            continue
+        }
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# A port register's output keeps to its own port, since the port's budget is
+# timed on it
+proc drives_port {inst} {
+    set pending [list [[$inst findITerm Q] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set master_name [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master_name]} {
+                lappend pending [[[$iterm getInst] findITerm [expr {[string match *inv* $master_name] ? "Y" : "X"}]] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+proc in_synchronizer {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::second_stage_of $name] || [dict exists $::is_second_stage $name]}]
+}
+
+# Where a chain leaves the level's own flops: the scan_out pin, or at the
+# top the first cell that the scan_in port already feeds
+proc chain_exit {index} {
+    set box [[$::block findBTerm "scan_out\[$index\]"] getBBox]
+    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                break
+            }
+        }
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Why a flop cannot end a chain, or "" where it can
+proc end_refusal {inst} {
+    if {[reset_source $inst] eq ""} {
+        return "whose reset is tied"
+    }
+    if {[in_synchronizer $inst]} {
+        return "a synchronizer stage"
+    }
+    if {[drives_port $inst]} {
+        return "a port register"
+    }
+    return ""
+}
+
+set chain_members [dict create]
+set chain_root [dict create]
+foreach chain $chains {
+    lassign $chain index root members
+    dict set chain_members $index $members
+    dict set chain_root $index $root
+}
+
+# A chain takes its new end from its own flops, and from another chain of
+# the same clock only when it has none that qualify. The last flop of that
+# chain is left in place. The detour is the wire from the cut's last flop
+# through the candidate to the exit, less the direct one. The gap that the
+# candidate leaves is closed between its serpentine neighbours and is ignored.
+dict for {index root} $chain_root {
+    set members [dict get $chain_members $index]
+    set last [lindex $members end]
+    set reason [end_refusal $last]
+    if {$reason eq ""} {
+        puts "SCAN chain $index ends on [$last getName] as cut, reset by [reset_source $last]"
+        continue
+    }
+
+    set exit [chain_exit $index]
+    set last_location [flop_location $last]
+    set direct [distance $last_location $exit]
+    set best {}
+    set donors [list $index]
+    dict for {other other_root} $chain_root {
+        if {$other != $index && $other_root eq $root} {
+            lappend donors $other
+        }
+    }
+    foreach donor $donors {
+        set donor_members [dict get $chain_members $donor]
+        for {set position 0} {$position < [llength $donor_members] - 1} {incr position} {
+            set inst [lindex $donor_members $position]
+            if {[end_refusal $inst] ne ""} {
+                continue
+            }
+            set location [flop_location $inst]
+            set reach [distance $last_location $location]
+            set detour [expr {$reach + [distance $location $exit] - $direct}]
+            if {$best eq "" || $detour < $best_detour || ($detour == $best_detour && $reach < $best_reach)} {
+                set best [list $donor $position]
+                set best_detour $detour
+                set best_reach $reach
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no flop on $root that the reset clears can end chain $index"
+    }
+
+    lassign $best donor position
+    set donor_members [dict get $chain_members $donor]
+    set moved [lindex $donor_members $position]
+    dict set chain_members $donor [lreplace $donor_members $position $position]
+    dict lappend chain_members $index $moved
+    puts [format "SCAN chain %d ends on %s, reset by %s, moved from place %d of chain %d, %.1f um away with %.1f um of detour, since the cut ended on %s, %s" \
+        $index [$moved getName] [reset_source $moved] [expr {$position + 1}] $donor \
+        [expr {double($best_reach) / $dbu}] [expr {double($best_detour) / $dbu}] [$last getName] $reason]
+}
+
+set chains {}
+dict for {index root} $chain_root {
+    lappend chains [list $index $root [dict get $chain_members $index]]
+}
+
 # Stitching
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
