@@ -28,14 +28,14 @@ endef
 
 .PHONY: checks checks-bad checks-ci
 .PHONY: scan-shift-part scan-shift-top scan-shift-bad
-.PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad
+.PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad reset-state-chain-end-bad
 .PHONY: idle-power idle-power-bad em-part em-top em-bad
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
 .PHONY: antenna-top antenna-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
 	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top
-checks-bad: scan-shift-bad reset-state-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
+checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -100,6 +100,19 @@ reset-state-bad: tests/cases/checks_reset_removed.sed
 	! $(call reset_state,reset_bad,$(addprefix $(CHECKS)/reset_bad/rtl/,$(notdir $(ALL_RTL))))
 	grep -q '^FAIL res_valid:' $(CHECKS)/reset_bad/sim.log
 	@echo "the four-state run caught res_valid without its reset"
+
+# A copy of the stitched partition whose chains end one flop early, where the cut left them on flops
+# without reset. Repair later puts buffers in front of the scan_out buffers, so the copy is taken
+# before it.
+STITCHED_PART_NETLIST ?= $(PART)/5_scan_stitch.v
+reset-state-chain-end-bad: tests/cases/checks_chain_end_early.awk
+	$(call require,reset_state,$(STITCHED_PART_NETLIST))
+	@mkdir -p $(CHECKS)/reset_chain_end_bad
+	awk -f $< $(STITCHED_PART_NETLIST) $(STITCHED_PART_NETLIST) > $(CHECKS)/reset_chain_end_bad/sos_part.v
+	! cmp -s $(STITCHED_PART_NETLIST) $(CHECKS)/reset_chain_end_bad/sos_part.v
+	! $(call reset_state,reset_chain_end_bad,$(TOP_ONLY_RTL) $(CHECKS)/reset_chain_end_bad/sos_part.v)
+	grep -q '^FAIL u_part0\.scan_out\[' $(CHECKS)/reset_chain_end_bad/sim.log
+	@echo "the four-state run caught the chains that end on flops without reset"
 
 # Idle power
 # The bench runs twice on the netlists for each window: whole, for its verdict and the window's
@@ -281,5 +294,5 @@ antenna-bad: tests/cases/checks_antenna_gds.py
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
-checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad idle-power-bad em-bad clock-trunks-bad
+checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad
 CI_TARGETS += checks-ci
