@@ -192,6 +192,13 @@ set south_ports [ports_in_order {
 }]
 spread_pins $south_ports south 40 [expr {$die_width - 40}]
 
+# The clk pin is as wide as the top's twice-wide trunk and tall enough for
+# its via, so the router reaches it without a default-width taper.
+set clock_box [[$block findBTerm clk] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] \
+    -pin_size [list $clock_pin_width $clock_pin_length] -force_to_die_boundary
+
 set placed [expr {[llength $north_ports] + 32 + [llength $south_ports]}]
 if {$placed != [llength [get_ports *]]} {
     error "placed $placed pins of [llength [get_ports *]] ports"
