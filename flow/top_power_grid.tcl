@@ -91,37 +91,54 @@ for {set strip 0} {$strip < $feed_taps} {incr strip} {
     set high [expr {$strip == $feed_taps - 1 ? [$core xMax] : $low + $strip_width}]
     set north_net [lindex $feed_north $strip]
     set south_net [lindex $feed_south $strip]
-    set middle [expr {($low + $high) / 2}]
-    set half_tap [expr {[micron $feed_tap_width] / 2}]
-    odb::dbSBox_create $swire($north_net) $layer [expr {$low + $clearance / 2}] [expr {[$die yMax] - $spine}] \
-        [expr {$high - $clearance / 2}] [$die yMax] STRIPE
-    odb::dbSBox_create $swire($south_net) $layer [expr {$low + $clearance / 2}] [$die yMin] \
-        [expr {$high - $clearance / 2}] [expr {[$die yMin] + $spine}] STRIPE
-    foreach net [list $north_net $south_net] y_low [list [expr {[$die yMax] - $spine}] [$die yMin]] {
-        set bpin [odb::dbBPin_create $bterm($net)]
-        odb::dbBox_create $bpin $layer [expr {$middle - $half_tap}] $y_low [expr {$middle + $half_tap}] [expr {$y_low + $spine}]
-        $bpin setPlacementStatus FIRM
-    }
+
+    # Straps of the strip, at the partitions' supply pins
     foreach net {VDD VSS} {
+        set straps($net) {}
         set x [expr {$first($net) - (($first($net) - $low) / $pitch) * $pitch}]
         if {$x < $low} {
             incr x $pitch
         }
         for {} {$x + $pin_width <= $high} {incr x $pitch} {
-            if {$x < [$core xMin] || $x + $pin_width > [$core xMax]} {
-                continue
+            if {$x >= [$core xMin] && $x + $pin_width <= [$core xMax]} {
+                lappend straps($net) $x
             }
-            if {$net eq $north_net} {
-                set y_low [expr {[$die yMin] + $spine + $clearance}]
-                set y_high [$die yMax]
-            } else {
-                set y_low [$die yMin]
-                set y_high [expr {[$die yMax] - $spine - $clearance}]
-            }
+        }
+    }
+
+    # A spine reaches over every strap of its own net in the strip, so no
+    # strap ends beside the spine's end.
+    foreach net [list $north_net $south_net] y_low [list [expr {[$die yMax] - $spine}] [$die yMin]] {
+        set spine_low [expr {$low + $clearance / 2}]
+        set spine_high [expr {$high - $clearance / 2}]
+        if {[llength $straps($net)] > 0} {
+            set spine_low [expr {min($spine_low, [lindex $straps($net) 0])}]
+            set spine_high [expr {max($spine_high, [lindex $straps($net) end] + $pin_width)}]
+        }
+        odb::dbSBox_create $swire($net) $layer $spine_low $y_low $spine_high [expr {$y_low + $spine}] STRIPE
+        set middle [expr {($low + $high) / 2}]
+        set half_tap [expr {[micron $feed_tap_width] / 2}]
+        set bpin [odb::dbBPin_create $bterm($net)]
+        odb::dbBox_create $bpin $layer [expr {$middle - $half_tap}] $y_low [expr {$middle + $half_tap}] [expr {$y_low + $spine}]
+        $bpin setPlacementStatus FIRM
+    }
+    foreach net {VDD VSS} {
+        if {$net eq $north_net} {
+            set y_low [expr {[$die yMin] + $spine + $clearance}]
+            set y_high [$die yMax]
+        } else {
+            set y_low [$die yMin]
+            set y_high [expr {[$die yMax] - $spine - $clearance}]
+        }
+        foreach x $straps($net) {
             odb::dbSBox_create $swire($net) $layer $x $y_low [expr {$x + $pin_width}] $y_high STRIPE
         }
     }
 }
+
+# The port row's rails pass over the partitions without a via, since no
+# strap may come closer to them than the TopMetal1 spacing. They are fed
+# in the gaps, which is enough for the port buffers' small current.
 
 # The feed straps drop to the partitions' pins and to the band's straps
 define_pdn_grid -name feed -existing
