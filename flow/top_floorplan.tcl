@@ -44,16 +44,17 @@ foreach inst [$block getInsts] {
 set core_width [expr {ceil((4 * $part_width + 5 * $gap) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set band_needed [expr {($cell_area / $band_utilization + $sram_area) / $core_width}]
-set core_height [expr {$die_width / $target_ratio - 2 * $margin_y}]
-if {$core_height < $part_height + $band_needed} {
-    set core_height [expr {$part_height + $band_needed}]
+set core_height [expr {$die_width / $target_ratio - $margin_y - $margin_north}]
+set port_row_height [expr {$row_height + $port_row_gap}]
+if {$core_height < $part_height + $port_row_height + $band_needed} {
+    set core_height [expr {$part_height + $port_row_height + $band_needed}]
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$core_height + $margin_y + $margin_north}]
 if {$die_width / $die_height < $least_ratio} {
     error [format "the band needs %.1f um, which makes the die %.2f to 1" $band_needed [expr {$die_width / $die_height}]]
 }
-set band_height [expr {$core_height - $part_height}]
+set band_height [expr {$core_height - $part_height - $port_row_height}]
 puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, partitions %.2f x %.2f um %.2f um apart, die %.2f x %.2f um (%.2f to 1), band %.1f um" \
     $cell_area $sram_area $part_width $part_height $gap $die_width $die_height [expr {$die_width / $die_height}] $band_height]
 
@@ -71,19 +72,26 @@ set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
-set part_y [expr {$core_uy - $part_height}]
+# The core's top row, over the partitions, holds the north ports' buffers.
+# The partitions stand a little below it, clear of its lower rail.
+set port_row_y [expr {$core_uy - $row_height}]
+set part_y [expr {$port_row_y - $port_row_gap - $part_height}]
 foreach index {0 1 2 3} {
     set part_x($index) [expr {$core_lx + $gap + $index * ($part_width + $gap)}]
     place_macro -macro_name [$part($index) getName] -location [list $part_x($index) $part_y] -orientation R0 -exact
     $part($index) setPlacementStatus FIRM
 }
 
-# The top's cells stay in the band and in the rows of the gaps, which hold
-# the buffers of the north ports
+# The top's cells stay in the band, in the rows of the gaps and in the
+# port row. Over the partitions that row is only for the north ports'
+# buffers and the partitions' diodes, which are placed by script.
 set row_low [expr {$part_y - [lindex $macro_halo 1]}]
 foreach index {0 1 2 3} {
-    odb::dbBlockage_create $block [micron [expr {$part_x($index) - [lindex $macro_halo 0]}]] [micron $row_low] \
-        [micron [expr {$part_x($index) + $part_width + [lindex $macro_halo 0]}]] [micron $die_height]
+    set low_x [micron [expr {$part_x($index) - [lindex $macro_halo 0]}]]
+    set high_x [micron [expr {$part_x($index) + $part_width + [lindex $macro_halo 0]}]]
+    odb::dbBlockage_create $block $low_x [micron $row_low] $high_x [micron $port_row_y]
+    set port_row_blockage [odb::dbBlockage_create $block $low_x [micron $port_row_y] $high_x [micron $core_uy]]
+    $port_row_blockage setSoft
 }
 
 # SRAMs of the band
@@ -113,6 +121,23 @@ foreach inst [list $fit $res] {
 }
 
 cut_rows -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# The partitions' halo cuts the port row, which abuts them, so it is made
+# again across the whole core.
+set port_row_orient ""
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == [micron $port_row_y]} {
+        set port_row_orient [$row getOrient]
+        set port_row_site [$row getSite]
+        odb::dbRow_destroy $row
+    }
+}
+if {$port_row_orient eq ""} {
+    error "no row at the port row's height [format %.2f $port_row_y]"
+}
+set site_count [expr {[micron $core_width] / [$port_row_site getWidth]}]
+set port_row [odb::dbRow_create $block port_row $port_row_site [micron $core_lx] [micron $port_row_y] $port_row_orient HORIZONTAL \
+    $site_count [$port_row_site getWidth]]
 
 # Pins
 proc spread_pins {ports side low high} {
@@ -179,11 +204,9 @@ if {$placed != [llength [get_ports *]]} {
 }
 
 # North port buffers
-# A north port that serves both its partition and the top's own logic is
-# split at the pin: the partition's pin keeps the short wire to the port,
-# and a buffer in the gap right east of the pin takes the top's loads down
-# to the band. That wire is held as it is, since the partition's budget
-# leaves the top 0.4 ns from port to pin.
+# Each north port gets a buffer in the port row right below its pin, which
+# is right above the partition's own pin. Both wires are held as they are,
+# since the partition's budget leaves the top 0.4 ns from port to pin.
 set db_libs [[ord::get_db] getLibs]
 set buffer_master ""
 foreach lib $db_libs {
@@ -191,6 +214,58 @@ foreach lib $db_libs {
         set buffer_master $found
     }
 }
+set site [[$port_row getSite] getWidth]
+set north_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && [[$bterm getBBox] yMax] >= [micron $die_height]} {
+        set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+        lappend north_ports [list $pin_x $bterm]
+    }
+}
+set cursor [[$port_row getBBox] xMin]
+set inner_nets {}
+set north_buffers 0
+foreach entry [lsort -integer -index 0 $north_ports] {
+    lassign $entry pin_x bterm
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set net [$bterm getNet]
+    set inner [odb::dbNet_create $block "north_$name"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer [odb::dbInst_create $block $buffer_master "north_in_$name"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        set buffer [odb::dbInst_create $block $buffer_master "north_out_$name"]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    set x [expr {$pin_x - [$buffer_master getWidth] / 2}]
+    set x [expr {[[$port_row getBBox] xMin] + round(double($x - [[$port_row getBBox] xMin]) / $site) * $site}]
+    if {$x < $cursor} {
+        error "no room in the port row for the buffer of [$bterm getName]"
+    }
+    set cursor [expr {$x + [$buffer_master getWidth]}]
+    $buffer setOrient [$port_row getOrient]
+    $buffer setLocation $x [[$port_row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    $net setDoNotTouch 1
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend inner_nets [list $inner $bterm]
+    } else {
+        $inner setDoNotTouch 1
+    }
+    incr north_buffers
+}
+puts "FLOORPLAN $north_buffers north ports buffered in the port row"
+
+# A north input that serves both its partition and the top's own logic is
+# split again below its buffer: the partition's pin keeps the short wire,
+# and a buffer in the gap right east of the pin takes the top's loads down
+# to the band.
 proc gap_row {pin_x} {
     set best ""
     foreach row [$::block getRows] {
@@ -205,11 +280,8 @@ proc gap_row {pin_x} {
     return $best
 }
 set split 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [[$bterm getBBox] yMax] < [micron $die_height]} {
-        continue
-    }
+foreach entry $inner_nets {
+    lassign $entry net bterm
     set part_pins {}
     set own_loads {}
     foreach iterm [$net getITerms] {
@@ -242,8 +314,10 @@ foreach bterm [$block getBTerms] {
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x [[$row getBBox] yMin]
     $buffer setPlacementStatus FIRM
-    $net setDoNotTouch 1
     incr split
+}
+foreach entry $inner_nets {
+    [lindex $entry 0] setDoNotTouch 1
 }
 puts "FLOORPLAN $split north ports split between partition and band"
 
@@ -269,6 +343,39 @@ foreach inst [instances_of sg13g2_slgcp_1] {
     incr roots
 }
 puts "FLOORPLAN $roots clock root gates by the clk pin"
+
+# Core reset synchronizer
+# It stands beside the root gates with its bypass. In scan shift test_mode
+# hands rst_n through that bypass, so the core's reset tree starts there,
+# and far from the pin it would cross the band twice. The sequencer is left
+# to the placer, since its valid registers take the sample streams from the
+# north edge within their input budget.
+set control_region [odb::dbRegion_create $block reset_control]
+$control_region setRegionType INCLUSIVE
+set control_group [odb::dbGroup_create $control_region reset_control]
+set control_area 0.0
+foreach inst [$block getInsts] {
+    set member [string match "$core_reset_sync.*" [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {[[$iterm getNet] getName] eq "$core_reset_sync.held"} {
+            set member 1
+        }
+    }
+    if {$member} {
+        $control_group addInst $inst
+        set master [$inst getMaster]
+        set control_area [expr {$control_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set control_low_x [expr {$gate_x + $control_offset}]
+set control_width [expr {ceil($control_area / $control_density / $control_height / $site_width) * $site_width}]
+odb::dbBox_create $control_region [micron $control_low_x] [micron [expr {$band_middle - $control_height / 2}]] \
+    [micron [expr {$control_low_x + $control_width}]] [micron [expr {$band_middle + $control_height / 2}]]
+puts [format "FLOORPLAN %d reset cells (%.0f um2) in %.1f x %.1f um by the root gates" \
+    [llength [$control_group getInsts]] $control_area $control_width $control_height]
 
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

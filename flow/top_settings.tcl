@@ -10,6 +10,11 @@ set least_gap 40.0
 set most_gap 60.0
 set margin_x 7.68
 set margin_y 7.56
+# one row less at the north edge, where the port row abuts the partitions
+set margin_north 3.78
+# half a rail and the wide-metal Metal1 spacing (0.6 um) to the partitions'
+# obstruction, on the track pitch
+set port_row_gap 0.84
 # The band is as tall as 2.8 to 1 allows (367 um), because at 303 um the
 # nets that cross above the two SRAMs outnumbered the horizontal tracks there.
 set band_utilization 0.26
@@ -19,6 +24,10 @@ set sram_gap 20.16
 set macro_halo {10.0 3.78}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
+set core_reset_sync u_sync_rst_core
+set control_offset 20.0
+set control_height 20.0
+set control_density 0.15
 
 # power grid
 set rail_width 0.44

@@ -232,13 +232,26 @@ foreach bterm [$block getBTerms] {
 }
 rule pin_sides [expr {$misplaced == 0}] "$misplaced of [llength [$block getBTerms]] pins off their side"
 
+# The top's port row runs along the partitions' north edges inside their
+# keep-out, for the north ports' buffers, so its cells are counted apart.
+set port_row_low ""
+foreach row [$block getRows] {
+    if {[$row getName] eq "port_row"} {
+        set port_row_low [[$row getBBox] yMin]
+    }
+}
 set intruders 0
+set port_row_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
         continue
     }
     set box [$inst getBBox]
+    if {$port_row_low ne "" && [$box yMin] >= $port_row_low} {
+        incr port_row_cells
+        continue
+    }
     foreach macro $macros {
         set keep_out [$macro getBBox]
         set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
@@ -255,7 +268,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-rule keep_out [expr {$intruders == 0}] "$intruders cells inside the macros' keep-outs of $macro_halo um"
+rule keep_out [expr {$intruders == 0}] "$intruders cells inside the macros' keep-outs of $macro_halo um, $port_row_cells cells in the port row"
 
 # Routing layers
 set top_signal [lindex [split $signal_layers -] 1]
