@@ -1,6 +1,8 @@
 # Siberut-SOS top sos_top with four sos_part instances
 include = "signoff/sos_top.limits.toml"
 design = "designs/sos_top.json"
+# the top's DRC and mutants run for over an hour each
+patience = 2
 
 # Partition views by corner; an early run may point them at the placed partition's view with -D.
 [vars]
@@ -32,6 +34,7 @@ name = "sos_part"
 lef = "build/flow/sos_part/sos_part.lef"
 gds = "build/flow/sos_part/sos_part.gds"
 lib = { slow = "$part_lib_slow", typical = "$part_lib_typical", fast = "$part_lib_fast" }
+report = "build/signoff/sos_part/report.json"
 
 # Clocks and resets: the chip's clock generator and reset logic
 [[timing.port]]
@@ -128,6 +131,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# The extra rules on the 16.4 mm2 die outgrow the machine's memory, so the
+# top runs the kit's main rules alone, as a release run of this size does.
+[decks]
+extra_rules = false
 
 [power]
 workload = "test=workload"
