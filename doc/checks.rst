@@ -43,6 +43,11 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - setup and hold of the top with four partition netlists, both modes, slow and fast corners
      - no negative slack, neighbor bus hold reported
      - ``u_part0``'s clock 1 ns late (``flat-timing-bad``)
+   * - ``antenna-top``
+     - ``antenna_strict.py``
+     - antenna ratios of the top's GDS, with a diode counted only from the layer that joins it to the gate
+     - at most 1.1 times each ratio limit (220 against 200 on metal)
+     - gates whose driver joins on Metal2 or not at all (``antenna-bad``)
 
 ``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset check of the RTL, and every failure case that needs no layout of the top, in about ten seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
 
@@ -168,6 +173,49 @@ These come from the placed ``sos_top`` and the routed ``sos_part`` with ideal cl
 The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
 
     FAIL neighbor_hold_u_part0_fast: hold margin -0.326 ns from u_part1/nbr_out to u_part0/nbr_in
+
+Strict antennas
+---------------
+
+The top joins each partition through its abstract, which carries no antenna values, so the router and the sign-off command's antenna check cannot see the partition's gates on the top's nets. The flow therefore puts an ``sg13g2_antennanp`` beside each partition input and beside each of the top's gates that a partition drives. The kit's antenna deck would pass most such nets even without these diodes, because it takes any contacted diffusion on a net as the gate's diode, including a driver that the net reaches only on a higher metal.
+
+``antenna_strict.py`` makes a stricter copy of the kit's deck (``antenna.drc`` under ``$PDK_ROOT``) in the report's folder at each run and runs it with KLayout in batch mode. The copy holds every net to the limits without a diode (Ant.b, 200 for the cumulative metal ratio, and Ant.d, 20 for vias), and counts a layer's area only while no diode belongs to the net at that layer. A driver joined on Metal1, for example, protects the gate from Metal1 up, and one joined through a Metal2 jumper leaves the gate's Metal1 counted. The script fails when one of its edits does not find exactly one place in the kit's deck, so a changed deck is noticed.
+
+The script reads the ``.lyrdb`` report, prints each category with its marker count and worst ratio, and lists each marked gate once with its worst ratio and place. A ratio up to 1.1 times its limit is accepted at the top, as the sign-off command's notes on this kit allow (220 against 200), and the check applies the same tenth to the via rules (22 against 20). Such a gate is listed as a note, and one above it fails. A marker of a rule without a ratio in the report (Ant.a, Ant.c and Ant.g to Ant.i) also fails. So does a missing GDS or deck, a KLayout exit other than 0, a run longer than ``ANTENNA_TIMEOUT`` (three hours by default), and a report that cannot be read, names another top cell or lacks one of the deck's categories. A GDS in which the deck finds no Activ, GatPoly, Cont or Metal1 shapes fails too, since no gate would have been checked.
+
+The GDS, its top cell and the report are make variables (``ANTENNA_GDS``, ``ANTENNA_TOP_CELL``, ``ANTENNA_REPORT``). A later layout run rewrites the top's GDS, so a long check is best run on a copy, for example::
+
+    cp build/flow/sos_top/sos_top.gds build/antenna/
+    make antenna-top CHECK_THREADS=4 ANTENNA_GDS=build/antenna/sos_top.gds ANTENNA_REPORT=build/antenna/sos_top.lyrdb
+
+The derived deck (``antenna_strict.drc``) and KLayout's log (``*_klayout.log``) stay beside the report. We ran the check on a copy of the routed top's GDS from the build of commit 6e7ca0b, and again on a copy of it with the three gates of the failure case added at x = -200 um, outside the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - markers
+     - worst ratio
+     - result
+     - run
+   * - ``sos_top``, routed
+     - none in any category
+     - none at or above a limit
+     - pass, no notes
+     - 1,502 s, 4.4 GB on 4 threads
+   * - ``sos_top`` with the three gates added
+     - 2 in each Ant.b category, none elsewhere
+     - 400.0
+     - fail, on the gates at (-179.0, 0.5) and (-159.0, 0.5) um
+     - 1,675 s, 4.5 GB on 4 threads
+
+The routed top has no gate at or above the limit, so the diodes leave nothing for the flow to fix. In the second run the deck found the two added gates that it must find, in a layout of 175 million shapes, and passed the one whose driver joins on Metal1. The deck reports only ratios at or above a limit, so the margin of the top's worst net is not known.
+
+The failure case is written by ``checks_antenna_gds.py``, which draws each gate as a transistor of 0.5 um2 in a cell of its own, with a 0.5 um wide Metal1 wire on its gate in the top cell. The ``antenna_note`` layout holds one gate at a ratio of 210 and no driver, and passes with a note. The ``antenna_bad`` layout holds three gates at 400: one with its driver on the Metal1 wire, which is clean, one with its driver reached only through a Metal2 jumper, and one with no driver. The last two fail on Ant.b_Metal1::
+
+    FAIL antenna_strict: 2 of 2 gates marked are over 1.1 times the limit, worst 400.0 on Ant.b_Metal1 (first Ant.b_Metal1) at (21.000, 0.500) um in antenna_bad
+
+``checks_antenna_gds.py FOLDER --into GDS --top-cell sos_top`` also writes a copy of a real layout with the three bad gates added (``antenna_planted.gds``), which gave the second run above. The derived deck never reports the limits with a diode (Ant.e and Ant.f), since it holds every net to the limits without one, so this check does not cover them. Neither target runs in CI. ``antenna-top`` needs the routed top's GDS and takes about half an hour, and ``antenna-bad`` runs with the other failure cases in ``make checks-bad``.
 
 What is not checked yet
 -----------------------
