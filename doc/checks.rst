@@ -215,7 +215,7 @@ The failure case is written by ``checks_antenna_gds.py``, which draws each gate 
 
     FAIL antenna_strict: 2 of 2 gates marked are over 1.1 times the limit, worst 400.0 on Ant.b_Metal1 (first Ant.b_Metal1) at (21.000, 0.500) um in antenna_bad
 
-``checks_antenna_gds.py FOLDER --into GDS --top-cell sos_top`` also writes a copy of a real layout with the three bad gates added (``antenna_planted.gds``), which gave the second run above. The derived deck never reports the limits with a diode (Ant.e and Ant.f), since it holds every net to the limits without one, so this check does not cover them. Neither target runs in CI. ``antenna-top`` needs the routed top's GDS and takes about half an hour, and ``antenna-bad`` runs with the other failure cases in ``make checks-bad``.
+``checks_antenna_gds.py FOLDER --into GDS --top-cell sos_top`` also writes a copy of a real layout with the three bad gates added (``antenna_planted.gds``), which gave the second run above. The derived deck never reports the limits with a diode (Ant.e and Ant.f), since it holds every net to the limits without one, so this check does not cover them. ``antenna-top`` needs the routed top's GDS and takes about half an hour, so it stays out of CI, and ``antenna-bad`` runs in CI with the other failure cases.
 
 What is not checked yet
 -----------------------

@@ -294,5 +294,5 @@ antenna-bad: tests/cases/checks_antenna_gds.py
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
-checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad
+checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad
 CI_TARGETS += checks-ci
