@@ -171,7 +171,8 @@ $(eval $(call stage,$(TOP),top,7_clock_tree,$(TOP)/6_detail_place.key,$(TOP)/6_d
 $(eval $(call stage,$(TOP),top,8_block_diodes,$(TOP)/7_clock_tree.key,$(TOP)/7_clock_tree.odb,flow/top_block_diodes.tcl,,$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,9_global_route,$(TOP)/8_block_diodes.key,$(TOP)/8_block_diodes.odb,flow/global_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,10_detail_route,$(TOP)/9_global_route.key,$(TOP)/9_global_route.odb,flow/detail_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
-$(eval $(call stage,$(TOP),top,sos_top,$(TOP)/10_detail_route.key,$(TOP)/10_detail_route.odb,flow/final.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+$(eval $(call stage,$(TOP),top,11_eco,$(TOP)/10_detail_route.key,$(TOP)/10_detail_route.odb,flow/top_eco.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+$(eval $(call stage,$(TOP),top,sos_top,$(TOP)/11_eco.key,$(TOP)/11_eco.odb,flow/final.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 

@@ -253,16 +253,12 @@ foreach entry [lsort -integer -index 0 $north_ports] {
     $buffer setLocation $x [[$port_row getBBox] yMin]
     $buffer setPlacementStatus FIRM
     $net setDoNotTouch 1
-    if {[$bterm getIoType] eq "INPUT"} {
-        lappend inner_nets [list $inner $bterm]
-    } else {
-        $inner setDoNotTouch 1
-    }
+    lappend inner_nets [list $inner $bterm $buffer]
     incr north_buffers
 }
 puts "FLOORPLAN $north_buffers north ports buffered in the port row"
 
-# A north input that serves both its partition and the top's own logic is
+# A north port that serves both its partition and the top's own logic is
 # split again below its buffer: the partition's pin keeps the short wire,
 # and a buffer in the gap right east of the pin takes the top's loads down
 # to the band.
@@ -281,13 +277,13 @@ proc gap_row {pin_x} {
 }
 set split 0
 foreach entry $inner_nets {
-    lassign $entry net bterm
+    lassign $entry net bterm north_buffer
     set part_pins {}
     set own_loads {}
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] getName] eq "sos_part"} {
             lappend part_pins $iterm
-        } elseif {[$iterm isInputSignal]} {
+        } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $north_buffer} {
             lappend own_loads $iterm
         }
     }

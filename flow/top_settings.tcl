@@ -85,4 +85,9 @@ set diode_reach 30.0
 # routing
 set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 10
+
+# ECO on extracted wires, with sign-off's 12% more capacitance at the slow corner in hand
+set eco_setup_margin 0.5
+set eco_slew_margin 15
+set eco_cap_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,37 @@
+# Timing ECO on the routed top
+# Sign-off times the slow corner at 1.12 times the extracted capacitance,
+# which the flow's own extraction does not, and a few ends that meet here
+# miss there. They are repaired on the extracted wires with margins that
+# cover the difference, and only the new and changed cells are placed and
+# routed again.
+set corners {slow fast}
+source flow/load.tcl
+set ::clock_tree_built 1
+read_constraints
+
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_dont_use $repair_dont_use
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $::env(SEED)]
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_timing_summary eco_before none
+
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+read_constraints shift
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+read_constraints
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(FLOW_OUT).drc.rpt {*}$route_options
+check_antennas -report_file $::env(FLOW_OUT).antennas.rpt
+
+report_stage eco
+extract_parasitics -for_timing
+report_timing_summary eco none
+write_stage
