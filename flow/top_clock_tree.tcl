@@ -345,7 +345,8 @@ report_clock_skew
 # Every port on the south and west edges that switches gets a buffer at
 # its pin, so the registers behind it see one load and one driver. The
 # clocks have their trunks, and scan_en and test_mode hold still in
-# each mode.
+# each mode. The buffers are kept as they are, because setup repair
+# would otherwise take out the one on rst_n.
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -359,12 +360,13 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
     set where [um_xy $x $y]
     if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $where \
-            -buffer_name port_in -net_name port_in
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $where \
+            -buffer_name port_in -net_name port_in]
     } else {
-        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $where \
-            -buffer_name port_out -net_name port_out
+        set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $where \
+            -buffer_name port_out -net_name port_out]
     }
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
     incr buffered
 }
 puts "PORTS $buffered ports on the south and west edges buffered"

@@ -340,38 +340,49 @@ foreach inst [instances_of sg13g2_slgcp_1] {
 }
 puts "FLOORPLAN $roots clock root gates by the clk pin"
 
-# Core reset synchronizer
-# It stands beside the root gates with its bypass. In scan shift test_mode
-# hands rst_n through that bypass, so the core's reset tree starts there,
-# and far from the pin it would cross the band twice. The sequencer is left
-# to the placer, since its valid registers take the sample streams from the
-# north edge within their input budget.
-set control_region [odb::dbRegion_create $block reset_control]
-$control_region setRegionType INCLUSIVE
-set control_group [odb::dbGroup_create $control_region reset_control]
-set control_area 0.0
-foreach inst [$block getInsts] {
-    set member [string match "$core_reset_sync.*" [$inst getName]]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
+# Reset synchronizers
+# Each one whose reset comes straight from a port stands by that port's
+# pin, with its bypass. In scan shift test_mode hands the reset through the
+# bypass, so the reset tree starts there, and far from the pin it would
+# cross the die twice. The core's stands beside the root gates, since
+# rst_n enters next to clk. The sequencer is left to the placer, since its
+# valid registers take the sample streams from the north edge within their
+# input budget.
+foreach {sync port} $reset_synchronizers {
+    set region [odb::dbRegion_create $block ${sync}_fence]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region ${sync}_fence]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set member [string match "$sync.*" [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "$sync.held"} {
+                set member 1
+            }
         }
-        if {[[$iterm getNet] getName] eq "$core_reset_sync.held"} {
-            set member 1
+        if {$member} {
+            $group addInst $inst
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         }
     }
-    if {$member} {
-        $control_group addInst $inst
-        set master [$inst getMaster]
-        set control_area [expr {$control_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {$area == 0.0} {
+        error "no cells of reset synchronizer $sync"
     }
+    set width [expr {ceil($area / $fence_density / $fence_height / $site_width) * $site_width}]
+    set pin [[$block findBTerm $port] getBBox]
+    if {[$pin xMin] == 0} {
+        set low_x [expr {$gate_x + $fence_offset}]
+        set low_y [expr {$band_middle - $fence_height / 2}]
+    } else {
+        set low_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu - $width / 2}]
+        set low_y [expr {$core_ly + $fence_offset}]
+    }
+    odb::dbBox_create $region [micron $low_x] [micron $low_y] [micron [expr {$low_x + $width}]] \
+        [micron [expr {$low_y + $fence_height}]]
+    puts [format "FLOORPLAN %s: %d cells (%.0f um2) in %.1f x %.1f um at (%.1f, %.1f) by the %s pin" \
+        $sync [llength [$group getInsts]] $area $width $fence_height $low_x $low_y $port]
 }
-set control_low_x [expr {$gate_x + $control_offset}]
-set control_width [expr {ceil($control_area / $control_density / $control_height / $site_width) * $site_width}]
-odb::dbBox_create $control_region [micron $control_low_x] [micron [expr {$band_middle - $control_height / 2}]] \
-    [micron [expr {$control_low_x + $control_width}]] [micron [expr {$band_middle + $control_height / 2}]]
-puts [format "FLOORPLAN %d reset cells (%.0f um2) in %.1f x %.1f um by the root gates" \
-    [llength [$control_group getInsts]] $control_area $control_width $control_height]
 
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

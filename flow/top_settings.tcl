@@ -24,10 +24,10 @@ set sram_gap 20.16
 set macro_halo {10.0 3.78}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set core_reset_sync u_sync_rst_core
-set control_offset 20.0
-set control_height 20.0
-set control_density 0.15
+set reset_synchronizers {u_sync_rst_core rst_n u_sync_rst_ring ring_rst_n}
+set fence_offset 20.0
+set fence_height 20.0
+set fence_density 0.15
 
 # power grid
 set rail_width 0.44
@@ -86,8 +86,8 @@ set diode_reach 30.0
 set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_margin 10
 
-# ECO on extracted wires, with sign-off's 12% more capacitance at the slow corner in hand
-set eco_setup_margin 0.5
+# ECO on sign-off's parasitics
+set eco_setup_margin 0.1
 set eco_slew_margin 15
 set eco_cap_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
