@@ -171,7 +171,15 @@ $(eval $(call stage,$(TOP),top,7_clock_tree,$(TOP)/6_detail_place.key,$(TOP)/6_d
 $(eval $(call stage,$(TOP),top,8_block_diodes,$(TOP)/7_clock_tree.key,$(TOP)/7_clock_tree.odb,flow/top_block_diodes.tcl,,$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,9_global_route,$(TOP)/8_block_diodes.key,$(TOP)/8_block_diodes.odb,flow/global_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,10_detail_route,$(TOP)/9_global_route.key,$(TOP)/9_global_route.odb,flow/detail_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
-$(eval $(call stage,$(TOP),top,11_eco,$(TOP)/10_detail_route.key,$(TOP)/10_detail_route.odb,flow/top_eco.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+
+# The ECO repairs on sign-off's own extraction of the detail-routed top
+$(TOP)/11_eco.key: FORCE | $(TOP)/10_detail_route.odb
+	$(call stamp,$@,$(TOP)/10_detail_route.key flow/top_eco.tcl flow/load.tcl flow/top_settings.tcl $(TOP_SDC) signoff/sos_top.toml,$(STAGE_VARIABLES))
+
+$(TOP)/11_eco.odb: $(TOP)/11_eco.key
+	$(SIGNOFF) run signoff/sos_top.toml --only parasitics -D layout_def=$(TOP)/10_detail_route.def --out $(TOP)/11_eco_signoff
+	$(call layout,top,flow/top_eco.tcl,$(TOP)/10_detail_route.odb,$(TOP)/11_eco,FLOW_SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS) \
+		ECO_PARASITICS=$(TOP)/11_eco_signoff/parasitics)
 $(eval $(call stage,$(TOP),top,sos_top,$(TOP)/11_eco.key,$(TOP)/11_eco.odb,flow/final.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist

@@ -1,8 +1,8 @@
 # Timing ECO on the routed top
 # Sign-off times the slow corner at 1.12 times the extracted capacitance,
-# which the flow's own extraction does not, and a few ends that meet here
-# miss there. They are repaired on the extracted wires with margins that
-# cover the difference, and only the new and changed cells are placed and
+# and on long nets its extraction and the flow's differ by up to 0.9 ns on
+# one path. The ECO therefore repairs on sign-off's own parasitics of the
+# detail-routed layout, and only the new and changed cells are placed and
 # routed again.
 set corners {slow fast}
 source flow/load.tcl
@@ -15,8 +15,9 @@ set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $::env(SEED)]
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
+}
 report_timing_summary eco_before none
 
 global_route -start_incremental
@@ -32,6 +33,7 @@ detailed_route -output_drc $::env(FLOW_OUT).drc.rpt {*}$route_options
 check_antennas -report_file $::env(FLOW_OUT).antennas.rpt
 
 report_stage eco
+set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_timing_summary eco none
 write_stage

@@ -4,15 +4,17 @@ design = "designs/sos_top.json"
 # the top's DRC and mutants run for over an hour each
 patience = 2
 
-# Partition views by corner; an early run may point them at the placed partition's view with -D.
+# Partition views by corner, and the top's DEF, which the ECO stage points at the detail-routed layout
+# to take sign-off's extraction.
 [vars]
+layout_def = "build/flow/sos_top/sos_top.def"
 part_lib_slow = "build/flow/sos_part/sos_part.lib"
 part_lib_typical = "build/flow/sos_part/sos_part_typ.lib"
 part_lib_fast = "build/flow/sos_part/sos_part_fast.lib"
 
 [files]
 synth = "build/flow/sos_top/synth/sos_top.v"
-def = "build/flow/sos_top/sos_top.def"
+def = "$layout_def"
 gds = "build/flow/sos_top/sos_top.gds"
 
 [[mode]]
