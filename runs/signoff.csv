@@ -7,16 +7,16 @@ sos_part,bench_lanes,8
 sos_part,bench_peak_end_ns,1.13699e+06
 sos_part,bench_peak_start_ns,672119
 sos_part,bench_window_cycles,1117
-sos_part,cell_area_um2,746778
+sos_part,cell_area_um2,746297
 sos_part,core_area_um2,3.14535e+06
 sos_part,die_area_um2,3.3195e+06
 sos_part,excepted_endpoints,912
 sos_part,exceptions,6
-sos_part,hold_slack_ns,0.081889
+sos_part,hold_slack_ns,0.060993
 sos_part,max_delays_ns,9.708
 sos_part,period_ns,9.708
-sos_part,power_mw,59.0069
-sos_part,setup_slack_ns,0.55367
+sos_part,power_mw,58.8855
+sos_part,setup_slack_ns,0.861762
 sos_part,synth_cells,30736
 sos_part,timed_endpoints,31368
-sos_part,wire_length_um,2.34382e+06
+sos_part,wire_length_um,2.36788e+06
