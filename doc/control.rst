@@ -1,7 +1,7 @@
 Siberut-SOS top control
 =======================
 
-The top's control sits at the west end of the band, beside the ``clk`` pin. It holds the reset synchronizers, the five root clock gates, the frame sequencer, the top's segment of the settings ring and the two ends of the freeze handshake. The sequencer runs on the ungated core clock and the ring logic on ``ring_clk``, so that both keep working while every partition and the datapath are stopped. The ports and the behaviour seen at them are given in *Siberut-SOS interface*. This note describes how the control produces that behaviour and gives the cycle counts that verification can rely on.
+The top's control holds the reset synchronizers, the five root clock gates, the frame sequencer, the top's segment of the settings ring and the two ends of the freeze handshake. The root gates and the core's reset synchronizer stand at the west end of the band beside the ``clk`` pin, and the other units are placed near their loads. The sequencer runs on the ungated core clock and the ring logic on ``ring_clk``, so that both keep working while every partition and the datapath are stopped. The ports and the behaviour seen at them are given in *Siberut-SOS interface*. This note describes how the control produces that behaviour and gives the cycle counts that verification can rely on.
 
 .. list-table::
    :header-rows: 1

@@ -122,3 +122,13 @@ Before design work started, the plan was checked against the requirements by wor
      - change
      - A 32-bit float (8-bit exponent, 23-bit fraction) that truncates every exact result toward zero, with no subnormals, infinities or NaNs, flush to zero and saturation. The model and the RTL then agree bit for bit.
      - Model tests of each operation in tests/test_model.py. Bench model cases bit for bit.
+   * - DR-23
+     - The plan puts the sequencer with the reset synchronizers at the west end of the band. Its valid registers take ``smp<i>_valid`` from the north edge, up to 5.6 mm away, and missed their 4.4 ns of the cycle by 2.2 ns at global placement. Left to the placer, the synchronizers stood 5.2 mm from ``rst_n``, and in scan shift the bypassed reset missed its bound by 1.48 ns.
+     - change
+     - The sequencer is placed near its loads. The core's reset synchronizer is fenced beside the root gates by ``rst_n``, and the ring's by ``ring_rst_n``, each with its bypass.
+     - Sign-off slack in both modes at both corners (``runs/top_second_route.rst``).
+   * - DR-24
+     - The plan has the north ports meet the partitions' pins directly, since the partitions stand at the north edge. Sign-off asks for a buffer or pad between every switching port and logic.
+     - change
+     - A row over the partitions, 0.84 um clear of them, holds one buffer under each north port.
+     - Sign-off electrical port_buffers check and the floorplan rules.

@@ -199,7 +199,9 @@ Top
 
 The top is a rectangle of about 3:1 (2.8 to 3.2). The four partitions stand in a row along the north side, 40 to 60 um apart, and the top's logic and both SRAMs lie in a band along the south side. The width is four partitions, three gaps and a margin at each end, 4 x 1,532 + 3 x 50 = 6,278 um at the planned size, so we take 6,400 um. The height is a partition, a corridor and the band. We take 2,200 um, which leaves about 285 um below the partitions. A corridor of about 50 um leaves a band of about 235 um, or 1.5 mm2. At the partition's planned average cell size, the top's 16,000 cells need about 0.44 mm2, and the two 784.48 x 118.78 um SRAMs take 0.19 mm2, so the band starts at about 42% utilization. The ratio is 6,400 / 2,200 = 2.9. As for the partition, these figures follow each synthesis.
 
-The fit engine lies near the middle of the band. The clock root, the reset synchronizers and the sequencer sit at its west end beside the ``clk`` pin. The corridor between the band and the partitions carries the clock trunks, the records and the control signals. Outside the partitions the top routes signals on Metal1 to TopMetal1, and TopMetal2 carries only the supply feed.
+The fit engine lies near the middle of the band. The clock root gates and the core's reset synchronizer sit at its west end beside the ``clk`` and ``rst_n`` pins, and the ring's reset synchronizer sits by the ``ring_rst_n`` pin on the south edge. In scan shift ``test_mode`` passes each reset through its synchronizer's bypass, so a synchronizer far from its pin would send the reset across the die and back. The sequencer is left to the placer. Its valid registers take the four sample streams from the north edge within their input budget, which they miss by about 2 ns from the west end.
+
+The core's top row, the port row, runs along the partitions' north edges, 0.84 um clear of them. It holds one buffer under each north port, right above the partition's pin, so every port of the top meets a buffer. A port that also feeds the top's own logic gets a second buffer in the gap east of its pin. The corridor between the band and the partitions carries the clock trunks, the records and the control signals. Outside the partitions the top routes signals on Metal1 to TopMetal1, and TopMetal2 carries only the supply feed.
 
 Supply
 ~~~~~~
