@@ -38,7 +38,7 @@ set band_sram_strap_spacing 4.0
 set band_sram_strap_pitch 30.0
 set band_sram_strap_offset 10.0
 set feed_taps 5
-set feed_spine_height 6.0
+set feed_spine_height 12.0
 set feed_spine_gap 20.0
 set feed_strap_clearance 3.0
 set feed_tap_width 20.0
