@@ -23,6 +23,9 @@ report_timing_summary eco_before none
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+read_constraints shift
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_size_down -skip_buffer_removal
+read_constraints
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 read_constraints shift
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves

@@ -84,6 +84,13 @@ set crossing_bound 9.708
 set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# In shift test_mode hands the resets through every partition's synchronizers as well, so the
+# top's share of the bound ends earlier at the partitions' reset pins. The share is what the
+# partition's ring reset tree takes (2.8 ns). Its core reset tree takes up to 5.8 ns, which the
+# top cannot leave it, so the bound from rst_n is met at each level but not across both.
+set partition_reset_share 3.0
+set_max_delay [expr {$crossing_bound - $partition_reset_share}] -ignore_clock_latency -from $reset_inputs \
+    -to [get_pins {u_part*/rst_n u_part*/ring_rst_n}]
 
 # Crossings between clk and ring_clk
 # Every clk to ring_clk path is the freeze request toggle into its sync_2ff or a status counter that
