@@ -19,3 +19,8 @@ top_route_1,sos_top,5c2909f,global route (failed),0.000,0.00,-0.011,8160,,920587
 top_route_2,sos_top,5c2909f,final,0.000,0.00,-0.032,0,2,938753,31.3,top_first_route.rst
 top_signoff_1,sos_top,5c2909f,sign-off (first full run),-2.868,-101.79,0.081,0,,930561,31.0,top_first_route.rst
 top_route_3,sos_top,5c2909f,sign-off (layout and timing),-1.479,-12.52,0.029,0,2,931550,31.1,top_first_route.rst
+part_route_3,sos_part,5c2909f,sign-off (second pass),0.000,0.00,0.061,0,0,746297,57.3,top_second_route.rst
+top_route_4,sos_top,5c2909f,sign-off timing (port row and reset fence),-0.085,-0.08,,0,0,,,top_second_route.rst
+top_route_5,sos_top,5c2909f,sign-off timing (ECO on the flow's extraction),-0.335,-0.34,,0,0,,,top_second_route.rst
+top_signoff_2,sos_top,5c2909f,sign-off (ECO on sign-off's extraction; IR over),0.000,0.00,0.111,0,0,744810,,top_second_route.rst
+top_signoff_3,sos_top,5c2909f,sign-off (12 um feed spines),0.000,0.00,0.107,0,0,756955,31.2,top_second_route.rst

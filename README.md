@@ -6,31 +6,40 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-The block is not signed off. The partition `sos_part` gives SIGNOFF PASS on its own. The top `sos_top` is routed to GDS; its first full sign-off run and a later run of the layout and timing checks leave the items in `signoff/pending` open. The RTL is not frozen yet.
+The block is not signed off. The partition `sos_part` gives SIGNOFF PASS. The top `sos_top` passes every check of its full sign-off run but equivalence and the RTL comparison, which stay open on a limit of the sign-off command itself: its list of scan insertions takes only ports, not the five partition pins that scan stitching rewires. In their place stand the scan shift runs through those pins and a run of both checks on a copy of the layout with the pins joined back to the ports, which passes (`runs/top_second_route.rst`). The project's own checks leave two items open: flat timing in scan shift, where `rst_n` misses its bound across the two levels, and the clock trunk rule at a few pin-access pieces. Every open item stands in `signoff/pending`. The figures below come from the layouts of commit c8a2fc2 (RTL 5c2909f, seed 7, 5 threads), recorded in `runs/top_second_route.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lanes | 8 to 16 | 8 | `runs/part_lane_count.rst` |
-| lanes x cycles per window | at most 9,600 | 8,936 (8 x 1,117) | bench `+test=workload`, commit 5c2909f |
-| frame overhead (frame less 48 windows) | at most 5,600 cycles | 5,286 (58,902 - 48 x 1,117) | bench `+test=workload`, commit 5c2909f |
-| fit cost per window | at most 550 cycles | 448 | bench `+test=workload`, commit 5c2909f |
+| lanes x cycles per window | at most 9,600 | 8,936 (8 x 1,117) | bench `+test=workload` |
+| frame overhead (frame less 48 windows) | at most 5,600 cycles | 5,286 (58,902 - 48 x 1,117) | bench `+test=workload` |
+| fit cost per window | at most 550 cycles | 448 | bench `+test=workload` |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30, 14 of 20 | 12 of 12 runs; 99.1% lines, 98.4% branches; 26 of 30, 19 of 20 | `doc/verification.rst` |
-| partition sign-off | SIGNOFF PASS | PASS | `runs/part_first_signoff.rst` |
-| partition setup / hold slack, every mode and corner | at least 0 | +0.554 ns (func, slow) / +0.082 ns (fast) | partition sign-off |
-| partition IR drop at peak | at most 0.6% | 0.039% | partition sign-off |
-| partition supply EM at 1.25 x peak | at most 60% of the DC limit | 14.8% (Metal1 rails) | `make em-part` on the partition sign-off run |
-| partition clock trunks on Metal3+ at twice minimum width | every trunk segment | met (4,375 um to 8 gates) | `make clock-trunks-part` |
-| partition cells | 34,000 (planned 17,000) | 30,736 synthesized, 37,783 placed | partition sign-off |
-| top's own cells | 32,000 (planned 16,000) | 40,154 synthesized | `runs/top_first_synthesis.rst` |
-| top setup / hold slack, functional mode | at least 0 | +0.334 ns (slow) / +0.029 ns (fast) | run top_route_3, RTL 5c2909f, `runs/top_first_route.rst` |
-| top slack, shift mode | at least 0 | -1.479 ns (rst_n through the reset bypass): open | run top_route_3 |
-| top IR drop at peak | at most 1.0% | 0.383% | run top_route_3 |
-| top supply EM at 1.25 x peak | at most 60% of the DC limit | 48% | `make em-top` on run top_route_3 |
-| top clock trunks on Metal3+ at twice minimum width | every trunk segment | fails on 11.3 um of taper at a partition `clk` pin: open | `make clock-trunks-top` |
-| top DRC, levels, equivalence | clean, passed | open: no DRC verdict, see `signoff/pending` | first top sign-off |
-| idle power | at most 15% of full load | 1.7% (estimate: placed top, no parasitics) | `make idle-power` |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks | partition sign-off of this pass |
+| partition setup / hold slack, every mode and corner | at least 0 | +0.862 ns / +0.061 ns | partition sign-off |
+| partition IR drop at peak | at most 0.6% | 0.040% | partition sign-off |
+| partition supply EM at 1.25 x peak | at most 60% of the DC limit | 15.5% (Metal1 rails) | `make em-part` |
+| partition cells | 34,000 (planned 17,000) | 30,736 synthesized, 37,602 placed and routed | partition sign-off |
+| top sign-off | SIGNOFF PASS | OPEN: equiv and rtl, tool rows | top sign-off of this pass |
+| top setup / hold slack, both modes, every corner | at least 0 | +0.212 ns setup (func, slow), +0.750 ns setup (shift, slow), +0.107 ns hold (fast) | top sign-off |
+| top IR drop at peak, partitions' current included | at most 1.0% | 0.616% (VSS, 6.65 mV) | top sign-off |
+| top power at peak | | 274.9 mW, of which 236.4 mW in the partitions and SRAMs | top sign-off |
+| top supply EM at 1.25 x peak | at most 60% of the DC limit | 48.1% (Metal1 rails) | `make em-top` |
+| top DRC (main rules), LVS, levels | clean, passed | clean (590 rules), pass, pass | top sign-off |
+| top's own cells | 32,000 (planned 16,000) | 39,897 synthesized, 47,834 placed and routed | top sign-off |
+| flat timing, functional mode | at least 0 | +0.213 ns setup, +0.045 ns hold, neighbor bus hold margin 0.623 ns | `make flat-timing` |
+| flat timing, shift mode | at least 0 | -3.05 ns from `rst_n` into the partitions: open | `make flat-timing` |
+| clock trunks on Metal3+ at twice minimum width | every segment | open: 6.1 um (top) and 23.5 um (partition) of Metal2 at pin access | `make clock-trunks-top clock-trunks-part` |
+| scan shift, all chains, zeros, ones, alternating | pass | pass at both levels | `make scan-shift-part scan-shift-top` |
+| control outputs known after reset | all | all 51, both levels | `make reset-state-part reset-state-top` |
+| strict antenna deck on the top's GDS | no marker over 1.1 x limit | none over the limit | `make antenna-top` |
+| idle power | at most 15% of full load | 2.0% (3.37 of 166.4 mW, extracted parasitics) | `make idle-power` |
 
-Figures marked as estimates rest on a layout without parasitics. SRAM timing and power come from the kit's SRAM Liberty views, which are models.
+SRAM timing and power come from the kit's SRAM Liberty views, which are models, so every timing and power figure above is an estimate on them.
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit 5c2909f, its last change. The layout runs of this pass called for no RTL change: their fixes are in the floorplan, scan stitching and sign-off configuration. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`.
 
 ## Layout of the repository
 
