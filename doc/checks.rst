@@ -66,11 +66,11 @@ The testbench then holds the level in shift mode: ``scan_en`` and ``test_mode`` 
      - scan flops
      - result
    * - ``sos_part``, routed
-     - 1,845, 1,846, 1,846, 1,846, 83
+     - 1,844, 1,847, 1,846, 1,846, 83
      - 7,466
      - pass
-   * - ``sos_top`` placed, with the routed ``sos_part`` four times
-     - 8,748, 8,752, 8,752, 8,752, 513
+   * - ``sos_top`` routed, with the routed ``sos_part`` four times
+     - 8,744, 8,756, 8,752, 8,752, 513
      - 35,517
      - pass
 
@@ -93,15 +93,17 @@ The check runs on the RTL, on the partition's netlist inside the top's RTL, and 
    * - RTL
      - pass, all 51 outputs known
    * - routed ``sos_part`` in the top's RTL
-     - fail, ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[4]`` of every partition and of the top
-   * - placed ``sos_top`` with the routed ``sos_part``
-     - fail, the same 20 outputs
+     - pass, all 51 outputs known
+   * - routed ``sos_top`` with the routed ``sos_part``
+     - pass, all 51 outputs known
 
-Scan stitching ends four of the partition's chains on registers without a reset (``g_peak[1].u_peak.c_zero[20]``, ``g_peak[7].u_peak.c_plus[2]``, ``u_history.taps[838]`` and ``u_ring.frozen[24]``), so these scan outputs stay unknown in functional mode until the registers are written, and the top's chains end in ``u_part3``'s. Which chains fail changes with each stitching. *Siberut-SOS interface* (Top ports) requires every output to be defined from the first edge after its reset. The fix is to end each chain on a register with a reset. The RTL ties ``scan_out`` to 0, so it passes.
+*Siberut-SOS interface* (Top ports) requires every output to be defined from the first edge after its reset. Scan stitching once ended four of the partition's chains on registers without a reset, and those 20 scan outputs of the partitions and the top stayed unknown. It now ends every chain on a register that the level's reset clears (``runs/scan_chain_ends.rst``). The RTL ties ``scan_out`` to 0, so it always passed.
 
 The failure case applies ``checks_reset_removed.sed`` to a copy of the RTL, which drops ``res_valid`` from the reset of ``top_results.sv``::
 
     FAIL res_valid: unknown at 5.9 ns
+
+A second one (``reset-state-chain-end-bad``) ends every chain of a copy of the stitched partition one flop early, where the old cut left them, and finds the 20 unknown outputs again.
 
 Idle power
 ----------
@@ -117,13 +119,13 @@ The runs read copies of the two netlists, taken when the check starts, so a layo
      - standard cells (mW)
      - SRAMs (mW)
    * - idle
-     - 2.001
+     - 3.372
      - 0.086
    * - workload
-     - 118.227
-     - 108.265
+     - 166.382
+     - 108.735
 
-These figures come from the placed ``sos_top`` and the routed ``sos_part`` without parasitics, so they are estimates and leave out all wire capacitance. Idle is 1.7% of full load against the limit of 15%. The whole check takes about eight minutes, most of it in the workload's activity run. Reading the partition's parasitics under each instance name was tried with an extraction of the routed partition made for the purpose, and every partition net took its parasitics.
+These figures come from the routed netlists of both levels with the sign-off runs' extracted parasitics (layouts of commit c8a2fc2). Idle is 2.0% of full load against the limit of 15%. The whole check takes about eight minutes, most of it in the workload's activity run. Reading the partition's parasitics under each instance name was tried with an extraction of the routed partition made for the purpose, and every partition net took its parasitics.
 
 The failure case is a two-register stand-in (``checks_power_top.v``, ``checks_power_part.v``) with typed-in activity, in which the idle window toggles at 80% of the load's rate. It fails at 89.9%.
 
@@ -136,14 +138,14 @@ The failure case is a hand-made grid (``checks_em_grid.def`` with ``checks_em_te
 
     FAIL em: worst 62.5% of the DC limit on Via4 at 1.25 times the measured current, limit 60%
 
-Neither level has a sign-off run with the IR-drop check yet, so ``em-part`` and ``em-top`` fail with ``no current files``.
+On the sign-off runs of the final layouts (commit c8a2fc2) the partition's worst is 15.5% of the DC limit and the top's 48.1%, both on Metal1 rails, against 60%. The top's currents include the four partitions' 236 mW, which its feed carries.
 
 Clock trunks
 ------------
 
 ``clock_trunks.tcl`` reads a routed DEF and follows the ``clk`` trunk through buffers and inverters. At the top it goes back from each partition's ``clk`` pin to the root clock gate that drives it, and fails if no clock gate does. In the partition it goes forward from the ``clk`` pin to every clock gate's ``CLK`` pin, and keeps the nets that lead to one. Every wire segment of those nets must lie on Metal3 or above and be at least twice the layer's minimum width from the LEF. A wire within 2 um of a pin on its net is counted as that pin's access and is exempt, since the router reaches a cell's Metal1 pin, or a port drawn at minimum width, through short default-width pieces. The length exempted this way is printed beside the trunk's.
 
-The routed partition passes: 6 nets and 4,375 um of trunk from ``clk`` to its 8 clock gates on ``clk``, 19.6 um of pin access, nothing below Metal3 and nothing narrower than twice the minimum. The top has no routed layout yet, so ``clock-trunks-top`` fails on the missing DEF.
+Both routed levels of commit c8a2fc2 fail on pin access. In the partition the router reaches the clock gates' Metal1 ``CLK`` pins through Metal2 runs of up to 11.2 um (23.5 um below Metal3 of 1,797 um of trunk), and at the top it reaches two trunk buffers' pins through 2.8 and 3.2 um of Metal2 (6.1 um of 13,563 um). Every trunk piece is at twice the minimum width, now that the partition's ``clk`` pin is 0.4 um wide. The first routed partition had no such run, so the router's choice at a pin changes from layout to layout, and the flow has no rule that keeps it on Metal3 there.
 
 The failure cases are hand-made DEF fragments of each level using the kit's cells and a stand-in block (``checks_trunk_block.lef``). Each passes as drawn (``*_good.def``), and fails with one trunk run moved to Metal2 or drawn at minimum width on Metal3 (``*_bad.def``).
 
@@ -160,15 +162,15 @@ Flat timing
      - hold slow / fast (ns)
      - neighbor bus hold slow / fast (ns)
    * - ``func``
-     - 1.437 / 3.622
-     - -0.739 / -0.307
-     - 1.806 / 0.732
+     - 0.213 / 3.289
+     - 0.197 / 0.045
+     - 1.621 / 0.623
    * - ``shift``
-     - -1.283 / 5.042
-     - -0.739 / -0.307
-     - 1.806 / 0.732
+     - -3.050 / 4.511
+     - 0.197 / 0.045
+     - 1.622 / 0.623
 
-These come from the placed ``sos_top`` and the routed ``sos_part`` with ideal clocks and no parasitics, so they are estimates. The worst hold misses are the top's paths from ``u_datapath.u_fit_seq.fm_wdata`` into ``u_mem_fit``, which have had no hold repair in a placed netlist. The setup miss in ``shift`` is the recovery path from ``rst_n`` through the reset bypass to the partitions' registers (``u_part0/u_row_fetch.nbr_out[0]`` the worst), against its 9.708 ns bound.
+These come from the routed netlists of both levels with the sign-off runs' parasitics and propagated clocks (commit c8a2fc2). The setup miss in ``shift`` is the recovery path from ``rst_n`` through the synchronizers' bypasses of both levels to the partitions' registers (``u_part3/u_row_fetch.nbr_out[0]`` the worst), against its 9.708 ns bound. The top reaches the partition's ``rst_n`` pin at 6.6 ns and the partition's own tree takes up to 5.8 ns more, while each level meets the bound alone (``runs/top_second_route.rst``).
 
 The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
 
@@ -188,7 +190,7 @@ The GDS, its top cell and the report are make variables (``ANTENNA_GDS``, ``ANTE
     cp build/flow/sos_top/sos_top.gds build/antenna/
     make antenna-top CHECK_THREADS=4 ANTENNA_GDS=build/antenna/sos_top.gds ANTENNA_REPORT=build/antenna/sos_top.lyrdb
 
-The derived deck (``antenna_strict.drc``) and KLayout's log (``*_klayout.log``) stay beside the report. We ran the check on a copy of the routed top's GDS from the build of commit 6e7ca0b, and again on a copy of it with the three gates of the failure case added at x = -200 um, outside the die:
+The derived deck (``antenna_strict.drc``) and KLayout's log (``*_klayout.log``) stay beside the report. We ran the check on a copy of the routed top's GDS from the build of commit 6e7ca0b, and again on a copy of it with the three gates of the failure case added at x = -200 um, outside the die. On the final top's GDS (commit c8a2fc2) it passes again, with no gate at or above a limit, in 1,300 s on 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +222,4 @@ The failure case is written by ``checks_antenna_gds.py``, which draws each gate 
 What is not checked yet
 -----------------------
 
-* Electromigration on real currents, at either level, since no sign-off run has the IR-drop check.
-* The clock trunks and the final netlist of the top, which is not routed.
-* Parasitics in idle power and flat timing. The folder and file names of the sign-off command's parasitics are assumed.
 * Glitch power, since the activity comes from a run without delays.
