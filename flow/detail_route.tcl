@@ -6,11 +6,8 @@ read_constraints
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $repair_dont_use
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $::env(SEED)]
 
-detailed_route -output_drc $::env(FLOW_OUT).drc_first.rpt {*}$route_options
+route_in_detail $::env(FLOW_OUT).drc_first.rpt
 
 # Hold on extracted wires
 # The long wires from the scan_in pins to the chain heads came out up to
@@ -20,14 +17,10 @@ detailed_route -output_drc $::env(FLOW_OUT).drc_first.rpt {*}$route_options
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-read_constraints shift
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-puts [format "TIMING %s mode shift hold_ns %.3f" detail_route [sta::worst_slack -min]]
-read_constraints
+puts [format "TIMING %s mode shift hold_ns %.3f" detail_route [repair_routed_hold]]
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUT).drc.rpt {*}$route_options
+route_in_detail $::env(FLOW_OUT).drc.rpt
 check_antennas -report_file $::env(FLOW_OUT).antennas.rpt
 
 report_stage detail_route

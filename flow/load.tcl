@@ -98,6 +98,24 @@ proc micron {value} {
     return [expr {round($value * $::dbu)}]
 }
 
+# Detailed routing on the signal layers, with the stage's seed
+proc route_in_detail {drc_report} {
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -or_seed $::env(SEED)
+}
+
+# Hold on extracted wires in both modes, without moving placed cells.
+# Returns the worst hold slack in shift.
+proc repair_routed_hold {} {
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves
+    read_constraints shift
+    repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves
+    set shift_hold [sta::worst_slack -min]
+    read_constraints
+    return $shift_hold
+}
+
 # Instances of a master, by query
 proc instances_of {master_name} {
     set found {}

@@ -11,9 +11,6 @@ read_constraints
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $repair_dont_use
-set bottom_layer [lindex [split $signal_layers -] 0]
-set top_layer [lindex [split $signal_layers -] 1]
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $::env(SEED)]
 
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
@@ -26,13 +23,10 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 read_constraints shift
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_size_down -skip_buffer_removal
 read_constraints
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-read_constraints shift
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-read_constraints
+repair_routed_hold
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUT).drc.rpt {*}$route_options
+route_in_detail $::env(FLOW_OUT).drc.rpt
 check_antennas -report_file $::env(FLOW_OUT).antennas.rpt
 
 report_stage eco

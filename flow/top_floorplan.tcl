@@ -83,8 +83,9 @@ foreach index {0 1 2 3} {
 }
 
 # The top's cells stay in the band, in the rows of the gaps and in the
-# port row. Over the partitions that row is only for the north ports'
-# buffers and the partitions' diodes, which are placed by script.
+# port row. Over the partitions a soft blockage keeps the placer out of that
+# row, which is meant for the north ports' buffers and the partitions'
+# diodes; legalization may still put a repair buffer there.
 set row_low [expr {$part_y - [lindex $macro_halo 1]}]
 foreach index {0 1 2 3} {
     set low_x [micron [expr {$part_x($index) - [lindex $macro_halo 0]}]]

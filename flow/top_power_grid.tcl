@@ -91,6 +91,8 @@ for {set strip 0} {$strip < $feed_taps} {incr strip} {
     set high [expr {$strip == $feed_taps - 1 ? [$core xMax] : $low + $strip_width}]
     set north_net [lindex $feed_north $strip]
     set south_net [lindex $feed_south $strip]
+    set middle [expr {($low + $high) / 2}]
+    set half_tap [expr {[micron $feed_tap_width] / 2}]
 
     # Straps of the strip, at the partitions' supply pins
     foreach net {VDD VSS} {
@@ -116,8 +118,6 @@ for {set strip 0} {$strip < $feed_taps} {incr strip} {
             set spine_high [expr {max($spine_high, [lindex $straps($net) end] + $pin_width)}]
         }
         odb::dbSBox_create $swire($net) $layer $spine_low $y_low $spine_high [expr {$y_low + $spine}] STRIPE
-        set middle [expr {($low + $high) / 2}]
-        set half_tap [expr {[micron $feed_tap_width] / 2}]
         set bpin [odb::dbBPin_create $bterm($net)]
         odb::dbBox_create $bpin $layer [expr {$middle - $half_tap}] $y_low [expr {$middle + $half_tap}] [expr {$y_low + $spine}]
         $bpin setPlacementStatus FIRM
