@@ -1,7 +1,9 @@
 # Partition floorplan: die, SRAM column, pins and tracks
 source flow/load.tcl
 
-# Die from the synthesized area
+# Die at the frozen outline
+# The outline is fixed since the freeze, so a change of synthesized area must not move it by a strap
+# pitch. We stop here instead when the cells no longer fit the core at the starting utilization.
 set site_width 0.48
 set row_height 3.78
 set cell_area 0.0
@@ -15,26 +17,24 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_needed [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {sqrt($core_needed / $aspect_ratio)}]
-set core_width [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
-set core_height [expr {ceil($core_needed / $core_width / $row_height) * $row_height}]
-
-# The die is widened until the next partition, one gap to the east, starts a
-# whole strap pitch further on, so the top's straps meet every partition's
-# supply pins at the same places. The core keeps its size, and the die's
-# height follows its width.
-set die_width [expr {ceil(($core_width + 2 * $least_margin + $partition_gap) / $core_strap_pitch) \
-    * $core_strap_pitch - $partition_gap}]
+lassign $die_size die_width die_height
+lassign $core_size core_width core_height
 set margin_x [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]
-set die_height [expr {$aspect_ratio * $die_width}]
-set die_height [expr {round($die_height / 0.01) * 0.01}]
 set margin_y [expr {floor(($die_height - $core_height) / 2 / $row_height) * $row_height}]
-if {$margin_y < $least_margin} {
-    error [format "core %.2f um tall leaves no margin in a die %.2f um tall" $core_height $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
+if {$utilization > $max_start_utilization} {
+    error [format "cells and SRAMs need %.1f%% of the frozen core, more than %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * $max_start_utilization}]]
 }
-puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (height over width %.3f)" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
+
+# The top's straps meet every partition's supply pins at the same places only while the next
+# partition, one gap to the east, starts a whole strap pitch further on.
+set pitches [expr {($die_width + $partition_gap) / $core_strap_pitch}]
+if {abs($pitches - round($pitches)) > 1e-6} {
+    error [format "die width %.2f um and gap %.2f um are not a whole strap pitch" $die_width $partition_gap]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

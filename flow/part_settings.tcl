@@ -4,9 +4,11 @@ set block_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set ocv_derate 0.05
 
 # floorplan
+# Outline at the freeze, 1.25 times as tall as wide and sized at the starting utilization
 set start_utilization 0.52
-set aspect_ratio 1.25
-set least_margin 7.68
+set die_size {1629.60 2037.00}
+set core_size {1584.96 1984.50}
+set max_start_utilization 0.53
 set partition_gap 50.4
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set channel_height 90.72
