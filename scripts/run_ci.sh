@@ -1,30 +1,52 @@
 #!/usr/bin/env bash
-# Runs each continuous-integration step as its own make goal, so one failure
-# does not hide the others, and closes with the count of steps passed and failed.
+# Runs each step as its own make goal, so one failure does not hide the others, and closes with
+# one line naming the steps passed and failed. STEP_JOBS steps run side by side (default 1), and
+# a '::' waits for every step before it. Logs go to STEP_LOGS (default build/ci).
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
-mkdir -p build/ci
-for step in "$@"; do
-    start=$(date +%s)
-    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
-        passed=$((passed + 1))
+jobs=${STEP_JOBS:-1}
+logs=${STEP_LOGS:-build/ci}
+mkdir -p "$logs"
+passed=()
+failed=()
+running=()
+
+finish() {
+    local entry=$1 pid step start
+    IFS=: read -r pid step start <<< "$entry"
+    if wait "$pid"; then
+        passed+=("$step")
         verdict=PASS
     else
-        failed=$((failed + 1))
-        failures+=("$step")
+        failed+=("$step")
         verdict=FAIL
     fi
     printf '%s %s (%d s)\n' "$verdict" "$step" $(( $(date +%s) - start ))
     if [ "$verdict" = FAIL ]; then
-        tail -n 25 "build/ci/$step.log" | sed 's/^/    /'
+        tail -n 25 "$logs/$step.log" | sed 's/^/    /'
     fi
-done
+}
 
-if [ "$failed" -gt 0 ]; then
-    printf 'failed steps: %s\n' "${failures[*]}"
-fi
-printf '%d passed, %d failed\n' "$passed" "$failed"
-[ "$failed" -eq 0 ]
+# Steps are reported in the order they were started.
+drain() {
+    local keep=$1
+    while [ "${#running[@]}" -gt "$keep" ]; do
+        finish "${running[0]}"
+        running=("${running[@]:1}")
+    done
+}
+
+for step in "$@"; do
+    if [ "$step" = "::" ]; then
+        drain 0
+        continue
+    fi
+    drain $((jobs - 1))
+    make --no-print-directory "$step" > "$logs/$step.log" 2>&1 &
+    running+=("$!:$step:$(date +%s)")
+done
+drain 0
+
+printf '%d passed, %d failed; passed: %s; failed: %s\n' "${#passed[@]}" "${#failed[@]}" \
+    "${passed[*]:-none}" "${failed[*]:-none}"
+[ "${#failed[@]}" -eq 0 ]

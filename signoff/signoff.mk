@@ -21,3 +21,49 @@ signoff-early-top: $(TOP)/synth/sos_top.v $(PART)/sos_part_typ.lib $(PART)/sos_p
 	$(SIGNOFF) run signoff/sos_top.toml --early $< --out $(CI_OUT)/early_top
 
 CI_TARGETS += signoff-bench-top signoff-bench-part signoff-early-part signoff-early-top
+
+# Full sign-off
+# Every level from the checkout to GDS, the top's ECO included, then the sign-off command on the
+# partition and on the top with their figures recorded, then the project's own checks side by side.
+# Only SIGNOFF PASS passes a level: an open item exits 0 from the command but fails its step here.
+# Runs outside CI, with the thread count pinned, since the layouts repeat exactly only at one count.
+FULL_THREADS := 4
+FULL_SIGNOFF_CORES := 12
+FULL_JOBS := 4
+FULL_LOGS := build/signoff_run
+FULL_PART_RUN := build/signoff/sos_part
+FULL_TOP_RUN := build/signoff/sos_top
+
+.PHONY: signoff layouts signoff-part signoff-top floorplan-rules-part floorplan-rules-top
+
+layouts: route-part abstract-part route-top
+
+# $(call signoff_level,LEVEL,RUN)
+define signoff_level
+	@mkdir -p $(2)
+	$(SIGNOFF) run signoff/$(1).toml --record -j $(FULL_SIGNOFF_CORES) --out $(2) 2>&1 | tee $(FULL_LOGS)/$(1).verdict
+	grep -q '^SIGNOFF PASS' $(FULL_LOGS)/$(1).verdict
+endef
+
+signoff-part:
+	@mkdir -p $(FULL_LOGS)
+	$(call signoff_level,sos_part,$(FULL_PART_RUN))
+
+signoff-top:
+	@mkdir -p $(FULL_LOGS)
+	$(call signoff_level,sos_top,$(FULL_TOP_RUN))
+
+floorplan-rules-part: $(PART)/floorplan_check.log
+floorplan-rules-top: $(TOP)/floorplan_check.log
+
+FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top \
+	flat-timing em-part em-top clock-trunks-part clock-trunks-top idle-power \
+	floorplan-rules-part floorplan-rules-top antenna-top
+
+signoff:
+	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
+	@echo "full sign-off at commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with changes)'), $(FULL_THREADS) threads"
+	THREADS=$(FULL_THREADS) STEP_JOBS=$(FULL_JOBS) STEP_LOGS=$(FULL_LOGS) \
+	FLAT_PARASITICS="FLAT_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics FLAT_PART_PARASITICS=$(FULL_PART_RUN)/parasitics" \
+	POWER_PARASITICS="POWER_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics POWER_PART_PARASITICS=$(FULL_PART_RUN)/parasitics" \
+	bash scripts/run_ci.sh layouts :: signoff-part :: signoff-top :: $(FULL_CHECKS)
