@@ -27,8 +27,8 @@ if {$gap > $most_gap} {
 }
 
 # Die
-# Width from the row of partitions. Height for 3:1, or more where the band
-# below the partitions cannot hold the top's own cells and SRAMs.
+# Width from the row of partitions, height from the outline at the freeze. The band below the
+# partitions must still hold the top's own cells and SRAMs, or we stop here.
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -43,20 +43,21 @@ foreach inst [$block getInsts] {
 # A gap's width of rows also stands west of u_part0 and east of u_part3
 set core_width [expr {ceil((4 * $part_width + 5 * $gap) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set band_needed [expr {($cell_area / $band_utilization + $sram_area) / $core_width}]
-set core_height [expr {$die_width / $target_ratio - $margin_y - $margin_north}]
+lassign $die_size frozen_width die_height
+if {abs($die_width - $frozen_width) > 0.005} {
+    error [format "the partitions make the die %.2f um wide, the frozen outline %.2f um" $die_width $frozen_width]
+}
+set core_height [expr {floor(($die_height - $margin_y - $margin_north) / $row_height + 1e-6) * $row_height}]
 set port_row_height [expr {$row_height + $port_row_gap}]
-if {$core_height < $part_height + $port_row_height + $band_needed} {
-    set core_height [expr {$part_height + $port_row_height + $band_needed}]
-}
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + $margin_y + $margin_north}]
-if {$die_width / $die_height < $least_ratio} {
-    error [format "the band needs %.1f um, which makes the die %.2f to 1" $band_needed [expr {$die_width / $die_height}]]
-}
 set band_height [expr {$core_height - $part_height - $port_row_height}]
-puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, partitions %.2f x %.2f um %.2f um apart, die %.2f x %.2f um (%.2f to 1), band %.1f um" \
-    $cell_area $sram_area $part_width $part_height $gap $die_width $die_height [expr {$die_width / $die_height}] $band_height]
+set band_utilization [expr {$cell_area / ($core_width * $band_height - $sram_area)}]
+if {$band_utilization > $max_band_utilization} {
+    error [format "the top's cells need %.1f%% of the band, more than %.1f%%" \
+        [expr {100 * $band_utilization}] [expr {100 * $max_band_utilization}]]
+}
+puts [format "FLOORPLAN cells %.0f um2, SRAMs %.0f um2, partitions %.2f x %.2f um %.2f um apart, die %.2f x %.2f um (%.2f to 1), band %.1f um at %.1f%%" \
+    $cell_area $sram_area $part_width $part_height $gap $die_width $die_height [expr {$die_width / $die_height}] $band_height \
+    [expr {100 * $band_utilization}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

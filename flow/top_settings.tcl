@@ -4,8 +4,8 @@ set block_masters {RM_IHPSG13_1P_256x64_c2_bm_bist sos_part}
 set ocv_derate 0.05
 
 # floorplan
-set target_ratio 3.0
-set least_ratio 2.8
+# Outline at the freeze, 2.8 to 1
+set die_size {6785.76 2419.20}
 set least_gap 40.0
 set most_gap 60.0
 set margin_x 7.68
@@ -15,9 +15,9 @@ set margin_north 3.78
 # half a rail and the wide-metal Metal1 spacing (0.6 um) to the partitions'
 # obstruction, on the track pitch
 set port_row_gap 0.84
-# The band is as tall as 2.8 to 1 allows (367 um), because at 303 um the
+# The band is as tall as 2.8 to 1 allows (366 um), because at 303 um the
 # nets that cross above the two SRAMs outnumbered the horizontal tracks there.
-set band_utilization 0.26
+set max_band_utilization 0.27
 set port_buffer sg13g2_buf_4
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_gap 20.16
