@@ -1,7 +1,7 @@
 Siberut-SOS design review
 =========================
 
-Before design work started, the plan was checked against the requirements by working concrete cases through it and recomputing its budgets, and it was fixed where a case failed. Rows DR-1 to DR-14 are the findings of that review, and rows DR-15 to DR-19 come from a second reading of the plan. Rows from DR-20 on are architecture changes made during implementation, with the reason for each. A finding is serious when it gives wrong results or fails a sign-off target, minor when it breaks a corner case or a budget, and a note when no failure was shown. Every fix is in the *Siberut-SOS specification* and the *Siberut-SOS interface*. Bench runs are named by their run of the testbench, model tests are in tests/test_model.py, and a check marked planned does not exist yet.
+Before design work started, the plan was checked against the requirements by working concrete cases through it and recomputing its budgets, and it was fixed where a case failed. Rows DR-1 to DR-14 are the findings of that review, and rows DR-15 to DR-19 come from a second reading of the plan. Rows from DR-20 on are architecture changes made during implementation, with the reason for each. A finding is serious when it gives wrong results or fails a sign-off target, minor when it breaks a corner case or a budget, and a note when no failure was shown. Every fix is in the *Siberut-SOS specification* and the *Siberut-SOS interface*. Bench runs are named by their run of the testbench, model tests are in tests/test_model.py.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ Before design work started, the plan was checked against the requirements by wor
      - Registering ``scan_en``, ``test_mode`` and the resets at the partition ports puts them on the chains, so a shifted 0 stops the shift, closes clock gates or resets a partition in mid-shift.
      - serious
      - ``scan_en`` and ``test_mode`` enter unregistered. Each partition retimes its resets in a ``reset_sync`` with the ``test_mode`` bypass.
-     - Scan-shift simulation through every chain with all-zero, all-one and alternating patterns (planned).
+     - Scan-shift simulation through every chain with all-zero, all-one and alternating patterns (``make scan-shift-part scan-shift-top``).
    * - DR-7
      - A ring reset alone overwrites the core's settings. The two ends of the toggle handshake come out of reset disagreeing, the ring side reads a new request, and the core loads reset values in mid-frame or at the next frame.
      - serious
@@ -51,12 +51,12 @@ Before design work started, the plan was checked against the requirements by wor
      - The kit's Metal5 is horizontal, TopMetal1 vertical and TopMetal2 horizontal. Vertical Metal5 straps would not cross the SRAMs' vertical Metal4 supply pins (64 of 68 ``VDD!`` shapes lie in a 38.8 um band), so every SRAM fails the grid reach check, and they would block the east-west routes out of the channels.
      - serious
      - Metal5 straps run horizontally with a VDD strap inside each SRAM's ``VDD!`` band. TopMetal1 straps run vertically and are the partition's supply pins. TopMetal2 straps run north to south over them and are drawn by script.
-     - Sign-off macros and grid checks of the partition, ir at both levels, and the project's electromigration check (planned).
+     - Sign-off macros and grid checks of the partition, ir at both levels, and the project's electromigration check (``make em-part em-top``).
    * - DR-9
      - Two TopMetal2 buses along the north edge cannot be drawn. Each net's straps and taps would cross the other net's bus on the same layer, and the partitions leave no other top layer there.
      - serious
      - Combs: each tap feeds its own net's straps over the 1,280 um strip below it, the other net comes from the opposite edge, and the band joins the straps of each net. Estimated drop 0.37% to 0.53% at peak, against the top's 1.0%.
-     - Sign-off ir at the top, fed only at the ten taps (planned). A layout picture of the grid.
+     - Sign-off ir at the top, fed only at the ten taps. A layout picture of the grid.
    * - DR-10
      - The settings have no legal range. Hop 21 reads past row 1,023, count 52 overwrites window 0's fit state and lag limit 9 exceeds the history.
      - minor
@@ -81,12 +81,12 @@ Before design work started, the plan was checked against the requirements by wor
      - The neighbor bus crosses only 40 to 60 um between registers on different partition trees, each with 5% OCV on about 1.4 ns of tree, so its hold margin at the fast corner is about 0.05 ns. No failure was shown.
      - note
      - No change. The partition's ``nbr_in`` budget carries a 0.3 ns hold margin, and the path is watched across the hierarchy.
-     - Flat timing across the hierarchy at the fast corner (planned).
+     - Flat timing across the hierarchy at the fast corner (``make flat-timing``).
    * - DR-15
      - The first beats of a transmit are lost when ``smp_ready`` stays high while the partition clock is stopped. A ``ctl_arm`` pulse sent while the gate is closed is never seen, and the partition never takes its transmit.
      - serious
      - A partition's root gate closes only while its ``smp_ready`` is low. ``ctl_arm`` is sent only after the gate is open and the partition reset has released.
-     - Bench runs idle and settings around a frame start, with transmits arriving while the partition clocks are stopped and streams starting in different cycles. Four-state reset simulation (planned).
+     - Bench runs idle and settings around a frame start, with transmits arriving while the partition clocks are stopped and streams starting in different cycles. Four-state reset simulation (``make reset-state-rtl reset-state-part reset-state-top``).
    * - DR-16
      - The next frame's settings are loaded while the fit still works on the previous frame. The capture leaves only 5,600 - 5,274 = 326 spare cycles in the frame budget, and four interleaved fits can need 4 x 550 = 2,200 cycles after the last window.
      - serious
@@ -132,3 +132,8 @@ Before design work started, the plan was checked against the requirements by wor
      - change
      - A row over the partitions, 0.84 um clear of them, holds one buffer under each north port.
      - Sign-off electrical port_buffers check and the floorplan rules.
+   * - DR-25
+     - The plan sized the partition for 17,000 cells and the top for 16,000 of its own. The full function at 8 lanes synthesizes to about 31,000 and 40,000, so the planned die of 1,532 x 1,915 um could not hold the partition, and the floorplan derived the die from each synthesis instead. Once the outline was frozen, a small change of area could still move the derived die by a whole strap pitch.
+     - change
+     - The synthesized sizes are the planned size. Both outlines are frozen (1,629.60 x 2,037.00 um and 6,785.76 x 2,419.20 um) and taken from the settings, and the floorplan stops when the cells no longer fit them.
+     - The die_area_um2 goals of both levels in sign-off, and the floorplan stage's own stop, seen to fire with the limits set below the present utilization.

@@ -8,14 +8,16 @@ What is seen at the ports and in the settings ring is specified bit for bit in *
 Levels and names
 ----------------
 
-=========  ============  ==========================  =================  =====================================
-level      module        instances                   planned cells      SRAMs
-=========  ============  ==========================  =================  =====================================
-top        ``sos_top``   one                         16,000 of its own  ``u_mem_fit``, ``u_mem_res`` (256x64)
-partition  ``sos_part``  ``u_part0`` to ``u_part3``  17,000 each        ``u_mem0`` to ``u_mem3`` (1024x64)
-=========  ============  ==========================  =================  =====================================
+=========  ============  ==========================  ===========================  =====================================
+level      module        instances                   planned cells (synthesized)  SRAMs
+=========  ============  ==========================  ===========================  =====================================
+top        ``sos_top``   one                         about 40,000 of its own      ``u_mem_fit``, ``u_mem_res`` (256x64)
+partition  ``sos_part``  ``u_part0`` to ``u_part3``  about 31,000 each            ``u_mem0`` to ``u_mem3`` (1024x64)
+=========  ============  ==========================  ===========================  =====================================
 
-The partitions stand west to east, and ``u_part<i>`` serves elements 16i to 16i+15 of the array. The SRAMs are reached only through the wrappers ``sram_1024x64`` and ``sram_256x64``, clock gates through ``clock_gate`` (``sg13g2_slgcp_1``) and crossings through ``sync_2ff`` and ``reset_sync``. The number of correlator lanes in a partition is the package parameter ``LANES``, planned at 12 and accepted from 8 to 16. The RTL and the testbench read the same parameter, so a change of lane count needs no other edit.
+The first estimates were 16,000 cells at the top and 17,000 a partition. With ``LANES`` at 8, the lowest accepted value, the full function synthesizes to about 31,000 cells a partition and 40,000 at the top, mostly in the history, the peak trackers and the interleaved fit (runs/part_lane_count.rst, runs/top_first_synthesis.rst). Those figures are now the planned size. Nothing is padded or cut to reach the first estimate.
+
+The partitions stand west to east, and ``u_part<i>`` serves elements 16i to 16i+15 of the array. The SRAMs are reached only through the wrappers ``sram_1024x64`` and ``sram_256x64``, clock gates through ``clock_gate`` (``sg13g2_slgcp_1``) and crossings through ``sync_2ff`` and ``reset_sync``. The number of correlator lanes in a partition is the package parameter ``LANES``, planned at 12, accepted from 8 to 16, and set to 8. The RTL and the testbench read the same parameter, so a change of lane count needs no other edit.
 
 Each level has its own sign-off configuration (``signoff/sos_part.toml`` and ``signoff/sos_top.toml``) with the specification's limits in the matching ``.limits.toml`` file. Open items are listed under keys that start with ``sos_part:`` and ``sos_top:``.
 
@@ -190,14 +192,14 @@ The partition is a rectangle 1.25 times as tall as it is wide, at 52% starting u
     A_die  = (A_cells + A_sram) / 0.52
     W      = sqrt(A_die / 1.25),   H = 1.25 W
 
-The planned 17,000 cells take about 470,000 um2, which gives ``A_die`` = 2,934,000 um2, ``W`` = 1,532 um and ``H`` = 1,915 um, about 1.53 mm by 1.92 mm. The floorplan script recomputes the size from each synthesis, and runs/ records the figures it used.
+At 8 lanes the partition synthesizes to 576,986 um2 of cells, which gives a core of 1,584.96 x 1,984.50 um and, with the margins and the strap pitch, a die of 1,629.60 x 2,037.00 um (3,319,495 um2). That outline is frozen. The floorplan script takes it from its settings and stops when the synthesized cells and SRAMs need more than 53% of the core, so a small change of area can no longer move the die by a strap pitch.
 
-The four SRAMs stand in a column along the west edge in two facing pairs, ``u_mem0`` (R0) over ``u_mem1`` (MX), then ``u_mem2`` (R0) over ``u_mem3`` (MX), so that all their pins face two horizontal channels that open to the east. The column is 784 um wide. Its 1,346 um of SRAM, two channels and a gap between the pairs make it about 1,550 um tall, which leaves about 365 um of logic south of it at the planned height. The read registers sit in the channels. Logic fills the east part and the area south of the column. Capture lies near the north-east corner under the sample pins, the history and lanes at the channel mouths, and the peaks and records toward the south edge. ``nbr_out`` leaves the west edge beside the ``u_mem0`` channel and ``nbr_in`` enters the east edge at the same height, so the bus runs straight across the channel between two partitions. Signals use Metal1 to Metal5.
+The four SRAMs stand in a column along the west edge in two facing pairs, ``u_mem0`` (R0) over ``u_mem1`` (MX), then ``u_mem2`` (R0) over ``u_mem3`` (MX), so that all their pins face two horizontal channels that open to the east. The column is 784 um wide. Its 1,346 um of SRAM, two channels and a gap between the pairs make it about 1,550 um tall, which leaves about 430 um of logic south of it. The read registers sit in the channels. Logic fills the east part and the area south of the column. Capture lies near the north-east corner under the sample pins, the history and lanes at the channel mouths, and the peaks and records toward the south edge. ``nbr_out`` leaves the west edge beside the ``u_mem0`` channel and ``nbr_in`` enters the east edge at the same height, so the bus runs straight across the channel between two partitions. Signals use Metal1 to Metal5.
 
 Top
 ~~~
 
-The top is a rectangle of about 3:1 (2.8 to 3.2). The four partitions stand in a row along the north side, 40 to 60 um apart, and the top's logic and both SRAMs lie in a band along the south side. The width is four partitions, three gaps and a margin at each end, 4 x 1,532 + 3 x 50 = 6,278 um at the planned size, so we take 6,400 um. The height is a partition, a corridor and the band. We take 2,200 um, which leaves about 285 um below the partitions. A corridor of about 50 um leaves a band of about 235 um, or 1.5 mm2. At the partition's planned average cell size, the top's 16,000 cells need about 0.44 mm2, and the two 784.48 x 118.78 um SRAMs take 0.19 mm2, so the band starts at about 42% utilization. The ratio is 6,400 / 2,200 = 2.9. As for the partition, these figures follow each synthesis.
+The top is a rectangle of about 3:1 (2.8 to 3.2). The four partitions stand in a row along the north side, 50.40 um apart, and the top's logic and both SRAMs lie in a band along the south side. The gap is the least from 40 um that starts each partition a whole 60 um strap pitch after the one before. The width is four partitions and five gaps (one at each end) plus the margins, 6,785.76 um. The height is the partition, the port row and the band. At 303 um the nets that cross above the two SRAMs outnumbered the horizontal tracks there, so the band is as tall as 2.8:1 allows, 366.2 um, and the die is 6,785.76 x 2,419.20 um (16,416,111 um2). The top's 592,197 um2 of synthesized cells fill 25.8% of the band beside the two 784.48 x 118.78 um SRAMs. That outline is frozen too, and the floorplan stops when the top's cells need more than 27% of the band.
 
 The fit engine lies near the middle of the band. The clock root gates and the core's reset synchronizer sit at its west end beside the ``clk`` and ``rst_n`` pins, and the ring's reset synchronizer sits by the ``ring_rst_n`` pin on the south edge. In scan shift ``test_mode`` passes each reset through its synchronizer's bypass, so a synchronizer far from its pin would send the reset across the die and back. The sequencer is left to the placer. Its valid registers take the four sample streams from the north edge within their input budget, which they miss by about 2 ns from the west end.
 
@@ -290,7 +292,8 @@ Other limits
 ================  ===============================================================================
 item              limit
 ================  ===============================================================================
-cells             partition 17,000 and top 16,000 planned, set at 34,000 and 32,000 with the sign-off size check at 1.5 times the setting
+cells             set at 34,000 (partition) and 32,000 (top), which the sign-off size check takes times 1.5, against about 31,000 and 40,000 synthesized
+outline           die area at most 3,320,000 um2 (partition) and 16,420,000 um2 (top), the outlines at the freeze
 idle power        standard-cell power at most 15% of full load, from the idle and workload runs
 clock trunks      Metal3 or above at no less than twice the minimum width
 timing            103 MHz and 25 MHz in every mode, slow corner with OCV, hold at the fast corner too
