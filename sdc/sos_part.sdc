@@ -54,8 +54,9 @@ set_output_delay {*}$core_arrival -max 5.7 [get_ports smp_ready]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports smp_ready]
 
 # Control and records, south edge
-# The sequencer sits at the top's west end, up to 6 mm of corridor from u_part3. Repeated wire at about
-# 0.3 ns/mm, clock-to-output and setup come to roughly 3 ns, so we hand the top 6.0 ns and keep 3.4 ns here.
+# The top's sequencer is placed in the band near its loads, up to 5 mm of corridor from the farthest
+# partition. Repeated wire at about 0.3 ns/mm, clock-to-output and setup come to roughly 3 ns, so we hand
+# the top 6.0 ns and keep 3.4 ns here.
 set control_inputs [get_ports {ctl_arm ctl_load ctl_win_start ctl_win_index* lag_ready}]
 set control_outputs [get_ports {ctl_captured ctl_win_done lag_data* lag_valid}]
 set_input_delay {*}$core_arrival -max 6.0 $control_inputs
