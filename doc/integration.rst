@@ -1,69 +1,98 @@
 Siberut-SOS integration notes
 =============================
 
-Siberut-SOS is delivered as one hard macro, ``sos_top``, which holds its four ``sos_part`` instances and all 18 SRAMs. The chip connects it to the front end's four sample streams, to a host that writes the settings ring and reads the result stream, to the core clock and to the core supply ring. This note gives what the chip must provide at the block's pins. The behaviour at the ports is specified in *Siberut-SOS interface*, and the design behind them in *Siberut-SOS specification*.
+Siberut-SOS goes into the chip as one hard macro, ``sos_top``, which holds the four ``sos_part`` instances and all 18 SRAMs. The chip connects it to the front end's four sample streams on the north edge, to a host that writes the settings ring and reads the result stream on the south edge, to the core clock and reset on the west edge, and to the core supply ring at ten TopMetal2 taps. These notes give what the chip has to provide at those pins and what it has to leave to the block. The behaviour at the ports is specified in *Siberut-SOS interface*, and the design behind them in *Siberut-SOS specification*.
 
-No layout of either level has been signed off yet, so every size, position and delay below is planned or estimated, not measured. The section Not yet measured lists them, and runs/ will record the measured figures.
+Positions and shapes below are read from the final layout and are frozen. Figures that the remaining layout work can still move (power, drop, insertion delay, slack and chain lengths) are kept together in the last section, Measured figures, each with the run that made it. The block is not signed off yet. The partition gives SIGNOFF PASS, and the top's open items are listed in ``signoff/pending``.
 
-Views
------
+Outline and pins
+----------------
 
-=======  ===========================  =========================================================================================
-view     per                          contents
-=======  ===========================  =========================================================================================
-GDS      level                        layout, SRAMs and partitions merged in
-LEF      level                        abstract with pins, supply taps and obstructions
-Liberty  level and corner             timing and power at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-netlist  level                        gate-level Verilog, SRAMs as black boxes, ``sos_part`` as a module of its own
-SPEF     level and extraction corner  parasitics of the final routing, maximum RC and minimum RC
-SDC      level and mode               constraints of ``func`` and ``shift`` with every value resolved
-=======  ===========================  =========================================================================================
+The die is 6,785.76 x 2,419.20 um (16.42 mm2), with its origin at the lower-left corner. This outline is frozen. The four partitions stand in a row along the north side, ``u_part0`` at the west end, each 1,629.60 x 2,037.00 um and 1,680 um after the one before, so ``u_part<i>`` starts at x = 58.08 + 1,680 i um. The top's own logic and its two SRAMs fill a band about 366 um tall along the south edge.
 
-The views of each level are built by make into that level's final folder under build/, the folder that its sign-off configuration names. The partition's views are part of the hand-off too, but the chip needs only the top's. The Liberty corners are those of the kit's standard cells. The SRAMs' fast Liberty is characterized at -55 C instead of -40 C, which the fast corner takes as it is. The block's own constraints choose their mode from the environment and take the clock arrival at the ports from the sign-off installation, so they are not handed over as they are. The hand-off SDC of each mode is written out with every value resolved and needs no other file.
+Every signal pin sits on the die edge. Pins on the north and south edges are 0.20 x 0.72 um rectangles on Metal4, and the two pins on the west edge are 0.72 x 0.20 um on Metal3. The table gives pin centres in um from the origin, as the final DEF of run ``top_signoff_3`` places them. Buses run with bit 0 at the west end.
 
-Every timing and power figure of the views rests on the kit's Liberty for the SRAMs, which is a model of the macro. Those figures stay estimates.
+===============================  =======  =====  ======  =========================  ================
+pins                             dir      side   layer   centre (um)                pitch (um)
+===============================  =======  =====  ======  =========================  ================
+``rst_n``                        in       west   Metal3  y = 180.60
+``clk``                          in       west   Metal3  y = 190.68
+``smp0_data[63:0]``              in       north  Metal4  x = 904.80 to 1,640.16     11.52 or 12.00
+``smp0_valid``, ``smp0_ready``   in, out  north  Metal4  x = 1,652.16 and 1,663.68
+``smp1_data[63:0]``              in       north  Metal4  x = 2,584.80 to 3,320.16   11.52 or 12.00
+``smp1_valid``, ``smp1_ready``   in, out  north  Metal4  x = 3,332.16 and 3,343.68
+``smp2_data[63:0]``              in       north  Metal4  x = 4,264.80 to 5,000.16   11.52 or 12.00
+``smp2_valid``, ``smp2_ready``   in, out  north  Metal4  x = 5,012.16 and 5,023.68
+``smp3_data[63:0]``              in       north  Metal4  x = 5,944.80 to 6,680.16   11.52 or 12.00
+``smp3_valid``, ``smp3_ready``   in, out  north  Metal4  x = 6,692.16 and 6,703.68
+``ring_clk``                     in       south  Metal4  x = 39.84
+``ring_rst_n``                   in       south  Metal4  x = 188.16
+``ring_in``, ``ring_out``        in, out  south  Metal4  x = 336.48 and 484.32
+``ring_shift``, ``ring_update``  in       south  Metal4  x = 632.64 and 780.48
+``scan_en``, ``test_mode``       in       south  Metal4  x = 928.80 and 1,077.12
+``scan_in[4:0]``                 in       south  Metal4  x = 1,224.96 to 1,817.76   147.84 or 148.32
+``scan_out[4:0]``                out      south  Metal4  x = 1,965.60 to 2,558.40   147.84 or 148.32
+``res_valid``, ``res_ready``     out, in  south  Metal4  x = 3,403.20 and 3,415.20
+``res_data[63:0]``               out      south  Metal4  x = 3,427.20 to 4,187.52   12.00 or 12.48
+===============================  =======  =====  ======  =========================  ================
 
-Clocks and resets
------------------
+Each sample-stream pin stands right above the partition's own pin of the same bit, with one buffer of the top's port row a few micrometres below the pin between the two, so the chip should bring the streams in from the north. The root clock gates and the core reset synchronizer stand beside the two west pins, and the ring reset synchronizer beside ``ring_rst_n``, so that in scan shift the reset bypass starts at the pin.
 
-==============  =====  ====================================================================================
-signal          edge   requirement in functional mode
-==============  =====  ====================================================================================
-``clk``         west   9.708 ns (103 MHz) from the chip's clock generator, driven as by ``sg13g2_buf_8``
-``ring_clk``    south  40 ns (25 MHz), asynchronous to ``clk``, running whenever the host uses the ring
-``rst_n``       west   active low, asserted asynchronously, low for at least 4 ``clk`` cycles (38.8 ns)
-``ring_rst_n``  south  active low, asserted asynchronously, low for at least 4 ``ring_clk`` cycles (160 ns)
-``test_mode``   south  tied to 0
-``scan_en``     south  tied to 0
-==============  =====  ====================================================================================
-
-``clk`` enters at the west edge, where the block's root clock gates sit right beside the pin. The chip should balance its clock tree to this pin, and the block's insertion delay from the pin to its registers will come with the Liberty view. ``ring_clk`` keeps running while the block is idle.
-
-Both resets are synchronized inside the block, so the chip can assert and release them at any time and in any order, and either clock may be stopped while its reset is low. ``smp<i>_ready`` and ``res_valid`` stay 0 during a core reset and for at least three ``clk`` cycles after ``rst_n`` rises. A core reset alone clears the core and its settings but not the ring, and the next frame brings back the last set that the host wrote, if it was legal. A ring reset alone clears the ring but leaves the core on its settings until the host writes a new set.
-
-In functional mode ``test_mode`` and ``scan_en`` must be tied to 0. ``test_mode`` bypasses every reset synchronizer and ``scan_en`` opens every clock gate, so a glitch on either would disturb a running frame.
+The block routes signals on Metal1 to TopMetal1 and its supply feed on TopMetal2 over the whole die, so the chip must route no signal or supply of its own over the block.
 
 Supply
 ------
 
-The chip's core ring feeds the block at five taps per rail on TopMetal2, along the north and south edges. The north edge carries VDD, VSS, VDD, VSS, VDD from west to east and the south edge VSS, VDD, VSS, VDD, VSS, so a north VDD tap lies opposite a south VSS tap. The taps are at the centres of five 1,280 um strips, 5 um inside the edge. The coordinates below are from the block's lower-left corner at the planned size of 6,400 by 2,200 um.
+The chip's core ring feeds the block at five taps per rail, all on TopMetal2 along the north and south edges. The core (x = 7.68 to 6,778.08 um) is cut into five strips of 1,354.08 um, and every strip has one tap on each edge, centred on the strip, with the north tap of one net opposite the south tap of the other. A tap is a 20 x 12 um pin shape that reaches the die edge (y = 2,407.20 to 2,419.20 um on the north edge and 0 to 12.00 um on the south edge).
 
-======  =========================  =====================
-x (um)  north edge (y = 2,195 um)  south edge (y = 5 um)
-======  =========================  =====================
-640     VDD                        VSS
-1,920   VSS                        VDD
-3,200   VDD                        VSS
-4,480   VSS                        VDD
-5,760   VDD                        VSS
-======  =========================  =====================
+============  ==========  ==========
+tap x (um)    north       south
+============  ==========  ==========
+684.72        VDD         VSS
+2,038.80      VSS         VDD
+3,392.88      VDD         VSS
+4,746.96      VSS         VDD
+6,101.04      VDD         VSS
+============  ==========  ==========
 
-TopMetal2 belongs to the block's supply feed. Its straps run north to south across the whole block, and the block routes its own signals on every layer up to TopMetal1, so the chip must route no signal or supply of its own over the block. The specification's IR-drop limit is measured from the taps, and any drop in the chip's ring before the taps is outside the block's budget.
+TopMetal2 carries nothing but this feed. Along each edge, every strip has a spine 12 um tall of its tap's net, about 1,334 um long. Straps 4 um wide run from north to south over the whole die at a 60 um pitch, VDD centred at x = 47.88 + 60n um and VSS at x = 17.88 + 60n um (n = 0 to 112, so 113 of each). A strap starts at the spine of its own net and stops 20 um short of the other net's spine at the far edge, so in each strip a tap feeds the comb of its own net's straps and the other net's straps are fed from the opposite edge. The straps drop through TopVia2 arrays to the partitions' TopMetal1 supply pins, which repeat at the same pitch, and to the band's TopMetal1 straps. The tap shapes are the only places where the sign-off drop analysis feeds the block, so the chip's ring should join each spine at its tap.
+
+IR-drop budget. The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power. Static drop scales with current, so at the peak power that the bench measures the limit is 2% / 1.25 = 1.6%. A cell in a partition sees the top's drop from the tap to the partition's TopMetal1 pins plus the partition's own drop below them, so the 1.6% is shared out as 1.0% in the top and 0.6% in the partition, both at peak power. At 1.08 V that is 10.8 mV and 6.5 mV. The block takes the whole 2% from its taps, so any drop in the chip's ring before the taps is outside it and must come from the chip's own supply budget.
+
+Peak power is the correlation phase, with all four correlator banks and the fit running, which the bench's workload run marks with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. With no frame in flight only the sequencer and the ring logic are clocked. The peak and idle figures and the current that the ring must carry are in Measured figures.
+
+Clocks
+------
+
+============  ======  ==================  ===========  ============================================
+clock         pin     functional          shift        source
+============  ======  ==================  ===========  ============================================
+``clk``       west    9.708 ns (103 MHz)  40 ns        chip's clock generator, or the tester in shift
+``ring_clk``  south   40 ns (25 MHz)      40 ns        as ``clk``, asynchronous to it in both modes
+============  ======  ==================  ===========  ============================================
+
+Both pins are timed as driven by an ``sg13g2_buf_8``, and both clocks with 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation. ``clk`` meets the five root clock gates right at its pin, and from there balanced trunks run east to each partition's ``clk`` pin and into the band. ``ring_clk`` has a trunk of its own to the ring logic and the partitions. It must keep running whenever the host may use the ring, and the idle power figure assumes that it does.
+
+Insertion delay. The clock trees inside the block put its registers a few nanoseconds behind the ``clk`` and ``ring_clk`` pins, and Measured figures gives that delay per corner and branch. The port budgets below are referred to the mean arrival at the block's port registers, so the chip must allow for this latency when it balances its own tree. The block's clock pin has to see the clock earlier than the chip's registers that exchange data with the block, by the insertion delay. For example, with 4.0 ns of insertion delay at the slow corner, if those chip registers see ``clk`` 6.0 ns after the chip's clock root, the block's pin should see it 2.0 ns after the root. Any difference moves time between the two sides. A block clock that comes late gives the block's inputs more setup time and less hold margin, and takes setup time from its outputs.
+
+Resets
+------
+
+==============  ======  ============  ==================================  =================================================
+reset           pin     domain        minimum low time                    after release
+==============  ======  ============  ==================================  =================================================
+``rst_n``       west    ``clk``       40 ns (4 ``clk`` cycles)            ``smp<i>_ready`` and ``res_valid`` stay 0 for at least three ``clk`` cycles
+``ring_rst_n``  south   ``ring_clk``  160 ns (4 ``ring_clk`` cycles)      the ring takes commands from the fifth ``ring_clk`` edge (200 ns)
+==============  ======  ============  ==================================  =================================================
+
+Both resets are active low. They are asserted asynchronously and released through a ``reset_sync`` in their own domain at the top and again in each partition, so the chip can assert and release them at any time and in any order, and either clock may be stopped while its reset is low. The functional constraints bound each reset from its pin to every register at one core period (9.708 ns) and check no hold on it, so the chip needs no timing relation between a reset and either clock. A reset of one domain alone leaves the other running. What each one clears is given in *Siberut-SOS interface*, section Resets.
+
+In scan shift ``test_mode`` passes both resets through every synchronizer's bypass, the partitions' included, straight to the registers. The tester therefore drives ``rst_n`` and ``ring_rst_n`` as data inputs, timed against its 40 ns clock within the window given in the SDC of the shift mode (see Scan and test), and holds both released while it shifts.
 
 Port budgets
 ------------
 
-Every port is registered inside the block. The budgets below are the part of the period that the chip may use outside the block's pins. An input delay is the time from the clock edge to valid data at the pin, and an output delay is the time that the chip needs after the pin up to its own register. Both are referred to the mean arrival of the clock at the block's registers, so the skew between the chip's registers and the block's counts against the chip's share. A minimum delay of 0 means that the chip must hold input data until the block's clock edge, and it may rely on output data only after that edge. The block is timed with the drivers and loads given in the table.
+Every port is registered inside the block. The budgets below are the share of the period that the chip may use outside the block's pins. An input delay is the time from the clock edge to valid data at the pin, and an output delay is the time that the chip needs after the pin up to its own register. Both are referred to the mean arrival of the clock at the block's port registers (see Clocks), so the skew between the chip's registers and the block's counts against the chip's share. A minimum delay of 0 means that the chip must hold an input until the block's clock edge, and may rely on an output only after that edge. The block is timed with the drivers and loads in the last column.
 
 ============================================  ===  ============  ============================  =========  ================
 ports                                         dir  clock         max delay                     min delay  driver or load
@@ -80,51 +109,130 @@ ports                                         dir  clock         max delay      
 ``scan_out[4]``                               out  ``ring_clk``  16 ns                         0 ns       20 fF
 ============================================  ===  ============  ============================  =========  ================
 
-The resets are asynchronous inputs and need no budget beyond their length. The scan ports are timed in both modes, since the chain ends still drive them in functional mode.
+The scan ports are timed in both modes because the chain ends still drive them in functional mode. In functional mode ``test_mode`` and ``scan_en`` must be tied to 0. ``test_mode`` bypasses every reset synchronizer and ``scan_en`` opens every clock gate, so a glitch on either would disturb a running frame.
 
 Front end
 ---------
 
-Each of the four streams carries one partition's 16 elements as 64-bit beats at up to 80 Mbeat/s, four beats per sample time. The beat format is given in *Siberut-SOS interface*, section Sample streams. The front end must keep to these rules:
+Each stream carries one partition's 16 elements as 64-bit beats at up to 80 Mbeat/s, four beats per sample time, in the format of *Siberut-SOS interface*, section Sample streams. The front end must keep to these rules:
 
 * It starts every transmit at beat 0 and sends exactly 4,096 beats. A stream has no start marker, and the block counts beats from the first one that it takes after it was armed.
 * It starts a new transmit only after the last one was taken whole (``smp<i>_ready`` falls after the 4,096th beat).
-* After a core reset it drops the transmit that was in progress on all four streams. The first beat that it offers afterwards is beat 0 of a new transmit.
+* After a core reset it drops the transmit in progress on all four streams, and the first beat that it offers afterwards is beat 0 of a new transmit.
 * It holds ``smp<i>_valid`` and the beat until the beat is taken. While the block is idle, ``smp<i>_ready`` rises at most 12 cycles after ``smp<i>_valid``, once the partition's clock has started.
 
-The four streams may start in different cycles and may pause at any beat. The frame rate in the specification assumes the full 80 Mbeat/s, and a slower front end lengthens the capture in proportion.
+The four streams may start in different cycles and may pause at any beat. The frame rate of the specification assumes the full 80 Mbeat/s, and a slower front end lengthens the capture in proportion.
 
-Host
-----
+Settings ring and results
+-------------------------
 
-The host writes the settings through the ring and reads the result stream. The ring is 180 bits long, with its positions and commands given in *Siberut-SOS interface*, section Settings ring. The host must keep to these rules:
+The host writes the settings through a 180-bit serial ring on ``ring_clk`` and reads the result stream on ``clk``. The ring runs from ``ring_in`` through the top's 76-bit segment and the four partitions' 26-bit segments to ``ring_out``. The host drives two commands at each ``ring_clk`` edge: ``ring_shift`` alone moves the ring one place toward ``ring_out``, ``ring_update`` alone copies the ring into every holding register, and both together capture the holding registers and status into the ring for reading back. Every level registers the commands once, so the whole ring acts one ``ring_clk`` cycle after the pins. To write a set, the host shifts in 180 bits, bit 0 first, and then gives one update. To read back, it gives one capture and shifts 180 bits out, bit 0 first. The field positions, reset values and legal ranges are in *Siberut-SOS interface*, section Settings ring. The host must keep to these rules:
 
-* It writes the same window start, hop and lag limit into all five segments. Only the top checks its copy, and the partitions use their own without a check.
-* It writes only legal sets. An illegal set is refused at the next frame, the block keeps its last set and the refused status bit is set.
-* It reads the status between frames. The two cycle counters are copied when a frame's last result is written, and a capture during the copy can take a mix of old and new bits.
-* After a ring reset it writes and updates the ring again. Until then the block keeps the settings it has.
+* It writes the same window start, hop and lag limit into all five segments. Only the top checks its copy, and the partitions use theirs without a check.
+* It writes only legal sets. An illegal set is refused at the next frame, the block keeps its last legal set and the refused status bit is set.
+* It reads the status between frames. The two cycle counters are copied when a frame's last result is written, and a capture during that copy can take a mix of old and new bits.
+* After a ring reset it waits the 200 ns given under Resets, then writes and updates the ring again. Until then the block keeps the settings it has.
 
 A set takes effect at the first frame whose freeze comes after its update, normally the next frame to wake, and stays for the whole of that frame. The result stream gives exactly ``count`` words a frame in window order, and the host may hold ``res_ready`` low. The block holds the results of two frames. While two frames wait, the next transmit is still captured, but its correlation waits until the oldest frame has been read.
 
-Scan
-----
+Scan and test
+-------------
 
-Each level has four scan chains on ``clk`` and one on ``ring_clk``. Chain ``k`` runs from ``scan_in[k]`` through the top's own registers and then ``u_part0`` to ``u_part3`` to ``scan_out[k]``, and chain 4 carries the ring registers. In shift mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 40 ns (25 MHz), still asynchronous to each other. The chain lengths are known only after stitching, and until then ``scan_out`` is 0.
+Every flop of the block is on one of five scan chains. Chains 0 to 3 hold ``clk`` registers and chain 4 holds ``ring_clk`` registers. Chain ``k`` runs from ``scan_in[k]`` through ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn, as the RTL connects them, and then through the top's own flops to ``scan_out[k]``. Each partition carries its own chain ``k`` from its ``scan_in[k]`` to its ``scan_out[k]``, so the top's chain is four partition chains and one segment of the top's flops. The lengths at each level are in Measured figures. For example, loading the longest chain takes its length times 40 ns, about 350 us.
 
-Not yet measured
+In shift the tester holds ``scan_en`` and ``test_mode`` at 1, which opens every clock gate and bypasses every reset synchronizer, and drives both clocks at 40 ns (25 MHz). The two clocks stay asynchronous to each other, as in functional mode. The tester timing is that of the shift mode in ``sdc/sos_top.sdc``:
+
+============================================  ============  ==================================================================  =========
+ports                                         clock         max delay                                                           min delay
+============================================  ============  ==================================================================  =========
+``scan_in[3:0]``, ``scan_out[3:0]``           ``clk``       16 ns                                                               0 ns
+``scan_in[4]``, ``scan_out[4]``               ``ring_clk``  16 ns                                                               0 ns
+sample streams, result stream, ring ports     as in func    5.3 ns, 3.9 ns and 16 ns, as in functional mode                     0 ns
+``rst_n``, ``ring_rst_n``                     see the SDC   to be filled from the shift mode of ``sdc/sos_top.sdc``
+``scan_en``, ``test_mode``                                  held at 1 for the whole shift
+============================================  ============  ==================================================================  =========
+
+Of the test modes only shift is constrained. No capture cycle is timed, and no test patterns were generated for the block.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both levels into ``build/views``, as listed below.
+
+Left to the chip
 ----------------
 
-These figures will change as the layout is built, and the chip plan should carry margin on each until they are measured.
+The block is a core-level macro, and the chip provides the rest:
 
-==============================  ====================================================================
-item                            state
-==============================  ====================================================================
-block size                      planned 6,400 x 2,200 um, fixed by the first floorplan of the top
-partition size                  planned 1,532 x 1,915 um, recomputed from each synthesis
-pin and tap positions           planned, fixed by the floorplans
-``clk`` insertion delay         not measured, given by the Liberty view once the clock tree is built
-timing at the port budgets      not closed at either level
-peak power and current          not measured, taken from the workload run on the routed netlist
-IR drop and electromigration    not measured
-Liberty, SPEF and hand-off SDC  not built yet
-==============================  ====================================================================
+* The core supply ring, joined to the ten taps.
+* The pads and the seal ring.
+* The clock generator, which delivers ``clk`` and ``ring_clk``, and in test the tester's 40 ns clocks.
+* Metal fill and the density check over the block's area. Neither was run on the block, which has standard-cell fill but no metal fill on any layer.
+* Decoupling. The block carries no decap cells, and its fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) hold no devices, so the only capacitance between the rails is that of the cells, the SRAMs and the grid. Only static drop was analysed in the block.
+* The kit's extra DRC rules. The block's DRC ran the main rule deck alone, which is clean.
+
+Measured figures
+----------------
+
+Every figure that the remaining layout work can change is collected here. Runs ``part_route_3`` (partition) and ``top_signoff_3`` (top) are the last full sign-off runs, on the layouts of commit c8a2fc2 and RTL 5c2909f. They are recorded in ``runs/top_second_route.rst``, together with the project's own checks on the same layouts. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - peak power, slow corner (estimate)
+     - 274.9 mW in all: 58.9 mW in each partition (27.0 mW of it in its SRAMs), 38.5 mW in the top's own cells and 0.9 mW in its two SRAMs
+     - ``top_signoff_3``, workload run from 672.1 to 1,137.0 us
+   * - peak supply current at 1.08 V (estimate)
+     - 255 mA, and 318 mA at 1.25 times peak
+     - from the peak power above
+   * - idle standard-cell power
+     - 3.37 mW, 2.0% of the 166.4 mW of the standard cells at full load (limit 15%), SRAMs not counted
+     - ``make idle-power`` on the layouts of ``top_signoff_3``, with both levels' extracted parasitics
+   * - IR drop of the top at peak (estimate)
+     - VSS 0.616% (6.65 mV), VDD 0.571% (6.17 mV), limit 1.0%
+     - ``top_signoff_3``
+   * - IR drop of the partition at peak (estimate)
+     - VDD 0.040% (0.43 mV), VSS 0.039% (0.42 mV), limit 0.6%
+     - ``part_route_3``
+   * - IR drop of both levels added (estimate)
+     - at most 0.66% at peak, 0.82% at 1.25 times peak, limit 2%
+     - sum of the two rows above
+   * - supply EM at 1.25 times peak (estimate)
+     - top 48.1%, partition 15.5% of the DC limit (limit 60%), both on Metal1 rails
+     - ``make em-top``, ``make em-part``
+   * - ``clk`` insertion to the top's port registers
+     - mean 4.00 ns slow, 2.57 ns typical, 1.76 ns fast, port register skew 0.10 ns
+     - ``top_signoff_3``, clock check
+   * - ``clk`` insertion to the partitions' port registers
+     - 3.73 to 3.84 ns slow, 1.62 to 1.66 ns fast: 2.13 to 2.24 ns (0.90 to 0.94 ns) to the partitions' ``clk`` pins, ``u_part0`` earliest, and a mean of 1.60 ns (0.72 ns) from there to the partition's port registers
+     - pins from a timing query in OpenROAD on the DEF and sign-off parasitics of ``top_signoff_3``, partition from ``part_route_3``
+   * - ``ring_clk`` insertion to the top's port registers
+     - mean 3.50 ns slow, 2.27 ns typical, 1.57 ns fast
+     - ``top_signoff_3``, clock check
+   * - ``ring_clk`` insertion to the partitions' registers
+     - 3.26 to 3.48 ns slow, 1.39 to 1.48 ns fast: 2.63 to 2.85 ns (1.12 to 1.21 ns) to the pins, ``u_part0`` earliest, and 0.63 ns (0.27 ns) inside
+     - as for ``clk``
+   * - setup and hold slack of the top (estimate)
+     - functional setup +0.212 ns (slow), shift setup +0.750 ns (slow), hold +0.107 ns (fast)
+     - ``top_signoff_3``
+   * - setup and hold slack of the partition (estimate)
+     - setup +0.862 ns (slow), hold +0.061 ns (fast)
+     - ``part_route_3``
+   * - flat timing across both levels, functional (estimate)
+     - setup +0.213 ns, hold +0.045 ns, neighbor bus hold margin at least 0.623 ns
+     - ``make flat-timing`` on the layouts of ``top_signoff_3``
+   * - flat timing across both levels, shift
+     - ``rst_n`` reaches ``u_part3`` 3.05 ns after its bound, open
+     - ``make flat-timing`` on the layouts of ``top_signoff_3``
+   * - scan chains of the partition, chains 0 to 4
+     - 1,844, 1,847, 1,846, 1,846 and 83 flops
+     - ``scripts/scan_chains.py`` on the final partition netlist of ``part_route_3``
+   * - scan chains of the top's own flops, chains 0 to 4
+     - 1,368, 1,368, 1,368, 1,368 and 181 flops
+     - the next row less four partitions
+   * - scan chains of the block, chains 0 to 4
+     - 8,744, 8,756, 8,752, 8,752 and 513 flops
+     - ``scripts/scan_chains.py`` on the final netlists of ``top_signoff_3`` and ``part_route_3``
