@@ -284,7 +284,7 @@ Status. The loaded flag is set by every update and cleared by a ring reset. The 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``reset_sync`` in each domain and again in each partition. ``test_mode`` bypasses every synchronizer. Minimum lengths: ``rst_n`` low for at least 40 ns (4 ``clk`` cycles), ``ring_rst_n`` low for at least 160 ns (4 ``ring_clk`` cycles). Both may be asserted at any time and in any order, and each clock may be running or not while its reset is asserted.
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through ``reset_sync`` in each domain and again in each partition. ``test_mode`` bypasses every synchronizer, so in shift mode a change on either reset reaches its registers at both levels without a ``clk`` or ``ring_clk`` edge. The tester holds both resets released while it shifts. Minimum lengths: ``rst_n`` low for at least 40 ns (4 ``clk`` cycles), ``ring_rst_n`` low for at least 160 ns (4 ``ring_clk`` cycles). Both may be asserted at any time and in any order, and each clock may be running or not while its reset is asserted.
 
 Core reset alone (``rst_n``). All core state returns to its reset value: the streams stop taking beats, results not yet sent are lost, every window's fit state is marked cold, and the core settings return to the reset values in the tables. The ring keeps shifting and keeps its holding and frozen registers, its loaded flag and its status bits. A freeze in progress is abandoned. The next frame requests a freeze as usual, so a set written before the reset is used again from the next frame on.
 
@@ -297,7 +297,7 @@ The ring takes commands again from the fifth ``ring_clk`` rising edge after ``ri
 Scan and test
 -------------
 
-``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are 1, every clock gate passes its clock, and both clocks run at 40 ns. Chain ``k`` (0 to 3) holds ``clk`` registers and chain 4 holds ``ring_clk`` registers. At the top, chain ``k`` runs from ``scan_in[k]`` through the top's own segment and ``u_part0`` to ``u_part3`` to ``scan_out[k]``. Until the chains are stitched, ``scan_out`` is 0.
+``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are 1, every clock gate passes its clock, and both clocks run at 40 ns. Chain ``k`` (0 to 3) holds ``clk`` registers and chain 4 holds ``ring_clk`` registers. At the top, chain ``k`` runs from ``scan_in[k]`` through the chains ``k`` of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn, each from the partition's ``scan_in[k]`` to its ``scan_out[k]``, and then through the top's own registers of that clock to ``scan_out[k]``. Every chain ends on a register that its level's reset clears. In the RTL, before the chains are stitched, ``scan_out`` is 0.
 
 Partition ports
 ---------------
