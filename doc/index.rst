@@ -5,7 +5,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC i
 
 * `Specification <spec.rst>`_: architecture, floorplan, clocking, budgets, test and sign-off.
 * `Interface <interface.rst>`_: ports, settings ring, resets and arithmetic, bit for bit. It governs where another document differs.
-* `Integration notes <integration.rst>`_: views, clocks, supply and port budgets for the chip.
+* `Integration notes <integration.rst>`_: outline, pins, supply taps, clocks, resets, port budgets, scan and the measured figures, for the chip.
 * `Design review <design_review.rst>`_: the findings on the plan and later architecture changes, with their fixes and tests.
 * `Reference model <model.rst>`_: the bit-exact Python model and its test cases.
 * `Partition <part.rst>`_: the design of ``sos_part``.
