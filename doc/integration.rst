@@ -8,9 +8,9 @@ Positions and shapes below are read from the final layout and are frozen. Figure
 Outline and pins
 ----------------
 
-The die is 6,785.76 x 2,419.20 um (16.42 mm2), with its origin at the lower-left corner. This outline is frozen. The four partitions stand in a row along the north side, ``u_part0`` at the west end, each 1,629.60 x 2,037.00 um and 1,680 um after the one before, so ``u_part<i>`` starts at x = 58.08 + 1,680 i um. The top's own logic and its two SRAMs fill a band about 366 um tall along the south edge.
+The die is 6,785.76 x 2,419.20 um (16.42 mm2), with its origin at the lower-left corner. This outline is frozen. The four partitions stand in a row along the north side, ``u_part0`` at the west end, each 1,629.60 x 2,037.00 um and 1,680 um after the one before, so ``u_part<i>`` starts at x = 58.08 + 1,680 i um. The top's logic and its two SRAMs fill a band about 366 um tall along the south edge.
 
-Every signal pin sits on the die edge. Pins on the north and south edges are 0.20 x 0.72 um rectangles on Metal4, and the two pins on the west edge are 0.72 x 0.20 um on Metal3. The table gives pin centres in um from the origin, as the final DEF of run ``top_signoff_3`` places them. Buses run with bit 0 at the west end.
+The signal pins sit on the die edge. Pins on the north and south edges are 0.20 x 0.72 um rectangles on Metal4, and the two pins on the west edge are 0.72 x 0.20 um on Metal3. The table gives pin centres in um from the origin, as the final DEF of run ``top_signoff_3`` places them. Buses run with bit 0 at the west end.
 
 ===============================  =======  =====  ======  =========================  ================
 pins                             dir      side   layer   centre (um)                pitch (um)
@@ -36,14 +36,14 @@ pins                             dir      side   layer   centre (um)            
 ``res_data[63:0]``               out      south  Metal4  x = 3,427.20 to 4,187.52   12.00 or 12.48
 ===============================  =======  =====  ======  =========================  ================
 
-Each sample-stream pin stands right above the partition's own pin of the same bit, with one buffer of the top's port row a few micrometres below the pin between the two, so the chip should bring the streams in from the north. The root clock gates and the core reset synchronizer stand beside the two west pins, and the ring reset synchronizer beside ``ring_rst_n``, so that in scan shift the reset bypass starts at the pin.
+Each sample-stream pin stands right above the partition's pin of the same bit, with one buffer of the top's port row a few micrometres below the pin between the two, so the chip should bring the streams in from the north. The root clock gates and the core reset synchronizer stand beside the two west pins, and the ring reset synchronizer beside ``ring_rst_n``, so that in scan shift the reset bypass starts at the pin.
 
-The block routes signals on Metal1 to TopMetal1 and its supply feed on TopMetal2 over the whole die, so the chip must route no signal or supply of its own over the block.
+The block routes signals on Metal1 to TopMetal1 and its supply feed on TopMetal2 over the whole die, so the chip must route nothing over the block.
 
 Supply
 ------
 
-The chip's core ring feeds the block at five taps per rail, all on TopMetal2 along the north and south edges. The core (x = 7.68 to 6,778.08 um) is cut into five strips of 1,354.08 um, and every strip has one tap on each edge, centred on the strip, with the north tap of one net opposite the south tap of the other. A tap is a 20 x 12 um pin shape that reaches the die edge (y = 2,407.20 to 2,419.20 um on the north edge and 0 to 12.00 um on the south edge).
+The chip's core ring feeds the block at five taps per rail, all on TopMetal2 along the north and south edges. The core (x = 7.68 to 6,778.08 um) is cut into five strips of 1,354.08 um, and each strip has one tap on each edge, centred on the strip, with the north tap of one net opposite the south tap of the other. A tap is a 20 x 12 um pin shape that reaches the die edge (y = 2,407.20 to 2,419.20 um on the north edge and 0 to 12.00 um on the south edge).
 
 ============  ==========  ==========
 tap x (um)    north       south
@@ -55,9 +55,9 @@ tap x (um)    north       south
 6,101.04      VDD         VSS
 ============  ==========  ==========
 
-TopMetal2 carries nothing but this feed. Along each edge, every strip has a spine 12 um tall of its tap's net, about 1,334 um long. Straps 4 um wide run from north to south over the whole die at a 60 um pitch, VDD centred at x = 47.88 + 60n um and VSS at x = 17.88 + 60n um (n = 0 to 112, so 113 of each). A strap starts at the spine of its own net and stops 20 um short of the other net's spine at the far edge, so in each strip a tap feeds the comb of its own net's straps and the other net's straps are fed from the opposite edge. The straps drop through TopVia2 arrays to the partitions' TopMetal1 supply pins, which repeat at the same pitch, and to the band's TopMetal1 straps. The tap shapes are the only places where the sign-off drop analysis feeds the block, so the chip's ring should join each spine at its tap.
+TopMetal2 carries nothing but this feed. Along each edge, each strip has a spine 12 um tall of its tap's net, about 1,334 um long. Straps 4 um wide run from north to south over the whole die at a 60 um pitch, VDD centred at x = 47.88 + 60n um and VSS at x = 17.88 + 60n um (n = 0 to 112, so 113 of each). A strap starts at the spine of its net and stops 20 um short of the other net's spine at the far edge, so in each strip a tap feeds a comb of straps of its net and the other net's straps are fed from the opposite edge. The straps drop through TopVia2 arrays to the partitions' TopMetal1 supply pins, which repeat at the same pitch, and to the band's TopMetal1 straps. The tap shapes are the only places where the sign-off drop analysis feeds the block, so the chip's ring should join each spine at its tap.
 
-IR-drop budget. The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power. Static drop scales with current, so at the peak power that the bench measures the limit is 2% / 1.25 = 1.6%. A cell in a partition sees the top's drop from the tap to the partition's TopMetal1 pins plus the partition's own drop below them, so the 1.6% is shared out as 1.0% in the top and 0.6% in the partition, both at peak power. At 1.08 V that is 10.8 mV and 6.5 mV. The block takes the whole 2% from its taps, so any drop in the chip's ring before the taps is outside it and must come from the chip's own supply budget.
+IR-drop budget. The specification allows a static drop of 2% per rail at 1.25 times the peak-workload power. Static drop scales with current, so at the peak power that the bench measures the limit is 2% / 1.25 = 1.6%. A cell in a partition sees the top's drop from the tap to the partition's TopMetal1 pins plus the drop in the partition below them, so the 1.6% is shared out as 1.0% in the top and 0.6% in the partition, both at peak power. At 1.08 V that is 10.8 mV and 6.5 mV. The block takes the whole 2% from its taps, so any drop in the chip's ring before the taps is outside it and must come from the chip's supply budget.
 
 Peak power is the correlation phase, with all four correlator banks and the fit running, which the bench's workload run marks with ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns``. With no frame in flight only the sequencer and the ring logic are clocked. The peak and idle figures and the current that the ring must carry are in Measured figures.
 
@@ -71,7 +71,7 @@ clock         pin     functional          shift        source
 ``ring_clk``  south   40 ns (25 MHz)      40 ns        as ``clk``, asynchronous to it in both modes
 ============  ======  ==================  ===========  ============================================
 
-Both pins are timed as driven by an ``sg13g2_buf_8``, and both clocks with 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation. ``clk`` meets the five root clock gates right at its pin, and from there balanced trunks run east to each partition's ``clk`` pin and into the band. ``ring_clk`` has a trunk of its own to the ring logic and the partitions. It must keep running whenever the host may use the ring, and the idle power figure assumes that it does.
+Both pins are timed as driven by an ``sg13g2_buf_8``, and both clocks with 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation. ``clk`` meets the five root clock gates right at its pin, and from there balanced trunks run east to each partition's ``clk`` pin and into the band. ``ring_clk`` has a separate trunk to the ring logic and the partitions. It must keep running whenever the host may use the ring, and the idle power figure assumes that it does.
 
 Insertion delay. The clock trees inside the block put its registers a few nanoseconds behind the ``clk`` and ``ring_clk`` pins, and Measured figures gives that delay per corner and branch. The port budgets below are referred to the mean arrival at the block's port registers, so the chip must allow for this latency when it balances its own tree. The block's clock pin has to see the clock earlier than the chip's registers that exchange data with the block, by the insertion delay. For example, with 4.0 ns of insertion delay at the slow corner, if those chip registers see ``clk`` 6.0 ns after the chip's clock root, the block's pin should see it 2.0 ns after the root. Any difference moves time between the two sides. A block clock that comes late gives the block's inputs more setup time and less hold margin, and takes setup time from its outputs.
 
@@ -85,7 +85,7 @@ reset           pin     domain        minimum low time                    after 
 ``ring_rst_n``  south   ``ring_clk``  160 ns (4 ``ring_clk`` cycles)      the ring takes commands from the fifth ``ring_clk`` edge (200 ns)
 ==============  ======  ============  ==================================  =================================================
 
-Both resets are active low. They are asserted asynchronously and released through a ``reset_sync`` in their own domain at the top and again in each partition, so the chip can assert and release them at any time and in any order, and either clock may be stopped while its reset is low. The functional constraints bound each reset from its pin to every register at one core period (9.708 ns) and check no hold on it, so the chip needs no timing relation between a reset and either clock. A reset of one domain alone leaves the other running. What each one clears is given in *Siberut-SOS interface*, section Resets.
+Both resets are active low. They are asserted asynchronously and released through a ``reset_sync`` of their domain at the top and again in each partition, so the chip can assert and release them at any time and in any order, and either clock may be stopped while its reset is low. The functional constraints bound each reset from its pin to every register at one core period (9.708 ns) and check no hold on it, so the chip needs no timing relation between a reset and either clock. A reset of one domain alone leaves the other running. What each one clears is given in *Siberut-SOS interface*, section Resets.
 
 In scan shift ``test_mode`` passes both resets through every synchronizer's bypass, the partitions' included, straight to the registers. The tester therefore drives ``rst_n`` and ``ring_rst_n`` as data inputs, timed against its 40 ns clock within the window given in the SDC of the shift mode (see Scan and test), and holds both released while it shifts.
 
@@ -116,7 +116,7 @@ Front end
 
 Each stream carries one partition's 16 elements as 64-bit beats at up to 80 Mbeat/s, four beats per sample time, in the format of *Siberut-SOS interface*, section Sample streams. The front end must keep to these rules:
 
-* It starts every transmit at beat 0 and sends exactly 4,096 beats. A stream has no start marker, and the block counts beats from the first one that it takes after it was armed.
+* It starts each transmit at beat 0 and sends exactly 4,096 beats. A stream has no start marker, and the block counts beats from the first one that it takes after it was armed.
 * It starts a new transmit only after the last one was taken whole (``smp<i>_ready`` falls after the 4,096th beat).
 * After a core reset it drops the transmit in progress on all four streams, and the first beat that it offers afterwards is beat 0 of a new transmit.
 * It holds ``smp<i>_valid`` and the beat until the beat is taken. While the block is idle, ``smp<i>_ready`` rises at most 12 cycles after ``smp<i>_valid``, once the partition's clock has started.
@@ -138,9 +138,9 @@ A set takes effect at the first frame whose freeze comes after its update, norma
 Scan and test
 -------------
 
-Every flop of the block is on one of five scan chains. Chains 0 to 3 hold ``clk`` registers and chain 4 holds ``ring_clk`` registers. Chain ``k`` runs from ``scan_in[k]`` through ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn, as the RTL connects them, and then through the top's own flops to ``scan_out[k]``. Each partition carries its own chain ``k`` from its ``scan_in[k]`` to its ``scan_out[k]``, so the top's chain is four partition chains and one segment of the top's flops. The lengths at each level are in Measured figures. For example, loading the longest chain takes its length times 40 ns, about 350 us.
+All flops of the block are on five scan chains. Chains 0 to 3 hold ``clk`` registers and chain 4 holds ``ring_clk`` registers. Chain ``k`` runs from ``scan_in[k]`` through ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in turn, as the RTL connects them, and then through the top's own flops to ``scan_out[k]``. Each partition carries its own chain ``k`` from its ``scan_in[k]`` to its ``scan_out[k]``, so the top's chain is four partition chains and one segment of the top's flops. The lengths at each level are in Measured figures. For example, loading the longest chain takes its length times 40 ns, about 350 us.
 
-In shift the tester holds ``scan_en`` and ``test_mode`` at 1, which opens every clock gate and bypasses every reset synchronizer, and drives both clocks at 40 ns (25 MHz). The two clocks stay asynchronous to each other, as in functional mode. The tester timing is that of the shift mode in ``sdc/sos_top.sdc``:
+In shift the tester holds ``scan_en`` and ``test_mode`` at 1, which opens the clock gates and bypasses the reset synchronizers, and drives both clocks at 40 ns (25 MHz). The two clocks stay asynchronous to each other, as in functional mode. The tester timing is that of the shift mode in ``sdc/sos_top.sdc``:
 
 ============================================  ============  ==================================================================  =========
 ports                                         clock         max delay                                                           min delay
@@ -174,7 +174,7 @@ The block is a core-level macro, and the chip provides the rest:
 Measured figures
 ----------------
 
-Every figure that the remaining layout work can change is collected here. Runs ``part_route_3`` (partition) and ``top_signoff_3`` (top) are the last full sign-off runs, on the layouts of commit c8a2fc2 and RTL 5c2909f. They are recorded in ``runs/top_second_route.rst``, together with the project's own checks on the same layouts. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+The figures that the remaining layout work can change are collected here. Runs ``part_route_3`` (partition) and ``top_signoff_3`` (top) are the last full sign-off runs, on the layouts of commit c8a2fc2 and RTL 5c2909f. They are recorded in ``runs/top_second_route.rst``, together with the project's own checks on the same layouts. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
