@@ -210,16 +210,16 @@ Supply
 
 The partition's grid follows the kit's layer directions. Metal5 straps run horizontally across the SRAMs' vertical Metal4 supply pins, with at least one VDD strap inside each SRAM's 38.8 um ``VDD!`` band along its pin edge. TopMetal1 straps run vertically at a fixed pitch, and their shapes are the partition's supply pins.
 
-The chip feeds the block at five taps per rail on TopMetal2, along the north and south edges. The die is divided into five strips of 1,280 um, and each strip has one tap on each edge, the north tap of one net opposite the south tap of the other:
+The chip feeds the block at five taps per rail on TopMetal2, along the north and south edges. The core, 6,770.40 um wide, is divided into five strips of 1,354.08 um, and each strip has one tap on each edge at its middle, the north tap of one net opposite the south tap of the other:
 
 =====  ============  ==========  ==========
 strip  tap x (um)    north       south
 =====  ============  ==========  ==========
-1      640           VDD         VSS
-2      1,920         VSS         VDD
-3      3,200         VDD         VSS
-4      4,480         VSS         VDD
-5      5,760         VDD         VSS
+1      684.72        VDD         VSS
+2      2,038.80      VSS         VDD
+3      3,392.88      VDD         VSS
+4      4,746.96      VSS         VDD
+5      6,101.04      VDD         VSS
 =====  ============  ==========  ==========
 
 Each tap feeds a comb of its own net's TopMetal2 straps over its strip, and the other net's straps in that strip come from the opposite edge, because two buses on one layer cannot both run along an edge. The straps run north to south, against the kit's preferred direction for TopMetal2, so the power-grid script draws them as special wires. They pass over the partitions' TopMetal1 pins and drop to them through TopVia2 arrays. The band's own grid joins the straps of each net. The IR-drop check feeds each rail only at its five taps.
@@ -232,7 +232,7 @@ Clock
 Budgets
 -------
 
-None of the figures below has been measured yet. They are estimates from the design and the kit's data, and runs/ records the measured figures as each stage is run. Figures that rest on the SRAM's Liberty stay estimates after sign-off too, because that Liberty is the kit's model of the macro and not a characterization of it.
+The figures below are the design's own estimates from the kit's data. The measured figures are in the README's table and in runs/. Figures that rest on the SRAM's Liberty stay estimates after sign-off too, because that Liberty is the kit's model of the macro and not a characterization of it.
 
 Throughput
 ~~~~~~~~~~
@@ -274,7 +274,7 @@ result stream   ``clk``       3.9 ns       5.5 ns       all in the top
 ring            ``ring_clk``  16 ns of 40  23.7 ns      up to 6 ns in the top, 17.7 ns in a partition
 ==============  ============  ===========  ===========  =============================================
 
-Inside the top, the partitions' control and record ports get 6.0 ns of outside delay, which leaves 3.4 ns in the partition. Up to 6 mm of corridor lies between the sequencer and ``u_part3``, and 6 ns covers that wire with its repeaters and the register at each end.
+Inside the top, the partitions' control and record ports get 6.0 ns of outside delay, which leaves 3.4 ns in the partition. The sequencer is placed in the band near its loads, up to 5 mm of corridor from the farthest partition, and 6 ns covers that wire with its repeaters and the register at each end.
 
 IR drop
 ~~~~~~~

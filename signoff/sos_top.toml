@@ -146,7 +146,7 @@ to_ns = "peak_end_ns"
 
 # Supply taps on TopMetal2, five a rail, from the chip's core ring.
 # These points must match the top's floorplan and power grid: a die of 6785.76 x 2419.2 um whose core
-# is cut into five strips of 1354.176 um, with each tap at its strip's middle on a 12 um spine along
+# is cut into five strips of 1354.08 um, with each tap at its strip's middle on a 12 um spine along
 # the north edge (y = 2416.2) or the south edge (y = 3.0), 3 um from the edge.
 # North edge VDD-VSS-VDD-VSS-VDD, south edge VSS-VDD-VSS-VDD-VSS.
 [power.sources]
