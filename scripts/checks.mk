@@ -189,26 +189,33 @@ idle-power-bad: $(POWER_BAD_CASES)
 	@echo "the idle power limit caught an idle window as busy as full load"
 
 # Electromigration
-# $(call em,RUN,DEF,LEFS,LOG)
+# $(call em,RUN,DEF,LEFS,LOG,SRAM_MASTERS)
 define em
-	EM_RUN=$(1) EM_DEF=$(2) EM_LEF="$(3)" $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/em_check.tcl 2>&1 | tee $(4)
+	EM_RUN=$(1) EM_DEF=$(2) EM_LEF="$(3)" EM_SRAMS="$(5)" $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/em_check.tcl 2>&1 | tee $(4)
 endef
+
+EM_SRAMS := RM_IHPSG13_1P_*
 
 em-part:
 	@mkdir -p $(CHECKS)/em
-	$(call em,$(SIGNOFF_PART_RUN),$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/em/part.log)
+	$(call em,$(SIGNOFF_PART_RUN),$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/em/part.log,$(EM_SRAMS))
 
 em-top:
 	@mkdir -p $(CHECKS)/em
-	$(call em,$(SIGNOFF_TOP_RUN),$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/em/top.log)
+	$(call em,$(SIGNOFF_TOP_RUN),$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/em/top.log,$(EM_SRAMS))
 
-# A via array of four cuts at 0.8 mA passes unscaled and must fail at 1.25 times
+# A via array of four cuts at 0.8 mA passes unscaled and must fail at 1.25 times. The passing
+# array lies 5 um west of a block, which must be listed as beside it, and a search for SRAMs
+# that finds none must fail.
 em-bad: tests/cases/checks_em_tech.lef tests/cases/checks_em_grid.def
 	@mkdir -p $(CHECKS)/em
-	$(call em,tests/cases/checks_em_pass,tests/cases/checks_em_grid.def,tests/cases/checks_em_tech.lef,$(CHECKS)/em/good.log)
+	$(call em,tests/cases/checks_em_pass,tests/cases/checks_em_grid.def,tests/cases/checks_em_tech.lef,$(CHECKS)/em/good.log,checks_em_sram)
+	grep -qE '^u_sram +west +Via4 +4 +0\.1875 mA/cut +46\.9%  \(50\.00, 50\.00\), 10\.0 um' $(CHECKS)/em/good.log
 	! $(call em,tests/cases/checks_em_fail,tests/cases/checks_em_grid.def,tests/cases/checks_em_tech.lef,$(CHECKS)/em/bad.log)
 	grep -q '^FAIL em: worst 62.5% of the DC limit on Via4' $(CHECKS)/em/bad.log
-	@echo "the density limit caught the hot via array"
+	! $(call em,tests/cases/checks_em_pass,tests/cases/checks_em_grid.def,tests/cases/checks_em_tech.lef,$(CHECKS)/em/no_sram.log,RM_*)
+	grep -q '^FAIL em: no instance of RM_\* in checks_em_grid' $(CHECKS)/em/no_sram.log
+	@echo "the density limit caught the hot via array, and the via beside the block was listed"
 
 # Clock trunks
 # $(call clock_trunks,LEVEL,DEF,LEFS,LOG)

@@ -9,6 +9,9 @@ VIAS 1 ;
       + RECT Via4 ( 300 -600 ) ( 600 -300 ) + RECT Via4 ( -600 300 ) ( -300 600 ) + RECT Via4 ( 300 300 ) ( 600 600 )
       + RECT Metal5 ( -1000 -1000 ) ( 1000 1000 ) ;
 END VIAS
+COMPONENTS 1 ;
+    - u_sram checks_em_sram + FIXED ( 55000 40000 ) N ;
+END COMPONENTS
 SPECIALNETS 1 ;
     - VDD + USE POWER
       + ROUTED Metal5 2000 + SHAPE STRIPE ( 10000 50000 ) ( 90000 50000 )

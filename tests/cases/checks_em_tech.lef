@@ -29,4 +29,10 @@ LAYER Metal5
   DCCURRENTDENSITY AVERAGE 2 ;
 END Metal5
 
+MACRO checks_em_sram
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 20 BY 20 ;
+END checks_em_sram
+
 END LIBRARY
