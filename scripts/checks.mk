@@ -35,7 +35,8 @@ endef
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
 	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top
-checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
+checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad \
+	power-integrity-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -217,6 +218,54 @@ em-bad: tests/cases/checks_em_tech.lef tests/cases/checks_em_grid.def
 	grep -q '^FAIL em: no instance of RM_\* in checks_em_grid' $(CHECKS)/em/no_sram.log
 	@echo "the density limit caught the hot via array, and the via beside the block was listed"
 
+# Power integrity reports
+# Each level's IR and EM report and drop map come from its latest sign-off run and final layout,
+# and the top's report adds the partition's drop to its own.
+REPORTS := build/power_integrity
+BLOCK_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# $(call drop_map,FOLDER)
+define drop_map
+	$(KLAYOUT) -zz -rd map=$(1)/drop_map.json -rd png=$(1)/drop_map.png -r scripts/drop_map.py 2>&1 | tee $(1)/drop_map.log
+	test -s $(1)/drop_map.png
+endef
+
+# $(call em_report,RUN,DEF,LEFS,FOLDER)
+define em_report
+	$(call em,$(1),$(2),$(3),$(4)/em.log,$(EM_SRAMS))
+	sed -n '/^current scaled/,$$p' $(4)/em.log > $(4)/em.txt
+endef
+
+.PHONY: power-integrity power-integrity-part power-integrity-top power-integrity-bad
+power-integrity: power-integrity-part power-integrity-top
+	@echo "reports in $(REPORTS)/sos_part and $(REPORTS)/sos_top: ir.txt, em.txt, drop_map.png"
+
+power-integrity-part:
+	@rm -rf $(REPORTS)/sos_part && mkdir -p $(REPORTS)/sos_part
+	python3 scripts/ir_report.py --run $(SIGNOFF_PART_RUN) --def $(CHECK_PART_DEF) $(addprefix --lef ,$(BLOCK_LEFS)) \
+		--out $(REPORTS)/sos_part
+	$(call drop_map,$(REPORTS)/sos_part)
+	$(call em_report,$(SIGNOFF_PART_RUN),$(CHECK_PART_DEF),$(KIT_LEFS),$(REPORTS)/sos_part)
+
+power-integrity-top:
+	@rm -rf $(REPORTS)/sos_top && mkdir -p $(REPORTS)/sos_top
+	python3 scripts/ir_report.py --run $(SIGNOFF_TOP_RUN) --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(BLOCK_LEFS) $(PART)/sos_part.lef) \
+		--part-run $(SIGNOFF_PART_RUN) --part-def $(CHECK_PART_DEF) --out $(REPORTS)/sos_top
+	$(call drop_map,$(REPORTS)/sos_top)
+	$(call em_report,$(SIGNOFF_TOP_RUN),$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(REPORTS)/sos_top)
+
+# A partition at 0.55% and a top at 1.1% of the supply at peak add up to 2.06% at 1.25 times peak
+IR_CASES := tests/cases/checks_ir_top/report.json tests/cases/checks_ir_part/report.json \
+	tests/cases/checks_ir_top.def tests/cases/checks_ir_part.def tests/cases/checks_ir_block.lef
+power-integrity-bad: $(IR_CASES)
+	@mkdir -p $(CHECKS)/ir_bad
+	! python3 scripts/ir_report.py --run tests/cases/checks_ir_top --def tests/cases/checks_ir_top.def \
+		--lef tests/cases/checks_ir_block.lef --part-run tests/cases/checks_ir_part --part-def tests/cases/checks_ir_part.def \
+		--out $(CHECKS)/ir_bad > $(CHECKS)/ir_bad/report.log
+	grep -q '^FAIL ir_report: both levels' $(CHECKS)/ir_bad/report.log
+	grep -qE '^  VDD +1\.375 +0\.688 +2\.063' $(CHECKS)/ir_bad/report.log
+	@echo "the sum of the levels' drops caught the top and partition that miss 2% together"
+
 # Clock trunks
 # $(call clock_trunks,LEVEL,DEF,LEFS,LOG)
 define clock_trunks
@@ -301,5 +350,6 @@ antenna-bad: tests/cases/checks_antenna_gds.py
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
-checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad
+checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad \
+	power-integrity-bad
 CI_TARGETS += checks-ci
