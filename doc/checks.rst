@@ -1,7 +1,7 @@
 Siberut-SOS own checks
 ======================
 
-The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the clock trunks and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
+The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the drop of both levels together, the clock trunks and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
 
 Until a level has its final netlist, the checks read the placed one and say which netlist they read. Figures taken without extracted parasitics are estimates, and the scripts say so in their output.
 
@@ -32,7 +32,12 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - ``em_check.tcl``
      - supply current density of every grid wire and via
      - 1.25 times the current within 60% of the LEF's DC limit
-     - a via array at 62.5% (``em-bad``)
+     - a via array at 62.5%, and an SRAM search that finds none (``em-bad``)
+   * - ``power-integrity``
+     - ``ir_report.py``, ``em_check.tcl``, ``drop_map.py``
+     - static drop of each rail at both levels, added across the hierarchy
+     - the two levels' worst drops at 1.25 times peak at most 2% together
+     - a top and a partition that add up to 2.06% (``power-integrity-bad``)
    * - ``clock-trunks-part``, ``clock-trunks-top``
      - ``clock_trunks.tcl``
      - layer and width of every clock trunk wire
@@ -132,13 +137,26 @@ The failure case is a two-register stand-in (``checks_power_top.v``, ``checks_po
 Electromigration
 ----------------
 
-``em_check.tcl`` reads the current files that the sign-off command's IR-drop check leaves in its run folder (``ir/NET.current.csv``, one row per resistor of the grid, in amperes), the technology LEF and the level's final DEF. The LEF gives each layer's ``DCCURRENTDENSITY AVERAGE``, in mA per um of width for a metal and in mA per cut for a cut layer. A row within one layer is a wire, whose width is the cross dimension of the supply wire or supply pin shape that holds it. A row between two layers is one via array, whose current its cuts share equally. Every current is scaled by 1.25 before it is compared with 60% of the limit, and the worst wire or via of each layer is listed. A row that falls on no supply shape of the layout fails the check.
+``em_check.tcl`` reads the current files that the sign-off command's IR-drop check leaves in its run folder (``ir/NET.current.csv``, one row per resistor of the grid, in amperes), the technology LEF and the level's final DEF. The LEF gives each layer's ``DCCURRENTDENSITY AVERAGE``, in mA per um of width for a metal and in mA per cut for a cut layer. A row within one layer is a wire, whose width is the cross dimension of the supply wire or supply pin shape that holds it. A row between two layers is one via array, whose current its cuts share equally. Every current is scaled by 1.25 before it is compared with 60% of the limit, and the worst wire or via of each layer is listed with its width or number of cuts and the nearest instance. Every metal and via layer from Metal1 up gets a line, so a layer with no supply wire shows as such. Where a layer's worst segment lies on a cell's or block's own pin, the layer's worst grid wire follows on a second line. Both count for the verdict. A row that falls on no supply shape of the layout fails the check.
 
-The failure case is a hand-made grid (``checks_em_grid.def`` with ``checks_em_tech.lef``): Metal4 and Metal5 straps 2 um wide, joined by a via array of four cuts. With 0.6 mA in the via array it passes at 46.9% (0.1875 mA a cut against 0.4). With 0.8 mA it passes unscaled (50%) and fails at 1.25 times::
+Cells beside the SRAMs draw their current down via stacks from Metal5, since the SRAMs block Metal1 to Metal4. With ``EM_SRAMS`` set to the SRAMs' masters (``RM_IHPSG13_1P_*``, as the make targets do) the check also lists the worst via array within 25 um of each side of every SRAM, with its distance along that side from the side's nearer end, and compares the worst of them with the worst via array elsewhere. A pattern that matches no instance fails the check.
+
+The failure case is a hand-made grid (``checks_em_grid.def`` with ``checks_em_tech.lef``): Metal4 and Metal5 straps 2 um wide, joined by a via array of four cuts, 5 um west of a 20 um block. With 0.6 mA in the via array it passes at 46.9% (0.1875 mA a cut against 0.4), and the array is listed on the block's west side, 10 um from its nearer end. The same grid searched for ``RM_*`` fails, since no instance matches. With 0.8 mA it passes unscaled (50%) and fails at 1.25 times::
 
     FAIL em: worst 62.5% of the DC limit on Via4 at 1.25 times the measured current, limit 60%
 
-On the sign-off runs of the final layouts (commit c8a2fc2) the partition's worst is 15.5% of the DC limit and the top's 48.1%, both on Metal1 rails, against 60%. The top's currents include the four partitions' 236 mW, which its feed carries.
+On the sign-off runs of the final layouts (commit c8a2fc2) the partition's worst is 15.5% of the DC limit and the top's 48.1%, against 60%. Both lie on a cell's own Metal1 pin. The worst rails are at 12.5% and 44.0%. The top's currents include the four partitions' 236 mW, which its feed carries.
+
+Power integrity reports
+-----------------------
+
+``make power-integrity`` writes the hand-off's IR and EM reports of both levels into ``build/power_integrity/sos_part`` and ``build/power_integrity/sos_top``. For each level ``ir_report.py`` reads the sign-off run's ``report.json`` and its static solution (``ir/NET.voltage.csv`` and ``ir/NET.current.csv``) and writes ``ir.txt``. It gives the workload window from the bench's ``FIGURE peak_start_ns`` and ``peak_end_ns``, the power, and for each rail the worst drop at peak and at 1.25 times peak with its place, instance, the nearest grid cut to the rail and the nearest block. The figures at 1.25 times peak are sign-off's solution multiplied by 1.25, which is exact for a resistive grid with fixed load currents. The EM check then writes ``em.txt``, and KLayout draws ``drop_map.png`` from the binned drops of ``drop_map.json``.
+
+The report refuses a run that names another DEF than the one in the build, or whose worst drop differs from its voltage file, so it always describes the layout at hand. At the top it also reads the partition's run, which must be the one that the top's run read, and adds the two levels' worst drops at 1.25 times peak against the specification's 2% (``PASS ir_report`` or ``FAIL ir_report``). It lists each partition's terminal drop in the top's solution beside that. Both levels take about a minute with ``make -j2`` (two minutes in series), mostly in the EM check reading the DEFs.
+
+The failure case is a hand-made pair of runs (``checks_ir_part`` and ``checks_ir_top`` with their DEFs and ``checks_ir_block.lef``). The partition drops 0.55% and the top 1.1% at peak, which add up to 2.06% at 1.25 times peak::
+
+    FAIL ir_report: both levels' worst drops added at 1.25 times peak, limit 2.0% per rail
 
 Clock trunks
 ------------

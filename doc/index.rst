@@ -12,6 +12,6 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC i
 * `Fit <fit.rst>`_: the fit engine of the top.
 * `Control <control.rst>`_: the sequencer, settings transfer and resets.
 * `Verification <verification.rst>`_: the testbench and its runs.
-* `Own checks <checks.rst>`_: scan shift, reset state, idle power, electromigration, clock trunks and flat timing.
+* `Own checks <checks.rst>`_: scan shift, reset state, idle power, electromigration, the power integrity reports, clock trunks and flat timing.
 
 Measured figures and the record of each run are kept in runs/.
