@@ -296,6 +296,43 @@ clock trunks      Metal3 or above at no less than twice the minimum width
 timing            103 MHz and 25 MHz in every mode, slow corner with OCV, hold at the fast corner too
 ================  ===============================================================================
 
+Power integrity
+---------------
+
+We make the hand-off's IR and EM reports with ``make power-integrity``, which reads each level's latest sign-off run and its final DEF and writes ``ir.txt``, ``em.txt`` and a drop map (``drop_map.png``) for each level under ``build/power_integrity``. *Siberut-SOS own checks*, section Power integrity reports, describes how. The figures below come from the sign-off runs part_route_3 and top_signoff_3. They are estimates, because the SRAMs' power and supply pins come from the kit's SRAM Liberty and abstract.
+
+Peak is the workload run's window from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns``, 672,119 ns to 1,136,986 ns. At the slow corner a partition takes 58.9 mW there (27.0 mW of it in its SRAMs) and the whole block 274.9 mW. The figures at 1.25 times peak are sign-off's static drop and currents multiplied by 1.25. The analysis is a resistive grid loaded by fixed currents, so every drop and every current is proportional to the load.
+
+========  ====  =======  ==============  ===========  ==============================================
+level     rail  at peak  at 1.25 x peak  share of 2%  worst point (um)
+========  ====  =======  ==============  ===========  ==============================================
+sos_part  VDD   0.040%   0.050%          0.75%        (1365.60, 1380.12), logic east of ``u_mem1``
+sos_part  VSS   0.039%   0.049%          0.75%        (1126.56, 1632.67), logic east of ``u_mem0``
+sos_top   VDD   0.571%   0.714%          1.25%        (3212.68, 222.58), band north of ``u_mem_fit``
+sos_top   VSS   0.616%   0.770%          1.25%        (1503.38, 106.13), band below ``u_part0``
+both      VDD   0.611%   0.764%          2%           sum of the two worst points
+both      VSS   0.655%   0.819%          2%           sum of the two worst points
+========  ====  =======  ==============  ===========  ==============================================
+
+The sum adds the top's worst point anywhere to the partition's own worst, which bounds the drop that a partition's cell sees. At the partitions' terminals in the top's solution the total is at most 0.714% on VDD (``u_part1``) and 0.792% on VSS (``u_part0``). The top's solution gives one terminal for each partition, so the spread of the top's drop over a partition's 78 pin shapes is not seen.
+
+Current density is judged against 60% of the technology LEF's DC limit. The worst of each level:
+
+========  =================  ==============  =======================================================
+level     layer              at 1.25 x peak  where
+========  =================  ==============  =======================================================
+sos_part  Metal1 (cell pin)  15.5%           a history flop in the logic
+sos_part  Metal1 (rail)      12.5%           closed west end of the ``u_mem0``/``u_mem1`` channel
+sos_part  Via1 to Via4       1.4%            stacks beside ``u_mem1`` and ``u_mem2`` in the channels
+sos_top   Metal1 (cell pin)  48.1%           a buffer in the band
+sos_top   Metal1 (rail)      44.0%           corridor below ``u_part1``'s south-west corner
+sos_top   TopMetal2          33.1%           north VSS tap over ``u_part2``
+sos_top   TopMetal1          25.3%           ``u_part2``'s pin at its north edge
+sos_top   Via1 to Via4       3.3%            stacks in the band, 2.2% beside ``u_mem_fit``
+========  =================  ==============  =======================================================
+
+The Metal1 figures marked as cell pins lie on a cell's own supply pin, between the node where the cell draws its current and the rail. The check counts them with the grid. Beside the SRAM strips the via stacks crowd toward the closed ends of the channels, as expected, but ten-cut stacks keep them near 1.4% of their limit. The partition's TopMetal1 straps carry no current in the partition's own run, which feeds it over them, and are judged at the top only, as the partition's pins.
+
 Test and sign-off
 -----------------
 
