@@ -34,8 +34,11 @@ set_case_analysis $test_level [get_ports scan_en]
 set_case_analysis $test_level [get_ports test_mode]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# A timing-view run sets SDC_FOR_VIEWS=1, because the model would otherwise carry the port driver in every arc.
+if {!([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS) eq "1")} {
+    set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk ring_clk}]
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
