@@ -31,11 +31,12 @@ endef
 .PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad reset-state-chain-end-bad
 .PHONY: idle-power idle-power-bad em-part em-top em-bad
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
-.PHONY: antenna-top antenna-bad
+.PHONY: antenna-top antenna-bad views-sdc-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
 	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top
-checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
+checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad \
+	views-sdc-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -292,7 +293,26 @@ antenna-bad: tests/cases/checks_antenna_gds.py
 	grep -q '^over 400.0 on Ant.b_Metal1 .* at (41.000, 0.500)' $(ANTENNA)/cases/antenna_bad.log
 	@echo "the strict deck caught the gate whose driver joins on Metal2 and the gate with none"
 
+# Boundary constraints
+# A small block's own constraints give boundary constraints that pass. A copy whose din budget still
+# counts from the registers, with no case analysis and the reset's exception kept, must fail.
+VIEWS_CASE_LATENCY := tests/cases/checks_views_latency_slow.txt tests/cases/checks_views_latency_fast.txt
+views-sdc-bad: tests/cases/checks_views_block.lef tests/cases/checks_views_block.sdc tests/cases/checks_views_bad.sdc \
+		$(VIEWS_CASE_LATENCY)
+	@mkdir -p $(CHECKS)/views_sdc
+	tclsh flow/views_sdc.tcl checks_views_block tests/cases/checks_views_block.sdc func $(VIEWS_CASE_LATENCY) \
+		"of the failure case" $(CHECKS)/views_sdc/good.sdc
+	tclsh scripts/check_views_sdc.tcl $< tests/cases/checks_views_block.sdc $(CHECKS)/views_sdc/good.sdc func \
+		$(VIEWS_CASE_LATENCY) | tee $(CHECKS)/views_sdc/good.log
+	! tclsh scripts/check_views_sdc.tcl $< tests/cases/checks_views_block.sdc tests/cases/checks_views_bad.sdc func \
+		$(VIEWS_CASE_LATENCY) > $(CHECKS)/views_sdc/bad.log
+	grep -q "^FAIL views_sdc: delay 'din\[0\] set_input_delay clk -max' is 4.000, against 5.5 " $(CHECKS)/views_sdc/bad.log
+	grep -q "^FAIL views_sdc: case 'scan_en' is missing" $(CHECKS)/views_sdc/bad.log
+	grep -q "^FAIL views_sdc: the boundary constraints hold 1 path exceptions" $(CHECKS)/views_sdc/bad.log
+	@echo "the boundary constraint check caught the unmoved budget, the missing case analysis and the kept exception"
+
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
-checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad
+checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad \
+	views-sdc-bad
 CI_TARGETS += checks-ci
