@@ -203,3 +203,6 @@ doc/pictures/sos_top_routed.png: $(TOP)/sos_top.odb flow/picture.tcl
 route-top: $(TOP)/sos_top.odb $(TOP)/sos_top.gds
 clocks-top: $(TOP)/7_clock_tree.clock.log $(TOP)/9_global_route.clock.log $(TOP)/sos_top.clock.log
 picture-top: doc/pictures/sos_top_routed.png
+
+# Hand-off views of both levels, from their final databases
+include flow/views.mk
