@@ -8,18 +8,66 @@ No layout of either level has been signed off yet, so every size, position and d
 Views
 -----
 
-=======  ===========================  =========================================================================================
-view     per                          contents
-=======  ===========================  =========================================================================================
-GDS      level                        layout, SRAMs and partitions merged in
-LEF      level                        abstract with pins, supply taps and obstructions
-Liberty  level and corner             timing and power at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-netlist  level                        gate-level Verilog, SRAMs as black boxes, ``sos_part`` as a module of its own
-SPEF     level and extraction corner  parasitics of the final routing, maximum RC and minimum RC
-SDC      level and mode               constraints of ``func`` and ``shift`` with every value resolved
-=======  ===========================  =========================================================================================
+Each level is handed over as the views below. The chip needs only the top's, and the partition's are there for flat timing and for checks across the hierarchy. They are built by ``make THREADS=4 views`` into build/views/sos_top and build/views/sos_part.
 
-The views of each level are built by make into that level's final folder under build/, the folder that its sign-off configuration names. The partition's views are part of the hand-off too, but the chip needs only the top's. The Liberty corners are those of the kit's standard cells. The SRAMs' fast Liberty is characterized at -55 C instead of -40 C, which the fast corner takes as it is. The block's own constraints choose their mode from the environment and take the clock arrival at the ports from the sign-off installation, so they are not handed over as they are. The hand-off SDC of each mode is written out with every value resolved and needs no other file.
+=======  ==================================================================  =======================================================================================
+view     files                                                               contents
+=======  ==================================================================  =======================================================================================
+GDS      ``sos_top.gds``                                                     layout, with the kit's cells and SRAMs and, in the top, the partition's GDS merged in
+LEF      ``sos_top.lef``                                                     abstract with signal pins, supply taps and an obstruction on every layer in use
+Liberty  ``sos_top_slow.lib``, ``sos_top_typ.lib``, ``sos_top_fast.lib``     timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+netlist  ``sos_top.v``, ``sos_top_supply.v``                                 final gate-level Verilog, the second with supply pins on every cell, SRAM and partition
+SPEF     ``sos_top_slow.spef``, ``sos_top_typ.spef``, ``sos_top_fast.spef``  sign-off's own extraction of the final routing at each corner
+SDC      ``sos_top_func.sdc``, ``sos_top_shift.sdc``                         boundary constraints of each mode
+=======  ==================================================================  =======================================================================================
+
+The partition's files have the same names with ``sos_part``. In the top's netlist the SRAMs are black boxes and ``sos_part`` is a module of the partition's netlist. The SRAMs' fast Liberty is characterized at -55 C instead of -40 C, which the fast corner takes as it is.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and the same for ``sos_top``) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from, with ``dirty`` added when the working tree had changes.
+
+The steps of each level, the partition first, are these:
+
+#. The final DEF is streamed to GDS as in the flow. The top's stream takes the partition's LEF and GDS from the partition's views.
+#. ``signoff run ... --only parasitics`` extracts the final layout as sign-off does, and the three SPEF views are its files with the comment line added. On the databases named below, both levels' SPEF equal those of their recorded sign-off runs, apart from the date line.
+#. One layout session per corner reads the database and that corner's SPEF and writes the Liberty model. The slow session also writes the LEF abstract and both netlists. With several corners in one session the fast model would take the slow corner's clock-to-output, which hides hold at the chip. The constraints leave out the port drivers in these sessions (``SDC_FOR_VIEWS``), because the model would otherwise carry the driver in every arc. The top's sessions time each partition by the partition's model of the same corner.
+#. The SDC of each mode is written from the level's own constraints and then checked against them port by port (next section).
+
+The figures in this section come from ``make views`` at commit 7a35154 on the final databases of the recorded sign-off runs (partition PASS, top OPEN, ``runs/top_second_route.rst``), which took about four minutes with 4 threads.
+
+The Liberty model leaves out path exceptions with ``-to`` or ``-through``, so it can be tighter than sign-off on the reset bound to the partitions' pins. The partition's models here are timed on sign-off's extraction. The flow's own partition models in build/flow/sos_part, which the top's flow and sign-off read, are timed on the router's extraction at the kit's nominal capacitance, and their slow ``clk`` insertion is about 0.02 ns shorter.
+
+Pins and supply taps
+~~~~~~~~~~~~~~~~~~~~
+
+The LEF blocks every layer that the level uses over the whole die (Metal1 to TopMetal2 at the top, Metal1 to TopMetal1 in the partition), and its pins lie on those layers at the die's edge. At the top ``clk`` and ``rst_n`` are on Metal3 at the west edge, the four sample streams on Metal4 at the north edge above their partitions, and every other signal on Metal4 at the south edge.
+
+The top's supply pins are its ten taps, each 20 um wide and 12 um deep on TopMetal2 at the die's edge. Each holds one of the points from which sign-off's IR-drop check feeds the grid (``[power.sources]`` in signoff/sos_top.toml). The feed spines and straps lie under the TopMetal2 obstruction. The chip joins its core ring to the taps alone and routes nothing over the block. The positions below are the tap centres in the LEF, from the block's lower-left corner (6,785.76 by 2,419.2 um).
+
+=========  =====================  =====================
+x (um)     north edge (y 2413.2)  south edge (y 6.0)
+=========  =====================  =====================
+684.72     VDD                    VSS
+2,038.80   VSS                    VDD
+3,392.88   VDD                    VSS
+4,746.96   VSS                    VDD
+6,101.04   VDD                    VSS
+=========  =====================  =====================
+
+Boundary constraints
+~~~~~~~~~~~~~~~~~~~~
+
+A level's own constraints choose their mode from the environment and count every port budget from the mean arrival of its clock at the level's own registers, which only a session with the routed database can find. The boundary SDC of each mode is therefore written by ``flow/views_sdc.tcl`` with every value resolved. It keeps the clocks at their ports with periods and uncertainty, the case analysis of the mode, the drivers and loads that the budgets were met with, and the budgets. Each budget is moved to the clock pin by the mean clock arrival that the Liberty sessions measure: that arrival is added to an input delay and taken off an output delay, the slow corner's for a maximum delay and the fast corner's for a minimum delay. The arrivals stand in a comment in the file.
+
+For example, the top's ``res_data`` must leave 3.9 ns for the chip after the mean ``clk`` arrival at the top's registers. That arrival is 3.97 ns after the ``clk`` pin at the slow corner, so ``sos_top_func.sdc`` gives ``set_output_delay -clock clk -max -0.074`` on ``res_data``.
+
+Derating and the level's path exceptions are listed in a comment and left out. The derating is the chip's own choice, and every exception covers paths inside the block (the reset bounds, the bounds and hold exceptions between ``clk`` and ``ring_clk``), which the block's sign-off has met. The file sets no relation between ``clk`` and ``ring_clk``, which are asynchronous.
+
+``scripts/check_views_sdc.tcl`` reads both files, expands every port query against the LEF's pins and compares clocks, uncertainty, case analysis, drivers, loads and each port's budgets after the same move. It fails on any difference, on a signal pin with no clock, case analysis or budget that is not the start of one of the level's own exceptions, and on an exception in the boundary file. ``make views`` runs it on every SDC view, and ``make views-sdc-bad`` shows it failing on a small block's faulty copy.
+
+The move uses the mean arrival without the 5% derating on the clock path. Timed with propagated clocks on the partition's final netlist and sign-off's SPEF, the boundary file and the partition's own constraints gave port setup slacks within 0.11 ns of each other at the slow corner, and hold slacks within 0.03 ns at the fast corner. This was a single comparison in OpenROAD on the views of commit 7a35154 and is not part of ``make views``. A chip that times hold at the slow corner, or setup at the fast one, must move the budgets by the difference of the two arrivals in the file's comment. For ``clk`` that is 0.86 ns in the partition and 2.22 ns at the top (3.97 ns at the slow corner, 1.75 ns at the fast one).
 
 Every timing and power figure of the views rests on the kit's Liberty for the SRAMs, which is a model of the macro. Those figures stay estimates.
 
@@ -126,5 +174,5 @@ pin and tap positions           planned, fixed by the floorplans
 timing at the port budgets      not closed at either level
 peak power and current          not measured, taken from the workload run on the routed netlist
 IR drop and electromigration    not measured
-Liberty, SPEF and hand-off SDC  not built yet
+Liberty, SPEF and hand-off SDC  built by ``make views`` from the final databases, see Views
 ==============================  ====================================================================

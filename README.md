@@ -66,3 +66,18 @@ The test command is
     make ci
 
 It takes the partition through global placement and scan stitching with the flow checks and the floorplan rules, proves the stitched netlist equal to the RTL, runs the model tests, runs the testbench with coverage and mutants through `signoff`, runs `signoff --early` on both levels and the own checks that need no routed layout, and ends with a line of steps passed and failed. `make route-part` and the top's back-end targets (see the Makefile) build each level to GDS. Build products go to `build/`, which is best made a link to a cache folder.
+
+The hand-off views of both levels are built from their final databases with
+
+    make THREADS=4 views
+
+which takes about four minutes and fails if a level's final database is missing. Each level's views go to `build/views/sos_part` or `build/views/sos_top` (`NAME` below), and every text view names the commit it was made from. `doc/integration.rst` says how they are made.
+
+| view | files |
+|---|---|
+| layout | `NAME.gds` |
+| abstract | `NAME.lef` |
+| timing models | `NAME_slow.lib`, `NAME_typ.lib`, `NAME_fast.lib` |
+| netlists | `NAME.v`, and `NAME_supply.v` with supply pins |
+| parasitics from sign-off's extraction | `NAME_slow.spef`, `NAME_typ.spef`, `NAME_fast.spef` |
+| boundary constraints | `NAME_func.sdc`, `NAME_shift.sdc` |
