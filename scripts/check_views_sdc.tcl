@@ -206,15 +206,15 @@ foreach kind {clocks uncertainty case driver load delay} {
         } elseif {![dict exists $mine $key]} {
             fail "$kind '$key' is not in the block's own constraints"
         } else {
-            set a [dict get $mine $key]
-            set b [dict get $theirs $key]
-            if {[string is double -strict $a] && [string is double -strict $b]} {
-                set same [expr {abs($a - $b) < 0.0006}]
+            set own_value [dict get $mine $key]
+            set boundary_value [dict get $theirs $key]
+            if {[string is double -strict $own_value] && [string is double -strict $boundary_value]} {
+                set same [expr {abs($own_value - $boundary_value) < 0.0006}]
             } else {
-                set same [expr {$a eq $b}]
+                set same [expr {$own_value eq $boundary_value}]
             }
             if {!$same} {
-                fail "$kind '$key' is $b, against $a in the block's own constraints"
+                fail "$kind '$key' is $boundary_value, against $own_value in the block's own constraints"
             }
         }
     }
