@@ -12,6 +12,5 @@ if {[info exists ::env(FLOW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
 }
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires
 write_timing_model -library_name ${top}_$::env(FLOW_CORNER) $::env(FLOW_LIB)

@@ -14,8 +14,7 @@ route_in_detail $::env(FLOW_OUT).drc_first.rpt
 # 0.15 ns worse for hold once extracted than the global routes had them, so
 # the routed design is extracted and hold repaired again in both modes. The
 # new cells are placed and routed without moving the others.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires
 global_route -start_incremental
 puts [format "TIMING %s mode shift hold_ns %.3f" detail_route [repair_routed_hold]]
 detailed_placement

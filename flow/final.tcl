@@ -16,8 +16,7 @@ report_stage final
 # router's patches.
 write_stage
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires
 report_timing_summary final none
 read_constraints shift
 puts [format "TIMING final mode shift hold_ns %.3f" [sta::worst_slack -min]]

@@ -129,7 +129,7 @@ global_placement -timing_driven -density $place_density -random_seed $::env(SEED
 
 estimate_parasitics -placement
 open_regions
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 close_regions
 
 report_stage global_place

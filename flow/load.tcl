@@ -64,34 +64,94 @@ proc read_constraints {{mode func}} {
     read_sdc $::env(FLOW_SDC)
     set_timing_derate -early [expr {1.0 - $::ocv_derate}]
     set_timing_derate -late [expr {1.0 + $::ocv_derate}]
-    source $::platform/setRC.tcl
-    if {[llength $::corners] > 1} {
-        set_corner_rc
-    }
+    set_wire_parasitics
 }
 
 # Wire parasitics by corner
-# The kit's values are nominal. Sign-off takes 1.12 times their capacitance at
-# the slow corner and 0.88 times at the fast one, so the estimates of a stage
-# timed at several corners do too. Hold at the fast corner was otherwise seen
-# 0.1 ns better in the flow than at sign-off on long wires.
+# Sign-off extracts with the kit's rules and takes 1.12 times the extracted
+# capacitance at the slow corner and 0.88 times at the fast one. The flow's
+# estimates and extraction do the same at every stage, with one corner or
+# several.
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
-proc set_corner_rc {} {
+
+# Vias take the technology LEF's resistance in ohms, as at sign-off. The
+# platform's script gives them a tenth of it, and the value stays in the
+# database, where the extraction reads it too.
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Estimates
+# The layers keep the platform's values, with their capacitance scaled by
+# the level's layer_capacitance_scale. Signal wires at placement take the
+# level's signal_wire_rc. Both are fitted to sign-off's extraction of the
+# routed level.
+proc set_wire_parasitics {} {
     set file [open $::platform/setRC.tcl]
     set commands [split [read $file] \n]
     close $file
     foreach corner $::corners {
+        set scale [dict get $::corner_capacitance $corner]
+        set corner_option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
         foreach command $commands {
-            if {![regexp {^set_(layer|wire)_rc } $command]} {
-                continue
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $command -> layer ohms farads]} {
+                set_layer_rc -layer $layer -resistance $ohms \
+                    -capacitance [expr {$farads * $::layer_capacitance_scale * $scale}] {*}$corner_option
+            } elseif {[regexp {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $command -> ohms farads]} {
+                set_wire_rc -clock -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
             }
-            set index [lsearch -exact $command -capacitance]
-            if {$index >= 0} {
-                lset command $index+1 [expr {[lindex $command $index+1] * [dict get $::corner_capacitance $corner]}]
-            }
-            {*}$command -corner $corner
+        }
+        lassign $::signal_wire_rc ohms farads
+        set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
+        dict for {layer ohms} $::via_resistance {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] {*}$corner_option
         }
     }
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $::via_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
+# Extraction by corner
+# The extraction is written once and read back at each corner with its
+# capacitance unit scaled as above, which is how sign-off's own files
+# differ by corner. Only the slow corner's file is kept.
+proc extract_wires {} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    set nominal $::env(FLOW_OUT).spef
+    write_spef $nominal
+    foreach corner $::corners {
+        set scaled $::env(FLOW_OUT).$corner.spef
+        scale_spef $nominal $scaled [dict get $::corner_capacitance $corner]
+        if {[llength $::corners] > 1} {
+            read_spef -corner $corner $scaled
+        } else {
+            read_spef $scaled
+        }
+        if {$corner ne "slow"} {
+            file delete $scaled
+        }
+    }
+    file delete $nominal
+}
+
+proc scale_spef {from to factor} {
+    set in [open $from]
+    set out [open $to w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+            set found 1
+            break
+        }
+        puts $out $line
+    }
+    if {!$found} {
+        error "no *C_UNIT line in $from"
+    }
+    fcopy $in $out
+    close $in
+    close $out
 }
 
 proc micron {value} {

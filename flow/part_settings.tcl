@@ -30,6 +30,15 @@ set sram_strap_offset 12.0
 set sram_vdd_band 38.825
 
 # placement
+# Nominal estimates per um of signal wire (kOhm, pF) and the factor on the
+# layers' capacitance at global routing, fitted to sign-off's extraction of
+# the routed level on nets of 50 fF and more
+set signal_wire_rc {1.18e-3 1.54e-4}
+set layer_capacitance_scale 1.09
+# Slew and load in hand (percent) at the first repair, so that nets of a few
+# hundred fF on the smallest drivers are sized or buffered at placement
+set place_slew_margin 20
+set place_cap_margin 30
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3}
 set place_density 0.62

@@ -13,8 +13,7 @@ read_constraints
 
 switch $::env(FLOW_PARASITICS) {
     extract {
-        set_extraction_rules_file $platform/rcx_patterns.rules
-        extract_parasitics -for_timing
+        extract_wires
     }
     default {
         estimate_parasitics -$::env(FLOW_PARASITICS)

@@ -1,9 +1,6 @@
 # Timing ECO on the routed top
-# Sign-off times the slow corner at 1.12 times the extracted capacitance,
-# and on long nets its extraction and the flow's differ by up to 0.9 ns on
-# one path. The ECO therefore repairs on sign-off's own parasitics of the
-# detail-routed layout, and only the new and changed cells are placed and
-# routed again.
+# The ECO repairs on sign-off's own parasitics of the detail-routed layout,
+# and only the new and changed cells are placed and routed again.
 set corners {slow fast}
 source flow/load.tcl
 set ::clock_tree_built 1
@@ -30,7 +27,6 @@ route_in_detail $::env(FLOW_OUT).drc.rpt
 check_antennas -report_file $::env(FLOW_OUT).antennas.rpt
 
 report_stage eco
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires
 report_timing_summary eco none
 write_stage

@@ -7,8 +7,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 read_constraints
 
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_wires
 
 set out [open $::env(FLOW_OUT).tcl w]
 foreach clock {clk ring_clk} {

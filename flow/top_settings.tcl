@@ -46,6 +46,15 @@ set feed_north {VDD VSS VDD VSS VDD}
 set feed_south {VSS VDD VSS VDD VSS}
 
 # placement
+# Nominal estimates per um of signal wire (kOhm, pF) and the factor on the
+# layers' capacitance at global routing, fitted to sign-off's extraction of
+# the routed level on nets of 50 fF and more
+set signal_wire_rc {1.37e-3 2.10e-4}
+set layer_capacitance_scale 1.25
+# Slew and load in hand (percent) at the first repair, so that nets of a few
+# hundred fF on the smallest drivers are sized or buffered at placement
+set place_slew_margin 20
+set place_cap_margin 30
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
 set place_density 0.70
