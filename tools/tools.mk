@@ -128,6 +128,12 @@ define flat_timing
 	$(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl 2>&1 | tee $(2)
 endef
 
+# $(call parasitics_compare,LEVEL,DATABASE,SIGNOFF_SPEF,ESTIMATE,OUT,EXTRA_ENVIRONMENT)
+define parasitics_compare
+	FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_OUT=$(5) COMPARE_SPEF=$(3) COMPARE_ESTIMATE=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(CHECK_THREADS) $(6) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/parasitics_compare.tcl 2>&1 | tee $(5).log
+endef
+
 # $(call stream_blocks,DEF,GDS,MACROS,BLOCKS), with hardened blocks given as LEF:GDS pairs
 define stream_blocks
 	$(KLAYOUT) -zz -rd def_file=$(1) -rd gds_file=$(2) -rd platform=$(PLATFORM_DIR) -rd masters="$(3)" \
