@@ -31,11 +31,12 @@ endef
 .PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad reset-state-chain-end-bad
 .PHONY: idle-power idle-power-bad em-part em-top em-bad
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
-.PHONY: antenna-top antenna-bad
+.PHONY: antenna-top antenna-bad parasitics-part parasitics-top parasitics-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
-	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top
-checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
+	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top parasitics-part parasitics-top
+checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad \
+	parasitics-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -291,6 +292,38 @@ antenna-bad: tests/cases/checks_antenna_gds.py
 	grep -q '^over 400.0 on Ant.b_Metal1 .* at (21.000, 0.500)' $(ANTENNA)/cases/antenna_bad.log
 	grep -q '^over 400.0 on Ant.b_Metal1 .* at (41.000, 0.500)' $(ANTENNA)/cases/antenna_bad.log
 	@echo "the strict deck caught the gate whose driver joins on Metal2 and the gate with none"
+
+# Parasitics
+# The worst 100 setup paths of a level at the slow corner, on sign-off's extraction of the final
+# layout and on the flow's own (PARASITICS_ESTIMATE=placement or global_routing for its estimates).
+# A path may read at most 0.05 ns better in the flow and at most 0.15 ns worse.
+PARASITICS := $(CHECKS)/parasitics
+PARASITICS_ESTIMATE ?= extraction
+PARASITICS_BOUNDS := COMPARE_PATHS=100 COMPARE_OPTIMISM=0.05 COMPARE_PESSIMISM=0.15
+CHECK_PART_DB ?= $(PART)/sos_part.odb
+CHECK_TOP_DB ?= $(TOP)/sos_top.odb
+SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef
+
+parasitics-part:
+	$(call require,parasitics,$(CHECK_PART_DB) $(SIGNOFF_PART_RUN)/$(SIGNOFF_SLOW_SPEF))
+	@mkdir -p $(PARASITICS)
+	$(call parasitics_compare,part,$(CHECK_PART_DB),$(SIGNOFF_PART_RUN)/$(SIGNOFF_SLOW_SPEF),$(PARASITICS_ESTIMATE),$(PARASITICS)/part_$(PARASITICS_ESTIMATE),FLOW_SDC=$(PART_SDC) $(PARASITICS_BOUNDS))
+
+parasitics-top:
+	$(call require,parasitics,$(CHECK_TOP_DB) $(SIGNOFF_TOP_RUN)/$(SIGNOFF_SLOW_SPEF) $(PART)/sos_part.lef $(PART)/sos_part.lib)
+	@mkdir -p $(PARASITICS)
+	$(call parasitics_compare,top,$(CHECK_TOP_DB),$(SIGNOFF_TOP_RUN)/$(SIGNOFF_SLOW_SPEF),$(PARASITICS_ESTIMATE),$(PARASITICS)/top_$(PARASITICS_ESTIMATE),FLOW_SDC=$(TOP_SDC) $(TOP_VIEWS) $(PARASITICS_BOUNDS))
+
+# A copy of the partition's sign-off file with twice its capacitance, against which the flow reads optimistic
+parasitics-bad: tests/cases/checks_parasitics_double_cap.sed
+	$(call require,parasitics,$(CHECK_PART_DB) $(SIGNOFF_PART_RUN)/$(SIGNOFF_SLOW_SPEF))
+	@mkdir -p $(PARASITICS)
+	sed -f $< $(SIGNOFF_PART_RUN)/$(SIGNOFF_SLOW_SPEF) > $(PARASITICS)/bad_signoff.spef
+	! cmp -s $(SIGNOFF_PART_RUN)/$(SIGNOFF_SLOW_SPEF) $(PARASITICS)/bad_signoff.spef
+	! $(call parasitics_compare,part,$(CHECK_PART_DB),$(PARASITICS)/bad_signoff.spef,extraction,$(PARASITICS)/part_bad,FLOW_SDC=$(PART_SDC) $(PARASITICS_BOUNDS))
+	grep -q '^FAIL parasitics: 100 paths, extraction' $(PARASITICS)/part_bad.log
+	grep -q '^most optimistic path' $(PARASITICS)/part_bad.log
+	@echo "the comparison caught the flow reading the doubled capacitance as optimistic"
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top

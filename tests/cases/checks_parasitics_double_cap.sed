@@ -1,0 +1,1 @@
+s/^\*C_UNIT 1.12 PF$/*C_UNIT 2.24 PF/
