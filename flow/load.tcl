@@ -192,6 +192,9 @@ proc instances_of {master_name} {
 # tree add beside its members would be pushed out of it at legalization. A
 # step that adds cells takes the regions away first and makes them again
 # after, with its old members and every cell whose centre then lies inside.
+# A buffer or inverter that the repair has moved out of the region is left
+# out, because legalization would pull it back across the die (5.1 mm for a
+# reset buffer once).
 proc open_regions {} {
     set ::fences {}
     foreach group [$::block getGroups] {
@@ -222,32 +225,47 @@ proc close_regions {} {
             odb::dbBox_create $region {*}$box
         }
         set group [odb::dbGroup_create $region $group_name]
+        set kept 0
+        set left 0
         foreach name $members {
             set inst [$::block findInst $name]
-            if {$inst ne "NULL"} {
-                $group addInst $inst
+            if {$inst eq "NULL"} {
+                continue
             }
+            set lib_cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+            if {([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]) && ![inside $inst $boxes]} {
+                incr left
+                continue
+            }
+            $group addInst $inst
+            incr kept
         }
         set joined 0
         foreach inst [$::block getInsts] {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
                 continue
             }
-            set cell [$inst getBBox]
-            set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-            set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-            foreach box $boxes {
-                lassign $box x_low y_low x_high y_high
-                if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
-                    $group addInst $inst
-                    incr joined
-                    break
-                }
+            if {[inside $inst $boxes]} {
+                $group addInst $inst
+                incr joined
             }
         }
-        puts "REGION $region_name keeps [llength $members] cells and takes in $joined more"
+        puts "REGION $region_name keeps $kept cells, leaves out $left moved buffers and takes in $joined more"
     }
     set ::fences {}
+}
+
+proc inside {inst boxes} {
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc report_stage {stage} {
