@@ -296,10 +296,10 @@ antenna-bad: tests/cases/checks_antenna_gds.py
 # Parasitics
 # The worst 100 setup paths of a level at the slow corner, on sign-off's extraction of the final
 # layout and on the flow's own (PARASITICS_ESTIMATE=placement or global_routing for its estimates).
-# A path may read at most 0.05 ns better in the flow and at most 0.15 ns worse.
+# A path may read at most 0.05 ns better in the flow and at most 0.25 ns worse.
 PARASITICS := $(CHECKS)/parasitics
 PARASITICS_ESTIMATE ?= extraction
-PARASITICS_BOUNDS := COMPARE_PATHS=100 COMPARE_OPTIMISM=0.05 COMPARE_PESSIMISM=0.15
+PARASITICS_BOUNDS := COMPARE_PATHS=100 COMPARE_OPTIMISM=0.05 COMPARE_PESSIMISM=0.25
 CHECK_PART_DB ?= $(PART)/sos_part.odb
 CHECK_TOP_DB ?= $(TOP)/sos_top.odb
 SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef

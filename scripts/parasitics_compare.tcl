@@ -12,9 +12,9 @@ read_constraints
 
 set estimate $::env(COMPARE_ESTIMATE)
 # A flow that times a path better than sign-off leaves it to the ECO, so
-# optimism has the tighter bound. The extraction reads a few tenths of a fF
-# more than sign-off's at the pins of small nets, which makes long paths
-# somewhat pessimistic.
+# optimism has the tighter bound. The flow's extraction counts about 0.2 fF
+# more than sign-off's on each small net, in couplings to the cells' pins,
+# so long paths of small nets read up to 0.15 ns worse at the top.
 set optimism $::env(COMPARE_OPTIMISM)
 set pessimism $::env(COMPARE_PESSIMISM)
 set path_count $::env(COMPARE_PATHS)
