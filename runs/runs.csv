@@ -24,3 +24,8 @@ top_route_4,sos_top,5c2909f,sign-off timing (port row and reset fence),-0.085,-0
 top_route_5,sos_top,5c2909f,sign-off timing (ECO on the flow's extraction),-0.335,-0.34,,0,0,,,top_second_route.rst
 top_signoff_2,sos_top,5c2909f,sign-off (ECO on sign-off's extraction; IR over),0.000,0.00,0.111,0,0,744810,,top_second_route.rst
 top_signoff_3,sos_top,5c2909f,sign-off (12 um feed spines),0.000,0.00,0.107,0,0,756955,31.2,top_second_route.rst
+top_route_6,sos_top,5c2909f,clock tree (parasitics by corner; fence pulled reset buffers back),-19.668,-87.35,0.046,,,754379,31.1,flow_parasitics.rst
+part_route_4,sos_part,5c2909f,final (parasitics by corner),0.000,0.00,0.101,0,0,766472,57.9,flow_parasitics.rst
+top_route_7,sos_top,5c2909f,final (parasitics by corner),0.000,0.00,0.100,0,0,775259,31.8,flow_parasitics.rst
+part_signoff_4,sos_part,5c2909f,sign-off timing and electrical (parasitics by corner),0.000,0.00,0.099,,,,,flow_parasitics.rst
+top_signoff_4,sos_top,5c2909f,sign-off timing and electrical (parasitics by corner),0.000,0.00,0.101,,,,,flow_parasitics.rst
