@@ -53,8 +53,12 @@ signoff-top:
 	@mkdir -p $(FULL_LOGS)
 	$(call signoff_level,sos_top,$(FULL_TOP_RUN))
 
-floorplan-rules-part: $(PART)/floorplan_check.log
-floorplan-rules-top: $(TOP)/floorplan_check.log
+# The checks run side by side, so they name no stamped prerequisite, whose stamps would race.
+floorplan-rules-part:
+	$(call floorplan_check,part,$(PART)/5_scan_stitch.def,$(FULL_LOGS)/floorplan_part.log)
+
+floorplan-rules-top:
+	$(call floorplan_check,top,$(TOP)/6_detail_place.def,$(FULL_LOGS)/floorplan_top.log,$(TOP_VIEWS))
 
 FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top \
 	flat-timing em-part em-top clock-trunks-part clock-trunks-top idle-power \
