@@ -88,3 +88,107 @@ proc mean_arrival {pins corner clock} {
     }
     return [expr {$sum / [llength $pins]}]
 }
+
+# Held trunk cells
+# A trunk cell that must stand at one spot is put on the free site nearest
+# to it, in the row that spans its x and lies closest to its y, and set FIRM,
+# so that legalization moves the other cells out of its way. A site is free
+# when no fixed cell, hard placement blockage or earlier held cell covers it.
+proc held_boxes {} {
+    if {![info exists ::held_boxes]} {
+        set ::held_boxes {}
+        foreach inst [$::block getInsts] {
+            if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+                set box [$inst getBBox]
+                lappend ::held_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach blockage [$::block getBlockages] {
+            if {![$blockage isSoft]} {
+                set box [$blockage getBBox]
+                lappend ::held_boxes [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $::held_boxes
+}
+
+proc site_free {name x_low y_low x_high y_high} {
+    foreach held [held_boxes] {
+        lassign $held owner held_x_low held_y_low held_x_high held_y_high
+        if {$owner ne $name && $x_low < $held_x_high && $x_high > $held_x_low
+            && $y_low < $held_y_high && $y_high > $held_y_low} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc row_near {x y width} {
+    set best ""
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {max(0, [$box yMin] - $y, $y - [$box yMax] + 1)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    return [lindex $best 1]
+}
+
+proc hold_at {inst x y} {
+    set name [$inst getName]
+    set width [[$inst getMaster] getWidth]
+    set target [micron $x]
+    set row [row_near $target [micron $y] $width]
+    if {$row eq ""} {
+        error "no row for $name at ($x, $y)"
+    }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set first [expr {round(double($target - [$box xMin]) / $site)}]
+    set last [expr {[$row getSiteCount] - $width / $site}]
+    for {set step 0} {$step <= $last} {incr step} {
+        foreach index [lsort -unique [list [expr {$first + $step}] [expr {$first - $step}]]] {
+            set x_low [expr {[$box xMin] + $index * $site}]
+            if {$index < 0 || $index > $last || ![site_free $name $x_low [$box yMin] [expr {$x_low + $width}] [$box yMax]]} {
+                continue
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x_low [$box yMin]
+            $inst setPlacementStatus FIRM
+            lappend ::held_boxes [list $name $x_low [$box yMin] [expr {$x_low + $width}] [$box yMax]]
+            return [list [expr {double($x_low) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]]
+        }
+    }
+    error "no free site for $name in the row at [expr {double([$box yMin]) / $::dbu}]"
+}
+
+# The same, with the centre of one of the cell's pins at x
+proc hold_pin {iterm x y} {
+    set box [[$iterm getMTerm] getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set inst [$iterm getInst]
+    set where [hold_at $inst [expr {$x - $offset}] $y]
+    set miss [expr {abs([lindex $where 0] + $offset - $x)}]
+    if {$miss > 0.5} {
+        puts [format "CLOCK %s/%s held %.2f um off its spot" [$inst getName] [[$iterm getMTerm] getName] $miss]
+    }
+    return $where
+}
+
+# Clear column under a pin
+# The router took Metal2 as often as Metal4 for a straight drop from a pin to
+# the trunk cell held under it, since both cost the same vias. Blocking the
+# layer under the trunk's lowest in a 2 um column over the drop leaves it the
+# trunk's own vertical layer.
+proc clear_column {x y_low y_high} {
+    set tech [$::block getTech]
+    set lowest [$tech findLayer [lindex [split $::trunk_layers -] 0]]
+    set below [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] - 1}]]
+    odb::dbObstruction_create $::block $below [micron [expr {$x - 1.0}]] [micron $y_low] \
+        [micron [expr {$x + 1.0}]] [micron $y_high]
+}

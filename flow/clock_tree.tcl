@@ -153,16 +153,88 @@ proc build_trunk {port} {
     foreach net $trunk_nets {
         assign_ndr -ndr clock_trunk -net $net
     }
-    return [list $tree_nets $sram_nets]
+    return [list $tree_nets $sram_nets $trunk_nets]
+}
+
+# Trunk ends
+# The root buffer is held with its input under the port's pin, and the
+# column between them is kept clear of Metal2, so the trunk comes straight
+# down on Metal4. A cluster buffer that feeds clock gates is
+# held with its loads in its own row, each near its own x, since the router
+# had reached gates a few rows off the buffer through Metal2 runs of up to
+# 11 um. The last leg then runs along the row and drops by vias. A load more
+# than trunk_hold_reach above or below the row is reached on Metal4 anyway
+# and stays, and so do the loads of a root without cluster buffers (ring_clk).
+proc hold_trunk_ends {port trunk_nets} {
+    set pin [$::block findBTerm $port]
+    set box [$pin getBBox]
+    set root_input [lindex [[$pin getNet] getITerms] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    lassign [hold_pin $root_input $pin_x [expr {double([[$::block getCoreArea] yMin]) / $::dbu}]] root_x root_y
+    clear_column $pin_x [expr {double([$box yMax]) / $::dbu + 0.5}] $root_y
+
+    set trunk_buffers {}
+    foreach name $trunk_nets {
+        set driver [[$::block findNet $name] getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend trunk_buffers [[$driver getInst] getName]
+        }
+    }
+    set held 0
+    foreach name $trunk_nets {
+        set net [$::block findNet $name]
+        set driver [$net getFirstOutput]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] == 0 || [$driver getInst] eq [$root_input getInst]} {
+            continue
+        }
+        set gates 0
+        foreach inst $loads {
+            if {[$inst getName] in $trunk_buffers} {
+                set gates -1
+                break
+            }
+            if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+                incr gates
+            }
+        }
+        if {$gates <= 0} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lassign [hold_at [$driver getInst] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] row_x row_y
+        foreach inst $loads {
+            lassign [$inst getLocation] x y
+            set rise [expr {abs(double($y) / $::dbu - $row_y)}]
+            if {$rise > $::trunk_hold_reach} {
+                puts [format "CLOCK %s stays %.1f um off the row of its trunk buffer" [$inst getName] $rise]
+                continue
+            }
+            hold_at $inst [expr {double($x) / $::dbu}] $row_y
+            incr held
+        }
+    }
+    puts "CLOCK $port trunk: $held loads of the first gating level held in their buffers' rows"
 }
 
 create_ndr -name clock_trunk -width *$trunk_width_factor -spacing *$trunk_width_factor
 set tree_nets [dict create]
 set sram_nets {}
+set trunk_nets [dict create]
 foreach clock {clk ring_clk} {
-    lassign [build_trunk $clock] trees srams
+    lassign [build_trunk $clock] trees srams trunks
     dict set tree_nets $clock $trees
+    dict set trunk_nets $clock $trunks
     lappend sram_nets {*}$srams
+}
+detailed_placement
+dict for {clock trunks} $trunk_nets {
+    hold_trunk_ends $clock $trunks
 }
 detailed_placement
 

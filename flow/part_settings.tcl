@@ -43,6 +43,7 @@ set trunk_buffer sg13g2_buf_8
 set trunk_fanout 4
 set trunk_layers Metal3-Metal5
 set trunk_width_factor 2
+set trunk_hold_reach 40.0
 set tree_cluster_size 8
 set tree_max_skew 0.10
 set balance_buffer sg13g2_buf_2
