@@ -93,7 +93,9 @@ proc mean_arrival {pins corner clock} {
 # A trunk cell that must stand at one spot is put on the free site nearest
 # to it, in the row that spans its x and lies closest to its y, and set FIRM,
 # so that legalization moves the other cells out of its way. A site is free
-# when no fixed cell, hard placement blockage or earlier held cell covers it.
+# when no fixed cell, hard placement blockage, fence or earlier held cell
+# covers it. The fences count even while a stage has them open, because a
+# held cell across a fence's edge can be neither in its group nor outside.
 proc held_boxes {} {
     if {![info exists ::held_boxes]} {
         set ::held_boxes {}
@@ -107,6 +109,19 @@ proc held_boxes {} {
             if {![$blockage isSoft]} {
                 set box [$blockage getBBox]
                 lappend ::held_boxes [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set fences [expr {[info exists ::fences] ? $::fences : {}}]
+        foreach region [$::block getRegions] {
+            set boxes {}
+            foreach box [$region getBoundaries] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            lappend fences [list [$region getName] {} {} $boxes]
+        }
+        foreach fence $fences {
+            foreach box [lindex $fence 3] {
+                lappend ::held_boxes [list {} {*}$box]
             }
         }
     }
@@ -167,10 +182,26 @@ proc hold_at {inst x y} {
     error "no free site for $name in the row at [expr {double([$box yMin]) / $::dbu}]"
 }
 
-# The same, with the centre of one of the cell's pins at x
+# The same, with one of the cell's pins at x. Where the pin has upright
+# fingers, the one nearest its middle is put at x, so that the router finds
+# a way into the pin right there and the drop needs no jog. A jog beside a
+# pin made the router taper the trunk to default width over 2.5 um.
 proc hold_pin {iterm x y} {
     set box [[$iterm getMTerm] getBBox]
-    set offset [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set offset ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            set centre [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+            if {[$shape getDY] > [$shape getDX] && ($offset eq "" || abs($centre - $middle) < abs($offset - $middle))} {
+                set offset $centre
+            }
+        }
+    }
+    if {$offset eq ""} {
+        set offset $middle
+    }
+    set offset [expr {$offset / $::dbu}]
     set inst [$iterm getInst]
     set where [hold_at $inst [expr {$x - $offset}] $y]
     set miss [expr {abs([lindex $where 0] + $offset - $x)}]
@@ -183,12 +214,13 @@ proc hold_pin {iterm x y} {
 # Clear column under a pin
 # The router took Metal2 as often as Metal4 for a straight drop from a pin to
 # the trunk cell held under it, since both cost the same vias. Blocking the
-# layer under the trunk's lowest in a 2 um column over the drop leaves it the
-# trunk's own vertical layer.
+# layer under the trunk's lowest in a 6 um column over the drop, as wide as
+# a trunk buffer's output pin with a track to spare, leaves it the trunk's
+# own vertical layer.
 proc clear_column {x y_low y_high} {
     set tech [$::block getTech]
     set lowest [$tech findLayer [lindex [split $::trunk_layers -] 0]]
     set below [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] - 1}]]
-    odb::dbObstruction_create $::block $below [micron [expr {$x - 1.0}]] [micron $y_low] \
-        [micron [expr {$x + 1.0}]] [micron $y_high]
+    odb::dbObstruction_create $::block $below [micron [expr {$x - 3.0}]] [micron $y_low] \
+        [micron [expr {$x + 3.0}]] [micron $y_high]
 }

@@ -174,6 +174,15 @@ foreach pin $gate_pins {
         set lane_y [expr {$corridor_y - $lane * $lane_pitch}]
         incr lane
         lassign [build_chain clk_$branch $part_pin $gate_xy $lane_y [pin_xy $part_pin]] nets head taps follower
+        # The buffer at the partition stands under its clk pin, with a clear
+        # column up to the pin, because the router had joined the legalized
+        # buffer 3 um beside the pin through Metal2.
+        set last [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $part_pin] \
+            -filter "direction == output"]]]
+        lassign [pin_xy $part_pin] pin_x pin_y
+        lassign [hold_pin [$last findITerm X] $pin_x $pin_y] last_x last_y
+        clear_column $pin_x [expr {$last_y + double([[$last getMaster] getHeight]) / $dbu}] \
+            [expr {double([[[sta::sta_to_db_inst [get_cells -of_objects $part_pin]] getBBox] yMin]) / $dbu}]
         dict set pad_rows $branch [list [lindex $gate_xy 0] $lane_y]
         dict set branches $branch [list clk u_part$index/clk {}]
     } else {
@@ -184,6 +193,8 @@ foreach pin $gate_pins {
         dict set pad_rows $branch $gate_xy
         dict set branches $branch [list clk [get_full_name $tree_pin] $tree_net]
     }
+    # first buffer in the gate's own row
+    hold_at [sta::sta_to_db_inst [get_cells -of_objects $head]] {*}$gate_xy
     lappend trunk_nets {*}$nets
     dict set heads $branch $follower
 }
@@ -279,7 +290,9 @@ report_branches "before balance"
 # the corner as the partition's own tree does, so the fast corner stays
 # close. Each one stands balance_pitch east of the one before, so that the
 # wire between them is a trunk wire like the others, on the clock's layers
-# at twice the width.
+# at twice the width. On the core clock they are held in the branch's row,
+# because the legalizer had put some into the row above and the router then
+# joined them through Metal2.
 #
 # The trunks are timed with the resistance and capacitance that their wide
 # wires take once routed, a tenth of the resistance that placement gives
@@ -311,6 +324,9 @@ foreach clock {clk ring_clk} {
             }
             set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [list $head] \
                 -location [list [expr {$x + $balance_pitch}] $y] -buffer_name ${branch}_delay -net_name ${branch}_delay]
+            if {[dict exists $pad_rows $branch]} {
+                hold_at [sta::sta_to_db_inst $buffer] [expr {$x + $balance_pitch}] $y
+            }
             trunk_net [output_net $buffer]
             dict set heads $branch [input_pin $buffer]
             incr added
