@@ -192,8 +192,10 @@ set south_ports [ports_in_order {
 }]
 spread_pins $south_ports south 40 [expr {$die_width - 40}]
 
-# The clk pin is as wide as the top's twice-wide trunk and tall enough for
-# its via, so the router reaches it without a default-width taper.
+# The clk pin is twice as wide as the top's twice-wide trunk and tall enough
+# for its via. The trunk can then enter it straight from a drop a track off
+# its centre, where at the trunk's own width the router jogged and tapered
+# to default width 2.5 um before the pin.
 set clock_box [[$block findBTerm clk] getBBox]
 set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] \

@@ -16,7 +16,7 @@ set pair_gap 22.68
 set macro_halo {10.0 3.78}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set clock_pin_width 0.4
+set clock_pin_width 0.8
 set clock_pin_length 2.0
 
 # power grid
