@@ -184,8 +184,8 @@ proc hold_at {inst x y} {
 
 # The same, with one of the cell's pins at x. Where the pin has upright
 # fingers, the one nearest its middle is put at x, so that the router finds
-# a way into the pin right there and the drop needs no jog. A jog beside a
-# pin made the router taper the trunk to default width over 2.5 um.
+# a way into the pin right there and the drop needs no jog. With a jog the
+# router tapered the trunk to default width 2.5 um before the pin.
 proc hold_pin {iterm x y} {
     set box [[$iterm getMTerm] getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]

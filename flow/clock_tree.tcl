@@ -159,18 +159,18 @@ proc build_trunk {port} {
 # Trunk ends
 # The root buffer is held with its input under the port's pin, and the
 # column between them is kept clear of Metal2, so the trunk comes straight
-# down on Metal4. A cluster buffer that feeds clock gates is
-# held with its loads in its own row, each near its own x, since the router
-# had reached gates a few rows off the buffer through Metal2 runs of up to
-# 11 um. The last leg then runs along the row and drops by vias. A load more
-# than trunk_hold_reach above or below the row is reached on Metal4 anyway
-# and stays, and so do the loads of a root without cluster buffers (ring_clk).
+# down on Metal4. A cluster buffer that feeds clock gates is held with its
+# loads in its own row, each near its own x, since the router had reached
+# gates a few rows off the buffer through Metal2 runs of up to 11 um. The
+# last leg then runs along the row and drops by vias. A load more than
+# trunk_hold_reach above or below the row is reached on Metal4 anyway and
+# stays, and so do the loads of a root without cluster buffers (ring_clk).
 proc hold_trunk_ends {port trunk_nets} {
     set pin [$::block findBTerm $port]
     set box [$pin getBBox]
     set root_input [lindex [[$pin getNet] getITerms] 0]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-    lassign [hold_pin $root_input $pin_x [expr {double([[$::block getCoreArea] yMin]) / $::dbu}]] root_x root_y
+    set root_y [lindex [hold_pin $root_input $pin_x [expr {double([[$::block getCoreArea] yMin]) / $::dbu}]] 1]
     clear_column $pin_x [expr {double([$box yMax]) / $::dbu + 0.5}] $root_y
 
     set trunk_buffers {}
@@ -207,7 +207,7 @@ proc hold_trunk_ends {port trunk_nets} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
-        lassign [hold_at [$driver getInst] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] row_x row_y
+        set row_y [lindex [hold_at [$driver getInst] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] 1]
         foreach inst $loads {
             lassign [$inst getLocation] x y
             set rise [expr {abs(double($y) / $::dbu - $row_y)}]

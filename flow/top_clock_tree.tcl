@@ -180,7 +180,7 @@ foreach pin $gate_pins {
         set last [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $part_pin] \
             -filter "direction == output"]]]
         lassign [pin_xy $part_pin] pin_x pin_y
-        lassign [hold_pin [$last findITerm X] $pin_x $pin_y] last_x last_y
+        set last_y [lindex [hold_pin [$last findITerm X] $pin_x $pin_y] 1]
         clear_column $pin_x [expr {$last_y + double([[$last getMaster] getHeight]) / $dbu}] \
             [expr {double([[[sta::sta_to_db_inst [get_cells -of_objects $part_pin]] getBBox] yMin]) / $dbu}]
         dict set pad_rows $branch [list [lindex $gate_xy 0] $lane_y]
