@@ -1,0 +1,82 @@
+Clock trunks: pin access on Metal3 and above
+============================================
+
+These runs rebuilt both levels from synthesis to GDS on the RTL of commit 5c2909f (seed 7, 4 threads) to close the trunk rule at the pins. The trunk check (``make clock-trunks-part clock-trunks-top``) had failed on the routed layouts of commit c8a2fc2, which the same check gives again on that build:
+
+.. code-block:: text
+
+   part  clk_trunk_015570: 11.22 um on Metal2 at (748.60, 284.14) to (749.00, 295.76), below Metal3
+   part  FAIL clock_trunks: 5 nets, 1796.9 um of trunk and 25.6 um of pin access, 23.5 um below Metal3, ...
+   top   clk_part0_trunk12671: 3.24 um on Metal2 at (554.20, 366.58) to (554.60, 370.22), below Metal3
+   top   part0_delay12729: 2.82 um on Metal2 at (53.08, 365.74) to (53.48, 368.96), below Metal3
+   top   FAIL clock_trunks: 58 nets, 13562.9 um of trunk and 81.8 um of pin access, 6.1 um below Metal3, ...
+
+Cause
+-----
+
+Every failing run joined two pins a few microns apart in height. In the partition the first-level trunk buffers stood at the centre of their clusters, with the clock gates one to five rows above or below them. The global router gave two such gates a Metal2 guide across neighbouring gcells, and the detailed router left a Metal4 guide for an 11 um Metal2 run to ``u_gate_peaks``. At the top the legalizer had put two of ``part0``'s balancing buffers one row above the others, and ``u_part0``'s last trunk buffer 3.4 um east of the partition's ``clk`` pin. The router joined both through Metal2.
+
+Rebuilding with the held cells alone showed a second cause (part_route_4, top_route_7 and top_route_8). With the partition's root buffer right above the ``clk`` pin, the router ran the whole 20.8 um drop on Metal2 instead of Metal4, because both cost the same three vias. The top showed the same thing at three partition pins, where the trunk buffer's output pin was 3.75 um wide and the router climbed on Metal2 beside a 2 um blocked column (4.5 to 6.2 um runs). At ``u_part0`` it then put its via stack 0.15 um off the 0.4 um pin and tapered the trunk to default width for 0.83 um, 0.5 um beyond the check's pin allowance.
+
+Fix
+---
+
+The trunk scripts now hold the cells at the trunk's ends in place (``hold_at`` and ``hold_pin`` in ``flow/clock_procs.tcl``), on free sites away from fixed cells, hard blockages and fences, and set them FIRM so the legalizer moves the other cells instead:
+
+- Partition: the root buffer stands with its input under the ``clk`` pin, and every cluster buffer that drives clock gates stands in one row with its gates, each gate near its own x.
+- Top: each partition's last trunk buffer stands with the middle finger of its output pin under the partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the core clock's balancing buffers stand in their branch's row.
+- Both levels: Metal2 is blocked for routing in a 6 um column over each straight drop between a pin and the cell held under or over it.
+- The partition's ``clk`` pin is 0.8 um wide, so the twice-wide trunk enters it straight even when the drop lands a track off its centre.
+
+The first top run with held cells (top_route_6) stopped in the clock tree stage (``DPL-0033``, region check failed for 2 cells), because two balancing buffers straddled the core reset synchronizer's fence. Held cells now keep off fences as well.
+
+Figures
+-------
+
+Trunk check on each final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before (c8a2fc2)
+     - after (part_route_5, top_route_9)
+   * - partition
+     - FAIL, 23.5 um below Metal3 of 1,796.9 um, runs up to 11.2 um
+     - PASS, 0.0 um below Metal3 of 1,735.4 um, 34.2 um of pin access
+   * - top
+     - FAIL, 6.1 um below Metal3 of 13,562.9 um
+     - PASS, 0.0 um below Metal3 of 13,565.0 um, 62.1 um of pin access
+
+The failure cases (``make clock-trunks-bad``) still fail as they should. Both levels were then built once more from the committed scripts, which gave the same DEFs (apart from the header) and the same check results.
+
+Flow and sign-off figures of the new layouts (``signoff run ... --only slack,electrical,routing``, in build/so_part_trunk and build/so_top_trunk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - flow, final stage: setup slow / hold fast
+     - +0.703 / +0.102 ns
+     - +0.921 / +0.113 ns
+   * - sign-off slack: setup / hold
+     - +0.538 / +0.085 ns (PASS, 39 items)
+     - +0.657 / +0.106 ns (PASS, 45 items)
+   * - sign-off electrical
+     - PASS, 19 items
+     - PASS, 19 items
+   * - sign-off routing, router markers
+     - PASS, 6 items, 0
+     - PASS, 6 items, 0
+   * - cell area, utilization
+     - 745,163 um2, 57.3%
+     - 747,816 um2, 30.9%
+
+The top's sign-off setup slack rose from +0.212 ns in the last full run to +0.657 ns, on a new synthesis and placement. The partition's worst setup path is the functional path from ``scan_in[3]`` to ``u_history.taps[766]`` through a hold buffer and a ``sg13g2_dlygate4sd3_1`` that drives 196 fF, 0.538 ns against 0.862 ns in the last full run. Most of its delay is that cell's 1.45 ns on the data side.
+
+What was run and what was not
+-----------------------------
+
+Run: both levels to GDS, both trunk checks and their failure cases, and the partition's and the top's slack, electrical, routing, placement, antenna and clocks checks, all of which pass (the last three in build/so_part_drc and build/so_top_place). The partition's DRC passes too (``--only drc``, 3 of 3 items, 1,009 s, in build/so_part_drc), with the SRAMs as black boxes and density not checked. Not run: DRC and LVS at the top, the full sign-off at either level, and the other own checks (flat timing, EM, idle power, scan shift, reset state, strict antennas), which the moved cells and the wider pin can shift a little. runs/signoff.csv still holds the last full runs' figures. The top was timed on the new partition's Liberty views, while build/signoff/sos_part/report.json still comes from the partition's previous full run.
