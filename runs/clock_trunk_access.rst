@@ -79,4 +79,4 @@ The top's sign-off setup slack rose from +0.212 ns in the last full run to +0.65
 What was run and what was not
 -----------------------------
 
-Run: both levels to GDS, both trunk checks and their failure cases, and the partition's and the top's slack, electrical, routing, placement, antenna and clocks checks, all of which pass (the last three in build/so_part_drc and build/so_top_place). The partition's DRC passes too (``--only drc``, 3 of 3 items, 1,009 s, in build/so_part_drc), with the SRAMs as black boxes and density not checked. Not run: DRC and LVS at the top, the full sign-off at either level, and the other own checks (flat timing, EM, idle power, scan shift, reset state, strict antennas), which the moved cells and the wider pin can shift a little. runs/signoff.csv still holds the last full runs' figures. The top was timed on the new partition's Liberty views, while build/signoff/sos_part/report.json still comes from the partition's previous full run.
+Run: both levels to GDS, both trunk checks and their failure cases, and the partition's and the top's slack, electrical, routing, placement, antenna and clocks checks, all of which pass (the last three in build/so_part_drc and build/so_top_place). The partition's DRC passes too (``--only drc``, 3 of 3 items, 1,009 s, in build/so_part_drc), with the SRAMs as black boxes and density not checked. Not run: DRC and LVS at the top, the full sign-off at either level, and the other own checks (EM, idle power, scan shift, reset state, strict antennas), which the moved cells and the wider pin can shift a little. Flat timing ran on sign-off's parasitics of these layouts. It passes in the functional mode (setup +0.656 ns, hold +0.034 ns, neighbor bus hold margin at least 0.681 ns) and fails in scan shift on the open ``rst_n`` item, now 1.896 ns late at ``u_part2``'s ``nbr_out`` registers (TNS -71.7 ns), against 3.05 ns on the layouts of commit c8a2fc2. runs/signoff.csv still holds the last full runs' figures. The top was timed on the new partition's Liberty views, while build/signoff/sos_part/report.json still comes from the partition's previous full run.
