@@ -28,7 +28,7 @@ The trunk scripts now hold the cells at the trunk's ends in place (``hold_at`` a
 - Both levels: Metal2 is blocked for routing in a 6 um column over each straight drop between a pin and the cell held under or over it.
 - The partition's ``clk`` pin is 0.8 um wide, so the twice-wide trunk enters it straight even when the drop lands a track off its centre.
 
-The first top run with held cells (top_route_6) stopped in the clock tree stage (``DPL-0033``, region check failed for 2 cells), because two balancing buffers straddled the core reset synchronizer's fence. Held cells now keep off fences as well.
+The first top run with held cells (top_route_6) stopped in the clock tree stage, where the placement check found two cells against their fence's rule: two balancing buffers straddled the core reset synchronizer's fence. Held cells now keep off fences as well.
 
 Figures
 -------
