@@ -16,7 +16,7 @@ set pair_gap 22.68
 set macro_halo {10.0 3.78}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
-set clock_pin_width 0.4
+set clock_pin_width 0.8
 set clock_pin_length 2.0
 
 # power grid
@@ -52,6 +52,7 @@ set trunk_buffer sg13g2_buf_8
 set trunk_fanout 4
 set trunk_layers Metal3-Metal5
 set trunk_width_factor 2
+set trunk_hold_reach 40.0
 set tree_cluster_size 8
 set tree_max_skew 0.10
 set balance_buffer sg13g2_buf_2
