@@ -16,7 +16,7 @@ Cause
 
 Every failing run joined two pins a few microns apart in height. In the partition the first-level trunk buffers stood at the centre of their clusters, with the clock gates one to five rows above or below them. The global router gave two such gates a Metal2 guide across neighbouring gcells, and the detailed router left a Metal4 guide for an 11 um Metal2 run to ``u_gate_peaks``. At the top the legalizer had put two of ``part0``'s balancing buffers one row above the others, and ``u_part0``'s last trunk buffer 3.4 um east of the partition's ``clk`` pin. The router joined both through Metal2.
 
-Rebuilding with the held cells alone showed a second cause (part_route_4, top_route_7 and top_route_8). With the partition's root buffer right above the ``clk`` pin, the router ran the whole 20.8 um drop on Metal2 instead of Metal4, because both cost the same three vias. The top showed the same thing at three partition pins, where the trunk buffer's output pin was 3.75 um wide and the router climbed on Metal2 beside a 2 um blocked column (4.5 to 6.2 um runs). At ``u_part0`` it then put its via stack 0.15 um off the 0.4 um pin and tapered the trunk to default width for 0.83 um, 0.5 um beyond the check's pin allowance.
+Rebuilding with the held cells alone showed a second cause (part_route_5, top_route_9 and top_route_10). With the partition's root buffer right above the ``clk`` pin, the router ran the whole 20.8 um drop on Metal2 instead of Metal4, because both cost the same three vias. The top showed the same thing at three partition pins, where the trunk buffer's output pin was 3.75 um wide and the router climbed on Metal2 beside a 2 um blocked column (4.5 to 6.2 um runs). At ``u_part0`` it then put its via stack 0.15 um off the 0.4 um pin and tapered the trunk to default width for 0.83 um, 0.5 um beyond the check's pin allowance.
 
 Fix
 ---
@@ -28,7 +28,7 @@ The trunk scripts now hold the cells at the trunk's ends in place (``hold_at`` a
 - Both levels: Metal2 is blocked for routing in a 6 um column over each straight drop between a pin and the cell held under or over it.
 - The partition's ``clk`` pin is 0.8 um wide, so the twice-wide trunk enters it straight even when the drop lands a track off its centre.
 
-The first top run with held cells (top_route_6) stopped in the clock tree stage, where the placement check found two cells against their fence's rule: two balancing buffers straddled the core reset synchronizer's fence. Held cells now keep off fences as well.
+The first top run with held cells (top_route_8) stopped in the clock tree stage, where the placement check found two cells against their fence's rule: two balancing buffers straddled the core reset synchronizer's fence. Held cells now keep off fences as well.
 
 Figures
 -------
@@ -40,7 +40,7 @@ Trunk check on each final layout:
 
    * - level
      - before (c8a2fc2)
-     - after (part_route_5, top_route_9)
+     - after (part_route_6, top_route_11)
    * - partition
      - FAIL, 23.5 um below Metal3 of 1,796.9 um, runs up to 11.2 um
      - PASS, 0.0 um below Metal3 of 1,735.4 um, 34.2 um of pin access

@@ -29,9 +29,9 @@ part_route_4,sos_part,5c2909f,final (parasitics by corner),0.000,0.00,0.101,0,0,
 top_route_7,sos_top,5c2909f,final (parasitics by corner),0.000,0.00,0.100,0,0,775259,31.8,flow_parasitics.rst
 part_signoff_4,sos_part,5c2909f,sign-off timing and electrical (parasitics by corner),0.000,0.00,0.099,,,,,flow_parasitics.rst
 top_signoff_4,sos_top,5c2909f,sign-off timing and electrical (parasitics by corner),0.000,0.00,0.101,,,,,flow_parasitics.rst
-part_route_4,sos_part,5c2909f,final (trunk check failed: 20.8 um Metal2 drop to the root buffer),0.000,0.00,0.102,,0,745163,57.3,clock_trunk_access.rst
-part_route_5,sos_part,5c2909f,sign-off timing (trunk ends held),0.000,0.00,0.085,,0,745163,57.3,clock_trunk_access.rst
-top_route_6,sos_top,5c2909f,clock tree (stopped: held buffers across a fence),,,,,,,,clock_trunk_access.rst
-top_route_7,sos_top,5c2909f,detailed route (trunk check failed: 16.4 um Metal2 beside a 2 um column and 0.8 um taper),0.000,0.00,0.110,,0,744102,30.8,clock_trunk_access.rst
-top_route_8,sos_top,5c2909f,final (trunk check failed: 0.8 um default-width taper),0.000,0.00,0.110,,0,745795,30.8,clock_trunk_access.rst
-top_route_9,sos_top,5c2909f,sign-off timing (trunk ends held),0.000,0.00,0.106,,0,747816,30.9,clock_trunk_access.rst
+part_route_5,sos_part,5c2909f,final (trunk check failed: 20.8 um Metal2 drop to the root buffer),0.000,0.00,0.102,,0,745163,57.3,clock_trunk_access.rst
+part_route_6,sos_part,5c2909f,sign-off timing (trunk ends held),0.000,0.00,0.085,,0,745163,57.3,clock_trunk_access.rst
+top_route_8,sos_top,5c2909f,clock tree (stopped: held buffers across a fence),,,,,,,,clock_trunk_access.rst
+top_route_9,sos_top,5c2909f,detailed route (trunk check failed: 16.4 um Metal2 beside a 2 um column and 0.8 um taper),0.000,0.00,0.110,,0,744102,30.8,clock_trunk_access.rst
+top_route_10,sos_top,5c2909f,final (trunk check failed: 0.8 um default-width taper),0.000,0.00,0.110,,0,745795,30.8,clock_trunk_access.rst
+top_route_11,sos_top,5c2909f,sign-off timing (trunk ends held),0.000,0.00,0.106,,0,747816,30.9,clock_trunk_access.rst
