@@ -351,7 +351,7 @@ foreach clock {clk ring_clk} {
         puts "CLOCK balanced with trunk wires $clock $corner: [join $arrivals {, }] ns"
     }
 }
-source $platform/setRC.tcl
+set_wire_parasitics
 estimate_parasitics -placement
 report_branches balanced
 report_clock_latency
