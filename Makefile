@@ -58,7 +58,7 @@ endef
 $(eval $(call stage,$(PART),part,1_floorplan,$(PART)/synth.key,$(PART)/synth/sos_part.v,flow/part_floorplan.tcl,,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,2_scan_swap,$(PART)/1_floorplan.key,$(PART)/1_floorplan.odb,flow/scan_swap.tcl,,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,3_power_grid,$(PART)/2_scan_swap.key,$(PART)/2_scan_swap.odb,flow/part_power_grid.tcl,,$(PART_SDC)))
-$(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)/3_power_grid.odb,flow/global_place.tcl,$(PART_SDC),$(PART_SDC)))
+$(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)/3_power_grid.odb,flow/global_place.tcl,$(PART_SDC) flow/reset_tree.tcl,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,5_scan_stitch,$(PART)/4_global_place.key,$(PART)/4_global_place.odb,flow/scan_stitch.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,6_detail_place,$(PART)/5_scan_stitch.key,$(PART)/5_scan_stitch.odb,flow/detail_place.tcl,$(PART_SDC),$(PART_SDC)))
 $(eval $(call stage,$(PART),part,7_clock_tree,$(PART)/6_detail_place.key,$(PART)/6_detail_place.odb,flow/clock_tree.tcl,$(PART_SDC) flow/clock_procs.tcl,$(PART_SDC)))
@@ -88,7 +88,7 @@ TOP_VIEWS := PART_LEF=$(PART)/sos_part.lef PART_LIB=$(PART)/sos_part.lib
 $(eval $(call stage,$(TOP),top,1_floorplan,$(TOP)/synth.key,$(TOP)/synth/sos_top.v,flow/top_floorplan.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,2_scan_swap,$(TOP)/1_floorplan.key,$(TOP)/1_floorplan.odb,flow/scan_swap.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,3_power_grid,$(TOP)/2_scan_swap.key,$(TOP)/2_scan_swap.odb,flow/top_power_grid.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
-$(eval $(call stage,$(TOP),top,4_global_place,$(TOP)/3_power_grid.key,$(TOP)/3_power_grid.odb,flow/global_place.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,4_global_place,$(TOP)/3_power_grid.key,$(TOP)/3_power_grid.odb,flow/global_place.tcl,$(TOP_SDC) flow/reset_tree.tcl,$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,5_scan_stitch,$(TOP)/4_global_place.key,$(TOP)/4_global_place.odb,flow/scan_stitch.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,6_detail_place,$(TOP)/5_scan_stitch.key,$(TOP)/5_scan_stitch.odb,flow/detail_place.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_VIEWS)))
 

@@ -126,6 +126,7 @@ if {[info exists port_buffer_cell]} {
 }
 
 global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
+source flow/reset_tree.tcl
 
 estimate_parasitics -placement
 open_regions

@@ -37,6 +37,11 @@ set port_buffer_cell sg13g2_buf_4
 set pin_register_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.0
+set reset_tree_synchronizers {u_core_reset u_ring_reset}
+set reset_tree_ports {}
+set reset_tree_buffer sg13g2_buf_4
+set reset_tree_fanout 8
+set reset_tree_span 600.0
 
 # clock tree
 set trunk_buffer sg13g2_buf_8

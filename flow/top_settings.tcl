@@ -52,6 +52,11 @@ set place_density 0.70
 set pin_register_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.0
+set reset_tree_synchronizers {u_sync_rst_core u_sync_rst_ring u_sync_rst_segment u_sync_rst_status u_sync_rst_freeze_core u_sync_rst_freeze_ring}
+set reset_tree_ports {rst_n ring_rst_n}
+set reset_tree_buffer sg13g2_buf_4
+set reset_tree_fanout 8
+set reset_tree_span 600.0
 
 # scan
 set scan_chains {clk 4 ring_clk 1}

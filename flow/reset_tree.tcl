@@ -1,0 +1,311 @@
+# Reset trees, built after global placement and before its repair
+# Each reset_sync drives its domain's registers through a mux whose bypass
+# passes the raw reset in scan shift, and at the top the reset ports run
+# across the band to the synchronizers. Left to repair, these nets became
+# chains of small slew buffers several nanoseconds long. We build each one
+# as a tree instead: sinks clustered by location in groups of at most the
+# Liberty fanout limit, a buffer at each group's centre, level by level up
+# to a root buffer beside the driver, and repeaters on any branch longer
+# than the span setting. The tree is marked dont_touch so that later
+# repair, the clock tree stage and the ECO leave it as built.
+
+proc reset_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc reset_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Leaf sinks of a net, through any buffers that repair put on it. Those
+# buffers and their nets are deleted.
+proc reset_collect_sinks {net} {
+    set sinks {}
+    set buffers {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [reset_output $inst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
+                && [$output getNet] ne "NULL"} {
+                lappend buffers $inst
+                lappend nets [$output getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach inst $buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach old [lrange $nets 1 end] {
+        odb::dbNet_destroy $old
+    }
+    return [list $sinks [llength $buffers]]
+}
+
+# Groups of at most size points, {x y iterm} each, no wider than limit
+# (half perimeter), by halving the set across its wider side until every
+# part fits.
+proc reset_clusters {points size limit} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= 1 || ($count <= $size && $width + $height <= $limit)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set low [expr {(($groups / 2) * $count + $groups / 2) / $groups}]
+    return [concat [reset_clusters [lrange $sorted 0 $low-1] $size $limit] \
+        [reset_clusters [lrange $sorted $low end] $size $limit]]
+}
+
+# Row segments outside the macros, which the floorplan cut the rows around
+proc reset_rows {} {
+    set rows {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    return $rows
+}
+
+# A new buffer on the site nearest to (x, y)
+proc reset_buffer {name x y} {
+    set master [[ord::get_db] findMaster $::reset_tree_buffer]
+    set width [$master getWidth]
+    set best Inf
+    foreach row $::reset_tree_rows {
+        lassign $row x_low y_low x_high y_high site orient
+        if {$x_high - $x_low < $width} {
+            continue
+        }
+        set near_x [expr {min(max($x, $x_low), $x_high - $width)}]
+        set cost [expr {abs($near_x - $x) + abs($y_low - $y)}]
+        if {$cost < $best} {
+            set best $cost
+            set best_x [expr {$x_low + (($near_x - $x_low) / $site) * $site}]
+            set best_y $y_low
+            set best_orient $orient
+        }
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setOrient $best_orient
+    $inst setLocation $best_x $best_y
+    $inst setPlacementStatus PLACED
+    lappend ::reset_tree_made $inst
+    return $inst
+}
+
+proc reset_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    lappend ::reset_tree_made $net
+    return $net
+}
+
+proc reset_attach {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+proc reset_manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Repeaters along every branch of a tree net that is longer than the span
+proc reset_repeat {net prefix} {
+    set span [micron $::reset_tree_span]
+    set driver [reset_output_on $net]
+    set from [reset_xy $driver]
+    set added 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set to [reset_xy $iterm]
+        set steps [expr {int(ceil(double([reset_manhattan $from $to]) / $span)) - 1}]
+        set upstream $net
+        for {set step 1} {$step <= $steps} {incr step} {
+            set share [expr {double($step) / ($steps + 1)}]
+            set x [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}]
+            set y [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
+            set repeater [reset_buffer ${prefix}_repeater_[incr ::reset_tree_count] $x $y]
+            reset_attach [$repeater findITerm A] $upstream
+            set upstream [reset_net ${prefix}_repeated_$::reset_tree_count]
+            [$repeater findITerm X] connect $upstream
+            incr added
+        }
+        if {$steps > 0} {
+            reset_attach $iterm $upstream
+        }
+    }
+    return $added
+}
+
+proc reset_output_on {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "reset tree net [$net getName] has no driver"
+}
+
+# The net that a reset_sync drives: the output of the mux that reads its
+# second flop
+proc reset_sync_net {sync} {
+    set held [$::block findNet $sync.held]
+    if {$held eq "NULL"} {
+        error "no net $sync.held"
+    }
+    foreach iterm [$held getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+            return [[reset_output $inst] getNet]
+        }
+    }
+    error "no bypass mux reads $sync.held"
+}
+
+proc reset_centre {nodes} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap node $nodes {lindex $node 0}]] / double([llength $nodes]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / double([llength $nodes]))}]
+    return [list $x $y]
+}
+
+# A buffer at the centre of a cluster, driving it. Returns the buffer's
+# input as a node of the level above.
+proc reset_level_buffer {prefix cluster} {
+    set buffer [reset_buffer ${prefix}_[incr ::reset_tree_count] {*}[reset_centre $cluster]]
+    set net [reset_net ${prefix}_$::reset_tree_count]
+    [$buffer findITerm X] connect $net
+    foreach node $cluster {
+        reset_attach [lindex $node 2] $net
+    }
+    lappend ::reset_tree_nets $net
+    set input [$buffer findITerm A]
+    return [list {*}[reset_xy $input] $input]
+}
+
+# The tree below root_net, whose driver stands at source. A reset_sync's
+# output net is held as well. A port's net is left free, because the
+# clock tree stage puts the port's own buffer on it.
+proc build_reset_tree {name root_net source hold_root} {
+    lassign [reset_collect_sinks $root_net] sinks removed
+    set prefix reset_[string trimleft $name u_]
+
+    # A partition's pin gets a buffer of its own just outside it, so the
+    # top's wire into the partition stays short.
+    set nodes {}
+    set pin_buffers 0
+    foreach iterm $sinks {
+        lassign [reset_xy $iterm] x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set box [[$iterm getInst] getBBox]
+            set y [expr {$y <= [$box yMin] + [micron 1] ? [$box yMin] - [micron 4] : $y}]
+            set buffer [reset_buffer ${prefix}_pin_[incr ::reset_tree_count] $x $y]
+            set net [reset_net ${prefix}_pin_$::reset_tree_count]
+            [$buffer findITerm X] connect $net
+            reset_attach $iterm $net
+            set iterm [$buffer findITerm A]
+            lassign [reset_xy $iterm] x y
+            incr pin_buffers
+        }
+        lappend nodes [list $x $y $iterm]
+    }
+
+    # Levels of buffers at the cluster centres
+    # Each level reaches twice as far as the one below, and a node that is
+    # alone in its cluster goes up a level as it is. Sinks that lie together
+    # far from the source get one more buffer at their centre, so that one
+    # branch runs out to them.
+    set level 0
+    set limit [micron $::reset_tree_span]
+    while {1} {
+        set clusters [reset_clusters $nodes $::reset_tree_fanout $limit]
+        set limit [expr {2 * $limit}]
+        if {[llength $clusters] == 1} {
+            break
+        }
+        if {[llength $clusters] == [llength $nodes]} {
+            continue
+        }
+        incr level
+        set next {}
+        foreach cluster $clusters {
+            if {[llength $cluster] == 1} {
+                lappend next [lindex $cluster 0]
+            } else {
+                lappend next [reset_level_buffer ${prefix}_$level $cluster]
+            }
+        }
+        set nodes $next
+    }
+    if {[llength $nodes] > 1 && [reset_manhattan $source [reset_centre $nodes]] > [micron $::reset_tree_span]} {
+        incr level
+        set nodes [list [reset_level_buffer ${prefix}_$level $nodes]]
+    }
+
+    # Root buffer at the source, so that the driver sees one short wire
+    set root [reset_buffer ${prefix}_root {*}$source]
+    reset_attach [$root findITerm A] $root_net
+    set net [reset_net ${prefix}_root]
+    [$root findITerm X] connect $net
+    foreach node $nodes {
+        reset_attach [lindex $node 2] $net
+    }
+
+    set repeaters 0
+    foreach net [concat $::reset_tree_nets [list $net]] {
+        incr repeaters [reset_repeat $net $prefix]
+    }
+    if {$hold_root} {
+        lappend ::reset_tree_made $root_net
+    }
+    foreach object $::reset_tree_made {
+        $object setDoNotTouch 1
+    }
+    set ::reset_tree_made {}
+    puts [format "RESET %s: %d sinks, %d levels, %d buffers, %d pin buffers, %d repeaters, %d old buffers removed" \
+        $name [llength $sinks] [expr {$level + 1}] [expr {[llength $::reset_tree_nets] + 1}] $pin_buffers $repeaters \
+        $removed]
+    set ::reset_tree_nets {}
+}
+
+set reset_tree_count 0
+set reset_tree_made {}
+set reset_tree_nets {}
+set reset_tree_rows [reset_rows]
+foreach sync $reset_tree_synchronizers {
+    set net [reset_sync_net $sync]
+    build_reset_tree $sync $net [reset_xy [reset_output_on $net]] 1
+}
+foreach port $reset_tree_ports {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    build_reset_tree $port [$bterm getNet] [list $x $y] 0
+}
