@@ -111,12 +111,34 @@ set_output_delay {*}$ring_arrival -max 22.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[4]}]
 
 # Resets
-# rst_n and ring_rst_n assert asynchronously and are released by the reset_sync of their domain, so
-# we bound their delay to one functional core period and leave removal to the synchronizers.
+# The flow reads one mode after the other in a session, and each read adds to the constraints already
+# there. A mode read after the other one therefore first takes off what that one put on the resets.
 set crossing_bound 9.708
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set after_other_mode [expr {[info exists ::reset_mode] && $::reset_mode ne $mode}]
+set ::reset_mode $mode
+if {$mode eq "func"} {
+    if {$after_other_mode} {
+        unset_input_delay -clock clk [get_ports rst_n]
+        unset_input_delay -clock ring_clk [get_ports ring_rst_n]
+    }
+    # rst_n and ring_rst_n assert asynchronously and are released by the reset_sync of their domain,
+    # so we bound their delay to one functional core period and leave removal to the synchronizers.
+    set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+    set_false_path -hold -from $reset_inputs
+} else {
+    if {$after_other_mode} {
+        unset_path_exceptions -setup -from $reset_inputs
+        unset_path_exceptions -hold -from $reset_inputs
+    }
+    # In shift test_mode hands each reset through the bypass straight to the registers, so it is a
+    # tester input like scan_in and takes its 22 ns, the top's 16 ns and 6 ns of corridor. Recovery
+    # and removal are checked at every register it reaches.
+    set_input_delay {*}$core_arrival -max 22.0 [get_ports rst_n]
+    set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$ring_arrival -max 22.0 [get_ports ring_rst_n]
+    set_input_delay {*}$ring_arrival -min 0.0 [get_ports ring_rst_n]
+}
 
 # Crossings between clk and ring_clk
 # Every ring_clk to clk path ends at a core settings register. Its source, the frozen register, was

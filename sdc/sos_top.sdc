@@ -78,19 +78,52 @@ set_output_delay {*}$ring_arrival -max 16.0 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[4]}]
 
 # Resets
-# rst_n and ring_rst_n assert asynchronously and are released by the reset_sync of their domain, so
-# we bound their delay to one functional core period and leave removal to the synchronizers.
+# The flow reads one mode after the other in a session, and each read adds to the constraints already
+# there. A mode read after the other one therefore first takes off what that one put on the resets.
 set crossing_bound 9.708
+set reset_budget 16.0
 set reset_inputs [get_ports {rst_n ring_rst_n}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
-# In shift test_mode hands the resets through every partition's synchronizers as well, so the
-# top's share of the bound ends earlier at the partitions' reset pins. The share is what the
-# partition's ring reset tree takes (2.8 ns). Its core reset tree takes up to 5.8 ns, which the
-# top cannot leave it, so the bound from rst_n is met at each level but not across both.
-set partition_reset_share 3.0
-set_max_delay [expr {$crossing_bound - $partition_reset_share}] -ignore_clock_latency -from $reset_inputs \
-    -to [get_pins {u_part*/rst_n u_part*/ring_rst_n}]
+set after_other_mode [expr {[info exists ::reset_mode] && $::reset_mode ne $mode}]
+set ::reset_mode $mode
+if {$mode eq "func"} {
+    if {$after_other_mode} {
+        unset_input_delay -clock clk [get_ports rst_n]
+        unset_input_delay -clock ring_clk [get_ports ring_rst_n]
+        unset_path_exceptions -setup -from [get_ports rst_n] -to [get_clocks ring_clk]
+        unset_path_exceptions -setup -from [get_ports ring_rst_n] -to [get_clocks clk]
+        unset_path_exceptions -hold -from [get_ports rst_n] -to [get_clocks ring_clk]
+        unset_path_exceptions -hold -from [get_ports ring_rst_n] -to [get_clocks clk]
+    }
+    # rst_n and ring_rst_n assert asynchronously and are released by the reset_sync of their domain,
+    # so we bound their delay to one functional core period and leave removal to the synchronizers.
+    set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+    set_false_path -hold -from $reset_inputs
+} else {
+    if {$after_other_mode} {
+        unset_path_exceptions -setup -from $reset_inputs
+        unset_path_exceptions -hold -from $reset_inputs
+    }
+    # In shift test_mode hands each reset through every bypass, the partitions' included, straight to
+    # the registers. The tester drives it like scan_in, so it takes the same 16 ns, and recovery and
+    # removal are checked at every register it reaches. As for scan_in, the partitions take their
+    # resets 22 ns after the tester's edge, which leaves the top 6 ns to their pins. Their timing
+    # views come from func and do not show this, so the flat timing checks the sum.
+    set_input_delay {*}$core_arrival -max $reset_budget [get_ports rst_n]
+    set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$ring_arrival -max $reset_budget [get_ports ring_rst_n]
+    set_input_delay {*}$ring_arrival -min 0.0 [get_ports ring_rst_n]
+    # Both resets also clear the freeze handshake, and ring_rst_n the status copies, in the domain
+    # that the tester does not time them against. The tester's clocks are asynchronous, so these
+    # branches keep the functional bound of one core period after the tester's window, and no hold.
+    # The window counts from the clock's edge at its pin, so the branch itself has one period less
+    # the clock's insertion delay.
+    set_max_delay [expr {$reset_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports rst_n] \
+        -to [get_clocks ring_clk]
+    set_max_delay [expr {$reset_budget + $crossing_bound}] -ignore_clock_latency -from [get_ports ring_rst_n] \
+        -to [get_clocks clk]
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]
+}
 
 # Crossings between clk and ring_clk
 # Every clk to ring_clk path is the freeze request toggle into its sync_2ff or a status counter that
