@@ -31,11 +31,12 @@ endef
 .PHONY: reset-state-rtl reset-state-part reset-state-top reset-state-bad reset-state-chain-end-bad
 .PHONY: idle-power idle-power-bad em-part em-top em-bad
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
-.PHONY: antenna-top antenna-bad
+.PHONY: antenna-top antenna-bad reset-trees-part reset-trees-top reset-trees-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
-	em-part em-top clock-trunks-part clock-trunks-top flat-timing antenna-top
-checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad flat-timing-bad antenna-bad
+	em-part em-top clock-trunks-part clock-trunks-top reset-trees-part reset-trees-top flat-timing antenna-top
+checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad reset-trees-bad \
+	flat-timing-bad antenna-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -237,6 +238,40 @@ clock-trunks-bad: tests/cases/checks_trunk_part_good.def tests/cases/checks_trun
 	grep -q 'on Metal3 .*1.0 times the minimum' $(CHECKS)/trunks/part_bad.log
 	grep -q 'on Metal2 .*below Metal3' $(CHECKS)/trunks/top_bad.log
 	@echo "the trunk rules caught the low and the narrow runs"
+
+# Reset trees
+# Each level's sign-off extraction at the slow corner, unless RESET_PART_SPEF or RESET_TOP_SPEF names another
+RESET_PART_SPEF ?= $(SIGNOFF_PART_RUN)/parasitics/slow_1p08V_125C.spef
+RESET_TOP_SPEF ?= $(SIGNOFF_TOP_RUN)/parasitics/slow_1p08V_125C.spef
+RESET_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+RESET_PART_SYNCS := u_core_reset u_ring_reset
+RESET_TOP_SYNCS := u_sync_rst_core u_sync_rst_ring u_sync_rst_segment u_sync_rst_status u_sync_rst_freeze_core \
+	u_sync_rst_freeze_ring
+
+# $(call reset_trees,DEF,LEFS,LIBS,SPEF,SDC,SYNCS,PORTS,LOG)
+define reset_trees
+	RESET_DEF=$(1) RESET_LEF="$(2)" RESET_LIB="$(3)" RESET_SPEF=$(4) RESET_SDC=$(5) RESET_SYNCS="$(6)" RESET_PORTS="$(7)" \
+	$(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/reset_trees.tcl 2>&1 | tee $(8)
+endef
+
+reset-trees-part:
+	@mkdir -p $(CHECKS)/reset_trees
+	$(call reset_trees,$(CHECK_PART_DEF),$(KIT_LEFS),$(RESET_LIBS),$(RESET_PART_SPEF),$(PART_SDC),$(RESET_PART_SYNCS),,$(CHECKS)/reset_trees/part.log)
+
+reset-trees-top:
+	@mkdir -p $(CHECKS)/reset_trees
+	$(call reset_trees,$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(RESET_LIBS) $(PART)/sos_part.lib,$(RESET_TOP_SPEF),$(TOP_SDC),$(RESET_TOP_SYNCS),rst_n ring_rst_n,$(CHECKS)/reset_trees/top.log)
+
+# A copy of the routed partition whose ring synchronizer lost its second flop's net
+reset-trees-bad: tests/cases/checks_reset_tree_lost.sed
+	@mkdir -p $(CHECKS)/reset_trees
+	sed -f $< $(CHECK_PART_DEF) > $(CHECKS)/reset_trees/lost.def
+	! cmp -s $(CHECK_PART_DEF) $(CHECKS)/reset_trees/lost.def
+	! $(call reset_trees,$(CHECKS)/reset_trees/lost.def,$(KIT_LEFS),$(RESET_LIBS),$(RESET_PART_SPEF),$(PART_SDC),$(RESET_PART_SYNCS),,$(CHECKS)/reset_trees/bad.log)
+	grep -q '^FAIL reset_tree_u_ring_reset: no net u_ring_reset.held' $(CHECKS)/reset_trees/bad.log
+	@echo "the reset tree check caught the missing synchronizer net"
 
 # Flat timing
 # The top's and the partition's sign-off parasitics, once routed: FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"

@@ -75,6 +75,29 @@ foreach {name cells memories} $corners {
     }
 }
 
+# Recovery and removal
+# Every register that a reset reaches has both checks in either mode: behind the synchronizers in
+# func, and from the tester's pins through every bypass in shift. A mode in which the timer finds
+# none has lost the resets' timing.
+foreach {name cells memories} $corners {
+    foreach {check delay} {recovery max removal min} {
+        set paths [find_timing_paths -path_group asynchronous -path_delay $delay -corner $name -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts "FAIL flat_${check}_${mode}_$name: no $check check"
+            incr failures
+            continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+        if {$verdict eq "FAIL"} {
+            incr failures
+        }
+        puts [format "%s flat_%s_%s_%s: worst slack %.3f ns at %s" $verdict $check $mode $name $slack \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # Neighbor bus
 # nbr_out of u_part<i+1> launches on that partition's tree and nbr_in of u_part<i> captures on its own.
 foreach index {0 1 2} {
