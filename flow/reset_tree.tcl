@@ -216,11 +216,20 @@ proc build_reset_tree {name root_net source hold_root} {
     set prefix reset_[string trimleft $name u_]
 
     # A partition's pin gets a buffer of its own just outside it, so the
-    # top's wire into the partition stays short.
+    # top's wire into the partition stays short. Logic that reads the reset
+    # (the clock gates' enables, and at a port the synchronizer's bypass)
+    # hangs off the root, because in func the released reset must reach it
+    # within one core period of the synchronizer, which the depth of the
+    # tree does not leave beside the root clock gates.
     set nodes {}
+    set logic {}
     set pin_buffers 0
     foreach iterm $sinks {
         lassign [reset_xy $iterm] x y
+        if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] ne "RESET_B"} {
+            lappend logic [list $x $y $iterm]
+            continue
+        }
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set box [[$iterm getInst] getBBox]
             set y [expr {$y <= [$box yMin] + [micron 1] ? [$box yMin] - [micron 4] : $y}]
@@ -242,7 +251,7 @@ proc build_reset_tree {name root_net source hold_root} {
     # branch runs out to them.
     set level 0
     set limit [micron $::reset_tree_span]
-    while {1} {
+    while {[llength $nodes] > 1} {
         set clusters [reset_clusters $nodes $::reset_tree_fanout $limit]
         set limit [expr {2 * $limit}]
         if {[llength $clusters] == 1} {
@@ -262,10 +271,19 @@ proc build_reset_tree {name root_net source hold_root} {
         }
         set nodes $next
     }
-    if {[llength $nodes] > 1 && [reset_manhattan $source [reset_centre $nodes]] > [micron $::reset_tree_span]} {
+    if {[llength $nodes] > 1 && ([reset_manhattan $source [reset_centre $nodes]] > [micron $::reset_tree_span]
+        || [llength $nodes] + [llength $logic] > $::reset_tree_fanout)} {
         incr level
         set nodes [list [reset_level_buffer ${prefix}_$level $nodes]]
     }
+    if {[llength $nodes] + [llength $logic] > $::reset_tree_fanout} {
+        set groups {}
+        foreach cluster [reset_clusters $logic [expr {$::reset_tree_fanout - [llength $nodes]}] Inf] {
+            lappend groups [reset_level_buffer ${prefix}_logic $cluster]
+        }
+        set logic $groups
+    }
+    set nodes [concat $nodes $logic]
 
     # Root buffer at the source, so that the driver sees one short wire
     set root [reset_buffer ${prefix}_root {*}$source]
