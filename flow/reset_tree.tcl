@@ -116,8 +116,12 @@ proc reset_buffer {name x y} {
     return $inst
 }
 
-proc reset_net {name} {
-    set net [odb::dbNet_create $::block $name]
+# The net that a new buffer drives. It is named after the buffer with a
+# suffix, because a net and an instance of one name confuse the readers
+# of the extracted parasitics.
+proc reset_output_net {buffer} {
+    set net [odb::dbNet_create $::block [$buffer getName]_out]
+    [$buffer findITerm X] connect $net
     lappend ::reset_tree_made $net
     return $net
 }
@@ -152,8 +156,7 @@ proc reset_repeat {net prefix} {
             set y [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]
             set repeater [reset_buffer ${prefix}_repeater_[incr ::reset_tree_count] $x $y]
             reset_attach [$repeater findITerm A] $upstream
-            set upstream [reset_net ${prefix}_repeated_$::reset_tree_count]
-            [$repeater findITerm X] connect $upstream
+            set upstream [reset_output_net $repeater]
             incr added
         }
         if {$steps > 0} {
@@ -198,8 +201,7 @@ proc reset_centre {nodes} {
 # input as a node of the level above.
 proc reset_level_buffer {prefix cluster} {
     set buffer [reset_buffer ${prefix}_[incr ::reset_tree_count] {*}[reset_centre $cluster]]
-    set net [reset_net ${prefix}_$::reset_tree_count]
-    [$buffer findITerm X] connect $net
+    set net [reset_output_net $buffer]
     foreach node $cluster {
         reset_attach [lindex $node 2] $net
     }
@@ -234,8 +236,7 @@ proc build_reset_tree {name root_net source hold_root} {
             set box [[$iterm getInst] getBBox]
             set y [expr {$y <= [$box yMin] + [micron 1] ? [$box yMin] - [micron 4] : $y}]
             set buffer [reset_buffer ${prefix}_pin_[incr ::reset_tree_count] $x $y]
-            set net [reset_net ${prefix}_pin_$::reset_tree_count]
-            [$buffer findITerm X] connect $net
+            set net [reset_output_net $buffer]
             reset_attach $iterm $net
             set iterm [$buffer findITerm A]
             lassign [reset_xy $iterm] x y
@@ -288,8 +289,7 @@ proc build_reset_tree {name root_net source hold_root} {
     # Root buffer at the source, so that the driver sees one short wire
     set root [reset_buffer ${prefix}_root {*}$source]
     reset_attach [$root findITerm A] $root_net
-    set net [reset_net ${prefix}_root]
-    [$root findITerm X] connect $net
+    set net [reset_output_net $root]
     foreach node $nodes {
         reset_attach [lindex $node 2] $net
     }
