@@ -34,39 +34,49 @@ set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(RESET_SDC)
 report_tns -digits 3
 
-# Every tree net must carry its parasitics
+# Drivers whose nets lack some or all of their parasitics, one a line with one leading space
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set said [sta::redirect_string_end]
-set bare 0
-regexp {Found (\d+) unannotated drivers} $said -> bare
-set net_count [llength [get_nets *]]
-if {$bare > 0.01 * $net_count} {
-    puts "FAIL reset_trees: parasitics reach all but $bare of $net_count nets"
-    exit 1
+set bare_drivers {}
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $said] {
+    dict set bare_drivers $name 1
+}
+
+# The net on a pin. A port's own net carries the port's name.
+proc pin_net {pin} {
+    if {[get_property $pin is_port]} {
+        return [get_nets [get_full_name $pin]]
+    }
+    return [get_nets -of_objects $pin]
 }
 
 proc output_pin {instance} {
     return [lindex [get_pins -of_objects $instance -filter "direction == output"] 0]
 }
 
-# Leaves of the tree that starts at a driver pin, through buffers. Returns
-# {leaves pins buffers depth}, where pins holds every pin of the tree.
+# Leaves of the tree that starts at a driver pin, through buffers and the delay cells of hold repair. Returns
+# {leaves pins drivers buffers depth}, where pins holds every pin of the tree.
 proc tree {driver} {
     set leaves {}
     set pins [list $driver]
+    set drivers [list $driver]
     set buffers 0
     set depth 0
     set level [list $driver]
     while {[llength $level] > 0} {
         set next {}
         foreach pin $level {
-            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            foreach load [get_pins -quiet -of_objects [pin_net $pin] -filter "direction == input"] {
+                if {[get_property $load is_port]} {
+                    continue
+                }
                 lappend pins $load
                 set instance [$load instance]
-                if {[string match sg13g2_buf_* [get_property $instance ref_name]]} {
+                if {[regexp {^sg13g2_(buf|dlygate)} [get_property $instance ref_name]]} {
                     set output [output_pin $instance]
                     lappend pins $output
+                    lappend drivers $output
                     lappend next $output
                     incr buffers
                 } else {
@@ -79,7 +89,7 @@ proc tree {driver} {
         }
         set level $next
     }
-    return [list $leaves $pins $buffers $depth]
+    return [list $leaves $pins $drivers $buffers $depth]
 }
 
 proc arrival {pin} {
@@ -108,7 +118,7 @@ foreach sync $synchronizers {
                 continue
             } elseif {[string match sg13g2_mux2_* $master]} {
                 set mux [[$iterm getInst] getName]
-            } elseif {[string match sg13g2_buf_* $master]} {
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -125,17 +135,22 @@ foreach sync $synchronizers {
     lappend roots $sync [output_pin [get_cells $mux]]
 }
 foreach port $ports {
-    set found [get_ports -quiet $port]
-    if {[llength $found] == 0} {
+    if {[llength [get_ports -quiet $port]] == 0} {
         puts "FAIL reset_tree_$port: no port $port"
         incr failures
         continue
     }
-    lappend roots $port $found
+    lappend roots $port [sta::find_pin $port]
 }
 
 foreach {name root} $roots {
-    lassign [tree $root] leaves pins buffers depth
+    lassign [tree $root] leaves pins drivers buffers depth
+    set bare [lmap pin $drivers {expr {[dict exists $bare_drivers [get_full_name $pin]] ? [get_full_name $pin] : [continue]}}]
+    if {[llength $bare] > 0} {
+        puts "FAIL reset_tree_$name: no parasitics on the nets of [join $bare {, }]"
+        incr failures
+        continue
+    }
     set start [arrival $root]
     set registers {}
     set blocks {}
