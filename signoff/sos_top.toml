@@ -43,6 +43,13 @@ report = "build/signoff/sos_part/report.json"
 name = ["clk", "ring_clk"]
 driver = "sg13g2_buf_8"
 
+# In shift the resets pass every synchronizer's bypass and the tester drives them like scan_in.
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+
 [[timing.port]]
 name = ["rst_n", "ring_rst_n"]
 driver = "sg13g2_buf_2"
