@@ -191,16 +191,26 @@ proc reset_sync_net {sync} {
     error "no bypass mux reads $sync.held"
 }
 
+proc reset_spread {nodes} {
+    set xs [lmap node $nodes {lindex $node 0}]
+    set ys [lmap node $nodes {lindex $node 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]}]
+}
+
 proc reset_centre {nodes} {
     set x [expr {round([tcl::mathop::+ {*}[lmap node $nodes {lindex $node 0}]] / double([llength $nodes]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap node $nodes {lindex $node 1}]] / double([llength $nodes]))}]
     return [list $x $y]
 }
 
-# A buffer at the centre of a cluster, driving it. Returns the buffer's
-# input as a node of the level above.
-proc reset_level_buffer {prefix cluster} {
-    set buffer [reset_buffer ${prefix}_[incr ::reset_tree_count] {*}[reset_centre $cluster]]
+# A buffer at the centre of a cluster, or at place, driving it. Returns
+# the buffer's input as a node of the level above.
+proc reset_level_buffer {prefix cluster {place ""}} {
+    if {$place eq ""} {
+        set place [reset_centre $cluster]
+    }
+    set buffer [reset_buffer ${prefix}_[incr ::reset_tree_count] {*}$place]
     set net [reset_output_net $buffer]
     foreach node $cluster {
         reset_attach [lindex $node 2] $net
@@ -249,7 +259,9 @@ proc build_reset_tree {name root_net source hold_root} {
     # Each level reaches twice as far as the one below, and a node that is
     # alone in its cluster goes up a level as it is. Sinks that lie together
     # far from the source get one more buffer at their centre, so that one
-    # branch runs out to them.
+    # branch runs out to them. Where the last level and the logic are more
+    # than the root can drive, that buffer stands at the source instead, so
+    # that no branch runs out to a far centre and back.
     set level 0
     set limit [micron $::reset_tree_span]
     while {[llength $nodes] > 1} {
@@ -272,10 +284,15 @@ proc build_reset_tree {name root_net source hold_root} {
         }
         set nodes $next
     }
-    if {[llength $nodes] > 1 && ([reset_manhattan $source [reset_centre $nodes]] > [micron $::reset_tree_span]
-        || [llength $nodes] + [llength $logic] > $::reset_tree_fanout)} {
-        incr level
-        set nodes [list [reset_level_buffer ${prefix}_$level $nodes]]
+    if {[llength $nodes] > 1} {
+        set distance [reset_manhattan $source [reset_centre $nodes]]
+        if {$distance > [micron $::reset_tree_span] && [reset_spread $nodes] < $distance} {
+            incr level
+            set nodes [list [reset_level_buffer ${prefix}_$level $nodes]]
+        } elseif {[llength $nodes] + [llength $logic] > $::reset_tree_fanout} {
+            incr level
+            set nodes [list [reset_level_buffer ${prefix}_$level $nodes $source]]
+        }
     }
     if {[llength $nodes] + [llength $logic] > $::reset_tree_fanout} {
         set groups {}
