@@ -176,16 +176,25 @@ proc reset_output_on {net} {
 }
 
 # The net that a reset_sync drives: the output of the mux that reads its
-# second flop
+# second flop, through any buffer that placement put between them
 proc reset_sync_net {sync} {
     set held [$::block findNet $sync.held]
     if {$held eq "NULL"} {
         error "no net $sync.held"
     }
-    foreach iterm [$held getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
-            return [[reset_output $inst] getNet]
+    set nets [list $held]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal]} {
+                continue
+            } elseif {[string match sg13g2_mux2_* $master]} {
+                return [[reset_output $inst] getNet]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend nets [[reset_output $inst] getNet]
+            }
         }
     }
     error "no bypass mux reads $sync.held"
