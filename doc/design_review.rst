@@ -132,3 +132,8 @@ Before design work started, the plan was checked against the requirements by wor
      - change
      - A row over the partitions, 0.84 um clear of them, holds one buffer under each north port.
      - Sign-off electrical port_buffers check and the floorplan rules.
+   * - DR-25
+     - The plan bounded ``rst_n`` and ``ring_rst_n`` by one core period (9.708 ns) from the top's pins to every register in scan shift too, and left their nets to slew repair. Repair built them as chains of small buffers (about 50 across the band on ``ring_rst_n``, up to 5.8 ns inside a partition), and flat timing in shift missed by 3.05 ns on ``rst_n`` into ``u_part3`` (TNS -239 ns). In shift the bypassed resets are tester inputs, so that bound was the project's own and not the specification's.
+     - change
+     - In shift the resets are timed like ``scan_in``: 16 ns after their own clock's edge at the top's pins and 22 ns at the partitions' pins, with recovery and removal at every register. The branches into the other clock keep one core period after the window. Every reset net is a buffered tree built by script at both levels and held as built.
+     - Flat timing in both modes at both corners with recovery and removal, ``make reset-trees-part reset-trees-top``, and sign-off slack in both modes (``runs/reset_trees.rst``).

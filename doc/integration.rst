@@ -78,9 +78,11 @@ ports                                         dir  clock         max delay      
 ``scan_out[3:0]``                             out  ``clk``       3.9 ns (func), 16 ns (shift)  0 ns       20 fF
 ``scan_in[4]``                                in   ``ring_clk``  16 ns                         0 ns       ``sg13g2_buf_2``
 ``scan_out[4]``                               out  ``ring_clk``  16 ns                         0 ns       20 fF
+``rst_n``                                     in   ``clk``       16 ns (shift)                 0 ns       ``sg13g2_buf_2``
+``ring_rst_n``                                in   ``ring_clk``  16 ns (shift)                 0 ns       ``sg13g2_buf_2``
 ============================================  ===  ============  ============================  =========  ================
 
-The resets are asynchronous inputs and need no budget beyond their length. The scan ports are timed in both modes, since the chain ends still drive them in functional mode.
+In functional mode the resets are asynchronous inputs and need no budget beyond their length. In shift mode ``test_mode`` passes them through every reset synchronizer's bypass straight to the registers, so the tester must drive them like ``scan_in``, each against a rising edge of its own clock. The scan ports are timed in both modes, since the chain ends still drive them in functional mode.
 
 Front end
 ---------
