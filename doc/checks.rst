@@ -1,7 +1,7 @@
 Siberut-SOS own checks
 ======================
 
-The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the clock trunks and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
+The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
 
 Until a level has its final netlist, the checks read the placed one and say which netlist they read. Figures taken without extracted parasitics are estimates, and the scripts say so in their output.
 
@@ -38,9 +38,14 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - layer and width of every clock trunk wire
      - Metal3 or above, at least twice the minimum width
      - a Metal2 run and a minimum-width run (``clock-trunks-bad``)
+   * - ``reset-trees-part``, ``reset-trees-top``
+     - ``reset_trees.tcl``
+     - insertion delay and slew of every reset tree on the routed layout, slow corner
+     - slew within the Liberty limit, every tree found and extracted
+     - the ring synchronizer's net renamed in a copy of the layout (``reset-trees-bad``)
    * - ``flat-timing``
      - ``flat_timing.tcl``
-     - setup and hold of the top with four partition netlists, both modes, slow and fast corners
+     - setup, hold, recovery and removal of the top with four partition netlists, both modes, slow and fast corners
      - no negative slack, neighbor bus hold reported
      - ``u_part0``'s clock 1 ns late (``flat-timing-bad``)
    * - ``antenna-top``
@@ -149,10 +154,25 @@ Both routed levels of commit c8a2fc2 fail on pin access. In the partition the ro
 
 The failure cases are hand-made DEF fragments of each level using the kit's cells and a stand-in block (``checks_trunk_block.lef``). Each passes as drawn (``*_good.def``), and fails with one trunk run moved to Metal2 or drawn at minimum width on Metal3 (``*_bad.def``).
 
+Reset trees
+-----------
+
+Every reset net is a buffered tree built by ``flow/reset_tree.tcl`` (see *Siberut-SOS specification*, section Clocks, resets and modes). ``reset_trees.tcl`` reads a level's routed DEF with the slow corner's Liberty and sign-off's extraction at that corner (``RESET_PART_SPEF`` and ``RESET_TOP_SPEF`` name others), and the level's constraints in shift mode. For each reset synchronizer it finds the bypass mux that reads the synchronizer's second flop, and at the top it takes the ports ``rst_n`` and ``ring_rst_n`` as well. From there it follows the net through buffers and hold repair's delay cells to the reset pins and the partitions' pins, and prints the count of buffers, the depth, the least and greatest delay from the root to the reset pins and the partition pins, and the worst slew on any pin of the tree. A slew over the library's limit (2.507 ns), a synchronizer without its net or mux, a tree without a timed reset pin and a tree net without its parasitics each fail.
+
+On the final layouts of both levels every tree passes. The figures are in ``runs/reset_trees.rst``, for example::
+
+    PASS reset_tree_u_core_reset: 56 buffers, 7 deep, 320 reset pins at 1.111 to 2.172 ns, worst slew 0.240 ns at reset_core_reset_repeater_50/A (limit 2.507)
+
+The failure case applies ``checks_reset_tree_lost.sed`` to a copy of the routed partition's DEF, which renames ``u_ring_reset.held``::
+
+    FAIL reset_tree_u_ring_reset: no net u_ring_reset.held read by a bypass mux
+
 Flat timing
 -----------
 
-``flat_timing.tcl`` reads the top's netlist and the partition's, links ``sos_top`` with its hierarchy, and loads the slow and fast corners (with the SRAMs' slow and fast views). It reads the top's constraints once for each mode, in a session of its own, and reports the worst setup and hold slack with the five worst paths at each corner. For the neighbor bus it reports the hold margin through ``nbr_in`` of ``u_part0`` to ``u_part2``, whose data is launched by ``nbr_out`` of the next partition on that partition's own clock tree. With the final netlists, ``FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"`` names the folders of the extracted parasitics (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), each partition copy takes the partition's under its instance name, and the clocks are propagated. As in the power check, more than 1% of the nets without parasitics fails. Without parasitics the clocks are ideal. A run takes a few seconds a mode.
+``flat_timing.tcl`` reads the top's netlist and the partition's, links ``sos_top`` with its hierarchy, and loads the slow and fast corners (with the SRAMs' slow and fast views). It reads the top's constraints once for each mode, in a session of its own, and reports the worst setup and hold slack with the five worst paths at each corner, then the worst recovery and removal slack. A mode in which no recovery or removal check is found fails, since the resets reach registers in both. For the neighbor bus it reports the hold margin through ``nbr_in`` of ``u_part0`` to ``u_part2``, whose data is launched by ``nbr_out`` of the next partition on that partition's own clock tree. With the final netlists, ``FLAT_PARASITICS="FLAT_TOP_PARASITICS=DIR FLAT_PART_PARASITICS=DIR"`` names the folders of the extracted parasitics (``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``), each partition copy takes the partition's under its instance name, and the clocks are propagated. As in the power check, more than 1% of the nets without parasitics fails. Without parasitics the clocks are ideal. A run takes a few seconds a mode.
+
+In shift the resets are timed from the tester's window at the top's pins through both levels' trees to every register, which neither level's own sign-off can see, since the partition's timing views come from func.
 
 .. list-table::
    :header-rows: 1
@@ -160,17 +180,23 @@ Flat timing
    * - mode
      - setup slow / fast (ns)
      - hold slow / fast (ns)
+     - recovery slow / fast (ns)
+     - removal slow / fast (ns)
      - neighbor bus hold slow / fast (ns)
    * - ``func``
-     - 0.213 / 3.289
-     - 0.197 / 0.045
-     - 1.621 / 0.623
+     - 0.440 / 3.216
+     - 0.238 / 0.017
+     - 2.932 / 6.688
+     - 0.750 / 0.276
+     - 1.691 / 0.650
    * - ``shift``
-     - -3.050 / 4.511
-     - 0.197 / 0.045
-     - 1.622 / 0.623
+     - 0.727 / 5.928
+     - 0.238 / 0.017
+     - 0.727 / 5.928
+     - 0.284 / 0.059
+     - 1.691 / 0.650
 
-These come from the routed netlists of both levels with the sign-off runs' parasitics and propagated clocks (commit c8a2fc2). The setup miss in ``shift`` is the recovery path from ``rst_n`` through the synchronizers' bypasses of both levels to the partitions' registers (``u_part3/u_row_fetch.nbr_out[0]`` the worst), against its 9.708 ns bound. The top reaches the partition's ``rst_n`` pin at 6.6 ns and the partition's own tree takes up to 5.8 ns more, while each level meets the bound alone (``runs/top_second_route.rst``).
+These come from the routed netlists of both levels with the parasitics of the sign-off runs in ``build/so_top_reset`` and ``build/so_part_reset`` and propagated clocks (``runs/reset_trees.rst``). The setup figure includes recovery, and in ``shift`` the worst of both is ``rst_n`` into ``u_freeze_ring.verdict``, a branch into the ring domain held to one core period after the tester's window. ``rst_n`` reaches ``u_part3``'s registers with 14.19 ns to spare at the slow corner.
 
 The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
 

@@ -24,3 +24,7 @@ top_route_4,sos_top,5c2909f,sign-off timing (port row and reset fence),-0.085,-0
 top_route_5,sos_top,5c2909f,sign-off timing (ECO on the flow's extraction),-0.335,-0.34,,0,0,,,top_second_route.rst
 top_signoff_2,sos_top,5c2909f,sign-off (ECO on sign-off's extraction; IR over),0.000,0.00,0.111,0,0,744810,,top_second_route.rst
 top_signoff_3,sos_top,5c2909f,sign-off (12 um feed spines),0.000,0.00,0.107,0,0,756955,31.2,top_second_route.rst
+part_route_4,sos_part,5c2909f,clock tree (func read after shift kept the resets' input delay),-14.622,-83.53,0.100,,,746254,57.1,reset_trees.rst
+top_route_6,sos_top,5c2909f,clock tree (released reset through the whole tree),-0.706,-3.19,0.019,,,736953,30.5,reset_trees.rst
+part_route_5,sos_part,5c2909f,sign-off timing (resets as tester inputs in shift and reset trees),0.000,0.00,0.076,,0,745602,57.3,reset_trees.rst
+top_route_7,sos_top,5c2909f,sign-off timing (resets as tester inputs in shift and reset trees),0.000,0.00,0.104,,0,755950,31.2,reset_trees.rst
