@@ -200,7 +200,7 @@ These come from the routed netlists of both levels with the parasitics of the si
 
 The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
 
-    FAIL neighbor_hold_u_part0_fast: hold margin -0.326 ns from u_part1/nbr_out to u_part0/nbr_in
+    FAIL neighbor_hold_u_part0_fast: hold margin -0.323 ns from u_part1/nbr_out to u_part0/nbr_in
 
 Strict antennas
 ---------------

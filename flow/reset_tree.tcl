@@ -6,7 +6,9 @@
 # as a tree instead: sinks clustered by location in groups of at most the
 # Liberty fanout limit, a buffer at each group's centre, level by level up
 # to a root buffer beside the driver, and repeaters on any branch longer
-# than the span setting. The tree is marked dont_touch so that later
+# than the span setting. Each buffer goes on the row site nearest its
+# place, outside the macros, and the detailed placement stage legalizes it
+# with the other cells. The tree is marked dont_touch so that later
 # repair, the clock tree stage and the ECO leave it as built.
 
 proc reset_xy {iterm} {

@@ -1,7 +1,7 @@
 Both levels: resets timed as tester inputs in shift, built as trees
 ===================================================================
 
-These runs took both levels again from synthesis to GDS on the RTL of commit 5c2909f (seed 7, 4 threads) with the reset constraints and reset trees described below, then ran sign-off's timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions``) in ``build/so_part_reset`` and ``build/so_top_reset``, the flat timing and the new reset tree check on those runs' parasitics.
+These runs took both levels again from synthesis to GDS on the RTL of commit 5c2909f with the flow of commit 3f87925 (seed 7, 4 threads), which holds the reset constraints and reset trees described below. Later commits change only comments and documents. They then ran sign-off's timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions``) in ``build/so_part_reset`` and ``build/so_top_reset``, the flat timing and the new reset tree check on those runs' parasitics.
 
 Failing path
 ------------
@@ -156,7 +156,7 @@ Reset trees on the routed layouts, slow corner, sign-off's parasitics, delays fr
      - 
      - 0.613 ns
 
-The slew limit is 2.507 ns. The depth counts repeaters. At the top the deepest branches are repeater runs of up to 5.8 mm to the far partitions and to the freeze units, each driven straight from a buffer near its source.
+The slew limit is 2.507 ns. The depth counts repeaters. Every buffer count equals what the tree stage built (the port trees also count the port buffer and hold repair's delay cells on the port's own net), and no cell of another name stands on a tree net of the final layouts, so no later repair touched the trees. At the top the deepest branches are repeater runs of up to 5.8 mm to the far partitions and to the freeze units, each driven straight from a buffer near its source.
 
 The final partition has 745,602 um2 of cells (57.3%), against 746,297 um2 before, and the top 755,950 um2 (31.2%), against 756,955 um2. Detailed routing ends with no violation at either level.
 
