@@ -246,24 +246,37 @@ proc build_reset_tree {name root_net source hold_root} {
     # tree does not leave beside the root clock gates.
     set nodes {}
     set logic {}
-    set pin_buffers 0
+    set pins {}
     foreach iterm $sinks {
         lassign [reset_xy $iterm] x y
-        if {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] ne "RESET_B"} {
-            lappend logic [list $x $y $iterm]
-            continue
-        }
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set box [[$iterm getInst] getBBox]
             set y [expr {$y <= [$box yMin] + [micron 1] ? [$box yMin] - [micron 4] : $y}]
             set buffer [reset_buffer ${prefix}_pin_[incr ::reset_tree_count] $x $y]
             set net [reset_output_net $buffer]
             reset_attach $iterm $net
-            set iterm [$buffer findITerm A]
-            lassign [reset_xy $iterm] x y
-            incr pin_buffers
+            set input [$buffer findITerm A]
+            lappend pins [list {*}[reset_xy $input] $input]
+        } elseif {[[$iterm getMTerm] getName] ne "RESET_B"} {
+            lappend logic [list $x $y $iterm]
+        } else {
+            lappend nodes [list $x $y $iterm]
         }
-        lappend nodes [list $x $y $iterm]
+    }
+
+    # The partitions' pins hang off the root on a spine of their own, from
+    # the nearest pin to the farthest, with a buffer beside each pin that
+    # drives the pin's buffer and the next stretch. The far partitions then
+    # take the reset along one straight run rather than through the
+    # registers' levels.
+    set spine {}
+    foreach pin [lsort -integer -decreasing -index 0 [lmap pin $pins {list [reset_manhattan $source $pin] $pin}]] {
+        set pin [lindex $pin 1]
+        if {[llength $spine] == 0} {
+            set spine [list $pin]
+        } else {
+            set spine [list [reset_level_buffer ${prefix}_spine [concat [list $pin] $spine] [lrange $pin 0 1]]]
+        }
     }
 
     # Levels of buffers at the cluster centres
@@ -300,19 +313,20 @@ proc build_reset_tree {name root_net source hold_root} {
         if {$distance > [micron $::reset_tree_span] && [reset_spread $nodes] < $distance} {
             incr level
             set nodes [list [reset_level_buffer ${prefix}_$level $nodes]]
-        } elseif {[llength $nodes] + [llength $logic] > $::reset_tree_fanout} {
+        } elseif {[llength $nodes] + [llength $logic] + [llength $spine] > $::reset_tree_fanout} {
             incr level
             set nodes [list [reset_level_buffer ${prefix}_$level $nodes $source]]
         }
     }
-    if {[llength $nodes] + [llength $logic] > $::reset_tree_fanout} {
+    set room [expr {$::reset_tree_fanout - [llength $nodes] - [llength $spine]}]
+    if {[llength $logic] > $room} {
         set groups {}
-        foreach cluster [reset_clusters $logic [expr {$::reset_tree_fanout - [llength $nodes]}] Inf] {
+        foreach cluster [reset_clusters $logic $room Inf] {
             lappend groups [reset_level_buffer ${prefix}_logic $cluster]
         }
         set logic $groups
     }
-    set nodes [concat $nodes $logic]
+    set nodes [concat $nodes $logic $spine]
 
     # Root buffer at the source, so that the driver sees one short wire
     set root [reset_buffer ${prefix}_root {*}$source]
@@ -334,7 +348,7 @@ proc build_reset_tree {name root_net source hold_root} {
     }
     set ::reset_tree_made {}
     puts [format "RESET %s: %d sinks, %d levels, %d buffers, %d pin buffers, %d repeaters, %d old buffers removed" \
-        $name [llength $sinks] [expr {$level + 1}] [expr {[llength $::reset_tree_nets] + 1}] $pin_buffers $repeaters \
+        $name [llength $sinks] [expr {$level + 1}] [expr {[llength $::reset_tree_nets] + 1}] [llength $pins] $repeaters \
         $removed]
     set ::reset_tree_nets {}
 }
