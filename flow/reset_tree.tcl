@@ -215,11 +215,21 @@ proc reset_centre {nodes} {
     return [list $x $y]
 }
 
-# A buffer at the centre of a cluster, or at place, driving it. Returns
-# the buffer's input as a node of the level above.
+# A buffer at place, driving a cluster. Returns the buffer's input as a
+# node of the level above. Unless a place is given, a cluster that fits
+# within the span takes its buffer at its centre. A wider one takes it at
+# the point of its bounding box nearest the source, where the reset comes
+# in, so that no member near the source waits for a detour through the
+# cluster's far centre.
 proc reset_level_buffer {prefix cluster {place ""}} {
-    if {$place eq ""} {
+    if {$place eq "" && [reset_spread $cluster] <= [micron $::reset_tree_span]} {
         set place [reset_centre $cluster]
+    } elseif {$place eq ""} {
+        set xs [lmap node $cluster {lindex $node 0}]
+        set ys [lmap node $cluster {lindex $node 1}]
+        lassign $::reset_tree_source x y
+        set place [list [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}] \
+            [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]]
     }
     set buffer [reset_buffer ${prefix}_[incr ::reset_tree_count] {*}$place]
     set net [reset_output_net $buffer]
@@ -235,6 +245,7 @@ proc reset_level_buffer {prefix cluster {place ""}} {
 # output net is held as well. A port's net is left free, because the
 # clock tree stage puts the port's own buffer on it.
 proc build_reset_tree {name root_net source hold_root} {
+    set ::reset_tree_source $source
     lassign [reset_collect_sinks $root_net] sinks removed
     set prefix reset_[string trimleft $name u_]
 
@@ -360,6 +371,46 @@ set reset_tree_rows [reset_rows]
 foreach sync $reset_tree_synchronizers {
     set net [reset_sync_net $sync]
     build_reset_tree $sync $net [reset_xy [reset_output_on $net]] 1
+}
+# A gate that reads every reset port gives the reset of logic that either
+# reset clears (the freeze handshake at the top). Its output is a reset
+# net like the synchronizers', and it is found, through the buffers that
+# placement may have put after the ports, before the ports' own trees take
+# its inputs.
+proc reset_readers {net} {
+    set readers {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [reset_output $inst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
+                && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                lappend readers [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $readers]
+}
+
+set either {}
+if {[llength $reset_tree_ports] > 1} {
+    set common {}
+    foreach port $reset_tree_ports {
+        set readers [reset_readers [[$block findBTerm $port] getNet]]
+        set common [expr {[llength $common] == 0 ? $readers : [lmap name $common {expr {$name in $readers ? $name : [continue]}}]}]
+    }
+    foreach name $common {
+        lappend either [reset_output [$block findInst $name]]
+    }
+}
+foreach driver $either {
+    build_reset_tree either_[string trim [[$driver getInst] getName] _] [$driver getNet] [reset_xy $driver] 1
 }
 foreach port $reset_tree_ports {
     set bterm [$block findBTerm $port]

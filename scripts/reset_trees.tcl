@@ -143,6 +143,22 @@ foreach port $ports {
     lappend roots $port [sta::find_pin $port]
 }
 
+# At the top a gate that both port trees reach gives the reset of what either reset clears
+if {[llength $ports] > 1} {
+    set common {}
+    foreach port $ports {
+        if {[llength [get_ports -quiet $port]] == 0} {
+            continue
+        }
+        set reached [lsort -unique [lmap leaf [lindex [tree [sta::find_pin $port]] 0] {
+            expr {[get_property $leaf lib_pin_name] eq "RESET_B" ? [continue] : [get_full_name [$leaf instance]]}}]]
+        set common [expr {[llength $common] == 0 ? $reached : [lmap name $common {expr {$name in $reached ? $name : [continue]}}]}]
+    }
+    foreach name $common {
+        lappend roots either_[string trim $name _] [output_pin [get_cells $name]]
+    }
+}
+
 foreach {name root} $roots {
     lassign [tree $root] leaves pins drivers buffers depth
     set bare [lmap pin $drivers {expr {[dict exists $bare_drivers [get_full_name $pin]] ? [get_full_name $pin] : [continue]}}]
