@@ -184,19 +184,19 @@ In shift the resets are timed from the tester's window at the top's pins through
      - removal slow / fast (ns)
      - neighbor bus hold slow / fast (ns)
    * - ``func``
-     - 0.440 / 3.216
-     - 0.238 / 0.017
-     - 2.932 / 6.688
-     - 0.750 / 0.276
-     - 1.691 / 0.650
+     - 0.095 / 3.130
+     - 0.219 / 0.017
+     - 3.102 / 6.872
+     - 0.616 / 0.234
+     - 1.717 / 0.647
    * - ``shift``
-     - 0.727 / 5.928
-     - 0.238 / 0.017
-     - 0.727 / 5.928
-     - 0.284 / 0.059
-     - 1.691 / 0.650
+     - 0.565 / 5.949
+     - 0.219 / 0.017
+     - 0.565 / 5.949
+     - 0.540 / 0.136
+     - 1.717 / 0.647
 
-These come from the routed netlists of both levels with the parasitics of the sign-off runs in ``build/so_top_reset`` and ``build/so_part_reset`` and propagated clocks (``runs/reset_trees.rst``). The setup figure includes recovery, and in ``shift`` the worst of both is ``rst_n`` into ``u_freeze_ring.verdict``, a branch into the ring domain held to one core period after the tester's window. ``rst_n`` reaches ``u_part3``'s registers with 14.19 ns to spare at the slow corner.
+These come from the routed netlists of both levels with the parasitics of the sign-off runs in ``build/so_top_reset`` and ``build/so_part_reset`` and propagated clocks (``runs/reset_trees.rst``). The setup figure includes recovery, and in ``shift`` the worst of both is ``rst_n`` into ``u_freeze_ring.verdict``, a branch into the ring domain held to one core period after the tester's window. ``rst_n`` reaches ``u_part3``'s registers with 14.50 ns to spare at the slow corner.
 
 The failure case reads the top's constraints with ``set_clock_latency 1.0`` on ``u_part0/clk`` (``checks_flat_late_clock.sdc``), and the neighbor bus into ``u_part0`` fails at the fast corner::
 

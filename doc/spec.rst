@@ -38,7 +38,7 @@ Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes, with 5% 
 
 Either reset clears both ends of the freeze handshake, because an end left with an old toggle would read it as a new request. While the logic behind a port is in reset, the port takes no transfer (``smp<i>_ready`` and ``res_valid`` are 0). The minimum reset lengths and the state after each reset are given in *Siberut-SOS interface*, section Resets.
 
-Each reset net is a buffered tree built by script at both levels, like the clock trunks. It starts at the synchronizer's bypass multiplexer, and at the top also at the reset ports, and each buffer drives at most 8 loads (the kit's fanout limit) with a repeater every 600 um. Each partition pin gets a buffer of its own just outside the partition. Logic that reads a reset, such as a clock gate's enable, hangs off the root, because in func the released reset must reach it within one core period. The tree is held as built, so that later repair does not turn it into a chain of small buffers.
+Each reset net is a buffered tree built by script at both levels, like the clock trunks. It starts at the synchronizer's bypass multiplexer, and at the top also at the reset ports and at the gate that combines both resets for the freeze handshake. Each buffer drives at most 8 loads (the kit's fanout limit), with a repeater every 600 um. Each partition pin gets a buffer of its own just outside the partition, and the pins of one reset hang off the root on a spine of their own, nearest first. Logic that reads a reset, such as a clock gate's enable, hangs off the root, because in func the released reset must reach it within one core period. The tree is held as built, so that later repair does not turn it into a chain of small buffers.
 
 In scan shift every bypass passes the reset straight to the registers, so the tester drives ``rst_n`` and ``ring_rst_n`` as it drives ``scan_in``. It changes ``rst_n`` between 0 and 16 ns after a rising edge of ``clk``, and ``ring_rst_n`` between 0 and 16 ns after a rising edge of ``ring_clk``, both counted from the clock's mean arrival at the registers. It holds both resets released while it shifts. Recovery and removal are checked at every register that a reset reaches, at the next rising edge of that register's clock. As for ``scan_in``, each partition takes its resets 22 ns after the edge, which leaves 6 ns from the top's pins to the partitions' pins and 17.7 ns inside a partition. Each reset also reaches a few registers of the other clock, the ends of the freeze handshake for both and the status copies for ``ring_rst_n``. The two tester clocks are asynchronous, so these branches are held to one core period after the tester's window, as the functional bound holds them.
 

@@ -26,5 +26,9 @@ top_signoff_2,sos_top,5c2909f,sign-off (ECO on sign-off's extraction; IR over),0
 top_signoff_3,sos_top,5c2909f,sign-off (12 um feed spines),0.000,0.00,0.107,0,0,756955,31.2,top_second_route.rst
 part_route_4,sos_part,5c2909f,clock tree (func read after shift kept the resets' input delay),-14.622,-83.53,0.100,,,746254,57.1,reset_trees.rst
 top_route_6,sos_top,5c2909f,clock tree (released reset through the whole tree),-0.706,-3.19,0.019,,,736953,30.5,reset_trees.rst
+top_route_7,sos_top,5c2909f,detailed route (tree nets named like their buffers lost their parasitics),0.000,0.00,0.088,,0,763100,31.4,reset_trees.rst
+top_route_8,sos_top,5c2909f,sign-off timing (tree head at the registers' centre; clocks port skew 0.586 ns),0.000,0.00,0.108,,0,763247,31.4,reset_trees.rst
+top_route_9,sos_top,5c2909f,sign-off timing (tree head at the source),0.000,0.00,0.104,,0,755950,31.2,reset_trees.rst
+top_route_10,sos_top,5c2909f,sign-off timing (spine to the partitions' pins; crossing bound by 0.046 ns),0.000,0.00,0.100,,0,752441,31.0,reset_trees.rst
 part_route_5,sos_part,5c2909f,sign-off timing (resets as tester inputs in shift and reset trees),0.000,0.00,0.076,,0,745602,57.3,reset_trees.rst
-top_route_7,sos_top,5c2909f,sign-off timing (resets as tester inputs in shift and reset trees),0.000,0.00,0.104,,0,755950,31.2,reset_trees.rst
+top_route_11,sos_top,5c2909f,sign-off timing (resets as tester inputs in shift and reset trees),0.000,0.00,0.101,,0,753865,31.1,reset_trees.rst
