@@ -173,4 +173,4 @@ The final partition has 745,602 um2 of cells (57.3%), against 746,297 um2 before
 What was not run
 ----------------
 
-The full sign-off runs were not repeated on these layouts, so DRC, LVS, IR drop, sign-off's equivalence, the bench on the netlists and the crossings check rest on the last full pass. The crossings check keeps its ``shift`` entry for both resets, whose reason still holds. Of the own checks, only flat timing and the reset trees ran, besides ``make ci-flow`` (flow checks and floorplan rules, pass) and ``make equivalence-part`` (the stitched partition against the RTL, equivalent) on the final partition. The flat hold at the fast corner, on the north sample ports into ``u_part3``'s capture registers, is now 0.017 ns against 0.045 ns before. The top's clocks check failed once, on the layout built before the head buffer moved to the source, with ``u_seq.valid_q[1]`` 0.586 ns before the port registers' mean (the limit is 0.5 ns), and passes on the final layout.
+The full sign-off runs were not repeated on these layouts, so DRC, LVS, IR drop, sign-off's equivalence, the bench on the netlists and the crossings check rest on the last full pass. The crossings check keeps its ``shift`` entry for both resets, whose reason still holds. Of the own checks, flat timing and the reset trees ran, besides ``make ci-flow`` (flow checks and floorplan rules, pass) and ``make equivalence-part`` (the stitched partition against the RTL, equivalent) on the final partition, and the scan shift and four-state reset runs on the final netlists of both levels (``make scan-shift-part scan-shift-top reset-state-part reset-state-top``, all pass). The flat hold at the fast corner, on the north sample ports into ``u_part3``'s capture registers, is now 0.017 ns against 0.045 ns before. The top's clocks check failed once, on the layout built before the head buffer moved to the source, with ``u_seq.valid_q[1]`` 0.586 ns before the port registers' mean (the limit is 0.5 ns), and passes on the final layout.
