@@ -241,6 +241,28 @@ proc reset_level_buffer {prefix cluster {place ""}} {
     return [list {*}[reset_xy $input] $input]
 }
 
+# Instances that a net reaches through buffers
+proc reset_readers {net} {
+    set readers {}
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output [reset_output $inst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
+                && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } else {
+                lappend readers [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $readers]
+}
+
 # The tree below root_net, whose driver stands at source. A reset_sync's
 # output net is held as well. A port's net is left free, because the
 # clock tree stage puts the port's own buffer on it.
@@ -372,32 +394,12 @@ foreach sync $reset_tree_synchronizers {
     set net [reset_sync_net $sync]
     build_reset_tree $sync $net [reset_xy [reset_output_on $net]] 1
 }
+
 # A gate that reads every reset port gives the reset of logic that either
 # reset clears (the freeze handshake at the top). Its output is a reset
 # net like the synchronizers', and it is found, through the buffers that
 # placement may have put after the ports, before the ports' own trees take
 # its inputs.
-proc reset_readers {net} {
-    set readers {}
-    set nets [list $net]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set output [reset_output $inst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
-                && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
-            } else {
-                lappend readers [$inst getName]
-            }
-        }
-    }
-    return [lsort -unique $readers]
-}
-
 set either {}
 if {[llength $reset_tree_ports] > 1} {
     set common {}
@@ -412,6 +414,7 @@ if {[llength $reset_tree_ports] > 1} {
 foreach driver $either {
     build_reset_tree either_[string trim [[$driver getInst] getName] _] [$driver getNet] [reset_xy $driver] 1
 }
+
 foreach port $reset_tree_ports {
     set bterm [$block findBTerm $port]
     set box [$bterm getBBox]

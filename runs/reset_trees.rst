@@ -1,7 +1,7 @@
 Both levels: resets timed as tester inputs in shift, built as trees
 ===================================================================
 
-These runs took both levels again from synthesis to GDS on the RTL of commit 5c2909f with the flow of commit 60fe08f (seed 7, 4 threads), which holds the reset constraints and reset trees described below. They then ran sign-off's timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions``) in ``build/so_part_reset`` and ``build/so_top_reset``, the flat timing and the new reset tree check on those runs' parasitics.
+These runs took both levels again from synthesis to GDS on the RTL of commit 5c2909f with the flow of commit 60fe08f (seed 7, 4 threads), which holds the reset constraints and reset trees described below. Later commits only move one procedure within ``flow/reset_tree.tcl`` and change documents. They then ran sign-off's timing checks (``--only slack,electrical,clocks,sdc,constrained,exceptions``) in ``build/so_part_reset`` and ``build/so_top_reset``, the flat timing and the new reset tree check on those runs' parasitics.
 
 Failing path
 ------------
