@@ -63,7 +63,7 @@ floorplan-rules-top:
 FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top \
 	flat-timing em-part em-top clock-trunks-part clock-trunks-top idle-power \
 	floorplan-rules-part floorplan-rules-top antenna-top power-integrity-part power-integrity-top \
-	parasitics-part parasitics-top views
+	reset-trees-part reset-trees-top parasitics-part parasitics-top views
 
 signoff:
 	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
