@@ -388,12 +388,10 @@ foreach bterm [$block getBTerms] {
 puts "PORTS $buffered ports on the south and west edges buffered"
 
 # Repair at both corners
-# The north ports' nets are held as the floorplan drew them. In scan shift
-# test_mode hands the resets through the synchronizers' bypasses, and the
-# reset trees must meet the reset's bound in that mode too, which goes
-# first. It neither sizes down nor takes out buffers, because at the shift
-# mode's 40 ns period it would do so on paths that the functional repair
-# after it then has to mend again.
+# The north ports' nets are held as the floorplan drew them. Scan shift is
+# repaired first, for its tester-timed inputs. It neither sizes down nor
+# takes out buffers, because at the shift mode's 40 ns period it would do
+# so on paths that the functional repair after it then has to mend again.
 repair_design
 read_constraints shift
 repair_timing -setup -setup_margin $setup_margin -skip_size_down -skip_buffer_removal
