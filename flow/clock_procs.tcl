@@ -224,3 +224,37 @@ proc clear_column {x y_low y_high} {
     odb::dbObstruction_create $::block $below [micron [expr {$x - 3.0}]] [micron $y_low] \
         [micron [expr {$x + 3.0}]] [micron $y_high]
 }
+
+# Metal2 ring round a held cell's input pin
+# Metal2 is blocked inside the cell all round the pin, a trunk spacing off
+# it, so the trunk can reach the pin by vias alone. Without the ring the
+# router landed the drop two tracks off the pin where the cell's own output
+# or a signal wire held the Metal3 tracks over it, and ran 2.1 um of Metal2
+# from there. Blocking only above and below the pin was not enough, because
+# the router then came in sideways from the neighbouring cell. The ring
+# keeps off the supply rails at the cell's edges, where the grid's via
+# stacks have Metal2.
+proc clear_pin {iterm} {
+    set tech [$::block getTech]
+    set lowest [$tech findLayer [lindex [split $::trunk_layers -] 0]]
+    set below [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] - 1}]]
+    set gap [expr {round([$below getSpacing] * $::trunk_width_factor)}]
+    set pin [$iterm getBBox]
+    set cell [[$iterm getInst] getBBox]
+    set x_low [expr {max([$cell xMin], [$pin xMin] - 2 * $gap)}]
+    set x_high [expr {min([$cell xMax], [$pin xMax] + 2 * $gap)}]
+    set hole_x_low [expr {[$pin xMin] - $gap}]
+    set hole_x_high [expr {[$pin xMax] + $gap}]
+    set hole_y_low [expr {[$pin yMin] - $gap}]
+    set hole_y_high [expr {[$pin yMax] + $gap}]
+    foreach box [list \
+            [list $x_low [expr {[$cell yMin] + $gap}] $x_high $hole_y_low] \
+            [list $x_low $hole_y_high $x_high [expr {[$cell yMax] - $gap}]] \
+            [list $x_low $hole_y_low $hole_x_low $hole_y_high] \
+            [list $hole_x_high $hole_y_low $x_high $hole_y_high]] {
+        lassign $box box_x_low box_y_low box_x_high box_y_high
+        if {$box_x_high > $box_x_low && $box_y_high > $box_y_low} {
+            odb::dbObstruction_create $::block $below {*}$box
+        }
+    }
+}

@@ -162,9 +162,11 @@ proc build_trunk {port} {
 # down on Metal4. A cluster buffer that feeds clock gates is held with its
 # loads in its own row, each near its own x, since the router had reached
 # gates a few rows off the buffer through Metal2 runs of up to 11 um. The
-# last leg then runs along the row and drops by vias. A load more than
-# trunk_hold_reach above or below the row is reached on Metal4 anyway and
-# stays, and so do the loads of a root without cluster buffers (ring_clk).
+# last leg then runs along the row and drops by vias. The buffer's input
+# pin gets a ring of blocked Metal2, so the drop from the root lands on it.
+# A load more than trunk_hold_reach above or below the row is reached on
+# Metal4 anyway and stays, and so do the loads of a root without cluster
+# buffers (ring_clk).
 proc hold_trunk_ends {port trunk_nets} {
     set pin [$::block findBTerm $port]
     set box [$pin getBBox]
@@ -208,6 +210,7 @@ proc hold_trunk_ends {port trunk_nets} {
         }
         lassign [[$driver getInst] getLocation] x y
         set row_y [lindex [hold_at [$driver getInst] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] 1]
+        clear_pin [[$driver getInst] findITerm A]
         foreach inst $loads {
             lassign [$inst getLocation] x y
             set rise [expr {abs(double($y) / $::dbu - $row_y)}]
