@@ -229,7 +229,7 @@ Clock
 
 ``clk`` enters at the west edge. The root clock gates sit right there, one for each partition and one for each group of top units, so the ungated tree is only the stub from the pin to the gates and the sequencer. This is what keeps idle power inside its budget. From each partition's gate a trunk runs east along the corridor to that partition's ``clk`` pin on its south edge, and inside the partition on to its first gating level. Trunks are routed on Metal3 or above at twice the minimum width, and their delays are matched so that the four partitions and the band see the same insertion delay. ``ring_clk`` enters at the south edge and its branches are not matched, so each partition's constraints give ``ring_in`` a hold margin of 0.5 ns.
 
-The trunk's cells at its ends are held in place, because the router otherwise reaches a pin a few rows off the trunk through Metal2. In the partition the root buffer stands right above the ``clk`` pin, and each clock gate of the first level stands in the row of the trunk buffer that drives it, so the last leg runs along that row and drops to the ``CLK`` pin through a via stack. At the top the last buffer of each partition's trunk stands right below that partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the balancing buffers of each core clock branch keep to one row. Where the trunk drops straight from a pin to the cell held below or above it, a 6 um wide column of Metal2 is blocked for routing, since the router takes Metal2 as readily as Metal4 for such a drop. The partition's ``clk`` pin is 0.8 um wide, twice the trunk's width, so the trunk enters it straight even when its drop lands a track off the pin's centre.
+The trunk's cells at its ends are held in place, because the router otherwise reaches a pin a few rows off the trunk through Metal2. In the partition the root buffer stands right above the ``clk`` pin, and each clock gate of the first level stands in the row of the trunk buffer that drives it, so the last leg runs along that row and drops to the ``CLK`` pin through a via stack. Inside each of those trunk buffers Metal2 is blocked in a ring round the input pin, so the drop from the root lands on the pin too. At the top the last buffer of each partition's trunk stands right below that partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the balancing buffers of each core clock branch keep to one row. Where the trunk drops straight from a pin to the cell held below or above it, a 6 um wide column of Metal2 is blocked for routing, since the router takes Metal2 as readily as Metal4 for such a drop. The partition's ``clk`` pin is 0.8 um wide, twice the trunk's width, so the trunk enters it straight even when its drop lands a track off the pin's centre.
 
 Budgets
 -------

@@ -35,3 +35,8 @@ top_route_8,sos_top,5c2909f,clock tree (stopped: held buffers across a fence),,,
 top_route_9,sos_top,5c2909f,detailed route (trunk check failed: 16.4 um Metal2 beside a 2 um column and 0.8 um taper),0.000,0.00,0.110,,0,744102,30.8,clock_trunk_access.rst
 top_route_10,sos_top,5c2909f,final (trunk check failed: 0.8 um default-width taper),0.000,0.00,0.110,,0,745795,30.8,clock_trunk_access.rst
 top_route_11,sos_top,5c2909f,sign-off timing (trunk ends held),0.000,0.00,0.106,,0,747816,30.9,clock_trunk_access.rst
+part_route_7,sos_part,5c2909f,final (trunk check failed: 1.1 um Metal2 into a first-level trunk buffer after the parasitics merge),0.000,0.00,0.101,,0,758978,57.7,clock_trunk_access.rst
+part_route_8,sos_part,5c2909f,final (trunk check failed: 2.1 um Metal2 from the side past Metal2 blocked above and below the pin),0.000,0.00,0.101,,0,758920,57.7,clock_trunk_access.rst
+part_route_9,sos_part,5c2909f,final (trunk check passed; Metal2 ring over a grid via stack),0.000,0.00,0.101,,0,758994,57.7,clock_trunk_access.rst
+part_route_10,sos_part,5c2909f,sign-off timing (first-level trunk buffer inputs ringed),0.000,0.00,0.098,,0,758994,57.7,clock_trunk_access.rst
+top_route_12,sos_top,5c2909f,final (on the ringed partition),0.000,0.00,0.102,,0,757271,31.2,clock_trunk_access.rst
