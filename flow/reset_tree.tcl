@@ -30,9 +30,9 @@ proc reset_output {inst} {
     return NULL
 }
 
-# Leaf sinks of a net, through any buffers that repair put on it. Those
-# buffers and their nets are deleted.
-proc reset_collect_sinks {net} {
+# Leaf input pins of a net through any buffers on it, with those buffers
+# and the nets behind them
+proc reset_walk {net} {
     set sinks {}
     set buffers {}
     set nets [list $net]
@@ -52,10 +52,17 @@ proc reset_collect_sinks {net} {
             }
         }
     }
+    return [list $sinks $buffers [lrange $nets 1 end]]
+}
+
+# Leaf sinks of a net, through any buffers that repair put on it. Those
+# buffers and their nets are deleted.
+proc reset_collect_sinks {net} {
+    lassign [reset_walk $net] sinks buffers nets
     foreach inst $buffers {
         odb::dbInst_destroy $inst
     }
-    foreach old [lrange $nets 1 end] {
+    foreach old $nets {
         odb::dbNet_destroy $old
     }
     return [list $sinks [llength $buffers]]
@@ -243,23 +250,7 @@ proc reset_level_buffer {prefix cluster {place ""}} {
 
 # Instances that a net reaches through buffers
 proc reset_readers {net} {
-    set readers {}
-    set nets [list $net]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set output [reset_output $inst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"
-                && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
-            } else {
-                lappend readers [$inst getName]
-            }
-        }
-    }
+    set readers [lmap iterm [lindex [reset_walk $net] 0] {[$iterm getInst] getName}]
     return [lsort -unique $readers]
 }
 
