@@ -216,19 +216,9 @@ proc in_synchronizer {inst} {
     return [expr {[dict exists $::second_stage_of $name] || [dict exists $::is_second_stage $name]}]
 }
 
-# Where a chain leaves the level's own flops: the scan_out pin, or at the
-# top the first cell that the scan_in port already feeds
+# A chain leaves the level's own flops at its scan_out port
 proc chain_exit {index} {
     set box [[$::block findBTerm "scan_out\[$index\]"] getBBox]
-    set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
-    if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set box [$iterm getBBox]
-                break
-            }
-        }
-    }
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -366,23 +356,61 @@ proc output_net {inst} {
     return $net
 }
 
-# A chain runs from its scan_in port through this level's flops. At the top
-# the port already leads into the partitions' chains, whose pins then move to
-# the end of the top's segment. In a partition the scan_out port, tied low
-# until now, takes the last flop.
+# The partition pin that drives a net, through buffers and inverters, or ""
+proc partition_driver {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {[$master isBlock]} {
+            return $driver
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+            return ""
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# A chain ends on this level's own flops at its scan_out port. At the top the
+# ports already run through the four partitions as the RTL wires them, so the
+# own segment takes over the net that u_part3's chain drives and only the
+# scan_out port moves. In a partition the chain starts at the scan_in port,
+# and the scan_out port, tied low until now, takes the last flop.
 foreach chain $chains {
     lassign $chain index root members
-    set net [port_net "scan_in\[$index\]"]
-    set onward {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend onward $iterm
-            $iterm disconnect
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set old_net [$bterm getNet]
+    set entry ""
+    if {$old_net ne "NULL"} {
+        set entry [partition_driver $old_net]
+    }
+
+    if {$entry ne ""} {
+        set name "[[$entry getInst] getName]/[[$entry getMTerm] getName]"
+        if {[[$entry getMTerm] getName] ne "scan_out\[$index\]"} {
+            error "scan_out\[$index\] is driven by $name, not by a partition's scan_out\[$index\]"
         }
+        $bterm disconnect
+        set net $old_net
+        set start "after $name, "
+    } else {
+        set net [port_net "scan_in\[$index\]"]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                error "scan_in\[$index\] already drives [[$iterm getInst] getName]"
+            }
+        }
+        if {[info exists port_buffer_cell]} {
+            set net [port_buffer "scan_in\[$index\]" $net]
+        }
+        set start ""
     }
-    if {[llength $onward] == 0 && [info exists port_buffer_cell]} {
-        set net [port_buffer "scan_in\[$index\]" $net]
-    }
+
     foreach inst $members {
         set scan_data [$inst findITerm SCD]
         if {[$scan_data getNet] ne "NULL"} {
@@ -392,32 +420,22 @@ foreach chain $chains {
         set net [output_net $inst]
     }
 
-    if {[llength $onward] > 0} {
-        foreach iterm $onward {
-            $iterm connect $net
+    if {$entry eq "" && $old_net ne "NULL"} {
+        $bterm disconnect
+        set driver [$old_net getFirstOutput]
+        if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
+            odb::dbInst_destroy [$driver getInst]
         }
-        set end "[[[lindex $onward 0] getInst] getName]/[[[lindex $onward 0] getMTerm] getName]"
-    } else {
-        set bterm [$block findBTerm "scan_out\[$index\]"]
-        set old_net [$bterm getNet]
-        if {$old_net ne "NULL"} {
-            $bterm disconnect
-            set driver [$old_net getFirstOutput]
-            if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1} {
-                odb::dbInst_destroy [$driver getInst]
-            }
-            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-                odb::dbNet_destroy $old_net
-            }
+        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+            odb::dbNet_destroy $old_net
         }
-        if {[info exists port_buffer_cell]} {
-            set net [port_buffer "scan_out\[$index\]" $net]
-        }
-        $bterm connect $net
-        set end "scan_out\[$index\]"
     }
-    puts [format "SCAN chain %d on %s: %d flops, from %s to %s, then %s" $index $root [llength $members] \
-        [[lindex $members 0] getName] [[lindex $members end] getName] $end]
+    if {$entry eq "" && [info exists port_buffer_cell]} {
+        set net [port_buffer "scan_out\[$index\]" $net]
+    }
+    $bterm connect $net
+    puts [format "SCAN chain %d on %s: %d flops, %sfrom %s to %s, then scan_out\[%d\]" $index $root [llength $members] \
+        $start [[lindex $members 0] getName] [[lindex $members end] getName] $index]
 }
 
 # Supplies of the port buffers, and legal places for the cells, so the
