@@ -133,12 +133,14 @@ $(TOP)/floorplan_check.log: $(TOP)/6_detail_place.odb scripts/check_floorplan.tc
 	$(call floorplan_check,top,$(TOP)/6_detail_place.def,$@,$(TOP_VIEWS))
 
 .PHONY: floorplan-check-bad
-floorplan-check-bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad_part.def
-	@mkdir -p $(PART)
+floorplan-check-bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad_part.def tests/cases/floorplan_bad_top.def
+	@mkdir -p $(PART) $(TOP)
 	! $(call floorplan_check,part,tests/cases/floorplan_bad_part.def,$(PART)/floorplan_check_bad.log)
 	grep -q '^FAIL orientation_u_mem1:' $(PART)/floorplan_check_bad.log
 	grep -q '^FAIL pin_sides:' $(PART)/floorplan_check_bad.log
-	@echo "the floorplan rules caught the flipped SRAM and the misplaced pin"
+	! $(call floorplan_check,top,tests/cases/floorplan_bad_top.def,$(TOP)/floorplan_check_bad.log,PART_LEF=tests/cases/floorplan_bad_block.lef)
+	grep -q '^FAIL scan_chain_0: 1 flops with own flops ahead of u_part0' $(TOP)/floorplan_check_bad.log
+	@echo "the floorplan rules caught the flipped SRAM, the misplaced pin and the top's flop ahead of u_part0"
 
 $(PART)/equivalence/equivalence.log: $(PART)/5_scan_stitch.odb
 	$(call equivalence,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(PART)/synth/stages,$(PART)/equivalence,$(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))

@@ -316,7 +316,10 @@ rule supply_layers [expr {[llength $stray] == 0 && [llength $supply_layers] > 0}
 
 # Scan chains
 # Each chain is traced from its scan_in port through SCD and Q to its
-# scan_out port, and every flop on it must share one clock root.
+# scan_out port, and every flop on it must share one clock root. At the top
+# the scan_in port must lead straight into u_part0, and the top's own flops
+# come after u_part3, so that stitching leaves every partition pin as the
+# RTL wires it.
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -456,7 +459,8 @@ dict for {clock count} $target_chains {
         set ok [expr {$bterm ne "NULL" && [$bterm getNet] ne "NULL"}]
         set net [expr {$ok ? [$bterm getNet] : "NULL"}]
         set last ""
-        set blocks 0
+        set partitions {}
+        set own_first 0
         while {$ok} {
             set loads [scan_loads $net]
             if {[llength $loads] == 1} {
@@ -474,23 +478,32 @@ dict for {clock count} $target_chains {
             }
             # at the top the chain goes on through each partition's own chain
             set block_pin [block_input $net "scan_in\[$chain_index\]"]
-            if {$block_pin eq "" || $blocks > 8} {
+            if {$block_pin eq "" || [llength $partitions] > 8} {
                 break
             }
-            incr blocks
+            if {$length > 0} {
+                set own_first 1
+            }
+            lappend partitions [[$block_pin getInst] getName]
             set net [[[$block_pin getInst] findITerm "scan_out\[$chain_index\]"] getNet]
             if {$net eq "NULL"} {
                 set ok 0
             }
         }
-        set wanted_blocks [expr {$level eq "top" ? 4 : 0}]
-        set ends [expr {$ok && $blocks == $wanted_blocks && [reaches_port $net "scan_out\[$chain_index\]"]}]
+        set wanted_partitions [expr {$level eq "top" ? {u_part0 u_part1 u_part2 u_part3} : {}}]
+        set ends [expr {$ok && $partitions eq $wanted_partitions && !$own_first
+            && [reaches_port $net "scan_out\[$chain_index\]"]}]
         set first_stage 0
         if {$last ne ""} {
             set first_stage [is_first_stage $last]
         }
+        set through ""
+        if {[llength $partitions] > 0} {
+            set through [expr {$own_first ? " with own flops ahead of" : " after"}]
+            append through " [join $partitions {, }]"
+        }
         rule "scan_chain_$chain_index" [expr {$ends && $length > 0 && $clocks eq [list $clock] && !$first_stage}] \
-            "$length flops and $blocks partitions from scan_in\[$chain_index\] to scan_out\[$chain_index\] on [join $clocks {, }], expected $clock[expr {$first_stage ? {, ends on a synchronizer} : {}}]"
+            "$length flops$through from scan_in\[$chain_index\] to scan_out\[$chain_index\] on [join $clocks {, }], expected $clock[expr {$first_stage ? {, ends on a synchronizer} : {}}]"
         incr chained $length
         incr chain_index
     }
