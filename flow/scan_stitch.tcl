@@ -395,8 +395,11 @@ foreach chain $chains {
         if {[[$entry getMTerm] getName] ne "scan_out\[$index\]"} {
             error "scan_out\[$index\] is driven by $name, not by a partition's scan_out\[$index\]"
         }
+        # The old net is renamed, because with the port's name a netlist or
+        # SPEF reader would take it for the port's own net.
         $bterm disconnect
         set net $old_net
+        $net rename "scan_segment_in_$index"
         set start "after $name, "
     } else {
         set net [port_net "scan_in\[$index\]"]
