@@ -109,7 +109,7 @@ A set takes effect at the first frame whose freeze comes after its update, norma
 Scan
 ----
 
-Each level has four scan chains on ``clk`` and one on ``ring_clk``. Chain ``k`` runs from ``scan_in[k]`` through the top's own registers and then ``u_part0`` to ``u_part3`` to ``scan_out[k]``, and chain 4 carries the ring registers. In shift mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 40 ns (25 MHz), still asynchronous to each other. The chain lengths are known only after stitching, and until then ``scan_out`` is 0.
+Each level has four scan chains on ``clk`` and one on ``ring_clk``. Chain ``k`` runs from ``scan_in[k]`` through ``u_part0`` to ``u_part3`` and then through the top's own registers to ``scan_out[k]``, and chain 4 carries the ring registers. In shift mode the tester holds ``scan_en`` and ``test_mode`` at 1 and drives both clocks at 40 ns (25 MHz), still asynchronous to each other. The chain lengths are known only after stitching, and until then ``scan_out`` is 0.
 
 Not yet measured
 ----------------

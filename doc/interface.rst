@@ -297,7 +297,7 @@ The ring takes commands again from the fifth ``ring_clk`` rising edge after ``ri
 Scan and test
 -------------
 
-``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are 1, every clock gate passes its clock, and both clocks run at 40 ns. Chain ``k`` (0 to 3) holds ``clk`` registers and chain 4 holds ``ring_clk`` registers. At the top, chain ``k`` runs from ``scan_in[k]`` through the top's own segment and ``u_part0`` to ``u_part3`` to ``scan_out[k]``. Until the chains are stitched, ``scan_out`` is 0.
+``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are 1, every clock gate passes its clock, and both clocks run at 40 ns. Chain ``k`` (0 to 3) holds ``clk`` registers and chain 4 holds ``ring_clk`` registers. At the top, chain ``k`` runs from ``scan_in[k]`` through ``u_part0`` to ``u_part3`` and then through the top's own segment to ``scan_out[k]``. Until the chains are stitched, ``scan_out`` is 0.
 
 Partition ports
 ---------------

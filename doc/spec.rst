@@ -299,7 +299,7 @@ timing            103 MHz and 25 MHz in every mode, slow corner with OCV, hold a
 Test and sign-off
 -----------------
 
-Every flop is on a scan chain, with four chains on ``clk`` and one on ``ring_clk`` at each level. At the top, chain ``k`` runs from ``scan_in[k]`` through the top's own segment and ``u_part0`` to ``u_part3`` to ``scan_out[k]``. Scan flops are swapped in after the floorplan and stitched by location after a first global placement. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` and ``test_mode`` enter every partition unregistered, so a shifted value can never stop the shift or reset a partition.
+Every flop is on a scan chain, with four chains on ``clk`` and one on ``ring_clk`` at each level. At the top, chain ``k`` runs from ``scan_in[k]`` through ``u_part0`` to ``u_part3``, as the RTL wires them, and then through the top's own segment to ``scan_out[k]``. Stitching therefore rewires only the ``scan_out`` ports and never a partition pin, so the equivalence and RTL checks compare every partition pin with the RTL's wiring. Scan flops are swapped in after the floorplan and stitched by location after a first global placement. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` and ``test_mode`` enter every partition unregistered, so a shifted value can never stop the shift or reset a partition.
 
 The Python model is bit-exact with the RTL and comes before it. It generates the cases under tests/cases/ from a synthetic medium of known speed, and the generator is committed. The self-checking testbench checks the top's ports against the model and has these runs: the sustained workload at 80 Mbeat/s, idle with the ring clock running, settings changes around a frame start, a ring reset alone, a core reset alone, both resets, result back-pressure, illegal settings and the model's cases. The resets are applied in mid-traffic, at their minimum length and from a random start state. The workload run also prints ``FIGURE lanes``, ``FIGURE window_cycles``, ``FIGURE frame_cycles`` and ``FIGURE fit_window_cycles`` for the throughput goals.
 
