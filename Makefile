@@ -121,7 +121,7 @@ picture-part: doc/pictures/sos_part_routed.png
 picture-top-placed: doc/pictures/sos_top_placed.png
 
 # Continuous flow: the partition through global placement and scan stitching,
-# with its flow checks, the floorplan and scan rules, a bad floorplan that the
+# with its flow checks, the floorplan and scan rules, bad floorplans that the
 # rules must catch, and equivalence of the stitched netlist with the RTL
 $(PART)/ci_checks.log: $(PART)/5_scan_stitch.odb flow/ci_checks.tcl
 	$(call flow_checks,part,$<,$(PART_SDC),$@)
