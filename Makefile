@@ -174,15 +174,23 @@ $(eval $(call stage,$(TOP),top,8_block_diodes,$(TOP)/7_clock_tree.key,$(TOP)/7_c
 $(eval $(call stage,$(TOP),top,9_global_route,$(TOP)/8_block_diodes.key,$(TOP)/8_block_diodes.odb,flow/global_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 $(eval $(call stage,$(TOP),top,10_detail_route,$(TOP)/9_global_route.key,$(TOP)/9_global_route.odb,flow/detail_route.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 
-# The ECO repairs on sign-off's own extraction of the detail-routed top
-$(TOP)/11_eco.key: FORCE | $(TOP)/10_detail_route.odb
-	$(call stamp,$@,$(TOP)/10_detail_route.key flow/top_eco.tcl flow/load.tcl flow/top_settings.tcl $(TOP_SDC) signoff/sos_top.toml,$(STAGE_VARIABLES))
+# ECO rounds on sign-off's own extraction of the routed top
+# The second round sees the wires that the first one routed anew. On the
+# layout of runs/top_scan_order.rst the first round left a clock gate's
+# enable 0.125 ns short on sign-off's extraction, and the second mended it.
+# $(call eco_stage,NAME,PREVIOUS)
+define eco_stage
+$(TOP)/$(1).key: FORCE | $(TOP)/$(2).odb
+	$$(call stamp,$$@,$(TOP)/$(2).key flow/top_eco.tcl flow/load.tcl flow/top_settings.tcl $(TOP_SDC) signoff/sos_top.toml,$$(STAGE_VARIABLES))
 
-$(TOP)/11_eco.odb: $(TOP)/11_eco.key
-	$(SIGNOFF) run signoff/sos_top.toml --only parasitics -D layout_def=$(TOP)/10_detail_route.def --out $(TOP)/11_eco_signoff
-	$(call layout,top,flow/top_eco.tcl,$(TOP)/10_detail_route.odb,$(TOP)/11_eco,FLOW_SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS) \
-		ECO_PARASITICS=$(TOP)/11_eco_signoff/parasitics)
-$(eval $(call stage,$(TOP),top,sos_top,$(TOP)/11_eco.key,$(TOP)/11_eco.odb,flow/final.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
+$(TOP)/$(1).odb: $(TOP)/$(1).key
+	$$(SIGNOFF) run signoff/sos_top.toml --only parasitics -D layout_def=$(TOP)/$(2).def --out $(TOP)/$(1)_signoff
+	$$(call layout,top,flow/top_eco.tcl,$(TOP)/$(2).odb,$(TOP)/$(1),FLOW_SDC=$(TOP_SDC) $(TOP_CORNER_VIEWS) \
+		ECO_PARASITICS=$(TOP)/$(1)_signoff/parasitics)
+endef
+$(eval $(call eco_stage,11_eco,10_detail_route))
+$(eval $(call eco_stage,12_eco,11_eco))
+$(eval $(call stage,$(TOP),top,sos_top,$(TOP)/12_eco.key,$(TOP)/12_eco.odb,flow/final.tcl,$(TOP_SDC),$(TOP_SDC) $(TOP_CORNER_VIEWS)))
 
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 
