@@ -132,3 +132,8 @@ Before design work started, the plan was checked against the requirements by wor
      - change
      - A row over the partitions, 0.84 um clear of them, holds one buffer under each north port.
      - Sign-off electrical port_buffers check and the floorplan rules.
+   * - DR-25
+     - The plan put the top's own scan segment ahead of ``u_part0``, so stitching moved ``u_part0``'s five ``scan_in`` pins from the ports to the end of that segment. Sign-off names scan insertions by port alone, and its equiv and rtl checks of the routed top failed on those pins (5 of 988 macro inputs differ).
+     - change
+     - At the top, chain ``k`` runs through ``u_part0`` to ``u_part3`` as the RTL wires them and then through the top's own segment to ``scan_out[k]``, so stitching rewires only the ``scan_out`` ports.
+     - Sign-off equiv and rtl of the routed top, ``make scan-shift-top`` and the floorplan rules' chain order (``runs/top_scan_order.rst``).

@@ -24,3 +24,4 @@ top_route_4,sos_top,5c2909f,sign-off timing (port row and reset fence),-0.085,-0
 top_route_5,sos_top,5c2909f,sign-off timing (ECO on the flow's extraction),-0.335,-0.34,,0,0,,,top_second_route.rst
 top_signoff_2,sos_top,5c2909f,sign-off (ECO on sign-off's extraction; IR over),0.000,0.00,0.111,0,0,744810,,top_second_route.rst
 top_signoff_3,sos_top,5c2909f,sign-off (12 um feed spines),0.000,0.00,0.107,0,0,756955,31.2,top_second_route.rst
+top_scan_1,sos_top,5c2909f,sign-off equiv rtl slack (scan order; second ECO round),0.000,0.00,0.074,0,0,747379,30.9,top_scan_order.rst
