@@ -142,3 +142,8 @@ Before design work started, the plan was checked against the requirements by wor
      - change
      - In shift the resets are timed like ``scan_in``: 16 ns after their own clock's edge at the top's pins and 22 ns at the partitions' pins, with recovery and removal at every register. The branches into the other clock keep one core period after the window. Every reset net is a buffered tree built by script at both levels and held as built.
      - Flat timing in both modes at both corners with recovery and removal, ``make reset-trees-part reset-trees-top``, and sign-off slack in both modes (``runs/reset_trees.rst``).
+   * - DR-27
+     - The plan put the top's own scan segment ahead of ``u_part0``, so stitching moved ``u_part0``'s five ``scan_in`` pins from the ports to the end of that segment. Sign-off names scan insertions by port alone, and its equiv and rtl checks of the routed top failed on those pins (5 of 988 macro inputs differ).
+     - change
+     - At the top, chain ``k`` runs through ``u_part0`` to ``u_part3`` as the RTL wires them and then through the top's own segment to ``scan_out[k]``, so stitching rewires only the ``scan_out`` ports.
+     - Sign-off equiv and rtl of the routed top, ``make scan-shift-top`` and the floorplan rules' chain order (``runs/top_scan_order.rst``).

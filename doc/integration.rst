@@ -150,7 +150,8 @@ ports                                         clock         max delay           
 ``scan_in[3:0]``, ``scan_out[3:0]``           ``clk``       16 ns                                                               0 ns
 ``scan_in[4]``, ``scan_out[4]``               ``ring_clk``  16 ns                                                               0 ns
 sample streams, result stream, ring ports     as in func    5.3 ns, 3.9 ns and 16 ns, as in functional mode                     0 ns
-``rst_n``, ``ring_rst_n``                     see the SDC   to be filled from the shift mode of ``sdc/sos_top.sdc``
+``rst_n``                                     ``clk``       16 ns                                                               0 ns
+``ring_rst_n``                                ``ring_clk``  16 ns                                                               0 ns
 ``scan_en``, ``test_mode``                                  held at 1 for the whole shift
 ============================================  ============  ==================================================================  =========
 

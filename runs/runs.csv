@@ -48,3 +48,4 @@ part_route_10,sos_part,5c2909f,final (trunk check failed: 2.1 um Metal2 from the
 part_route_11,sos_part,5c2909f,final (trunk check passed; Metal2 ring over a grid via stack),0.000,0.00,0.101,,0,758994,57.7,clock_trunk_access.rst
 part_route_12,sos_part,5c2909f,sign-off timing (first-level trunk buffer inputs ringed),0.000,0.00,0.098,,0,758994,57.7,clock_trunk_access.rst
 top_route_18,sos_top,5c2909f,final (on the ringed partition),0.000,0.00,0.102,,0,757271,31.2,clock_trunk_access.rst
+top_scan_1,sos_top,5c2909f,sign-off equiv rtl slack (scan order; second ECO round),0.000,0.00,0.074,0,0,747379,30.9,top_scan_order.rst
