@@ -81,10 +81,10 @@ What was run and what was not
 
 Run: both levels to GDS, both trunk checks and their failure cases, and the partition's and the top's slack, electrical, routing, placement, antenna and clocks checks, all of which pass (the last three in build/so_part_drc and build/so_top_place). The partition's DRC passes too (``--only drc``, 3 of 3 items, 1,009 s, in build/so_part_drc), with the SRAMs as black boxes and density not checked. Not run: DRC and LVS at the top, the full sign-off at either level, and the other own checks (EM, idle power, scan shift, reset state, strict antennas), which the moved cells and the wider pin can shift a little. Flat timing ran on sign-off's parasitics of these layouts. It passes in the functional mode (setup +0.656 ns, hold +0.034 ns, neighbor bus hold margin at least 0.681 ns) and fails in scan shift on the open ``rst_n`` item, now 1.896 ns late at ``u_part2``'s ``nbr_out`` registers (TNS -71.7 ns), against 3.05 ns on the layouts of commit c8a2fc2. runs/signoff.csv still holds the last full runs' figures. The top was timed on the new partition's Liberty views, while build/signoff/sos_part/report.json still comes from the partition's previous full run.
 
-First-level trunk buffers after the parasitics merge
-----------------------------------------------------
+First-level trunk buffers after the parasitics change
+-----------------------------------------------------
 
-Once the per-corner parasitics and the repair margins of *Both levels: the flow's parasitics against sign-off's* were merged, the partition failed the trunk check again, by 0.115 um. We rebuilt it from the merged scripts (part_route_9) and got the same lines:
+Once the per-corner parasitics and the repair margins of *Both levels: the flow's parasitics against sign-off's* came in, the partition failed the trunk check again, by 0.115 um. We rebuilt it from those scripts (part_route_9) and got the same lines:
 
 .. code-block:: text
 
@@ -95,13 +95,13 @@ The root net feeds the four first-level trunk buffers (``clk_trunk_015500`` to `
 
 ``clear_pin`` in ``flow/clock_procs.tcl`` now blocks Metal2 inside each of these buffers in a ring round the input pin, one trunk spacing (0.42 um) off it. The root net then reaches all four pins by a via stack at the pin's centre. Blocking only above and below the pin was tried first (part_route_10). The router then dropped in ``u_gate_fetch``'s column at x = 689.28 and came in from the side on 2.1 um of Metal2. A full ring passed (part_route_11). Both tries reached the Metal2 of a grid via stack at ``clk_trunk_015503``, where the router reported two faults against the blockage (a spacing fault, then a short) that it leaves uncounted. The ring now keeps one trunk spacing off the supply rails at the cell's top and bottom edges, and the router reports none (part_route_12).
 
-The trunk now reads 4,022 um, where part_route_6 read 1,735 um, because the check counts only the nets that lead to a clock gate. After the merge ``u_gate_history`` is placed at (845, 790) beside the SRAM strips, not next to ``u_gate_capture`` and ``u_gate_fetch`` as on the layouts of commit c8a2fc2. The halving therefore puts it in one cluster with the two SRAM channel buffers. That cluster's buffer stands in the channel at y = 1217 and drives a 1,926 um net, and the root net runs 1,917 um instead of 1,462 um. On the c8a2fc2 layouts the SRAM branch was a 2,523 um net with no gate on it. It was routed under the same rule but not counted. Summed over every trunk net the partition has less trunk wire than before (about 4,050 um against 4,350 um), and every counted metre passes the rule, so the change does not matter for the trunk target. It only moves ``u_gate_history``'s tree behind the SRAM branch, which the balancing after the tree takes up.
+The trunk now reads 4,022 um, where part_route_6 read 1,735 um, because the check counts only the nets that lead to a clock gate. With the new parasitics ``u_gate_history`` is placed at (845, 790) beside the SRAM strips, not next to ``u_gate_capture`` and ``u_gate_fetch`` as on the layouts of commit c8a2fc2. The halving therefore puts it in one cluster with the two SRAM channel buffers. That cluster's buffer stands in the channel at y = 1217 and drives a 1,926 um net, and the root net runs 1,917 um instead of 1,462 um. On the c8a2fc2 layouts the SRAM branch was a 2,523 um net with no gate on it. It was routed under the same rule but not counted. Summed over every trunk net the partition has less trunk wire than before (about 4,050 um against 4,350 um), and every counted metre passes the rule, so the change does not matter for the trunk target. It only moves ``u_gate_history``'s tree behind the SRAM branch, which the balancing after the tree takes up.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - merged scripts (part_route_9)
+     - per-corner parasitics (part_route_9)
      - input pins ringed (part_route_12, top_route_18)
    * - partition trunk check
      - FAIL, 1.1 um below Metal3 of 4,021.6 um, 30.6 um of pin access
@@ -125,4 +125,4 @@ The trunk now reads 4,022 um, where part_route_6 read 1,735 um, because the chec
      - not run
      - +0.367 / +0.102 ns
 
-The partition's sign-off run is in build/so_part_trunk2. The top was rebuilt from synthesis on the new partition views and was not signed off. Its flow setup slack of +0.367 ns, against +0.921 ns in top_route_11, comes with the merged parasitics and was not looked into here. Not run: the top's sign-off, the partition's placement, antenna, clocks and DRC checks, and the other own checks.
+The partition's sign-off run is in build/so_part_trunk2. The top was rebuilt from synthesis on the new partition views and was not signed off. Its flow setup slack of +0.367 ns, against +0.921 ns in top_route_11, comes with the per-corner parasitics and was not looked into here. Not run: the top's sign-off, the partition's placement, antenna, clocks and DRC checks, and the other own checks.
