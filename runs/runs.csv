@@ -49,3 +49,7 @@ part_route_11,sos_part,5c2909f,final (trunk check passed; Metal2 ring over a gri
 part_route_12,sos_part,5c2909f,sign-off timing (first-level trunk buffer inputs ringed),0.000,0.00,0.098,,0,758994,57.7,clock_trunk_access.rst
 top_route_18,sos_top,5c2909f,final (on the ringed partition),0.000,0.00,0.102,,0,757271,31.2,clock_trunk_access.rst
 top_scan_1,sos_top,5c2909f,sign-off equiv rtl slack (scan order; second ECO round),0.000,0.00,0.074,0,0,747379,30.9,top_scan_order.rst
+part_signoff_5,sos_part,5c2909f,make signoff at b12ac4c (second-pass layouts),0.000,0.00,0.061,0,0,746297,57.3,closure_signoff.rst
+top_signoff_5,sos_top,5c2909f,make signoff at b12ac4c (OPEN: equiv and rtl; own checks: flat timing and trunks fail),0.000,0.00,0.107,0,0,756955,31.2,closure_signoff.rst
+part_signoff_6,sos_part,5c2909f,make signoff at 820b041 (SIGNOFF PASS),0.000,0.00,0.097,0,0,749554,57.4,closure_signoff.rst
+top_signoff_6,sos_top,5c2909f,make signoff at 820b041 (SIGNOFF PASS; every own check passes),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
