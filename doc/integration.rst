@@ -3,7 +3,7 @@ Siberut-SOS integration notes
 
 Siberut-SOS goes into the chip as one hard macro, ``sos_top``, which holds the four ``sos_part`` instances and all 18 SRAMs. The chip connects it to the front end's four sample streams on the north edge, to a host that writes the settings ring and reads the result stream on the south edge, to the core clock and reset on the west edge, and to the core supply ring at ten TopMetal2 taps. These notes give what the chip has to provide at those pins and what it has to leave to the block. The behaviour at the ports is specified in *Siberut-SOS interface*, and the design behind them in *Siberut-SOS specification*.
 
-Positions and shapes below are read from the final layout and are frozen. Figures that the remaining layout work can still move (power, drop, insertion delay, slack and chain lengths) are kept together in the last section, Measured figures, each with the run that made it. The block is not signed off yet. The partition gives SIGNOFF PASS, and the top's open items are listed in ``signoff/pending``.
+Positions and shapes below are read from the final layout and are frozen. Figures that a new layout would move (power, drop, insertion delay, slack and chain lengths) are kept together in the last section, Measured figures, each with the run that made it. Both levels give SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -226,7 +226,7 @@ The block is a core-level macro, and the chip provides the rest:
 Measured figures
 ----------------
 
-The figures that the remaining layout work can change are collected here. Runs ``part_route_3`` (partition) and ``top_signoff_3`` (top) are the last full sign-off runs, on the layouts of commit c8a2fc2 and RTL 5c2909f. They are recorded in ``runs/top_second_route.rst``, together with the project's own checks on the same layouts. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+The figures below come from the ``make signoff`` run of commit 820b041 (RTL 5c2909f), which gave SIGNOFF PASS at both levels and passed every own check. Runs ``part_signoff_5`` (partition) and ``top_signoff_5`` (top) are its two sign-off runs, recorded in ``runs/closure_signoff.rst``. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -235,56 +235,46 @@ The figures that the remaining layout work can change are collected here. Runs `
      - value
      - run
    * - peak power, slow corner (estimate)
-     - 274.9 mW in all: 58.9 mW in each partition (27.0 mW of it in its SRAMs), 38.5 mW in the top's own cells and 0.9 mW in its two SRAMs
-     - ``top_signoff_3``, workload run from 672.1 to 1,137.0 us
+     - 275.5 mW in all: 59.0 mW in each partition (27.0 mW of it in its SRAMs), the rest in the top's own cells and its two SRAMs
+     - ``top_signoff_5``, workload run from 672.1 to 1,137.0 us
    * - peak supply current at 1.08 V (estimate)
-     - 255 mA, and 318 mA at 1.25 times peak
+     - 255 mA, and 319 mA at 1.25 times peak
      - from the peak power above
    * - idle standard-cell power
-     - 3.37 mW, 2.0% of the 166.4 mW of the standard cells at full load (limit 15%), SRAMs not counted
-     - ``make idle-power`` on the layouts of ``top_signoff_3``, with both levels' extracted parasitics
+     - 3.57 mW, 2.1% of the 166.9 mW of the standard cells at full load (limit 15%), SRAMs not counted
+     - ``make idle-power`` with both levels' sign-off parasitics
    * - IR drop of the top at peak (estimate)
-     - VSS 0.616% (6.65 mV), VDD 0.571% (6.17 mV), limit 1.0%
-     - ``top_signoff_3``
+     - VSS 0.619% (6.69 mV), VDD 0.586% (6.32 mV), limit 1.0%
+     - ``top_signoff_5``
    * - IR drop of the partition at peak (estimate)
-     - VDD 0.040% (0.43 mV), VSS 0.039% (0.42 mV), limit 0.6%
-     - ``part_route_3``
-   * - IR drop of both levels added (estimate)
-     - at most 0.66% at peak, 0.82% at 1.25 times peak, limit 2%
-     - sum of the two rows above
+     - 0.040% (0.43 mV), limit 0.6%
+     - ``part_signoff_5``
+   * - IR drop of both levels added at 1.25 times peak (estimate)
+     - VDD 0.78%, VSS 0.82%, limit 2%. The top's own solution puts ``u_part0``'s VSS terminal at 0.79%, so the bound with that terminal is 0.84%.
+     - ``make power-integrity``
    * - supply EM at 1.25 times peak (estimate)
-     - top 48.1%, partition 15.5% of the DC limit (limit 60%), both on Metal1 rails
+     - top 46.4% (Metal1, a cell's pin, worst rail 35.6%), partition 12.6% (Metal1) of the DC limit, limit 60%
      - ``make em-top``, ``make em-part``
-   * - ``clk`` insertion to the top's port registers
-     - mean 4.00 ns slow, 2.57 ns typical, 1.76 ns fast, port register skew 0.10 ns
-     - ``top_signoff_3``, clock check
-   * - ``clk`` insertion to the partitions' port registers
-     - 3.73 to 3.84 ns slow, 1.62 to 1.66 ns fast: 2.13 to 2.24 ns (0.90 to 0.94 ns) to the partitions' ``clk`` pins, ``u_part0`` earliest, and a mean of 1.60 ns (0.72 ns) from there to the partition's port registers
-     - pins from a timing query in OpenROAD on the DEF and sign-off parasitics of ``top_signoff_3``, partition from ``part_route_3``
-   * - ``ring_clk`` insertion to the top's port registers
-     - mean 3.50 ns slow, 2.27 ns typical, 1.57 ns fast
-     - ``top_signoff_3``, clock check
-   * - ``ring_clk`` insertion to the partitions' registers
-     - 3.26 to 3.48 ns slow, 1.39 to 1.48 ns fast: 2.63 to 2.85 ns (1.12 to 1.21 ns) to the pins, ``u_part0`` earliest, and 0.63 ns (0.27 ns) inside
-     - as for ``clk``
+   * - ``clk`` arrival at the top's port registers
+     - mean 4.38 ns slow, 2.80 ns typical, 1.91 ns fast, port register skew at most 0.25 ns
+     - ``top_signoff_5``, clocks check
+   * - ``ring_clk`` arrival at the top's port registers
+     - mean 3.88 ns slow, 2.50 ns typical, 1.73 ns fast
+     - ``top_signoff_5``, clocks check
    * - setup and hold slack of the top (estimate)
-     - functional setup +0.212 ns (slow), shift setup +0.750 ns (slow), hold +0.107 ns (fast)
-     - ``top_signoff_3``
+     - functional setup +0.606 ns (slow), shift setup +0.315 ns (slow), hold +0.101 ns (fast)
+     - ``top_signoff_5``
    * - setup and hold slack of the partition (estimate)
-     - setup +0.862 ns (slow), hold +0.061 ns (fast)
-     - ``part_route_3``
-   * - flat timing across both levels, functional (estimate)
-     - setup +0.213 ns, hold +0.045 ns, neighbor bus hold margin at least 0.623 ns
-     - ``make flat-timing`` on the layouts of ``top_signoff_3``
-   * - flat timing across both levels, shift
-     - ``rst_n`` reaches ``u_part3`` 3.05 ns after its bound, open
-     - ``make flat-timing`` on the layouts of ``top_signoff_3``
+     - functional setup +0.910 ns (slow), shift setup +7.328 ns (slow), hold +0.097 ns (fast)
+     - ``part_signoff_5``
+   * - flat timing across both levels (estimate)
+     - functional setup +0.607 ns, hold +0.066 ns; shift setup and recovery +0.567 ns, hold and removal +0.013 ns; neighbor bus hold margin at least 0.641 ns
+     - ``make flat-timing`` with both levels' sign-off parasitics
    * - scan chains of the partition, chains 0 to 4
      - 1,844, 1,847, 1,846, 1,846 and 83 flops
-     - ``scripts/scan_chains.py`` on the final partition netlist of ``part_route_3``
-   * - scan chains of the top's own flops, chains 0 to 4
-     - 1,368, 1,368, 1,368, 1,368 and 181 flops
-     - the next row less four partitions
+     - ``make scan-shift-part``
    * - scan chains of the block, chains 0 to 4
-     - 8,744, 8,756, 8,752, 8,752 and 513 flops
-     - ``scripts/scan_chains.py`` on the final netlists of ``top_signoff_3`` and ``part_route_3``
+     - 8,744, 8,756, 8,752, 8,752 and 513 flops, of which 1,368, 1,368, 1,368, 1,368 and 181 are the top's own
+     - ``make scan-shift-top``
+
+The insertion delay to every port register at each corner is also carried by the Liberty views.
