@@ -80,3 +80,13 @@ Not run or not covered
 - The kit's extra DRC rules at the top (``[decks] extra_rules = false``), which outgrow the machine's memory on the 16.4 mm2 die. The main deck is clean at both levels.
 - Dynamic drop. Static drop only, with the partitions' pins at the voltages of the top's own solution not fed back into the partition's.
 - The views step stamps its files "dirty", because ``--record`` rewrites ``runs/signoff.csv`` in the checkout before the views are made.
+
+Release runs: commit 820b041
+----------------------------
+
+On the same checkout and build, right after ``make signoff``, the sign-off command ran with the release bars on both levels (``signoff run ... --release -j 12``), the partition first. Nothing may be open under those bars, and the ``record`` check now compared the run with ``runs/signoff.csv`` as ``make signoff`` had written it::
+
+    SIGNOFF PASS sos_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sos_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's run gave setup +0.315 ns (shift, slow), hold +0.101 ns and 275.48 mW, the same figures as its run in ``make signoff``. The partition's took 16 minutes and the top's 22.

@@ -53,3 +53,5 @@ part_signoff_5,sos_part,5c2909f,make signoff at b12ac4c (second-pass layouts),0.
 top_signoff_5,sos_top,5c2909f,make signoff at b12ac4c (OPEN: equiv and rtl; own checks: flat timing and trunks fail),0.000,0.00,0.107,0,0,756955,31.2,closure_signoff.rst
 part_signoff_6,sos_part,5c2909f,make signoff at 820b041 (SIGNOFF PASS),0.000,0.00,0.097,0,0,749554,57.4,closure_signoff.rst
 top_signoff_6,sos_top,5c2909f,make signoff at 820b041 (SIGNOFF PASS; every own check passes),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
+part_release_1,sos_part,5c2909f,signoff --release at 820b041 (SIGNOFF PASS),0.000,0.00,0.097,0,0,749554,57.4,closure_signoff.rst
+top_release_1,sos_top,5c2909f,signoff --release at 820b041 (SIGNOFF PASS),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
