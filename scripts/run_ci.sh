@@ -11,10 +11,21 @@ passed=()
 failed=()
 running=()
 
-finish() {
-    local entry=$1 pid step start
-    IFS=: read -r pid step start <<< "$entry"
-    if wait "$pid"; then
+# Waits for whichever running step ends first, so a long step does not hold back the ones
+# started after it. Steps are reported in the order they end.
+finish_one() {
+    local pid step start index
+    wait -n -p pid
+    local status=$?
+    for index in "${!running[@]}"; do
+        IFS=: read -r _ step start <<< "${running[$index]}"
+        if [ "${running[$index]%%:*}" = "$pid" ]; then
+            unset 'running[index]'
+            running=("${running[@]}")
+            break
+        fi
+    done
+    if [ "$status" -eq 0 ]; then
         passed+=("$step")
         verdict=PASS
     else
@@ -27,12 +38,10 @@ finish() {
     fi
 }
 
-# Steps are reported in the order they were started.
 drain() {
     local keep=$1
     while [ "${#running[@]}" -gt "$keep" ]; do
-        finish "${running[0]}"
-        running=("${running[@]:1}")
+        finish_one
     done
 }
 
