@@ -55,7 +55,7 @@ $(1)/$(3).odb: $(1)/$(3).key
 	$$(call layout,$(2),$(6),$(5),$(1)/$(3),FLOW_SDC=$(8))
 endef
 
-$(eval $(call stage,$(PART),part,1_floorplan,$(PART)/synth.key,$(PART)/synth/sos_part.v,flow/part_floorplan.tcl,,$(PART_SDC)))
+$(eval $(call stage,$(PART),part,1_floorplan,$(PART)/synth.key,$(PART)/synth/sos_part.v,flow/part_floorplan.tcl,flow/spare_cells.tcl,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,2_scan_swap,$(PART)/1_floorplan.key,$(PART)/1_floorplan.odb,flow/scan_swap.tcl,,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,3_power_grid,$(PART)/2_scan_swap.key,$(PART)/2_scan_swap.odb,flow/part_power_grid.tcl,,$(PART_SDC)))
 $(eval $(call stage,$(PART),part,4_global_place,$(PART)/3_power_grid.key,$(PART)/3_power_grid.odb,flow/global_place.tcl,$(PART_SDC) flow/reset_tree.tcl,$(PART_SDC)))
@@ -85,7 +85,7 @@ $(PART)/sos_part_fast.lib: $(PART)/abstract.key
 	$(call layout,part,flow/abstract.tcl,$(PART)/sos_part.odb,$(PART)/abstract_fast,FLOW_SDC=$(PART_SDC) FLOW_CORNER=fast FLOW_LIB=$@)
 
 TOP_VIEWS := PART_LEF=$(PART)/sos_part.lef PART_LIB=$(PART)/sos_part.lib
-$(eval $(call stage,$(TOP),top,1_floorplan,$(TOP)/synth.key,$(TOP)/synth/sos_top.v,flow/top_floorplan.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),top,1_floorplan,$(TOP)/synth.key,$(TOP)/synth/sos_top.v,flow/top_floorplan.tcl,flow/spare_cells.tcl,$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,2_scan_swap,$(TOP)/1_floorplan.key,$(TOP)/1_floorplan.odb,flow/scan_swap.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,3_power_grid,$(TOP)/2_scan_swap.key,$(TOP)/2_scan_swap.odb,flow/top_power_grid.tcl,,$(TOP_SDC) $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),top,4_global_place,$(TOP)/3_power_grid.key,$(TOP)/3_power_grid.odb,flow/global_place.tcl,$(TOP_SDC) flow/reset_tree.tcl,$(TOP_SDC) $(TOP_VIEWS)))

@@ -242,7 +242,7 @@ proc close_regions {} {
         }
         set joined 0
         foreach inst [$::block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [is_spare $inst]} {
                 continue
             }
             if {[inside $inst $boxes]} {
@@ -253,6 +253,10 @@ proc close_regions {} {
         puts "REGION $region_name keeps $kept cells, leaves out $left moved buffers and takes in $joined more"
     }
     set ::fences {}
+}
+
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
 }
 
 proc inside {inst boxes} {

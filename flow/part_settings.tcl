@@ -18,6 +18,10 @@ set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set clock_pin_width 0.8
 set clock_pin_length 2.0
+# Spare islands within 150 um of every row site
+set spare_reach 150.0
+set spare_keep_out_regions {}
+set spare_macro_clearance 20.0
 
 # power grid
 set rail_width 0.44

@@ -29,8 +29,9 @@ proc clock_root {inst} {
     return ""
 }
 
+# Spare flops stay off the chains
 proc is_scan_flop {inst} {
-    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![is_spare $inst]}]
 }
 
 proc flop_location {inst} {

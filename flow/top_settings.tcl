@@ -28,6 +28,13 @@ set reset_synchronizers {u_sync_rst_core rst_n u_sync_rst_ring ring_rst_n}
 set fence_offset 20.0
 set fence_height 20.0
 set fence_density 0.15
+# Spare islands within 150 um of every row site, and clear of the reset
+# synchronizers' small fences
+set spare_reach 150.0
+set spare_keep_out_regions {u_sync_rst_*}
+set spare_macro_clearance 20.0
+# Band cells spill this far up the gaps between the partitions
+set spare_gap_reach 200.0
 
 # power grid
 set rail_width 0.44
