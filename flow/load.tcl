@@ -62,6 +62,18 @@ proc read_constraints {{mode func}} {
     set ::mode $mode
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::env(FLOW_SDC)
+    # In shift the tester's resets reach their synchronizers against a clock
+    # reference that moves into the partitions once both levels are timed
+    # together, so the repair holds those ends to a larger uncertainty.
+    # A pin's uncertainty outlives read_sdc, so the other modes unset it.
+    if {[info exists ::reset_sync_hold_uncertainty]} {
+        set sync_clocks [get_pins $::reset_sync_clock_pins]
+        if {$mode eq "shift"} {
+            set_clock_uncertainty -hold $::reset_sync_hold_uncertainty $sync_clocks
+        } else {
+            unset_clock_uncertainty -hold $sync_clocks
+        }
+    }
     set_timing_derate -early [expr {1.0 - $::ocv_derate}]
     set_timing_derate -late [expr {1.0 + $::ocv_derate}]
     set_wire_parasitics

@@ -97,6 +97,10 @@ set balance_pitch 12.0
 set balance_tolerance 0.04
 set balance_rounds 80
 set hold_margin 0.10
+# Flat, the shift reference register sits 0.12 ns earlier than at the top
+# alone; 0.17 ns covers that and the clock's own 0.05 ns
+set reset_sync_hold_uncertainty 0.17
+set reset_sync_clock_pins {u_sync_rst_core.*/CLK u_sync_rst_ring.*/CLK}
 
 # antenna diodes at the partitions
 set antenna_diode sg13g2_antennanp
