@@ -216,3 +216,6 @@ picture-top: doc/pictures/sos_top_routed.png
 
 # Hand-off views of both levels, from their final databases
 include flow/views.mk
+
+# Metal-only ECOs on the final databases
+include flow/metal_eco.mk

@@ -1,0 +1,66 @@
+# Metal-only ECOs of both levels
+# A change file goes onto a level's final database as it stands. The stage
+# never runs the flow, so a level without its final database fails here and
+# make route-part or route-top builds it. Nothing is written under build/flow.
+ECO := build/eco
+ECO_CHANGE ?=
+
+# $(call eco_need,FILES)
+define eco_need
+	@for file in $(1); do \
+		test -s $$file || { echo "FAIL eco: no file $$file"; exit 1; }; \
+	done
+endef
+
+# $(call level_eco,NAME,LEVEL,FINAL_DIR,SDC,MAKE_TARGET,ENVIRONMENT)
+define level_eco
+$(ECO)/$(1)/eco.key: FORCE
+	@test -n "$$(ECO_CHANGE)" || { echo "FAIL eco: name the change file, as in make $(5) ECO_CHANGE=eco/NAME.eco"; exit 1; }
+	$$(call eco_need,$$(ECO_CHANGE) $(3)/$(1).odb $(3)/$(1).def)
+	$$(call stamp,$$@,$(3)/$(1).odb $$(ECO_CHANGE) flow/metal_eco.tcl flow/load.tcl flow/$(2)_settings.tcl $(4),$$(STAGE_VARIABLES) $$(ECO_CHANGE))
+
+$(ECO)/$(1)/$(1).odb: $(ECO)/$(1)/eco.key
+	$$(call layout,$(2),flow/metal_eco.tcl,$(3)/$(1).odb,$(ECO)/$(1)/$(1),FLOW_SDC=$(4) ECO_CHANGE=$$(ECO_CHANGE) $(6))
+
+# Setup and hold before and after, on the flow's extraction
+$(ECO)/$(1)/timing_before.txt: $(ECO)/$(1)/eco.key flow/eco_timing.tcl
+	$$(call layout,$(2),flow/eco_timing.tcl,$(3)/$(1).odb,$(ECO)/$(1)/timing_before,FLOW_SDC=$(4) ECO_CHANGE=$$(ECO_CHANGE) $(6))
+	grep '^TIMING eco' $(ECO)/$(1)/timing_before.log > $$@
+
+$(ECO)/$(1)/timing_after.txt: $(ECO)/$(1)/$(1).odb flow/eco_timing.tcl
+	$$(call layout,$(2),flow/eco_timing.tcl,$(ECO)/$(1)/$(1).odb,$(ECO)/$(1)/timing_after,FLOW_SDC=$(4) ECO_CHANGE=$$(ECO_CHANGE) $(6))
+	grep '^TIMING eco' $(ECO)/$(1)/timing_after.log > $$@
+endef
+
+$(eval $(call level_eco,sos_part,part,$(PART),$(PART_SDC),eco-part,))
+$(eval $(call level_eco,sos_top,top,$(TOP),$(TOP_SDC),eco-top,$(TOP_CORNER_VIEWS)))
+
+# The top's GDS takes the released partition's
+$(ECO)/sos_part/sos_part.gds: $(ECO)/sos_part/sos_part.odb flow/stream.py
+	$(call stream,$(ECO)/sos_part/sos_part.def,$@,$(PART_MACROS))
+
+$(ECO)/sos_top/sos_top.gds: $(ECO)/sos_top/sos_top.odb flow/stream.py
+	$(call eco_need,$(PART)/sos_part.lef $(PART)/sos_part.gds)
+	$(call stream_blocks,$(ECO)/sos_top/sos_top.def,$@,$(TOP_MACROS),$(PART)/sos_part.lef:$(PART)/sos_part.gds)
+
+.PHONY: eco-part eco-top eco-bad
+eco-part: $(ECO)/sos_part/sos_part.gds $(ECO)/sos_part/timing_before.txt $(ECO)/sos_part/timing_after.txt
+eco-top: $(ECO)/sos_top/sos_top.gds $(ECO)/sos_top/timing_before.txt $(ECO)/sos_top/timing_after.txt
+
+# Change files that the stage must refuse, on the released partition
+# $(call eco_bad,RUN,SCRIPT,CASE,MESSAGE)
+define eco_bad
+	! $(call layout,part,$(2),$(PART)/sos_part.odb,$(ECO)/bad/$(1),FLOW_SDC=$(PART_SDC) ECO_CHANGE=tests/cases/eco_bad_$(3).eco)
+	grep -qF '$(4)' $(ECO)/bad/$(1).log
+endef
+
+eco-bad: tests/cases/eco_bad_function.eco tests/cases/eco_bad_gate_pin.eco tests/cases/eco_bad_driver.eco \
+		tests/cases/eco_bad_connect_pin.eco
+	$(call eco_need,$(PART)/sos_part.odb)
+	@rm -rf $(ECO)/bad && mkdir -p $(ECO)/bad
+	$(call eco_bad,function,flow/metal_eco.tcl,function,ECO FAIL tests/cases/eco_bad_function.eco:2: no free spare of function nand3)
+	$(call eco_bad,gate_pin,flow/metal_eco.tcl,gate_pin,has no input pin B)
+	$(call eco_bad,driver,flow/metal_eco.tcl,driver,ECO FAIL tests/cases/eco_bad_driver.eco:2: output net _05332_ has a driver already)
+	$(call eco_bad,connect_pin,flow/metal_eco.tcl,connect_pin,ECO FAIL tests/cases/eco_bad_connect_pin.eco:2: u_history.taps[9]$$_DFF_P_ has no input pin DX)
+	$(call eco_bad,timing_pin,flow/eco_timing.tcl,connect_pin,ECO timing: no pin u_history.taps[9]$$_DFF_P_/DX)
+	@echo "the ECO stage refused an unknown function, a gate's and a connection's missing pin and a driven output net, and its timing report the missing pin"
