@@ -2,10 +2,15 @@
 include = "signoff/sos_part.limits.toml"
 design = "designs/sos_part.json"
 
+# The layout, which the metal-only ECO's sign-off points at its own
+[vars]
+layout_def = "build/flow/sos_part/sos_part.def"
+layout_gds = "build/flow/sos_part/sos_part.gds"
+
 [files]
 synth = "build/flow/sos_part/synth/sos_part.v"
-def = "build/flow/sos_part/sos_part.def"
-gds = "build/flow/sos_part/sos_part.gds"
+def = "$layout_def"
+gds = "$layout_gds"
 
 [[mode]]
 name = "func"

@@ -4,10 +4,12 @@ design = "designs/sos_top.json"
 # the top's DRC and mutants run for over an hour each
 patience = 2
 
-# Partition views by corner, and the top's DEF, which the ECO stage points at the detail-routed layout
-# to take sign-off's extraction.
+# Partition views by corner, and the top's layout. The timing ECO stage points the DEF at the
+# detail-routed layout to take sign-off's extraction, and the metal-only ECO's sign-off points
+# both at its own.
 [vars]
 layout_def = "build/flow/sos_top/sos_top.def"
+layout_gds = "build/flow/sos_top/sos_top.gds"
 part_lib_slow = "build/flow/sos_part/sos_part.lib"
 part_lib_typical = "build/flow/sos_part/sos_part_typ.lib"
 part_lib_fast = "build/flow/sos_part/sos_part_fast.lib"
@@ -15,7 +17,7 @@ part_lib_fast = "build/flow/sos_part/sos_part_fast.lib"
 [files]
 synth = "build/flow/sos_top/synth/sos_top.v"
 def = "$layout_def"
-gds = "build/flow/sos_top/sos_top.gds"
+gds = "$layout_gds"
 
 [[mode]]
 name = "func"
