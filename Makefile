@@ -142,11 +142,21 @@ floorplan-check-bad: scripts/check_floorplan.tcl tests/cases/floorplan_bad_part.
 	grep -q '^FAIL scan_chain_0: 1 flops with own flops ahead of u_part0' $(TOP)/floorplan_check_bad.log
 	@echo "the floorplan rules caught the flipped SRAM, the misplaced pin and the top's flop ahead of u_part0"
 
+# A design flop that has lost its clock must fail the flow checks
+$(PART)/flow_checks_bad.odb: $(PART)/5_scan_stitch.odb tests/cases/flow_checks_bad.tcl
+	$(call layout,part,tests/cases/flow_checks_bad.tcl,$<,$(PART)/flow_checks_bad,FLOW_SDC=$(PART_SDC))
+
+.PHONY: flow-checks-bad
+flow-checks-bad: $(PART)/flow_checks_bad.odb flow/ci_checks.tcl
+	! $(call flow_checks,part,$<,$(PART_SDC),$(PART)/flow_checks_bad.log)
+	grep -q '^FAIL register_clocks: 1 registers without a clock' $(PART)/flow_checks_bad.log
+	@echo "the flow checks caught the flop without a clock"
+
 $(PART)/equivalence/equivalence.log: $(PART)/5_scan_stitch.odb
 	$(call equivalence,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(PART)/synth/stages,$(PART)/equivalence,$(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
 
 .PHONY: ci-flow equivalence-part ci
-ci-flow: $(PART)/ci_checks.log $(PART)/floorplan_check.log floorplan-check-bad
+ci-flow: $(PART)/ci_checks.log $(PART)/floorplan_check.log floorplan-check-bad flow-checks-bad
 equivalence-part: $(PART)/equivalence/equivalence.log
 
 # Other parts of the project add their own targets to CI_TARGETS

@@ -1,5 +1,6 @@
 # Checks that stop the continuous flow: constraints that match nothing,
-# unconstrained endpoints, illegal macros and unconnected supplies
+# unconstrained endpoints, registers without a clock, illegal macros and
+# unconnected supplies
 source flow/load.tcl
 
 # Every object query of the constraints must find something
@@ -33,8 +34,31 @@ foreach query $unmatched {
 }
 verdict constraints_match [expr {[llength $unmatched] == 0}] "[llength $unmatched] queries of the constraints match nothing"
 
-set constrained [check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]
-verdict endpoints_constrained $constrained "every endpoint and register clock is constrained"
+set constrained [check_setup -verbose -unconstrained_endpoints -generated_clocks -loops]
+verdict endpoints_constrained $constrained "every endpoint is constrained"
+
+# Register clocks
+# A spare flop's clock is tied low by a tie cell of its own island, so it is
+# the one register that may go without a clock.
+set unclocked 0
+set tied_spares 0
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]] > 0} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set island [lindex [split [$inst getName] _] 1]
+    if {[is_spare $inst] && $net ne "NULL" && [string match spare_${island}_lo_* [$net getName]]} {
+        incr tied_spares
+        continue
+    }
+    incr unclocked
+    if {$unclocked <= 5} {
+        puts "  [get_full_name $pin] has no clock"
+    }
+}
+verdict register_clocks [expr {$unclocked == 0}] "$unclocked registers without a clock, $tied_spares spare flops tied off"
 
 # Macros
 set die [$block getDieArea]

@@ -436,17 +436,22 @@ proc is_first_stage {inst} {
     return 0
 }
 
+# Spare flops stay off the chains, so they are counted apart
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $name]} {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* $name]} {
+        incr spare_flops
+    } elseif {[string match sg13g2_sdf* $name]} {
         incr scan_flops
     } elseif {[regexp {^sg13g2_df} $name]} {
         incr plain_flops
     }
 }
-rule scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
+rule scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
+    "$scan_flops scan flops, $plain_flops flops without scan, $spare_flops spare flops"
 
 rule chain_settings [expr {$scan_chains eq $target_chains}] "the flow stitches {$scan_chains}, target {$target_chains}"
 set chain_index 0

@@ -14,6 +14,10 @@ def is_scan_flop(cell):
     return cell.startswith("sg13g2_sdf")
 
 
+def is_spare(instance):
+    return instance.startswith("spare_")
+
+
 def trace(modules, name, memo):
     """Lengths of the module's chains and its own count of scan flops."""
     if name in memo:
@@ -21,17 +25,25 @@ def trace(modules, name, memo):
     module = modules[name]
     loads = {}
     flops = 0
+    spares = 0
     for cell, instance, pins in module.instances:
         connected = {pin: [module.root(bit) for bit in bits(module, words)] for pin, words in pins.items()}
         if is_scan_flop(cell):
-            flops += 1
-            loads.setdefault(connected["SCD"][0], []).append(("flop", instance, connected["Q"][0]))
+            # A spare flop on a chain would make the chains longer than the count
+            if is_spare(instance):
+                spares += 1
+            else:
+                flops += 1
+            loads.setdefault(connected["SCD"][0], []).append(("flop", instance, connected.get("Q", [None])[0]))
         elif re.match(r"sg13g2_(buf|inv|dlygate\w+?)_\d", cell):
             output = connected.get("X", connected.get("Y"))
+            if output is None:
+                continue
             loads.setdefault(connected["A"][0], []).append(("buffer", instance, output[0]))
         elif cell in modules:
-            inner, inner_flops = trace(modules, cell, memo)
+            inner, inner_flops, inner_spares = trace(modules, cell, memo)
             flops += inner_flops
+            spares += inner_spares
             ins, outs = connected["scan_in"][::-1], connected["scan_out"][::-1]
             for k in range(CHAINS):
                 loads.setdefault(ins[k], []).append(("block", f"{instance}:{k}:{inner[k]}", outs[k]))
@@ -65,7 +77,7 @@ def trace(modules, name, memo):
             length += int(instance.split(":")[2]) if kind == "block" else 1
             net = output
         lengths.append(length)
-    memo[name] = (lengths, flops)
+    memo[name] = (lengths, flops, spares)
     return memo[name]
 
 
@@ -81,8 +93,9 @@ def main():
     modules = read_netlists(options.netlists)
     if options.top not in modules:
         raise SystemExit(f"FAIL scan_chains: no module {options.top} in {' '.join(options.netlists)}")
-    lengths, flops = trace(modules, options.top, {})
-    print(f"scan chains of {options.top}: {', '.join(map(str, lengths))} flops, {flops} scan flops in all")
+    lengths, flops, spares = trace(modules, options.top, {})
+    print(f"scan chains of {options.top}: {', '.join(map(str, lengths))} flops, {flops} scan flops in all, "
+          f"{spares} spare flops off the chains")
     if sum(lengths) != flops or min(lengths) == 0:
         print(f"FAIL scan_chains: the chains hold {sum(lengths)} of {flops} scan flops")
         sys.exit(1)
