@@ -211,7 +211,6 @@ if {$placed != [llength [get_ports *]]} {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-set spare_unsampled {}
 source flow/spare_cells.tcl
 
 report_stage floorplan

@@ -55,13 +55,16 @@ foreach inst [$block getInsts] {
     }
 }
 # The rows in front of an SRAM's pins are left to its read registers,
-# which global placement fixes there.
+# which global placement fixes there. The pins face south in R0.
 set clearance [micron $spare_macro_clearance]
 foreach master_name $pin_register_masters {
     foreach inst [instances_of $master_name] {
         lassign [box_of [$inst getBBox]] x_low y_low x_high y_high
-        lappend taken_boxes [list [expr {$x_low - $clearance}] [expr {$y_low - $clearance}] \
-            [expr {$x_high + $clearance}] [expr {$y_high + $clearance}]]
+        if {[$inst getOrient] eq "R0"} {
+            lappend taken_boxes [list $x_low [expr {$y_low - $clearance}] $x_high $y_low]
+        } else {
+            lappend taken_boxes [list $x_low $y_high $x_high [expr {$y_high + $clearance}]]
+        }
     }
 }
 foreach blockage [$block getBlockages] {
@@ -123,9 +126,6 @@ set points {}
 foreach entry $spare_rows {
     lassign $entry row_y row_index
     if {![dict exists $sampled $row_y]} {
-        continue
-    }
-    if {[llength $spare_unsampled] == 2 && $row_y >= [micron [lindex $spare_unsampled 0]] && $row_y < [micron [lindex $spare_unsampled 1]]} {
         continue
     }
     set row_box [$spare_row($row_index) getBBox]

@@ -389,10 +389,6 @@ foreach {sync port} $reset_synchronizers {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-# The gap rows between the partitions, from a little above the band up to
-# the port row, hold only repeaters of the nets that cross them and the
-# partitions' input diodes and ties, so the islands need not reach them.
-set spare_unsampled [list [expr {$core_ly + $band_height + $spare_gap_reach}] $port_row_y]
 source flow/spare_cells.tcl
 
 report_stage floorplan

@@ -33,8 +33,6 @@ set fence_density 0.15
 set spare_reach 150.0
 set spare_keep_out_regions {u_sync_rst_*}
 set spare_macro_clearance 20.0
-# Band cells spill this far up the gaps between the partitions
-set spare_gap_reach 200.0
 
 # power grid
 set rail_width 0.44
