@@ -1,7 +1,7 @@
 Siberut-SOS own checks
 ======================
 
-The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the drop of both levels together, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
+The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the drop of both levels together, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. A metal-only ECO has a check of its own as well, which compares the base layers of the GDS before and after it. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
 
 Until a level has its final netlist, the checks read the placed one and say which netlist they read. Figures taken without extracted parasitics are estimates, and the scripts say so in their output.
 
@@ -58,6 +58,11 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - antenna ratios of the top's GDS, with a diode counted only from the layer that joins it to the gate
      - at most 1.1 times each ratio limit (220 against 200 on metal)
      - gates whose driver joins on Metal2 or not at all (``antenna-bad``)
+   * - ``base-layers``
+     - ``base_layers.py``
+     - two GDS files of a level, before and after a metal-only ECO, layer by layer on the flattened geometry
+     - no difference on any layer but the metals, the vias and their pin and text layers
+     - a cell moved a site and a filler removed, against a Metal2 box that passes (``base-layers-bad``)
 
 ``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset check of the RTL, and every failure case that needs no layout of the top, in about ten seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
 
@@ -263,7 +268,43 @@ The failure case is written by ``checks_antenna_gds.py``, which draws each gate 
 
 ``checks_antenna_gds.py FOLDER --into GDS --top-cell sos_top`` also writes a copy of a real layout with the three bad gates added (``antenna_planted.gds``), which gave the second run above. The derived deck never reports the limits with a diode (Ant.e and Ant.f), since it holds every net to the limits without one, so this check does not cover them. ``antenna-top`` needs the routed top's GDS and takes about half an hour, so it stays out of CI, and ``antenna-bad`` runs in CI with the other failure cases.
 
+Base layers
+-----------
+
+A metal-only ECO rewires spare cells that are already placed, so only the metal masks may change. ``base_layers.py`` compares a level's GDS before the ECO with the one after it and fails if any layer other than Metal1 to Metal5, TopMetal1, TopMetal2, Via1 to Via4, TopVia1 and TopVia2 differs. Of those, the drawing, pin and text datatypes may differ. Every other layer is a base layer, including Activ, GatPoly, Cont, NWell, the implants, TEXT, prBoundary and the metals' other datatypes (fill, slits, resistors). The script takes the numbers from the kit's layer table (``sg13g2.lyp`` under ``$PDK_ROOT``) at each run and prints the list it allows, for example ``Metal1.drawing 8/0, Metal1.pin 8/2, Metal1.text 8/25``.
+
+The top's GDS holds about 250 million shapes when flattened, and a tiled XOR of the whole die took 500 s on 4 threads for just the nine layers that one cell covers. We compare the two hierarchies cell by cell first, by cell name, which finds every shape and every instance that differs. Each difference becomes a window, either the shape's box or the box of the instance on each layer, and the window is carried into the top through every placement of its cell. The flat XOR is then taken inside the windows only. Outside them both files hold the same cells in the same places, so the result is the same as a flat XOR of the whole die. A layer that has shapes in one file only, and a cell placed more than 200,000 times whose own layout changed (a library cell, for example), are XORed over the whole die instead, in tiles of 500 um on ``CHECK_THREADS`` threads. Texts are compared by string and position.
+
+The check prints one line per layer with its flat shape count in each file, the XOR's area and the count of texts that differ, whether the layer is a base layer or allowed to differ, and how it was compared. It then lists the allowed layers that differ and ends with ``PASS base_layers`` or ``FAIL base_layers``. An unreadable file, a file with more than one top cell, different top cells or database units, and a kit table without one of the conductors also fail, as does any error in the script.
+
+``make base-layers BASE_GDS_BEFORE=A.gds BASE_GDS_AFTER=B.gds`` compares two files. The top's final GDS of release 1.0 (16.4 mm2, 247 cells) compared with itself passes in 15 s with 0.6 GB. To check the windows, we moved one ``sg13g2_nand2_1`` inside ``sos_part`` in a copy of that GDS. The windowed comparison (15 s, four windows per layer) and the whole-die one (500 s on 4 threads) gave the same XOR on all nine layers that the cell covers.
+
+The failure case (``base-layers-bad``) makes three copies of the top's final GDS with ``checks_base_layers_copies.py``, each with one change in the top cell. On release 1.0's GDS they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - result
+   * - ``moved.gds``
+     - ``sg13g2_buf_4`` at (188.160, 7.560) moved one site (0.48 um) east
+     - fail, Activ 1.923, GatPoly 2.167, Cont 0.906 and pSD 0.748 um2
+   * - ``filler.gds``
+     - ``sg13g2_fill_8`` at (7.680, 7.560) removed
+     - fail, Activ 4.179, GatPoly 5.229, Cont 0.205, pSD 8.448 and NWell 6.298 um2
+   * - ``metal.gds``
+     - a Metal2 box of 2 by 0.2 um at (1, 1) um
+     - pass, Metal2.drawing 0.400 um2
+
+Each comparison takes about 18 s. The moved cell fails with::
+
+    FAIL base_layers: 4 of 13 base layers differ: Activ.drawing 1/0 (1.923 um2, 0 texts), GatPoly.drawing 5/0 (2.167 um2, 0 texts), Cont.drawing 6/0 (0.906 um2, 0 texts), pSD.drawing 14/0 (0.748 um2, 0 texts)
+
+The moved cell's Metal1 and the filler's Metal1 pins differ too, and are listed as allowed. The case needs the routed top, so it runs in ``checks-bad`` and not in CI.
+
 What is not checked yet
 -----------------------
 
 * Glitch power, since the activity comes from a run without delays.
+* Metal fill after an ECO. The metals' fill datatypes count as base layers, so a GDS with new fill fails the base layer comparison.

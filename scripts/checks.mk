@@ -33,12 +33,13 @@ endef
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
 .PHONY: antenna-top antenna-bad views-sdc-bad parasitics-part parasitics-top parasitics-bad
 .PHONY: reset-trees-part reset-trees-top reset-trees-bad
+.PHONY: base-layers base-layers-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
 	em-part em-top clock-trunks-part clock-trunks-top reset-trees-part reset-trees-top flat-timing antenna-top \
 	parasitics-part parasitics-top
 checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad reset-trees-bad \
-	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad
+	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad base-layers-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -433,6 +434,36 @@ parasitics-bad: tests/cases/checks_parasitics_double_cap.sed
 	grep -q '^FAIL parasitics: 100 paths, extraction' $(PARASITICS)/part_bad.log
 	grep -q '^most optimistic path' $(PARASITICS)/part_bad.log
 	@echo "the comparison caught the flow reading the doubled capacitance as optimistic"
+
+# Base layers
+# A metal-only ECO may change the metals, the vias and their pin and text layers, and nothing else.
+# $(call base_layers,BEFORE,AFTER,LOG)
+define base_layers
+	python3 scripts/base_layers.py --pdk-root $(PDK_ROOT) --threads $(CHECK_THREADS) $(1) $(2) 2>&1 | tee $(3)
+endef
+
+BASE_GDS_BEFORE ?=
+BASE_GDS_AFTER ?=
+base-layers:
+	@test -n "$(BASE_GDS_BEFORE)" -a -n "$(BASE_GDS_AFTER)" || { echo "FAIL base_layers: BASE_GDS_BEFORE and BASE_GDS_AFTER must name two GDS files"; exit 1; }
+	@mkdir -p $(CHECKS)/base_layers
+	$(call base_layers,$(BASE_GDS_BEFORE),$(BASE_GDS_AFTER),$(CHECKS)/base_layers/compare.log)
+
+# Copies of the top's final GDS with one logic cell moved a site, one filler removed and one Metal2
+# box added. The first two must fail on their base layers and the third must pass.
+BASE_BAD_GDS ?= $(TOP)/sos_top.gds
+BASE_BAD := $(CHECKS)/base_layers_bad
+base-layers-bad: tests/cases/checks_base_layers_copies.py
+	$(call require,base_layers,$(BASE_BAD_GDS))
+	@mkdir -p $(BASE_BAD)
+	python3 $< $(BASE_BAD_GDS) $(BASE_BAD)
+	! $(call base_layers,$(BASE_BAD_GDS),$(BASE_BAD)/moved.gds,$(BASE_BAD)/moved.log)
+	grep -q '^FAIL base_layers: [0-9]* of [0-9]* base layers differ: .*Activ.drawing 1/0' $(BASE_BAD)/moved.log
+	! $(call base_layers,$(BASE_BAD_GDS),$(BASE_BAD)/filler.gds,$(BASE_BAD)/filler.log)
+	grep -q '^FAIL base_layers: [0-9]* of [0-9]* base layers differ: .*Cont.drawing 6/0' $(BASE_BAD)/filler.log
+	$(call base_layers,$(BASE_BAD_GDS),$(BASE_BAD)/metal.gds,$(BASE_BAD)/metal.log)
+	grep -q '^allowed layers that differ: Metal2.drawing 10/0 (0.400 um2, 0 texts)$$' $(BASE_BAD)/metal.log
+	@echo "the base layer comparison caught the moved cell and the removed filler, and let the Metal2 box pass"
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
