@@ -1,7 +1,7 @@
 Siberut-SOS own checks
 ======================
 
-The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the drop of both levels together, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. A metal-only ECO has a check of its own as well, which compares the base layers of the GDS before and after it. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
+The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the drop of both levels together, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. A metal-only ECO has two checks of its own as well, one on the base layers of the GDS before and after it and one on the spare cells that it draws on. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
 
 Until a level has its final netlist, the checks read the placed one and say which netlist they read. Figures taken without extracted parasitics are estimates, and the scripts say so in their output.
 
@@ -63,6 +63,11 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - two GDS files of a level, before and after a metal-only ECO, layer by layer on the flattened geometry
      - no difference on any layer but the metals, the vias and their pin and text layers
      - a cell moved a site and a filler removed, against a Metal2 box that passes (``base-layers-bad``)
+   * - ``spare-cells-part``, ``spare-cells-top``
+     - ``check_spare_cells.tcl``
+     - every spare cell of a level's final DEF against the floorplan's map, and the spares that an ECO used
+     - inputs tied in their own island, outputs open, places as in the map
+     - a spare moved, an input open, an output on a design net, a tie net on a design pin (``spare-cells-bad``)
 
 ``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset check of the RTL, and every failure case that needs no layout of the top, in about ten seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
 
@@ -302,6 +307,64 @@ Each comparison takes about 18 s. The moved cell fails with::
     FAIL base_layers: 4 of 13 base layers differ: Activ.drawing 1/0 (1.923 um2, 0 texts), GatPoly.drawing 5/0 (2.167 um2, 0 texts), Cont.drawing 6/0 (0.906 um2, 0 texts), pSD.drawing 14/0 (0.748 um2, 0 texts)
 
 The moved cell's Metal1 and the filler's Metal1 pins differ too, and are listed as allowed. The case needs the routed top, so it runs in ``checks-bad`` and not in CI.
+
+Spare cells
+-----------
+
+Each level gets islands of spare cells for metal-only ECOs. A spare's name begins with ``spare_``, then its island ``rNNcNN`` (row and column), then its kind and an index, for example ``spare_r02c05_nand2_0``, ``spare_r02c05_sdff_0`` or ``spare_r02c05_tielo_0``. The tie cells are ``sg13g2_tielo`` and ``sg13g2_tiehi``, and the net of ``spare_r02c05_tiehi_1`` is ``spare_r02c05_hi_1``. Every input of a spare, clock, reset, scan enable and scan input included, is tied to a tie cell of its own island, every output is left open, and the supply pins are on the supply nets. A tie cell drives at most 8 spare inputs of its own island and nothing else. A spare flop's scan input and scan enable are tied and its output is open, so it is on no scan chain. The floorplan stage writes the map ``build/flow/LEVEL/spare_cells.csv``, with the header line ``island,instance,master,x_um,y_um,orient`` and one line per spare. The position is the cell's placed origin in um with three decimals, and the orientation is given as in DEF.
+
+``check_spare_cells.tcl`` reads a level's DEF in OpenROAD, with the map and, after an ECO, a list of the spares that the ECO used (one name a line). It prints a table of the islands with each island's origin (the lowest x and y of its cells), its count of cells and tie cells, and its cells by master, then the load count of every tie cell and the connections of every used spare. Each fault gets a line of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - fails when
+   * - ``spare_output``
+     - an output of a spare that is not a tie cell is connected to a net
+   * - ``spare_input``
+     - an input of a spare is open, or on a net that is not driven by exactly one tie cell of its own island
+   * - ``spare_tie``
+     - a tie cell's net also reaches a design pin, a port, a spare of another island or an output, drives more than 8 spare inputs, or is not named after its tie cell
+   * - ``spare_place``
+     - a spare's position or orientation differs from the map
+   * - ``spare_status``
+     - a spare is not FIRM, LOCKED or FIXED
+   * - ``spare_map``
+     - a spare of the map is missing from the DEF, a ``spare_`` instance is missing from the map, or its master differs
+   * - ``spare_supply``
+     - a supply pin of a spare is not on a net of its own type
+   * - ``spare_name``
+     - a ``spare_`` instance does not read as ``spare_rNNcNN_KIND_INDEX``, or a tie cell's kind does not match its master
+   * - ``spare_used``
+     - a name of the used list is no spare of the DEF
+
+A spare on the used list may drive nets and take design nets on its inputs. It is still held to its place, and its other inputs must still be tied. A DEF without any ``spare_`` instance fails, as do a missing file and a map line that does not parse. The check ends with ``PASS spare_cells`` or ``FAIL spare_cells`` and the count of faults.
+
+``make spare-cells-part`` and ``make spare-cells-top`` run it on the final DEFs. ``SPARE_PART_DEF``, ``SPARE_PART_MAP`` and ``SPARE_PART_USED`` (``SPARE_TOP_*`` at the top) name other files. The layouts of release 1.0 have no spare cells and no map, so both targets fail on them until the floorplan places the islands.
+
+The failure case (``spare-cells-bad``) starts from the partition's final DEF and map. While the floorplan writes no map, ``checks_spare_islands.tcl`` first adds two islands (``r02c05`` and ``r07c03``) to a copy of the DEF and writes their map. Each holds an ``sg13g2_nand2_1``, an ``sg13g2_sdfrbpq_1``, an ``sg13g2_inv_1``, an ``sg13g2_tielo`` with 7 loads and an ``sg13g2_tiehi`` on the flop's reset, placed FIRM on one row over the level's own cells, since the check reads connectivity and places but not legality. The copy must pass. ``checks_spare_copies.tcl`` then writes four copies with one fault each, and each must fail on its own rule and on no other. On release 1.0's partition they print:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - fault
+     - result
+   * - ``moved.def``
+     - ``spare_r02c05_inv_0`` moved one site east
+     - ``FAIL spare_place: spare_r02c05_inv_0 at (79.200, 98.280) N, the map says (78.720, 98.280) N``
+   * - ``input_open.def``
+     - ``spare_r02c05_inv_0/A`` taken off its tie net
+     - ``FAIL spare_input: spare_r02c05_inv_0/A is unconnected``
+   * - ``output_design.def``
+     - ``spare_r02c05_inv_0/Y`` put on the design net ``_00276_``
+     - ``FAIL spare_output: spare_r02c05_inv_0/Y drives _00276_``
+   * - ``tie_design.def``
+     - the design pin ``_23523_/A`` moved onto ``spare_r02c05_hi_1``
+     - ``FAIL spare_tie: spare_r02c05_tiehi_1 on spare_r02c05_hi_1 also drives the design pin _23523_/A``
+
+With ``spare_r02c05_inv_0`` on the used list, ``output_design.def`` passes and the check prints ``used spare_r02c05_inv_0: Y drives _00276_, A tied by spare_r02c05_tielo_0``. The whole case takes about 30 s. The check itself takes 3 s on the partition and 6 s on the top, with the same two islands added to a copy of the top's final DEF. The case needs a routed partition, so it runs in ``checks-bad`` and not in CI.
 
 What is not checked yet
 -----------------------

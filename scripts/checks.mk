@@ -33,13 +33,14 @@ endef
 .PHONY: clock-trunks-part clock-trunks-top clock-trunks-bad flat-timing flat-timing-bad
 .PHONY: antenna-top antenna-bad views-sdc-bad parasitics-part parasitics-top parasitics-bad
 .PHONY: reset-trees-part reset-trees-top reset-trees-bad
-.PHONY: base-layers base-layers-bad
+.PHONY: base-layers base-layers-bad spare-cells-part spare-cells-top spare-cells-bad
 
 checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
 	em-part em-top clock-trunks-part clock-trunks-top reset-trees-part reset-trees-top flat-timing antenna-top \
 	parasitics-part parasitics-top
 checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad reset-trees-bad \
-	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad base-layers-bad
+	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad base-layers-bad \
+	spare-cells-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -464,6 +465,62 @@ base-layers-bad: tests/cases/checks_base_layers_copies.py
 	$(call base_layers,$(BASE_BAD_GDS),$(BASE_BAD)/metal.gds,$(BASE_BAD)/metal.log)
 	grep -q '^allowed layers that differ: Metal2.drawing 10/0 (0.400 um2, 0 texts)$$' $(BASE_BAD)/metal.log
 	@echo "the base layer comparison caught the moved cell and the removed filler, and let the Metal2 box pass"
+
+# Spare cells
+# $(call spare_cells,LEVEL,DEF,MAP,USED,LOG,EXTRA_ENVIRONMENT)
+define spare_cells
+	FLOW_LEVEL=$(1) FLOW_DEF=$(2) SPARE_MAP=$(3) $(if $(4),SPARE_USED=$(4)) PLATFORM_DIR=$(PLATFORM_DIR) $(6) \
+	$(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/check_spare_cells.tcl 2>&1 | tee $(5)
+endef
+
+SPARE_PART_DEF ?= $(CHECK_PART_DEF)
+SPARE_PART_MAP ?= $(PART)/spare_cells.csv
+SPARE_PART_USED ?=
+SPARE_TOP_DEF ?= $(CHECK_TOP_DEF)
+SPARE_TOP_MAP ?= $(TOP)/spare_cells.csv
+SPARE_TOP_USED ?=
+
+spare-cells-part:
+	@mkdir -p $(CHECKS)/spare_cells
+	$(call spare_cells,part,$(SPARE_PART_DEF),$(SPARE_PART_MAP),$(SPARE_PART_USED),$(CHECKS)/spare_cells/part.log)
+
+spare-cells-top:
+	@mkdir -p $(CHECKS)/spare_cells
+	$(call spare_cells,top,$(SPARE_TOP_DEF),$(SPARE_TOP_MAP),$(SPARE_TOP_USED),$(CHECKS)/spare_cells/top.log,PART_LEF=$(PART)/sos_part.lef)
+
+# Copies of the partition's final DEF with one spare moved a site, one spare input open, one spare
+# output on a design net and one tie net also on a design pin. Each must fail on its own rule, and
+# the output case must pass once its spare is listed as used. While the floorplan writes no map,
+# two islands are first added to a copy of the DEF, with their map.
+SPARE_BAD := $(CHECKS)/spare_cells_bad
+SPARE_BAD_DEF ?= $(CHECK_PART_DEF)
+SPARE_BAD_MAP ?= $(wildcard $(PART)/spare_cells.csv)
+SPARE_BAD_SOURCE := $(if $(SPARE_BAD_MAP),$(SPARE_BAD_DEF),$(SPARE_BAD)/islands.def)
+SPARE_BAD_SOURCE_MAP := $(or $(SPARE_BAD_MAP),$(SPARE_BAD)/islands.csv)
+
+# $(call spare_bad,COPY,PATTERN)
+define spare_bad
+	! $(call spare_cells,part,$(SPARE_BAD)/$(1).def,$(SPARE_BAD_SOURCE_MAP),,$(SPARE_BAD)/$(1).log)
+	grep -q '$(2)' $(SPARE_BAD)/$(1).log
+	test $$(grep -c '^FAIL ' $(SPARE_BAD)/$(1).log) -eq 2
+endef
+
+spare-cells-bad: tests/cases/checks_spare_islands.tcl tests/cases/checks_spare_copies.tcl
+	$(call require,spare_cells,$(SPARE_BAD_DEF))
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	$(if $(SPARE_BAD_MAP),,FLOW_LEVEL=part FLOW_DEF=$(SPARE_BAD_DEF) SPARE_DEF_OUT=$(SPARE_BAD)/islands.def \
+		SPARE_MAP_OUT=$(SPARE_BAD)/islands.csv PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -threads $(CHECK_THREADS) -exit tests/cases/checks_spare_islands.tcl 2>&1 | tee $(SPARE_BAD)/islands.log)
+	$(call spare_cells,part,$(SPARE_BAD_SOURCE),$(SPARE_BAD_SOURCE_MAP),,$(SPARE_BAD)/source.log)
+	FLOW_LEVEL=part FLOW_DEF=$(SPARE_BAD_SOURCE) SPARE_BAD=$(SPARE_BAD) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -threads $(CHECK_THREADS) -exit tests/cases/checks_spare_copies.tcl 2>&1 | tee $(SPARE_BAD)/copies.log
+	$(call spare_bad,moved,^FAIL spare_place: spare_.* at (.*) [A-Z]*$(comma) the map says (.*) [A-Z]*$$)
+	$(call spare_bad,input_open,^FAIL spare_input: spare_.* is unconnected$$)
+	$(call spare_bad,output_design,^FAIL spare_output: spare_.* drives )
+	$(call spare_bad,tie_design,^FAIL spare_tie: spare_.* also drives the design pin )
+	$(call spare_cells,part,$(SPARE_BAD)/output_design.def,$(SPARE_BAD_SOURCE_MAP),$(SPARE_BAD)/used.txt,$(SPARE_BAD)/output_used.log)
+	grep -q '^used spare_.* drives ' $(SPARE_BAD)/output_used.log
+	@echo "the spare cell check caught the moved spare, the open input, the connected output and the loaded tie net, and passed the output once listed as used"
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
