@@ -304,6 +304,75 @@ foreach name [lsort $used] {
     }
 }
 
+# Reach
+# Every logic cell must have an island's centre within the reach, which
+# allows for the island's own spread round the point that the flow chose.
+set reach [expr {[info exists ::env(SPARE_REACH_UM)] ? $::env(SPARE_REACH_UM) : 160.0}]
+set grid [expr {round(200.0 * $dbu)}]
+set centres {}
+dict for {island names} $islands {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $names {
+        set box [[lindex [dict get $spares $name] 0] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set centre [list [expr {$sum_x / [llength $names]}] [expr {$sum_y / [llength $names]}] $island]
+    lappend centres $centre
+    lappend near([expr {int([lindex $centre 0] / $grid)}],[expr {int([lindex $centre 1] / $grid)}]) $centre
+}
+set worst 0.0
+set worst_cell ""
+set beyond 0
+set logic_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]
+        || [$master getName] eq "sg13g2_antennanp"} {
+        continue
+    }
+    incr logic_cells
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set candidates {}
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key [expr {int($x / $grid) + $dx}],[expr {int($y / $grid) + $dy}]
+            if {[info exists near($key)]} {
+                lappend candidates {*}$near($key)
+            }
+        }
+    }
+    set distance Inf
+    foreach centre [expr {[llength $candidates] > 0 ? $candidates : $centres}] {
+        set distance [expr {min($distance, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu)}]
+    }
+    if {$distance > 200.0} {
+        foreach centre $centres {
+            set distance [expr {min($distance, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu)}]
+        }
+    }
+    if {$distance > $worst} {
+        set worst $distance
+        set worst_cell [$inst getName]
+    }
+    if {$distance > $reach} {
+        incr beyond
+        if {$beyond <= 5} {
+            puts [format "  %s (%s) is %.1f um from the nearest island" [$inst getName] [$master getName] $distance]
+        }
+    }
+}
+if {$beyond > 0} {
+    fault spare_reach [format "%d of %d logic cells lie more than %.0f um from an island's centre, the farthest %.1f um" \
+        $beyond $logic_cells $reach $worst]
+} else {
+    puts [format "reach: every one of %d logic cells within %.1f um of an island's centre (%s), at most %.0f allowed" \
+        $logic_cells $worst $worst_cell $reach]
+}
+
 set summary "[dict size $islands] islands, [dict size $spares] spare cells, [llength $used] used by an ECO"
 if {$failures > 0} {
     puts "FAIL spare_cells: $failures [expr {$failures == 1 ? {fault} : {faults}}] in $summary"

@@ -520,7 +520,9 @@ spare-cells-bad: tests/cases/checks_spare_islands.tcl tests/cases/checks_spare_c
 	$(call spare_bad,tie_design,^FAIL spare_tie: spare_.* also drives the design pin )
 	$(call spare_cells,part,$(SPARE_BAD)/output_design.def,$(SPARE_BAD_SOURCE_MAP),$(SPARE_BAD)/used.txt,$(SPARE_BAD)/output_used.log)
 	grep -q '^used spare_.* drives ' $(SPARE_BAD)/output_used.log
-	@echo "the spare cell check caught the moved spare, the open input, the connected output and the loaded tie net, and passed the output once listed as used"
+	! $(call spare_cells,part,$(SPARE_BAD_SOURCE),$(SPARE_BAD_SOURCE_MAP),,$(SPARE_BAD)/reach.log,SPARE_REACH_UM=20)
+	grep -q '^FAIL spare_reach: [0-9]* of [0-9]* logic cells lie more than 20 um from an island' $(SPARE_BAD)/reach.log
+	@echo "the spare cell check caught the moved spare, the open input, the connected output and the loaded tie net, and passed the output once listed as used, and failed a reach of 20 um"
 
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
