@@ -211,6 +211,20 @@ Derating and the level's path exceptions are listed in a comment and left out. T
 
 The move uses the mean arrival without the 5% derating on the clock path. Timed with propagated clocks on the partition's final netlist and sign-off's SPEF, the boundary file and the partition's own constraints gave port setup slacks within 0.11 ns of each other at the slow corner, and hold slacks within 0.03 ns at the fast corner. This was a single comparison in OpenROAD on the views of commit 7a35154 and is not part of ``make views``. A chip that times hold at the slow corner, or setup at the fast one, must move the budgets by the difference of the two arrivals in the file's comment. For ``clk`` that is 0.86 ns in the partition and 2.22 ns at the top (3.97 ns at the slow corner, 1.75 ns at the fast one).
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells in their base layers, for changes of function made in metal alone (next section). Every island holds the same cells: one ``sg13g2_sdfrbpq_1`` and one ``sg13g2_sdfrbpq_2`` (flops with reset and scan, as the design's own), one ``sg13g2_slgcp_1`` clock gate, one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1`` and ``sg13g2_mux2_1``, ``sg13g2_inv_1`` and ``sg13g2_inv_4``, ``sg13g2_buf_1`` and ``sg13g2_buf_4``, and four ``sg13g2_tielo`` cells that tie the island's 32 inputs low, eight to a tie cell. The outputs are unconnected, so a spare flop sits in reset with its clock low and draws leakage only. Spare flops are on no scan chain.
+
+=========  =======  ===========  ==============================================================
+level      islands  spare cells  where
+=========  =======  ===========  ==============================================================
+sos_part   56       952          over the whole logic region, the channels and the strip between ``u_mem1`` and ``u_mem2`` included
+sos_top    129      2,193        along the band, in the port row over the partitions and up the five columns of rows beside them
+=========  =======  ===========  ==============================================================
+
+Every logic cell has an island centre within about 150 um. Every spare cell's name begins with ``spare_``, then the island (``r02c05`` is the sixth island from the west on lattice row 2, counted from the south), its kind and an index, for example ``spare_r02c05_nand2_0``, ``spare_r02c05_sdff_1`` (the ``_2`` flop) or ``spare_r02c05_tielo_3``. Tie nets are named ``spare_r02c05_lo_0`` to ``_3``. The cells are FIRM in the database and FIXED in the DEF, stand in both netlists and in the GDS, and lie under the LEF's obstruction. The floorplan stage writes every spare cell's island, master, place and orientation to ``build/flow/LEVEL/spare_cells.csv``, and ``make spare-cells-part spare-cells-top`` lists the islands of the final layout against it. ``runs/spare_cells.rst`` derives the mix and the pitch.
+
 Left to the chip
 ----------------
 
