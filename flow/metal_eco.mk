@@ -64,3 +64,58 @@ eco-bad: tests/cases/eco_bad_function.eco tests/cases/eco_bad_gate_pin.eco tests
 	$(call eco_bad,connect_pin,flow/metal_eco.tcl,connect_pin,ECO FAIL tests/cases/eco_bad_connect_pin.eco:2: u_history.taps[9]$$_DFF_P_ has no input pin DX)
 	$(call eco_bad,timing_pin,flow/eco_timing.tcl,connect_pin,ECO timing: no pin u_history.taps[9]$$_DFF_P_/DX)
 	@echo "the ECO stage refused an unknown function, a gate's and a connection's missing pin and a driven output net, and its timing report the missing pin"
+
+# Checks of an ECO's layout
+# The base layers against the level's released GDS, and the spare cells
+# against the floorplan's map with the ECO's used spares let through.
+# $(call eco_layout_checks,NAME,LEVEL,EXTRA_ENVIRONMENT)
+define eco_layout_checks
+	$(call eco_need,$(ECO)/$(1)/$(1).gds $(ECO)/$(1)/$(1).def $(ECO)/$(1)/spares_used.txt $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/spare_cells.csv)
+	$(call base_layers,$(BUILD)/$(1)/$(1).gds,$(ECO)/$(1)/$(1).gds,$(ECO)/$(1)/base_layers.log)
+	$(call spare_cells,$(2),$(ECO)/$(1)/$(1).def,$(BUILD)/$(1)/spare_cells.csv,$(ECO)/$(1)/spares_used.txt,$(ECO)/$(1)/spare_cells.log,$(3))
+endef
+
+# Sign-off of an ECO's layout, in its own folder. Only SIGNOFF PASS passes.
+ECO_SIGNOFF_CORES := 4
+
+# $(call eco_signoff,NAME)
+define eco_signoff
+	$(call eco_need,$(ECO)/$(1)/$(1).def $(ECO)/$(1)/$(1).gds)
+	$(SIGNOFF) run signoff/$(1)_eco.toml -D layout_def=$(ECO)/$(1)/$(1).def -D layout_gds=$(ECO)/$(1)/$(1).gds \
+		-j $(ECO_SIGNOFF_CORES) --out $(ECO)/$(1)/signoff 2>&1 | tee $(ECO)/$(1)/signoff.verdict
+	grep -q '^SIGNOFF PASS' $(ECO)/$(1)/signoff.verdict
+endef
+
+.PHONY: eco-checks-part eco-checks-top eco-signoff-part eco-signoff-top
+eco-checks-part:
+	$(call eco_layout_checks,sos_part,part)
+
+eco-checks-top:
+	$(call eco_layout_checks,sos_top,top,PART_LEF=$(PART)/sos_part.lef)
+
+eco-signoff-part:
+	$(call eco_signoff,sos_part)
+
+# The top's levels check reads the released partition's own run in build/signoff/sos_part.
+eco-signoff-top:
+	$(call eco_need,build/signoff/sos_part/report.json)
+	$(call eco_signoff,sos_top)
+
+# Rehearsal
+# A change that keeps the function, from each level's final database through
+# the stage and every check of a metal-only ECO. It runs outside CI and
+# leaves build/flow as it is.
+.PHONY: eco-rehearsal eco-rehearsal-part eco-rehearsal-top
+eco-rehearsal-part:
+	$(MAKE) eco-part ECO_CHANGE=eco/rehearsal_part.eco
+	$(MAKE) eco-checks-part
+	$(MAKE) eco-signoff-part
+
+eco-rehearsal-top:
+	$(MAKE) eco-top ECO_CHANGE=eco/rehearsal_top.eco
+	$(MAKE) eco-checks-top
+	$(MAKE) eco-signoff-top
+
+eco-rehearsal:
+	$(MAKE) eco-rehearsal-part
+	$(MAKE) eco-rehearsal-top
