@@ -12,9 +12,11 @@ The front end offers a transmit as 4,096 beats in the order of the case files, h
 
 The receiver keeps a queue of expected frames. A frame has one set of expected words, or two when either of two settings may legally apply. In that case the first word chooses the set, and the two sets are generated so that their first words differ. ``res_ready`` is always 1, held at 0, or random.
 
-The ring host (``tb/sos_ring_host.sv``) has one task per operation: ``shift_in`` (bit 0 first, 180 bits), ``update``, ``read_back`` (capture, then shift out, bit 0 first) and ``shift_through`` (back-to-back shifts that read out the old contents). Field positions come from ``tb/sos_tb_pkg.sv``, which builds a 180-bit vector from a settings record and decodes a read-back. ``shift_in`` and ``read_back`` hold each bit for two or three ``ring_clk`` cycles, so they work whether a level takes ``ring_in`` at the edge that samples the command or at the edge that acts on it. ``shift_through`` runs one bit per cycle and is where the one-cycle command latency of the interface is checked exactly.
+The ring host (``tb/sos_ring_host.sv``) has one task per operation: ``shift_in`` (bit 0 first, 180 bits), ``update``, ``read_back`` (capture, then shift out, bit 0 first) and ``shift_through`` (back-to-back shifts that read out the old contents). Field positions come from ``tb/sos_tb_pkg.sv``, which builds a 180-bit vector from a settings record and decodes a read-back. All of them run at one bit a ``ring_clk`` cycle and rely on the one-cycle command latency of the interface. Each bit goes out with its own shift command, and the capture of ``read_back`` acts at the edge that samples its first shift, so captured bit 0 is on ``ring_out`` one cycle later. ``shift_through`` is where that latency is checked, since what comes out must be what went in.
 
 Resets are driven at their minimum lengths: ``rst_n`` low for 40 ns and ``ring_rst_n`` low for 160 ns. A core reset falls a quarter of a ``clk`` cycle after a rising edge. Both resets fall 0.05 ns after time 0, before the first clock edge, so that the asynchronous resets act from the start. In ``both_resets`` they are released at exactly their minimum lengths from time 0, and the last run repeats it with every register of the design starting from a random value (Verilator's ``+verilator+rand+reset+2``). The sign-off command adds ``+verilator+seed+1`` to every run, so this start is one fixed draw. After a ring reset the host sends no command before the fifth ``ring_clk`` edge.
+
+Once, in ``core_reset``, the core reset is given in test mode, with ``test_mode`` at 1 and ``scan_en`` at 0, so that it passes every synchronizer. ``ring_clk`` is held low from before the reset until 40 ns after it, and ``test_mode`` falls four ``ring_clk`` edges later, once every synchronizer has been clocked out of reset.
 
 Checks at the ports
 -------------------
@@ -41,7 +43,7 @@ Checks at the ports
    * - ring
      - read-back of every segment's holding fields (the tables' reset values after power-up and after a ring reset), the loaded flag and the refused bit, ``ring_out`` timing, shift registers 0 after power-up and after a ring reset, status counters kept by a core reset and cleared by a ring reset
    * - core reset alone
-     - the ring keeps its holding fields, loaded flag, refused bit and status counters, and no freeze follows (an illegal set waiting in the holding registers leaves the refused bit at 0)
+     - the ring keeps its holding fields, loaded flag, refused bit and status counters, and no freeze follows (an illegal set waiting in the holding registers leaves the refused bit at 0), also for a reset in test mode with ``ring_clk`` stopped
    * - core settings at reset
      - a frame after power-up with nothing written to the ring runs on the tables' reset values
 
@@ -50,7 +52,7 @@ A failed check prints a line starting with ``BENCH FAIL``, and the run ends with
 Runs
 ----
 
-The times are for the RTL at 8 lanes in Verilator on one thread, one run at a time on a shared machine, 26.6 s for all twelve runs together.
+The last column is each run's simulated time in ms at 8 lanes, which does not depend on the machine. The twelve runs simulate 23.2 ms together. The sign-off command's bench report adds up their processor time, which was 22.0 s in CI's bench step of commit 011e174 (``build/ci/bench_top``) on a machine shared with other jobs. About two thirds of it goes to the 25 model-case frames of 48 windows and the workload's three frames, which cannot be shortened without dropping comparisons with the model. ``runs/bench_time.rst`` has the figures before and after the runs were last shortened.
 
 .. list-table::
    :header-rows: 1
@@ -59,55 +61,55 @@ The times are for the RTL at 8 lanes in Verilator on one thread, one run at a ti
    * - run
      - what it does and checks
      - covers
-     - time
+     - ms
    * - ``workload``
      - Three frames at the reset settings on two transmits, every stream at 80 Mbeat/s and each next transmit offered as soon as the last one is taken. Results, capture rate, and the figures below.
      - throughput, peak power window, DR-1, DR-12, DR-13
-     - 1.6 s
+     - 1.78
    * - ``idle``
      - No frame. The shift registers are read out by shifting (all 0 after reset), then the ring is read back, 180 bits are shifted through twice at one bit a cycle (the second pass must return the first pattern), an update writes every status position as 1 (ignored), and 60 us pass with the ring shifted now and then. Nothing may appear at the result or ready ports.
      - idle power window, ring layout, DR-15, DR-21
-     - 0.1 s
+     - 0.14
    * - ``settings``
-     - Twenty frames from idle, streams starting up to 21 cycles apart. ``ring_update`` lands from 6 cycles before to 32 cycles after the first valid edge (about -12 ns to +356 ns), and each frame must match exactly one of the two sets in force before and after the update. The sweep must see both outcomes. Then six frames back to back, each on a new set written just after the previous frame's freeze.
+     - Ten frames from idle, streams starting up to 21 cycles apart. ``ring_update`` lands from 6 cycles before to 30 cycles after the first valid edge in steps of four cycles, about one ring cycle (sampled from about -9 ns to +333 ns), and each frame must match exactly one of the two sets in force before and after the update. The sweep must see both outcomes. Then six frames back to back, each on a new set written just after the previous frame's freeze.
      - DR-5, DR-15, DR-16
-     - 1.9 s
+     - 1.39
    * - ``ring_reset``
      - A ring reset in mid-capture and one in mid-windows: the frame and the next two keep their set, the shift registers read 0 and the read-back shows the reset values and status, and a new update then takes effect. Then nine ring resets at 0 to 32 cycles after the first valid edge, one ring cycle apart, across the freeze. Each frame must either load the new set cold or keep the old one warm.
      - DR-7, DR-18
-     - 1.8 s
+     - 1.94
    * - ``core_reset``
-     - A core reset with an illegal set waiting in the holding registers, after which the read-back must show that set with the loaded flag at 1 and the refused bit still 0. Then a core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset. At the end the first frame is run again, cold through a change of set, and must give the same status counters.
+     - A core reset with an illegal set waiting in the holding registers, first in test mode with ``ring_clk`` stopped and then as usual, after each of which the read-back must show that set with the loaded flag at 1 and the refused bit still 0. Then a core reset in mid-capture and one in mid-windows, each followed at once by a new transmit from its beat 0. The frame after each reset must equal a cold start on the set written before the reset, and the ring must keep its holding fields, loaded flag and counters through the reset. At the end the first frame is run again, cold through a change of set, and must give the same status counters.
      - DR-17, reset rules
-     - 0.6 s
+     - 0.71
    * - ``both_resets``
-     - Both resets from power-up, both at a random point of a frame (``+seed``), and both at each of the 28 cycles after the first valid edge. After each, the set is written again and a one-window frame must equal a cold start.
+     - Both resets from power-up, both at a random point of a frame (``+seed``), and both at every other one of the 28 cycles after the first valid edge, the odd ones with an odd ``+seed`` and the even ones with an even one, so that the two ``both_resets`` runs cover all 28. After each, the set is written again and a one-window frame must equal a cold start.
      - DR-18, reset rules
-     - 3.1 s
+     - 1.36
    * - ``backpressure``
      - Four frames with random stream pauses and ``res_ready`` held at 0 until two frames of results wait and the third frame's correlation waits: the fourth transmit must not be taken. Then random ``res_ready`` until every word is out.
      - result buffer, handshakes
-     - 0.7 s
+     - 0.49
    * - ``illegal``
      - A legal set, then seven sets that each break one rule (count 0, count 49, lag limit 0, lag limit 9, start below the lag limit, last row 1,027, pitch 0), then a legal set. After each frame the refused bit must match, and the frames must equal the last legal set.
      - DR-10, DR-19
-     - 0.7 s
+     - 0.89
    * - ``case_faults``
      - Model cases dead_element (on the core's reset settings, nothing written), flat_pair and all_zero, each from a core reset. Then a three-window frame with element 2 silent. Pairs 1 and 2 lose their weight and take the mean of the lags of pairs 0 and 3, so the lowest pair's own lag shows in the results.
      - DR-4
-     - 4.9 s
+     - 4.70
    * - ``case_speeds``
      - Model cases inversion (on the reset settings, nothing written), fast_layer and step.
      - DR-3, DR-11
-     - 5.5 s
+     - 5.72
    * - ``case_settings``
      - Model cases settings_change (a new set while the previous frame still correlates, its first frames on the reset settings with nothing written) and short_count (count 12, hop 24).
      - DR-16, DR-19
-     - 2.7 s
+     - 2.67
    * - ``both_resets`` from a random start
-     - ``both_resets`` with ``+seed=2`` and every register of the design starting from a random value.
+     - ``both_resets`` with ``+seed=2`` (the even offsets) and every register of the design starting from a random value.
      - reset rules
-     - 2.9 s
+     - 1.42
 
 In the model cases a new set is written after the previous frame's first result, when its freeze is over, and the next transmit is offered only once the update is in. Frames with the same set follow each other back to back. The first case of each model-case run starts right after power-up and writes nothing, so its frames show the core settings' reset values.
 
@@ -152,46 +154,57 @@ The first eleven runs also pass in the team's four-state simulator, where an unk
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over the whole RTL and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. With the runs as they stood before the tests below were added, it caught 26 of 30 and 17 of 20 (one more mutant in control logic was proved equivalent and replaced), and seven survived. The tests added for them stay at the ports and follow the interface. Finding out why a mutant survives needs the RTL, though, and the reasons below are read from it.
+The sign-off command's mutant check draws 30 mutants over the whole RTL and 20 more in control logic, and a mutant counts as caught when a run fails or hangs. The partition's draw is judged through this bench with the mutants in ``u_part0``, so it counts only what the top's ports show. Two tests were added for earlier survivors and stay in the bench: the illegal set waiting through a core reset in ``core_reset`` (a freeze request seen whenever the handshake leaves reset) and the frame with element 2 silent in ``case_faults`` (a wrong ``c_minus`` of pair 0, which shows only when a weight-0 pair takes its lag from pair 0).
+
+Release 1.0 left five survivors at each level. The table gives each one's answer. Finding out why a mutant survives needs the RTL, so the reasons are read from it, and they are reasoning, not proofs. ``runs/mutant_survivors.rst`` has the runs behind them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 10 32 58
 
-   * - mutant
-     - what it changes
+   * - level
+     - mutant
      - answer
-   * - ``sync_2ff.sv:13``, ``u_freeze_ring.u_sync_request.meta`` inverted
-     - The ring end sees a freeze request each time the handshake leaves reset. After a core reset alone, with the loaded flag set, it freezes the holding registers and rewrites the refused bit.
-     - caught by ``core_reset``, where an illegal set waits in the holding registers through a core reset and the refused bit must stay 0
-   * - ``part_peak.sv:129``, ``c_minus`` of pair 0 in ``u_part0`` never loaded
-     - The lag of pair 0 is wrong. It moves the arrival times of elements 1 to 63 together, the profile is anchored at its earliest arrival and the fit uses elements 1 to 63 only, so the error shows only when element 0 arrives first or a weight-0 pair takes its lag from pair 0.
-     - caught by ``case_faults``, in the frame with element 2 silent
-   * - ``top_fit_seq.sv:285``, the ``5'd23`` item of ``fm_en``
-     - The fit memory is also read in other cycles of a switch that loads a window. Every access of the design keeps its cycle, address and data, and the loads take none of the extra read data, so only power changes.
-     - not reachable at the ports
-   * - ``top_freeze_ring.sv:35``, ``request_seen`` not reset
-     - ``request_seen`` copies ``request_sync`` at every ``ring_clk`` edge, and ``request_sync`` is held at 0 from the start of either reset until the second ``ring_clk`` edge after it ends. So ``request_seen`` is 0 when the ring end leaves reset, as if it had been reset.
-     - not reachable at the ports
-   * - ``reset_sync.sv:12``, ``u_part3.u_core_reset.meta`` stuck at 1
-     - ``u_part3`` leaves core reset one gated ``clk`` edge early. The top arms a woken partition only after two gated edges have released its synchronizer, so ``ctl_arm`` and everything after it keep their cycles. Apart from this, the first stage of a synchronizer only guards against metastability.
-     - not reachable at the ports
-   * - ``sos_part.sv:65``, ``u_part3.core_in_reset`` stuck at 0
-     - The clock gates of ``u_part3`` stay closed in reset. Registers with a reset are reset asynchronously whatever their clock does, and those without one are written before they are read. A simulation can only tell the difference when the released reset of ``u_part3`` is low from time 0 and never falls. Then the two gated registers with a reset (the record FIFO's head and ``nbr_out``) keep their start values, but both are written before use.
-     - not reachable at the ports
-   * - ``sos_part.sv:125``, ``core_in_reset`` of the peak bank's gate in ``u_part0`` stuck at 0
-     - The peak bank has no reset, and every copy writes it before the divider reads it.
-     - not reachable at the ports
+   * - top
+     - ``top_freeze_ring.sv:35``, ``request_seen`` never reset
+     - Caught by ``core_reset``. In functional mode the ring end's synchronizer holds the reset for two ``ring_clk`` edges, at which ``request_seen`` copies the reset ``request_sync``. A reset in test mode with ``ring_clk`` stopped leaves it at the old request toggle, so the ring end freezes an illegal set and sets the refused bit.
+   * - top
+     - ``top_fit_seq.sv:285``, the ``5'd23`` item of ``fm_en``
+     - Not reachable at 8 lanes. A switch that stores a window reads the fit memory in every cycle, and a warm load in the same switch loses its reads. A window holds its fit context for 1,792 cycles and windows come every 1,117, so a new window always takes a free context and no switch both stores and loads.
+   * - top
+     - ``reset_sync.sv:12``, ``u_part3.u_core_reset.meta`` stuck at 1
+     - Changes no output. ``u_part3`` leaves core reset one gated edge early, and the top sends ``ctl_arm`` only at the third.
+   * - top
+     - ``sos_part.sv:65``, ``u_part3.core_in_reset`` stuck at 0
+     - Changes no output. The gates stay closed in reset. Registers with a reset are reset asynchronously, and the two gated ones that miss it from power-up (``lag_data`` and ``nbr_out``) are written before they are used.
+   * - top
+     - ``sos_part.sv:125``, ``core_in_reset`` of ``u_part0``'s bank gate stuck at 0
+     - Changes no output. The bank has no reset, and the copy that starts the divider writes it.
+   * - partition
+     - ``part_window_seq.sv:148``, ``mac_pipe`` never reset
+     - Changes no output of the partition. It only opens the lanes' gate and is empty seven edges after a reset.
+   * - partition
+     - ``sos_part.sv:111``, ``u_gate_lanes.enable`` stuck at 1
+     - Changes no output of the partition. Every register behind the gate is written in a window before it is read.
+   * - partition
+     - ``part_divider.sv:131``, ``fifo_full`` stuck at 0 in the logic of ``pair``
+     - Not reachable from the top. The divider skips pairs when the record FIFO is full, but the top drains ``u_part0`` as soon as its records come, so its FIFO never fills.
+   * - partition
+     - ``part_divider.sv:99``, ``pair`` never reset
+     - Changes no output of the partition. The copy that starts the divider sets it to 0.
+   * - partition
+     - ``part_window_seq.sv:181``, ``read_pipe[2]`` stuck at 1 in ``fetch_enable``
+     - Not reachable from the top. The open fetch gate changes only ``nbr_out`` between reads, and ``u_part0``'s has no western neighbor to go to.
 
-For the five that stay, a copy of the bench printed ``smp_ready``, ``res_valid``, ``res_data`` and ``ring_out`` at every ``clk`` edge. The traces of each mutant were the same as the design's, edge for edge, in ``core_reset``, ``ring_reset``, ``workload`` and ``both_resets``, from a start of all ones and from two random starts. The last three also passed ``both_resets`` from eight random starts. With the new tests the check catches 26 of 30 and 19 of 20.
+For the nine without a test, a copy of the bench kept a hash of every output at every edge of both clocks, and each mutant gave the same hash as the design in all twelve runs, from a start of all ones and from a random one. With the new test the check catches 27 of 30 and 19 of 20 at the top and 29 of 30 and 16 of 20 in the partition.
 
 What is not checked
 -------------------
 
 * Lane counts other than the package's value. DR-1 asks for 8, 12 and 16 lanes, which needs ``LANES`` changed in ``sos_pkg``, so CI runs the package's 8 only.
-* Scan. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 and ``scan_out`` is not read. The chains have their own shift simulation.
+* Scan. ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not read, and ``test_mode`` is 1 only around the one reset in ``core_reset``. The chains have their own shift simulation.
 * More than one random start. The bench cannot set the design's initial state, so each random start is a whole run, and CI makes one draw. Eight other draws (Verilator seeds 2 to 9) were run by hand and passed.
-* A clock stopped while its reset is asserted. Both clocks always run.
+* A clock stopped while its own reset is asserted. ``clk`` always runs, and ``ring_clk`` stops only around the test-mode core reset.
 * The exact status counter values. They are printed and checked to be non-zero after a frame, equal for a repeated frame, unchanged by a core reset and cleared by a ring reset, but the interface gives no value to compare with.
 * The result buffer's size. The run shows that a fourth frame waits while two frames of results wait, not that exactly two frames fit.
 * A core reset alone while the loaded flag is 0, and a core reset in mid-frame with the same geometry before and after. Frames on the reset settings are seen only after power-up, and the cold start after a core reset with unchanged geometry only between model cases, after complete frames.
