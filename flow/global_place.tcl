@@ -126,6 +126,37 @@ if {[info exists port_buffer_cell]} {
 }
 
 global_placement -timing_driven -density $place_density -random_seed $::env(SEED)
+
+# Band registers
+# The placer draws the registers of the sample streams' valid bits toward
+# their north pins, up the gaps between the partitions or into the port row,
+# where the clock arrives more than 0.5 ns before the mean of the top's port
+# registers. They are brought straight down into the band's top rows and
+# legalized there with the rest.
+if {[info exists band_registers]} {
+    set band_top Inf
+    foreach part [instances_of sos_part] {
+        set band_top [expr {min($band_top, [[$part getBBox] yMin] - [micron [lindex $macro_halo 1]])}]
+    }
+    set lowered 0
+    foreach inst [$block getInsts] {
+        set matched 0
+        foreach pattern $band_registers {
+            incr matched [string match $pattern [$inst getName]]
+        }
+        if {!$matched} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set height [[$inst getMaster] getHeight]
+        if {$y + $height > $band_top} {
+            $inst setLocation $x [expr {$band_top - 2 * $height}]
+            incr lowered
+        }
+    }
+    puts "PLACE $lowered band registers brought down into the band"
+}
+
 source flow/reset_tree.tcl
 
 estimate_parasitics -placement

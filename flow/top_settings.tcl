@@ -63,6 +63,8 @@ set place_cap_margin 30
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
 set place_density 0.70
+# Registers that global placement must leave in the band
+set band_registers {u_seq.valid_q*}
 set pin_register_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
 set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*}
 set setup_margin 0.0
