@@ -83,8 +83,56 @@ define equivalence
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
 	  echo "budget_wall_s: 1800"; } > $(5)/job.yaml
 	cd $$(readlink -f $(5)) && $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
+endef
+
+# Final netlists
+# A routed netlist is proved in two steps: the RTL against the stitched netlist
+# as above, then the stitched netlist against the routed one register by
+# register, with scan_en free and the scan ports kept. The routed top proved
+# directly against its RTL stays undecided on 279 points of the fit
+# (runs/final_equivalence.rst). A spare flop has no partner and drives nothing,
+# which the checker accepts, so the report script holds the count of registers
+# without partner to the spare_ flops of the netlists.
+# $(call equivalence_final,TOP,RTL_FILES,STITCHED,FINAL,STAGES_DIR,WORK_DIR,LIBRARIES)
+define equivalence_final
+	@for file in $(3) $(4) $(5); do test -r $$file || { echo "FAIL equivalence: cannot read $$file"; exit 1; }; done
+	$(call equivalence,$(1),$(2),$(3),$(5),$(6)/rtl,$(7))
+	$(call equivalence_layout_job,$(1),$(3),$(4),$(6)/layout,$(7))
+	cd $$(readlink -f $(6)/layout) && $(EQCHECK) --config job.yaml 2>&1 | tee equivalence.log
+	python3 tools/equivalence_report.py --top $(1) --rtl-report $(6)/rtl/report.json \
+		--layout-report $(6)/layout/report.json --stitched $(3) --final $(4) | tee $(6)/summary.log
+endef
+
+# $(call equivalence_layout_job,TOP,STITCHED,FINAL,WORK_DIR,LIBRARIES)
+define equivalence_layout_job
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/stitched.v
+	cp $(3) $(4)/in/final.v
+	cp $(5) $(4)/in/
+	{ echo "input_paths:"; \
+	  echo "  - ['in/stitched.v']"; \
+	  echo "  - ['in/final.v']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(5),'in/$(notdir $(lib))')))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: 1800"; } > $(4)/job.yaml
+endef
+
+# Passes only on a difference proved (exit 1), so that a job the checker
+# refuses or leaves undecided does not count as the expected failure
+# $(call equivalence_layout_differs,TOP,STITCHED,FINAL,WORK_DIR,LIBRARIES)
+define equivalence_layout_differs
+	$(call equivalence_layout_job,$(1),$(2),$(3),$(4),$(5))
+	cd $$(readlink -f $(4)) && { $(EQCHECK) --config job.yaml > equivalence.log 2>&1; echo $$? > exit_code; }
+	tail -3 $(4)/equivalence.log
+	test "$$(cat $(4)/exit_code)" = 1
 endef
 comma := ,
 empty :=
