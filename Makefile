@@ -149,6 +149,44 @@ $(PART)/equivalence/equivalence.log: $(PART)/5_scan_stitch.odb
 ci-flow: $(PART)/ci_checks.log $(PART)/floorplan_check.log floorplan-check-bad
 equivalence-part: $(PART)/equivalence/equivalence.log
 
+# Final netlists against the RTL, through the stitched netlist of each level.
+# The top's reference and netlist both take the partition as a cell of its
+# timing view, so the four instances are compared at their pins.
+PART_EQUIVALENCE_LIBS := $(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist)
+TOP_EQUIVALENCE_LIBS := $(SYN_CELL_LIB) $(call sram_lib,RM_IHPSG13_1P_256x64_c2_bm_bist) $(PART)/sos_part.lib
+
+.PHONY: equivalence-final-part equivalence-final-top equivalence-final-bad
+equivalence-final-part:
+	$(call equivalence_final,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(PART)/sos_part.v,$(PART)/synth/stages,$(PART)/equivalence_final,$(PART_EQUIVALENCE_LIBS))
+
+equivalence-final-top:
+	$(call equivalence_final,sos_top,$(TOP_RTL),$(TOP)/5_scan_stitch.v,$(TOP)/sos_top.v,$(TOP)/synth/stages,$(TOP)/equivalence_final,$(TOP_EQUIVALENCE_LIBS))
+
+# Copies of the routed partition. With spare cells added it must still prove,
+# and the report script must refuse the same run once the spare flop loses its
+# prefix. One gate's inputs swapped, or the spare NAND driving a gate's input,
+# must be proved different.
+EQUIVALENCE_CASES := $(PART)/equivalence_cases
+equivalence-final-bad: tests/cases/checks_equivalence_spares.sed tests/cases/checks_equivalence_swapped_input.awk \
+		tests/cases/checks_equivalence_spare_drives.sed
+	@rm -rf $(EQUIVALENCE_CASES) && mkdir -p $(EQUIVALENCE_CASES)
+	sed -f tests/cases/checks_equivalence_spares.sed $(PART)/sos_part.v > $(EQUIVALENCE_CASES)/spares.v
+	sed 's/ spare_flop_0 / extra_flop_0 /' $(EQUIVALENCE_CASES)/spares.v > $(EQUIVALENCE_CASES)/unnamed.v
+	awk -f tests/cases/checks_equivalence_swapped_input.awk $(PART)/sos_part.v > $(EQUIVALENCE_CASES)/swapped.v
+	sed -f tests/cases/checks_equivalence_spare_drives.sed $(EQUIVALENCE_CASES)/spares.v > $(EQUIVALENCE_CASES)/drives.v
+	! cmp -s $(EQUIVALENCE_CASES)/spares.v $(EQUIVALENCE_CASES)/unnamed.v
+	! cmp -s $(PART)/sos_part.v $(EQUIVALENCE_CASES)/swapped.v
+	! cmp -s $(EQUIVALENCE_CASES)/spares.v $(EQUIVALENCE_CASES)/drives.v
+	$(call equivalence_final,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(EQUIVALENCE_CASES)/spares.v,$(PART)/synth/stages,$(EQUIVALENCE_CASES)/spares,$(PART_EQUIVALENCE_LIBS))
+	grep -q 'in the final one, spare flops added after stitching 1,' $(EQUIVALENCE_CASES)/spares/summary.log
+	! python3 tools/equivalence_report.py --top sos_part --rtl-report $(EQUIVALENCE_CASES)/spares/rtl/report.json \
+		--layout-report $(EQUIVALENCE_CASES)/spares/layout/report.json --stitched $(PART)/5_scan_stitch.v \
+		--final $(EQUIVALENCE_CASES)/unnamed.v > $(EQUIVALENCE_CASES)/unnamed.log
+	grep -q '^FAIL layout: 1 registers of the final netlist without partner' $(EQUIVALENCE_CASES)/unnamed.log
+	$(call equivalence_layout_differs,sos_part,$(PART)/5_scan_stitch.v,$(EQUIVALENCE_CASES)/swapped.v,$(EQUIVALENCE_CASES)/swapped,$(PART_EQUIVALENCE_LIBS))
+	$(call equivalence_layout_differs,sos_part,$(PART)/5_scan_stitch.v,$(EQUIVALENCE_CASES)/drives.v,$(EQUIVALENCE_CASES)/drives,$(PART_EQUIVALENCE_LIBS))
+	@echo "the spare cells passed, the unnamed spare flop was refused, and the swapped inputs and the spare driving a gate were proved different"
+
 # Other parts of the project add their own targets to CI_TARGETS
 CI_TARGETS := ci-flow equivalence-part
 -include model/model.mk tb/tb.mk signoff/signoff.mk
