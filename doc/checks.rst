@@ -58,6 +58,11 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - antenna ratios of the top's GDS, with a diode counted only from the layer that joins it to the gate
      - at most 1.1 times each ratio limit (220 against 200 on metal)
      - gates whose driver joins on Metal2 or not at all (``antenna-bad``)
+   * - ``equivalence-final-part``, ``equivalence-final-top``
+     - ``tools/tools.mk``, ``tools/equivalence_report.py``
+     - each level's routed netlist against its RTL, through the stitched netlist
+     - every compare point proved, every register paired except spare flops
+     - spare cells added, a spare flop without its prefix, two inputs of one gate swapped, a spare NAND driving a gate (``equivalence-final-bad``)
 
 ``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset check of the RTL, and every failure case that needs no layout of the top, in about ten seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
 
@@ -262,6 +267,22 @@ The failure case is written by ``checks_antenna_gds.py``, which draws each gate 
     FAIL antenna_strict: 2 of 2 gates marked are over 1.1 times the limit, worst 400.0 on Ant.b_Metal1 (first Ant.b_Metal1) at (21.000, 0.500) um in antenna_bad
 
 ``checks_antenna_gds.py FOLDER --into GDS --top-cell sos_top`` also writes a copy of a real layout with the three bad gates added (``antenna_planted.gds``), which gave the second run above. The derived deck never reports the limits with a diode (Ant.e and Ant.f), since it holds every net to the limits without one, so this check does not cover them. ``antenna-top`` needs the routed top's GDS and takes about half an hour, so it stays out of CI, and ``antenna-bad`` runs in CI with the other failure cases.
+
+Final equivalence
+-----------------
+
+CI proves the stitched partition equal to its RTL, and the sign-off command's own RTL check leaves some compare points of both levels to random simulation. ``make signoff`` therefore also proves each level's routed netlist (``sos_part.v`` and ``sos_top.v``, written by the final stage) equal to the RTL with the equivalence checker. The top is proved with the partition as a black box, so each of the four instances is compared at its pins, as are the SRAMs.
+
+The proof takes two steps, both of which must pass:
+
+1. The RTL against the stitched netlist (``5_scan_stitch.v``), guided by the synthesis stages. ``scan_en`` is held at 0 and ``scan_out`` is taken off both sides, since the RTL has no chains. Glitches on clocks and resets are not looked for, because the design has two clocks, and where the RTL leaves an x (a constant x or a read past the end of an array) the netlist may hold any value.
+2. The stitched netlist against the routed one, register by register under the same names, with nothing held. This step compares every port, scan ports included, so it also shows that no later stage has changed a chain.
+
+The routed netlist is not proved straight against the RTL because repair after stitching resizes, rebuffers and swaps the pins of the fit's arithmetic, and the checker then no longer finds the synthesis stages' nets in it. That proof of the top stayed undecided on 279 points. Through the stitched netlist both steps take seconds. The figures are in ``runs/final_equivalence.rst``.
+
+Fill cells have no pins and drop out, and antenna diodes only load a net. A spare flop has no partner and drives nothing, which the checker accepts without naming the flop, so ``equivalence_report.py`` compares the count of registers without partner with the flops named ``spare_*`` in the two netlists. It fails if a register of the stitched netlist has no partner in the routed one, or if any other register is left over. For example, a final netlist with one spare flop added after stitching must show exactly one register without partner on its side.
+
+``equivalence-final-bad`` works on copies of the routed partition. With a tie-high and a tie-low cell, a NAND and a scan flop whose clock, reset and scan enable are tied, all named ``spare_*`` with their outputs open, the proof still passes. The same run is refused by the report script once the flop is renamed ``extra_flop_0``. Swapping the two inputs of one ``sg13g2_nand2b_1``, or moving one gate's input onto the spare NAND's output, must end in a proved difference, and a refused job or an undecided one does not count.
 
 What is not checked yet
 -----------------------

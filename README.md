@@ -73,7 +73,7 @@ The full sign-off, outside CI, is
 
     make signoff
 
-It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, and the failure cases that need a routed layout. A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 81 minutes on 15 cores at commit 820b041, most of it in the two sign-off runs (18 and 22 minutes) and the strict antenna deck (27 minutes).
+It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, and the failure cases that need a routed layout. A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 81 minutes on 15 cores at commit 820b041, most of it in the two sign-off runs (18 and 22 minutes) and the strict antenna deck (27 minutes).
 
 The peak-workload IR and EM reports of both levels, with a drop map of each, are written to `build/power_integrity/` by
 
