@@ -65,8 +65,8 @@ FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part r
 	flat-timing em-part em-top clock-trunks-part clock-trunks-top idle-power \
 	floorplan-rules-part floorplan-rules-top antenna-top power-integrity-part power-integrity-top \
 	reset-trees-part reset-trees-top parasitics-part parasitics-top views \
-	equivalence-final-part equivalence-final-top \
-	reset-trees-bad parasitics-bad flat-timing-bad equivalence-final-bad
+	equivalence-final-part equivalence-final-top spare-cells-part spare-cells-top \
+	reset-trees-bad parasitics-bad flat-timing-bad equivalence-final-bad spare-cells-bad base-layers-bad
 
 signoff:
 	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
