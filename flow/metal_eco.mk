@@ -75,14 +75,25 @@ define eco_layout_checks
 	$(call spare_cells,$(2),$(ECO)/$(1)/$(1).def,$(BUILD)/$(1)/spare_cells.csv,$(ECO)/$(1)/spares_used.txt,$(ECO)/$(1)/spare_cells.log,$(3))
 endef
 
+# Equivalence of an ECO's netlist with the RTL, through the level's stitched netlist as for the released one
+.PHONY: eco-equivalence-part eco-equivalence-top
+eco-equivalence-part:
+	$(call equivalence_final,sos_part,$(PART_RTL),$(PART)/5_scan_stitch.v,$(ECO)/sos_part/sos_part.v,$(PART)/synth/stages,$(ECO)/sos_part/equivalence,$(PART_EQUIVALENCE_LIBS))
+
+eco-equivalence-top:
+	$(call equivalence_final,sos_top,$(TOP_RTL),$(TOP)/5_scan_stitch.v,$(ECO)/sos_top/sos_top.v,$(TOP)/synth/stages,$(ECO)/sos_top/equivalence,$(TOP_EQUIVALENCE_LIBS))
+
 # Sign-off of an ECO's layout, in its own folder. Only SIGNOFF PASS passes.
+# The rehearsal records the ECO configurations' figures in runs/signoff.csv,
+# and the record check then holds a later ECO of the same layout to them.
 ECO_SIGNOFF_CORES := 4
+ECO_SIGNOFF_OPTIONS ?=
 
 # $(call eco_signoff,NAME)
 define eco_signoff
 	$(call eco_need,$(ECO)/$(1)/$(1).def $(ECO)/$(1)/$(1).gds)
 	$(SIGNOFF) run signoff/$(1)_eco.toml -D layout_def=$(ECO)/$(1)/$(1).def -D layout_gds=$(ECO)/$(1)/$(1).gds \
-		-j $(ECO_SIGNOFF_CORES) --out $(ECO)/$(1)/signoff 2>&1 | tee $(ECO)/$(1)/signoff.verdict
+		-j $(ECO_SIGNOFF_CORES) $(ECO_SIGNOFF_OPTIONS) --out $(ECO)/$(1)/signoff 2>&1 | tee $(ECO)/$(1)/signoff.verdict
 	grep -q '^SIGNOFF PASS' $(ECO)/$(1)/signoff.verdict
 endef
 
@@ -108,13 +119,15 @@ eco-signoff-top:
 .PHONY: eco-rehearsal eco-rehearsal-part eco-rehearsal-top
 eco-rehearsal-part:
 	$(MAKE) eco-part ECO_CHANGE=eco/rehearsal_part.eco
+	$(MAKE) eco-equivalence-part
 	$(MAKE) eco-checks-part
-	$(MAKE) eco-signoff-part
+	$(MAKE) eco-signoff-part ECO_SIGNOFF_OPTIONS=--record
 
 eco-rehearsal-top:
 	$(MAKE) eco-top ECO_CHANGE=eco/rehearsal_top.eco
+	$(MAKE) eco-equivalence-top
 	$(MAKE) eco-checks-top
-	$(MAKE) eco-signoff-top
+	$(MAKE) eco-signoff-top ECO_SIGNOFF_OPTIONS=--record
 
 eco-rehearsal:
 	$(MAKE) eco-rehearsal-part
