@@ -6,11 +6,14 @@ import re
 import sys
 
 FLOP = re.compile(r"^\s*(sg13g2_s?df\w*|sg13g2_dl[hl]\w*)\s+\\?spare_")
+# eqcheck counts a clock gate's latch as a register, and a spare gate's has no
+# partner in either netlist because its output is open.
+CLOCK_GATE = re.compile(r"^\s*sg13g2_s?lgcp\w*\s+\\?spare_")
 
 
-def spare_flops(netlist):
+def spare_cells(netlist, pattern):
     with open(netlist) as lines:
-        return sum(1 for line in lines if FLOP.match(line))
+        return sum(1 for line in lines if pattern.match(line))
 
 
 def read_report(path, step):
@@ -33,8 +36,10 @@ def main():
     parser.add_argument("--final", required=True)
     arguments = parser.parse_args()
 
-    stitched_spares = spare_flops(arguments.stitched)
-    final_spares = spare_flops(arguments.final)
+    stitched_spares = spare_cells(arguments.stitched, FLOP)
+    final_spares = spare_cells(arguments.final, FLOP)
+    stitched_gates = spare_cells(arguments.stitched, CLOCK_GATE)
+    final_gates = spare_cells(arguments.final, CLOCK_GATE)
     failures = []
 
     # RTL against the stitched netlist, registers free
@@ -44,10 +49,11 @@ def main():
     print(f"{arguments.top} rtl: {rtl_points} compare points of the RTL proved "
           f"({rtl['designs'][1]['compare_points']['collected']} in the netlist), "
           f"{golden_stores} registers in the RTL, {stitched_stores} in the stitched netlist "
-          f"of which {stitched_spares} spare, {rtl['resources']['wall_s']:.1f} s")
-    if stitched_stores != golden_stores + stitched_spares:
+          f"of which {stitched_spares} spare flops and {stitched_gates} spare clock gates, "
+          f"{rtl['resources']['wall_s']:.1f} s")
+    if stitched_stores != golden_stores + stitched_spares + stitched_gates:
         failures.append(f"rtl: {stitched_stores} registers in the stitched netlist, expected "
-                        f"{golden_stores} of the RTL and {stitched_spares} spare")
+                        f"{golden_stores} of the RTL, {stitched_spares} spare flops and {stitched_gates} spare clock gates")
 
     # Stitched against final, register by register
     layout = read_report(arguments.layout_report, "layout")
@@ -57,12 +63,14 @@ def main():
     print(f"{arguments.top} layout: {layout['comparison']['compare_points_compared']} compare points proved, "
           f"{registers['paired']} registers paired, without partner {unpaired_stitched} in the stitched "
           f"netlist and {unpaired_final} in the final one, spare flops added after stitching "
-          f"{added_spares}, {layout['resources']['wall_s']:.1f} s")
-    if unpaired_stitched != 0:
-        failures.append(f"layout: {unpaired_stitched} registers of the stitched netlist without partner")
-    if unpaired_final != added_spares:
-        failures.append(f"layout: {unpaired_final} registers of the final netlist without partner, "
-                        f"but {added_spares} spare flops added after stitching")
+          f"{added_spares}, spare clock gates {stitched_gates} and {final_gates}, "
+          f"{layout['resources']['wall_s']:.1f} s")
+    if unpaired_stitched != stitched_gates:
+        failures.append(f"layout: {unpaired_stitched - stitched_gates} registers of the stitched netlist without partner "
+                        f"beyond its {stitched_gates} spare clock gates")
+    if unpaired_final != final_gates + added_spares:
+        failures.append(f"layout: {unpaired_final - final_gates} registers of the final netlist without partner "
+                        f"beyond its {final_gates} spare clock gates, but {added_spares} spare flops added after stitching")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -95,7 +95,8 @@ endef
 # directly against its RTL stays undecided on 279 points of the fit
 # (runs/final_equivalence.rst). A spare flop has no partner and drives nothing,
 # which the checker accepts, so the report script holds the count of registers
-# without partner to the spare_ flops of the netlists.
+# without partner to the spare_ flops of the netlists. The latch of a spare
+# clock gate counts as a register without partner in both netlists.
 # $(call equivalence_final,TOP,RTL_FILES,STITCHED,FINAL,STAGES_DIR,WORK_DIR,LIBRARIES)
 define equivalence_final
 	@for file in $(3) $(4) $(5); do test -r $$file || { echo "FAIL equivalence: cannot read $$file"; exit 1; }; done
