@@ -225,6 +225,87 @@ sos_top    129      2,193        along the band, in the port row over the partit
 
 Every logic cell has an island centre within about 150 um. Every spare cell's name begins with ``spare_``, then the island (``r02c05`` is the sixth island from the west on lattice row 2, counted from the south), its kind and an index, for example ``spare_r02c05_nand2_0``, ``spare_r02c05_sdff_1`` (the ``_2`` flop) or ``spare_r02c05_tielo_3``. Tie nets are named ``spare_r02c05_lo_0`` to ``_3``. The cells are FIRM in the database and FIXED in the DEF, stand in both netlists and in the GDS, and lie under the LEF's obstruction. The floorplan stage writes every spare cell's island, master, place and orientation to ``build/flow/LEVEL/spare_cells.csv``, and ``make spare-cells-part spare-cells-top`` lists the islands of the final layout against it. ``runs/spare_cells.rst`` derives the mix and the pitch.
 
+Metal-only ECOs
+---------------
+
+A metal-only ECO changes a level by wiring some of its spare cells into the design and routing the nets that this touches. Every cell, the fill included, keeps its master and place, so the base layers stay as released and only the metal and via masks are made again. The ECO starts from the level's final database as it stands (``build/flow/LEVEL/LEVEL.odb``) and never runs the flow. A level without its final database fails, and ``make route-part`` or ``make route-top`` builds it.
+
+The change file
+~~~~~~~~~~~~~~~
+
+A change is a small text file, kept in ``eco/``, with one change a line and ``#`` opening a comment. Names are written as in the netlist. There are two kinds of line:
+
+=========================================  ==============================================================================================
+line                                       effect
+=========================================  ==============================================================================================
+``gate FUNCTION OUTPUT_NET PIN=NET ...``   a new gate on a free spare of FUNCTION, driving OUTPUT_NET, with each named input pin on its net
+``connect INSTANCE/PIN NET``               an input pin of an existing instance moves onto NET
+=========================================  ==============================================================================================
+
+FUNCTION is a kind of spare (``sdff``, ``icg``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``mux2``, ``inv`` or ``buf``), which may take either drive of that kind, or a master such as ``sg13g2_buf_4``, which takes only that master. The pins are the master's own (``A`` and ``Y`` for an inverter). OUTPUT_NET is a new net, or an existing one without a driver. The partition's rehearsal, for example, puts two inverters in series ahead of one flop::
+
+    gate inv eco_taps1368_inverted A=_08944_
+    gate inv eco_taps1368 A=eco_taps1368_inverted
+    connect u_history.taps[1368]$_DFF_P_/D eco_taps1368
+
+The connections are made first, and the gates are then taken in the order of the file. Each gate goes onto the free spare of its function whose centre lies nearest, in Manhattan distance, to the centroid of the pins already on its nets. Above, the first inverter lands next to the driver of ``_08944_`` and the second one between the first and the flop. A spare is free while every input is on a tie net of its own island and its output is open. The inputs that a gate line does not name stay tied low, so a spare flop stays in reset until its ``RESET_B`` is connected, and stays off the scan chains with ``SCE`` tied.
+
+The stage
+~~~~~~~~~
+
+``make eco-part ECO_CHANGE=eco/NAME.eco`` makes the ECO of the partition and ``make eco-top ECO_CHANGE=eco/NAME.eco`` that of the top. Both run with ``THREADS=4``, as the flow does. The stage (``flow/metal_eco.tcl``) reads the final database, applies the change file, and takes the wires off every net that gained or lost a pin, the spares' tie nets included. An incremental global route and a detailed route then wire those nets again, and the other nets keep their routes unless the router has to move one aside. The stage adds, removes, moves and resizes no cell and repairs no timing, because each of these would change a base layer. A timing miss after an ECO is mended in the change file, for example with a spare buffer.
+
+The stage fails on a line that it cannot apply (an unknown function, pin, instance or net, a second driver on a net, or no free spare left), on any instance that was added, removed or moved, on a touched net left without wires, and on any violation that the router or the antenna check leaves. ``make eco-bad`` shows four faulty change files refused. Everything goes to ``build/eco/LEVEL``:
+
+==================================  ===========================================================================================================
+file                                contents
+==================================  ===========================================================================================================
+``LEVEL.odb``, ``LEVEL.def``        database and DEF after the ECO
+``LEVEL.v``, ``LEVEL_supply.v``     netlist, and netlist with supply pins
+``LEVEL.gds``                       GDS streamed as the level's own, the top's with the released partition's GDS
+``spares_used.txt``                 the spares that the ECO used, one instance a line
+``LEVEL.log``                       the stage's log, with a line for each change that names the spare, its place and its distance to the pins
+``timing_before.txt``               setup and hold of the released layout at both corners in both modes, for the level and at each moved pin
+``timing_after.txt``                the same after the ECO
+==================================  ===========================================================================================================
+
+The timing files come from the flow's own extraction, as in the final stage, and ``flow/eco_timing.tcl`` fails on a negative slack in any mode at either corner.
+
+Checks
+~~~~~~
+
+An ECO is handed back only once these checks pass on its layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - passes when
+   * - base layers
+     - ``eco-checks-part``, ``eco-checks-top``
+     - no layer but the metals, vias and their pin and text layers differs from the released GDS
+   * - spare cells
+     - ``eco-checks-part``, ``eco-checks-top``
+     - every spare still matches the floorplan's map, the ECO's used spares aside, which are listed with their connections
+   * - equivalence with the RTL
+     - ``eco-equivalence-part``, ``eco-equivalence-top``
+     - the ECO's netlist, spares included, is proved equal to the RTL in two steps through the level's stitched netlist, as the released netlist is by ``equivalence-final-part`` and ``equivalence-final-top``
+   * - sign-off
+     - ``eco-signoff-part``, ``eco-signoff-top``
+     - ``signoff/LEVEL_eco.toml`` gives SIGNOFF PASS
+
+The sign-off configuration of an ECO includes the level's own, with its limits, modes and settings, and adds a ``[frozen]`` table against the released DEF. It keeps ``logic``, ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, so the sign-off command judges the metal-only change independently of the base layer comparison. An including file can set neither ``[files]`` nor ``[vars]`` again, so the level's configuration names its DEF and GDS by the variables ``layout_def`` and ``layout_gds``, and the target points them at ``build/eco/LEVEL`` with ``-D``. Each run writes to ``build/eco/LEVEL/signoff``. Its ``record`` check needs the configuration's own rows in ``runs/signoff.csv``, which the rehearsal writes with ``--record``, so a later ECO of the same layout is held within 2% of the rehearsal's figures. The top's ECO keeps the released partition's LEF, GDS and Liberty, so its ``levels`` check reads the partition's own sign-off run in ``build/signoff/sos_part``, which must be on the released partition.
+
+These checks hold for a change that keeps the function, such as a timing fix. A change of function is proved against the patched RTL instead, and its sign-off needs a configuration of its own that takes the patched RTL's netlist as ``files.synth`` and leaves ``logic`` out of ``keep``.
+
+``make eco-rehearsal`` takes a change of this kind through the stage and all four checks at both levels, from the final databases and outside CI (``runs/metal_eco_rehearsal.rst``). Its change files are ``eco/rehearsal_part.eco`` and ``eco/rehearsal_top.eco``, and its outputs are never part of a release.
+
+Handing an ECO back
+~~~~~~~~~~~~~~~~~~~
+
+An ECO is handed back as its change file with these files from ``build/eco/LEVEL``: the GDS, both netlists, the DEF, ``spares_used.txt``, both timing files and the sign-off run's ``report.json``. At the top the GDS holds the partitions' released layout. The LEF abstract does not change, since the pins, the outline and the obstructions stay. ``make views`` reads only the released databases in ``build/flow``, so the Liberty models and SPEF of an ECO's layout are not built by the project yet.
+
 Left to the chip
 ----------------
 
