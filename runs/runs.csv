@@ -55,3 +55,7 @@ part_signoff_6,sos_part,5c2909f,make signoff at 820b041 (SIGNOFF PASS),0.000,0.0
 top_signoff_6,sos_top,5c2909f,make signoff at 820b041 (SIGNOFF PASS; every own check passes),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
 part_release_1,sos_part,5c2909f,signoff --release at 820b041 (SIGNOFF PASS),0.000,0.00,0.097,0,0,749554,57.4,closure_signoff.rst
 top_release_1,sos_top,5c2909f,signoff --release at 820b041 (SIGNOFF PASS),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
+part_eco_1,sos_part,5c2909f,metal-only ECO rehearsal sign-off at ae35156 (FAIL: record had no rows for sos_part_eco),0.000,0.00,0.100,0,0,766628,57.9,metal_eco_rehearsal.rst
+part_spare_signoff_1,sos_part,5c2909f,sign-off of the released 56-island partition of 3c43bdf (SIGNOFF PASS),0.000,0.00,0.100,0,0,766628,57.9,metal_eco_rehearsal.rst
+part_eco_2,sos_part,5c2909f,metal-only ECO rehearsal at 16cc1a6 (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.100,0,0,766628,57.9,metal_eco_rehearsal.rst
+top_eco_1,sos_top,5c2909f,metal-only ECO rehearsal at 16cc1a6 on the top of e8e244a (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.097,0,0,802417,32.7,metal_eco_rehearsal.rst

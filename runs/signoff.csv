@@ -20,6 +20,27 @@ sos_part,setup_slack_ns,0.910297
 sos_part,synth_cells,30736
 sos_part,timed_endpoints,31368
 sos_part,wire_length_um,2.42214e+06
+sos_part_eco,bench_fit_window_cycles,448
+sos_part_eco,bench_frame_cycles,58903
+sos_part_eco,bench_idle_end_ns,104363
+sos_part_eco,bench_idle_start_ns,44163
+sos_part_eco,bench_lanes,8
+sos_part_eco,bench_peak_end_ns,1.12981e+06
+sos_part_eco,bench_peak_start_ns,664916
+sos_part_eco,bench_window_cycles,1117
+sos_part_eco,cell_area_um2,766628
+sos_part_eco,core_area_um2,3.14535e+06
+sos_part_eco,die_area_um2,3.3195e+06
+sos_part_eco,excepted_endpoints,136
+sos_part_eco,exceptions,6
+sos_part_eco,hold_slack_ns,0.100123
+sos_part_eco,max_delays_ns,9.708
+sos_part_eco,period_ns,9.708
+sos_part_eco,power_mw,59.0423
+sos_part_eco,setup_slack_ns,0.860666
+sos_part_eco,synth_cells,30736
+sos_part_eco,timed_endpoints,31368
+sos_part_eco,wire_length_um,2.34511e+06
 sos_top,bench_fit_window_cycles,448
 sos_top,bench_frame_cycles,58902
 sos_top,bench_idle_end_ns,140283
@@ -43,3 +64,26 @@ sos_top,setup_slack_ns,0.315257
 sos_top,synth_cells,39759
 sos_top,timed_endpoints,25394
 sos_top,wire_length_um,3.87856e+06
+sos_top_eco,bench_fit_window_cycles,448
+sos_top_eco,bench_frame_cycles,58903
+sos_top_eco,bench_idle_end_ns,104363
+sos_top_eco,bench_idle_start_ns,44163
+sos_top_eco,bench_lanes,8
+sos_top_eco,bench_peak_end_ns,1.12981e+06
+sos_top_eco,bench_peak_start_ns,664916
+sos_top_eco,bench_window_cycles,1117
+sos_top_eco,cell_area_um2,802417
+sos_top_eco,core_area_um2,1.63022e+07
+sos_top_eco,die_area_um2,1.64161e+07
+sos_top_eco,excepted_endpoints,544
+sos_top_eco,exceptions,12
+sos_top_eco,frame_overhead_cycles,5287
+sos_top_eco,hold_slack_ns,0.097113
+sos_top_eco,lane_window_cycles,8936
+sos_top_eco,max_delays_ns,35.416
+sos_top_eco,period_ns,9.708
+sos_top_eco,power_mw,276.472
+sos_top_eco,setup_slack_ns,0.788751
+sos_top_eco,synth_cells,39931
+sos_top_eco,timed_endpoints,25394
+sos_top_eco,wire_length_um,4.23455e+06

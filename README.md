@@ -52,7 +52,8 @@ The RTL under `rtl/` is frozen at commit 5c2909f, its last change. No layout run
 | `tests/` | case generators, generated cases and model tests |
 | `tb/` | self-checking top-level testbench |
 | `sdc/` | constraints of each level, both modes |
-| `flow/` | floorplan, grid, placement, scan, clock tree, routing and check scripts (OpenROAD commands) |
+| `flow/` | floorplan, grid, placement, scan, clock tree, routing, metal-only ECO and check scripts (OpenROAD commands) |
+| `eco/` | change files of metal-only ECOs, the rehearsal's for each level among them |
 | `scripts/` | the project's own checks (scan shift, reset state, idle power, EM and IR reports, clock trunks, reset trees, flat timing, parasitics against sign-off's, floorplan rules, strict antennas, boundary constraints, base layers and spare cells for metal-only ECOs) and the step runner of `make ci` and `make signoff` |
 | `tools/` | synthesis script and the recipes that name the tools, with their versions and the step each runs |
 | `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, open items |
