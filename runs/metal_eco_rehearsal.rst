@@ -109,8 +109,8 @@ Checks
      - pass: 1,224 compare points of the RTL, 39,287 of the layout step, 7,587 registers paired
      - pass: 1,073 compare points of the RTL, 31,020 of the layout step, 5,916 registers paired
    * - base layers against the released GDS
-     - pass: 13 base layers equal; Metal2, Via1, Via2 and Metal3 differ (6.200, 0.196, 0.686 and 14.453 um2)
-     - pass: 13 base layers equal; Metal2, Via1, Via2 and Metal3 differ (5.211, 0.104, 0.614 and 11.990 um2)
+     - pass: 13 base layers equal, and only Metal2, Via1, Via2 and Metal3 differ (6.200, 0.196, 0.686 and 14.453 um2)
+     - pass: 13 base layers equal, and only Metal2, Via1, Via2 and Metal3 differ (5.211, 0.104, 0.614 and 11.990 um2)
    * - spare cells against the map
      - pass: 56 islands, 952 spare cells, 2 used
      - pass: 129 islands, 2,193 spare cells, 2 used
