@@ -111,17 +111,16 @@ proc held_boxes {} {
                 lappend ::held_boxes [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
-        set fences [expr {[info exists ::fences] ? $::fences : {}}]
-        foreach region [$::block getRegions] {
-            set boxes {}
-            foreach box [$region getBoundaries] {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[info exists ::fences]} {
+            foreach fence $::fences {
+                foreach box [lindex $fence 3] {
+                    lappend ::held_boxes [list {} {*}$box]
+                }
             }
-            lappend fences [list [$region getName] {} {} $boxes]
         }
-        foreach fence $fences {
-            foreach box [lindex $fence 3] {
-                lappend ::held_boxes [list {} {*}$box]
+        foreach region [$::block getRegions] {
+            foreach box [$region getBoundaries] {
+                lappend ::held_boxes [list {} [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
@@ -211,6 +210,13 @@ proc hold_pin {iterm x y} {
     return $where
 }
 
+# Routing layer under the trunk's lowest
+proc layer_below_trunk {} {
+    set tech [$::block getTech]
+    set lowest [$tech findLayer [lindex [split $::trunk_layers -] 0]]
+    return [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] - 1}]]
+}
+
 # Clear column under a pin
 # The router took Metal2 as often as Metal4 for a straight drop from a pin to
 # the trunk cell held under it, since both cost the same vias. Blocking the
@@ -218,10 +224,7 @@ proc hold_pin {iterm x y} {
 # a trunk buffer's output pin with a track to spare, leaves it the trunk's
 # own vertical layer.
 proc clear_column {x y_low y_high} {
-    set tech [$::block getTech]
-    set lowest [$tech findLayer [lindex [split $::trunk_layers -] 0]]
-    set below [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] - 1}]]
-    odb::dbObstruction_create $::block $below [micron [expr {$x - 3.0}]] [micron $y_low] \
+    odb::dbObstruction_create $::block [layer_below_trunk] [micron [expr {$x - 3.0}]] [micron $y_low] \
         [micron [expr {$x + 3.0}]] [micron $y_high]
 }
 
@@ -235,9 +238,7 @@ proc clear_column {x y_low y_high} {
 # keeps off the supply rails at the cell's edges, where the grid's via
 # stacks have Metal2.
 proc clear_pin {iterm} {
-    set tech [$::block getTech]
-    set lowest [$tech findLayer [lindex [split $::trunk_layers -] 0]]
-    set below [$tech findRoutingLayer [expr {[$lowest getRoutingLevel] - 1}]]
+    set below [layer_below_trunk]
     set gap [expr {round([$below getSpacing] * $::trunk_width_factor)}]
     set pin [$iterm getBBox]
     set cell [[$iterm getInst] getBBox]

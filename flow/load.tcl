@@ -84,21 +84,28 @@ set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 # the level's layer_capacitance_scale. Signal wires at placement take the
 # level's signal_wire_rc. Both are fitted to sign-off's extraction of the
 # routed level.
+set platform_layer_rc {}
+set file [open $platform/setRC.tcl]
+foreach command [split [read $file] \n] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $command -> layer ohms farads]} {
+        lappend platform_layer_rc [list $layer $ohms $farads]
+    } elseif {[regexp {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $command -> ohms farads]} {
+        set platform_clock_rc [list $ohms $farads]
+    }
+}
+close $file
+
 proc set_wire_parasitics {} {
-    set file [open $::platform/setRC.tcl]
-    set commands [split [read $file] \n]
-    close $file
     foreach corner $::corners {
         set scale [dict get $::corner_capacitance $corner]
         set corner_option [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
-        foreach command $commands {
-            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $command -> layer ohms farads]} {
-                set_layer_rc -layer $layer -resistance $ohms \
-                    -capacitance [expr {$farads * $::layer_capacitance_scale * $scale}] {*}$corner_option
-            } elseif {[regexp {^set_wire_rc -clock -resistance (\S+) -capacitance (\S+)} $command -> ohms farads]} {
-                set_wire_rc -clock -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
-            }
+        foreach layer_rc $::platform_layer_rc {
+            lassign $layer_rc layer ohms farads
+            set_layer_rc -layer $layer -resistance $ohms \
+                -capacitance [expr {$farads * $::layer_capacitance_scale * $scale}] {*}$corner_option
         }
+        lassign $::platform_clock_rc ohms farads
+        set_wire_rc -clock -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
         lassign $::signal_wire_rc ohms farads
         set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$corner_option
         dict for {layer ohms} $::via_resistance {
