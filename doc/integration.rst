@@ -178,7 +178,7 @@ The partition's files have the same names with ``sos_part``. In the top's netlis
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and the same for ``sos_top``) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from, with ``dirty`` added when the working tree had changes.
+``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and the same for ``sos_top``) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean.
 
 The steps of each level, the partition first, are these:
 

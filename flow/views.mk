@@ -5,7 +5,13 @@
 # database, its scripts or the commit changes.
 VIEWS := build/views
 VIEWS_WORK := $(VIEWS)/work
-VIEWS_COMMIT := $(or $(shell git rev-parse HEAD 2>/dev/null),no commit)$(if $(shell git status --porcelain 2>/dev/null),$(space)dirty)
+
+# A view is stamped dirty only when a design file differs from the commit.
+# Run records and documents do not count, because make signoff records its
+# figures in runs/signoff.csv before it makes the views.
+VIEW_SOURCES := rtl sdc flow scripts tools designs Makefile ':(glob)**/*.mk' 'signoff/*.toml'
+VIEW_CHANGES := $(shell git status --porcelain -- $(VIEW_SOURCES) 2>/dev/null)
+VIEWS_COMMIT := $(or $(shell git rev-parse HEAD 2>/dev/null),no commit)$(if $(VIEW_CHANGES),$(space)dirty)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 
