@@ -183,7 +183,7 @@ How the views are made
 The steps of each level, the partition first, are these:
 
 #. The final DEF is streamed to GDS as in the flow. The top's stream takes the partition's LEF and GDS from the partition's views.
-#. ``signoff run ... --only parasitics`` extracts the final layout as sign-off does, and the three SPEF views are its files with the comment line added. On the databases named below, both levels' SPEF equal those of their recorded sign-off runs, apart from the date line.
+#. ``signoff run ... --only parasitics`` extracts the final layout as sign-off does, and the three SPEF views are its files with the comment line added. Inside ``make signoff`` the views take these files from the parasitics folders of the sign-off runs just made (``VIEW_PART_PARASITICS`` and ``VIEW_TOP_PARASITICS`` name them), which hold the same extraction of the same layout, so the extraction is not run a second time. The files of a reused folder go into the views' stamp, and a missing one fails the target.
 #. One layout session per corner reads the database and that corner's SPEF and writes the Liberty model. The slow session also writes the LEF abstract and both netlists. With several corners in one session the fast model would take the slow corner's clock-to-output, which hides hold at the chip. The constraints leave out the port drivers in these sessions (``SDC_FOR_VIEWS``), because the model would otherwise carry the driver in every arc. The top's sessions time each partition by the partition's model of the same corner.
 #. The SDC of each mode is written from the level's own constraints and then checked against them port by port (next section).
 

@@ -19,6 +19,12 @@ signoff_corner_slow := slow_1p08V_125C
 signoff_corner_typ := typ_1p20V_25C
 signoff_corner_fast := fast_1p32V_m40C
 
+# Sign-off's parasitics folder of each level. make signoff passes the folders
+# of its own sign-off runs, which hold the same extraction of the same layout.
+# Left empty, the views run the extraction themselves.
+VIEW_PART_PARASITICS ?=
+VIEW_TOP_PARASITICS ?=
+
 # $(call final_database,FILES,MAKE_TARGET)
 define final_database
 	@for file in $(1); do \
@@ -31,35 +37,49 @@ define view_header
 	{ echo "$(strip $(firstword $(1)) $(3), made from commit $(VIEWS_COMMIT) $(word 2,$(1)))"; cat $(2); } > $@
 endef
 
-# $(call level_views,NAME,LEVEL,FINAL_DIR,SDC,MAKE_TARGET,EXTRA_FILES,SIGNOFF_OPTIONS)
+# $(call reused_parasitics,FILES)
+define reused_parasitics
+	@for file in $(1); do \
+		test -s $$file || { echo "FAIL views: no sign-off parasitics $$file"; exit 1; }; \
+	done
+endef
+
+# $(call level_views,NAME,LEVEL,FINAL_DIR,SDC,MAKE_TARGET,EXTRA_FILES,SIGNOFF_OPTIONS,PARASITICS_DIR)
 define level_views
+$(1)_parasitics := $(or $(8),$(VIEWS_WORK)/$(1)/signoff/parasitics)
+$(1)_extraction := $(if $(8),$(VIEWS_WORK)/$(1)/views.key,$(VIEWS_WORK)/$(1)/signoff/report.json)
+$(1)_spef := $$(foreach corner,$(VIEW_CORNERS),$$($(1)_parasitics)/$$(signoff_corner_$$(corner)).spef)
+
+# A reused extraction goes into the stamp, so a new sign-off run makes the views again.
 $(VIEWS_WORK)/$(1)/views.key: FORCE $(6)
+	$(if $(8),$$(call reused_parasitics,$$($(1)_spef)))
 	$$(call final_database,$(3)/$(1).odb $(3)/$(1).def,$(5))
 	$$(call stamp,$$@,$(3)/$(1).odb $(3)/$(1).def flow/views.tcl flow/load.tcl flow/$(2)_settings.tcl $(4) \
-		flow/views_sdc.tcl flow/sdc_record.tcl scripts/check_views_sdc.tcl signoff/$(1).toml $(6),$$(VIEWS_COMMIT) $$(TOOL_VERSIONS))
+		flow/views_sdc.tcl flow/sdc_record.tcl scripts/check_views_sdc.tcl signoff/$(1).toml $(6) \
+		$(if $(8),$$($(1)_spef)),$$(VIEWS_COMMIT) $$(TOOL_VERSIONS))
 
 # Sign-off's own extraction of the final layout
 $(VIEWS_WORK)/$(1)/signoff/report.json: $(VIEWS_WORK)/$(1)/views.key
 	$$(SIGNOFF) run signoff/$(1).toml --only parasitics $(7) --out $(VIEWS_WORK)/$(1)/signoff
 	test -s $$@
 
-$(VIEWS)/$(1)/$(1)_%.spef: $(VIEWS_WORK)/$(1)/signoff/report.json
+$(VIEWS)/$(1)/$(1)_%.spef: $$($(1)_extraction)
 	@mkdir -p $$(dir $$@)
-	$$(call view_header,//,$(VIEWS_WORK)/$(1)/signoff/parasitics/$$(signoff_corner_$$*).spef,$(1) parasitics at the $$* corner)
+	$$(call view_header,//,$$($(1)_parasitics)/$$(signoff_corner_$$*).spef,$(1) parasitics at the $$* corner)
 
 # Timing model of each corner, the slow session with the abstract and netlists
 $(VIEWS_WORK)/$(1)/$(1)_slow.lib $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/$(1).v $(VIEWS_WORK)/$(1)/$(1)_supply.v &: \
-		$(VIEWS_WORK)/$(1)/signoff/report.json $(6)
+		$$($(1)_extraction) $(6)
 	$$(call layout,$(2),flow/views.tcl,$(3)/$(1).odb,$(VIEWS_WORK)/$(1)/slow,FLOW_SDC=$(4) FLOW_CORNER=slow \
-		VIEW_PARASITICS=$(VIEWS_WORK)/$(1)/signoff/parasitics/$(signoff_corner_slow).spef \
+		VIEW_PARASITICS=$$($(1)_parasitics)/$(signoff_corner_slow).spef \
 		VIEW_LIB=$(VIEWS_WORK)/$(1)/$(1)_slow.lib VIEW_LATENCY=$(VIEWS_WORK)/$(1)/latency_slow.txt \
 		VIEW_LEF=$(VIEWS_WORK)/$(1)/$(1).lef VIEW_NETLIST=$(VIEWS_WORK)/$(1)/$(1).v \
 		VIEW_SUPPLY_NETLIST=$(VIEWS_WORK)/$(1)/$(1)_supply.v $(call view_libraries,$(1),slow))
 
 $(VIEWS_WORK)/$(1)/$(1)_typ.lib $(VIEWS_WORK)/$(1)/$(1)_fast.lib: $(VIEWS_WORK)/$(1)/$(1)_%.lib: \
-		$(VIEWS_WORK)/$(1)/signoff/report.json $(6)
+		$$($(1)_extraction) $(6)
 	$$(call layout,$(2),flow/views.tcl,$(3)/$(1).odb,$(VIEWS_WORK)/$(1)/$$*,FLOW_SDC=$(4) FLOW_CORNER=$$* \
-		VIEW_PARASITICS=$(VIEWS_WORK)/$(1)/signoff/parasitics/$$(signoff_corner_$$*).spef \
+		VIEW_PARASITICS=$$($(1)_parasitics)/$$(signoff_corner_$$*).spef \
 		VIEW_LIB=$$@ VIEW_LATENCY=$(VIEWS_WORK)/$(1)/latency_$$*.txt $$(call view_libraries,$(1),$$*))
 
 $(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS_WORK)/$(1)/$(1)_%.lib
@@ -96,8 +116,8 @@ view_libraries = $(if $(filter sos_top,$(1)),PART_LEF=$(VIEWS)/sos_part/sos_part
 PART_VIEW_FILES := $(VIEWS)/sos_part/sos_part.lef $(VIEWS)/sos_part/sos_part.gds \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sos_part/sos_part_$(corner).lib)
 
-$(eval $(call level_views,sos_part,part,$(PART),$(PART_SDC),route-part))
-$(eval $(call level_views,sos_top,top,$(TOP),$(TOP_SDC),route-top,$(PART_VIEW_FILES),-D layout_def=$(TOP)/sos_top.def))
+$(eval $(call level_views,sos_part,part,$(PART),$(PART_SDC),route-part,,,$(VIEW_PART_PARASITICS)))
+$(eval $(call level_views,sos_top,top,$(TOP),$(TOP_SDC),route-top,$(PART_VIEW_FILES),-D layout_def=$(TOP)/sos_top.def,$(VIEW_TOP_PARASITICS)))
 
 $(VIEWS)/sos_part/sos_part.gds: $(VIEWS_WORK)/sos_part/views.key
 	@mkdir -p $(dir $@) $(VIEWS_WORK)/sos_part
@@ -112,3 +132,13 @@ $(VIEWS)/sos_top/sos_top.gds: $(VIEWS_WORK)/sos_top/views.key $(VIEWS)/sos_part/
 .PHONY: views
 views: $(VIEW_FILES_sos_part) $(VIEW_FILES_sos_top)
 	@cd $(VIEWS) && ls -l $(patsubst $(VIEWS)/%,%,$^)
+
+# A parasitics folder without its SPEF, which the views must refuse
+VIEWS_MISSING_PARASITICS := $(VIEWS_WORK)/missing_parasitics
+.PHONY: views-parasitics-bad
+views-parasitics-bad:
+	@mkdir -p $(VIEWS_WORK)
+	! $(MAKE) --no-print-directory $(VIEWS_WORK)/sos_part/views.key VIEW_PART_PARASITICS=$(VIEWS_MISSING_PARASITICS) \
+		> $(VIEWS_WORK)/parasitics_bad.log 2>&1
+	grep -q '^FAIL views: no sign-off parasitics $(VIEWS_MISSING_PARASITICS)/slow_1p08V_125C.spef' $(VIEWS_WORK)/parasitics_bad.log
+	@echo "the views refused a parasitics folder without its SPEF"

@@ -38,7 +38,7 @@ checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-st
 	em-part em-top clock-trunks-part clock-trunks-top reset-trees-part reset-trees-top flat-timing antenna-top \
 	parasitics-part parasitics-top
 checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad reset-trees-bad \
-	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad
+	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad views-parasitics-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -437,5 +437,5 @@ parasitics-bad: tests/cases/checks_parasitics_double_cap.sed
 # CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
 # needs no layout of the top
 checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad \
-	power-integrity-bad views-sdc-bad
+	power-integrity-bad views-sdc-bad views-parasitics-bad
 CI_TARGETS += checks-ci
