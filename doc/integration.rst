@@ -178,12 +178,12 @@ The partition's files have the same names with ``sos_part``. In the top's netlis
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and the same for ``sos_top``) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean.
+``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and the same for ``sos_top``) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean (``runs/view_stamps.rst``).
 
 The steps of each level, the partition first, are these:
 
 #. The final DEF is streamed to GDS as in the flow. The top's stream takes the partition's LEF and GDS from the partition's views.
-#. ``signoff run ... --only parasitics`` extracts the final layout as sign-off does, and the three SPEF views are its files with the comment line added. Inside ``make signoff`` the views take these files from the parasitics folders of the sign-off runs just made (``VIEW_PART_PARASITICS`` and ``VIEW_TOP_PARASITICS`` name them), which hold the same extraction of the same layout, so the extraction is not run a second time. The files of a reused folder go into the views' stamp, and a missing one fails the target.
+#. ``signoff run ... --only parasitics`` extracts the final layout as sign-off does, and the three SPEF views are its files with the comment line added. Inside ``make signoff`` the views take these files from the parasitics folders of the sign-off runs just made (``VIEW_PART_PARASITICS`` and ``VIEW_TOP_PARASITICS`` name them), which hold the same extraction of the same layout, so the extraction is not run a second time. On the layouts of release 1.0, the views' own extraction of both levels equals the sign-off runs' files apart from the date line (``runs/view_stamps.rst``). The files of a reused folder go into the views' stamp, and a missing one fails the target.
 #. One layout session per corner reads the database and that corner's SPEF and writes the Liberty model. The slow session also writes the LEF abstract and both netlists. With several corners in one session the fast model would take the slow corner's clock-to-output, which hides hold at the chip. The constraints leave out the port drivers in these sessions (``SDC_FOR_VIEWS``), because the model would otherwise carry the driver in every arc. The top's sessions time each partition by the partition's model of the same corner.
 #. The SDC of each mode is written from the level's own constraints and then checked against them port by port (next section).
 

@@ -55,3 +55,7 @@ part_signoff_6,sos_part,5c2909f,make signoff at 820b041 (SIGNOFF PASS),0.000,0.0
 top_signoff_6,sos_top,5c2909f,make signoff at 820b041 (SIGNOFF PASS; every own check passes),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
 part_release_1,sos_part,5c2909f,signoff --release at 820b041 (SIGNOFF PASS),0.000,0.00,0.097,0,0,749554,57.4,closure_signoff.rst
 top_release_1,sos_top,5c2909f,signoff --release at 820b041 (SIGNOFF PASS),0.000,0.00,0.101,0,0,759854,31.3,closure_signoff.rst
+part_signoff_7,sos_part,5c2909f,signoff -j 4 at 195f624 on the release layouts (SIGNOFF PASS),0.000,0.00,0.097,0,0,749554,57.4,view_stamps.rst
+top_signoff_7,sos_top,5c2909f,signoff -j 4 at 5d30500 on the release layouts (SIGNOFF PASS),0.000,0.00,0.101,0,0,759854,31.3,view_stamps.rst
+part_route_13,sos_part,5c2909f,final at 5d30500 (DEF and netlist byte-identical to the release's),0.000,0.00,0.101,,0,749554,57.4,flow_cleanup.rst
+top_route_19,sos_top,5c2909f,final at 5d30500 (DEF and netlist byte-identical to the release's),0.000,0.00,0.107,,0,759854,31.3,flow_cleanup.rst

@@ -37,7 +37,7 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 
 ## Release 1.0
 
-Release 1.0 is commit 820b041. From a clean checkout of that commit, `make signoff` passed all 27 steps, and `signoff run --release` then gave SIGNOFF PASS on `sos_part` (30 checks) and on `sos_top` (31 checks) with nothing open (`runs/closure_signoff.rst`). The commits after it change only this README, the integration notes, the pictures, the run records and the step runner `scripts/run_ci.sh`, which now starts a waiting check as soon as any running one ends instead of after the oldest. Every design file, layout script and constraint of the release is as at 820b041. The hand-off is the views that `make views` builds at that commit, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
+Release 1.0 is commit 820b041. From a clean checkout of that commit, `make signoff` passed all 27 steps, and `signoff run --release` then gave SIGNOFF PASS on `sos_part` (30 checks) and on `sos_top` (31 checks) with nothing open (`runs/closure_signoff.rst`). The commits after it change this README, the integration notes, the pictures, the run records and the step runner `scripts/run_ci.sh`, which now starts a waiting check as soon as any running one ends instead of after the oldest. They also merge repeated code in `flow/clock_procs.tcl` and `flow/load.tcl`, which leaves both levels' DEFs and netlists byte-identical to the release's at 4 threads (`runs/flow_cleanup.rst`), and change how `make views` stamps the views and where it takes their parasitics inside `make signoff` (`runs/view_stamps.rst`). The RTL and constraints of the release are as at 820b041. The hand-off is the views that `make views` builds at that commit, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
 
 ## RTL freeze
 
