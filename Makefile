@@ -192,7 +192,7 @@ equivalence-final-bad: tests/cases/checks_equivalence_spares.sed tests/cases/che
 	! python3 tools/equivalence_report.py --top sos_part --rtl-report $(EQUIVALENCE_CASES)/spares/rtl/report.json \
 		--layout-report $(EQUIVALENCE_CASES)/spares/layout/report.json --stitched $(PART)/5_scan_stitch.v \
 		--final $(EQUIVALENCE_CASES)/unnamed.v > $(EQUIVALENCE_CASES)/unnamed.log
-	grep -q '^FAIL layout: 1 registers of the final netlist without partner' $(EQUIVALENCE_CASES)/unnamed.log
+	grep -q '^FAIL layout: [0-9]* registers of the final netlist without partner, but [0-9]* in the stitched netlist and 0 spare cells' $(EQUIVALENCE_CASES)/unnamed.log
 	$(call equivalence_layout_differs,sos_part,$(PART)/5_scan_stitch.v,$(EQUIVALENCE_CASES)/swapped.v,$(EQUIVALENCE_CASES)/swapped,$(PART_EQUIVALENCE_LIBS))
 	$(call equivalence_layout_differs,sos_part,$(PART)/5_scan_stitch.v,$(EQUIVALENCE_CASES)/drives.v,$(EQUIVALENCE_CASES)/drives,$(PART_EQUIVALENCE_LIBS))
 	@echo "the spare cells passed, the unnamed spare flop was refused, and the swapped inputs and the spare driving a gate were proved different"
