@@ -1,7 +1,7 @@
 Spare cells in both levels' base layers
 =======================================
 
-Release 1.0 held no spare cells, so any change of function after the base layers were fixed would have meant a new layout. From release 1.1 on, both levels carry islands of spare cells that the metal-only ECO stage (``runs/metal_eco_rehearsal.rst``) can wire into the design. This record gives the mix, the pitch and the checks. The layouts are those built at commit 3c43bdf (seed 7, 4 threads); the figures of the release itself are in ``runs/release_1_1.rst``.
+Release 1.0 held no spare cells, so any change of function after the base layers were fixed would have meant a new layout. From release 1.1 on, both levels carry islands of spare cells that the metal-only ECO stage (``runs/metal_eco_rehearsal.rst``) can wire into the design. This record gives the mix, the pitch and the checks. The figures are those of the release 1.1 layouts, built by ``make signoff`` at commit 0e418ef (seed 7, 4 threads, ``runs/release_1_1.rst``).
 
 Mix
 ---
@@ -88,25 +88,30 @@ Pitch
 
 The islands must reach every logic cell within about 150 um, so that a new gate's wires stay as short as the design's own and the change can be routed in the same metal. ``flow/spare_cells.tcl`` runs at the end of each floorplan stage. It takes the rows less the fixed cells, the hard blockages, the rows in front of each SRAM's pins (left to the read registers that global placement fixes there) and, at the top, the reset synchronizers' fences, and samples them every 20 um along every fourth row. A triangular lattice of pitch 260 um (1.73 times the reach) places the first islands at the sample point nearest each lattice point, a greedy cover then adds islands for the points that the lattice leaves, and any island whose points all lie within reach of others is dropped. Each island's cells, widest first, take the free place nearest its centre, and all are FIRM from there on. The placer, the clock tree and repair work round them. ``build/flow/LEVEL/spare_cells.csv`` lists every spare cell with its island, master, place and orientation.
 
-.. list-table:: Islands at commit 3c43bdf
+.. list-table:: Islands of release 1.1
    :header-rows: 1
 
    * - level
      - islands
      - spare cells
      - share of placed cells
+     - farthest logic cell from an island's centre
    * - sos_part
      - 56
      - 952
      - 2.5%
+     - 154.7 um
    * - sos_top
      - 129
      - 2,193
      - 4.4%
+     - 159.7 um
 
-Half of the top's islands stand outside the band. The four partitions leave five columns of rows 50 um wide beside them, and the port row runs over them. Repeaters, clock buffers of the branches to the partitions, sample-stream flops and the partitions' input ties are placed there, up to 1,560 um from the band. A first build that left the columns out had 87 islands and left 75 cells up to 928 um from the nearest one. A column takes an island every 225 um (the lattice's row pitch) and the port row one every 260 um. Smaller islands would break the fixed mix, so we kept the full mix and took the count.
+The count is twice the 2% that we aimed for at the top, because 69 of its 129 islands stand outside the band. The four partitions leave five columns of rows 50 um wide beside them (45 islands, nine to a column, one every 225 um, the lattice's row pitch), and the port row runs over them (24 islands, about 250 um apart, their cells strung between the port buffers). Repeaters, clock buffers of the branches to the partitions and the partitions' input ties are placed in the columns, up to 1,420 um above the band. A first build that left the columns out had 87 islands and left 75 cells up to 928 um from the nearest one. The band alone takes 60 islands, which is 2.1% of the placed cells. Smaller islands would break the fixed mix, so we kept the full mix and took the count. The partition's 2.5% comes from the same reach over its logic region, the channels and the strip between the SRAM pairs.
 
 In the partition, an island in the strip between ``u_mem1`` and ``u_mem2`` is needed as well. A first build kept 20 um clear round the SRAMs on every side, which closed that 15 um strip, and 34 repeaters placed in it were up to 401 um from an island. The clearance now covers only the pin side.
+
+The islands moved the top's placement enough to show a weakness that release 1.0 had passed by chance. Global placement drew the registers of the sample streams' valid bits (``u_seq.valid_q[0..3]``) toward their north pins, up the columns and into the port row, where the clock arrives early: sign-off's port skew check failed by 0.06 to 0.08 ns (``u_seq.valid_q[1]`` at 3.878 ns against a mean of 4.441 ns). In release 1.0 one of them already stood 600 um up a column. The global placement stage now brings these registers straight down into the band's top rows before legalization (``band_registers`` in ``flow/top_settings.tcl``), and the check passes.
 
 Checks
 ------
@@ -115,3 +120,4 @@ Checks
 - Scan chains (``scripts/scan_chains.py``) and the floorplan rules count spare flops apart. A spare flop on a chain would make the chains longer than the count, and both checks would fail.
 - The flow checks allow no register without a clock but the spare flops tied by their own island (``register_clocks``). ``make flow-checks-bad`` takes the clock off one design flop and sees the check fail.
 - Sign-off's ``constrained``, ``structure``, ``equiv``, ``rtl`` and ``gatesim`` checks needed no entry for the spare cells.
+- The equivalence of the final netlists (``runs/final_equivalence.rst``) counts the spare flops and the spare clock gates apart. The equivalence tool pairs the spare flops by name, but leaves the latches of the tied spare clock gates without a partner on both sides (56 in the partition, 129 at the top), so the report holds those counts to the number of spare clock gates.
