@@ -43,12 +43,31 @@ if {$routed} {
 
     # Every partition copy must take its parasitics: a reader that cannot follow the instance path
     # leaves the nets bare without an error.
+    # The outputs of unused spare cells drive no net, so they are not counted.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set said [sta::redirect_string_end]
+    set listed 0
+    regexp {Found (\d+) unannotated drivers} $said -> listed
     set bare 0
-    regexp {Found (\d+) unannotated drivers} $said -> bare
+    set open 0
+    foreach line [split $said \n] {
+        set name [string trim $line]
+        if {[llength $name] != 1 || [set pin [get_pins -quiet $name]] eq ""} {
+            continue
+        }
+        if {[get_nets -quiet -of_objects $pin] eq ""} {
+            incr open
+        } else {
+            incr bare
+        }
+    }
+    if {$bare + $open != $listed} {
+        puts "FAIL flat_timing: read $bare driven and $open open drivers of the $listed unannotated ones"
+        exit 1
+    }
     set nets [llength [get_nets -hierarchical *]]
+    puts "flat timing: $bare drivers of nets without parasitics, $open outputs that drive no net, of $nets nets"
     if {$bare > 0.01 * $nets} {
         puts "FAIL flat_timing: parasitics reach all but $bare of $nets nets"
         exit 1
