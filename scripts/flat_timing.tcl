@@ -1,5 +1,6 @@
 # Timing of the top with its four partitions read as netlists, one mode a session, slow and fast corners
 set platform $::env(PLATFORM_DIR)
+source scripts/annotation.tcl
 set mode $::env(FLAT_MODE)
 set corners {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C}
 
@@ -44,28 +45,7 @@ if {$routed} {
     # Every partition copy must take its parasitics: a reader that cannot follow the instance path
     # leaves the nets bare without an error.
     # The outputs of unused spare cells drive no net, so they are not counted.
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set said [sta::redirect_string_end]
-    set listed 0
-    regexp {Found (\d+) unannotated drivers} $said -> listed
-    set bare 0
-    set open 0
-    foreach line [split $said \n] {
-        set name [string trim $line]
-        if {[llength $name] != 1 || [set pin [get_pins -quiet $name]] eq ""} {
-            continue
-        }
-        if {[get_nets -quiet -of_objects $pin] eq ""} {
-            incr open
-        } else {
-            incr bare
-        }
-    }
-    if {$bare + $open != $listed} {
-        puts "FAIL flat_timing: read $bare driven and $open open drivers of the $listed unannotated ones"
-        exit 1
-    }
+    lassign [unannotated_drivers flat_timing] bare open
     set nets [llength [get_nets -hierarchical *]]
     puts "flat timing: $bare drivers of nets without parasitics, $open outputs that drive no net, of $nets nets"
     if {$bare > 0.01 * $nets} {

@@ -1,5 +1,6 @@
 # Idle against full-load power of the top and its four partitions, from the bench's activity
 set platform $::env(PLATFORM_DIR)
+source scripts/annotation.tcl
 set corner $::env(POWER_CORNER)
 set scope $::env(POWER_SCOPE)
 set limit 0.15
@@ -34,11 +35,8 @@ if {[info exists ::env(POWER_TOP_PARASITICS)] && $::env(POWER_TOP_PARASITICS) ne
 
     # Every partition copy must take its parasitics: a reader that cannot follow the instance path
     # leaves the nets bare without an error.
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set said [sta::redirect_string_end]
-    set bare 0
-    regexp {Found (\d+) unannotated drivers} $said -> bare
+    # The outputs of unused spare cells drive no net, so they are not counted.
+    lassign [unannotated_drivers idle_power] bare open
     set nets [llength [get_nets -hierarchical *]]
     if {$bare > 0.01 * $nets} {
         puts "FAIL idle_power: parasitics reach all but $bare of $nets nets"
