@@ -203,9 +203,11 @@ The four SRAMs stand in a column along the west edge in two facing pairs, ``u_me
 Top
 ~~~
 
-The top is a rectangle of about 3:1 (2.8 to 3.2). The four partitions stand in a row along the north side, 50.40 um apart, and the top's logic and both SRAMs lie in a band along the south side. The gap is the least from 40 um that starts each partition a whole 60 um strap pitch after the one before. The width is four partitions and five gaps (one at each end) plus the margins, 6,785.76 um. The height is the partition, the port row and the band. At 303 um the nets that cross above the two SRAMs outnumbered the horizontal tracks there, so the band is as tall as 2.8:1 allows, 366.2 um, and the die is 6,785.76 x 2,419.20 um (16,416,111 um2). The top's 592,197 um2 of synthesized cells fill 25.8% of the band beside the two 784.48 x 118.78 um SRAMs. That outline is frozen too, and the floorplan stops when the top's cells need more than 27% of the band.
+The top is a rectangle of about 3:1 (2.8 to 3.2). The four partitions stand in a row along the north side, 50.40 um apart, and the top's logic and both SRAMs lie in a band along the south side. The gap is the least from 40 um that starts each partition a whole 60 um strap pitch after the one before. The width is four partitions and five gaps (one at each end) plus the margins, 6,785.76 um. The height is the partition, the port row and the band. At 303 um the nets that cross above the two SRAMs outnumbered the horizontal tracks there, so the band is as tall as 2.8:1 allows, 366.2 um, and the die is 6,785.76 x 2,419.20 um (16,416,111 um2). The top's 594,111 um2 of synthesized cells (release 1.1, ``top_signoff_8``) fill 25.9% of the band beside the two 784.48 x 118.78 um SRAMs. That outline is frozen too, and the floorplan stops when the top's cells need more than 27% of the band.
 
 The fit engine lies near the middle of the band. The clock root gates and the core's reset synchronizer sit at its west end beside the ``clk`` and ``rst_n`` pins, and the ring's reset synchronizer sits by the ``ring_rst_n`` pin on the south edge. In scan shift ``test_mode`` passes each reset through its synchronizer's bypass, so a synchronizer far from its pin would send the reset across the die and back. The sequencer is left to the placer. Its valid registers take the four sample streams from the north edge within their input budget, which they miss by about 2 ns from the west end.
+
+Both levels carry islands of spare cells for metal-only changes, placed at the floorplan and fixed: 56 in the partition and 129 at the top, one within about 150 um of every logic cell. Each holds the same 13 gates and flops, tied off, as *Siberut-SOS integration notes*, section Spare cells, lists them.
 
 The core's top row, the port row, runs along the partitions' north edges, 0.84 um clear of them. It holds one buffer under each north port, right above the partition's pin, so every port of the top meets a buffer. A port that also feeds the top's own logic gets a second buffer in the gap east of its pin. The corridor between the band and the partitions carries the clock trunks, the records and the control signals. Outside the partitions the top routes signals on Metal1 to TopMetal1, and TopMetal2 carries only the supply feed.
 
@@ -309,36 +311,36 @@ timing            103 MHz and 25 MHz in every mode, slow corner with OCV, hold a
 Power integrity
 ---------------
 
-We make the hand-off's IR and EM reports with ``make power-integrity``, which reads each level's latest sign-off run and its final DEF and writes ``ir.txt``, ``em.txt`` and a drop map (``drop_map.png``) for each level under ``build/power_integrity``. *Siberut-SOS own checks*, section Power integrity reports, describes how. The figures below come from the sign-off runs part_route_3 and top_signoff_3. They are estimates, because the SRAMs' power and supply pins come from the kit's SRAM Liberty and abstract.
+We make the hand-off's IR and EM reports with ``make power-integrity``, which reads each level's latest sign-off run and its final DEF and writes ``ir.txt``, ``em.txt`` and a drop map (``drop_map.png``) for each level under ``build/power_integrity``. *Siberut-SOS own checks*, section Power integrity reports, describes how. The figures below come from the sign-off runs ``part_signoff_8`` and ``top_signoff_8`` of release 1.1 (commit 0e418ef, ``runs/release_1_1.rst``) and from ``make power-integrity`` in the same ``make signoff`` run. They are estimates, because the SRAMs' power and supply pins come from the kit's SRAM Liberty and abstract.
 
-Peak is the workload run's window from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns``, 672,119 ns to 1,136,986 ns. At the slow corner a partition takes 58.9 mW there (27.0 mW of it in its SRAMs) and the whole block 274.9 mW. The figures at 1.25 times peak are sign-off's static drop and currents multiplied by 1.25. The analysis is a resistive grid loaded by fixed currents, so every drop and every current is proportional to the load.
+Peak is the workload run's window from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns``, 664,916 ns to 1,129,812 ns. At the slow corner a partition takes 59.0 mW there (27.0 mW of it in its SRAMs) and the whole block 276.5 mW. The figures at 1.25 times peak are sign-off's static drop and currents multiplied by 1.25. The analysis is a resistive grid loaded by fixed currents, so every drop and every current is proportional to the load.
 
 ========  ====  =======  ==============  ===========  ==============================================
 level     rail  at peak  at 1.25 x peak  share of 2%  worst point (um)
 ========  ====  =======  ==============  ===========  ==============================================
-sos_part  VDD   0.040%   0.050%          0.75%        (1365.60, 1380.12), logic east of ``u_mem1``
-sos_part  VSS   0.039%   0.049%          0.75%        (1126.56, 1632.67), logic east of ``u_mem0``
-sos_top   VDD   0.571%   0.714%          1.25%        (3212.68, 222.58), band north of ``u_mem_fit``
-sos_top   VSS   0.616%   0.770%          1.25%        (1503.38, 106.13), band below ``u_part0``
-both      VDD   0.611%   0.764%          2%           sum of the two worst points
-both      VSS   0.655%   0.819%          2%           sum of the two worst points
+sos_part  VDD   0.056%   0.069%          0.75%        (972.48, 1039.08), logic east of ``u_mem2``
+sos_part  VSS   0.039%   0.049%          0.75%        (1079.48, 1073.73), logic east of ``u_mem2``
+sos_top   VDD   0.572%   0.715%          1.25%        (2974.63, 238.58), band north of ``u_mem_fit``
+sos_top   VSS   0.624%   0.779%          1.25%        (1478.87, 302.57), band below ``u_part0``
+both      VDD   0.628%   0.785%          2%           sum of the two worst points
+both      VSS   0.663%   0.828%          2%           sum of the two worst points
 ========  ====  =======  ==============  ===========  ==============================================
 
-The sum adds the top's worst point anywhere to the partition's own worst, which bounds the drop that a partition's cell sees. At the partitions' terminals in the top's solution the total is at most 0.714% on VDD (``u_part1``) and 0.792% on VSS (``u_part0``). The top's solution gives one terminal for each partition, so the spread of the top's drop over a partition's 78 pin shapes is not seen.
+The sum adds the top's worst point anywhere to the partition's own worst, which bounds the drop that a partition's cell sees. At the partitions' terminals in the top's solution the top's drop at 1.25 times peak is at most 0.733% on VDD (``u_part1``) and 0.798% on VSS (``u_part0``). The top's solution gives one terminal for each partition, so the spread of the top's drop over a partition's 78 pin shapes is not seen.
 
 Current density is judged against 60% of the technology LEF's DC limit. The worst of each level:
 
 ========  =================  ==============  =======================================================
 level     layer              at 1.25 x peak  where
 ========  =================  ==============  =======================================================
-sos_part  Metal1 (cell pin)  15.5%           a history flop in the logic
-sos_part  Metal1 (rail)      12.5%           closed west end of the ``u_mem0``/``u_mem1`` channel
-sos_part  Via1 to Via4       1.4%            stacks beside ``u_mem1`` and ``u_mem2`` in the channels
-sos_top   Metal1 (cell pin)  48.1%           a buffer in the band
-sos_top   Metal1 (rail)      44.0%           corridor below ``u_part1``'s south-west corner
-sos_top   TopMetal2          33.1%           north VSS tap over ``u_part2``
-sos_top   TopMetal1          25.3%           ``u_part2``'s pin at its north edge
-sos_top   Via1 to Via4       3.3%            stacks in the band, 2.2% beside ``u_mem_fit``
+sos_part  Metal1 (cell pin)  14.2%           a clock leaf inverter in the logic
+sos_part  Metal1 (rail)      12.7%           logic east of ``u_mem1``
+sos_part  Via1 to Via4       1.4%            stacks at the closed west end of the ``u_mem0``/``u_mem1`` channel
+sos_top   Metal1 (cell pin)  56.5%           an AOI gate in the band
+sos_top   Metal1 (rail)      34.7%           the same place in the band
+sos_top   TopMetal2          33.7%           north VSS tap over ``u_part2``
+sos_top   TopMetal1          25.6%           ``u_part2``'s pin at its north edge
+sos_top   Via1 to Via4       3.7%            stacks by the port row over ``u_part2``, 2.2% beside ``u_mem_fit``
 ========  =================  ==============  =======================================================
 
 The Metal1 figures marked as cell pins lie on a cell's own supply pin, between the node where the cell draws its current and the rail. The check counts them with the grid. Beside the SRAM strips the via stacks crowd toward the closed ends of the channels, as expected, but ten-cut stacks keep them near 1.4% of their limit. The partition's TopMetal1 straps carry no current in the partition's own run, which feeds it over them, and are judged at the top only, as the partition's pins.

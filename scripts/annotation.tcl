@@ -14,7 +14,8 @@ proc unannotated_drivers {check} {
         if {[llength $name] != 1 || [set pin [get_pins -quiet $name]] eq ""} {
             continue
         }
-        if {[get_nets -quiet -of_objects $pin] eq ""} {
+        # One timer answers an open pin with no net, the other with NULL
+        if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
             incr open
         } else {
             incr driven

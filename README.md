@@ -6,38 +6,53 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Both levels are signed off. One `make signoff` run from a clean checkout of commit 820b041 (RTL 5c2909f, seed 7, 4 threads) rebuilt both levels to GDS, the top's two ECO rounds included, gave SIGNOFF PASS for `sos_part` (29 checks) and for `sos_top` (30 checks, with the four partitions placed as hard blocks), and passed every one of the project's own checks. `signoff/pending` is empty. The run took 81 minutes on 15 cores and is recorded in `runs/closure_signoff.rst`. Every figure below comes from that run unless its row names another.
+Release 1.1 is signed off at both levels. One `make signoff` run from a clean checkout of commit 0e418ef (RTL 5c2909f, seed 7, 4 threads) rebuilt both levels to GDS, gave SIGNOFF PASS for `sos_part` (29 checks) and for `sos_top` (30 checks, with the four partitions placed as hard blocks), and passed 32 of its 35 steps in 82 minutes on 15 cores. `signoff run --release` then passed on both levels. `signoff/pending` is empty. Three of the project's own checks failed in that run: flat timing and idle power on a fault of their own count (mended after the release and run again on the release's layouts, below), and the partition's clock trunk rule on 0.48 um of tapered trunk, which stays open. The run is recorded in `runs/release_1_1.rst`, its sign-off runs are `part_signoff_8` and `top_signoff_8`, and every figure below comes from them unless its row names another source.
 
 | target, as the specification states it | limit | measured | source |
 |---|---|---|---|
-| timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.910 ns (func, slow), +7.328 ns (shift, slow); hold +0.097 ns (fast) | partition sign-off |
-| the same, top, partitions as hard blocks | slack at least 0 | setup +0.606 ns (func, slow), +0.315 ns (shift, slow); hold +0.101 ns (fast) | top sign-off |
-| the same, flat across both levels, recovery and removal included | slack at least 0 | func: setup +0.607 ns, hold +0.066 ns, removal +0.267 ns; shift: setup and recovery +0.567 ns, hold and removal +0.013 ns; neighbor bus hold margin at least 0.641 ns | `make flat-timing` |
-| I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | top sign-off, `sdc/sos_top.sdc` |
-| static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.78%, VSS 0.82% (top 0.77% + partition 0.05%); 0.84% on VSS counting the top's drop at `u_part0`'s terminal instead of its worst cell | `make power-integrity-top` |
-| the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.619% (VSS, 6.69 mV), partition 0.040% (VDD, 0.43 mV) | both sign-off runs |
-| supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | top: Metal1 46.4% (a cell's pin; worst rail 35.6%), TopMetal2 33.2%, TopMetal1 25.3%, Metal4 17.1%, Metal5 15.9%, TopVia1 5.9%, Via1 to Via4 3.1%, TopVia2 0.5%; partition: Metal1 12.6%, Metal4 2.1%, Metal5 1.9%, Via1 to Via4 1.4%, TopVia1 1.2%; via arrays at the SRAM strip ends at most 2.2% | `make em-top em-part` |
-| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | met at both levels: nothing below Metal3 or under twice the width (top 13,591 um of trunk, partition 4,094 um) | `make clock-trunks-top clock-trunks-part` |
-| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 2.1% (3.57 of 166.9 mW) | `make idle-power` |
+| timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.861 ns (func, slow), +6.946 ns (shift, slow); hold +0.100 ns (fast) | `part_signoff_8` |
+| the same, top, partitions as hard blocks | slack at least 0 | setup +0.789 ns (func, slow), +2.503 ns (shift, slow); hold +0.097 ns (fast) | `top_signoff_8` |
+| the same, flat across both levels, recovery and removal included | slack at least 0 | **not met**: hold -0.022 ns (fast, both modes) on `res_data` outputs, which the top alone meets with +0.133 ns; func setup +0.789 ns, hold +0.127 ns (slow), removal +0.298 ns; shift setup and recovery +2.621 ns, removal +0.288 ns; neighbor bus hold margin at least 0.634 ns | `make flat-timing` at b275c1b on the release's layouts and parasitics |
+| I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | `top_signoff_8`, `sdc/sos_top.sdc` |
+| static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.785%, VSS 0.828% (top 0.779% + partition 0.049%); 0.847% on VSS counting the top's drop at `u_part0`'s terminal instead of its worst cell | `make power-integrity` in the same run |
+| the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.624% (VSS, 6.73 mV), partition 0.056% (VDD, 0.60 mV) | both sign-off runs |
+| supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | top: Metal1 56.5% (a cell's pin; worst rail 34.7%), TopMetal2 33.7%, TopMetal1 25.6%, Metal4 16.7%, Metal5 15.6%, TopVia1 6.1%, Via1 to Via4 3.7%, TopVia2 0.5%; partition: Metal1 14.2% (a cell's pin; worst rail 12.7%), Metal4 2.1%, Metal5 1.9%, Via1 to Via4 1.4%, TopVia1 1.2%; via arrays at the SRAM strip ends at most 2.2% | `make em-top em-part` in the same run |
+| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | top met (13,619 um of trunk); partition **not met**: nothing below Metal3, but 0.48 um of Metal4 at minimum width where the router tapered two drops beside `u_mem2` | `make clock-trunks-top clock-trunks-part` |
+| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | IDLE_README | `make idle-power` at b275c1b on the release's layouts and parasitics |
 | throughput: `LANES` x cycles per window | at most 9,600 | 8,936 (8 lanes x 1,117 cycles) | bench `+test=workload` |
-| throughput: frame cycles less 48 windows | at most 5,600 | 5,286 (58,902 - 48 x 1,117) | bench `+test=workload` |
+| throughput: frame cycles less 48 windows | at most 5,600 | 5,287 (58,903 - 48 x 1,117) | bench `+test=workload` |
 | throughput: fit cycles per window | at most 550 | 448 | bench `+test=workload` |
 | outline: die area | partition at most 3,320,000 um2, top at most 16,420,000 um2 | 3,319,495 um2 (1,629.60 x 2,037.00 um), 16,416,111 um2 (6,785.76 x 2,419.20 um) | both sign-off runs |
-| partition utilization, starting and final | 52% at the start | 51.9% at the floorplan, 57.4% routed (cells and SRAMs over the core) | flow floorplan and final stages |
-| planned size: cells synthesized (placed and routed) | about 31,000 a partition and 40,000 at the top; locked settings 34,000 and 32,000, taken times 1.5 | partition 30,736 (38,176), top 39,759 (48,821) | both sign-off runs |
-| peak power | | 275.5 mW, of which 59.0 mW in each partition (27.0 mW of it in its SRAMs) | top sign-off |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | all pass; top 99.1% lines, 98.4% branches, mutants 86.7% (control 95.0%) | top sign-off |
-| scan shift through every chain, zeros, ones and alternating | pass | pass; chains of 8,744, 8,756, 8,752, 8,752 and 513 flops at the top | `make scan-shift-part scan-shift-top` |
+| partition utilization, starting and final | 52% at the start | 51.9% of synthesized cells and SRAMs at the floorplan (54.3% with the tie and spare cells that the floorplan adds), 57.9% routed | flow floorplan and final stages |
+| planned size: cells synthesized (placed and routed) | about 31,000 a partition and 40,000 at the top; locked settings 34,000 and 32,000, taken times 1.5 | partition 30,736 (39,068), top 39,931 (50,770), spare cells included in the placed counts | both sign-off runs |
+| spare cells: an island of the fixed mix within about 150 um of every logic cell | every logic cell | partition 56 islands, 952 cells, farthest logic cell 154.7 um from an island's centre; top 129 islands, 2,193 cells, 159.7 um | `make spare-cells-part spare-cells-top` |
+| peak power | | 276.5 mW, of which 59.04 mW in each partition (27.0 mW of it in its SRAMs) | `top_signoff_8` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches | all pass; top 99.1% lines, 98.5% branches, mutants 27 of 30 (control 19 of 20); partition 98.9% and 97.3%, 29 of 30 (16 of 20) | both sign-off runs |
+| equivalence of each routed netlist with the RTL | every point proved | proved through the stitched netlist, spare flops and clock gates accounted for | `make equivalence-final-part equivalence-final-top` |
+| scan shift through every chain, zeros, ones and alternating | pass | pass; chains of 8,744, 8,756, 8,752, 8,752 and 513 flops at the top, 706 spare flops off the chains | `make scan-shift-part scan-shift-top` |
 | control outputs known after reset | all | all, both levels | `make reset-state-part reset-state-top` |
-| reset trees built by script, slew within the Liberty limit | every tree | pass at both levels; worst slew 0.424 ns against 2.507 ns; the core tree reaches the top's registers in 2.40 to 4.35 ns and the partition's in 0.79 to 2.10 ns | `make reset-trees-part reset-trees-top` |
+| reset trees built by script, slew within the Liberty limit | every tree | pass at both levels; worst slew 0.456 ns against 2.507 ns; the core tree reaches the top's registers in 1.83 to 3.89 ns and the partition's in 1.11 to 2.27 ns | `make reset-trees-part reset-trees-top` |
 | strict antenna deck on the top's GDS | no marker over 1.1 x the limit | no gate marked | `make antenna-top` |
-| the flow's parasitics against sign-off's, worst 100 setup paths | at most 0.05 ns optimistic, 0.25 ns pessimistic | partition -0.021 to +0.024 ns, top -0.182 to -0.099 ns (the flow reads the top slightly pessimistic) | `make parasitics-part parasitics-top` |
+| the flow's parasitics against sign-off's, worst 100 setup paths | at most 0.05 ns optimistic, 0.25 ns pessimistic | partition -0.087 to +0.022 ns, top -0.159 to -0.025 ns | `make parasitics-part parasitics-top` |
 
 SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract, which are models, so every timing, power, IR and EM figure above is an estimate on them.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 820b041. From a clean checkout of that commit, `make signoff` passed all 27 steps, and `signoff run --release` then gave SIGNOFF PASS on `sos_part` (30 checks) and on `sos_top` (31 checks) with nothing open (`runs/closure_signoff.rst`). The commits after it change only this README, the integration notes, the pictures, the run records the step runner `scripts/run_ci.sh`, which now starts a waiting check as soon as any running one ends instead of after the oldest, and a new step of `make signoff` that proves each level's routed netlist equal to its RTL (`runs/final_equivalence.rst`). That step adds to `tools/tools.mk`, whose content the synthesis stamp includes, so both levels are built again from synthesis, and the stitched partition came out byte for byte the same. Every design file, layout script and constraint of the release is as at 820b041. The hand-off is the views that `make views` builds at that commit, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
+| release | commit | what it holds | signed off by |
+|---|---|---|---|
+| 1.0 | 820b041 | both levels routed, signed off and handed over with their views | `make signoff` at 820b041, 27 of 27 steps, and `signoff run --release` on both levels (`runs/closure_signoff.rst`) |
+| 1.1 | 0e418ef | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; a larger hold margin on the port reset synchronizers in shift; the sample-valid registers kept in the band | `make signoff` at 0e418ef, 32 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
+
+A checkout of 820b041 still builds release 1.0. The commits after 0e418ef change the README, the documents, the run records, and the drivers' count that flat timing and idle power share (`scripts/annotation.tcl`, `scripts/flat_timing.tcl`, `scripts/idle_power.tcl`), which had failed both checks on the open outputs of the spare cells. No design file, layout script or constraint differs from 0e418ef.
+
+Open in release 1.1, each with its cause in `runs/release_1_1.rst`:
+
+- the partition's clock trunk rule, 0.48 um of Metal4 tapered to minimum width at two drops beside `u_mem2`;
+- flat hold at the fast corner, -0.022 ns on `res_data` outputs, which flat timing counts from a partition register 0.20 ns later than the top's own;
+- the bench's runs took 40.3 s together in the top's sign-off run, 0.3 s over the 40 s that the sign-off command asks for (33.6 s in the partition's).
+
+The hand-off is the views that `make views` builds at 0e418ef, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
 
 ## RTL freeze
 
@@ -73,7 +88,14 @@ The full sign-off, outside CI, is
 
     make signoff
 
-It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, and the failure cases that need a routed layout. A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 81 minutes on 15 cores at commit 820b041, most of it in the two sign-off runs (18 and 22 minutes) and the strict antenna deck (27 minutes).
+It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the spare cells of both levels, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 82 minutes on 15 cores at commit 0e418ef, most of it in the two sign-off runs (23 and 22 minutes) and the strict antenna deck (27 minutes).
+
+A metal-only ECO goes onto a level's final database with
+
+    make eco-part ECO_CHANGE=eco/NAME.eco
+    make eco-top ECO_CHANGE=eco/NAME.eco
+
+which map each new gate of the change file onto the nearest free spare cell of its function, reroute only the changed nets, and write the ECO's database, DEF, netlists, GDS and the spares used to `build/eco/LEVEL`. `make eco-equivalence-part`, `eco-checks-part` (base layers against the released GDS, and the spare cells) and `eco-signoff-part` check it, with the `-top` targets for the top, and `make eco-rehearsal` runs the release's rehearsal at both levels. `doc/integration.rst` describes the change file and the hand-back.
 
 The peak-workload IR and EM reports of both levels, with a drop map of each, are written to `build/power_integrity/` by
 
