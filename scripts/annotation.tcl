@@ -11,7 +11,14 @@ proc unannotated_drivers {check} {
     set open 0
     foreach line [split $said \n] {
         set name [string trim $line]
-        if {[llength $name] != 1 || [set pin [get_pins -quiet $name]] eq ""} {
+        if {[llength $name] != 1} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            if {[get_ports -quiet $name] ne ""} {
+                incr driven
+            }
             continue
         }
         # One timer answers an open pin with no net, the other with NULL
