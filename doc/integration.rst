@@ -240,7 +240,7 @@ The block is a core-level macro, and the chip provides the rest:
 Measured figures
 ----------------
 
-The figures below come from the ``make signoff`` run that signed off release 1.1 at commit 0e418ef (RTL 5c2909f), recorded in ``runs/release_1_1.rst``. Runs ``part_signoff_8`` (partition) and ``top_signoff_8`` (top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Flat timing and idle power come from the same layouts and parasitics, run again after their count of unannotated drivers was mended (commit b275c1b). Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+The figures below come from the ``make signoff`` run that signed off release 1.1 at commit 0e418ef (RTL 5c2909f), recorded in ``runs/release_1_1.rst``. Runs ``part_signoff_8`` (partition) and ``top_signoff_8`` (top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Flat timing and idle power come from the same layouts and parasitics, run again after their count of unannotated drivers was mended (commit 9ffb172). Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ The figures below come from the ``make signoff`` run that signed off release 1.1
      - 256 mA, and 320 mA at 1.25 times peak
      - from the peak power above
    * - idle standard-cell power
-     - IDLE_FIGURE
+     - 3.26 mW, 1.9% of the 167.8 mW of the standard cells at full load (limit 15%), SRAMs not counted
      - ``make idle-power`` with both levels' sign-off parasitics
    * - IR drop of the top at peak (estimate)
      - VSS 0.624% (6.73 mV), VDD 0.572% (6.18 mV), limit 1.0%

@@ -25,7 +25,7 @@ It ended::
 
 Three own checks failed:
 
-- ``flat-timing`` and ``idle-power`` stopped before they timed anything. Both count the drivers that the extraction leaves without parasitics, to catch a partition copy that its SPEF did not reach, and both failed at 1% of the nets. The 4,589 drivers that they found are exactly the outputs of the unused spare cells (13 outputs in each of 56 islands in four partitions and 129 islands at the top), which drive no net. The count now leaves out outputs that drive no net and fails when it cannot read a listed name (``scripts/annotation.tcl``, commit b275c1b, after the release). Run again from that commit on the release's own build folder, ``make flat-timing idle-power`` gave the results below. The layouts, netlists and parasitics are those of the release.
+- ``flat-timing`` and ``idle-power`` stopped before they timed anything. Both count the drivers that the extraction leaves without parasitics, to catch a partition copy that its SPEF did not reach, and both failed at 1% of the nets. The 4,589 drivers that they found are exactly the outputs of the unused spare cells (13 outputs in each of 56 islands in four partitions and 129 islands at the top), which drive no net. The count now leaves out outputs that drive no net and fails when it cannot read a listed name (``scripts/annotation.tcl``, commits b275c1b to 9ffb172, after the release). Run again from 9ffb172 on the release's own build folder, ``make flat-timing idle-power`` gave the results below. The layouts, netlists and parasitics are those of the release.
 - ``clock-trunks-part`` found 0.48 um of the partition's trunk at minimum width. It is open (see Open items).
 
 Figures
@@ -94,7 +94,7 @@ The bench's runs took 33.6 s together in the partition's sign-off run and 40.3 s
    * - flat timing, shift (after the count was mended)
      - setup and recovery +2.621 ns (slow), hold **-0.022 ns (fast)**, removal +0.288 ns (fast), against +0.013 ns in 1.0
    * - idle power (after the count was mended)
-     - IDLE_POWER
+     - pass; 3.264 mW idle, 1.9% of the standard cells' 167.8 mW at full load (limit 15%)
    * - scan shift
      - pass; partition chains of 1,844, 1,847, 1,846, 1,846 and 83 flops, 112 spare flops off the chains; top chains of 8,744, 8,756, 8,752, 8,752 and 513 flops, 706 spare flops off the chains
    * - equivalence of the routed netlists with the RTL
@@ -116,7 +116,12 @@ The bench's runs took 33.6 s together in the partition's sign-off run and 40.3 s
 
 The views name commit 0e418ef and none says dirty, although ``--record`` had rewritten ``runs/signoff.csv`` before they were made. They took sign-off's SPEF from the two sign-off runs instead of extracting again, and the views step took 123 s.
 
-``signoff run --release`` then ran on both levels from the same build folder: RELEASE_LINES
+``signoff run --release`` then ran on both levels from the same build folder, in runs ``part_release_2`` and ``top_release_2``::
+
+    SIGNOFF PASS sos_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sos_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both took the figures that ``make signoff`` had just recorded, and both record checks passed.
 
 Rehearsal of a metal-only ECO on the release layouts
 -----------------------------------------------------

@@ -59,3 +59,8 @@ part_signoff_7,sos_part,5c2909f,signoff -j 4 at 195f624 on the release layouts (
 top_signoff_7,sos_top,5c2909f,signoff -j 4 at 5d30500 on the release layouts (SIGNOFF PASS),0.000,0.00,0.101,0,0,759854,31.3,view_stamps.rst
 part_route_13,sos_part,5c2909f,final at 5d30500 (DEF and netlist byte-identical to the release's),0.000,0.00,0.101,,0,749554,57.4,flow_cleanup.rst
 top_route_19,sos_top,5c2909f,final at 5d30500 (DEF and netlist byte-identical to the release's),0.000,0.00,0.107,,0,759854,31.3,flow_cleanup.rst
+part_signoff_8,sos_part,5c2909f,make signoff at 0e418ef (SIGNOFF PASS; release 1.1 with spare cells),0.000,0.00,0.100,0,0,766628,57.9,release_1_1.rst
+top_signoff_8,sos_top,5c2909f,make signoff at 0e418ef (SIGNOFF PASS; 32 of 35 steps: flat timing and idle power on their own count; partition trunk taper),0.000,0.00,0.097,0,0,802417,32.7,release_1_1.rst
+part_release_2,sos_part,5c2909f,signoff --release at 0e418ef (SIGNOFF PASS),0.000,0.00,0.100,0,0,766628,57.9,release_1_1.rst
+top_release_2,sos_top,5c2909f,signoff --release at 0e418ef (SIGNOFF PASS),0.000,0.00,0.097,0,0,802417,32.7,release_1_1.rst
+part_eco_1,sos_part,5c2909f,metal-only ECO rehearsal on the release layout (SIGNOFF PASS with frozen base layers),0.000,0.00,0.100,0,0,766628,57.9,release_1_1.rst

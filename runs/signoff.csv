@@ -1,45 +1,45 @@
 name,figure,value
 sos_part,bench_fit_window_cycles,448
-sos_part,bench_frame_cycles,58902
-sos_part,bench_idle_end_ns,140283
-sos_part,bench_idle_start_ns,80083
+sos_part,bench_frame_cycles,58903
+sos_part,bench_idle_end_ns,104363
+sos_part,bench_idle_start_ns,44163
 sos_part,bench_lanes,8
-sos_part,bench_peak_end_ns,1.13699e+06
-sos_part,bench_peak_start_ns,672119
+sos_part,bench_peak_end_ns,1.12981e+06
+sos_part,bench_peak_start_ns,664916
 sos_part,bench_window_cycles,1117
-sos_part,cell_area_um2,749554
+sos_part,cell_area_um2,766628
 sos_part,core_area_um2,3.14535e+06
 sos_part,die_area_um2,3.3195e+06
 sos_part,excepted_endpoints,136
 sos_part,exceptions,6
-sos_part,hold_slack_ns,0.097483
+sos_part,hold_slack_ns,0.100123
 sos_part,max_delays_ns,9.708
 sos_part,period_ns,9.708
-sos_part,power_mw,58.9712
-sos_part,setup_slack_ns,0.910297
+sos_part,power_mw,59.0415
+sos_part,setup_slack_ns,0.860666
 sos_part,synth_cells,30736
 sos_part,timed_endpoints,31368
-sos_part,wire_length_um,2.42214e+06
+sos_part,wire_length_um,2.34509e+06
 sos_top,bench_fit_window_cycles,448
-sos_top,bench_frame_cycles,58902
-sos_top,bench_idle_end_ns,140283
-sos_top,bench_idle_start_ns,80083
+sos_top,bench_frame_cycles,58903
+sos_top,bench_idle_end_ns,104363
+sos_top,bench_idle_start_ns,44163
 sos_top,bench_lanes,8
-sos_top,bench_peak_end_ns,1.13699e+06
-sos_top,bench_peak_start_ns,672119
+sos_top,bench_peak_end_ns,1.12981e+06
+sos_top,bench_peak_start_ns,664916
 sos_top,bench_window_cycles,1117
-sos_top,cell_area_um2,759854
+sos_top,cell_area_um2,802417
 sos_top,core_area_um2,1.63022e+07
 sos_top,die_area_um2,1.64161e+07
 sos_top,excepted_endpoints,544
 sos_top,exceptions,12
-sos_top,frame_overhead_cycles,5286
-sos_top,hold_slack_ns,0.100639
+sos_top,frame_overhead_cycles,5287
+sos_top,hold_slack_ns,0.097113
 sos_top,lane_window_cycles,8936
 sos_top,max_delays_ns,35.416
 sos_top,period_ns,9.708
-sos_top,power_mw,275.483
-sos_top,setup_slack_ns,0.315257
-sos_top,synth_cells,39759
+sos_top,power_mw,276.471
+sos_top,setup_slack_ns,0.788751
+sos_top,synth_cells,39931
 sos_top,timed_endpoints,25394
-sos_top,wire_length_um,3.87856e+06
+sos_top,wire_length_um,4.23452e+06

@@ -12,13 +12,13 @@ Release 1.1 is signed off at both levels. One `make signoff` run from a clean ch
 |---|---|---|---|
 | timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.861 ns (func, slow), +6.946 ns (shift, slow); hold +0.100 ns (fast) | `part_signoff_8` |
 | the same, top, partitions as hard blocks | slack at least 0 | setup +0.789 ns (func, slow), +2.503 ns (shift, slow); hold +0.097 ns (fast) | `top_signoff_8` |
-| the same, flat across both levels, recovery and removal included | slack at least 0 | **not met**: hold -0.022 ns (fast, both modes) on `res_data` outputs, which the top alone meets with +0.133 ns; func setup +0.789 ns, hold +0.127 ns (slow), removal +0.298 ns; shift setup and recovery +2.621 ns, removal +0.288 ns; neighbor bus hold margin at least 0.634 ns | `make flat-timing` at b275c1b on the release's layouts and parasitics |
+| the same, flat across both levels, recovery and removal included | slack at least 0 | **not met**: hold -0.022 ns (fast, both modes) on `res_data` outputs, which the top alone meets with +0.133 ns; func setup +0.789 ns, hold +0.127 ns (slow), removal +0.298 ns; shift setup and recovery +2.621 ns, removal +0.288 ns; neighbor bus hold margin at least 0.634 ns | `make flat-timing` at 9ffb172 on the release's layouts and parasitics |
 | I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | `top_signoff_8`, `sdc/sos_top.sdc` |
 | static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.785%, VSS 0.828% (top 0.779% + partition 0.049%); 0.847% on VSS counting the top's drop at `u_part0`'s terminal instead of its worst cell | `make power-integrity` in the same run |
 | the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.624% (VSS, 6.73 mV), partition 0.056% (VDD, 0.60 mV) | both sign-off runs |
 | supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | top: Metal1 56.5% (a cell's pin; worst rail 34.7%), TopMetal2 33.7%, TopMetal1 25.6%, Metal4 16.7%, Metal5 15.6%, TopVia1 6.1%, Via1 to Via4 3.7%, TopVia2 0.5%; partition: Metal1 14.2% (a cell's pin; worst rail 12.7%), Metal4 2.1%, Metal5 1.9%, Via1 to Via4 1.4%, TopVia1 1.2%; via arrays at the SRAM strip ends at most 2.2% | `make em-top em-part` in the same run |
 | clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | top met (13,619 um of trunk); partition **not met**: nothing below Metal3, but 0.48 um of Metal4 at minimum width where the router tapered two drops beside `u_mem2` | `make clock-trunks-top clock-trunks-part` |
-| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | IDLE_README | `make idle-power` at b275c1b on the release's layouts and parasitics |
+| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 1.9% (3.26 of 167.8 mW) | `make idle-power` at 9ffb172 on the release's layouts and parasitics |
 | throughput: `LANES` x cycles per window | at most 9,600 | 8,936 (8 lanes x 1,117 cycles) | bench `+test=workload` |
 | throughput: frame cycles less 48 windows | at most 5,600 | 5,287 (58,903 - 48 x 1,117) | bench `+test=workload` |
 | throughput: fit cycles per window | at most 550 | 448 | bench `+test=workload` |
