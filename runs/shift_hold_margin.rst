@@ -182,7 +182,14 @@ The same setting does not cover the other ports. After it the worst flat shift e
 
 The other ways are larger. Balancing the top's branches on extracted wires against the partitions' mean would close the 0.14 ns at its source, but it moves every path between the levels. Taking the reference from a fixed register in ``sdc/sos_top.sdc`` would make both views agree, but the flat mean is the one that a tester's edge meets across the whole chip, so we keep it.
 
+Outcome in release 1.1
+----------------------
+
+The change went into the flow as described (``reset_sync_hold_uncertainty`` and ``reset_sync_clock_pins`` in ``flow/top_settings.tcl``, applied in ``read_constraints``). On the layouts of release 1.1 (``runs/release_1_1.rst``), flat removal in shift at the fast corner is +0.288 ns, now at ``u_sync_rst_core.meta``, against +0.013 ns in 1.0, and shift recovery at the slow corner is +2.621 ns. Those layouts also carry the spare cells, so the two figures are not the change's alone.
+
+The same flat reference now costs the top's ``res_data`` outputs their hold margin. In both modes at the fast corner they miss by up to 0.022 ns flat, while the top alone meets them with +0.133 ns. The change above covers only the port synchronizers, and an output port needs the same kind of margin in the top's repair. That is open in release 1.1.
+
 Not run
 -------
 
-No layout was built with the proposed change, so the figures after it are estimates from the slacks above. Only shift at the fast corner was examined in detail. The func mode and the slow corner were read only for the flat summary and the recovery figures quoted here.
+Before release 1.1 no layout had been built with the change, so the figures after it in the section above are estimates from the slacks. Only shift at the fast corner was examined in detail. The func mode and the slow corner were read only for the flat summary and the recovery figures quoted here.
