@@ -140,7 +140,19 @@ No layout holds spare cells yet, so we added them by hand to copies of the route
 
 A job that the checker refuses or leaves undecided does not count as an expected failure, because the target accepts only exit 1.
 
+Release 1.1
+-----------
+
+In the ``make signoff`` run of release 1.1 (commit 0e418ef, ``runs/release_1_1.rst``) both steps ran on layouts that carry spare cells, and both levels passed::
+
+    sos_part rtl: 1224 compare points of the RTL proved (39282 in the netlist), 7475 registers in the RTL, 7643 in the stitched netlist of which 112 spare flops and 56 spare clock gates, 5.0 s
+    sos_part layout: 39287 compare points proved, 7587 registers paired, without partner 56 in the stitched netlist and 56 in the final one, spare flops added after stitching 0, 0.9 s
+    sos_top rtl: 1073 compare points of the RTL proved (31015 in the netlist), 5658 registers in the RTL, 6045 in the stitched netlist of which 258 spare flops and 129 spare clock gates, 9.1 s
+    sos_top layout: 31020 compare points proved, 5916 registers paired, without partner 129 in the stitched netlist and 129 in the final one, spare flops added after stitching 0, 1.4 s
+
+The spare flops pair by name, but the equivalence tool counts the latch of every spare clock gate as a register and leaves it without a partner on both sides. The report script therefore counts the spare clock gates beside the spare flops (commit 1c8cded), and holds the unpaired registers to their number.
+
 Not run or not checked
 ----------------------
 
-A full ``make signoff`` was not run. The three new steps ran through the step runner on the layouts of 820b041, one after another. The synthesis stamp hashes ``tools/tools.mk``, so the next build runs synthesis and every layout stage again. We rebuilt the partition up to stitching, and its netlist came out byte for byte the same (sha256 ``9afc3453...``). The top's direct proof was tried with budgets up to 1,800 s only. Glitches on clocks and resets are checked only in step 2, as a best-effort guard of the checker. Spare flops are recognized by their name alone.
+Before release 1.1 a full ``make signoff`` was not run with these steps. The three new steps ran through the step runner on the layouts of 820b041, one after another. The synthesis stamp hashes ``tools/tools.mk``, so the next build runs synthesis and every layout stage again. We rebuilt the partition up to stitching, and its netlist came out byte for byte the same (sha256 ``9afc3453...``). The top's direct proof was tried with budgets up to 1,800 s only. Glitches on clocks and resets are checked only in step 2, as a best-effort guard of the checker. Spare flops are recognized by their name alone.

@@ -56,7 +56,12 @@ alone                           its own      4 min 43 s
 with the sign-off folders       reused       1 min 54 s
 ==============================  ===========  =========================
 
+Release 1.1
+-----------
+
+In the ``make signoff`` run of release 1.1 (``runs/release_1_1.rst``), ``--record`` rewrote ``runs/signoff.csv`` before the views step, and every view still named commit 0e418ef without ``dirty``. The views took their SPEF from the two sign-off runs' parasitics folders, and the step took 123 s.
+
 Not run
 -------
 
-``make signoff`` was not run whole, and neither were its ``signoff-part`` and ``signoff-top`` steps, since ``--record`` would have rewritten runs/signoff.csv. The variables were passed to ``make views`` in its environment, as the ``signoff`` target passes them, and not through scripts/run_ci.sh.
+Before release 1.1 ``make signoff`` was not run whole, and neither were its ``signoff-part`` and ``signoff-top`` steps, since ``--record`` would have rewritten runs/signoff.csv. The variables were passed to ``make views`` in its environment, as the ``signoff`` target passes them, and not through scripts/run_ci.sh.
