@@ -1,5 +1,6 @@
 # Timing of the top with its four partitions read as netlists, one mode a session, slow and fast corners
 set platform $::env(PLATFORM_DIR)
+source scripts/annotation.tcl
 set mode $::env(FLAT_MODE)
 set corners {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C}
 
@@ -43,12 +44,10 @@ if {$routed} {
 
     # Every partition copy must take its parasitics: a reader that cannot follow the instance path
     # leaves the nets bare without an error.
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set said [sta::redirect_string_end]
-    set bare 0
-    regexp {Found (\d+) unannotated drivers} $said -> bare
+    # The outputs of unused spare cells drive no net, so they are not counted.
+    lassign [unannotated_drivers flat_timing] bare open
     set nets [llength [get_nets -hierarchical *]]
+    puts "flat timing: $bare drivers of nets without parasitics, $open outputs that drive no net, of $nets nets"
     if {$bare > 0.01 * $nets} {
         puts "FAIL flat_timing: parasitics reach all but $bare of $nets nets"
         exit 1

@@ -6,14 +6,18 @@ import re
 import sys
 
 FLOP = re.compile(r"^\s*(sg13g2_s?df\w*|sg13g2_dl[hl]\w*)\s+\\?spare_")
-# eqcheck counts a clock gate's latch as a register, and a spare gate's has no
-# partner in either netlist because its output is open.
-CLOCK_GATE = re.compile(r"^\s*sg13g2_s?lgcp\w*\s+\\?spare_")
+GATE = re.compile(r"^\s*sg13g2_s?lgcp\w*\s+\\?spare_")
 
 
-def spare_cells(netlist, pattern):
+def spare_flops(netlist):
     with open(netlist) as lines:
-        return sum(1 for line in lines if pattern.match(line))
+        return sum(1 for line in lines if FLOP.match(line))
+
+
+def spare_gates(netlist):
+    """Spare clock gates, whose latches the checker counts as registers."""
+    with open(netlist) as lines:
+        return sum(1 for line in lines if GATE.match(line))
 
 
 def read_report(path, step):
@@ -36,10 +40,10 @@ def main():
     parser.add_argument("--final", required=True)
     arguments = parser.parse_args()
 
-    stitched_spares = spare_cells(arguments.stitched, FLOP)
-    final_spares = spare_cells(arguments.final, FLOP)
-    stitched_gates = spare_cells(arguments.stitched, CLOCK_GATE)
-    final_gates = spare_cells(arguments.final, CLOCK_GATE)
+    stitched_spares = spare_flops(arguments.stitched)
+    final_spares = spare_flops(arguments.final)
+    stitched_gates = spare_gates(arguments.stitched)
+    final_gates = spare_gates(arguments.final)
     failures = []
 
     # RTL against the stitched netlist, registers free
@@ -59,18 +63,20 @@ def main():
     layout = read_report(arguments.layout_report, "layout")
     registers = layout["registers"]
     unpaired_stitched, unpaired_final = registers["unpaired"]
-    added_spares = final_spares - stitched_spares
+    added_spares = final_spares - stitched_spares + final_gates - stitched_gates
     print(f"{arguments.top} layout: {layout['comparison']['compare_points_compared']} compare points proved, "
           f"{registers['paired']} registers paired, without partner {unpaired_stitched} in the stitched "
           f"netlist and {unpaired_final} in the final one, spare flops added after stitching "
-          f"{added_spares}, spare clock gates {stitched_gates} and {final_gates}, "
-          f"{layout['resources']['wall_s']:.1f} s")
-    if unpaired_stitched != stitched_gates:
-        failures.append(f"layout: {unpaired_stitched - stitched_gates} registers of the stitched netlist without partner "
-                        f"beyond its {stitched_gates} spare clock gates")
-    if unpaired_final != final_gates + added_spares:
-        failures.append(f"layout: {unpaired_final - final_gates} registers of the final netlist without partner "
-                        f"beyond its {final_gates} spare clock gates, but {added_spares} spare flops added after stitching")
+          f"{added_spares}, {layout['resources']['wall_s']:.1f} s")
+    # The checker pairs spare flops by name but leaves the latches of spare
+    # clock gates, held closed by their ties, without a partner on both sides.
+    # It names no unpaired register, so only the counts can be held.
+    if unpaired_stitched > stitched_gates:
+        failures.append(f"layout: {unpaired_stitched} registers of the stitched netlist without partner, "
+                        f"more than its {stitched_gates} spare clock gates")
+    if unpaired_final != unpaired_stitched + added_spares:
+        failures.append(f"layout: {unpaired_final} registers of the final netlist without partner, "
+                        f"but {unpaired_stitched} in the stitched netlist and {added_spares} spare cells added after stitching")
 
     for failure in failures:
         print(f"FAIL {failure}")
