@@ -3,7 +3,7 @@ Metal-only ECO rehearsal at both levels
 
 Before a real ECO has to be made on silicon, we took one change through the metal-only ECO stage and every check of an ECO at each level, to see that the procedure works from end to end on the layouts with spare cells. The change keeps the function: two spare inverters in series on a data net with slack to spare. The procedure is in *Siberut-SOS integration notes*, section Metal-only ECOs.
 
-The final databases are those of the spare-cell layouts, built at 4 threads with seed 7: the partition of commit 3c43bdf (56 islands) and the top of commit e8e244a (129 islands, the sample streams' valid registers kept in the band). Each rehearsal ran with ``make eco-rehearsal-part THREADS=4`` and ``make eco-rehearsal-top THREADS=4`` at commit 16cc1a6. Nothing under ``build/flow`` changed, and the outputs in ``build/eco`` are not part of any release.
+The final databases are those of the spare-cell layouts, built at 4 threads with seed 7: the partition of commit 3c43bdf (56 islands) and the top of commit e8e244a (129 islands, the sample streams' valid registers kept in the band). They are the layouts of release 1.1, whose recorded sign-off figures (``part_signoff_8``, ``top_signoff_8``) equal those of the released partition's run below and, but for 30 um of wire and 0.001 mW, the top's ECO run. Each rehearsal ran with ``make eco-rehearsal-part THREADS=4`` and ``make eco-rehearsal-top THREADS=4`` at commit 16cc1a6. Nothing under ``build/flow`` changed, and the outputs in ``build/eco`` are not part of any release.
 
 The change
 ----------
@@ -176,9 +176,9 @@ What failed and what was not run
 
 The first sign-off of the partition's ECO passed 30 checks and failed ``record``, because ``runs/signoff.csv`` had no rows for ``sos_part_eco``. The rehearsal targets now run the ECO's sign-off with ``--record``, and the rows of ``sos_part_eco`` and ``sos_top_eco`` are committed with this record, so a later ECO of these layouts is held within 2% of them.
 
-Both proofs of the partition's equivalence passed at once, but the report script failed the run on its count of registers: 56 more in the stitched netlist than the RTL's and the spare flops, and 56 without partner in each netlist. The checker counts the latch of each island's spare clock gate as a register, and a spare gate has no partner because its output is open. The released netlists of both levels failed the same way in ``equivalence-final-part`` and ``equivalence-final-top``. The script now counts the spare clock gates (commit 16cc1a6), and both released netlists, both ECO netlists and ``equivalence-final-bad`` pass.
+Both proofs of the partition's equivalence passed at once, but the report script failed the run on its count of registers: 56 more in the stitched netlist than the RTL's and the spare flops, and 56 without partner in each netlist. The checker counts the latch of each island's spare clock gate as a register, and a spare gate has no partner because its output is open. The released netlists of both levels failed the same way in ``equivalence-final-part`` and ``equivalence-final-top``. The script now counts the spare clock gates (commit 1c8cded, which replaced the same change of 16cc1a6 at the merge), and both released netlists, both ECO netlists and ``equivalence-final-bad`` pass with it.
 
-The top's ``levels`` check needs a passing sign-off run of the released partition on the same GDS. We ran ``signoff run signoff/sos_part.toml -j 4 --record`` on the partition of commit 3c43bdf for it. It gave SIGNOFF PASS in 34 min. Its figures differ from the rows of release 1.0 (cell area 766,628 against 749,554 um2, 2.3% more, with the spare cells), so its ``sos_part`` rows are not committed here and are left to the release's own sign-off.
+The top's ``levels`` check needs a passing sign-off run of the released partition on the same GDS. We ran ``signoff run signoff/sos_part.toml -j 4 --record`` on the partition of commit 3c43bdf for it. It gave SIGNOFF PASS in 34 min. Its figures differ from the rows of release 1.0 (cell area 766,628 against 749,554 um2, 2.3% more, with the spare cells), so its ``sos_part`` rows were not committed here. The release's own sign-off has since recorded the same 21 figures.
 
 A first try of the stage ran on the earlier spare layout of 53 islands, where the spare-cell check failed its reach rule on 29 repeaters (``runs/spare_cells.rst``). Its results are not used here.
 
