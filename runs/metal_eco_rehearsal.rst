@@ -1,7 +1,7 @@
 Metal-only ECO rehearsal at both levels
 =======================================
 
-Before a real ECO has to be made on silicon, we took one change through the metal-only ECO stage and every check of an ECO at each level, to see that the procedure works from end to end on the layouts with spare cells. The change keeps the function: two spare inverters in series on a data net with slack to spare. The procedure is in *Siberut-SOS integration notes*, section Metal-only ECOs.
+Before a real change has to be made in metal alone, we took one change through the metal-only ECO stage and every check of an ECO at each level, to see that the procedure works from end to end on the layouts with spare cells. The change keeps the function: two spare inverters in series on a data net with slack to spare. The procedure is in *Siberut-SOS integration notes*, section Metal-only ECOs.
 
 The final databases are those of the spare-cell layouts, built at 4 threads with seed 7: the partition of commit 3c43bdf (56 islands) and the top of commit e8e244a (129 islands, the sample streams' valid registers kept in the band). They are the layouts of release 1.1, whose recorded sign-off figures (``part_signoff_8``, ``top_signoff_8``) equal those of the released partition's run below and, but for 30 um of wire and 0.001 mW, the top's ECO run. Each rehearsal ran with ``make eco-rehearsal-part THREADS=4`` and ``make eco-rehearsal-top THREADS=4`` at commit 16cc1a6. Nothing under ``build/flow`` changed, and the outputs in ``build/eco`` are not part of any release.
 

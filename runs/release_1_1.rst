@@ -163,9 +163,9 @@ The release's final databases are byte for byte those that ``make THREADS=4 layo
      - pass
    * - sign-off of the ECO layout, with [frozen] against the released DEF (logic, placement, base layers, clock tree, ports, pins, outline)
      - SIGNOFF PASS ``sos_part_eco``, 30 checks, frozen 8 of 8
-     - TOP_ECO
+     - SIGNOFF PASS ``sos_top_eco``, 31 checks, frozen 8 of 8 (run ``top_eco_rehearsal_1``)
 
-The first sign-off of the top's ECO failed only its levels check, because the partition's run that it read in that folder had failed its own record check against an older ``runs/signoff.csv``. With the release's partition run in its place, the top's ECO was signed off again. The rehearsal's layouts stay in ``build/eco`` and are not part of the release.
+The same rehearsal was also run from the release layouts in a second build folder (``runs/metal_eco_rehearsal.rst``, runs ``part_eco_rehearsal_2`` and ``top_eco_rehearsal_1``), with the same spares, nets and results. In the folder above, the top's ECO sign-off first failed only its levels check, because the partition run that it read there had failed its own record check against an older ``runs/signoff.csv``, and then its LVS, because the partition's GDS in that folder was not the file that the copied partition run had signed off (the two differ in their date fields). The top's figure in the table is therefore that of ``top_eco_rehearsal_1``. The rehearsal's layouts stay in ``build/eco`` and are not part of the release.
 
 Open items
 ----------
