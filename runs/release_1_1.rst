@@ -167,6 +167,11 @@ The release's final databases are byte for byte those that ``make THREADS=4 layo
 
 The same rehearsal was also run from the release layouts in a second build folder (``runs/metal_eco_rehearsal.rst``, runs ``part_eco_rehearsal_2`` and ``top_eco_rehearsal_1``), with the same spares, nets and results. In the folder above, the top's ECO sign-off first failed only its levels check, because the partition run that it read there had failed its own record check against an older ``runs/signoff.csv``, and then its LVS, because the partition's GDS in that folder was not the file that the copied partition run had signed off (the two differ in their date fields). The top's figure in the table is therefore that of ``top_eco_rehearsal_1``. The rehearsal's layouts stay in ``build/eco`` and are not part of the release.
 
+Repeated code
+-------------
+
+The three procedures that the 1.0 review named are merged (``runs/flow_cleanup.rst``). ``duplicates --change --base 195f624``, run over the whole change of this release after it, lists 14 pairs. Twelve are one block: reading the technology, cell and SRAM LEFs and a level's DEF, which ``scripts/check_spare_cells.tcl`` and the two scripts that make its test inputs (``tests/cases/checks_spare_copies.tcl``, ``checks_spare_islands.tcl``) repeat from ``scripts/check_floorplan.tcl``, ``flow/picture.tcl`` and ``flow/load.tcl``. One is a same-shape file check in ``flow/metal_eco.mk`` and ``flow/views.mk``, and one is a six-line stimulus block in ``tb/sos_tb.sv``. None was merged before the release run. A shared procedure for reading a level's layout would serve all the checks that open a DEF, and is left for the next change of those scripts.
+
 Open items
 ----------
 
