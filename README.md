@@ -44,7 +44,7 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 | 1.0 | 820b041 | both levels routed, signed off and handed over with their views | `make signoff` at 820b041, 27 of 27 steps, and `signoff run --release` on both levels (`runs/closure_signoff.rst`) |
 | 1.1 | 0e418ef | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; a larger hold margin on the port reset synchronizers in shift; the sample-valid registers kept in the band | `make signoff` at 0e418ef, 32 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
 
-A checkout of 820b041 still builds release 1.0. The commits after 0e418ef change the README, the documents, the run records, and the drivers' count that flat timing and idle power share (`scripts/annotation.tcl`, `scripts/flat_timing.tcl`, `scripts/idle_power.tcl`), which had failed both checks on the open outputs of the spare cells. No design file, layout script or constraint differs from 0e418ef.
+A checkout of 820b041 still builds release 1.0. The commits after 0e418ef change the README, the documents, the pictures, the run records, and the drivers' count that flat timing and idle power share (`scripts/annotation.tcl`, `scripts/flat_timing.tcl`, `scripts/idle_power.tcl`), which had failed both checks on the open outputs of the spare cells. No design file, layout script or constraint differs from 0e418ef.
 
 Open in release 1.1, each with its cause in `runs/release_1_1.rst`:
 
