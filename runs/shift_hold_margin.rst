@@ -13,7 +13,7 @@ The path reports below come from the same netlists, parasitics and shift constra
 The path
 --------
 
-In shift ``rst_n`` carries a minimum input delay of 0 against ``clk``, taken at the register that the constraints' helper finds nearest the mean clock arrival (``-reference_pin``). The flat report, fast corner, shortened::
+In shift ``rst_n`` carries a minimum input delay of 0 against ``clk``, taken at the register that the constraints' ``at_mean_arrival`` procedure finds nearest the mean clock arrival (``-reference_pin``). The flat report, fast corner, shortened::
 
     1.7010 ^ u_part0/clkbuf_leaf_52__00273_/Y (sg13g2_inv_4)
     1.7024 ^ u_part0/u_row_fetch.own[69]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
