@@ -1,5 +1,5 @@
 # Floorplan and scan rules of a placed level, read from its DEF in OpenROAD
-set platform $::env(PLATFORM_DIR)
+source scripts/read_layout.tcl
 set level $::env(FLOW_LEVEL)
 source flow/${level}_settings.tcl
 if {[info exists ::env(CHECK_SETTINGS)]} {
@@ -23,18 +23,7 @@ if {$level eq "part"} {
 set target_chains {clk 4 ring_clk 1}
 set placed_utilization_max 0.65
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $block_masters {
-    if {[string match RM_IHPSG13_* $master]} {
-        read_lef $platform/lef/$master.lef
-    }
-}
-if {[info exists ::env(PART_LEF)]} {
-    read_lef $::env(PART_LEF)
-}
-read_def $::env(FLOW_DEF)
-set block [ord::get_db_block]
+set block [read_level_def $::env(FLOW_DEF)]
 set dbu [$block getDbUnitsPerMicron]
 
 set failures 0

@@ -1,5 +1,5 @@
 # Spare cells of a level against the floorplan's map, read from its DEF in OpenROAD
-set platform $::env(PLATFORM_DIR)
+source scripts/read_layout.tcl
 set level $::env(FLOW_LEVEL)
 source flow/${level}_settings.tcl
 set map_file $::env(SPARE_MAP)
@@ -64,18 +64,7 @@ if {$used_file ne ""} {
 }
 
 # Layout
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $block_masters {
-    if {[string match RM_IHPSG13_* $master]} {
-        read_lef $platform/lef/$master.lef
-    }
-}
-if {[info exists ::env(PART_LEF)]} {
-    read_lef $::env(PART_LEF)
-}
-read_def $::env(FLOW_DEF)
-set block [ord::get_db_block]
+set block [read_level_def $::env(FLOW_DEF)]
 set dbu [$block getDbUnitsPerMicron]
 puts "spare cells of [$block getName] in $::env(FLOW_DEF), map $map_file, used list [expr {$used_file eq {} ? {none} : $used_file}]"
 

@@ -1,18 +1,7 @@
 # Copies of a DEF with spare cells, each with one fault that the spare cell check must find
-set platform $::env(PLATFORM_DIR)
+source scripts/read_layout.tcl
 source flow/$::env(FLOW_LEVEL)_settings.tcl
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $block_masters {
-    if {[string match RM_IHPSG13_* $master]} {
-        read_lef $platform/lef/$master.lef
-    }
-}
-if {[info exists ::env(PART_LEF)]} {
-    read_lef $::env(PART_LEF)
-}
-read_def $::env(FLOW_DEF)
-set block [ord::get_db_block]
+set block [read_level_def $::env(FLOW_DEF)]
 set folder $::env(SPARE_BAD)
 
 proc signal_pins {inst direction} {
