@@ -68,3 +68,8 @@ part_eco_rehearsal_1,sos_part,5c2909f,metal-only ECO rehearsal sign-off at ae351
 part_spare_signoff_1,sos_part,5c2909f,sign-off of the released 56-island partition of 3c43bdf (SIGNOFF PASS),0.000,0.00,0.100,0,0,766628,57.9,metal_eco_rehearsal.rst
 part_eco_rehearsal_2,sos_part,5c2909f,metal-only ECO rehearsal at 16cc1a6 (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.100,0,0,766628,57.9,metal_eco_rehearsal.rst
 top_eco_rehearsal_1,sos_top,5c2909f,metal-only ECO rehearsal at 16cc1a6 on the top of e8e244a (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.097,0,0,802417,32.7,metal_eco_rehearsal.rst
+part_spare_signoff_0,sos_part,5c2909f,sign-off of the first spare layout of 858e026 (53 islands; FAIL record only: figures against release 1.0's record),0.000,0.00,0.099,0,0,765210,,spare_cells.rst
+top_spare_signoff_0,sos_top,5c2909f,sign-off of the first spare layout of 858e026 (87 islands; FAIL clocks: port skew 0.582 ns at u_seq.valid_q[2]; record against 1.0's figures; lvs drc power ir levels without the partition's run in place),0.000,0.00,0.101,0,0,808150,32.9,spare_cells.rst
+top_spare_timing_2,sos_top,5c2909f,slack clocks electrical on the 129-island layout of 3c43bdf (FAIL clocks: port skew 0.563 ns at u_seq.valid_q[1]),0.000,0.00,0.102,,,,,spare_cells.rst
+top_spare_timing_3,sos_top,5c2909f,slack clocks electrical with the valid registers kept in the band (e8e244a; PASS),0.000,0.00,0.097,,,,,spare_cells.rst
+top_eco_2,sos_top,5c2909f,metal-only ECO rehearsal sign-off in the release's second folder (FAIL levels: that folder's partition run failed its record check),0.000,0.00,0.097,0,0,802417,32.7,release_1_1.rst

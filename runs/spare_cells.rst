@@ -111,7 +111,7 @@ The count is twice the 2% that we aimed for at the top, because 69 of its 129 is
 
 In the partition, an island in the strip between ``u_mem1`` and ``u_mem2`` is needed as well. A first build kept 20 um clear round the SRAMs on every side, which closed that 15 um strip, and 34 repeaters placed in it were up to 401 um from an island. The clearance now covers only the pin side.
 
-The islands moved the top's placement enough to show a weakness that release 1.0 had passed by chance. Global placement drew the registers of the sample streams' valid bits (``u_seq.valid_q[0..3]``) toward their north pins, up the columns and into the port row, where the clock arrives early: sign-off's port skew check failed by 0.06 to 0.08 ns (``u_seq.valid_q[1]`` at 3.878 ns against a mean of 4.441 ns). In release 1.0 one of them already stood 600 um up a column. The global placement stage now brings these registers straight down into the band's top rows before legalization (``band_registers`` in ``flow/top_settings.tcl``), and the check passes.
+The islands moved the top's placement enough to show a weakness that release 1.0 had passed by chance. Global placement drew the registers of the sample streams' valid bits (``u_seq.valid_q[0..3]``) toward their north pins, up the columns and into the port row, where the clock arrives early: sign-off's port skew check failed by 0.06 to 0.08 ns (runs ``top_spare_signoff_0`` and ``top_spare_timing_2``, ``u_seq.valid_q[1]`` at 3.878 ns against a mean of 4.441 ns). In release 1.0 one of them already stood 600 um up a column. The global placement stage now brings these registers straight down into the band's top rows before legalization (``band_registers`` in ``flow/top_settings.tcl``), and the check passes (``top_spare_timing_3``, and the release's ``top_signoff_8``).
 
 Checks
 ------

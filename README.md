@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.1 is signed off at both levels. One `make signoff` run from a clean checkout of commit 0e418ef (RTL 5c2909f, seed 7, 4 threads) rebuilt both levels to GDS, gave SIGNOFF PASS for `sos_part` (29 checks) and for `sos_top` (30 checks, with the four partitions placed as hard blocks), and passed 32 of its 35 steps in 82 minutes on 15 cores. `signoff run --release` then passed on both levels. `signoff/pending` is empty. Three of the project's own checks failed in that run: flat timing and idle power on a fault of their own count (mended after the release and run again on the release's layouts, below), and the partition's clock trunk rule on 0.48 um of tapered trunk, which stays open. The run is recorded in `runs/release_1_1.rst`, its sign-off runs are `part_signoff_8` and `top_signoff_8`, and every figure below comes from them unless its row names another source.
+Release 1.1 is signed off at both levels. One `make signoff` run from a clean checkout of commit 0e418ef (RTL 5c2909f, seed 7, 4 threads) rebuilt both levels to GDS, gave SIGNOFF PASS for `sos_part` (29 checks) and for `sos_top` (30 checks, with the four partitions placed as hard blocks), and passed 32 of its 35 steps in 82 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. `signoff/pending` lists only the project's own misses of the release, below, each with its figure. Three of the project's own checks failed in that run: flat timing and idle power on a fault of their own count (mended after the release and run again on the release's layouts, below), and the partition's clock trunk rule on 0.48 um of tapered trunk, which stays open. The run is recorded in `runs/release_1_1.rst`, its sign-off runs are `part_signoff_8` and `top_signoff_8`, and every figure below comes from them unless its row names another source.
 
 | target, as the specification states it | limit | measured | source |
 |---|---|---|---|
@@ -44,9 +44,9 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 | 1.0 | 820b041 | both levels routed, signed off and handed over with their views | `make signoff` at 820b041, 27 of 27 steps, and `signoff run --release` on both levels (`runs/closure_signoff.rst`) |
 | 1.1 | 0e418ef | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; a larger hold margin on the port reset synchronizers in shift; the sample-valid registers kept in the band | `make signoff` at 0e418ef, 32 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
 
-A checkout of 820b041 still builds release 1.0. The commits after 0e418ef change the README, the documents, the pictures, the run records, and the drivers' count that flat timing and idle power share (`scripts/annotation.tcl`, `scripts/flat_timing.tcl`, `scripts/idle_power.tcl`), which had failed both checks on the open outputs of the spare cells. No design file, layout script or constraint differs from 0e418ef.
+A checkout of 820b041 still builds release 1.0. The commits after 0e418ef change the README, the documents, the pictures, the run records, `signoff/pending`, and three of the project's own checks: the count of drivers without parasitics that flat timing and idle power share (`scripts/annotation.tcl`, `scripts/flat_timing.tcl`, `scripts/idle_power.tcl`), which had failed both on the open outputs of the spare cells, and one procedure that reads a level's DEF for the floorplan rules, the spare cell check and its bad inputs (`scripts/read_layout.tcl`), which gives the same results on the release layouts. No design file, layout script or constraint differs from 0e418ef.
 
-Open in release 1.1, each with its cause in `runs/release_1_1.rst`:
+Open in release 1.1, each a row of `signoff/pending` with its cause in `runs/release_1_1.rst`:
 
 - the partition's clock trunk rule, 0.48 um of Metal4 tapered to minimum width at two drops beside `u_mem2`;
 - flat hold at the fast corner, -0.022 ns on `res_data` outputs, which flat timing counts from a partition register 0.20 ns later than the top's own;
