@@ -23,6 +23,8 @@ It ended::
     flat-timing-bad equivalence-final-bad spare-cells-bad views eco-bad base-layers-bad antenna-top;
     failed: flat-timing clock-trunks-part idle-power
 
+A first ``make signoff`` at commit 5268e5a was stopped during its layouts, because the same layouts in another folder showed the equivalence report failing on every spare layout: the equivalence tool counts the latch of each spare clock gate as a register, which the report did not expect. Commit 1c8cded mended the report, and the run above was started afresh at 0e418ef.
+
 Three own checks failed:
 
 - ``flat-timing`` and ``idle-power`` stopped before they timed anything. Both count the drivers that the extraction leaves without parasitics, to catch a partition copy that its SPEF did not reach, and both failed at 1% of the nets. The 4,589 drivers that they found are exactly the outputs of the unused spare cells (13 outputs in each of 56 islands in four partitions and 129 islands at the top), which drive no net. The count now leaves out outputs that drive no net and fails when it cannot read a listed name (``scripts/annotation.tcl``, commits b275c1b to 9ffb172, after the release). Run again from 9ffb172 on the release's own build folder, ``make flat-timing idle-power`` gave the results below. The layouts, netlists and parasitics are those of the release.
