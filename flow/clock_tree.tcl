@@ -84,13 +84,46 @@ proc report_trees {title net_names} {
 
 open_regions
 
+# Place of a cluster's trunk buffer
+# The centre of the loads, unless that lies over an SRAM or in the strip on
+# its side without pins. The SRAMs block Metal1 to Metal4, so wires from
+# there reach the channels and the logic only round the column's east end,
+# on Metal4 beside the SRAMs' edges. In release 1.1 the buffer that feeds
+# both channels' SRAM clocks landed in the strip between u_mem1 and u_mem2,
+# and the router narrowed two of its drops beside u_mem2's edge. Such a
+# buffer goes east of the column, level with the centre.
+proc trunk_location {pins} {
+    lassign [centre $pins] x y
+    lassign $::macro_halo halo_x halo_y
+    foreach inst [instances_of $::sram_master] {
+        set box [$inst getBBox]
+        set low_x [expr {double([$box xMin]) / $::dbu - $halo_x}]
+        set high_x [expr {double([$box xMax]) / $::dbu + $halo_x}]
+        set low_y [expr {double([$box yMin]) / $::dbu}]
+        set high_y [expr {double([$box yMax]) / $::dbu}]
+        # The pins are on the bottom edge of R0 and on the top edge of MX
+        if {[$inst getOrient] eq "R0"} {
+            set high_y [expr {$high_y + $::pair_gap}]
+        } else {
+            set low_y [expr {$low_y - $::pair_gap}]
+        }
+        if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
+            set x [expr {$high_x + $::trunk_column_clearance}]
+            puts [format "CLOCK trunk buffer moved from over the SRAM column to %.2f %.2f um" $x $y]
+            break
+        }
+    }
+    return [list $x $y]
+}
+
 # Clock trunk of one clock
 # The trunk runs from the port's pin to the first gating level: every clock
 # gate on the clock, one buffer in each SRAM channel for the two SRAMs that
 # face it, and one buffer at the centre of the registers on the ungated clock.
 # These loads are clustered by halving, a buffer drives each cluster from its
-# centre, and the last buffer stands at the pin. The trunk's nets get the
-# wide rule, and the trees are built below the gates and the ungated buffer.
+# centre (or east of the SRAM column, as above), and the last buffer stands
+# at the pin. The trunk's nets get the wide rule, and the trees are built
+# below the gates and the ungated buffer.
 proc build_trunk {port} {
     set port_net [get_full_name [get_nets -of_objects [get_ports $port]]]
     set gate_pins {}
@@ -137,7 +170,7 @@ proc build_trunk {port} {
     while {[llength $loads] > $::trunk_fanout} {
         set next_loads {}
         foreach cluster [clusters $loads $::trunk_fanout] {
-            set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $cluster -location [centre $cluster] \
+            set buffer [insert_buffer -buffer_cell $::trunk_buffer -load_pins $cluster -location [trunk_location $cluster] \
                 -buffer_name ${port}_trunk_$level -net_name ${port}_trunk_$level]
             lappend next_loads [input_pin $buffer]
             lappend trunk_nets [output_net $buffer]

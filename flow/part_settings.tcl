@@ -61,6 +61,8 @@ set trunk_buffer sg13g2_buf_8
 set trunk_fanout 4
 set trunk_layers Metal3-Metal5
 set trunk_width_factor 2
+# A trunk buffer that would stand over the SRAM column stands this far east of its halo
+set trunk_column_clearance 10.0
 set trunk_hold_reach 40.0
 set tree_cluster_size 8
 set tree_max_skew 0.10
