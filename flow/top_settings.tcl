@@ -101,6 +101,11 @@ set hold_margin 0.10
 # alone; 0.17 ns covers that and the clock's own 0.05 ns
 set reset_sync_hold_uncertainty 0.17
 set reset_sync_clock_pins {u_sync_rst_core.*/CLK u_sync_rst_ring.*/CLK}
+# Flat, the result stream's minimum output delay counts from a partition
+# register whose clock arrives 0.20 ns after the top's result registers
+# (release 1.1); 0.15 ns on top of hold_margin covers it
+set output_hold_margin 0.15
+set output_hold_ports {res_data[*] res_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 # antenna diodes at the partitions
 set antenna_diode sg13g2_antennanp
