@@ -187,7 +187,7 @@ The steps of each level, the partition first, are these:
 #. One layout session per corner reads the database and that corner's SPEF and writes the Liberty model. The slow session also writes the LEF abstract and both netlists. With several corners in one session the fast model would take the slow corner's clock-to-output, which hides hold at the chip. The constraints leave out the port drivers in these sessions (``SDC_FOR_VIEWS``), because the model would otherwise carry the driver in every arc. The top's sessions time each partition by the partition's model of the same corner.
 #. The SDC of each mode is written from the level's own constraints and then checked against them port by port (next section).
 
-The figures in this section come from the views that ``make signoff`` built at commit 0e418ef (release 1.1), on the final databases of its sign-off runs ``part_signoff_8`` and ``top_signoff_8``. Taking the sign-off runs' SPEF, the views step took 123 s there; ``make views`` alone, with its own extraction, takes about five minutes with 4 threads.
+The figures in this section come from the views that ``make signoff`` built at commit c6883af (release 1.1), on the final databases of its sign-off runs ``part_signoff_9`` and ``top_signoff_9``. Taking the sign-off runs' SPEF, the views step took 115 s there; ``make views`` alone, with its own extraction, takes about five minutes with 4 threads.
 
 The Liberty model leaves out path exceptions with ``-to`` or ``-through``, so it can be tighter than sign-off on the reset bound to the partitions' pins. The partition's models here are timed on sign-off's extraction. The flow's own partition models in build/flow/sos_part, which the top's flow and sign-off read, are timed on the router's extraction at the kit's nominal capacitance, and their slow ``clk`` insertion is about 0.02 ns shorter.
 
@@ -203,13 +203,13 @@ Boundary constraints
 
 A level's own constraints choose their mode from the environment and count every port budget from the mean arrival of its clock at the level's own registers, which only a session with the routed database can find. The boundary SDC of each mode is therefore written by ``flow/views_sdc.tcl`` with every value resolved. It keeps the clocks at their ports with periods and uncertainty, the case analysis of the mode, the drivers and loads that the budgets were met with, and the budgets. Each budget is moved to the clock pin by the mean clock arrival that the Liberty sessions measure: that arrival is added to an input delay and taken off an output delay, the slow corner's for a maximum delay and the fast corner's for a minimum delay. The arrivals stand in a comment in the file.
 
-For example, the top's ``res_data`` must leave 3.9 ns for the chip after the mean ``clk`` arrival at the top's registers. That arrival is 4.339 ns after the ``clk`` pin at the slow corner, so ``sos_top_func.sdc`` gives ``set_output_delay -clock clk -max -0.439`` on ``res_data``.
+For example, the top's ``res_data`` must leave 3.9 ns for the chip after the mean ``clk`` arrival at the top's registers. That arrival is 4.335 ns after the ``clk`` pin at the slow corner, so ``sos_top_func.sdc`` gives ``set_output_delay -clock clk -max -0.435`` on ``res_data``.
 
 Derating and the level's path exceptions are listed in a comment and left out. The derating is the chip's own choice, and every exception covers paths inside the block (the reset bounds, the bounds and hold exceptions between ``clk`` and ``ring_clk``), which the block's sign-off has met. The file sets no relation between ``clk`` and ``ring_clk``, which are asynchronous.
 
 ``scripts/check_views_sdc.tcl`` reads both files, expands every port query against the LEF's pins and compares clocks, uncertainty, case analysis, drivers, loads and each port's budgets after the same move. It fails on any difference, on a signal pin with no clock, case analysis or budget that is not the start of one of the level's own exceptions, and on an exception in the boundary file. ``make views`` runs it on every SDC view, and ``make views-sdc-bad`` shows it failing on a small block's faulty copy.
 
-The move uses the mean arrival without the 5% derating on the clock path. Port slacks under the boundary file and under the level's own constraints were compared once, by hand, on views made before the spare cells, and that comparison is not part of ``make views`` and was not repeated for release 1.1. A chip that times hold at the slow corner, or setup at the fast one, must move the budgets by the difference of the two arrivals in the file's comment. For ``clk`` that is 1.08 ns in the partition (1.959 ns at the slow corner, 0.875 ns at the fast one) and 2.49 ns at the top (4.339 ns and 1.849 ns).
+The move uses the mean arrival without the 5% derating on the clock path. Port slacks under the boundary file and under the level's own constraints were compared once, by hand, on views made before the spare cells, and that comparison is not part of ``make views`` and was not repeated for release 1.1. A chip that times hold at the slow corner, or setup at the fast one, must move the budgets by the difference of the two arrivals in the file's comment. For ``clk`` that is 1.02 ns in the partition (1.841 ns at the slow corner, 0.823 ns at the fast one) and 2.42 ns at the top (4.335 ns and 1.919 ns).
 
 Spare cells
 -----------
@@ -321,7 +321,7 @@ The block is a core-level macro, and the chip provides the rest:
 Measured figures
 ----------------
 
-The figures below come from the ``make signoff`` run that signed off release 1.1 at commit 0e418ef (RTL 5c2909f), recorded in ``runs/release_1_1.rst``. Runs ``part_signoff_8`` (partition) and ``top_signoff_8`` (top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Flat timing and idle power come from the same layouts and parasitics, run again after their count of unannotated drivers was mended (commit 9ffb172). Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+The figures below come from the ``make signoff`` run that signed off release 1.1 at commit c6883af (RTL 5c2909f), recorded in ``runs/release_1_1.rst``. Runs ``part_signoff_9`` (partition) and ``top_signoff_9`` (top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Flat timing, idle power, IR and EM come from the same run's own checks, on its layouts and sign-off parasitics. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -330,40 +330,40 @@ The figures below come from the ``make signoff`` run that signed off release 1.1
      - value
      - run
    * - peak power, slow corner (estimate)
-     - 276.5 mW in all: 59.04 mW in each partition (27.0 mW of it in its SRAMs), the rest in the top's own cells and its two SRAMs
-     - ``top_signoff_8``, workload run from 664.9 to 1,129.8 us
+     - 275.8 mW in all: 59.11 mW in each partition (27.0 mW of it in its SRAMs), the rest in the top's own cells and its two SRAMs
+     - ``top_signoff_9``, workload run from 664.9 to 1,129.8 us
    * - peak supply current at 1.08 V (estimate)
-     - 256 mA, and 320 mA at 1.25 times peak
+     - 255 mA, and 319 mA at 1.25 times peak
      - from the peak power above
    * - idle standard-cell power
-     - 3.26 mW, 1.9% of the 167.8 mW of the standard cells at full load (limit 15%), SRAMs not counted
+     - 3.49 mW, 2.1% of the 167.2 mW of the standard cells at full load (limit 15%), SRAMs not counted
      - ``make idle-power`` with both levels' sign-off parasitics
    * - IR drop of the top at peak (estimate)
-     - VSS 0.624% (6.73 mV), VDD 0.572% (6.18 mV), limit 1.0%
-     - ``top_signoff_8``
+     - VSS 0.613% (6.62 mV), VDD 0.579% (6.26 mV), limit 1.0%
+     - ``top_signoff_9``
    * - IR drop of the partition at peak (estimate)
-     - VDD 0.056% (0.60 mV), VSS 0.039% (0.42 mV), limit 0.6%
-     - ``part_signoff_8``
+     - VDD 0.055% (0.60 mV), VSS 0.050% (0.54 mV), limit 0.6%
+     - ``part_signoff_9``
    * - IR drop of both levels added at 1.25 times peak (estimate)
-     - VDD 0.785%, VSS 0.828%, limit 2%. The top's own solution puts ``u_part0``'s VSS terminal at 0.798%, so the bound with that terminal is 0.847%.
+     - VDD 0.793%, VSS 0.829%, limit 2%. The top's own solution puts ``u_part0``'s VSS terminal at 0.809%, so the bound with that terminal is 0.871%.
      - ``make power-integrity`` in the same run
    * - supply EM at 1.25 times peak (estimate)
-     - top 56.5% (Metal1, a cell's pin; worst rail 34.7%), partition 14.2% (Metal1, a cell's pin) of the DC limit, limit 60%
+     - grid wires and vias: top 42.2% (a Metal1 rail), partition 12.9% (a Metal1 rail) of the DC limit, limit 60%. The top's check fails at 60.5% on a row of the sign-off command's current file that runs through a cell's pin stub, whose current the layout cannot carry (``runs/release_1_1.rst``, Open item); the partition's worst such row is 14.5%
      - ``make em-top``, ``make em-part`` in the same run
    * - ``clk`` arrival at the top's port registers
-     - mean 4.36 ns slow, 2.75 ns typical, 1.86 ns fast, port register skew at most 0.27 ns
-     - ``top_signoff_8``, clocks check
+     - mean 4.36 ns slow, 2.80 ns typical, 1.93 ns fast, port register skew at most 0.27 ns
+     - ``top_signoff_9``, clocks check
    * - ``ring_clk`` arrival at the top's port registers
-     - mean 2.54 ns slow, 1.59 ns typical, 1.08 ns fast
-     - ``top_signoff_8``, clocks check
+     - mean 3.55 ns slow, 2.32 ns typical, 1.61 ns fast
+     - ``top_signoff_9``, clocks check
    * - setup and hold slack of the top (estimate)
-     - functional setup +0.789 ns (slow), shift setup +2.503 ns (slow), hold +0.097 ns (fast)
-     - ``top_signoff_8``
+     - functional setup +0.425 ns (slow), shift setup and recovery +0.159 ns (slow), hold +0.102 ns (fast)
+     - ``top_signoff_9``
    * - setup and hold slack of the partition (estimate)
-     - functional setup +0.861 ns (slow), shift setup +6.946 ns (slow), hold +0.100 ns (fast)
-     - ``part_signoff_8``
+     - functional setup +0.871 ns (slow), shift setup +6.889 ns (slow), hold +0.097 ns (fast)
+     - ``part_signoff_9``
    * - flat timing across both levels (estimate)
-     - functional setup +0.789 ns; hold +0.127 ns (slow) and -0.022 ns (fast, on ``res_data`` outputs, see ``runs/release_1_1.rst``); shift setup and recovery +2.621 ns, removal +0.288 ns; neighbor bus hold margin at least 0.634 ns
+     - functional setup +0.424 ns, hold +0.064 ns (fast), removal +0.143 ns (fast); shift setup and recovery +0.403 ns, hold +0.064 ns, removal +0.116 ns; neighbor bus hold margin at least 0.631 ns
      - ``make flat-timing`` with both levels' sign-off parasitics
    * - scan chains of the partition, chains 0 to 4
      - 1,844, 1,847, 1,846, 1,846 and 83 flops

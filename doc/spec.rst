@@ -235,7 +235,7 @@ Clock
 
 ``clk`` enters at the west edge. The root clock gates sit right there, one for each partition and one for each group of top units, so the ungated tree is only the stub from the pin to the gates and the sequencer. This is what keeps idle power inside its budget. From each partition's gate a trunk runs east along the corridor to that partition's ``clk`` pin on its south edge, and inside the partition on to its first gating level. Trunks are routed on Metal3 or above at twice the minimum width, and their delays are matched so that the four partitions and the band see the same insertion delay. ``ring_clk`` enters at the south edge and its branches are not matched, so each partition's constraints give ``ring_in`` a hold margin of 0.5 ns.
 
-The trunk's cells at its ends are held in place, because the router otherwise reaches a pin a few rows off the trunk through Metal2. In the partition the root buffer stands right above the ``clk`` pin, and each clock gate of the first level stands in the row of the trunk buffer that drives it, so the last leg runs along that row and drops to the ``CLK`` pin through a via stack. Inside each of those trunk buffers Metal2 is blocked in a ring round the input pin, so the drop from the root lands on the pin too. At the top the last buffer of each partition's trunk stands right below that partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the balancing buffers of each core clock branch keep to one row. Where the trunk drops straight from a pin to the cell held below or above it, a 6 um wide column of Metal2 is blocked for routing, since the router takes Metal2 as readily as Metal4 for such a drop. The partition's ``clk`` pin is 0.8 um wide, twice the trunk's width, so the trunk enters it straight even when its drop lands a track off the pin's centre.
+The trunk's cells at its ends are held in place, because the router otherwise reaches a pin a few rows off the trunk through Metal2. In the partition the root buffer stands right above the ``clk`` pin, and each clock gate of the first level stands in the row of the trunk buffer that drives it, so the last leg runs along that row and drops to the ``CLK`` pin through a via stack. Inside each of those trunk buffers Metal2 is blocked in a ring round the input pin, so the drop from the root lands on the pin too. At the top the last buffer of each partition's trunk stands right below that partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the balancing buffers of each core clock branch keep to one row. Where the trunk drops straight from a pin to the cell held below or above it, a 6 um wide column of Metal2 is blocked for routing, since the router takes Metal2 as readily as Metal4 for such a drop. The partition's ``clk`` pin is 0.8 um wide, twice the trunk's width, so the trunk enters it straight even when its drop lands a track off the pin's centre. A partition trunk buffer whose loads centre over the SRAM column, or in the strip on an SRAM's side without pins, stands 10 um east of the column's halo instead. Wires from that strip can leave it only round the column's east end on Metal4, and there the router narrowed the trunk beside an SRAM's edge.
 
 Budgets
 -------
@@ -285,6 +285,8 @@ resets, shift   own clock     16 ns of 40  23.7 ns      up to 6 ns in the top, 1
 
 Inside the top, the partitions' control and record ports get 6.0 ns of outside delay, which leaves 3.4 ns in the partition. The sequencer is placed in the band near its loads, up to 5 mm of corridor from the farthest partition, and 6 ns covers that wire with its repeaters and the register at each end.
 
+The top's repairs hold ``res_data``, ``res_valid`` and the core scan outputs to 0.15 ns more hold than their minimum delay of 0 asks, and the port reset synchronizers to 0.17 ns of hold uncertainty in shift. Timed flat across both levels, those budgets count from a partition register whose clock arrives up to 0.2 ns after the top's own registers, and the top alone would leave that margin unseen.
+
 IR drop
 ~~~~~~~
 
@@ -311,39 +313,39 @@ timing            103 MHz and 25 MHz in every mode, slow corner with OCV, hold a
 Power integrity
 ---------------
 
-We make the hand-off's IR and EM reports with ``make power-integrity``, which reads each level's latest sign-off run and its final DEF and writes ``ir.txt``, ``em.txt`` and a drop map (``drop_map.png``) for each level under ``build/power_integrity``. *Siberut-SOS own checks*, section Power integrity reports, describes how. The figures below come from the sign-off runs ``part_signoff_8`` and ``top_signoff_8`` of release 1.1 (commit 0e418ef, ``runs/release_1_1.rst``) and from ``make power-integrity`` in the same ``make signoff`` run. They are estimates, because the SRAMs' power and supply pins come from the kit's SRAM Liberty and abstract.
+We make the hand-off's IR and EM reports with ``make power-integrity``, which reads each level's latest sign-off run and its final DEF and writes ``ir.txt``, ``em.txt`` and a drop map (``drop_map.png``) for each level under ``build/power_integrity``. *Siberut-SOS own checks*, section Power integrity reports, describes how. The figures below come from the sign-off runs ``part_signoff_9`` and ``top_signoff_9`` of release 1.1 (commit c6883af, ``runs/release_1_1.rst``) and from ``make power-integrity`` in the same ``make signoff`` run. They are estimates, because the SRAMs' power and supply pins come from the kit's SRAM Liberty and abstract.
 
-Peak is the workload run's window from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns``, 664,916 ns to 1,129,812 ns. At the slow corner a partition takes 59.0 mW there (27.0 mW of it in its SRAMs) and the whole block 276.5 mW. The figures at 1.25 times peak are sign-off's static drop and currents multiplied by 1.25. The analysis is a resistive grid loaded by fixed currents, so every drop and every current is proportional to the load.
+Peak is the workload run's window from ``FIGURE peak_start_ns`` to ``FIGURE peak_end_ns``, 664,916 ns to 1,129,812 ns. At the slow corner a partition takes 59.1 mW there (27.0 mW of it in its SRAMs) and the whole block 275.8 mW. The figures at 1.25 times peak are sign-off's static drop and currents multiplied by 1.25. The analysis is a resistive grid loaded by fixed currents, so every drop and every current is proportional to the load.
 
 ========  ====  =======  ==============  ===========  ==============================================
 level     rail  at peak  at 1.25 x peak  share of 2%  worst point (um)
 ========  ====  =======  ==============  ===========  ==============================================
-sos_part  VDD   0.056%   0.069%          0.75%        (972.48, 1039.08), logic east of ``u_mem2``
-sos_part  VSS   0.039%   0.049%          0.75%        (1079.48, 1073.73), logic east of ``u_mem2``
-sos_top   VDD   0.572%   0.715%          1.25%        (2974.63, 238.58), band north of ``u_mem_fit``
-sos_top   VSS   0.624%   0.779%          1.25%        (1478.87, 302.57), band below ``u_part0``
-both      VDD   0.628%   0.785%          2%           sum of the two worst points
-both      VSS   0.663%   0.828%          2%           sum of the two worst points
+sos_part  VDD   0.055%   0.069%          0.75%        (972.48, 1039.08), logic east of ``u_mem2``
+sos_part  VSS   0.050%   0.062%          0.75%        (829.88, 1126.74), trunk buffer east of ``u_mem2``
+sos_top   VDD   0.579%   0.724%          1.25%        (2487.36, 223.44), band west of ``u_mem_fit``
+sos_top   VSS   0.613%   0.766%          1.25%        (1537.07, 242.17), band below ``u_part0``
+both      VDD   0.634%   0.793%          2%           sum of the two worst points
+both      VSS   0.663%   0.829%          2%           sum of the two worst points
 ========  ====  =======  ==============  ===========  ==============================================
 
-The sum adds the top's worst point anywhere to the partition's own worst, which bounds the drop that a partition's cell sees. At the partitions' terminals in the top's solution the top's drop at 1.25 times peak is at most 0.733% on VDD (``u_part1``) and 0.798% on VSS (``u_part0``). The top's solution gives one terminal for each partition, so the spread of the top's drop over a partition's 78 pin shapes is not seen.
+The sum adds the top's worst point anywhere to the partition's own worst, which bounds the drop that a partition's cell sees. At the partitions' terminals in the top's solution the top's drop at 1.25 times peak is at most 0.734% on VDD (``u_part1``) and 0.809% on VSS (``u_part0``). The top's solution gives one terminal for each partition, so the spread of the top's drop over a partition's 78 pin shapes is not seen.
 
 Current density is judged against 60% of the technology LEF's DC limit. The worst of each level:
 
 ========  =================  ==============  =======================================================
 level     layer              at 1.25 x peak  where
 ========  =================  ==============  =======================================================
-sos_part  Metal1 (cell pin)  14.2%           a clock leaf inverter in the logic
-sos_part  Metal1 (rail)      12.7%           logic east of ``u_mem1``
-sos_part  Via1 to Via4       1.4%            stacks at the closed west end of the ``u_mem0``/``u_mem1`` channel
-sos_top   Metal1 (cell pin)  56.5%           an AOI gate in the band
-sos_top   Metal1 (rail)      34.7%           the same place in the band
-sos_top   TopMetal2          33.7%           north VSS tap over ``u_part2``
-sos_top   TopMetal1          25.6%           ``u_part2``'s pin at its north edge
-sos_top   Via1 to Via4       3.7%            stacks by the port row over ``u_part2``, 2.2% beside ``u_mem_fit``
+sos_part  Metal1 (cell pin)  14.5%           an AOI gate in the logic
+sos_part  Metal1 (rail)      12.9%           the ``u_mem0``/``u_mem1`` channel
+sos_part  Via1 to Via4       1.5%            stacks at the closed west end of the ``u_mem0``/``u_mem1`` channel
+sos_top   Metal1 (cell pin)  60.5%           a NAND gate in the band, beside the south VDD tap (see below)
+sos_top   Metal1 (rail)      42.2%           the band's south edge, west of the south VDD tap
+sos_top   TopMetal2          33.4%           north VSS tap over ``u_part2``
+sos_top   TopMetal1          25.4%           ``u_part2``'s pin at its north edge
+sos_top   Via1 to Via4       3.5%            stacks by the port row over ``u_part2``, 2.3% beside ``u_mem_fit``
 ========  =================  ==============  =======================================================
 
-The Metal1 figures marked as cell pins lie on a cell's own supply pin, between the node where the cell draws its current and the rail. The check counts them with the grid. Beside the SRAM strips the via stacks crowd toward the closed ends of the channels, as expected, but ten-cut stacks keep them near 1.4% of their limit. The partition's TopMetal1 straps carry no current in the partition's own run, which feeds it over them, and are judged at the top only, as the partition's pins.
+The Metal1 figures marked as cell pins lie on a cell's own supply pin, between the node where the cell draws its current and the rail. The check counts them with the grid. At the top the worst of them, 60.5%, is over the limit, but it is the row from a stub of an ``sg13g2_nand2_1`` that draws 5.9 nW, and the current file's rows along that rail do not add up at their nodes, so the current belongs to another resistor of the solver (``runs/release_1_1.rst``). Held to the 0.44 um rail, the largest current of any Metal1 row is 42.2% of the limit. Beside the SRAM strips the via stacks crowd toward the closed ends of the channels, as expected, but ten-cut stacks keep them near 1.5% of their limit. The partition's TopMetal1 straps carry no current in the partition's own run, which feeds it over them, and are judged at the top only, as the partition's pins.
 
 Test and sign-off
 -----------------

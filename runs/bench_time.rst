@@ -102,3 +102,5 @@ Not met
 -------
 
 Taken one at a time here, the twelve runs now take about 23 s of processor time. Under the load of the release's full sign-off, which stretched 30.7 s to 70 to 72 s, they would take about 55 s. The model-case frames and the workload would take about 35 s of that by themselves, and the other eight runs, at 8 s here, cannot shrink to the 5 s left without dropping checks, so under that load the figure stays above 40 s. Gate-level simulation of the shorter runs was not run.
+
+The estimate above did not hold. In the sign-off runs of release 1.1 the report's figure was 26.2 s (partition) and 22.4 s (top) in the first release run, and 22.3 s and 30.8 s in the release run at c6883af (``runs/release_1_1.rst``), each under 40 s. The sum of the runs' wall times is longer under load (33.6 s and 40.3 s in the first release run), because the runs wait for a processor while sign-off's other steps run beside them.

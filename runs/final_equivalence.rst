@@ -150,6 +150,8 @@ In the ``make signoff`` run of release 1.1 (commit 0e418ef, ``runs/release_1_1.r
     sos_top rtl: 1073 compare points of the RTL proved (31015 in the netlist), 5658 registers in the RTL, 6045 in the stitched netlist of which 258 spare flops and 129 spare clock gates, 9.1 s
     sos_top layout: 31020 compare points proved, 5916 registers paired, without partner 129 in the stitched netlist and 129 in the final one, spare flops added after stitching 0, 1.4 s
 
+The release run at commit c6883af, on the layouts with the mended trunk and output hold, gave the same compare points and pairs at both levels (``runs/release_1_1.rst``).
+
 The spare flops pair by name, but the equivalence tool counts the latch of every spare clock gate as a register and leaves it without a partner on both sides. The report script therefore counts the spare clock gates beside the spare flops (commit 1c8cded), and holds the unpaired registers to their number.
 
 Not run or not checked

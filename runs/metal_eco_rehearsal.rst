@@ -183,3 +183,41 @@ The top's ``levels`` check needs a passing sign-off run of the released partitio
 A first try of the stage ran on the earlier spare layout of 53 islands, where the spare-cell check failed its reach rule on 29 repeaters (``runs/spare_cells.rst``). Its results are not used here.
 
 Not run on the ECO layouts: the project's own checks (scan shift, reset state, flat timing, EM, IR drop of both levels, the strict antenna deck), the hand-off views, and ``make signoff``. A change of function, which needs a patched RTL and a configuration of its own, was not rehearsed.
+
+On the layouts of release 1.1
+-----------------------------
+
+The layouts above are those of the first release run (0e418ef). The release at c6883af moved the partition's trunk buffers and gave the top's result outputs more hold, so the rehearsal ran again on its final databases, in the build folder of its ``make signoff`` (``runs/release_1_1.rst``), with ``make eco-rehearsal THREADS=4`` and the stage and checks of that commit. The partition's change file is the same. The top's netlist is a new synthesis, on the partition's new views, and the net ahead of ``quotient[3]`` is now ``_29080_``, so ``eco/rehearsal_top.eco`` names it. Its nearest free inverters are in island ``r00c09``, 62 and 109 um from their pins, farther than before because the flop now lies in the band's bottom rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - sos_part
+     - sos_top
+   * - spares used
+     - ``spare_r05c03_inv_0`` and ``_inv_1``, 1.2 and 19.6 um from their pins
+     - ``spare_r00c09_inv_1`` and ``_inv_0``, 109.4 and 61.9 um from their pins
+   * - instances kept in place, nets routed again
+     - 147,389, 4
+     - 199,297, 4
+   * - slack at the moved pin, func, before and after (flow's extraction)
+     - setup +6.276 to +6.125 ns (slow), hold +0.282 to +0.334 ns (fast)
+     - setup +3.904 to +3.368 ns (slow), hold +0.273 to +0.382 ns (fast)
+   * - the level's worst slack, before and after
+     - unchanged, setup +0.876 ns (slow), hold +0.101 ns (fast)
+     - unchanged, setup +0.324 ns (slow), hold +0.023 ns (fast, with the flow's margins on the outputs)
+   * - ECO netlist against the RTL
+     - proved, 7,587 registers paired, the 56 spare clock gates without partner
+     - proved, 5,916 registers paired, the 129 spare clock gates without partner
+   * - base layers against the released GDS
+     - 13 base layers equal; Metal2, Via1, Via2 and Metal3 differ
+     - 13 base layers equal; Metal2 to Metal5 and Via1 to Via4 differ
+   * - spare cell check with the two used spares
+     - pass
+     - pass
+   * - sign-off of the ECO layout, with ``[frozen]`` against the released DEF
+     - SIGNOFF PASS ``sos_part_eco``, 30 checks, frozen 8 of 8 (``part_eco_rehearsal_3``)
+     - SIGNOFF PASS ``sos_top_eco``, 31 checks, frozen 8 of 8, ``levels`` on the release run of the partition (``top_eco_rehearsal_2``)
+
+The two sign-off runs recorded the ECO configurations' figures in ``runs/signoff.csv`` with ``--record``. The outputs in ``build/eco`` are not part of the release.

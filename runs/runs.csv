@@ -73,3 +73,14 @@ top_spare_signoff_0,sos_top,5c2909f,sign-off of the first spare layout of 858e02
 top_spare_timing_2,sos_top,5c2909f,slack clocks electrical on the 129-island layout of 3c43bdf (FAIL clocks: port skew 0.563 ns at u_seq.valid_q[1]),0.000,0.00,0.102,,,,,spare_cells.rst
 top_spare_timing_3,sos_top,5c2909f,slack clocks electrical with the valid registers kept in the band (e8e244a; PASS),0.000,0.00,0.097,,,,,spare_cells.rst
 top_eco_2,sos_top,5c2909f,metal-only ECO rehearsal sign-off in the release's second folder (FAIL levels: that folder's partition run failed its record check),0.000,0.00,0.097,0,0,802417,32.7,release_1_1.rst
+part_trunk_1,sos_part,5c2909f,routed with a 2 um Metal4 band along the SRAMs' edges without pins (FAIL clock trunks: 0.28 um at minimum width beside the band),0.000,0.00,0.101,,0,770726,58.1,release_1_1_fixes.rst
+part_trunk_2,sos_part,5c2909f,routed with the trunk rule at the kit's spacing (FAIL clock trunks: 30.66 um on Metal2 beside u_mem2),,,,,,,,release_1_1_fixes.rst
+part_trunk_3,sos_part,5c2909f,routed with the kit's spacing and the cluster buffers over the SRAM column moved east of it (clock trunks pass),0.000,0.00,0.102,,0,772223,58.1,release_1_1_fixes.rst
+part_trunk_4,sos_part,5c2909f,routed with doubled spacing and the cluster buffers over the SRAM column moved east of it (clock trunks pass; taken into the flow),0.000,0.00,0.101,,0,772216,58.1,release_1_1_fixes.rst
+top_output_hold_1,sos_top,5c2909f,routed with 0.15 ns more hold on the top's result and scan outputs on the part_trunk_1 partition (flat func pass; FAIL flat shift removal -0.052 ns at u_sync_rst_core.meta; flow setup -0.007 ns),-0.007,-0.01,0.103,,0,810244,33.0,release_1_1_fixes.rst
+part_signoff_9,sos_part,5c2909f,make signoff at c6883af (SIGNOFF PASS; 33 of 35 steps: em-top and power-integrity-top on one row of the sign-off command's current file),0.000,0.00,0.097,0,0,772216,58.1,release_1_1.rst
+top_signoff_9,sos_top,5c2909f,make signoff at c6883af (SIGNOFF PASS; 33 of 35 steps: em-top and power-integrity-top on one row of the sign-off command's current file),0.000,0.00,0.102,0,0,796219,32.5,release_1_1.rst
+part_release_3,sos_part,5c2909f,signoff --release at c6883af (SIGNOFF PASS),0.000,0.00,0.097,0,0,772216,58.1,release_1_1.rst
+top_release_3,sos_top,5c2909f,signoff --release at c6883af (SIGNOFF PASS),0.000,0.00,0.102,0,0,796219,32.5,release_1_1.rst
+part_eco_rehearsal_3,sos_part,5c2909f,metal-only ECO rehearsal on the release layout of c6883af (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.097,0,0,772216,58.1,metal_eco_rehearsal.rst
+top_eco_rehearsal_2,sos_top,5c2909f,metal-only ECO rehearsal on the release layout of c6883af (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.102,0,0,796219,32.5,metal_eco_rehearsal.rst

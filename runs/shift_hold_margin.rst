@@ -187,7 +187,7 @@ Outcome in release 1.1
 
 The change went into the flow as described (``reset_sync_hold_uncertainty`` and ``reset_sync_clock_pins`` in ``flow/top_settings.tcl``, applied in ``read_constraints``). On the layouts of release 1.1 (``runs/release_1_1.rst``), flat removal in shift at the fast corner is +0.288 ns, now at ``u_sync_rst_core.meta``, against +0.013 ns in 1.0, and shift recovery at the slow corner is +2.621 ns. Those layouts also carry the spare cells, so the two figures are not the change's alone.
 
-The same flat reference now costs the top's ``res_data`` outputs their hold margin. In both modes at the fast corner they miss by up to 0.022 ns flat, while the top alone meets them with +0.133 ns. The change above covers only the port synchronizers, and an output port needs the same kind of margin in the top's repair. That is open in release 1.1.
+The same flat reference now costs the top's ``res_data`` outputs their hold margin. In both modes at the fast corner they miss by up to 0.022 ns flat, while the top alone meets them with +0.133 ns. The change above covers only the port synchronizers, and an output port needs the same kind of margin in the top's repair. Commit 786d759 gives it: the top's repairs hold ``res_data``, ``res_valid`` and the core scan outputs to 0.15 ns more hold (``runs/release_1_1_fixes.rst``). In the release run at c6883af flat hold is +0.064 ns at the fast corner in both modes, and flat shift removal +0.116 ns at ``u_sync_rst_core.meta``.
 
 Not run
 -------

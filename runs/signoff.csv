@@ -7,19 +7,19 @@ sos_part,bench_lanes,8
 sos_part,bench_peak_end_ns,1.12981e+06
 sos_part,bench_peak_start_ns,664916
 sos_part,bench_window_cycles,1117
-sos_part,cell_area_um2,766628
+sos_part,cell_area_um2,772216
 sos_part,core_area_um2,3.14535e+06
 sos_part,die_area_um2,3.3195e+06
 sos_part,excepted_endpoints,136
 sos_part,exceptions,6
-sos_part,hold_slack_ns,0.100123
+sos_part,hold_slack_ns,0.096906
 sos_part,max_delays_ns,9.708
 sos_part,period_ns,9.708
-sos_part,power_mw,59.0415
-sos_part,setup_slack_ns,0.860666
+sos_part,power_mw,59.107
+sos_part,setup_slack_ns,0.870547
 sos_part,synth_cells,30736
 sos_part,timed_endpoints,31368
-sos_part,wire_length_um,2.34509e+06
+sos_part,wire_length_um,2.3898e+06
 sos_part_eco,bench_fit_window_cycles,448
 sos_part_eco,bench_frame_cycles,58903
 sos_part_eco,bench_idle_end_ns,104363
@@ -28,19 +28,19 @@ sos_part_eco,bench_lanes,8
 sos_part_eco,bench_peak_end_ns,1.12981e+06
 sos_part_eco,bench_peak_start_ns,664916
 sos_part_eco,bench_window_cycles,1117
-sos_part_eco,cell_area_um2,766628
+sos_part_eco,cell_area_um2,772216
 sos_part_eco,core_area_um2,3.14535e+06
 sos_part_eco,die_area_um2,3.3195e+06
 sos_part_eco,excepted_endpoints,136
 sos_part_eco,exceptions,6
-sos_part_eco,hold_slack_ns,0.100123
+sos_part_eco,hold_slack_ns,0.096912
 sos_part_eco,max_delays_ns,9.708
 sos_part_eco,period_ns,9.708
-sos_part_eco,power_mw,59.0423
-sos_part_eco,setup_slack_ns,0.860666
+sos_part_eco,power_mw,59.1079
+sos_part_eco,setup_slack_ns,0.870547
 sos_part_eco,synth_cells,30736
 sos_part_eco,timed_endpoints,31368
-sos_part_eco,wire_length_um,2.34511e+06
+sos_part_eco,wire_length_um,2.38982e+06
 sos_top,bench_fit_window_cycles,448
 sos_top,bench_frame_cycles,58903
 sos_top,bench_idle_end_ns,104363
@@ -49,21 +49,21 @@ sos_top,bench_lanes,8
 sos_top,bench_peak_end_ns,1.12981e+06
 sos_top,bench_peak_start_ns,664916
 sos_top,bench_window_cycles,1117
-sos_top,cell_area_um2,802417
+sos_top,cell_area_um2,796219
 sos_top,core_area_um2,1.63022e+07
 sos_top,die_area_um2,1.64161e+07
 sos_top,excepted_endpoints,544
 sos_top,exceptions,12
 sos_top,frame_overhead_cycles,5287
-sos_top,hold_slack_ns,0.097113
+sos_top,hold_slack_ns,0.101583
 sos_top,lane_window_cycles,8936
 sos_top,max_delays_ns,35.416
 sos_top,period_ns,9.708
-sos_top,power_mw,276.471
-sos_top,setup_slack_ns,0.788751
-sos_top,synth_cells,39931
+sos_top,power_mw,275.829
+sos_top,setup_slack_ns,0.159245
+sos_top,synth_cells,39879
 sos_top,timed_endpoints,25394
-sos_top,wire_length_um,4.23452e+06
+sos_top,wire_length_um,3.99025e+06
 sos_top_eco,bench_fit_window_cycles,448
 sos_top_eco,bench_frame_cycles,58903
 sos_top_eco,bench_idle_end_ns,104363
@@ -72,18 +72,18 @@ sos_top_eco,bench_lanes,8
 sos_top_eco,bench_peak_end_ns,1.12981e+06
 sos_top_eco,bench_peak_start_ns,664916
 sos_top_eco,bench_window_cycles,1117
-sos_top_eco,cell_area_um2,802417
+sos_top_eco,cell_area_um2,796219
 sos_top_eco,core_area_um2,1.63022e+07
 sos_top_eco,die_area_um2,1.64161e+07
 sos_top_eco,excepted_endpoints,544
 sos_top_eco,exceptions,12
 sos_top_eco,frame_overhead_cycles,5287
-sos_top_eco,hold_slack_ns,0.097113
+sos_top_eco,hold_slack_ns,0.101583
 sos_top_eco,lane_window_cycles,8936
 sos_top_eco,max_delays_ns,35.416
 sos_top_eco,period_ns,9.708
-sos_top_eco,power_mw,276.472
-sos_top_eco,setup_slack_ns,0.788751
-sos_top_eco,synth_cells,39931
+sos_top_eco,power_mw,275.831
+sos_top_eco,setup_slack_ns,0.159199
+sos_top_eco,synth_cells,39879
 sos_top_eco,timed_endpoints,25394
-sos_top_eco,wire_length_um,4.23455e+06
+sos_top_eco,wire_length_um,3.99048e+06

@@ -1,7 +1,7 @@
 Spare cells in both levels' base layers
 =======================================
 
-Release 1.0 held no spare cells, so any change of function after the base layers were fixed would have meant a new layout. From release 1.1 on, both levels carry islands of spare cells that the metal-only ECO stage (``runs/metal_eco_rehearsal.rst``) can wire into the design. This record gives the mix, the pitch and the checks. The figures are those of the release 1.1 layouts, built by ``make signoff`` at commit 0e418ef (seed 7, 4 threads, ``runs/release_1_1.rst``).
+Release 1.0 held no spare cells, so any change of function after the base layers were fixed would have meant a new layout. From release 1.1 on, both levels carry islands of spare cells that the metal-only ECO stage (``runs/metal_eco_rehearsal.rst``) can wire into the design. This record gives the mix, the pitch and the checks. The figures are those of the first release run of 1.1, built by ``make signoff`` at commit 0e418ef (seed 7, 4 threads, ``runs/release_1_1.rst``). The release layouts of commit c6883af gave the same islands, counts and reach (154.7 and 159.7 um).
 
 Mix
 ---

@@ -59,7 +59,7 @@ with the sign-off folders       reused       1 min 54 s
 Release 1.1
 -----------
 
-In the ``make signoff`` run of release 1.1 (``runs/release_1_1.rst``), ``--record`` rewrote ``runs/signoff.csv`` before the views step, and every view still named commit 0e418ef without ``dirty``. The views took their SPEF from the two sign-off runs' parasitics folders, and the step took 123 s.
+In the ``make signoff`` run of release 1.1 (``runs/release_1_1.rst``), ``--record`` rewrote ``runs/signoff.csv`` before the views step, and every view still named commit 0e418ef without ``dirty``. The views took their SPEF from the two sign-off runs' parasitics folders, and the step took 123 s. In the release run at commit c6883af the same held: every view names c6883af without ``dirty``, and the step took 115 s.
 
 Not run
 -------

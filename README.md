@@ -6,34 +6,34 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.1 is signed off at both levels. One `make signoff` run from a clean checkout of commit 0e418ef (RTL 5c2909f, seed 7, 4 threads) rebuilt both levels to GDS, gave SIGNOFF PASS for `sos_part` (29 checks) and for `sos_top` (30 checks, with the four partitions placed as hard blocks), and passed 32 of its 35 steps in 82 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. `signoff/pending` lists only the project's own misses of the release, below, each with its figure. Three of the project's own checks failed in that run: flat timing and idle power on a fault of their own count (mended after the release and run again on the release's layouts, below), and the partition's clock trunk rule on 0.48 um of tapered trunk, which stays open. The run is recorded in `runs/release_1_1.rst`, its sign-off runs are `part_signoff_8` and `top_signoff_8`, and every figure below comes from them unless its row names another source.
+Release 1.1 is signed off at both levels. One `make signoff` run from a clean checkout of commit c6883af (RTL 5c2909f, seed 7, 4 threads) rebuilt both levels to GDS, gave SIGNOFF PASS for `sos_part` (29 checks) and for `sos_top` (30 checks, with the four partitions placed as hard blocks), and passed 33 of its 35 steps in 73 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. The two steps that failed are the top's EM check and the IR and EM report that contains it, on one row of the sign-off command's current file whose current the layout cannot carry. They stay open as `tool:` rows of `signoff/pending`, with the check's own grid figure standing in (below). The run is recorded in `runs/release_1_1.rst`, its sign-off runs are `part_signoff_9` and `top_signoff_9`, and every figure below comes from them unless its row names another source.
 
 | target, as the specification states it | limit | measured | source |
 |---|---|---|---|
-| timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.861 ns (func, slow), +6.946 ns (shift, slow); hold +0.100 ns (fast) | `part_signoff_8` |
-| the same, top, partitions as hard blocks | slack at least 0 | setup +0.789 ns (func, slow), +2.503 ns (shift, slow); hold +0.097 ns (fast) | `top_signoff_8` |
-| the same, flat across both levels, recovery and removal included | slack at least 0 | **not met**: hold -0.022 ns (fast, both modes) on `res_data` outputs, which the top alone meets with +0.133 ns; func setup +0.789 ns, hold +0.127 ns (slow), removal +0.298 ns; shift setup and recovery +2.621 ns, removal +0.288 ns; neighbor bus hold margin at least 0.634 ns | `make flat-timing` at 9ffb172 on the release's layouts and parasitics |
-| I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | `top_signoff_8`, `sdc/sos_top.sdc` |
-| static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.785%, VSS 0.828% (top 0.779% + partition 0.049%); 0.847% on VSS counting the top's drop at `u_part0`'s terminal instead of its worst cell | `make power-integrity` in the same run |
-| the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.624% (VSS, 6.73 mV), partition 0.056% (VDD, 0.60 mV) | both sign-off runs |
-| supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | top: Metal1 56.5% (a cell's pin; worst rail 34.7%), TopMetal2 33.7%, TopMetal1 25.6%, Metal4 16.7%, Metal5 15.6%, TopVia1 6.1%, Via1 to Via4 3.7%, TopVia2 0.5%; partition: Metal1 14.2% (a cell's pin; worst rail 12.7%), Metal4 2.1%, Metal5 1.9%, Via1 to Via4 1.4%, TopVia1 1.2%; via arrays at the SRAM strip ends at most 2.2% | `make em-top em-part` in the same run |
-| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | top met (13,619 um of trunk); partition **not met**: nothing below Metal3, but 0.48 um of Metal4 at minimum width where the router tapered two drops beside `u_mem2` | `make clock-trunks-top clock-trunks-part` |
-| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 1.9% (3.26 of 167.8 mW) | `make idle-power` at 9ffb172 on the release's layouts and parasitics |
+| timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.871 ns (func, slow), +6.889 ns (shift, slow); hold +0.097 ns (fast) | `part_signoff_9` |
+| the same, top, partitions as hard blocks | slack at least 0 | setup +0.425 ns (func, slow), +0.159 ns (shift, slow, the recovery bound from `rst_n` into the ring domain); hold +0.102 ns (fast) | `top_signoff_9` |
+| the same, flat across both levels, recovery and removal included | slack at least 0 | func setup +0.424 ns (slow), hold +0.064 ns (fast), removal +0.143 ns (fast); shift setup and recovery +0.403 ns (slow), hold +0.064 ns (fast), removal +0.116 ns (fast); neighbor bus hold margin at least 0.631 ns | `make flat-timing` in the same run, on both sign-off runs' parasitics |
+| I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | `top_signoff_9`, `sdc/sos_top.sdc` |
+| static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.793%, VSS 0.829% (top 0.766% + partition 0.062%); 0.871% on VSS counting the top's drop at `u_part0`'s terminal instead of its worst cell | `make power-integrity` in the same run |
+| the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.613% (VSS, 6.62 mV), partition 0.055% (VDD, 0.60 mV) | both sign-off runs |
+| supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | grid: top Metal1 rails 42.2%, TopMetal2 33.4%, TopMetal1 11.4% (25.4% on `u_part2`'s pin), Metal5 15.8% (Metal4 17.0% on an SRAM's pin), TopVia1 6.0%, Via1 to Via4 3.5%, TopVia2 0.5%; partition Metal1 rails 12.9%, Metal5 1.9%, Via1 to Via4 1.5%, TopVia1 1.2%; via arrays beside the SRAMs at most 2.3% (top) and 1.5% (partition). **The check fails at the top** on one row of the sign-off command's current file, 60.5% on the pin stub of an `sg13g2_nand2_1`, which the file's own currents show to be misplaced (open, below) | `make em-top em-part` in the same run |
+| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | met: top 13,622.6 um of trunk, partition 3,640.5 um, nothing below Metal3 or under twice the minimum width | `make clock-trunks-top clock-trunks-part` |
+| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 2.1% (3.49 of 167.2 mW) | `make idle-power` in the same run |
 | throughput: `LANES` x cycles per window | at most 9,600 | 8,936 (8 lanes x 1,117 cycles) | bench `+test=workload` |
 | throughput: frame cycles less 48 windows | at most 5,600 | 5,287 (58,903 - 48 x 1,117) | bench `+test=workload` |
 | throughput: fit cycles per window | at most 550 | 448 | bench `+test=workload` |
 | outline: die area | partition at most 3,320,000 um2, top at most 16,420,000 um2 | 3,319,495 um2 (1,629.60 x 2,037.00 um), 16,416,111 um2 (6,785.76 x 2,419.20 um) | both sign-off runs |
-| partition utilization, starting and final | 52% at the start | 51.9% of synthesized cells and SRAMs at the floorplan (54.3% with the tie and spare cells that the floorplan adds), 57.9% routed | flow floorplan and final stages |
-| planned size: cells synthesized (placed and routed) | about 31,000 a partition and 40,000 at the top; locked settings 34,000 and 32,000, taken times 1.5 | partition 30,736 (39,068), top 39,931 (50,770), spare cells included in the placed counts | both sign-off runs |
+| partition utilization, starting and final | 52% at the start | 51.9% of synthesized cells and SRAMs at the floorplan (54.3% with the tie and spare cells that the floorplan adds), 58.1% routed | flow floorplan and final stages |
+| planned size: cells synthesized (placed and routed) | about 31,000 a partition and 40,000 at the top; locked settings 34,000 and 32,000, taken times 1.5 | partition 30,736 (39,449), top 39,879 (51,046), spare cells included in the placed counts | both sign-off runs |
 | spare cells: an island of the fixed mix within about 150 um of every logic cell | every logic cell | partition 56 islands, 952 cells, farthest logic cell 154.7 um from an island's centre; top 129 islands, 2,193 cells, 159.7 um | `make spare-cells-part spare-cells-top` |
-| peak power | | 276.5 mW, of which 59.04 mW in each partition (27.0 mW of it in its SRAMs) | `top_signoff_8` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches | all pass; top 99.1% lines, 98.5% branches, mutants 27 of 30 (control 19 of 20); partition 98.9% and 97.3%, 29 of 30 (16 of 20) | both sign-off runs |
+| peak power | | 275.8 mW, of which 59.11 mW in each partition (27.0 mW of it in its SRAMs) | `top_signoff_9` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; the twelve runs under 40 s together | all pass; top 99.1% lines, 98.5% branches, mutants 27 of 30 (control 19 of 20); partition 98.9% and 97.3%, 29 of 30 (16 of 20); 30.8 s (top) and 22.3 s (partition) of processor time | both sign-off runs |
 | equivalence of each routed netlist with the RTL | every point proved | proved through the stitched netlist, spare flops and clock gates accounted for | `make equivalence-final-part equivalence-final-top` |
 | scan shift through every chain, zeros, ones and alternating | pass | pass; chains of 8,744, 8,756, 8,752, 8,752 and 513 flops at the top, 706 spare flops off the chains | `make scan-shift-part scan-shift-top` |
 | control outputs known after reset | all | all, both levels | `make reset-state-part reset-state-top` |
-| reset trees built by script, slew within the Liberty limit | every tree | pass at both levels; worst slew 0.456 ns against 2.507 ns; the core tree reaches the top's registers in 1.83 to 3.89 ns and the partition's in 1.11 to 2.27 ns | `make reset-trees-part reset-trees-top` |
+| reset trees built by script, slew within the Liberty limit | every tree | pass at both levels; worst slew 0.425 ns against 2.507 ns; the core tree reaches the top's registers in 0.77 to 4.48 ns and the partition's in 1.11 to 2.33 ns | `make reset-trees-part reset-trees-top` |
 | strict antenna deck on the top's GDS | no marker over 1.1 x the limit | no gate marked | `make antenna-top` |
-| the flow's parasitics against sign-off's, worst 100 setup paths | at most 0.05 ns optimistic, 0.25 ns pessimistic | partition -0.087 to +0.022 ns, top -0.159 to -0.025 ns | `make parasitics-part parasitics-top` |
+| the flow's parasitics against sign-off's, worst 100 setup paths | at most 0.05 ns optimistic, 0.25 ns pessimistic | partition -0.019 to +0.015 ns, top -0.152 to -0.096 ns | `make parasitics-part parasitics-top` |
 
 SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract, which are models, so every timing, power, IR and EM figure above is an estimate on them.
 
@@ -42,17 +42,15 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
 | 1.0 | 820b041 | both levels routed, signed off and handed over with their views | `make signoff` at 820b041, 27 of 27 steps, and `signoff run --release` on both levels (`runs/closure_signoff.rst`) |
-| 1.1 | 0e418ef | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; a larger hold margin on the port reset synchronizers in shift; the sample-valid registers kept in the band | `make signoff` at 0e418ef, 32 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
+| 1.1 | c6883af | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; larger hold margins on the port reset synchronizers in shift and on the top's result outputs; the sample-valid registers kept in the band; the partition's trunk buffers kept off the SRAM column | `make signoff` at c6883af, 33 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
 
-A checkout of 820b041 still builds release 1.0. The commits after 0e418ef change the README, the documents, the pictures, the run records, `signoff/pending`, and three of the project's own checks: the count of drivers without parasitics that flat timing and idle power share (`scripts/annotation.tcl`, `scripts/flat_timing.tcl`, `scripts/idle_power.tcl`), which had failed both on the open outputs of the spare cells, and one procedure that reads a level's DEF for the floorplan rules, the spare cell check and its bad inputs (`scripts/read_layout.tcl`), which gives the same results on the release layouts. No design file, layout script or constraint differs from 0e418ef.
+A checkout of 820b041 still builds release 1.0. A first release run of 1.1, at commit 0e418ef, passed sign-off at both levels but missed the partition's trunk rule and flat hold on `res_data`; `runs/release_1_1_fixes.rst` gives their causes and the two layout fixes. The commits after c6883af change the README, the documents, the pictures, the run records, `signoff/pending` and the top's rehearsal change file (`eco/rehearsal_top.eco`, whose net got a new name in the new top netlist). No design file, layout script or constraint differs from c6883af.
 
-Open in release 1.1, each a row of `signoff/pending` with its cause in `runs/release_1_1.rst`:
+Open in release 1.1, as `tool:` rows of `signoff/pending` with the evidence in `runs/release_1_1.rst`:
 
-- the partition's clock trunk rule, 0.48 um of Metal4 tapered to minimum width at two drops beside `u_mem2`;
-- flat hold at the fast corner, -0.022 ns on `res_data` outputs, which flat timing counts from a partition register 0.20 ns later than the top's own;
-- the bench's runs took 40.3 s together in the top's sign-off run, 0.3 s over the 40 s that the sign-off command asks for (33.6 s in the partition's).
+- the top's EM check (`make em-top`) and the IR and EM report that contains it (`make power-integrity-top`) fail at 60.5% against 60%, on the row of the sign-off command's current file that runs from the pin stub of `_52979_` (an `sg13g2_nand2_1` of 5.9 nW) to its rail with 125.9 uA. Only the cell's own current can flow in that stub, and the file's rows do not add up at their nodes (along the same rail, rows of 128.7, 1.3 and 128.7 uA follow each other with nothing else at the nodes between them), so a row's current cannot be pinned to its shape. Standing in is the check's own grid figure: the largest current of any Metal1 row held to the 0.44 um rail is 42.2% of the limit. The worst via array is at 6.0%, read from the same file. The check and its verdict are unchanged.
 
-The hand-off is the views that `make views` builds at 0e418ef, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
+The hand-off is the views that `make views` builds at c6883af, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
 
 ## RTL freeze
 
@@ -89,7 +87,7 @@ The full sign-off, outside CI, is
 
     make signoff
 
-It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the spare cells of both levels, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 82 minutes on 15 cores at commit 0e418ef, most of it in the two sign-off runs (23 and 22 minutes) and the strict antenna deck (27 minutes).
+It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the spare cells of both levels, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 73 minutes on 15 cores at commit c6883af, most of it in the two sign-off runs (19 and 20 minutes) and the strict antenna deck (25 minutes).
 
 A metal-only ECO goes onto a level's final database with
 
