@@ -157,6 +157,15 @@ and no other row or via meets the two nodes between them. Of the 280,059 Metal1 
 
 The item stays open as a ``tool:`` row of ``signoff/pending`` for ``em-top`` and ``power-integrity-top``. Standing in for it is the check's own grid line: every Metal1 grid wire is a 0.44 um rail, and the largest current of any Metal1 row of either net (148.7 uA, VSS) held to that width is 42.2% of the limit, so every rail is within 60% whichever row the current belongs to. The specification's limit covers grid wires and vias. The check's worst via array is at 6.0% (TopVia1), read from the same file, so that figure carries the same doubt, with a tenfold margin. The check and its verdict are unchanged. The partition's VDD file shows the same pattern (29,228 of 228,542 such nodes), but its worst row (14.5%) is far from the limit.
 
+The item was tried again on 2026-12-24 (``top_ir_retry_1``). In the release clone of c6883af, ``signoff run signoff/sos_top.toml --only ir -j 4`` with an ``--out`` of its own ran the sign-off command's ir step again on the same layout (signoff 1.6d, 314 s, PASS with two items). Both current files it wrote are byte for byte the same as those of ``top_signoff_9`` (``cmp``), and ``scripts/em_check.tcl`` on them printed the same lines as above and failed at 60.5%.
+
+Further reading of the same file, done for the retry:
+
+- At ``_52979_`` (4,588.80 to 4,590.72 um, stubs at 4,589.12 to 4,589.38 and 4,590.14 to 4,590.40 um) the rail's rows read 48.1, 1.2, 71.6, 6.2, 125.9 and 125.9 uA in turn, and between 4,589.97 and 4,590.40 um the rail is joined only through two rows via nodes at (4,590.14, 33.63) and (4,590.23, 34.76) um. Four nodes there are out of balance: 4,589.12, 4,589.38 and 4,589.97 um on the rail by 47, 70 and 65 uA, and (4,590.23, 34.76) um in the second stub by 120 uA. All four lie inside the cell.
+- In the fit engine most rows of one VSS rail (y = 52.92 um, x = 1,740 to 1,860 um) read under 2 uA, and six pairs of adjacent rows read 104 to 149 uA. The Metal1 to Metal2 rows of the same rail at 1,757.88 and 1,817.88 um read 12.5 and 43.3 uA.
+
+So single Metal1 rows of this file do not give the current of the metal under them. The stand-in rests on the reading that each Metal1 current of the file belongs to some Metal1 resistor of the solver's rails, of which the largest is 148.7 uA, 42.2% of the limit held to the 0.44 um rail. That reading was not checked against the solver itself. The rows above Metal1 add up where they were read (at the TopMetal1 strap at x = 4,607.88 um, 1,576 uA in, 1,327 + 240 + 10 uA out).
+
 Rehearsal of a metal-only ECO on the release layouts
 -----------------------------------------------------
 

@@ -84,3 +84,4 @@ part_release_3,sos_part,5c2909f,signoff --release at c6883af (SIGNOFF PASS),0.00
 top_release_3,sos_top,5c2909f,signoff --release at c6883af (SIGNOFF PASS),0.000,0.00,0.102,0,0,796219,32.5,release_1_1.rst
 part_eco_rehearsal_3,sos_part,5c2909f,metal-only ECO rehearsal on the release layout of c6883af (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.097,0,0,772216,58.1,metal_eco_rehearsal.rst
 top_eco_rehearsal_2,sos_top,5c2909f,metal-only ECO rehearsal on the release layout of c6883af (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.102,0,0,796219,32.5,metal_eco_rehearsal.rst
+top_ir_retry_1,sos_top,5c2909f,signoff --only ir on the release layout of c6883af (signoff 1.6d; current files byte for byte those of top_signoff_9; em-top 60.5% again),,,,,,,,release_1_1.rst

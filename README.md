@@ -48,7 +48,7 @@ A checkout of 820b041 still builds release 1.0. A first release run of 1.1, at c
 
 Open in release 1.1, as `tool:` rows of `signoff/pending` with the evidence in `runs/release_1_1.rst`:
 
-- the top's EM check (`make em-top`) and the IR and EM report that contains it (`make power-integrity-top`) fail at 60.5% against 60%, on the row of the sign-off command's current file that runs from the pin stub of `_52979_` (an `sg13g2_nand2_1` of 5.9 nW) to its rail with 125.9 uA. Only the cell's own current can flow in that stub, and the file's rows do not add up at their nodes (along the same rail, rows of 128.7, 1.3 and 128.7 uA follow each other with nothing else at the nodes between them), so a row's current cannot be pinned to its shape. Standing in is the check's own grid figure: the largest current of any Metal1 row held to the 0.44 um rail is 42.2% of the limit. The worst via array is at 6.0%, read from the same file. The check and its verdict are unchanged.
+- the top's EM check (`make em-top`) and the IR and EM report that contains it (`make power-integrity-top`) fail at 60.5% against 60%, on the row of the sign-off command's current file that runs from the pin stub of `_52979_` (an `sg13g2_nand2_1` of 5.9 nW) to its rail with 125.9 uA. Only the cell's own current can flow in that stub, and the file's rows do not add up at their nodes (along the same rail, rows of 128.7, 1.3 and 128.7 uA follow each other with nothing else at the nodes between them), so a row's current cannot be pinned to its shape. Standing in is the check's own grid figure: the largest current of any Metal1 row held to the 0.44 um rail is 42.2% of the limit. The worst via array is at 6.0%, read from the same file. The check and its verdict are unchanged. The item was tried again with the same sign-off command (1.6d) on the release layout (`top_ir_retry_1`): its current files were byte for byte the same, and the check read 60.5% again.
 
 The hand-off is the views that `make views` builds at c6883af, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
 
