@@ -98,7 +98,7 @@ A turn is one of three kinds:
    * - idle
      - nothing is written
 
-A warm load reads the window's words and runs them through the step's covariance products and differences as P * -2^-m, which gives ``fadd(P, fscale(P, -m))``. A cold load writes the nominal A and P00 and P11 from the end-of-window unit's constants, squares Tc = 128 c_w on the squarer for C, and forms P22 = ``fscale(fmul(C, C), -51)`` as the one covariance product of the load. Only one switch runs at a time, because the fit memory accesses of two overlapping switches would collide. A window with fewer than three weighted lags runs its steps with every weight 0, which leaves A, B, C and J as they were, and it is not stored.
+A warm load reads the window's words and runs them through the step's covariance products and differences as P * -2^-m, which gives ``fadd(P, fscale(P, -m))``. A cold load writes the nominal A and P00 and P11 from the end-of-window unit's constants, squares Tc = 128 c_w on the squarer for C, and forms P22 = ``fscale(fmul(C, C), -51)`` as the one covariance product of the load. Only one switch runs at a time, because the fit memory accesses of two overlapping switches would collide. A window with fewer than 16 weighted lags runs its steps with every weight 0, which leaves A, B, C and J as they were, and it is not stored.
 
 ``u_mem_fit`` holds 5 words for window w at word 5w:
 

@@ -472,7 +472,7 @@ Start of a window. A cold window starts from the nominal state for 1,540 m/s::
 
 The scale of 2^-51 on the cold covariance keeps ``P`` positive definite through the first steps in this format, where the full prior variance loses it at the second step (the figures are in the model's notes). A warm window starts from its stored state with ``Pij = fadd(Pij, fscale(Pij, -m))``. Every window is cold after a core reset, and all are made cold by a load pulse that changes ``start``, ``hop``, ``count`` or ``pitch``.
 
-End of a window. If ``n < 3`` the window's stored state is left as it was before the window (without the widening), a cold window stays cold, and the results below are computed from that state with quality 0. Otherwise the new state is stored. Then::
+End of a window. If ``n < 16`` the window's stored state is left as it was before the window (without the widening), a cold window stays cold, and the results below are computed from that state with quality 0. Otherwise the new state is stored. Then::
 
     V    = fmul(itof(40960*pitch), frecip(fsqrt(A)))           (1/16 m/s)
     Z2   = fsub(C, fmul(fmul(B, B), frecip(fscale(A, 2))))
@@ -490,7 +490,7 @@ The local speed is 0 when ``den <= 0`` or ``num < 0``. The quality is::
 
     qual = ftou(fmul(itof(65535), frecip(fadd(ONE, fmul(J, frecip(fmul(S, fscale(C, 8))))))))
 
-The quality is 0 when ``n < 3``, ``A <= 0``, ``C <= 0``, ``Z2 <= 0``, ``den <= 0`` or ``num < 0`` (windows after the first), or when any ``ftou`` above or the quality's own ``ftou`` saturated. ``avg`` is 65,535 when ``A <= 0``.
+The quality is 0 when ``n < 16``, ``A <= 0``, ``C <= 0``, ``Z2 <= 0``, ``den <= 0`` or ``num < 0`` (windows after the first), or when any ``ftou`` above or the quality's own ``ftou`` saturated. ``avg`` is 65,535 when ``A <= 0``.
 
 Shared resources
 ----------------

@@ -8,7 +8,7 @@ What it computes
 
 For each partition and window, ``sos_model.py`` turns the 8-bit operands into the 17 x 17 correlations and 17 energies, picks the peak, interpolates it and gives the 16 records ``(W, lag)``. The top side joins the 63 records of a window, replaces the lags of weight 0, builds the arrival-time profile and runs the 63 fit steps in the 32-bit truncating format of ``fp32.py``. It then packs average speed, local speed, zero-offset time and quality into the result word.
 
-``run_frames`` (or the ``Core`` class) plays a sequence of frames from a core reset. It keeps the fit state of all 48 windows between frames, starts every window cold at the first frame and after a load that changes start, hop, count or pitch, widens the covariance at a warm start, and leaves the state alone in a window with fewer than three weighted lags. The settings of a frame are the set in force for that frame, so a refused freeze is modelled by repeating the previous set.
+``run_frames`` (or the ``Core`` class) plays a sequence of frames from a core reset. It keeps the fit state of all 48 windows between frames, starts every window cold at the first frame and after a load that changes start, hop, count or pitch, widens the covariance at a warm start, and leaves the state alone in a window with fewer than 16 weighted lags (``MIN_WEIGHTED_LAGS``). Release 1.1 used 3, and ``run_frames`` and ``Core`` still run that rule with ``min_lags=MIN_WEIGHTED_LAGS_RELEASE_1_1``, as does the command line with ``--min-lags 3``. The settings of a frame are the set in force for that frame, so a refused freeze is modelled by repeating the previous set.
 
 Every float operation is computed exactly on Python integers and then truncated, so no host floating point takes part. ``fp32.py`` holds the operations on 32-bit words (``fadd``, ``fsub``, ``fmul``, ``frecip``, ``fsqrt``, ``fscale``, ``itof``, ``ftou``).
 
@@ -23,7 +23,7 @@ Readings of the text
 
 A few points are open in the interface text. The model reads them as follows, and the RTL must do the same.
 
-* A cold window with fewer than three weighted lags stays cold, and its results are computed from the nominal cold state (``A = R*R``, ``B = 0``, ``C = Tc*Tc``). An all-zero transmit right after reset therefore reports 1,540.00 m/s and a zero-offset time of half the window centre, with quality 0.
+* A cold window with fewer than 16 weighted lags stays cold, and its results are computed from the nominal cold state (``A = R*R``, ``B = 0``, ``C = Tc*Tc``). An all-zero transmit right after reset therefore reports 1,540.00 m/s and a zero-offset time of half the window centre, with quality 0.
 * The rule that quality is 0 when any ``ftou`` saturated includes the quality's own ``ftou``.
 * The branch ``D <= 0`` of the peak can never be taken. An interior peak has ``c_0 > c_m`` (the lowest lag wins a tie) and ``c_0 >= c_p``, so ``D >= 2*(c_0 - c_m) > 0``. It is harmless, and a flat correlation ends at ``k = -L`` instead.
 
@@ -169,7 +169,7 @@ Each folder ``tests/cases/<case>/`` holds the files below, all in hex with one v
 Regenerating and testing
 ------------------------
 
-``python3 tests/gen_cases.py`` rewrites every case in about 6 s, and ``python3 tests/gen_cases.py --out DIR uniform`` writes one case elsewhere. A change to the model or to the generator must be followed by a new generation and a commit of the cases, because a test compares the committed folders with a fresh generation.
+``python3 tests/gen_cases.py`` rewrites every case in about 7 s, and ``python3 tests/gen_cases.py --out DIR uniform`` writes one case elsewhere. A change to the model or to the generator must be followed by a new generation and a commit of the cases, because a test compares the committed folders with a fresh generation.
 
 ``python3 -m pytest tests/test_model.py`` takes about 20 s. Each test was seen to fail once on the change listed, which was then taken back.
 
@@ -195,7 +195,13 @@ Regenerating and testing
    * - ``test_flat_pair_at_lag_limit``
      - the highest lag wins a tie
    * - ``test_all_zero_keeps_state``
-     - the state stored after a window with fewer than three weighted lags
+     - the state stored after a window with no weighted lag
+   * - ``test_fit_needs_sixteen_weighted_lags``
+     - quality kept at 3 to 15 weighted lags (the quality rule of release 1.1)
+   * - ``test_sparse_windows_keep_state``
+     - the state stored after a window with 3 to 15 weighted lags (the storing rule of release 1.1)
+   * - ``test_sparse_windows_fitted_in_release_1_1``
+     - ``run_frames`` ignoring ``min_lags``
    * - ``test_inversion_saturates``
      - quality kept when the radicand is negative
    * - ``test_fast_layer_saturates``

@@ -131,7 +131,7 @@ The fit is a weighted three-parameter recursive least-squares fit of the squared
 
 The fit must average at most 550 cycles per window, so that it keeps pace with the correlator at 16 lanes (about 564 cycles per window). With four windows in flight, one step may thus take up to 4 x 550 / 63, about 34 cycles, less the work at the start and end of each window.
 
-Each window starts from its own state of the previous frame, kept in ``u_mem_fit`` (5 words per window, 240 words for 48 windows). At that warm start its covariance is widened by a forgetting factor of 2^-m, where m is the fit-memory setting, so the fit remembers about 2^m frames (16 at the reset value of 4) and follows a change of medium. After a core reset, or after a load that changes the start, hop, count or pitch, every window starts cold from a nominal 1,540 m/s with a wide covariance. At the default pitch of 300 um a half pitch is 150 um, which sound at 1,540 m/s crosses in 97.4 ns or 1.95 samples, so the cold curvature's square root is 1.95 x 256 = 498.7 in 1/256 sample per half pitch. A window with fewer than three weighted lags keeps its stored state and reports quality 0.
+Each window starts from its own state of the previous frame, kept in ``u_mem_fit`` (5 words per window, 240 words for 48 windows). At that warm start its covariance is widened by a forgetting factor of 2^-m, where m is the fit-memory setting, so the fit remembers about 2^m frames (16 at the reset value of 4) and follows a change of medium. After a core reset, or after a load that changes the start, hop, count or pitch, every window starts cold from a nominal 1,540 m/s with a wide covariance. At the default pitch of 300 um a half pitch is 150 um, which sound at 1,540 m/s crosses in 97.4 ns or 1.95 samples, so the cold curvature's square root is 1.95 x 256 = 498.7 in 1/256 sample per half pitch. A window with fewer than 16 weighted lags keeps its stored state and reports quality 0. A fit of a few lags follows their noise and reports a better quality than a full window does, which is why such a window is not fitted. Release 1.1 used a limit of 3 (``runs/min_lags_16.rst``).
 
 Number format
 ~~~~~~~~~~~~~

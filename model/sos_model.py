@@ -183,6 +183,10 @@ class FitState:
 COVARIANCE_KEYS = ("00", "01", "02", "11", "12", "22")
 COLD_SCALE = 51
 
+# A window with fewer weighted lags is not fitted
+MIN_WEIGHTED_LAGS = 16
+MIN_WEIGHTED_LAGS_RELEASE_1_1 = 3
+
 
 def cold_state(settings, window):
     r = fmul(itof(40960 * settings.pitch), frecip(itof(24640)))
@@ -266,7 +270,7 @@ def fit_window(times, weights, start_state):
     return state, j_sum, s_sum, steps
 
 
-def window_result(state, j_sum, s_sum, steps, settings, previous):
+def window_result(state, j_sum, s_sum, steps, settings, previous, min_lags=MIN_WEIGHTED_LAGS):
     """Speeds, zero-offset time and quality of one window from its final state."""
     a, b, c = state.a, state.b, state.c
     v = fmul(itof(40960 * settings.pitch), frecip(fsqrt(a)))
@@ -275,7 +279,7 @@ def window_result(state, j_sum, s_sum, steps, settings, previous):
     avg, avg_sat = ftou(v)
     zero, zero_sat = ftou(fscale(zt, -4))
 
-    bad = steps < 3 or is_le_zero(a) or is_le_zero(c) or is_le_zero(z2) or avg_sat or zero_sat
+    bad = steps < min_lags or is_le_zero(a) or is_le_zero(c) or is_le_zero(z2) or avg_sat or zero_sat
     if previous is None:
         local = avg
     else:
@@ -312,12 +316,13 @@ class FrameOutput:
 class Core:
     """Fit state of every window and the settings in force, from a core reset on."""
 
-    def __init__(self):
+    def __init__(self, min_lags=MIN_WEIGHTED_LAGS):
+        self.min_lags = min_lags
         self.settings = Settings()
         self.states = [None] * MAX_WINDOWS
 
     def reset(self):
-        self.__init__()
+        self.__init__(self.min_lags)
 
     def load(self, settings):
         if not settings.is_legal():
@@ -338,19 +343,19 @@ class Core:
             start = cold_state(settings, w) if stored is None else widen(stored, settings.fit_memory)
             times, weights = profile(records, settings, w)
             state, j_sum, s_sum, steps = fit_window(times, weights, start)
-            if steps < 3:
+            if steps < self.min_lags:
                 state = cold_state(settings, w) if stored is None else stored
             else:
                 self.states[w] = state
-            result = window_result(state, j_sum, s_sum, steps, settings, previous)
+            result = window_result(state, j_sum, s_sum, steps, settings, previous, self.min_lags)
             results.append(result)
             previous = result
         return FrameOutput(settings, records, results, cold)
 
 
-def run_frames(transmits, settings_per_frame, transmit_per_frame):
+def run_frames(transmits, settings_per_frame, transmit_per_frame, min_lags=MIN_WEIGHTED_LAGS):
     """Frames from a core reset; transmits maps a number to a [64][1024] int16 array."""
-    core = Core()
+    core = Core(min_lags)
     return [core.frame(transmits[x], s) for x, s in zip(transmit_per_frame, settings_per_frame)]
 
 
@@ -389,12 +394,15 @@ def main():
     parser.add_argument("case", help="case folder (settings.hex, frames.hex, smp_*.hex)")
     parser.add_argument("--records", action="store_true", help="also print every lag record")
     parser.add_argument("--check", action="store_true", help="compare with the res_<f>.hex files")
+    parser.add_argument("--min-lags", type=int, default=MIN_WEIGHTED_LAGS,
+                        help=f"fewest weighted lags of a fitted window (default {MIN_WEIGHTED_LAGS}, "
+                        f"{MIN_WEIGHTED_LAGS_RELEASE_1_1} in release 1.1)")
     args = parser.parse_args()
     signal.signal(signal.SIGPIPE, signal.SIG_DFL)
 
     transmits, settings, order = read_case(args.case)
     failures = 0
-    for f, output in enumerate(run_frames(transmits, settings, order)):
+    for f, output in enumerate(run_frames(transmits, settings, order, args.min_lags)):
         print(f"frame {f} transmit {order[f]} settings {output.settings.as_list()}")
         if args.records:
             for part, windows in enumerate(output.records):

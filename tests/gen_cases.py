@@ -6,13 +6,15 @@ import os
 import shutil
 import sys
 import zlib
+from dataclasses import replace
 
 import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
-from sos_model import ELEMENTS, SAMPLES, Settings, run_frames  # noqa: E402
+from sos_model import (ELEMENTS, MAX_LAG, MIN_WEIGHTED_LAGS, MIN_WEIGHTED_LAGS_RELEASE_1_1, PAIRS,  # noqa: E402
+                       SAMPLES, Settings, frame_records, run_frames)
 
 SAMPLE_RATE = 20e6
 PITCH_UM = 300
@@ -31,6 +33,12 @@ STEP_SETTLE_MEDIAN = 0.005
 STEP_SETTLE_WINDOW = 0.02
 DEAD_ELEMENT = 16
 FLAT_ELEMENT = 63
+
+# Sparse windows: weighted lags of each window in transmits 0 and 1 (63 where the echoes are kept).
+# Windows 48 rows apart do not share a row even at lag 8, so each can be silenced on its own.
+SPARSE_SETTINGS = Settings(start=200, hop=48, count=14)
+SPARSE_WEIGHTED = ((3, 63, 5, 63, 7, 63, 9, 63, 11, 63, 13, 63, 15, 63),
+                   (63, 4, 63, 6, 63, 8, 63, 10, 63, 12, 63, 14, 63, 16))
 
 
 # Media
@@ -146,6 +154,59 @@ def case_settings_change(rng):
     return transmits, [first, first, moved, retuned], [0, 0, 0, 0]
 
 
+def silence_outside(transmit, settings, window, first, last):
+    """Zero every element but first..last over the rows that window reads."""
+    base = settings.start + settings.hop * window
+    rows = np.arange(base - MAX_LAG, base + 32 + MAX_LAG) % SAMPLES
+    for e in range(ELEMENTS):
+        if not first <= e <= last:
+            transmit[e, rows] = 0
+
+
+def weighted_lags(transmit, settings):
+    records = frame_records(transmit, settings)
+    pairs = [[records[g // 16][w][g % 16] for g in range(PAIRS)] for w in range(settings.count)]
+    return [sum(1 for weight, _ in window if weight) for window in pairs]
+
+
+def case_sparse(rng):
+    settings = SPARSE_SETTINGS
+    column = scatterer_column(rng)
+    transmits = {}
+    for x, counts in enumerate(SPARSE_WEIGHTED):
+        transmit = echo_transmit(uniform(1540.0), rng, column)
+        for w, count in enumerate(counts):
+            if count < PAIRS:
+                # count + 1 adjacent elements give count weighted pairs
+                first = (11 * w + 5 * x) % (ELEMENTS - count)
+                silence_outside(transmit, settings, w, first, first + count)
+        transmits[x] = transmit
+
+    for x, counts in enumerate(SPARSE_WEIGHTED):
+        found = weighted_lags(transmits[x], settings)
+        for w, count in enumerate(counts):
+            if count < PAIRS:
+                assert found[w] == count, (x, w, found[w], count)
+            else:
+                assert found[w] >= MIN_WEIGHTED_LAGS, (x, w, found[w])
+
+    # Fit memory alone keeps the windows warm, a new pitch makes them cold
+    warm_load = replace(settings, fit_memory=2)
+    cold_load = replace(warm_load, pitch=310)
+    frames = [settings, settings, warm_load, cold_load]
+    order = [0, 1, 0, 1]
+
+    # Every sparse window must tell the rule from that of release 1.1
+    now = run_frames(transmits, frames, order)
+    before = run_frames(transmits, frames, order, MIN_WEIGHTED_LAGS_RELEASE_1_1)
+    for f, x in enumerate(order):
+        for w, count in enumerate(SPARSE_WEIGHTED[x]):
+            if count < MIN_WEIGHTED_LAGS:
+                assert now[f].results[w].quality == 0, (f, w)
+                assert now[f].results[w].word() != before[f].results[w].word(), (f, w)
+    return transmits, frames, order
+
+
 def case_short_count(rng):
     transmits = {0: echo_transmit(uniform(1540.0), rng, scatterer_column(rng))}
     settings = Settings(start=8, hop=24, count=12)
@@ -174,7 +235,8 @@ CASES = {
                   f"pair {FLAT_ELEMENT - 1} weight 0 and lag -8 samples in every window, "
                   "speeds as for ``uniform``"),
     "all_zero": (case_all_zero, "an all-zero transmit in frames 0 and 2, uniform 1,540 m/s in frames 1 and 3",
-                 "fewer than three weighted lags: quality 0, the fit state is kept and a cold window stays cold",
+                 f"no weighted lag (fewer than {MIN_WEIGHTED_LAGS}): quality 0, the fit state is kept and "
+                 "a cold window stays cold",
                  "frames 0 and 2 all quality 0, frames 1 and 3 equal two frames of the uniform transmit "
                  "run alone from reset"),
     "inversion": (case_inversion, "1,700 m/s to 12 mm, 1,420 m/s below",
@@ -190,6 +252,12 @@ CASES = {
     "short_count": (case_short_count, "uniform 1,540 m/s",
                     "12 windows at hop 24",
                     "12 results a frame, speeds as for ``uniform``"),
+    "sparse": (case_sparse, "uniform 1,540 m/s, elements silenced window by window",
+               f"14 windows at hop 48 with 3 to {MIN_WEIGHTED_LAGS - 1} weighted lags in every other window "
+               f"and {MIN_WEIGHTED_LAGS} in one, cold and warm, and after a load that keeps the fit state "
+               "(fit memory 2) and one that clears it (pitch 310)",
+               f"a window with fewer than {MIN_WEIGHTED_LAGS} weighted lags reports quality 0 from the state "
+               "stored before it, or from the cold state, and every such window differs from a fit of its lags"),
 }
 
 

@@ -16,6 +16,7 @@ sys.path.insert(0, HERE)
 import fp32  # noqa: E402
 import gen_cases  # noqa: E402
 import sos_model  # noqa: E402
+import sparse_quality  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
 SATURATED = (0, 65535)
@@ -200,6 +201,62 @@ def test_all_zero_keeps_state():
     speeds = [(word & 0xFFFFFFFFFFFF) for word in outputs[1].words()]
     assert [(word & 0xFFFFFFFFFFFF) for word in outputs[2].words()] == speeds
     assert outputs[3].words() == alone[1].words()
+
+
+def sparse_fit(count, min_lags):
+    """Result of cold window 0 on clean 1,500 m/s arrival times with count pairs weighted."""
+    settings = sos_model.Settings()
+    times = [int(t) for t in sparse_quality.clean_times(settings, 0)]
+    weights = [0] * sos_model.PAIRS
+    for g in range(0, 4 * count, 4):
+        weights[g] = 1000
+    state, j_sum, s_sum, steps = sos_model.fit_window(times, weights, sos_model.cold_state(settings, 0))
+    assert steps == count
+    return sos_model.window_result(state, j_sum, s_sum, steps, settings, None, min_lags)
+
+
+def test_fit_needs_sixteen_weighted_lags():
+    assert sos_model.MIN_WEIGHTED_LAGS == 16
+    assert sparse_fit(15, sos_model.MIN_WEIGHTED_LAGS).quality == 0
+    assert sparse_fit(16, sos_model.MIN_WEIGHTED_LAGS).quality > 0
+    assert sparse_fit(15, sos_model.MIN_WEIGHTED_LAGS_RELEASE_1_1).quality > 0
+
+
+def test_sparse_windows_keep_state():
+    transmits, settings, order, outputs = case_run("sparse")
+    core = sos_model.Core()
+    starts = set()
+    for f, x in enumerate(order):
+        before = [None if state is None else state.copy() for state in core.states]
+        output = core.frame(transmits[x], settings[f])
+        assert output.words() == outputs[f].words()
+        for w, count in enumerate(gen_cases.SPARSE_WEIGHTED[x]):
+            result = output.results[w]
+            if count == sos_model.PAIRS:
+                continue
+            assert result.steps == count, (f, w)
+            if count >= sos_model.MIN_WEIGHTED_LAGS:
+                assert core.states[w] is not None and core.states[w] != before[w], (f, w)
+                continue
+            assert result.quality == 0, (f, w)
+            starts.add(output.cold[w])
+            if output.cold[w]:
+                assert core.states[w] is None, (f, w)
+                kept = sos_model.window_result(sos_model.cold_state(settings[f], w), 0, 0, 0, settings[f], None)
+            else:
+                assert core.states[w] == before[w], (f, w)
+                kept = outputs[f - 1].results[w]
+            assert (result.avg, result.zero) == (kept.avg, kept.zero), (f, w)
+    assert starts == {True, False}
+
+
+def test_sparse_windows_fitted_in_release_1_1():
+    transmits, settings, order, outputs = case_run("sparse")
+    before = sos_model.run_frames(transmits, settings, order, sos_model.MIN_WEIGHTED_LAGS_RELEASE_1_1)
+    for f, x in enumerate(order):
+        for w, count in enumerate(gen_cases.SPARSE_WEIGHTED[x]):
+            if count < sos_model.MIN_WEIGHTED_LAGS:
+                assert before[f].results[w].word() != outputs[f].results[w].word(), (f, w)
 
 
 def test_inversion_saturates():
