@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 read_constraints
 extract_wires
 
-# Pins that the change file moves, which exist before the ECO too
+# Pins that the change file moves, which exist before the ECO too. Paths are taken through
+# them, since a moved pin need not end a path.
 set pins {}
 if {[info exists ::env(ECO_CHANGE)]} {
     set change_file [open $::env(ECO_CHANGE)]
@@ -35,7 +36,7 @@ foreach mode {func shift} {
             }
             set slacks {}
             foreach delay {max min} {
-                set ends [find_timing_paths -to $pin -path_delay $delay -corner $corner]
+                set ends [find_timing_paths -through $pin -path_delay $delay -corner $corner]
                 if {[llength $ends] == 0} {
                     lappend slacks untimed
                 } else {

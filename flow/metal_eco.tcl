@@ -317,3 +317,8 @@ foreach name [lsort [dict keys $used]] {
     puts $list $name
 }
 close $list
+set list [open [file dirname $::env(FLOW_OUT)]/nets_routed.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $list [string map {\\ {}} $name]
+}
+close $list

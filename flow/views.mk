@@ -117,7 +117,7 @@ PART_VIEW_FILES := $(VIEWS)/sos_part/sos_part.lef $(VIEWS)/sos_part/sos_part.gds
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sos_part/sos_part_$(corner).lib)
 
 $(eval $(call level_views,sos_part,part,$(PART),$(PART_SDC),route-part,,,$(VIEW_PART_PARASITICS)))
-$(eval $(call level_views,sos_top,top,$(TOP),$(TOP_SDC),route-top,$(PART_VIEW_FILES),-D layout_def=$(TOP)/sos_top.def,$(VIEW_TOP_PARASITICS)))
+$(eval $(call level_views,sos_top,top,$(TOP_FINAL),$(TOP_SDC),route-top,$(PART_VIEW_FILES),-D layout_def=$(TOP_FINAL)/sos_top.def,$(VIEW_TOP_PARASITICS)))
 
 $(VIEWS)/sos_part/sos_part.gds: $(VIEWS_WORK)/sos_part/views.key
 	@mkdir -p $(dir $@) $(VIEWS_WORK)/sos_part
@@ -126,7 +126,7 @@ $(VIEWS)/sos_part/sos_part.gds: $(VIEWS_WORK)/sos_part/views.key
 
 $(VIEWS)/sos_top/sos_top.gds: $(VIEWS_WORK)/sos_top/views.key $(VIEWS)/sos_part/sos_part.lef $(VIEWS)/sos_part/sos_part.gds
 	@mkdir -p $(dir $@) $(VIEWS_WORK)/sos_top
-	$(call stream_blocks,$(TOP)/sos_top.def,$(VIEWS_WORK)/sos_top/sos_top.gds,$(TOP_MACROS),$(VIEWS)/sos_part/sos_part.lef:$(VIEWS)/sos_part/sos_part.gds)
+	$(call stream_blocks,$(TOP_FINAL)/sos_top.def,$(VIEWS_WORK)/sos_top/sos_top.gds,$(TOP_MACROS),$(VIEWS)/sos_part/sos_part.lef:$(VIEWS)/sos_part/sos_part.gds)
 	mv $(VIEWS_WORK)/sos_top/sos_top.gds $@
 
 .PHONY: views

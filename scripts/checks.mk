@@ -12,10 +12,10 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 # Netlists and layouts
 # Each check takes a level's final netlist once it exists and the placed one until then, and says which.
 CHECK_PART_NETLIST ?= $(firstword $(wildcard $(PART)/sos_part.v) $(PART)/6_detail_place.v)
-CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/sos_top.v) $(TOP)/6_detail_place.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL)/sos_top.v) $(TOP)/6_detail_place.v)
 SCAN_PART_NETLIST ?= $(firstword $(wildcard $(PART)/sos_part.v) $(PART)/5_scan_stitch.v)
 CHECK_PART_DEF ?= $(PART)/sos_part.def
-CHECK_TOP_DEF ?= $(TOP)/sos_top.def
+CHECK_TOP_DEF ?= $(TOP_FINAL)/sos_top.def
 SIGNOFF_PART_RUN ?= build/signoff/sos_part
 SIGNOFF_TOP_RUN ?= build/signoff/sos_top
 ALL_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -358,7 +358,7 @@ flat-timing-bad: tests/cases/checks_flat_late_clock.sdc
 # The partitions' abstracts carry no antenna values, so the top's nets into them are judged in the GDS.
 # The derived deck counts a driver as the gate's diode only from the layer that joins it.
 ANTENNA := $(CHECKS)/antenna
-ANTENNA_GDS ?= $(TOP)/sos_top.gds
+ANTENNA_GDS ?= $(TOP_FINAL)/sos_top.gds
 ANTENNA_TOP_CELL ?= sos_top
 ANTENNA_REPORT ?= $(ANTENNA)/sos_top.lyrdb
 ANTENNA_TIMEOUT ?= 10800
@@ -412,7 +412,7 @@ PARASITICS := $(CHECKS)/parasitics
 PARASITICS_ESTIMATE ?= extraction
 PARASITICS_BOUNDS := COMPARE_PATHS=100 COMPARE_OPTIMISM=0.05 COMPARE_PESSIMISM=0.25
 CHECK_PART_DB ?= $(PART)/sos_part.odb
-CHECK_TOP_DB ?= $(TOP)/sos_top.odb
+CHECK_TOP_DB ?= $(TOP_FINAL)/sos_top.odb
 SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef
 
 parasitics-part:
@@ -478,7 +478,7 @@ SPARE_PART_MAP ?= $(PART)/spare_cells.csv
 SPARE_PART_USED ?=
 SPARE_TOP_DEF ?= $(CHECK_TOP_DEF)
 SPARE_TOP_MAP ?= $(TOP)/spare_cells.csv
-SPARE_TOP_USED ?=
+SPARE_TOP_USED ?= $(wildcard $(TOP_FINAL)/spares_used.txt)
 
 spare-cells-part:
 	@mkdir -p $(CHECKS)/spare_cells

@@ -6,15 +6,16 @@ CI_OUT := build/ci
 
 .PHONY: signoff-bench-top signoff-bench-part signoff-early-part signoff-early-top
 
-signoff-bench-top:
-	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_top
+# The bench runs on the release's RTL, which its patch makes from rtl/.
+signoff-bench-top: $(RELEASE_DESIGNS)
+	$(SIGNOFF) run signoff/$(TOP_RELEASE_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_top
 
-signoff-bench-part:
+signoff-bench-part: $(RELEASE_DESIGNS)
 	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench --out $(CI_OUT)/bench_part
 
 # The partition on its placed and stitched DEF, the top on its synthesized
 # netlist with the routed partition's timing view of each corner.
-signoff-early-part: $(PART)/5_scan_stitch.odb
+signoff-early-part: $(PART)/5_scan_stitch.odb $(RELEASE_DESIGNS)
 	$(SIGNOFF) run signoff/sos_part.toml --early $(PART)/5_scan_stitch.def --out $(CI_OUT)/early_part
 
 signoff-early-top: $(TOP)/synth/sos_top.v $(PART)/sos_part_typ.lib $(PART)/sos_part_fast.lib
@@ -23,8 +24,9 @@ signoff-early-top: $(TOP)/synth/sos_top.v $(PART)/sos_part_typ.lib $(PART)/sos_p
 CI_TARGETS += signoff-bench-top signoff-bench-part signoff-early-part signoff-early-top
 
 # Full sign-off
-# Every level from the checkout to GDS, the top's ECO included, then the sign-off command on the
-# partition and on the top with their figures recorded, then the project's own checks side by side.
+# Every level from the checkout to GDS, the top's timing ECO rounds included, then the release's
+# metal-only ECO of the top, the sign-off command on the partition and on the ECO's top with their
+# figures recorded, then the project's own checks side by side on the ECO's top.
 # Only SIGNOFF PASS passes a level: an open item exits 0 from the command but fails its step here.
 # Runs outside CI, with the thread count pinned, since the layouts repeat exactly only at one count.
 FULL_THREADS := 4
@@ -33,6 +35,7 @@ FULL_JOBS := 4
 FULL_LOGS := build/signoff_run
 FULL_PART_RUN := build/signoff/sos_part
 FULL_TOP_RUN := build/signoff/sos_top
+TOP_RELEASE_CONFIG := sos_top_$(RELEASE_ECO)
 
 .PHONY: signoff layouts signoff-part signoff-top floorplan-rules-part floorplan-rules-top
 
@@ -51,7 +54,7 @@ signoff-part:
 
 signoff-top:
 	@mkdir -p $(FULL_LOGS)
-	$(call signoff_level,sos_top,$(FULL_TOP_RUN))
+	$(call signoff_level,$(TOP_RELEASE_CONFIG),$(FULL_TOP_RUN))
 
 # The checks run side by side, so they name no stamped prerequisite, whose stamps would race.
 floorplan-rules-part:
@@ -66,13 +69,14 @@ FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part r
 	floorplan-rules-part floorplan-rules-top antenna-top power-integrity-part power-integrity-top \
 	reset-trees-part reset-trees-top parasitics-part parasitics-top views \
 	equivalence-final-part equivalence-final-top spare-cells-part spare-cells-top \
+	release-equivalence eco-checks-top \
 	reset-trees-bad parasitics-bad flat-timing-bad equivalence-final-bad spare-cells-bad base-layers-bad eco-bad
 
 signoff:
 	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
 	@echo "full sign-off at commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with changes)'), $(FULL_THREADS) threads"
-	THREADS=$(FULL_THREADS) STEP_JOBS=$(FULL_JOBS) STEP_LOGS=$(FULL_LOGS) \
+	THREADS=$(FULL_THREADS) STEP_JOBS=$(FULL_JOBS) STEP_LOGS=$(FULL_LOGS) TOP_FINAL=$(ECO)/sos_top \
 	FLAT_PARASITICS="FLAT_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics FLAT_PART_PARASITICS=$(FULL_PART_RUN)/parasitics" \
 	POWER_PARASITICS="POWER_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics POWER_PART_PARASITICS=$(FULL_PART_RUN)/parasitics" \
 	VIEW_PART_PARASITICS=$(FULL_PART_RUN)/parasitics VIEW_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics \
-	bash scripts/run_ci.sh layouts :: signoff-part :: signoff-top :: $(FULL_CHECKS)
+	bash scripts/run_ci.sh layouts :: release-eco signoff-part :: signoff-top :: $(FULL_CHECKS)
