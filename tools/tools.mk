@@ -170,6 +170,23 @@ define simulate_activity
 	! grep -E 'BENCH FAIL|ERROR' $(9)
 endef
 
+# $(call simulate_bench,TOP_MODULE,FILES,DEFINES,ARGUMENTS,LOG)
+# A failed assertion prints an ERROR line and sets the exit status, but the bench still ends with
+# BENCH PASS, so all three are read. The run stops at its tenth error, because a broken clock gate
+# fails an assertion at every edge.
+define simulate_bench
+	$(call simulate,$(1),$(2),$(3),--stop-after-errors 10 $(4),$(5))
+	grep -q '^BENCH PASS' $(5)
+	! grep '^ERROR' $(5)
+endef
+
+# $(call simulate_bench_fails,TOP_MODULE,FILES,DEFINES,ARGUMENTS,LOG,MESSAGE)
+# Passes only on a failed run whose errors include MESSAGE, and prints its first such line
+define simulate_bench_fails
+	! $(call simulate,$(1),$(2),$(3),--stop-after-errors 10 $(4),$(5)) > /dev/null
+	grep -m 1 "^ERROR: .*: $(6)$$" $(5)
+endef
+
 # $(call flat_timing,MODE,LOG,EXTRA_ENVIRONMENT)
 define flat_timing
 	FLAT_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
