@@ -1,7 +1,7 @@
 Siberut-SOS own checks
 ======================
 
-The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, idle power, electromigration, the drop of both levels together, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. A metal-only ECO has two checks of its own as well, one on the base layers of the GDS before and after it and one on the spare cells that it draws on. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
+The sign-off command judges most of the design, but a few targets of the specification fall outside it: the scan chains, unknown outputs after reset, the cycles in which the partition's clock gates pass the clock, idle power, electromigration, the drop of both levels together, the clock trunks, the reset trees and timing across the hierarchy. We check these with short scripts of our own in ``scripts/``, run by make targets in ``scripts/checks.mk``. A metal-only ECO has two checks of its own as well, one on the base layers of the GDS before and after it and one on the spare cells that it draws on. Every script prints one ``PASS`` or ``FAIL`` line per check with its figure, and exits non-zero on a failure. A missing file, tool, report section or an unparsed line also fails. Each script has a failure case of its own under ``tests/cases/`` (files named ``checks_*``), and a make target that shows the failure is caught.
 
 Until a level has its final netlist, the checks read the placed one and say which netlist they read. Figures taken without extracted parasitics are estimates, and the scripts say so in their output.
 
@@ -23,6 +23,11 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - control outputs of the top and of each partition after reset
      - never unknown from the first edge after reset
      - ``res_valid`` left out of its reset (``reset-state-bad``)
+   * - ``clock-gates-rtl``
+     - ``tb/sos_clock_checks.sv``
+     - the gated clocks of every partition's lanes and peak bank in the bench's ``workload`` and ``core_reset`` runs
+     - each runs in exactly the cycles of its enable and in reset
+     - the lanes' gate always open, and the bank's gate closed in reset (``clock-gates-bad``)
    * - ``idle-power``
      - ``saif_pins.py``, ``idle_power.tcl``
      - standard-cell power of the idle and workload windows
@@ -74,7 +79,7 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - every compare point proved, every register paired except spare flops
      - spare cells added, a spare flop without its prefix, two inputs of one gate swapped, a spare NAND driving a gate (``equivalence-final-bad``)
 
-``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset check of the RTL, and every failure case that needs no layout of the top, in about ten seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
+``make checks`` runs every check and ``make checks-bad`` every failure case (add ``-k`` to see all of them in one run). CI runs ``checks-ci``: the scan shift of the stitched partition, the reset and clock gate checks of the RTL, and every failure case that needs no layout of the top, in about 20 seconds. The checks use three threads (``CHECK_THREADS``). The netlists and layouts can be named on the command line, for example ``make scan-shift-top CHECK_TOP_NETLIST=build/flow/sos_top/5_scan_stitch.v``.
 
 Scan shift
 ----------
@@ -129,6 +134,42 @@ The failure case applies ``checks_reset_removed.sed`` to a copy of the RTL, whic
     FAIL res_valid: unknown at 5.9 ns
 
 A second one (``reset-state-chain-end-bad``) ends every chain of a copy of the stitched partition one flop early, where the old cut left them, and finds the 20 unknown outputs again.
+
+Clock gates
+-----------
+
+*Siberut-SOS partition*, section Clock gates, gives the enable of each of the partition's gates, and every gate also passes its clock while the partition is in reset. ``tb/sos_clock_checks.sv`` holds two of them to this in every ``sos_part`` of the bench. The lanes' gated clock (``lane_clk``) must run exactly when a multiply step stands in stage 4, 5 or 6, and the peak bank's (``bank_clk``) exactly at ``copy``. Both must also run in reset and with ``scan_en`` at 1. The checker is bound into ``sos_part``, and the sign-off command refuses a bench that reaches inside the design, so the checker is in neither design file and runs here instead.
+
+``clock-gates-rtl`` builds the bench with the checker on the RTL of release 1.2, which is the partition's RTL with the top's patched copy from ``build/eco/min_lags_16/sources``, and runs two of the bench's runs in the four-state simulator. ``workload`` sends three frames of windows back to back, and ``core_reset`` resets the core in mid-capture, in mid-windows and in test mode. A run passes when it ends with ``BENCH PASS``, the simulator exits with 0 and no assertion error is reported. The bench's verdict alone is not enough, because a failed assertion leaves it at ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``workload``
+     - pass, no assertion error
+     - 2.8 s
+   * - ``core_reset``
+     - pass, no assertion error
+     - 1.3 s
+
+The whole target takes about 5 s on three threads.
+
+``clock-gates-bad`` makes two copies of ``sos_part.sv`` with sed, one with the lanes' gate enable tied to 1 and one with ``core_in_reset`` replaced by 0 in the bank gate's enable. These are the two mutants that survive the sign-off command's draws (``runs/mutant_survivors.rst``), here in all four instances. Each copy must fail both runs on its own assertion, and a run stops at its tenth error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - first failure in both runs
+   * - ``lanes_open``
+     - "lanes' gated clock ran with no multiply step in stages 4 to 6 and no reset" at 7.8 us, the first edge after the partition leaves the power-up reset
+   * - ``bank_reset_lost``
+     - "bank's gated clock stopped at a copy or in reset" at 9.8 ns, in the power-up reset
+
+The four runs take under a second together.
 
 Idle power
 ----------

@@ -129,6 +129,8 @@ gate                  enable                                              regist
 
 An armed partition with no window running clocks only its control registers and the capture gate's registers, and an idle one only its control registers.
 
+Every gate also passes its clock while its domain is in reset, that is from the assertion of ``rst_n`` (or ``ring_rst_n`` for ``u_gate_ring``) until the partition's own ``reset_sync`` releases it. The registers behind the gates then see clock edges during the reset and not only its level. We need this in simulation, where a reset that is low from the start has no falling edge and ``nbr_out`` and ``lag_data`` would otherwise start unreset. The top stops the partition's clock once its own core reset has ended, so the partition leaves reset at the first two edges after its clock starts again (edges 2 and 3 of the wake example in *Siberut-SOS top control*, section Sequencer). Every gate passes both of them, the bank's and the lanes' included. In test mode the synchronizer is bypassed and the reset ends with ``rst_n``, without a clock edge.
+
 Resets
 ------
 

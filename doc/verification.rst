@@ -179,13 +179,13 @@ Release 1.0 left five survivors at each level. The table gives each one's answer
      - Changes no output. The gates stay closed in reset. Registers with a reset are reset asynchronously, and the two gated ones that miss it from power-up (``lag_data`` and ``nbr_out``) are written before they are used.
    * - top
      - ``sos_part.sv:125``, ``core_in_reset`` of ``u_part0``'s bank gate stuck at 0
-     - Changes no output. The bank has no reset, and the copy that starts the divider writes it.
+     - Changes no output. The bank has no reset, and the copy that starts the divider writes it. The bank's clock misses the edges of the partition's reset, which the clock gate assertions catch.
    * - partition
      - ``part_window_seq.sv:148``, ``mac_pipe`` never reset
      - Changes no output of the partition. It only opens the lanes' gate and is empty seven edges after a reset.
    * - partition
      - ``sos_part.sv:111``, ``u_gate_lanes.enable`` stuck at 1
-     - Changes no output of the partition. Every register behind the gate is written in a window before it is read.
+     - Changes no output of the partition. Every register behind the gate is written in a window before it is read. The lanes' clock runs outside the multiply steps, which the clock gate assertions catch.
    * - partition
      - ``part_divider.sv:131``, ``fifo_full`` stuck at 0 in the logic of ``pair``
      - Not reachable from the top. The divider skips pairs when the record FIFO is full, but the top drains ``u_part0`` as soon as its records come, so its FIFO never fills.
@@ -197,6 +197,11 @@ Release 1.0 left five survivors at each level. The table gives each one's answer
      - Not reachable from the top. The open fetch gate changes only ``nbr_out`` between reads, and ``u_part0``'s has no western neighbor to go to.
 
 For the nine without a test, a copy of the bench kept a hash of every output at every edge of both clocks, and each mutant gave the same hash as the design in all twelve runs, from a start of all ones and from a random one. With the new test the check catches 27 of 30 and 19 of 20 at the top and 29 of 30 and 16 of 20 in the partition.
+
+Clock gate assertions
+---------------------
+
+``tb/sos_clock_checks.sv`` binds four assertions into every ``sos_part``. At every edge of the partition's ``clk`` they hold the lanes' and the bank's gated clocks to the enables of *Siberut-SOS partition*, section Clock gates: the lanes' clock runs exactly when a multiply step stands in stage 4, 5 or 6, the bank's at the copy, and both while the partition is in reset. The file is not in the bench lists of the design files, because the sign-off command refuses a bench that reaches inside the design, and its mutant check cannot build such a bench on the flattened mutated design. It runs instead as one of our own checks (``doc/checks.rst``, section Clock gates). ``make clock-gates-rtl`` builds the bench with it on the RTL and runs ``workload`` and ``core_reset`` in the four-state simulator in 5 s, and ``make clock-gates-bad`` shows that both clock gate survivors in the table above fail on their own assertion, in under a second. CI runs both. All twelve runs also passed with the checker added to copies of the design files, and ``runs/mutant_survivors.rst`` has those runs.
 
 What is not checked
 -------------------

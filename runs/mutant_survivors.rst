@@ -66,7 +66,7 @@ Neither copy is committed, since the bench may not reach inside the design.
      - ``sos_part`` as ``u_part0``
      - ``sos_part.sv:125``
      - ``core_in_reset`` stuck at 0 in the bank's gate enable
-     - None (reasoning). The peak bank has no reset, and the copy that starts the divider writes it in the same cycle.
+     - None that the sign-off command can run (reasoning). The peak bank has no reset, and the copy that starts the divider writes it in the same cycle. Its clock then misses the edges of the partition's reset, against the specification, and the bank assertion of ``tb/sos_clock_checks.sv`` fails on it in all twelve runs, at the first falling edge of the power-up reset (section Clock gate assertions).
    * - partition
      - ``part_window_seq``
      - ``part_window_seq.sv:148``
@@ -76,7 +76,7 @@ Neither copy is committed, since the bench may not reach inside the design.
      - ``sos_part``
      - ``sos_part.sv:111``
      - ``u_gate_lanes.enable`` stuck at 1
-     - None (reasoning). The lanes, the energy accumulator and the trackers' lane choice are clocked outside windows as well. Each window restarts the accumulators at the first cycle of a pass, and the trackers and weights change only on the peaks' own gate.
+     - None that the sign-off command can run (reasoning). The lanes, the energy accumulator and the trackers' lane choice are clocked outside windows as well. Each window restarts the accumulators at the first cycle of a pass, and the trackers and weights change only on the peaks' own gate. The lanes assertion of ``tb/sos_clock_checks.sv`` fails on it in the eleven runs that send a transmit, at the first edge after the partition leaves reset (section Clock gate assertions).
    * - partition
      - ``part_divider``
      - ``part_divider.sv:131``
@@ -123,7 +123,75 @@ Results
 
 Every mutant that was caught on the old bench is caught on the new one. The new branch covered at both levels is the test-mode arm of ``reset_sync``. The first eleven runs of the new bench also pass in the four-state simulator.
 
+Clock gate assertions
+---------------------
+
+Two of the survivors change only when a clock gate of ``u_part0`` passes its clock. *Siberut-SOS partition*, section Clock gates, gives each gate's enable: the lanes' gate passes an edge for a multiply step in stage 4, 5 or 6, and the bank's gate for the copy. An armed partition with no window running clocks neither. The section did not say what the gates do in reset. Every gate in the RTL, the top's root gates included, also passes its clock while its domain is in reset, and the comment above the partition's gates gives the reason, so we added this to the section. After a core reset the partition leaves reset at the first two edges of its clock, and both gates must pass them.
+
+``tb/sos_clock_checks.sv`` binds a checker into every ``sos_part``. At each rising edge of the partition's ``clk`` it notes which gated edges are due: a lanes' edge while a multiply step (``u_window_seq.step_mac``, carried down its own copy of the stage pipeline) stands in stage 4, 5 or 6, a bank edge at ``copy``, and both in reset or with ``scan_en`` at 1. A gated clock that passed the edge is still high just before ``clk`` falls, and there four assertions compare each gated clock with what was due, in both directions.
+
+We added the file to copies of both design files, with the bench of commit 424ff9c, and ran ``signoff run ... --only design,bench -j 4`` on them. For the mutants, a copy of ``sos_part.sv`` took a parameter that turns on one mutant, and a copy of ``sos_top.sv`` set it in ``u_part0`` alone. The same twelve runs were repeated in the four-state simulator.
+
+.. list-table:: Twelve runs with the assertions
+   :header-rows: 1
+
+   * - design
+     - sign-off bench, partition's configuration
+     - sign-off bench, top's configuration
+     - four-state simulator
+   * - RTL
+     - 12 of 12 pass, 27.8 s
+     - 12 of 12 pass, 30.9 s
+     - 12 of 12 pass, no assertion error
+   * - ``u_gate_lanes.enable`` stuck at 1 in ``u_part0``
+     - 1 of 12 pass (``idle``)
+     - 1 of 12 pass (``idle``)
+     - assertion errors in 11 runs, none in ``idle``
+   * - ``core_in_reset`` stuck at 0 in ``u_part0``'s bank gate
+     - 0 of 12 pass
+     - 0 of 12 pass
+     - assertion errors in 12 runs
+
+The first failing lines of the workload run::
+
+    [7815000] %Error: sos_clock_checks.sv:35: Assertion failed in sos_tb.dut.u_part0.u_clock_checks: lanes' gated clock ran with no multiply step in stages 4 to 6 and no reset
+    [10000] %Error: sos_clock_checks.sv:44: Assertion failed in sos_tb.dut.u_part0.u_clock_checks: bank's gated clock stopped at a copy or in reset
+
+The lanes' clock fails at the first edge after the partition leaves reset (7.8 us into the workload run, 0.47 us into the model-case runs). The ``idle`` run sends no transmit, so the partition's clock runs only in the power-up reset, when every edge is due. The bank's clock fails in every run at the first falling edge of the power-up reset. The times are the report's ``rtl_simulation_s``, which was 29.2 s for the partition's configuration without the assertions on the same day.
+
+The file is in neither design's bench list, because the sign-off command does not accept it. Its design check counts the bind as the bench reaching inside the design::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/sos_clock_checks.sv:48 bind sos_part
+
+Its mutant check builds the bench on the mutated design, which it writes as one flattened module without the RTL's internal names or assertions. At the partition's level the bench then does not build::
+
+    error run: the bench does not build: %Error: tb/sos_clock_checks.sv:52:21: Can't find definition of scope/variable: 'u_window_seq'
+
+At the top's level no ``sos_part`` module is left for the bind, so the draw ran without the assertions (548 s, the same four survivors). An assertion in ``sos_part.sv`` itself would be left out of the mutated design as well. The two mutants therefore stay survivors of the command's draws, and the assertions answer them in our own checks instead. Both draws on the committed design files, without the assertions, kept the survivors listed in the table: 29 of 30 and 16 of 20 in the partition (557 s), 27 of 30 and 19 of 20 at the top (586 s).
+
+The checker now runs in CI as two make targets. ``make clock-gates-rtl`` builds the bench with it on release 1.2's RTL and runs ``workload`` and ``core_reset`` in the four-state simulator. The two runs were chosen because together they take both gates through sustained windows, the power-up reset, core resets in mid-capture and in mid-windows, and a core reset in test mode. ``make clock-gates-bad`` runs the same two on copies of ``sos_part.sv`` with each mutant applied by sed, in all four instances, and needs each copy to fail on its own assertion.
+
+.. list-table:: The make targets, on three threads
+   :header-rows: 1
+
+   * - design
+     - ``workload``
+     - ``core_reset``
+   * - RTL
+     - pass, 2.8 s
+     - pass, 1.3 s
+   * - ``u_gate_lanes.enable`` stuck at 1
+     - lanes assertion at 7.8 us
+     - lanes assertion at 7.8 us
+   * - ``core_in_reset`` stuck at 0 in the bank gate
+     - bank assertion at 9.8 ns
+     - bank assertion at 9.8 ns
+
+A mutant's run stops at its tenth error, so the four mutant runs take under a second together, and both targets take about 5 s. The other ten runs are not part of the targets.
+
 Not checked
 -----------
 
 The reasons above are not proofs, and the hash runs cover two starts and the twelve runs only. The two partition mutants that change the partition's own ports (``fifo_full`` and ``read_pipe[2]``) could be caught by a bench of the partition alone, which holds ``lag_ready`` low or watches ``nbr_out`` between reads, but such a bench would not count at a release and was not written. The fit memory mutant needs a lane count other than the package's 8. Gate-level simulation of the new bench was not run, as these runs built no netlists. The test-mode step expects the same read-back whether or not the synchronizers are bypassed, since a synchronized core reset leaves the refused bit alone too.
+
+The clock gate assertions cover two of the partition's nine gates and only the twelve runs on the RTL. No gate-level run was made with them.

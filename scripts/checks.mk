@@ -35,12 +35,12 @@ endef
 .PHONY: reset-trees-part reset-trees-top reset-trees-bad
 .PHONY: base-layers base-layers-bad spare-cells-part spare-cells-top spare-cells-bad
 
-checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top idle-power \
+checks: scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top clock-gates-rtl idle-power \
 	em-part em-top clock-trunks-part clock-trunks-top reset-trees-part reset-trees-top flat-timing antenna-top \
 	parasitics-part parasitics-top
 checks-bad: scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad reset-trees-bad \
 	flat-timing-bad antenna-bad power-integrity-bad views-sdc-bad parasitics-bad views-parasitics-bad \
-	base-layers-bad spare-cells-bad
+	base-layers-bad spare-cells-bad clock-gates-bad
 
 # Scan shift
 # $(call scan_chains,NAME,TOP_MODULE,NETLISTS)
@@ -118,6 +118,38 @@ reset-state-chain-end-bad: tests/cases/checks_chain_end_early.awk
 	! $(call reset_state,reset_chain_end_bad,$(TOP_ONLY_RTL) $(CHECKS)/reset_chain_end_bad/sos_part.v)
 	grep -q '^FAIL u_part0\.scan_out\[' $(CHECKS)/reset_chain_end_bad/sim.log
 	@echo "the four-state run caught the chains that end on flops without reset"
+
+# Clock gates
+# The bench with tb/sos_clock_checks.sv bound into every partition, on the RTL of release 1.2. The
+# sign-off command refuses a bench with a bind, so the assertions run here.
+.PHONY: clock-gates-rtl clock-gates-bad
+CLOCK_GATES := $(CHECKS)/clock_gates
+CLOCK_GATE_BENCH := tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv tb/sos_clock_checks.sv
+
+# TOP_RELEASE_RTL is set in flow/metal_eco.mk, which the Makefile reads after this file, so the list
+# must only be expanded in a recipe.
+clock_gate_files = $(KIT_MODELS) $(TOP_RELEASE_RTL) $(filter-out $(COMMON_RTL),$(1)) $(CLOCK_GATE_BENCH)
+
+clock-gates-rtl: $(RELEASE_DESIGNS)
+	@mkdir -p $(CLOCK_GATES)/rtl
+	$(call simulate_bench,sos_tb,$(call clock_gate_files,$(PART_RTL)),FUNCTIONAL,+test=workload,$(CLOCK_GATES)/rtl/workload.log)
+	$(call simulate_bench,sos_tb,$(call clock_gate_files,$(PART_RTL)),FUNCTIONAL,+test=core_reset,$(CLOCK_GATES)/rtl/core_reset.log)
+
+# $(call clock_gate_mutant,NAME,SED_EXPRESSION,MESSAGE)
+define clock_gate_mutant
+	@rm -rf $(CLOCK_GATES)/$(1) && mkdir -p $(CLOCK_GATES)/$(1)
+	sed -e $(2) rtl/part/sos_part.sv > $(CLOCK_GATES)/$(1)/sos_part.sv
+	! cmp -s rtl/part/sos_part.sv $(CLOCK_GATES)/$(1)/sos_part.sv
+	$(call simulate_bench_fails,sos_tb,$(call clock_gate_files,$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL))),FUNCTIONAL,+test=workload,$(CLOCK_GATES)/$(1)/workload.log,$(3))
+	$(call simulate_bench_fails,sos_tb,$(call clock_gate_files,$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL))),FUNCTIONAL,+test=core_reset,$(CLOCK_GATES)/$(1)/core_reset.log,$(3))
+endef
+
+# Copies of the partition with the lanes' gate always open and with the bank's gate closed in reset,
+# the two mutants that survive the sign-off command's draws
+clock-gates-bad: $(RELEASE_DESIGNS)
+	$(call clock_gate_mutant,lanes_open,"s/(lane_enable || core_in_reset)/(1'b1)/",lanes' gated clock ran with no multiply step in stages 4 to 6 and no reset)
+	$(call clock_gate_mutant,bank_reset_lost,"s/(copy || core_in_reset)/(copy || 1'b0)/",bank's gated clock stopped at a copy or in reset)
+	@echo "the clock gate assertions caught the open lanes' gate and the bank's gate closed in reset"
 
 # Idle power
 # The bench runs twice on the netlists for each window: whole, for its verdict and the window's
@@ -524,8 +556,8 @@ spare-cells-bad: tests/cases/checks_spare_islands.tcl tests/cases/checks_spare_c
 	grep -q '^FAIL spare_reach: [0-9]* of [0-9]* logic cells lie more than 20 um from an island' $(SPARE_BAD)/reach.log
 	@echo "the spare cell check caught the moved spare, the open input, the connected output and the loaded tie net, and passed the output once listed as used, and failed a reach of 20 um"
 
-# CI: the scan shift of the stitched partition, the reset of the RTL, and every failure case that
-# needs no layout of the top
-checks-ci: scan-shift-part reset-state-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad \
-	power-integrity-bad views-sdc-bad views-parasitics-bad
+# CI: the scan shift of the stitched partition, the reset and the clock gates of the RTL, and every
+# failure case that needs no layout of the top
+checks-ci: scan-shift-part reset-state-rtl clock-gates-rtl scan-shift-bad reset-state-bad reset-state-chain-end-bad idle-power-bad em-bad clock-trunks-bad antenna-bad \
+	power-integrity-bad views-sdc-bad views-parasitics-bad clock-gates-bad
 CI_TARGETS += checks-ci

@@ -64,7 +64,7 @@ floorplan-rules-top:
 	$(call floorplan_check,top,$(TOP)/6_detail_place.def,$(FULL_LOGS)/floorplan_top.log,$(TOP_VIEWS))
 
 # The failure cases that need a routed layout run here too, since CI builds none.
-FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top \
+FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part reset-state-top clock-gates-rtl clock-gates-bad \
 	flat-timing em-part em-top clock-trunks-part clock-trunks-top idle-power \
 	floorplan-rules-part floorplan-rules-top antenna-top power-integrity-part power-integrity-top \
 	reset-trees-part reset-trees-top parasitics-part parasitics-top views \
