@@ -39,7 +39,9 @@ TOP_RELEASE_CONFIG := sos_top_$(RELEASE_ECO)
 
 .PHONY: signoff layouts signoff-part signoff-top floorplan-rules-part floorplan-rules-top
 
-layouts: route-part abstract-part route-top
+# The release's design files come with the layouts, so that the steps after them, which run side by
+# side, find them made.
+layouts: route-part abstract-part route-top $(RELEASE_DESIGNS)
 
 # $(call signoff_level,LEVEL,RUN)
 define signoff_level
@@ -48,11 +50,12 @@ define signoff_level
 	grep -q '^SIGNOFF PASS' $(FULL_LOGS)/$(1).verdict
 endef
 
-signoff-part:
+# Both configurations name the release's design files, which its patch makes.
+signoff-part: $(RELEASE_DESIGNS)
 	@mkdir -p $(FULL_LOGS)
 	$(call signoff_level,sos_part,$(FULL_PART_RUN))
 
-signoff-top:
+signoff-top: $(RELEASE_DESIGNS)
 	@mkdir -p $(FULL_LOGS)
 	$(call signoff_level,$(TOP_RELEASE_CONFIG),$(FULL_TOP_RUN))
 
