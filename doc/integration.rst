@@ -178,7 +178,7 @@ The partition's files have the same names with ``sos_part``. In the top's netlis
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and the same for ``sos_top``) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean (``runs/view_stamps.rst``).
+``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and for ``sos_top`` those in ``TOP_FINAL``, which ``make signoff`` points at release 1.2's ECO in build/eco/sos_top) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean (``runs/view_stamps.rst``).
 
 The steps of each level, the partition first, are these:
 
@@ -187,7 +187,7 @@ The steps of each level, the partition first, are these:
 #. One layout session per corner reads the database and that corner's SPEF and writes the Liberty model. The slow session also writes the LEF abstract and both netlists. With several corners in one session the fast model would take the slow corner's clock-to-output, which hides hold at the chip. The constraints leave out the port drivers in these sessions (``SDC_FOR_VIEWS``), because the model would otherwise carry the driver in every arc. The top's sessions time each partition by the partition's model of the same corner.
 #. The SDC of each mode is written from the level's own constraints and then checked against them port by port (next section).
 
-The figures in this section come from the views that ``make signoff`` built at commit c6883af (release 1.1), on the final databases of its sign-off runs ``part_signoff_9`` and ``top_signoff_9``. Taking the sign-off runs' SPEF, the views step took 115 s there; ``make views`` alone, with its own extraction, takes about five minutes with 4 threads.
+The figures in this section come from the views that ``make signoff`` built at commit 8407c8e (release 1.2), on the partition's final database and the top's ECO database of its sign-off runs ``part_signoff_10`` and ``top_signoff_10``. Taking the sign-off runs' SPEF, the views step took 103 s there; ``make views`` alone, with its own extraction, takes about five minutes with 4 threads.
 
 The Liberty model leaves out path exceptions with ``-to`` or ``-through``, so it can be tighter than sign-off on the reset bound to the partitions' pins. The partition's models here are timed on sign-off's extraction. The flow's own partition models in build/flow/sos_part, which the top's flow and sign-off read, are timed on the router's extraction at the kit's nominal capacitance, and their slow ``clk`` insertion is about 0.02 ns shorter.
 
@@ -264,6 +264,7 @@ file                                contents
 ``LEVEL.v``, ``LEVEL_supply.v``     netlist, and netlist with supply pins
 ``LEVEL.gds``                       GDS streamed as the level's own, the top's with the released partition's GDS
 ``spares_used.txt``                 the spares that the ECO used, one instance a line
+``nets_routed.txt``                 the nets that the ECO routed again, one a line
 ``LEVEL.log``                       the stage's log, with a line for each change that names the spare, its place and its distance to the pins
 ``timing_before.txt``               setup and hold of the released layout at both corners in both modes, for the level and at each moved pin
 ``timing_after.txt``                the same after the ECO
@@ -287,7 +288,7 @@ An ECO is handed back only once these checks pass on its layout:
      - no layer but the metals, vias and their pin and text layers differs from the released GDS
    * - spare cells
      - ``eco-checks-part``, ``eco-checks-top``
-     - every spare still matches the floorplan's map, the ECO's used spares aside, which are listed with their connections
+     - every spare still matches the floorplan's map, the ECO's used spares aside, which are listed with their connections, and the nets routed again are listed with their lengths before and after
    * - equivalence with the RTL
      - ``eco-equivalence-part``, ``eco-equivalence-top``
      - the ECO's netlist, spares included, is proved equal to the RTL in two steps through the level's stitched netlist, as the released netlist is by ``equivalence-final-part`` and ``equivalence-final-top``
@@ -297,14 +298,31 @@ An ECO is handed back only once these checks pass on its layout:
 
 The sign-off configuration of an ECO includes the level's own, with its limits, modes and settings, and adds a ``[frozen]`` table against the released DEF. It keeps ``logic``, ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, so the sign-off command judges the metal-only change independently of the base layer comparison. An including file can set neither ``[files]`` nor ``[vars]`` again, so the level's configuration names its DEF and GDS by the variables ``layout_def`` and ``layout_gds``, and the target points them at ``build/eco/LEVEL`` with ``-D``. Each run writes to ``build/eco/LEVEL/signoff``. Its ``record`` check needs the configuration's own rows in ``runs/signoff.csv``, which the rehearsal writes with ``--record``, so a later ECO of the same layout is held within 2% of the rehearsal's figures. The top's ECO keeps the released partition's LEF, GDS and Liberty, so its ``levels`` check reads the partition's own sign-off run in ``build/signoff/sos_part``, which must be on the released partition.
 
-These checks hold for a change that keeps the function, such as a timing fix. A change of function is proved against the patched RTL instead, and its sign-off needs a configuration of its own that takes the patched RTL's netlist as ``files.synth`` and leaves ``logic`` out of ``keep``.
+These checks hold for a change that keeps the function, such as a timing fix. A change of function is proved against the patched RTL instead, and its sign-off needs a configuration of its own that takes the patched RTL's netlist as ``files.synth`` and leaves ``logic`` out of ``keep``. Release 1.2 is such a change (next section).
 
 ``make eco-rehearsal`` takes a change of this kind through the stage and all four checks at both levels, from the final databases and outside CI (``runs/metal_eco_rehearsal.rst``). Its change files are ``eco/rehearsal_part.eco`` and ``eco/rehearsal_top.eco``, and its outputs are never part of a release.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3. ``rtl/`` stays as release 1.1 built it, so the flow still builds release 1.1's layout, and the change comes in two files of ``eco/``. ``min_lags_16.patch`` is the RTL change (``weighted < 6'd16`` for ``6'd3`` in ``top_profile.sv``), which make applies to a copy under ``build/eco/min_lags_16/sources``, with copies of both levels' design files that name it. ``min_lags_16.eco`` is the metal change on the top's final database:
+
+.. code-block:: none
+
+    gate nor2 eco_win_few_16 A=u_datapath.u_profile.weighted[4] B=u_datapath.u_profile.weighted[5]
+    connect _68785_/B1 _11517_
+    connect _68785_/B2 eco_win_few_16
+
+It takes one spare, ``spare_r01c20_nor2_0`` at (5,069.76, 302.40) um, 130.9 um from the centroid of its nets' pins, and routes eight nets again: the new net (145.3 um), the load enable ``_11517_`` (37.9 um before, 105.9 um after), ``weighted[4]`` and ``weighted[5]`` (50.3 and 39.6 um before, 175.9 and 156.8 um after), the two nets that lost the AOI22's pins, and two tie nets of the island. The old comparison's NOR4 (``_68784_``) stays in place and drives nothing. The partition is not changed.
+
+``make release-eco`` synthesizes the patched RTL and runs the stage with this change file. ``make release-equivalence`` proves the ECO's netlist equal to the patched RTL and different from release 1.1's RTL at ``win_few``'s register alone, through the two synthesized netlists (``tools/README.rst``). ``signoff/sos_top_min_lags_16.toml`` is the top's sign-off configuration of release 1.2. It takes the ECO's DEF and GDS, the patched RTL's design file and netlist, and a ``[frozen]`` table against release 1.1's DEF that keeps ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. It shares its settings with ``signoff/sos_top.toml`` through ``signoff/sos_top_common.toml``. ``make signoff`` builds release 1.1's layout, makes this ECO, signs off the partition and the ECO's top, and runs every own check and the views on the ECO's top (``TOP_FINAL``).
+
+A following ECO of the top starts from the flow's database, which is release 1.1's, so its change file begins with the three lines above. The stage places them as before, since it takes the gates in the order of the file and always the nearest free spare, and the lines that follow then find ``spare_r01c20_nor2_0`` taken. A spare counts as free only while its inputs hang on its own island's tie nets and its output is open, so no list of used spares has to be kept by hand. ``spares_used.txt`` and ``make spare-cells-top`` name the spares in use.
 
 Handing an ECO back
 ~~~~~~~~~~~~~~~~~~~
 
-An ECO is handed back as its change file with these files from ``build/eco/LEVEL``: the GDS, both netlists, the DEF, ``spares_used.txt``, both timing files and the sign-off run's ``report.json``. At the top the GDS holds the partitions' released layout. The LEF abstract does not change, since the pins, the outline and the obstructions stay. ``make views`` reads only the released databases in ``build/flow``, so the Liberty models and SPEF of an ECO's layout are not built by the project yet.
+An ECO is handed back as its change file with these files from ``build/eco/LEVEL``: the GDS, both netlists, the DEF, ``spares_used.txt``, both timing files and the sign-off run's ``report.json``. At the top the GDS holds the partitions' released layout. The LEF abstract does not change, since the pins, the outline and the obstructions stay. ``make views`` reads the top's database in ``TOP_FINAL``, which is ``build/flow/sos_top`` unless named, and ``make signoff`` names ``build/eco/sos_top``, so the views of release 1.2 are those of the ECO's top.
 
 Left to the chip
 ----------------
@@ -321,7 +339,7 @@ The block is a core-level macro, and the chip provides the rest:
 Measured figures
 ----------------
 
-The figures below come from the ``make signoff`` run that signed off release 1.1 at commit c6883af (RTL 5c2909f), recorded in ``runs/release_1_1.rst``. Runs ``part_signoff_9`` (partition) and ``top_signoff_9`` (top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Flat timing, idle power, IR and EM come from the same run's own checks, on its layouts and sign-off parasitics. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+The figures below come from the ``make signoff`` run that signed off release 1.2 at commit 8407c8e (RTL 5c2909f with ``eco/min_lags_16.patch``), recorded in ``runs/release_1_2.rst``. Runs ``part_signoff_10`` (partition) and ``top_signoff_10`` (the ECO's top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Every figure but the top's shift setup and flat shift setup, each 1 ps lower, equals that of release 1.1. Flat timing, idle power, IR and EM come from the same run's own checks, on its layouts and sign-off parasitics. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +349,7 @@ The figures below come from the ``make signoff`` run that signed off release 1.1
      - run
    * - peak power, slow corner (estimate)
      - 275.8 mW in all: 59.11 mW in each partition (27.0 mW of it in its SRAMs), the rest in the top's own cells and its two SRAMs
-     - ``top_signoff_9``, workload run from 664.9 to 1,129.8 us
+     - ``top_signoff_10``, workload run from 664.9 to 1,129.8 us
    * - peak supply current at 1.08 V (estimate)
      - 255 mA, and 319 mA at 1.25 times peak
      - from the peak power above
@@ -340,30 +358,30 @@ The figures below come from the ``make signoff`` run that signed off release 1.1
      - ``make idle-power`` with both levels' sign-off parasitics
    * - IR drop of the top at peak (estimate)
      - VSS 0.613% (6.62 mV), VDD 0.579% (6.26 mV), limit 1.0%
-     - ``top_signoff_9``
+     - ``top_signoff_10``
    * - IR drop of the partition at peak (estimate)
      - VDD 0.055% (0.60 mV), VSS 0.050% (0.54 mV), limit 0.6%
-     - ``part_signoff_9``
+     - ``part_signoff_10``
    * - IR drop of both levels added at 1.25 times peak (estimate)
      - VDD 0.793%, VSS 0.829%, limit 2%. The top's own solution puts ``u_part0``'s VSS terminal at 0.809%, so the bound with that terminal is 0.871%.
      - ``make power-integrity`` in the same run
    * - supply EM at 1.25 times peak (estimate)
-     - grid wires and vias: top 42.2% (a Metal1 rail), partition 12.9% (a Metal1 rail) of the DC limit, limit 60%. The top's check fails at 60.5% on a row of the sign-off command's current file that runs through a cell's pin stub, whose current the layout cannot carry (``runs/release_1_1.rst``, Open item); the partition's worst such row is 14.5%
+     - grid wires and vias: top 42.2% (a Metal1 rail), partition 12.9% (a Metal1 rail) of the DC limit, limit 60%. The top's check fails at 60.5% on a row of the sign-off command's current file that runs through a cell's pin stub, whose current the layout cannot carry (``runs/release_1_1.rst``, Open item, and ``runs/release_1_2.rst``); the partition's worst such row is 14.5%
      - ``make em-top``, ``make em-part`` in the same run
    * - ``clk`` arrival at the top's port registers
      - mean 4.36 ns slow, 2.80 ns typical, 1.93 ns fast, port register skew at most 0.27 ns
-     - ``top_signoff_9``, clocks check
+     - ``top_signoff_10``, clocks check
    * - ``ring_clk`` arrival at the top's port registers
      - mean 3.55 ns slow, 2.32 ns typical, 1.61 ns fast
-     - ``top_signoff_9``, clocks check
+     - ``top_signoff_10``, clocks check
    * - setup and hold slack of the top (estimate)
      - functional setup +0.425 ns (slow), shift setup and recovery +0.159 ns (slow), hold +0.102 ns (fast)
-     - ``top_signoff_9``
+     - ``top_signoff_10``
    * - setup and hold slack of the partition (estimate)
      - functional setup +0.871 ns (slow), shift setup +6.889 ns (slow), hold +0.097 ns (fast)
-     - ``part_signoff_9``
+     - ``part_signoff_10``
    * - flat timing across both levels (estimate)
-     - functional setup +0.424 ns, hold +0.064 ns (fast), removal +0.143 ns (fast); shift setup and recovery +0.403 ns, hold +0.064 ns, removal +0.116 ns; neighbor bus hold margin at least 0.631 ns
+     - functional setup +0.424 ns, hold +0.064 ns (fast), removal +0.143 ns (fast); shift setup and recovery +0.402 ns, hold +0.064 ns, removal +0.116 ns; neighbor bus hold margin at least 0.631 ns
      - ``make flat-timing`` with both levels' sign-off parasitics
    * - scan chains of the partition, chains 0 to 4
      - 1,844, 1,847, 1,846, 1,846 and 83 flops

@@ -103,7 +103,7 @@ The last column is each run's simulated time in ms at 8 lanes, which does not de
      - DR-3, DR-11
      - 5.72
    * - ``case_settings``
-     - Model cases settings_change (a new set while the previous frame still correlates, its first frames on the reset settings with nothing written) and short_count (count 12, hop 24).
+     - Model cases settings_change (a new set while the previous frame still correlates, its first frames on the reset settings with nothing written), short_count (count 12, hop 24) and sparse (windows of 3 to 16 weighted lags, cold and warm, and after loads that keep and clear the fit state).
      - DR-16, DR-19
      - 2.67
    * - ``both_resets`` from a random start

@@ -85,3 +85,8 @@ top_release_3,sos_top,5c2909f,signoff --release at c6883af (SIGNOFF PASS),0.000,
 part_eco_rehearsal_3,sos_part,5c2909f,metal-only ECO rehearsal on the release layout of c6883af (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.097,0,0,772216,58.1,metal_eco_rehearsal.rst
 top_eco_rehearsal_2,sos_top,5c2909f,metal-only ECO rehearsal on the release layout of c6883af (SIGNOFF PASS; equivalence base layers spare cells pass),0.000,0.00,0.102,0,0,796219,32.5,metal_eco_rehearsal.rst
 top_ir_retry_1,sos_top,5c2909f,signoff --only ir on the release layout of c6883af (signoff 1.6d; current files byte for byte those of top_signoff_9; em-top 60.5% again),,,,,,,,release_1_1.rst
+top_eco_min_lags_trial_1,sos_top,5c2909f with eco/min_lags_16.patch,metal-only ECO eco/min_lags_16.eco on the release 1.1 build of c6883af and signoff run of sos_top_min_lags_16 (31 passed; record failed with no row yet),0.000,0.00,0.102,0,0,796219,32.5,release_1_2.rst
+part_signoff_10,sos_part,5c2909f,make signoff at 8407c8e (SIGNOFF PASS; 38 of 40 steps: em-top and power-integrity-top on one row of the sign-off command's current file),0.000,0.00,0.097,0,0,772216,58.1,release_1_2.rst
+top_signoff_10,sos_top,5c2909f with eco/min_lags_16.patch,make signoff at 8407c8e on release 1.1's layout with the ECO eco/min_lags_16.eco (SIGNOFF PASS with frozen; 38 of 40 steps),0.000,0.00,0.102,0,0,796219,32.5,release_1_2.rst
+part_release_4,sos_part,5c2909f,signoff --release at 8407c8e (SIGNOFF PASS),0.000,0.00,0.097,0,0,772216,58.1,release_1_2.rst
+top_release_4,sos_top,5c2909f with eco/min_lags_16.patch,signoff --release of sos_top_min_lags_16 at 8407c8e (SIGNOFF PASS),0.000,0.00,0.102,0,0,796219,32.5,release_1_2.rst

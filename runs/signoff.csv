@@ -87,3 +87,26 @@ sos_top_eco,setup_slack_ns,0.159199
 sos_top_eco,synth_cells,39879
 sos_top_eco,timed_endpoints,25394
 sos_top_eco,wire_length_um,3.99048e+06
+sos_top_min_lags_16,bench_fit_window_cycles,448
+sos_top_min_lags_16,bench_frame_cycles,58903
+sos_top_min_lags_16,bench_idle_end_ns,104363
+sos_top_min_lags_16,bench_idle_start_ns,44163
+sos_top_min_lags_16,bench_lanes,8
+sos_top_min_lags_16,bench_peak_end_ns,1.12981e+06
+sos_top_min_lags_16,bench_peak_start_ns,664916
+sos_top_min_lags_16,bench_window_cycles,1117
+sos_top_min_lags_16,cell_area_um2,796219
+sos_top_min_lags_16,core_area_um2,1.63022e+07
+sos_top_min_lags_16,die_area_um2,1.64161e+07
+sos_top_min_lags_16,excepted_endpoints,544
+sos_top_min_lags_16,exceptions,12
+sos_top_min_lags_16,frame_overhead_cycles,5287
+sos_top_min_lags_16,hold_slack_ns,0.101583
+sos_top_min_lags_16,lane_window_cycles,8936
+sos_top_min_lags_16,max_delays_ns,35.416
+sos_top_min_lags_16,period_ns,9.708
+sos_top_min_lags_16,power_mw,275.829
+sos_top_min_lags_16,setup_slack_ns,0.15859
+sos_top_min_lags_16,synth_cells,39875
+sos_top_min_lags_16,timed_endpoints,25394
+sos_top_min_lags_16,wire_length_um,3.99068e+06
