@@ -216,7 +216,7 @@ Resets
 
 Every partition retimes the ring reset through its own ``reset_sync``, so the top's segment is retimed twice as well, and all five segments leave reset at the same ``ring_clk`` edge. A ring command is therefore acted on only when it is sampled at the fifth rising ``ring_clk`` edge after ``ring_rst_n`` rises or later. An earlier command is ignored by every level alike, so the ring stays aligned.
 
-Core reset alone. The sequencer, the core settings and the datapath return to their reset values and every gate closes. Each partition's reset asserts at once, so ``smp_ready`` falls even though its clock stops. The handshake ends are reset too, so a freeze in flight is abandoned. The ring keeps its holding and frozen registers, its loaded flag and its status bits, since the status copies are on the ring reset. The next frame requests a freeze as usual and loads the set again.
+Core reset alone. The sequencer, the core settings and the datapath return to their reset values, and every gate closes once the reset is released. While it is asserted, every gate passes its clock, so that the registers behind it see edges during the reset. Each partition's reset asserts at once, so ``smp_ready`` falls even though its clock stops. The handshake ends are reset too, so a freeze in flight is abandoned. The ring keeps its holding and frozen registers, its loaded flag and its status bits, since the status copies are on the ring reset. The next frame requests a freeze as usual and loads the set again.
 
 Ring reset alone. The segments, the loaded flag and the refused bit return to their reset values and the frozen registers keep theirs. Both handshake ends are reset. If the sequencer is still waiting, it sees the pending flag drop without an answer, takes the freeze as cancelled and runs the frame without a load pulse. An answer that it has already recorded stands, and the load copies the frozen registers, which the reset does not touch. Until the next update the loaded flag is 0, so later freezes are answered with legal 0 and the core keeps its settings.
 
