@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.2 is signed off at both levels. It fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3, and makes that change as a metal-only ECO of the top on release 1.1's base layers: one spare NOR2 and two moved pins, with the partition unchanged. One `make signoff` run from a clean checkout of commit 8407c8e (RTL 5c2909f with `eco/min_lags_16.patch`, seed 7, 4 threads) rebuilt release 1.1's layout of both levels, made the ECO, gave SIGNOFF PASS for `sos_part` (28 checks) and for the ECO's top with `signoff/sos_top_min_lags_16.toml` (30 checks, `frozen` against release 1.1's DEF among them, with the four partitions placed as hard blocks), and passed 38 of its 40 steps in 73 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. The two steps that failed are the top's EM check and the IR and EM report that contains it, on the same row of the sign-off command's current file as in release 1.1, whose current the layout cannot carry. They stay open as `tool:` rows of `signoff/pending`, with the check's own grid figure standing in (below). The run is recorded in `runs/release_1_2.rst`, its sign-off runs are `part_signoff_10` and `top_signoff_10`, and every figure below comes from them unless its row names another source. The rebuilt base equals the build of c6883af on every layer at both levels, so the layout figures of release 1.1 hold for it.
+Release 1.2 is signed off at both levels. It fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3, and makes that change as a metal-only ECO of the top on release 1.1's base layers: one spare NOR2 and two moved pins, with the partition unchanged. One `make signoff` run from a clean checkout of commit 8407c8e (RTL 5c2909f with `eco/min_lags_16.patch`, seed 7, 4 threads) rebuilt release 1.1's layout of both levels, made the ECO, gave SIGNOFF PASS for `sos_part` (28 checks) and for the ECO's top with `signoff/sos_top_min_lags_16.toml` (30 checks, `frozen` against release 1.1's DEF among them, with the four partitions placed as hard blocks), and passed 38 of its 40 steps in 73 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. The two steps that failed are the top's EM check and the IR and EM report that contains it, on the same row of the sign-off command's current file as in release 1.1, whose current the layout cannot carry. They stay open as `tool:` rows of `signoff/pending`, with the check's own grid figure standing in (below). The run is recorded in `runs/release_1_2.rst`, its sign-off runs are `part_signoff_10` and `top_signoff_10`, and every figure below comes from them unless its row names another source. The rebuilt base equals the build of c6883af on every layer at both levels, so the layout figures of release 1.1 hold for it. Inside `make signoff` the `lock` check had nothing to compare, since the clone's folder had no locked limits beside it; `signoff lock` in the same clone and both `--release` runs checked it and passed. The picture above is release 1.1's routed top (`make picture-top`), which release 1.2's one spare and 8 rerouted nets do not change at this scale; it was not drawn again.
 
 | target, as the specification states it | limit | measured | source |
 |---|---|---|---|
