@@ -384,7 +384,7 @@ module top_profile (
             win_slot   <= slot;
             win_index  <= index;
             win_parity <= parity;
-            win_few    <= weighted < 6'd3;
+            win_few    <= weighted < 6'd16;
             win_wsum   <= wsum;
             win_anchor <= 19'({2'd0, centre, 7'd0} - lowest);
             win_seq    <= seq;
