@@ -11,7 +11,6 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 BUILD := build/flow
 
 include tools/tools.mk
-include tools/equivalence_eco.mk
 
 COMMON_RTL := rtl/common/sos_pkg.sv $(filter-out rtl/common/sos_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 PART_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
@@ -19,15 +18,8 @@ PART_SDC ?= sdc/sos_part.sdc
 TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC ?= sdc/sos_top.sdc
 
-# The top's final database for checks and views. make signoff names the release ECO's
-# (flow/metal_eco.mk), which is built on the flow's own.
+# The top's final database for checks and views, which an ECO's may replace
 TOP_FINAL ?= build/flow/sos_top
-
-# Release 1.2's change of function: an RTL patch and a metal-only ECO of the top
-RELEASE_ECO := min_lags_16
-RELEASE := build/eco/$(RELEASE_ECO)
-RELEASE_SOURCES := $(RELEASE)/sources
-RELEASE_DESIGNS := $(RELEASE_SOURCES)/sos_top.json $(RELEASE_SOURCES)/sos_part.json
 
 PART := $(BUILD)/sos_part
 TOP := $(BUILD)/sos_top

@@ -136,37 +136,3 @@ eco-rehearsal-top:
 eco-rehearsal:
 	$(MAKE) eco-rehearsal-part
 	$(MAKE) eco-rehearsal-top
-
-# Release ECO
-# Release 1.2 changes the function of the top in metal only, on release 1.1's layout, which the
-# flow builds from rtl/ as it stands. The RTL change is a patch that goes onto copies of the files
-# it changes, with design files of both levels that name the copies, since the partition's bench
-# runs the whole top. The patched RTL is synthesized on its own, for the equivalence of the ECO's
-# netlist and for sign-off, and never laid out.
-RELEASE_PATCHED := $(shell sed -n 's|^+++ b/||p' eco/$(RELEASE_ECO).patch)
-RELEASE_CHANGED := 'u_datapath.u_profile.win_few$$_DFFE_PP_'
-
-TOP_RELEASE_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(file),$(RELEASE_PATCHED)),$(RELEASE_SOURCES)/$(file),$(file)))
-
-$(RELEASE_DESIGNS) $(addprefix $(RELEASE_SOURCES)/,$(RELEASE_PATCHED)) &: eco/$(RELEASE_ECO).patch scripts/eco_sources.py designs/sos_top.json designs/sos_part.json \
-		$(RELEASE_PATCHED)
-	python3 scripts/eco_sources.py eco/$(RELEASE_ECO).patch --design designs/sos_top.json --design designs/sos_part.json \
-		--out $(RELEASE_SOURCES)
-
-# The patched RTL, synthesized as the top's own synthesis does
-$(RELEASE)/synth.key: FORCE | $(PART)/sos_part.lef
-	$(call stamp,$@,eco/$(RELEASE_ECO).patch $(TOP_RTL) $(TOP_SDC) $(PART)/abstract.key tools/synth.tcl tools/tools.mk,$(STAGE_VARIABLES))
-
-$(RELEASE)/synth/sos_top.v: $(RELEASE)/synth.key $(RELEASE_DESIGNS)
-	$(call synthesize,sos_top,$(TOP_RELEASE_RTL),$(TOP_SDC),$(RELEASE)/synth,,$(call sram_lib,RM_IHPSG13_1P_256x64_c2_bm_bist) $(PART)/sos_part.lib)
-
-# The ECO on the top's final database, with its timing before and after and the new RTL's netlist
-.PHONY: release-eco release-equivalence
-release-eco: $(RELEASE)/synth/sos_top.v
-	$(MAKE) eco-top ECO_CHANGE=eco/$(RELEASE_ECO).eco
-
-# The ECO's netlist against the patched RTL, and against the base, through the synthesized netlists
-RELEASE_SYNTH := $(RELEASE)/synth/sos_top.v
-BASE_SYNTH := $(TOP)/synth/sos_top.v
-release-equivalence:
-	$(call equivalence_eco,sos_top,$(TOP_RELEASE_RTL),$(RELEASE_SYNTH),$(RELEASE)/synth/stages,$(TOP_RTL),$(BASE_SYNTH),$(TOP)/synth/stages,$(ECO)/sos_top/sos_top.v,$(RELEASE)/equivalence,$(TOP_EQUIVALENCE_LIBS),$(RELEASE_CHANGED))

@@ -120,33 +120,37 @@ reset-state-chain-end-bad: tests/cases/checks_chain_end_early.awk
 	@echo "the four-state run caught the chains that end on flops without reset"
 
 # Clock gates
-# The bench with tb/sos_clock_checks.sv bound into every partition, on the RTL of release 1.2. The
+# The bench with tb/sos_clock_checks.sv bound into every partition. The
 # sign-off command refuses a bench with a bind, so the assertions run here.
 .PHONY: clock-gates-rtl clock-gates-bad
 CLOCK_GATES := $(CHECKS)/clock_gates
 CLOCK_GATE_BENCH := tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv tb/sos_clock_checks.sv
 
-# TOP_RELEASE_RTL is set in flow/metal_eco.mk, which the Makefile reads after this file, so the list
-# must only be expanded in a recipe.
-clock_gate_files = $(KIT_MODELS) $(TOP_RELEASE_RTL) $(filter-out $(COMMON_RTL),$(1)) $(CLOCK_GATE_BENCH)
+CLOCK_GATE_RUNS := workload core_reset
+clock_gate_files = $(KIT_MODELS) $(TOP_RTL) $(filter-out $(COMMON_RTL),$(1)) $(CLOCK_GATE_BENCH)
 
-clock-gates-rtl: $(RELEASE_DESIGNS)
+# $(call clock_gate_run,FOLDER,PARTITION_RTL,RUN[,MESSAGE]): a passing run, or with MESSAGE a run
+# that must fail on it
+define clock_gate_run
+	$(if $(4),$(call simulate_bench_fails,sos_tb,$(call clock_gate_files,$(2)),FUNCTIONAL,+test=$(3),$(CLOCK_GATES)/$(1)/$(3).log,$(4)),$(call simulate_bench,sos_tb,$(call clock_gate_files,$(2)),FUNCTIONAL,+test=$(3),$(CLOCK_GATES)/$(1)/$(3).log))
+
+endef
+
+clock-gates-rtl:
 	@mkdir -p $(CLOCK_GATES)/rtl
-	$(call simulate_bench,sos_tb,$(call clock_gate_files,$(PART_RTL)),FUNCTIONAL,+test=workload,$(CLOCK_GATES)/rtl/workload.log)
-	$(call simulate_bench,sos_tb,$(call clock_gate_files,$(PART_RTL)),FUNCTIONAL,+test=core_reset,$(CLOCK_GATES)/rtl/core_reset.log)
+	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,rtl,$(PART_RTL),$(run)))
 
 # $(call clock_gate_mutant,NAME,SED_EXPRESSION,MESSAGE)
 define clock_gate_mutant
 	@rm -rf $(CLOCK_GATES)/$(1) && mkdir -p $(CLOCK_GATES)/$(1)
 	sed -e $(2) rtl/part/sos_part.sv > $(CLOCK_GATES)/$(1)/sos_part.sv
 	! cmp -s rtl/part/sos_part.sv $(CLOCK_GATES)/$(1)/sos_part.sv
-	$(call simulate_bench_fails,sos_tb,$(call clock_gate_files,$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL))),FUNCTIONAL,+test=workload,$(CLOCK_GATES)/$(1)/workload.log,$(3))
-	$(call simulate_bench_fails,sos_tb,$(call clock_gate_files,$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL))),FUNCTIONAL,+test=core_reset,$(CLOCK_GATES)/$(1)/core_reset.log,$(3))
+	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,$(1),$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL)),$(run),$(3)))
 endef
 
 # Copies of the partition with the lanes' gate always open and with the bank's gate closed in reset,
 # the two mutants that survive the sign-off command's draws
-clock-gates-bad: $(RELEASE_DESIGNS)
+clock-gates-bad:
 	$(call clock_gate_mutant,lanes_open,"s/(lane_enable || core_in_reset)/(1'b1)/",lanes' gated clock ran with no multiply step in stages 4 to 6 and no reset)
 	$(call clock_gate_mutant,bank_reset_lost,"s/(copy || core_in_reset)/(copy || 1'b0)/",bank's gated clock stopped at a copy or in reset)
 	@echo "the clock gate assertions caught the open lanes' gate and the bank's gate closed in reset"

@@ -6,16 +6,15 @@ CI_OUT := build/ci
 
 .PHONY: signoff-bench-top signoff-bench-part signoff-early-part signoff-early-top
 
-# The bench runs on the release's RTL, which its patch makes from rtl/.
-signoff-bench-top: $(RELEASE_DESIGNS)
-	$(SIGNOFF) run signoff/$(TOP_RELEASE_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_top
+signoff-bench-top:
+	$(SIGNOFF) run signoff/sos_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_top
 
-signoff-bench-part: $(RELEASE_DESIGNS)
+signoff-bench-part:
 	$(SIGNOFF) run signoff/sos_part.toml --only lock,design,bench --out $(CI_OUT)/bench_part
 
 # The partition on its placed and stitched DEF, the top on its synthesized
 # netlist with the routed partition's timing view of each corner.
-signoff-early-part: $(PART)/5_scan_stitch.odb $(RELEASE_DESIGNS)
+signoff-early-part: $(PART)/5_scan_stitch.odb
 	$(SIGNOFF) run signoff/sos_part.toml --early $(PART)/5_scan_stitch.def --out $(CI_OUT)/early_part
 
 signoff-early-top: $(TOP)/synth/sos_top.v $(PART)/sos_part_typ.lib $(PART)/sos_part_fast.lib
@@ -35,13 +34,10 @@ FULL_JOBS := 4
 FULL_LOGS := build/signoff_run
 FULL_PART_RUN := build/signoff/sos_part
 FULL_TOP_RUN := build/signoff/sos_top
-TOP_RELEASE_CONFIG := sos_top_$(RELEASE_ECO)
 
 .PHONY: signoff layouts signoff-part signoff-top floorplan-rules-part floorplan-rules-top
 
-# The release's design files come with the layouts, so that the steps after them, which run side by
-# side, find them made.
-layouts: route-part abstract-part route-top $(RELEASE_DESIGNS)
+layouts: route-part abstract-part route-top
 
 # $(call signoff_level,LEVEL,RUN)
 define signoff_level
@@ -50,14 +46,13 @@ define signoff_level
 	grep -q '^SIGNOFF PASS' $(FULL_LOGS)/$(1).verdict
 endef
 
-# Both configurations name the release's design files, which its patch makes.
-signoff-part: $(RELEASE_DESIGNS)
+signoff-part:
 	@mkdir -p $(FULL_LOGS)
 	$(call signoff_level,sos_part,$(FULL_PART_RUN))
 
-signoff-top: $(RELEASE_DESIGNS)
+signoff-top:
 	@mkdir -p $(FULL_LOGS)
-	$(call signoff_level,$(TOP_RELEASE_CONFIG),$(FULL_TOP_RUN))
+	$(call signoff_level,sos_top,$(FULL_TOP_RUN))
 
 # The checks run side by side, so they name no stamped prerequisite, whose stamps would race.
 floorplan-rules-part:
@@ -72,14 +67,13 @@ FULL_CHECKS := scan-shift-part scan-shift-top reset-state-rtl reset-state-part r
 	floorplan-rules-part floorplan-rules-top antenna-top power-integrity-part power-integrity-top \
 	reset-trees-part reset-trees-top parasitics-part parasitics-top views \
 	equivalence-final-part equivalence-final-top spare-cells-part spare-cells-top \
-	release-equivalence eco-checks-top \
 	reset-trees-bad parasitics-bad flat-timing-bad equivalence-final-bad spare-cells-bad base-layers-bad eco-bad
 
 signoff:
 	@rm -rf $(FULL_LOGS) && mkdir -p $(FULL_LOGS)
 	@echo "full sign-off at commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with changes)'), $(FULL_THREADS) threads"
-	THREADS=$(FULL_THREADS) STEP_JOBS=$(FULL_JOBS) STEP_LOGS=$(FULL_LOGS) TOP_FINAL=$(ECO)/sos_top \
+	THREADS=$(FULL_THREADS) STEP_JOBS=$(FULL_JOBS) STEP_LOGS=$(FULL_LOGS) \
 	FLAT_PARASITICS="FLAT_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics FLAT_PART_PARASITICS=$(FULL_PART_RUN)/parasitics" \
 	POWER_PARASITICS="POWER_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics POWER_PART_PARASITICS=$(FULL_PART_RUN)/parasitics" \
 	VIEW_PART_PARASITICS=$(FULL_PART_RUN)/parasitics VIEW_TOP_PARASITICS=$(FULL_TOP_RUN)/parasitics \
-	bash scripts/run_ci.sh layouts :: release-eco signoff-part :: signoff-top :: $(FULL_CHECKS)
+	bash scripts/run_ci.sh layouts :: signoff-part :: signoff-top :: $(FULL_CHECKS)

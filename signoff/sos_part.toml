@@ -1,7 +1,6 @@
 # Siberut-SOS partition sos_part, hardened once and placed four times in sos_top
 include = "signoff/sos_part.limits.toml"
-# The bench runs the partition inside the whole top, which release 1.2 patches (make release-eco)
-design = "build/eco/min_lags_16/sources/sos_part.json"
+design = "designs/sos_part.json"
 
 # The layout, which the metal-only ECO's sign-off points at its own
 [vars]

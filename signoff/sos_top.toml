@@ -1,9 +1,9 @@
-# Siberut-SOS top sos_top as the flow builds it from rtl/, which is release 1.1's layout
+# Siberut-SOS top sos_top with its four partitions as hard blocks
 include = ["signoff/sos_top_common.toml"]
 design = "designs/sos_top.json"
 
 # The timing ECO stage points the DEF at the detail-routed layout to take sign-off's extraction,
-# and the metal-only ECO's sign-off points both at its own.
+# and a metal-only ECO's sign-off points both at its own.
 [vars]
 layout_def = "build/flow/sos_top/sos_top.def"
 layout_gds = "build/flow/sos_top/sos_top.gds"
