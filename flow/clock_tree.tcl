@@ -94,7 +94,7 @@ open_regions
 # buffer goes east of the column, level with the centre.
 proc trunk_location {pins} {
     lassign [centre $pins] x y
-    lassign $::macro_halo halo_x halo_y
+    set halo_x [lindex $::macro_halo 0]
     foreach inst [instances_of $::sram_master] {
         set box [$inst getBBox]
         set low_x [expr {double([$box xMin]) / $::dbu - $halo_x}]

@@ -76,13 +76,13 @@ proc read_constraints {{mode func}} {
     }
     # Timed flat, the outputs' minimum delay counts from a register of the
     # partitions, whose clock arrives later than the top's, so the repair
-    # holds the listed outputs to a larger margin. Their delays are set again
+    # holds the result and core scan outputs to a larger margin. Their delays are set again
     # at each read, so the margin does not add up. A view keeps the SDC's.
     if {[info exists ::output_hold_margin] && !([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS) eq "1")} {
         if {![info exists ::core_arrival]} {
             error "read_constraints: $::env(FLOW_SDC) sets no core_arrival for the outputs' hold margin"
         }
-        set_output_delay {*}$::core_arrival -min [expr {-$::output_hold_margin}] [get_ports $::output_hold_ports]
+        set_output_delay {*}$::core_arrival -min [expr {-$::output_hold_margin}] [concat $::result_outputs $::core_scan_out]
     }
     set_timing_derate -early [expr {1.0 - $::ocv_derate}]
     set_timing_derate -late [expr {1.0 + $::ocv_derate}]

@@ -105,7 +105,6 @@ set reset_sync_clock_pins {u_sync_rst_core.*/CLK u_sync_rst_ring.*/CLK}
 # register whose clock arrives 0.20 ns after the top's result registers
 # (release 1.1); 0.15 ns on top of hold_margin covers it
 set output_hold_margin 0.15
-set output_hold_ports {res_data[*] res_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 # antenna diodes at the partitions
 set antenna_diode sg13g2_antennanp

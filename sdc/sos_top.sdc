@@ -54,8 +54,9 @@ set_output_delay {*}$core_arrival -min 0.0 [get_ports smp*_ready]
 # Result stream, south edge
 set_input_delay {*}$core_arrival -max 3.9 [get_ports res_ready]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports res_ready]
-set_output_delay {*}$core_arrival -max 3.9 [get_ports {res_data* res_valid}]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports {res_data* res_valid}]
+set result_outputs [get_ports {res_data* res_valid}]
+set_output_delay {*}$core_arrival -max 3.9 $result_outputs
+set_output_delay {*}$core_arrival -min 0.0 $result_outputs
 
 # Settings ring, south edge
 set ring_inputs [get_ports {ring_in ring_shift ring_update}]
