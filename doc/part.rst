@@ -37,7 +37,7 @@ After ``ctl_arm`` the partition takes 4,096 beats. Beat ``n`` is written to ``u_
 Window schedule
 ---------------
 
-A window starts when the registered ``ctl_win_start`` reaches the sequencer. The sequencer then loads its row pointer with ``b - 8``, where ``b = start + hop*index`` modulo 1,024, and issues one read address per cycle. All four SRAMs are read at the same address, which gives one row of 16 elements. Element 16 is the eastern neighbor's element 0, which arrives on ``nbr_in`` in step with the own row.
+A window starts when the registered ``ctl_win_start`` reaches the sequencer. The sequencer then loads its row pointer with ``b - 8``, where ``b = start + hop*index`` modulo 1,024, and issues one read address per cycle. All four SRAMs are read at the same address, which gives one row of 16 elements. Element 16 is the eastern neighbor's element 0, which arrives on ``nbr_in`` in step with the own row. A pass reads only the SRAMs that hold the history columns it shifts, which at 8 lanes leaves ``u_mem1`` idle in passes 17 to 33 and ``u_mem3`` in the fill and passes 0 to 15 (below).
 
 The first 17 reads fill the history with rows ``b-8`` to ``b+8``. From then on the window runs in passes of exactly 32 cycles, and each cycle of a pass multiplies the history as it stands. The row at history position 8 is the reference row, and position ``8+l`` holds the row of lag ``l``. Even passes climb, so each cycle shifts in the next row at position 16. Odd passes fall and shift rows in at position 0. The first cycle of every pass after the first reads nothing, because the history already holds the rows that it needs. Taking the reset settings and window 5 as an example (``b`` = 108):
 
@@ -50,6 +50,8 @@ fill and 0      108 up to 139          100 up to 147 (48 reads)
 ==============  =====================  ============================================
 
 The row pointer steps by one while it reads and jumps by 18 in the first cycle of a pass (from ``b+40`` to ``b+22``, or from ``b-9`` to ``b+9``).
+
+The history does not refill between passes, so a column that a pass uses must have shifted through the pass before it. A column therefore shifts in the passes that use it and in the pass before each of them, and a pass of 31 reads renews all 17 of its rows. The columns are clocked in three groups (elements 0 to 7, element 8, elements 9 to 16), each by its own gate. At 8 lanes the first group shifts in the fill and passes 0 to 16, the last group in passes 16 to 33, and element 8 throughout. ``u_mem0`` serves both outer groups, because its element 0 is the western neighbor's element 16.
 
 Each cycle of the schedule is a step that travels down a pipeline together with the data. The stages are counted from the edge that loads the read address:
 
@@ -73,12 +75,12 @@ Both partitions of a neighbor pair issue the same addresses in the same cycles, 
 Lanes
 -----
 
-A window has 272 jobs, one for each pair ``p`` (0 to 15) and lag index ``k`` (0 to 16, the lag ``l = k - 8``). Job ``j = 16k + p`` is done by lane ``j % LANES`` in pass ``j / LANES``, so the jobs run in lag-major order and a window takes ``ceil(272 / LANES)`` passes. Each lane has a fixed pair of history taps for each pass, the reference at row position 8 and element ``p``, and the neighbor at position ``k`` and element ``p+1``. At 12 lanes, for example, lane 5 in pass 3 does job 41, which is pair 9 at lag -6. The tap registers hold the selected operands, the product is registered, and the accumulator adds it, starting afresh at the first cycle of every pass. Jobs past 272 in the last pass multiply zeros and are not read.
+A window has 272 jobs, one for each pair ``p`` (0 to 15) and lag index ``k`` (0 to 16, the lag ``l = k - 8``). Job ``j`` is done by lane ``j % LANES`` in pass ``j / LANES``, and a window takes ``ceil(272 / LANES)`` passes. At 8 lanes the jobs run pair-group first: job ``j < 136`` is pair ``j % 8`` at lag index ``j / 8``, and job ``j >= 136`` is pair ``8 + j % 8`` at lag index ``(j - 136) / 8``. Passes 0 to 16 then use elements 0 to 8 only and passes 17 to 33 elements 8 to 16 only. At any other lane count job ``j = 16k + p`` runs in lag-major order. Either way each pair meets its lags in rising order, one a pass. Each lane has a fixed pair of history taps for each pass, the reference at row position 8 and element ``p``, and the neighbor at position ``k`` and element ``p+1``. At 8 lanes, for example, lane 5 in pass 20 does job 165, which is pair 13 at lag -5. The tap registers hold the selected operands, the product is registered, and the accumulator adds it, starting afresh at the first cycle of every pass. Jobs past 272 in the last pass multiply zeros and are not read.
 
 Energies and weights
 --------------------
 
-One squarer-accumulator takes element ``p`` at row position 8 during pass ``p``, which gives ``E[p]`` at the end of that pass. At the end of pass ``p+1`` the weight of pair ``p``, ``min(E[p], E[p+1]) >> 7``, is written to one of 16 weight registers. The last weight is written at the end of pass 16, which is the last pass at 16 lanes, so the weights are always ready when the window ends.
+One squarer-accumulator takes element ``e`` at row position 8 during one pass, which gives ``E[e]`` at the end of that pass. Element ``e`` goes to the first pass after element ``e-1``'s in which the lanes use it, so its history column is current. At 8 lanes elements 0 to 8 are taken in passes 0 to 8 and elements 9 to 16 in passes 17 to 24, and at 16 lanes element ``e`` in pass ``e``. At the end of element ``p+1``'s pass the weight of pair ``p``, ``min(E[p], E[p+1]) >> 7``, is written to one of 16 weight registers, so the weights are ready long before the window ends.
 
 Peaks
 -----
@@ -118,7 +120,7 @@ gate                  enable                                              regist
 ====================  ==================================================  ============================================================
 ``u_gate_capture``    transmit being taken                                ``smp_data`` port register, SRAM write data
 ``u_gate_fetch``      a read in stage 1 or 2                              read registers and ``nbr_out``, operand row, ``nbr_in``
-``u_gate_history``    a row in stage 3                                    history
+``g_gate_history``    a row in stage 3 that its column group needs        history: elements 0 to 7, element 8, elements 9 to 16
 ``u_gate_lanes``      a multiply step in stage 4, 5 or 6                  taps, products, accumulators, energy, trackers' lane choice
 ``u_gate_peaks``      the last cycle of a pass in stage 7                 trackers, energy weights
 ``u_gate_bank``       the copy                                            bank

@@ -31,6 +31,66 @@ package sos_pkg;
     parameter int PART_SEG_BITS = 26;
     parameter int RING_BITS     = TOP_SEG_BITS + 4 * PART_SEG_BITS;
 
+    // Job order of a window, 16 pairs at 17 lags, LANES jobs a pass. With eight lanes the first
+    // 17 passes take pairs 0 to 7 at every lag and the last 17 pairs 8 to 15, so a pass uses
+    // elements 0 to 8 or 8 to 16 alone and the rest of the row need not be read or shifted.
+    // Any other lane count keeps the lag-major order. Every pair gets its lags in rising order.
+    parameter int JOBS = 16 * LAGS;
+
+    function automatic int job_pair(int lanes, int job);
+        return (lanes == 8) ? (job / 136) * 8 + job % 8 : job % 16;
+    endfunction
+
+    function automatic int job_lag(int lanes, int job);
+        return (lanes == 8) ? (job % 136) / 8 : job / 16;
+    endfunction
+
+    // elements of the row that the lanes use in a pass
+    function automatic logic [16:0] pass_elements(int lanes, int pass);
+        logic [16:0] elements;
+        elements = '0;
+        for (int l = 0; l < lanes; l++) begin
+            if (pass * lanes + l < JOBS) begin
+                elements[job_pair(lanes, pass * lanes + l)]     = 1'b1;
+                elements[job_pair(lanes, pass * lanes + l) + 1] = 1'b1;
+            end
+        end
+        return elements;
+    endfunction
+
+    // The history does not refill between passes, so an element must be shifted in the pass
+    // before the one that uses it as well. A pass of 31 reads renews all 17 rows.
+    function automatic logic [16:0] shift_elements(int lanes, int pass);
+        return pass_elements(lanes, pass) | pass_elements(lanes, pass + 1);
+    endfunction
+
+    // History columns by clock gate: elements 0 to 7, element 8, elements 9 to 16
+    function automatic logic [2:0] shift_groups(int lanes, int pass);
+        logic [16:0] elements;
+        elements = shift_elements(lanes, pass);
+        return {|elements[16:9], elements[8], |elements[7:0]};
+    endfunction
+
+    // The pass in which the energy squarer takes each element: the first pass after the
+    // previous element's in which the lanes use it, so its history column is current.
+    function automatic int energy_pass(int lanes, int element);
+        logic [16:0] elements;
+        int next;
+        int found;
+        next  = 0;
+        found = 0;
+        for (int pass = 0; pass < 64; pass++) begin
+            elements = pass_elements(lanes, pass);
+            if ((next <= element) && elements[next]) begin
+                if (next == element) begin
+                    found = pass;
+                end
+                next++;
+            end
+        end
+        return found;
+    endfunction
+
     // records and results
     parameter int RECORD_FIFO_DEPTH = 16;
 

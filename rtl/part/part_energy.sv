@@ -1,10 +1,14 @@
-// Window energies: one squarer-accumulator on the reference row takes element p during pass p,
-// and the end of pass p+1 turns E[p] and E[p+1] into the weight of pair p.
-module part_energy (
+// Window energies: one squarer-accumulator on the reference row takes each element during one pass
+// in which the lanes use it (sos_pkg::energy_pass), and the end of element p+1's pass turns E[p] and
+// E[p+1] into the weight of pair p.
+module part_energy #(
+    parameter int LANES  = 12,
+    parameter int PASSES = 23
+) (
     input  logic                   clk,
     input  logic                   gclk_pass,
     input  logic [16:0][7:0]       centre,
-    input  logic [16:0]            select,
+    input  logic [PASSES-1:0]      select,
     input  logic                   first,
     input  logic [5:0]             done_pass,
     output logic [15:0][12:0]      weight
@@ -20,10 +24,18 @@ module part_energy (
     logic [19:0]        smaller;
     logic [12:0]        pair_weight;
 
+    function automatic logic [16:0][5:0] element_passes();
+        for (int e = 0; e < 17; e++) begin
+            element_passes[e] = 6'(sos_pkg::energy_pass(LANES, e));
+        end
+    endfunction
+
+    localparam logic [16:0][5:0] ELEMENT_PASS = element_passes();
+
     always_comb begin
         tap_next = '0;
         for (int e = 0; e < 17; e++) begin
-            if (select[e]) begin
+            if (select[ELEMENT_PASS[e]]) begin
                 tap_next = tap_next | centre[e];
             end
         end
@@ -53,11 +65,13 @@ module part_energy (
     assign pair_weight = 13'(smaller >> 7);
 
     always_ff @(posedge gclk_pass) begin
-        if (done_pass < 6'd17) begin
-            previous <= energy;
+        for (int e = 0; e < 17; e++) begin
+            if (done_pass == ELEMENT_PASS[e]) begin
+                previous <= energy;
+            end
         end
         for (int p = 0; p < 16; p++) begin
-            if (done_pass == 6'(p + 1)) begin
+            if (done_pass == ELEMENT_PASS[p + 1]) begin
                 weight[p] <= pair_weight;
             end
         end

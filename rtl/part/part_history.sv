@@ -1,6 +1,6 @@
-// Operand history of 17 rows by 17 elements; clocked only on a shift
+// Operand history of 17 rows by 17 elements, each column group clocked only on a shift that it needs
 module part_history (
-    input  logic                   clk,
+    input  logic [2:0]             group_clk,
     input  logic                   ascending,
     input  logic [16:0][7:0]       row,
     output logic [16:0][16:0][7:0] taps
@@ -8,11 +8,17 @@ module part_history (
 
     // Position 8 holds the reference row r and position 8+l holds row r+l. Rows enter at
     // position 16 while the reference row climbs, and at position 0 while it falls.
-    always_ff @(posedge clk) begin
-        if (ascending) begin
-            taps <= {row, taps[16:1]};
-        end else begin
-            taps <= {taps[15:0], row};
+    for (genvar e = 0; e < 17; e++) begin : g_column
+        localparam int GROUP = (e < 8) ? 0 : (e == 8) ? 1 : 2;
+
+        always_ff @(posedge group_clk[GROUP]) begin
+            for (int position = 0; position < 17; position++) begin
+                if (ascending) begin
+                    taps[position][e] <= (position == 16) ? row[e] : taps[position + 1][e];
+                end else begin
+                    taps[position][e] <= (position == 0) ? row[e] : taps[position - 1][e];
+                end
+            end
         end
     end
 

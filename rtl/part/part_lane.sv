@@ -11,8 +11,6 @@ module part_lane #(
     output logic signed [20:0]     sum
 );
 
-    localparam int JOBS = 16 * 17;
-
     logic [7:0]         reference_next;
     logic [7:0]         neighbor_next;
     logic signed [7:0]  reference_tap;
@@ -21,15 +19,23 @@ module part_lane #(
     logic signed [15:0] product;
     logic               clear;
 
-    // Job pass*LANES+LANE is pair job%16 at lag index job/16. The reference is at position 8 and
-    // the neighbor at the lag's position, so each pass picks one fixed pair of taps.
+    // Job pass*LANES+LANE takes its pair and lag from the package's job order. The reference is at
+    // position 8 and the neighbor at the lag's position, so each pass picks one fixed pair of taps.
+    function automatic logic [PASSES-1:0][9:0] pass_taps();
+        for (int p = 0; p < PASSES; p++) begin
+            pass_taps[p] = {5'(sos_pkg::job_pair(LANES, p * LANES + LANE)), 5'(sos_pkg::job_lag(LANES, p * LANES + LANE))};
+        end
+    endfunction
+
+    localparam logic [PASSES-1:0][9:0] TAPS = pass_taps();
+
     always_comb begin
         reference_next = '0;
         neighbor_next  = '0;
         for (int p = 0; p < PASSES; p++) begin
-            if ((p * LANES + LANE < JOBS) && select[p]) begin
-                reference_next = reference_next | history[8][(p * LANES + LANE) % 16];
-                neighbor_next  = neighbor_next | history[(p * LANES + LANE) / 16][(p * LANES + LANE) % 16 + 1];
+            if ((p * LANES + LANE < sos_pkg::JOBS) && select[p]) begin
+                reference_next = reference_next | history[8][TAPS[p][9:5]];
+                neighbor_next  = neighbor_next | history[TAPS[p][4:0]][TAPS[p][9:5] + 5'd1];
             end
         end
     end

@@ -18,14 +18,12 @@ module part_peak #(
     output logic signed [20:0]     c_plus
 );
 
-    localparam int JOBS = 16 * 17;
-
     // passes in which a lane works on this pair
     function automatic logic [PASSES-1:0] lane_passes(input int lane);
         logic [PASSES-1:0] passes;
         passes = '0;
         for (int p = 0; p < PASSES; p++) begin
-            if ((p * LANES + lane < JOBS) && ((p * LANES + lane) % 16 == PAIR)) begin
+            if ((p * LANES + lane < sos_pkg::JOBS) && (sos_pkg::job_pair(LANES, p * LANES + lane) == PAIR)) begin
                 passes[p] = 1'b1;
             end
         end
@@ -80,13 +78,25 @@ module part_peak #(
         end
     end
 
+    // this pair's lag in each pass, 0 where no lane holds it
+    function automatic logic [PASSES-1:0][4:0] pass_lags();
+        pass_lags = '0;
+        for (int p = 0; p < PASSES; p++) begin
+            for (int l = 0; l < LANES; l++) begin
+                if ((p * LANES + l < sos_pkg::JOBS) && (sos_pkg::job_pair(LANES, p * LANES + l) == PAIR)) begin
+                    pass_lags[p] = 5'(sos_pkg::job_lag(LANES, p * LANES + l));
+                end
+            end
+        end
+    endfunction
+
+    localparam logic [PASSES-1:0][4:0] PASS_LAG = pass_lags();
+
     always_comb begin
         lag_next = '0;
         for (int p = 0; p < PASSES; p++) begin
-            for (int l = 0; l < LANES; l++) begin
-                if ((p * LANES + l < JOBS) && ((p * LANES + l) % 16 == PAIR) && select[p]) begin
-                    lag_next = lag_next | 5'((p * LANES + l) / 16);
-                end
+            if (select[p]) begin
+                lag_next = lag_next | PASS_LAG[p];
             end
         end
     end

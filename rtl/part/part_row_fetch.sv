@@ -9,6 +9,7 @@ module part_row_fetch (
     input  logic [9:0]            write_row,
     input  logic [1:0]            write_beat,
     input  logic                  read_valid,
+    input  logic [3:0]            read_banks,
     input  logic [9:0]            read_row,
     input  logic [8:0]            op_shift,
     output logic [3:0]            mem_en,
@@ -38,7 +39,7 @@ module part_row_fetch (
                 mem_en   <= 4'b0001 << write_beat;
                 mem_addr <= write_row;
             end else if (read_valid) begin
-                mem_en   <= 4'b1111;
+                mem_en   <= read_banks;
                 mem_addr <= read_row;
             end else begin
                 mem_en   <= 4'b0000;

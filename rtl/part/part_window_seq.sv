@@ -4,6 +4,7 @@
 // a pipeline that matches the read latency, the tap registers and the accumulators, and the window ends
 // once the last pass has reached the peak trackers and they have been copied for the divider.
 module part_window_seq #(
+    parameter int LANES  = 12,
     parameter int PASSES = 23
 ) (
     input  logic              clk,
@@ -14,9 +15,11 @@ module part_window_seq #(
     input  logic [9:0]        win_start,
     input  logic [7:0]        win_hop,
     output logic              read_valid,
+    output logic [3:0]        read_banks,
     output logic [9:0]        read_row,
     output logic              fetch_enable,
     output logic              shift,
+    output logic [2:0]        shift_groups,
     output logic              shift_ascending,
     output logic              lane_enable,
     output logic [PASSES-1:0] tap_select,
@@ -51,8 +54,11 @@ module part_window_seq #(
     logic [9:0] row_step;
     logic       final_pass_done;
 
+    logic [2:0] step_groups;
+
     // step pipeline, index = cycles after the read address
     logic [3:0]      read_pipe;
+    logic [3:0][2:0] groups_pipe;
     logic [3:0]      descending_pipe;
     logic [6:0]      mac_pipe;
     logic [4:0]      first_pipe;
@@ -144,10 +150,33 @@ module part_window_seq #(
 
     assign read_valid = step_read;
 
+    // History column groups that a step shifts, and the SRAMs that hold them. Element 16 is the
+    // eastern neighbor's element 0, which it reads in the same pass, so u_mem0 also serves group 2.
+    function automatic logic [PASSES-1:0][2:0] pass_groups();
+        for (int p = 0; p < PASSES; p++) begin
+            pass_groups[p] = sos_pkg::shift_groups(LANES, p);
+        end
+    endfunction
+
+    localparam logic [PASSES-1:0][2:0] GROUPS = pass_groups();
+
+    always_comb begin
+        step_groups = '0;
+        for (int p = 0; p < PASSES; p++) begin
+            if (pass == 6'(p)) begin
+                step_groups = GROUPS[p];
+            end
+        end
+    end
+
+    assign read_banks = {4{step_read}} & {step_groups[2], step_groups[2] | step_groups[1], step_groups[0],
+                                          step_groups[0] | step_groups[2]};
+
     // step pipeline
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pipe       <= '0;
+            groups_pipe     <= '0;
             descending_pipe <= '0;
             mac_pipe        <= '0;
             first_pipe      <= '0;
@@ -155,6 +184,7 @@ module part_window_seq #(
             pass_pipe       <= '0;
         end else begin
             read_pipe       <= {read_pipe[2:0], step_read};
+            groups_pipe     <= {groups_pipe[2:0], step_groups};
             descending_pipe <= {descending_pipe[2:0], step_descending};
             mac_pipe        <= {mac_pipe[5:0], step_mac};
             first_pipe      <= {first_pipe[3:0], step_mac && (cycle == 5'd0)};
@@ -180,6 +210,7 @@ module part_window_seq #(
     // read registers at 2, operands at 3, history at 4, taps at 5, products at 6, sums at 7, trackers at 8
     assign fetch_enable    = read_pipe[1] || read_pipe[2];
     assign shift           = read_pipe[3];
+    assign shift_groups    = groups_pipe[3];
     assign shift_ascending = !descending_pipe[3];
     assign lane_enable     = mac_pipe[4] || mac_pipe[5] || mac_pipe[6];
     assign tap_first       = first_pipe[4];

@@ -31,8 +31,7 @@ module sos_part #(
     output logic [4:0]  scan_out
 );
 
-    localparam int JOBS   = 16 * 17;
-    localparam int PASSES = (JOBS + LANES - 1) / LANES;
+    localparam int PASSES = (sos_pkg::JOBS + LANES - 1) / LANES;
 
     // resets
     logic core_rst_n;
@@ -67,7 +66,7 @@ module sos_part #(
 
     logic capture_clk;
     logic fetch_clk;
-    logic history_clk;
+    logic [2:0] history_clk;
     logic lane_clk;
     logic pass_clk;
     logic bank_clk;
@@ -78,6 +77,7 @@ module sos_part #(
     logic capturing;
     logic fetch_enable;
     logic shift;
+    logic [2:0] shift_groups;
     logic lane_enable;
     logic pass_done;
     logic copy;
@@ -99,12 +99,15 @@ module sos_part #(
         .gclk    (fetch_clk)
     );
 
-    clock_gate u_gate_history (
-        .clk     (clk),
-        .enable  (shift || core_in_reset),
-        .test_en (scan_en),
-        .gclk    (history_clk)
-    );
+    // one gate for each history column group: elements 0 to 7, element 8, elements 9 to 16
+    for (genvar g = 0; g < 3; g++) begin : g_gate_history
+        clock_gate u_gate (
+            .clk     (clk),
+            .enable  ((shift && shift_groups[g]) || core_in_reset),
+            .test_en (scan_en),
+            .gclk    (history_clk[g])
+        );
+    end
 
     clock_gate u_gate_lanes (
         .clk     (clk),
@@ -203,6 +206,7 @@ module sos_part #(
 
     // window schedule
     logic       read_valid;
+    logic [3:0] read_banks;
     logic [9:0] read_row;
     logic       shift_ascending;
     logic [PASSES-1:0] tap_select;
@@ -211,6 +215,7 @@ module sos_part #(
     logic [5:0]        done_pass;
 
     part_window_seq #(
+        .LANES  (LANES),
         .PASSES (PASSES)
     ) u_window_seq (
         .clk             (clk),
@@ -221,9 +226,11 @@ module sos_part #(
         .win_start       (win_start),
         .win_hop         (win_hop),
         .read_valid      (read_valid),
+        .read_banks      (read_banks),
         .read_row        (read_row),
         .fetch_enable    (fetch_enable),
         .shift           (shift),
+        .shift_groups    (shift_groups),
         .shift_ascending (shift_ascending),
         .lane_enable     (lane_enable),
         .tap_select      (tap_select),
@@ -286,6 +293,7 @@ module sos_part #(
         .write_row   (write_row),
         .write_beat  (write_beat),
         .read_valid  (read_valid),
+        .read_banks  (read_banks),
         .read_row    (read_row),
         .op_shift    (op_shift),
         .mem_en      (mem_en),
@@ -302,7 +310,7 @@ module sos_part #(
     logic [LANES-1:0][20:0] sums;
 
     part_history u_history (
-        .clk       (history_clk),
+        .group_clk (history_clk),
         .ascending (shift_ascending),
         .row       (row),
         .taps      (history)
@@ -324,11 +332,14 @@ module sos_part #(
 
     logic [15:0][12:0] weight;
 
-    part_energy u_energy (
+    part_energy #(
+        .LANES  (LANES),
+        .PASSES (PASSES)
+    ) u_energy (
         .clk         (lane_clk),
         .gclk_pass   (pass_clk),
         .centre      (history[8]),
-        .select      (tap_select[16:0]),
+        .select      (tap_select),
         .first       (tap_first),
         .done_pass   (done_pass),
         .weight      (weight)
