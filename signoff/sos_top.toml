@@ -12,3 +12,8 @@ layout_gds = "build/flow/sos_top/sos_top.gds"
 synth = "build/flow/sos_top/synth/sos_top.v"
 def = "$layout_def"
 gds = "$layout_gds"
+
+# Release 1.3: peak-workload power 15% below release 1.2's 275.8 mW (top_signoff_10)
+[[goal]]
+figure = "power_mw"
+max = 234.4
