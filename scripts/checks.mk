@@ -149,11 +149,13 @@ define clock_gate_mutant
 endef
 
 # Copies of the partition with the lanes' gate always open and with the bank's gate closed in reset,
-# the two mutants that survive the sign-off command's draws
+# the two mutants that survived the sign-off command's draws, and with the history groups' gates
+# open in every pass, which changes no result
 clock-gates-bad:
 	$(call clock_gate_mutant,lanes_open,"s/(lane_enable || core_in_reset)/(1'b1)/",lanes' gated clock ran with no multiply step in stages 4 to 6 and no reset)
 	$(call clock_gate_mutant,bank_reset_lost,"s/(copy || core_in_reset)/(copy || 1'b0)/",bank's gated clock stopped at a copy or in reset)
-	@echo "the clock gate assertions caught the open lanes' gate and the bank's gate closed in reset"
+	$(call clock_gate_mutant,history_open,"s/(shift \&\& shift_groups\[g\])/(shift)/",history group [02]'s gated clock ran with no row due for it and no reset)
+	@echo "the clock gate assertions caught the open lanes' gate, the bank's gate closed in reset and the history groups' gates open in every pass"
 
 # Idle power
 # The bench runs twice on the netlists for each window: whole, for its verdict and the window's
