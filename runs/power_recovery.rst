@@ -1,0 +1,45 @@
+Peak power recovery for release 1.3
+===================================
+
+Release 1.2 takes 275.8 mW at the peak of the workload, and ``runs/power_breakdown.rst`` shows where: four partitions take 85.7% of it, their SRAMs 107.9 mW and their history registers 57.5 mW. Release 1.3 lays both levels out again from RTL that does the same work for less, and its target is 234.4 mW, 15% below release 1.2.
+
+The base
+--------
+
+Release 1.2's patch (``win_few <= weighted < 6'd16`` in ``top_profile.sv``) is now part of ``rtl/`` (commit f04b885), and the file equals the patched copy that release 1.2's make built. The release 1.2 ECO, its sign-off configuration and the paired ECO equivalence went with it, since a checkout of 8407c8e still builds them. Both levels are laid out from ``rtl/`` and signed off with ``signoff/sos_part.toml`` and ``signoff/sos_top.toml``.
+
+Change 1: only the columns that a pass uses
+-------------------------------------------
+
+A window has 34 passes of 32 cycles at 8 lanes, and each pass works on 8 pairs at one lag. In release 1.2 the jobs ran lag-major, so even passes used elements 0 to 8 and odd passes elements 8 to 16, yet every pass read all four SRAMs and shifted all 17 columns of the history. At 8 lanes the jobs now run pair-group first: passes 0 to 16 take pairs 0 to 7 at lags -8 to +8, and passes 17 to 33 pairs 8 to 15. Each pair still meets its lags in rising order, one a pass, so the peak trackers see the same sequence as before.
+
+The history keeps its rows from one pass to the next, so a column must have shifted through the pass before any pass that uses it. A pass of 31 reads renews all 17 rows of a column, so shifting in the pass before is enough. The history's columns are clocked in three groups by their own gates (elements 0 to 7, element 8, elements 9 to 16). The first group shifts in the fill and passes 0 to 16, the last in passes 16 to 33, and element 8 throughout. An SRAM is read only when a group that it holds shifts, so ``u_mem1`` is idle in passes 17 to 33 and ``u_mem3`` in the fill and passes 0 to 15. ``u_mem0`` is read in every pass, since its element 0 is the western neighbor's element 16. The energy squarer took element ``p`` in pass ``p``, and now takes elements 0 to 8 in passes 0 to 8 and elements 9 to 16 in passes 17 to 24, where their columns are current. Every mask comes from the job order in ``sos_pkg`` at elaboration, and any lane count other than 8 keeps the lag-major order with every group shifting.
+
+The change restructures state (which job each lane's accumulator holds in a pass, and when each energy is taken), so registers do not correspond with release 1.2 and no equivalence proof was tried. The evidence is the locked bench, which passes all 16 of its items on the new RTL in 30 s of processor time (``signoff run signoff/sos_top.toml --only design,bench``) with the same window, frame and fit cycle counts as release 1.2 (1,117, 58,903 and 448).
+
+A first version computed the job order inside ``always_comb`` loops, and the simulator evaluated those functions at run time: the bench took 3,495 s. The orders are now constant tables built by functions into local parameters, and the bench is back to 30 s.
+
+Sign-off's power step on the partition's first routed layout of the change (``signoff run signoff/sos_part.toml --only power``, same workload, window and slow corner as ``part_signoff_10``), split as in ``runs/power_breakdown.rst``:
+
+==================  ===========  ===========
+partition (mW)      release 1.2  change 1
+==================  ===========  ===========
+SRAMs               27.00        20.52
+registers           22.25        15.58
+of which history    14.38        8.20
+clock network       5.85         4.77
+combinational       4.01         3.37
+total               59.11        44.23
+==================  ===========  ===========
+
+``u_mem1`` and ``u_mem3`` fall from 6.75 to 3.46 and 3.56 mW each, and ``u_mem0`` and ``u_mem2`` stay at 6.75 mW. The partition's synthesis grew by 51 cells (30,791 against 30,740), and its starting utilization stays at 51.9%. That layout was made from the commit before the job order became constant tables, whose logic is the same. Across four partitions the change takes 59.5 mW off the top's figure, which puts the estimate at 216.3 mW against the goal of 234.4 mW. The figure was measured on the routed layout and not at placement, because the sign-off command's power step needs a routed layout, and the flow stages to GDS took 11 minutes for both levels.
+
+The band clock's delay chain
+----------------------------
+
+The top's clock tree delays every branch of ``clk`` at its head until it reaches the latest branch. Before that balance, release 1.2's tree reached the band at 2.615 ns and ``u_part3``'s clock pin, at the far end of the trunk, at 4.196 ns (slow corner, ``7_clock_tree.log``). The band's 14 ``sg13g2_buf_2`` delay buffers make up that 1.6 ns, because the band's registers exchange data with every partition. Without them each band-to-partition path would need up to 1.6 ns of hold delay in its data, on buses of 64 sample bits and the control lines of four partitions. The chain takes 0.036 mW at peak, and all the branches' delay buffers together 0.16 mW, out of 8.2 mW in the top's clock network. Most of that network's power is in the leaf trees' ``sg13g2_inv_4``, ``sg13g2_inv_8`` and ``sg13g2_inv_16`` cells. We kept the chain.
+
+Not done
+--------
+
+The top's ``u_datapath.u_fit`` registers (12.3 mW) are clocked in every cycle behind the band's gate, and the fit works 448 cycles of each 1,117. They were not changed. The project's clock gate assertions (``tb/sos_clock_checks.sv``) do not yet cover the three history gates.

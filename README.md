@@ -6,6 +6,8 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
+Main is on its way to release 1.3, a power recovery for the next tape-out with the function, clocks, outlines and limits unchanged, and is not signed off. Release 1.2's RTL patch is now part of `rtl/` (f04b885), and both levels are laid out again from it. The first power change, at commit 3a85a0e, runs the partition's window pair-group first at 8 lanes, so that a pass shifts only the history columns that it uses and reads only the SRAMs that hold them (`runs/power_recovery.rst`). On the partition's first routed layout of it, sign-off's power step gives 44.23 mW against release 1.2's 59.11 mW at the same workload and corner, which puts the top near 217 mW against the release's goal of 234.4 mW (`[[goal]]` on `power_mw` in `signoff/sos_top.toml`). Where release 1.2's 275.8 mW goes is in `runs/power_breakdown.rst`. Release 1.3's sign-off run, its pictures, views and ECO rehearsal are still to come, and the figures below are release 1.2's.
+
 Release 1.2 is signed off at both levels. It fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3, and makes that change as a metal-only ECO of the top on release 1.1's base layers: one spare NOR2 and two moved pins, with the partition unchanged. One `make signoff` run from a clean checkout of commit 8407c8e (RTL 5c2909f with `eco/min_lags_16.patch`, seed 7, 4 threads) rebuilt release 1.1's layout of both levels, made the ECO, gave SIGNOFF PASS for `sos_part` (28 checks) and for the ECO's top with `signoff/sos_top_min_lags_16.toml` (30 checks, `frozen` against release 1.1's DEF among them, with the four partitions placed as hard blocks), and passed 38 of its 40 steps in 73 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. The two steps that failed are the top's EM check and the IR and EM report that contains it, on the same row of the sign-off command's current file as in release 1.1, whose current the layout cannot carry. They stay open as `tool:` rows of `signoff/pending`, with the check's own grid figure standing in (below). The run is recorded in `runs/release_1_2.rst`, its sign-off runs are `part_signoff_10` and `top_signoff_10`, and every figure below comes from them unless its row names another source. The rebuilt base equals the build of c6883af on every layer at both levels, so the layout figures of release 1.1 hold for it. Inside `make signoff` the `lock` check had nothing to compare, since the clone's folder had no locked limits beside it; `signoff lock` in the same clone and both `--release` runs checked it and passed. The picture above is release 1.1's routed top (`make picture-top`), which release 1.2's one spare and 8 rerouted nets do not change at this scale; it was not drawn again.
 
 | target, as the specification states it | limit | measured | source |
@@ -45,7 +47,7 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 | 1.1 | c6883af | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; larger hold margins on the port reset synchronizers in shift and on the top's result outputs; the sample-valid registers kept in the band; the partition's trunk buffers kept off the SRAM column | `make signoff` at c6883af, 33 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
 | 1.2 | 8407c8e | a window fitted only on 16 weighted lags or more (`runs/min_lags_16.rst`), as the RTL patch `eco/min_lags_16.patch` and the metal-only ECO `eco/min_lags_16.eco` of the top on release 1.1's base layers, which the flow rebuilds unchanged; the top's own sign-off configuration with `[frozen]`; the ECO proved equal to the patched RTL; a sparse-window bench case; clock gate assertions for the two surviving gate mutants | `make signoff` at 8407c8e, 38 of 40 steps, and `signoff run --release` on both levels (`runs/release_1_2.rst`) |
 
-A checkout of 820b041 still builds release 1.0 and one of c6883af release 1.1. Neither was built again for release 1.2, and no commit was rewritten. A first release run of 1.1, at commit 0e418ef, passed sign-off at both levels but missed the partition's trunk rule and flat hold on `res_data`; `runs/release_1_1_fixes.rst` gives their causes and the two layout fixes. The commits after 8407c8e change the README, the documents, the run records and `signoff/pending`. No design file, layout script or constraint differs from 8407c8e.
+A checkout of 820b041 still builds release 1.0 and one of c6883af release 1.1. Neither was built again for release 1.2, and no commit was rewritten. A first release run of 1.1, at commit 0e418ef, passed sign-off at both levels but missed the partition's trunk rule and flat hold on `res_data`; `runs/release_1_1_fixes.rst` gives their causes and the two layout fixes. Main has moved on from 8407c8e toward release 1.3, with new RTL, constraints and flow scripts, and a checkout of 8407c8e still builds release 1.2 with its ECO.
 
 Changed from release 1.1 to 1.2:
 
@@ -62,7 +64,7 @@ The hand-off is the views that `make views` builds at 8407c8e inside `make signo
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit 5c2909f, its last change, and it is the RTL of the layout that the flow builds, which is release 1.1's. Release 1.2's change of function, a window fitted only on 16 weighted lags or more (`runs/min_lags_16.rst`), is kept as a patch, `eco/min_lags_16.patch`, which make applies to a copy, and reaches the layout as the metal-only ECO `eco/min_lags_16.eco`. The model, the specification and the bench follow release 1.2, so the bench passes on the patched RTL and fails on `rtl/` as it stands. A later RTL change needs a reason from a report, a review or a failing test, named in its commit and in `runs/`, and goes the same way as long as the base layers are kept.
+The RTL under `rtl/` carries release 1.2's 16-lag rule natively since f04b885, and it changes for release 1.3's power recovery, each change with its reason from `runs/power_breakdown.rst` and its saving in `runs/power_recovery.rst`. The model, the specification and the bench are unchanged, so every change must pass the bench bit-exact.
 
 ## Layout of the repository
 
@@ -74,7 +76,7 @@ The RTL under `rtl/` is frozen at commit 5c2909f, its last change, and it is the
 | `tb/` | self-checking top-level testbench |
 | `sdc/` | constraints of each level, both modes |
 | `flow/` | floorplan, grid, placement, scan, clock tree, routing, metal-only ECO and check scripts (OpenROAD commands) |
-| `eco/` | change files of metal-only ECOs, release 1.2's and the rehearsal's for each level among them, and release 1.2's RTL patch |
+| `eco/` | change files of the metal-only ECO rehearsal at each level |
 | `scripts/` | the project's own checks (scan shift, reset state, idle power, EM and IR reports, clock trunks, reset trees, flat timing, parasitics against sign-off's, floorplan rules, strict antennas, boundary constraints, base layers and spare cells for metal-only ECOs) and the step runner of `make ci` and `make signoff` |
 | `tools/` | synthesis script and the recipes that name the tools, with their versions and the step each runs |
 | `signoff/`, `designs/` | sign-off configurations, the specification's locked limits, open items |
@@ -95,20 +97,20 @@ The full sign-off, outside CI, is
 
     make signoff
 
-It builds both levels from the checkout to GDS with 4 threads, which gives release 1.1's layout, makes release 1.2's metal-only ECO of the top (`make release-eco`), runs `signoff run --record` on `signoff/sos_part.toml` and then on the ECO's top with `signoff/sos_top_min_lags_16.toml`, and then runs the project's own checks four at a time on the ECO's top: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the equivalence of the ECO's netlist with the patched RTL and its difference from release 1.1's (`make release-equivalence`), the base layers of the ECO's top against release 1.1's and the spare cells of both levels, the clock gate assertions, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. It took 73 minutes on 15 cores at commit 8407c8e, most of it in the two sign-off runs (19 and 18 minutes) and the strict antenna deck (22 minutes).
+It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the spare cells of both levels, the clock gate assertions, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. At 8407c8e, with release 1.2's ECO in it, it took 73 minutes on 15 cores, most of it in the two sign-off runs (19 and 18 minutes) and the strict antenna deck (22 minutes).
 
 A metal-only ECO goes onto a level's final database with
 
     make eco-part ECO_CHANGE=eco/NAME.eco
     make eco-top ECO_CHANGE=eco/NAME.eco
 
-which map each new gate of the change file onto the nearest free spare cell of its function, reroute only the changed nets, and write the ECO's database, DEF, netlists, GDS and the spares used to `build/eco/LEVEL`. `make eco-equivalence-part`, `eco-checks-part` (base layers against the released GDS, and the spare cells) and `eco-signoff-part` check it, with the `-top` targets for the top, and `make eco-rehearsal` runs the release's rehearsal at both levels. `make release-eco` makes release 1.2's ECO with its own change file and the patched RTL's netlist, and `make release-equivalence` proves it. `doc/integration.rst` describes the change file, release 1.2's ECO and the hand-back.
+which map each new gate of the change file onto the nearest free spare cell of its function, reroute only the changed nets, and write the ECO's database, DEF, netlists, GDS and the spares used to `build/eco/LEVEL`. `make eco-equivalence-part`, `eco-checks-part` (base layers against the released GDS, and the spare cells) and `eco-signoff-part` check it, with the `-top` targets for the top, and `make eco-rehearsal` runs the release's rehearsal at both levels. `doc/integration.rst` describes the change file, release 1.2's ECO and the hand-back.
 
 The peak-workload IR and EM reports of both levels, with a drop map of each, are written to `build/power_integrity/` by
 
     make power-integrity
 
-The hand-off views of both levels are built from their final databases (the top's in `TOP_FINAL`, which `make signoff` points at the ECO's) with
+The hand-off views of both levels are built from their final databases (the top's in `TOP_FINAL`, which an ECO's may replace) with
 
     make THREADS=4 views
 
