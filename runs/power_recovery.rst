@@ -19,7 +19,7 @@ The change restructures state (which job each lane's accumulator holds in a pass
 
 A first version computed the job order inside ``always_comb`` loops, and the simulator evaluated those functions at run time: the bench took 3,495 s. The orders are now constant tables built by functions into local parameters, and the bench is back to 30 s.
 
-Sign-off's power step on the partition's first routed layout of the change (``signoff run signoff/sos_part.toml --only power``, same workload, window and slow corner as ``part_signoff_10``), split as in ``runs/power_breakdown.rst``:
+Sign-off's power step on the partition's first routed layout of the change (run ``part_power_1``, ``signoff run signoff/sos_part.toml --only power``, same workload, window and slow corner as ``part_signoff_10``), split as in ``runs/power_breakdown.rst``:
 
 ==================  ===========  ===========
 partition (mW)      release 1.2  change 1

@@ -90,3 +90,4 @@ part_signoff_10,sos_part,5c2909f,make signoff at 8407c8e (SIGNOFF PASS; 38 of 40
 top_signoff_10,sos_top,5c2909f with eco/min_lags_16.patch,make signoff at 8407c8e on release 1.1's layout with the ECO eco/min_lags_16.eco (SIGNOFF PASS with frozen; 38 of 40 steps),0.000,0.00,0.102,0,0,796219,32.5,release_1_2.rst
 part_release_4,sos_part,5c2909f,signoff --release at 8407c8e (SIGNOFF PASS),0.000,0.00,0.097,0,0,772216,58.1,release_1_2.rst
 top_release_4,sos_top,5c2909f with eco/min_lags_16.patch,signoff --release of sos_top_min_lags_16 at 8407c8e (SIGNOFF PASS),0.000,0.00,0.102,0,0,796219,32.5,release_1_2.rst
+part_power_1,sos_part,3a85a0e in its first form (job order computed in always_comb; same logic),signoff --only power on the first routed layout (power_mw 44.23),,,,,,,51.9,power_recovery.rst
