@@ -60,7 +60,7 @@ eco-bad: tests/cases/eco_bad_function.eco tests/cases/eco_bad_gate_pin.eco tests
 	@rm -rf $(ECO)/bad && mkdir -p $(ECO)/bad
 	$(call eco_bad,function,flow/metal_eco.tcl,function,ECO FAIL tests/cases/eco_bad_function.eco:2: no free spare of function nand3)
 	$(call eco_bad,gate_pin,flow/metal_eco.tcl,gate_pin,has no input pin B)
-	$(call eco_bad,driver,flow/metal_eco.tcl,driver,ECO FAIL tests/cases/eco_bad_driver.eco:2: output net _05332_ has a driver already)
+	$(call eco_bad,driver,flow/metal_eco.tcl,driver,ECO FAIL tests/cases/eco_bad_driver.eco:2: output net lag_valid has a driver already)
 	$(call eco_bad,connect_pin,flow/metal_eco.tcl,connect_pin,ECO FAIL tests/cases/eco_bad_connect_pin.eco:2: u_history.taps[9]$$_DFF_P_ has no input pin DX)
 	$(call eco_bad,timing_pin,flow/eco_timing.tcl,connect_pin,ECO timing: no pin u_history.taps[9]$$_DFF_P_/DX)
 	@echo "the ECO stage refused an unknown function, a gate's and a connection's missing pin and a driven output net, and its timing report the missing pin"
