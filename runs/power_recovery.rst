@@ -34,6 +34,35 @@ total               59.11        44.23
 
 ``u_mem1`` and ``u_mem3`` fall from 6.75 to 3.46 and 3.56 mW each, and ``u_mem0`` and ``u_mem2`` stay at 6.75 mW. The partition's synthesis grew by 51 cells (30,791 against 30,740), and its starting utilization stays at 51.9%. That layout was made from the commit before the job order became constant tables, whose logic is the same. Across four partitions the change takes 59.5 mW off the top's figure, which puts the estimate at 216.3 mW against the goal of 234.4 mW. The figure was measured on the routed layout and not at placement, because the sign-off command's power step needs a routed layout, and the flow stages to GDS took 11 minutes for both levels.
 
+Both levels at commit 9330d07
+-----------------------------
+
+``make signoff`` ran from a fresh clone of 9330d07 (change 1 with its constant tables, and the top's ``[[goal]]`` of 234.4 mW on ``power_mw``) with an empty build folder at 4 threads. The layouts of both levels took 11 minutes. Sign-off gave SIGNOFF PASS for ``sos_part`` (29 checks, 23 minutes) and for ``sos_top`` (30 checks, 20 minutes, the power goal among its 7 goals). The top's ``power_mw`` is 217.7 mW, 21.1% below release 1.2. By level and kind, from ``scripts/power_breakdown.py`` on the two runs' per-instance tables, whose sums equal ``power_mw`` at both levels:
+
+===================  ===========  ===========  ==========
+mW                   release 1.2  9330d07      change
+===================  ===========  ===========  ==========
+partition SRAMs      26.98        20.50        -6.48
+partition registers  22.23        15.55        -6.68
+partition clock      5.85         4.77         -1.08
+partition logic      3.99         3.35         -0.64
+one partition        59.11        44.23        -14.88
+four partitions      236.43       176.92       -59.51
+top's own cells      39.40        40.79        +1.39
+top's SRAMs          0.87         0.87         0.00
+whole block          275.83       217.71       -58.12
+===================  ===========  ===========  ==========
+
+The top's own cells rose by 1.39 mW. Its RTL differs from release 1.2's layout only by the folded 16-lag rule, and release 1.2's figure was measured on release 1.1's layout with the ECO, so the top was synthesized and laid out afresh (39,934 synthesized cells against 39,879, 51,876 placed against 51,046). We did not look for the cells behind the difference. Slack at the slow corner is +0.942 ns in the partition and +0.154 ns at the top, hold +0.095 and +0.103 ns at the fast corner, the partition's final utilization 58.1%, and static IR drop 0.056% and 0.499% of each level alone.
+
+The project's own checks in the same run passed, apart from four. Flat timing, scan shift, reset state and reset trees, clock trunks at both levels, the floorplan rules, the clock gate assertions, the equivalence of both routed netlists with the RTL, the spare cells, the views and the failure cases passed. Idle power is 2.7% of full load (3.60 of 135.15 mW). Static IR drop of both levels added at 1.25 times peak is 0.642% on VDD and 0.694% on VSS. The four that failed:
+
+- ``em-top`` and ``power-integrity-top`` read 62.6% on the Metal1 pin stub of ``_67416_``, an ``sg13g2_a21o_1`` of 55.8 nW, whose row in the sign-off command's current file carries 80.08 uA. Along the VSS rail at y = 158.76 um the row that ends at x = 1815.685 um carries 0.30 uA and the next one 80.08 uA, with nothing else at the node between them. That is the same reading as on release 1.2's layout, so both stay ``tool:`` rows. The largest current on any Metal1 row held to the rail is 38.4% of the limit.
+- ``parasitics-top``: the most optimistic of the worst 100 setup paths, ``smp0_valid`` to ``u_seq.valid_q[0]``, reads +0.055 ns against the bound of +0.050 ns. We have not looked into it.
+- ``eco-bad``: its change files named the synthesis net ``_05332_`` of release 1.2's partition, which the new netlist does not have. They now name ``lag_valid`` (commit 2f458ee), and ``make eco-bad`` then passed in the same build folder.
+
+The strict antenna deck was still running when this record was written. ``signoff run --release`` was not run, and neither were the ECO rehearsal on the new layouts (its change files also name release 1.2's synthesis nets) or new pictures.
+
 The band clock's delay chain
 ----------------------------
 
