@@ -61,7 +61,7 @@ The project's own checks in the same run passed, apart from four. Flat timing, s
 - ``parasitics-top``: the most optimistic of the worst 100 setup paths, ``smp0_valid`` to ``u_seq.valid_q[0]``, reads +0.055 ns against the bound of +0.050 ns. We have not looked into it.
 - ``eco-bad``: its change files named the synthesis net ``_05332_`` of release 1.2's partition, which the new netlist does not have. They now name ``lag_valid`` (commit 2f458ee), and ``make eco-bad`` then passed in the same build folder.
 
-The strict antenna deck was still running when this record was written. ``signoff run --release`` was not run, and neither were the ECO rehearsal on the new layouts (its change files also name release 1.2's synthesis nets) or new pictures.
+The strict antenna deck passed with no gate marked (31 minutes). The run ended with 33 of its 37 steps passed. ``signoff run --release`` was not run, and neither were the ECO rehearsal on the new layouts (its change files also name release 1.2's synthesis nets) or new pictures.
 
 The band clock's delay chain
 ----------------------------

@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Main is on its way to release 1.3, a power recovery for the next tape-out with the function, clocks, outlines and limits unchanged. Release 1.3 is not declared yet. Release 1.2's RTL patch is now part of `rtl/` (f04b885), and both levels are laid out again from it. The one power change so far (3a85a0e) runs the partition's window pair-group first at 8 lanes, so that a pass shifts only the history columns that it uses and reads only the SRAMs that hold them (`runs/power_recovery.rst`, with where release 1.2's power went in `runs/power_breakdown.rst`). One `make signoff` from a fresh clone of 9330d07 gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks), with a peak power of 217.7 mW at the top against release 1.2's 275.8 mW and the goal of 234.4 mW (`[[goal]]` on `power_mw` in `signoff/sos_top.toml`). Each partition fell from 59.11 to 44.23 mW, its SRAMs from 27.00 to 20.52 mW. Of that run's own checks, `em-top` and `power-integrity-top` fail on the same kind of row of the sign-off command's current file as in release 1.2 and stay `tool:` rows, `parasitics-top` misses its bound by 5 ps, and `eco-bad` failed on a stale net name, now mended. Still to come for the release are `signoff run --release`, the ECO rehearsal on the new layouts, the pictures and the views of a release run. The table below is release 1.2's.
+Main is on its way to release 1.3, a power recovery for the next tape-out with the function, clocks, outlines and limits unchanged. Release 1.3 is not declared yet. Release 1.2's RTL patch is now part of `rtl/` (f04b885), and both levels are laid out again from it. The one power change so far (3a85a0e) runs the partition's window pair-group first at 8 lanes, so that a pass shifts only the history columns that it uses and reads only the SRAMs that hold them (`runs/power_recovery.rst`, with where release 1.2's power went in `runs/power_breakdown.rst`). One `make signoff` from a fresh clone of 9330d07 gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks), with a peak power of 217.7 mW at the top against release 1.2's 275.8 mW and the goal of 234.4 mW (`[[goal]]` on `power_mw` in `signoff/sos_top.toml`). Each partition fell from 59.11 to 44.23 mW, its SRAMs from 27.00 to 20.52 mW. Of that run's own checks, `em-top` and `power-integrity-top` fail on the same kind of row of the sign-off command's current file as in release 1.2 and stay `tool:` rows, `parasitics-top` misses its bound by 5 ps, and `eco-bad` failed on a stale net name, now mended. The other 33 of the run's 37 steps passed, the strict antenna deck among them (`runs/power_recovery.rst`). Still to come for the release are `signoff run --release`, the ECO rehearsal on the new layouts, the pictures and the views of a release run. The table below is release 1.2's.
 
 Release 1.2 is signed off at both levels. It fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3, and makes that change as a metal-only ECO of the top on release 1.1's base layers: one spare NOR2 and two moved pins, with the partition unchanged. One `make signoff` run from a clean checkout of commit 8407c8e (RTL 5c2909f with `eco/min_lags_16.patch`, seed 7, 4 threads) rebuilt release 1.1's layout of both levels, made the ECO, gave SIGNOFF PASS for `sos_part` (28 checks) and for the ECO's top with `signoff/sos_top_min_lags_16.toml` (30 checks, `frozen` against release 1.1's DEF among them, with the four partitions placed as hard blocks), and passed 38 of its 40 steps in 73 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. The two steps that failed are the top's EM check and the IR and EM report that contains it, on the same row of the sign-off command's current file as in release 1.1, whose current the layout cannot carry. They stay open as `tool:` rows of `signoff/pending`, with the check's own grid figure standing in (below). The run is recorded in `runs/release_1_2.rst`, its sign-off runs are `part_signoff_10` and `top_signoff_10`, and every figure below comes from them unless its row names another source. The rebuilt base equals the build of c6883af on every layer at both levels, so the layout figures of release 1.1 hold for it. Inside `make signoff` the `lock` check had nothing to compare, since the clone's folder had no locked limits beside it; `signoff lock` in the same clone and both `--release` runs checked it and passed. The picture above is release 1.1's routed top (`make picture-top`), which release 1.2's one spare and 8 rerouted nets do not change at this scale; it was not drawn again.
 
