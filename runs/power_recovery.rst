@@ -37,7 +37,15 @@ total               59.11        44.23
 Both levels at commit 9330d07
 -----------------------------
 
-``make signoff`` ran from a fresh clone of 9330d07 (change 1 with its constant tables, and the top's ``[[goal]]`` of 234.4 mW on ``power_mw``) with an empty build folder at 4 threads. The layouts of both levels took 11 minutes. Sign-off gave SIGNOFF PASS for ``sos_part`` (29 checks, 23 minutes) and for ``sos_top`` (30 checks, 20 minutes, the power goal among its 7 goals). The top's ``power_mw`` is 217.7 mW, 21.1% below release 1.2. By level and kind, from ``scripts/power_breakdown.py`` on the two runs' per-instance tables, whose sums equal ``power_mw`` at both levels:
+``make signoff`` ran from a fresh clone of 9330d07 (change 1 with its constant tables, and the top's ``[[goal]]`` of 234.4 mW on ``power_mw``) with an empty build folder at 4 threads. The layouts of both levels took 11 minutes. Sign-off gave SIGNOFF PASS for ``sos_part`` (29 checks, 23 minutes) and for ``sos_top`` (30 checks, 20 minutes, the power goal among its 7 goals). The top's ``power_mw`` is 217.7 mW, 21.1% below release 1.2. The verdicts, as the run printed them::
+
+    SIGNOFF PASS sos_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sos_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    FAIL em: worst 62.6% of the DC limit on Metal1 at 1.25 times the measured current, limit 60%
+    FAIL parasitics: 100 paths, extraction against sign-off's, from -0.197 to +0.055 ns, mean -0.131 ns, mean size 0.132 ns, bounds -0.250 and +0.050 ns
+    33 passed, 4 failed
+
+By level and kind, from ``scripts/power_breakdown.py`` on the two runs' per-instance tables, whose sums equal ``power_mw`` at both levels:
 
 ===================  ===========  ===========  ==========
 mW                   release 1.2  9330d07      change
