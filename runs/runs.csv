@@ -92,4 +92,4 @@ part_release_4,sos_part,5c2909f,signoff --release at 8407c8e (SIGNOFF PASS),0.00
 top_release_4,sos_top,5c2909f with eco/min_lags_16.patch,signoff --release of sos_top_min_lags_16 at 8407c8e (SIGNOFF PASS),0.000,0.00,0.102,0,0,796219,32.5,release_1_2.rst
 part_power_1,sos_part,3a85a0e in its first form (job order computed in always_comb; same logic),signoff --only power on the first routed layout (power_mw 44.23),,,,,,,51.9,power_recovery.rst
 part_signoff_11,sos_part,9330d07,make signoff at 9330d07 (SIGNOFF PASS; power_mw 44.23; 33 of 37 steps),0.000,0.00,0.095,0,0,771771,58.1,power_recovery.rst
-top_signoff_11,sos_top,9330d07,make signoff at 9330d07 (SIGNOFF PASS; power_mw 217.711; em-top power-integrity-top parasitics-top eco-bad failed),0.000,0.00,0.103,0,0,805076,32.5,power_recovery.rst
+top_signoff_11,sos_top,9330d07,make signoff at 9330d07 (SIGNOFF PASS; power_mw 217.711; em-top power-integrity-top parasitics-top eco-bad failed),0.000,0.00,0.103,0,0,805076,,power_recovery.rst
