@@ -270,3 +270,6 @@ include flow/views.mk
 
 # Metal-only ECOs on the final databases
 include flow/metal_eco.mk
+
+# RTL against an earlier commit's: make equivalence-rtl-part EQUIVALENCE_RTL_BASE=COMMIT
+include tools/equivalence_rtl.mk
