@@ -51,7 +51,7 @@ fill and 0      108 up to 139          100 up to 147 (48 reads)
 
 The row pointer steps by one while it reads and jumps by 18 in the first cycle of a pass (from ``b+40`` to ``b+22``, or from ``b-9`` to ``b+9``).
 
-The history does not refill between passes, so a column that a pass uses must have shifted through the pass before it. A column therefore shifts in the passes that use it and in the pass before each of them, and a pass of 31 reads renews all 17 of its rows. The columns are clocked in three groups (elements 0 to 7, element 8, elements 9 to 16), each by its own gate. At 8 lanes the first group shifts in the fill and passes 0 to 16, the last group in passes 16 to 33, and element 8 throughout. ``u_mem0`` serves both outer groups, because its element 0 is the western neighbor's element 16.
+The history does not refill between passes, so a column that a pass uses must have shifted through the pass before it. A column therefore shifts in the passes that use it and in the pass before each of them, and a pass of 31 reads renews all 17 of its rows. The columns are clocked in three groups (elements 0 to 7, element 8, elements 9 to 16), each by its own gate. At 8 lanes the first group shifts in the fill and passes 0 to 16, the last group in passes 16 to 33, and element 8 throughout. ``u_mem0`` serves both outer groups, because its element 0 is the western neighbor's element 16. ``sos_pkg`` defines the groups (``element_group``) and the banks that hold each element (``element_bank``) once, and the history's gates, the pass's groups and each SRAM's enable follow from them.
 
 Each cycle of the schedule is a step that travels down a pipeline together with the data. The stages are counted from the edge that loads the read address:
 

@@ -64,11 +64,41 @@ package sos_pkg;
         return pass_elements(lanes, pass) | pass_elements(lanes, pass + 1);
     endfunction
 
-    // History columns by clock gate: elements 0 to 7, element 8, elements 9 to 16
+    // The history's clock gate of each element column: elements 0 to 7, element 8, elements 9 to 16
+    function automatic int element_group(int element);
+        return (element < 8) ? 0 : (element == 8) ? 1 : 2;
+    endfunction
+
+    // The SRAM that holds each element of the row: four elements to a bank. Element 16 is the
+    // eastern neighbor's element 0, read in the same step from its bank 0, so bank 0 serves it.
+    function automatic int element_bank(int element);
+        return (element % 16) / 4;
+    endfunction
+
+    // History column groups that a pass shifts
     function automatic logic [2:0] shift_groups(int lanes, int pass);
         logic [16:0] elements;
+        logic [2:0]  groups;
         elements = shift_elements(lanes, pass);
-        return {|elements[16:9], elements[8], |elements[7:0]};
+        groups   = '0;
+        for (int e = 0; e < 17; e++) begin
+            if (elements[e]) begin
+                groups[element_group(e)] = 1'b1;
+            end
+        end
+        return groups;
+    endfunction
+
+    // Column groups that need each bank read
+    function automatic logic [2:0] bank_groups(int bank);
+        logic [2:0] groups;
+        groups = '0;
+        for (int e = 0; e < 17; e++) begin
+            if (element_bank(e) == bank) begin
+                groups[element_group(e)] = 1'b1;
+            end
+        end
+        return groups;
     endfunction
 
     // The pass in which the energy squarer takes each element: the first pass after the

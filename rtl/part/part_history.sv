@@ -9,7 +9,7 @@ module part_history (
     // Position 8 holds the reference row r and position 8+l holds row r+l. Rows enter at
     // position 16 while the reference row climbs, and at position 0 while it falls.
     for (genvar e = 0; e < 17; e++) begin : g_column
-        localparam int GROUP = (e < 8) ? 0 : (e == 8) ? 1 : 2;
+        localparam int GROUP = sos_pkg::element_group(e);
 
         always_ff @(posedge group_clk[GROUP]) begin
             for (int position = 0; position < 17; position++) begin

@@ -18,14 +18,17 @@ module part_peak #(
     output logic signed [20:0]     c_plus
 );
 
+    // whether a lane works on this pair in a pass
+    function automatic logic holds_pair(input int pass, input int lane);
+        return (pass * LANES + lane < sos_pkg::JOBS) && (sos_pkg::job_pair(LANES, pass * LANES + lane) == PAIR);
+    endfunction
+
     // passes in which a lane works on this pair
     function automatic logic [PASSES-1:0] lane_passes(input int lane);
         logic [PASSES-1:0] passes;
         passes = '0;
         for (int p = 0; p < PASSES; p++) begin
-            if ((p * LANES + lane < sos_pkg::JOBS) && (sos_pkg::job_pair(LANES, p * LANES + lane) == PAIR)) begin
-                passes[p] = 1'b1;
-            end
+            passes[p] = holds_pair(p, lane);
         end
         return passes;
     endfunction
@@ -83,7 +86,7 @@ module part_peak #(
         pass_lags = '0;
         for (int p = 0; p < PASSES; p++) begin
             for (int l = 0; l < LANES; l++) begin
-                if ((p * LANES + l < sos_pkg::JOBS) && (sos_pkg::job_pair(LANES, p * LANES + l) == PAIR)) begin
+                if (holds_pair(p, l)) begin
                     pass_lags[p] = 5'(sos_pkg::job_lag(LANES, p * LANES + l));
                 end
             end

@@ -56,9 +56,9 @@ module part_row_fetch (
         end
     end
 
-    always_ff @(posedge gclk) begin
-        for (int e = 1; e < 16; e++) begin
-            sample[e] <= mem_rdata[e / 4][16 * (e % 4) +: 16];
+    for (genvar e = 1; e < 16; e++) begin : g_sample
+        always_ff @(posedge gclk) begin
+            sample[e] <= mem_rdata[sos_pkg::element_bank(e)][16 * (e % 4) +: 16];
         end
     end
 

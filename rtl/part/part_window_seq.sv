@@ -150,8 +150,7 @@ module part_window_seq #(
 
     assign read_valid = step_read;
 
-    // History column groups that a step shifts, and the SRAMs that hold them. Element 16 is the
-    // eastern neighbor's element 0, which it reads in the same pass, so u_mem0 also serves group 2.
+    // History column groups that a step shifts, and the SRAMs that hold them (sos_pkg::bank_groups)
     function automatic logic [PASSES-1:0][2:0] pass_groups();
         for (int p = 0; p < PASSES; p++) begin
             pass_groups[p] = sos_pkg::shift_groups(LANES, p);
@@ -169,8 +168,10 @@ module part_window_seq #(
         end
     end
 
-    assign read_banks = {4{step_read}} & {step_groups[2], step_groups[2] | step_groups[1], step_groups[0],
-                                          step_groups[0] | step_groups[2]};
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+        localparam logic [2:0] BANK_GROUPS = sos_pkg::bank_groups(b);
+        assign read_banks[b] = step_read && |(step_groups & BANK_GROUPS);
+    end
 
     // step pipeline
     always_ff @(posedge clk or negedge rst_n) begin
