@@ -9,6 +9,65 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_dont_use $repair_dont_use
 
+# Hold ends that the repair leaves short of its margin (RSZ-0064), each
+# mended by delay cells ahead of its own pin, so that no other load of the
+# net is delayed. This serves an end whose net also carries a path with
+# little setup slack, such as the shift mode's reset into the synchronizers
+# and the freeze handshake. A cell that makes the mode's worst setup slack
+# negative is taken out again. Leaves the mode's constraints loaded.
+proc mend_hold_ends {mode} {
+    read_constraints $mode
+    set count 0
+    for {set round 1} {$round <= $::hold_mend_rounds} {incr round} {
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                -slack_max [expr {$::hold_margin - 0.0005}]] {
+            set name [get_full_name [get_property $path_end endpoint]]
+            if {[get_pins -quiet $name] ne ""} {
+                lappend ends $name [get_property $path_end slack]
+            }
+        }
+        if {[llength $ends] == 0} {
+            break
+        }
+        foreach {name slack} $ends {
+            set setup_before [sta::worst_slack -max]
+            # A held net, such as a reset tree's, is released for the insertion,
+            # and it and the new net are held again after it.
+            set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
+            set net [$::block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]]
+            }
+            set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+            if {$held} {
+                $net setDoNotTouch 0
+            }
+            set cell [insert_buffer -buffer_cell $::hold_mend_cell -load_pins [get_pins $name] \
+                -buffer_name eco_hold -net_name eco_hold]
+            set cell_name [expr {[catch {$cell getName} found] ? [get_full_name $cell] : $found}]
+            set setup_after [sta::worst_slack -max]
+            if {$setup_after < 0.0 && $setup_after < $setup_before} {
+                remove_buffers $cell_name
+                if {$held} {
+                    $net setDoNotTouch 1
+                }
+                puts [format "ECO hold %s %s: %+.3f ns, left, since a delay cell takes setup to %+.3f ns" \
+                    $mode $name $slack $setup_after]
+                continue
+            }
+            if {$held} {
+                $net setDoNotTouch 1
+                [[[$::block findInst $cell_name] findITerm X] getNet] setDoNotTouch 1
+            }
+            incr count
+            set now [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0] slack]
+            puts [format "ECO hold %s %s: %+.3f ns, %+.3f ns after %s (round %d)" $mode $name $slack $now $cell_name $round]
+        }
+    }
+    puts "ECO hold $mode: $count delay cells"
+}
+
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
 }
@@ -21,6 +80,9 @@ read_constraints shift
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_size_down -skip_buffer_removal
 read_constraints
 repair_routed_hold
+mend_hold_ends shift
+mend_hold_ends func
+read_constraints
 detailed_placement
 global_route -end_incremental
 route_in_detail $::env(FLOW_OUT).drc.rpt

@@ -105,6 +105,9 @@ set reset_sync_clock_pins {u_sync_rst_core.*/CLK u_sync_rst_ring.*/CLK}
 # register whose clock arrives 0.20 ns after the top's result registers
 # (release 1.1); 0.15 ns on top of hold_margin covers it
 set output_hold_margin 0.15
+# Delay cell ahead of a hold end that the repair leaves, up to three in series
+set hold_mend_cell sg13g2_dlygate4sd3_1
+set hold_mend_rounds 3
 
 # antenna diodes at the partitions
 set antenna_diode sg13g2_antennanp

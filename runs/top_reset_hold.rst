@@ -1,0 +1,27 @@
+Top: the shift mode's reset removal at the core synchronizer
+============================================================
+
+Found
+-----
+
+The top built from 7781a68's RTL (4 threads, seed 7, in main's build folder) ended its flow with ``TIMING final mode shift hold_ns -0.005``. On sign-off's extraction of the layout before the last ECO round (``12_eco_signoff``), at the fast corner in shift, the removal check of ``rst_n`` at ``u_sync_rst_core.meta`` and ``.held`` read -0.027 and -0.024 ns, with the flow's 0.17 ns of hold uncertainty at the synchronizers (``reset_sync_hold_uncertainty``, which allows for the shift reference moving 0.12 ns earlier in flat timing). The layout of 9330d07 read +0.133 ns on the same check.
+
+Cause: the free clock's subtree now reaches ``u_sync_rst_core`` in 12 inverter levels, against 9 before, so its clock arrives 0.24 ns after the core's mean arrival (1.982 against 1.741 ns), which is the reference of the input delay, where 9330d07's arrived 0.04 ns after it (1.829 against 1.787 ns). The ECO's hold repair saw both ends, added one buffer (-0.050 to -0.010 ns) and then stopped with RSZ-0064: every further cell on the shared part of the reset path also delays ``rst_n`` into the freeze handshake (``u_freeze_ring.*`` ``RESET_B``), whose recovery check in shift has 0.04 ns of slack. The branch from ``reset_rst_n_root`` to the two synchronizer flops is a held reset-tree net, which the repair does not touch.
+
+Fix
+---
+
+``flow/top_eco.tcl`` now mends each hold end that the repair leaves below ``hold_margin``, in shift and then in func, with an ``sg13g2_dlygate4sd3_1`` ahead of that end's own pin (``hold_mend_cell``, up to ``hold_mend_rounds`` = 3 in series). A held net is released for the insertion, and it and the new net are held again after it. A cell that would make the mode's worst setup slack negative is taken out again and the end is reported as left.
+
+Result, same build (``make route-top THREADS=4``):
+
+::
+
+    ECO hold shift u_sync_rst_core.meta$_DFF_PN0_/RESET_B: -0.010 ns, +0.236 ns after eco_hold26160 (round 1)
+    ECO hold shift u_sync_rst_core.held$_DFF_PN0_/RESET_B: -0.007 ns, +0.234 ns after eco_hold26161 (round 1)
+    ECO hold shift: 2 delay cells
+    ECO hold func: 0 delay cells
+    TIMING final worst_slack_ns 0.548 wns_ns 0.000 tns_ns 0.00 hold_ns 0.109
+    TIMING final mode shift hold_ns 0.109
+
+The second ECO round found nothing to mend. Setup at the slow corner is unchanged at +0.548 ns on the flow's extraction. The sign-off figures of this layout are those of the release run.
