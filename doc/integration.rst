@@ -244,11 +244,11 @@ line                                       effect
 
 FUNCTION is a kind of spare (``sdff``, ``icg``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``mux2``, ``inv`` or ``buf``), which may take either drive of that kind, or a master such as ``sg13g2_buf_4``, which takes only that master. The pins are the master's own (``A`` and ``Y`` for an inverter). OUTPUT_NET is a new net, or an existing one without a driver. The partition's rehearsal, for example, puts two inverters in series ahead of one flop::
 
-    gate inv eco_taps1368_inverted A=_08944_
-    gate inv eco_taps1368 A=eco_taps1368_inverted
-    connect u_history.taps[1368]$_DFF_P_/D eco_taps1368
+    gate inv eco_weight100_inverted A=u_energy.weight[100]
+    gate inv eco_weight100 A=eco_weight100_inverted
+    connect u_peak_bank.held_weight[100]$_DFF_P_/D eco_weight100
 
-The connections are made first, and the gates are then taken in the order of the file. Each gate goes onto the free spare of its function whose centre lies nearest, in Manhattan distance, to the centroid of the pins already on its nets. Above, the first inverter lands next to the driver of ``_08944_`` and the second one between the first and the flop. A spare is free while every input is on a tie net of its own island and its output is open. The inputs that a gate line does not name stay tied low, so a spare flop stays in reset until its ``RESET_B`` is connected, and stays off the scan chains with ``SCE`` tied.
+The connections are made first, and the gates are then taken in the order of the file. Each gate goes onto the free spare of its function whose centre lies nearest, in Manhattan distance, to the centroid of the pins already on its nets. Above, the first inverter lands next to the driver of ``u_energy.weight[100]`` and the second one between the first and the flop. A net that synthesis names, such as ``_08944_``, may take another name in the next synthesis, so a change file is written against the netlist of the layout that it changes; the rehearsal names register nets, which keep their RTL names. A spare is free while every input is on a tie net of its own island and its output is open. The inputs that a gate line does not name stay tied low, so a spare flop stays in reset until its ``RESET_B`` is connected, and stays off the scan chains with ``SCE`` tied.
 
 The stage
 ~~~~~~~~~
