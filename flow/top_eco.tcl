@@ -68,6 +68,90 @@ proc mend_hold_ends {mode} {
     puts "ECO hold $mode: $count delay cells"
 }
 
+# In shift the reset ports' paths carry the removal checks at their
+# synchronizers and the recovery checks into the freeze handshake, which runs
+# across the die. Hold buffers that an earlier repair put on a port's own
+# chain, ahead of its reset tree, delay both, so they are taken out, and the
+# chain's nets are held while the hold repair runs. The synchronizers' removal
+# is then mended ahead of their own pins. Returns the held nets, and keeps
+# each chain net's own dont_touch in ::port_net_held to be set back after.
+# Input pins on a net, antenna diodes left out
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clear_reset_port_chain {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set chain [list $net]
+    set removed {}
+    while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![[$inst getMaster] isBlock] && [llength [$inst getITerms]] > 0 && [string match hold* [$inst getName]]} {
+            lappend removed [$inst getName]
+        } elseif {![string match reset_* [$inst getName]]} {
+            # the port's input buffer
+        } else {
+            break
+        }
+        set output {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL"} {
+            break
+        }
+        set net $output
+        lappend chain $net
+    }
+    foreach held $chain {
+        dict set ::port_net_held [$held getName] [$held isDoNotTouch]
+        $held setDoNotTouch 0
+    }
+    if {[llength $removed] > 0} {
+        remove_buffers {*}$removed
+    }
+    set left {}
+    foreach name $removed {
+        if {[$::block findInst $name] ne "NULL"} {
+            lappend left $name
+        }
+    }
+    puts "ECO reset port $port: [llength $removed] hold buffers named for removal ([join $removed { }]), [llength $left] left in place ([join $left { }])"
+    set held_nets {}
+    set net [[$::block findBTerm $port] getNet]
+    while {1} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+        set loads [net_loads $net]
+        if {[llength $loads] != 1 || [string match reset_* [[[lindex $loads 0] getInst] getName]]} {
+            break
+        }
+        set next NULL
+        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net $next
+    }
+    return $held_nets
+}
+
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/$name.spef
 }
@@ -79,10 +163,19 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 read_constraints shift
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_size_down -skip_buffer_removal
 read_constraints
+set held_port_nets {}
+set port_net_held {}
+foreach port $reset_ports {
+    lappend held_port_nets {*}[clear_reset_port_chain $port]
+}
 repair_routed_hold
 mend_hold_ends shift
 mend_hold_ends func
 read_constraints
+foreach net $held_port_nets {
+    set name [$net getName]
+    $net setDoNotTouch [expr {[dict exists $port_net_held $name] ? [dict get $port_net_held $name] : 0}]
+}
 detailed_placement
 global_route -end_incremental
 route_in_detail $::env(FLOW_OUT).drc.rpt

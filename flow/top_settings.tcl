@@ -108,6 +108,8 @@ set output_hold_margin 0.15
 # Delay cell ahead of a hold end that the repair leaves, up to three in series
 set hold_mend_cell sg13g2_dlygate4sd3_1
 set hold_mend_rounds 3
+# Reset ports whose chains ahead of the reset trees the ECO keeps free of hold buffers
+set reset_ports {rst_n ring_rst_n}
 
 # antenna diodes at the partitions
 set antenna_diode sg13g2_antennanp

@@ -24,4 +24,24 @@ Result, same build (``make route-top THREADS=4``):
     TIMING final worst_slack_ns 0.548 wns_ns 0.000 tns_ns 0.00 hold_ns 0.109
     TIMING final mode shift hold_ns 0.109
 
-The second ECO round found nothing to mend. Setup at the slow corner is unchanged at +0.548 ns on the flow's extraction. The sign-off figures of this layout are those of the release run.
+The second ECO round found nothing to mend. Setup at the slow corner is unchanged at +0.548 ns on the flow's extraction.
+
+The shift mode's recovery
+-------------------------
+
+The ECO rehearsal's timing report of this layout (``make eco-top ECO_CHANGE=eco/rehearsal_top.eco``, flow's extraction) then failed before any change: shift setup at the slow corner read -0.064 ns, on the recovery check of ``rst_n`` into ``u_freeze_ring.copying`` (``RESET_B``), whose path runs from the port through seven repeaters and the freeze synchronizer's bypass across the die. Sign-off's extraction of the same layout gave +0.02 ns. Three hold buffers on the port's own chain, ahead of ``reset_rst_n_root`` (``hold26155``, ``hold26159``, ``hold26156``, 0.49 ns at the slow corner), were there only for the synchronizers' removal, which the previous step now mends at their own pins.
+
+The ECO now first takes the hold buffers out of each reset port's chain ahead of its reset tree (``reset_ports``, ``rst_n`` and ``ring_rst_n``) and holds the chain's nets while the hold repair runs, so that the repair cannot put them back on the shared part; the chain's own dont_touch is set back after. The buffer that the port drives directly stays (RSZ-0097, a port's feedthrough buffer), and so did one delay cell on ``ring_rst_n``'s chain (``hold26120``, also RSZ-0097). Result, same build:
+
+::
+
+    ECO reset port rst_n: 2 hold buffers taken out (hold26155 hold26156)
+    ECO reset port ring_rst_n: 3 hold buffers taken out (hold26114 hold26115 hold26120)
+    ECO hold shift u_sync_rst_core.meta$_DFF_PN0_/RESET_B: -0.162 ns, +0.084 ns after eco_hold26159 (round 1)
+    ECO hold shift u_sync_rst_core.held$_DFF_PN0_/RESET_B: -0.159 ns, +0.082 ns after eco_hold26160 (round 1)
+    ECO hold shift u_sync_rst_core.meta$_DFF_PN0_/RESET_B: +0.081 ns, +0.315 ns after eco_hold26161 (round 2)
+    ECO hold shift u_sync_rst_core.held$_DFF_PN0_/RESET_B: +0.082 ns, +0.317 ns after eco_hold26162 (round 2)
+    TIMING final worst_slack_ns 0.547 wns_ns 0.000 tns_ns 0.00 hold_ns 0.109
+    TIMING final mode shift hold_ns 0.109
+
+That run's ``ECO reset port`` lines named the buffers chosen for removal as taken out; the tool's own count (RSZ-0026) was 1 of 2 and 2 of 3, with the rest refused as above, and the line now also names the buffers left in place. The rehearsal's timing report on this layout then read shift setup +0.323 ns at the slow corner (was -0.064 ns), func setup +0.547 ns, and hold +0.109 ns at the fast corner in both modes. The sign-off figures of this layout are those of the release run.
