@@ -79,4 +79,6 @@ The top's clock tree delays every branch of ``clk`` at its head until it reaches
 Not done
 --------
 
-The top's ``u_datapath.u_fit`` registers (12.3 mW) are clocked in every cycle behind the band's gate, and the fit works 448 cycles of each 1,117. They were not changed. The project's clock gate assertions (``tb/sos_clock_checks.sv``) do not yet cover the three history gates.
+The top's ``u_datapath.u_fit`` registers (12.3 mW) are clocked in every cycle behind the band's gate, and the fit works 448 cycles of each 1,117. They were not changed. At 9330d07 the project's clock gate assertions (``tb/sos_clock_checks.sv``) did not yet cover the three history gates; f7e12b1 added them.
+
+Release 1.3 was signed off later, at efe29b0, and its figures are in ``runs/release_1_3.rst``.

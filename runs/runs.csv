@@ -93,3 +93,10 @@ top_release_4,sos_top,5c2909f with eco/min_lags_16.patch,signoff --release of so
 part_power_1,sos_part,3a85a0e in its first form (job order computed in always_comb; same logic),signoff --only power on the first routed layout (power_mw 44.23),,,,,,,51.9,power_recovery.rst
 part_signoff_11,sos_part,9330d07,make signoff at 9330d07 (SIGNOFF PASS; power_mw 44.23; 33 of 37 steps),0.000,0.00,0.095,0,0,771771,58.1,power_recovery.rst
 top_signoff_11,sos_top,9330d07,make signoff at 9330d07 (SIGNOFF PASS; power_mw 217.711; em-top power-integrity-top parasitics-top eco-bad failed),0.000,0.00,0.103,0,0,805076,,power_recovery.rst
+top_route_12,sos_top,7781a68,flow to GDS with the ECO rounds of 7781a68 (final shift hold -0.005; sign-off extraction shift removal at u_sync_rst_core -0.027),0.000,0.00,0.109,,,807308,32.9,top_reset_hold.rst
+top_reset_hold_1,sos_top,7781a68,ECO rounds again with hold ends mended at their own pins (1201ed2; final shift hold +0.109; rehearsal timing before: shift setup -0.064 on the flow's extraction),0.000,0.00,0.109,,,,32.9,top_reset_hold.rst
+top_reset_hold_2,sos_top,7781a68,ECO rounds again with the reset ports' chains cleared of hold buffers (efe29b0; shift setup +0.323 on the flow's extraction),0.000,0.00,0.109,,,807335,32.9,top_reset_hold.rst
+part_signoff_12,sos_part,7781a68,make signoff at efe29b0 (SIGNOFF PASS; power_mw 44.076; 36 of 37 steps: clock-trunks-top failed),0.000,0.00,0.100,0,0,770097,58.1,release_1_3.rst
+top_signoff_12,sos_top,7781a68,make signoff at efe29b0 (SIGNOFF PASS; power_mw 216.209; 36 of 37 steps: clock-trunks-top failed),0.000,0.00,0.101,0,0,807335,32.9,release_1_3.rst
+part_release_5,sos_part,7781a68,signoff --release at efe29b0 (SIGNOFF PASS),0.000,0.00,0.100,0,0,770097,58.1,release_1_3.rst
+top_release_5,sos_top,7781a68,signoff --release at efe29b0 (SIGNOFF PASS),0.000,0.00,0.101,0,0,807335,32.9,release_1_3.rst

@@ -4,7 +4,7 @@ Top: the shift mode's reset removal at the core synchronizer
 Found
 -----
 
-The top built from 7781a68's RTL (4 threads, seed 7, in main's build folder) ended its flow with ``TIMING final mode shift hold_ns -0.005``. On sign-off's extraction of the layout before the last ECO round (``12_eco_signoff``), at the fast corner in shift, the removal check of ``rst_n`` at ``u_sync_rst_core.meta`` and ``.held`` read -0.027 and -0.024 ns, with the flow's 0.17 ns of hold uncertainty at the synchronizers (``reset_sync_hold_uncertainty``, which allows for the shift reference moving 0.12 ns earlier in flat timing). The layout of 9330d07 read +0.133 ns on the same check.
+The top built from 7781a68's RTL (4 threads, seed 7, run ``top_route_12``) ended its flow with ``TIMING final mode shift hold_ns -0.005``. On sign-off's extraction of the layout before the last ECO round (``12_eco_signoff``), at the fast corner in shift, the removal check of ``rst_n`` at ``u_sync_rst_core.meta`` and ``.held`` read -0.027 and -0.024 ns, with the flow's 0.17 ns of hold uncertainty at the synchronizers (``reset_sync_hold_uncertainty``, which allows for the shift reference moving 0.12 ns earlier in flat timing). The layout of 9330d07 read +0.133 ns on the same check.
 
 Cause: the free clock's subtree now reaches ``u_sync_rst_core`` in 12 inverter levels, against 9 before, so its clock arrives 0.24 ns after the core's mean arrival (1.982 against 1.741 ns), which is the reference of the input delay, where 9330d07's arrived 0.04 ns after it (1.829 against 1.787 ns). The ECO's hold repair saw both ends, added one buffer (-0.050 to -0.010 ns) and then stopped with RSZ-0064: every further cell on the shared part of the reset path also delays ``rst_n`` into the freeze handshake (``u_freeze_ring.*`` ``RESET_B``), whose recovery check in shift has 0.04 ns of slack. The branch from ``reset_rst_n_root`` to the two synchronizer flops is a held reset-tree net, which the repair does not touch.
 
@@ -13,7 +13,7 @@ Fix
 
 ``flow/top_eco.tcl`` now mends each hold end that the repair leaves below ``hold_margin``, in shift and then in func, with an ``sg13g2_dlygate4sd3_1`` ahead of that end's own pin (``hold_mend_cell``, up to ``hold_mend_rounds`` = 3 in series). A held net is released for the insertion, and it and the new net are held again after it. A cell that would make the mode's worst setup slack negative is taken out again and the end is reported as left.
 
-Result, same build (``make route-top THREADS=4``):
+Result, same build (``make route-top THREADS=4``, run ``top_reset_hold_1``):
 
 ::
 
@@ -31,7 +31,7 @@ The shift mode's recovery
 
 The ECO rehearsal's timing report of this layout (``make eco-top ECO_CHANGE=eco/rehearsal_top.eco``, flow's extraction) then failed before any change: shift setup at the slow corner read -0.064 ns, on the recovery check of ``rst_n`` into ``u_freeze_ring.copying`` (``RESET_B``), whose path runs from the port through seven repeaters and the freeze synchronizer's bypass across the die. Sign-off's extraction of the same layout gave +0.02 ns. Three hold buffers on the port's own chain, ahead of ``reset_rst_n_root`` (``hold26155``, ``hold26159``, ``hold26156``, 0.49 ns at the slow corner), were there only for the synchronizers' removal, which the previous step now mends at their own pins.
 
-The ECO now first takes the hold buffers out of each reset port's chain ahead of its reset tree (``reset_ports``, ``rst_n`` and ``ring_rst_n``) and holds the chain's nets while the hold repair runs, so that the repair cannot put them back on the shared part; the chain's own dont_touch is set back after. The buffer that the port drives directly stays (RSZ-0097, a port's feedthrough buffer), and so did one delay cell on ``ring_rst_n``'s chain (``hold26120``, also RSZ-0097). Result, same build:
+The ECO now first takes the hold buffers out of each reset port's chain ahead of its reset tree (``reset_ports``, ``rst_n`` and ``ring_rst_n``) and holds the chain's nets while the hold repair runs, so that the repair cannot put them back on the shared part; the chain's own dont_touch is set back after. The buffer that the port drives directly stays (RSZ-0097, a port's feedthrough buffer), and so did one delay cell on ``ring_rst_n``'s chain (``hold26120``, also RSZ-0097). Result, same build (run ``top_reset_hold_2``):
 
 ::
 

@@ -6,36 +6,48 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Main is on its way to release 1.3, a power recovery for the next tape-out with the function, clocks, outlines and limits unchanged. Release 1.3 is not declared yet. Release 1.2's RTL patch is now part of `rtl/` (f04b885), and both levels are laid out again from it. The one power change so far (3a85a0e) runs the partition's window pair-group first at 8 lanes, so that a pass shifts only the history columns that it uses and reads only the SRAMs that hold them (`runs/power_recovery.rst`, with where release 1.2's power went in `runs/power_breakdown.rst`). One `make signoff` from a fresh clone of 9330d07 gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks), with a peak power of 217.7 mW at the top against release 1.2's 275.8 mW and the goal of 234.4 mW (`[[goal]]` on `power_mw` in `signoff/sos_top.toml`). Each partition fell from 59.11 to 44.23 mW, its SRAMs from 27.00 to 20.52 mW. Of that run's own checks, `em-top` and `power-integrity-top` fail on the same kind of row of the sign-off command's current file as in release 1.2 and stay `tool:` rows, `parasitics-top` misses its bound by 5 ps, and `eco-bad` failed on a stale net name, now mended. The other 33 of the run's 37 steps passed, the strict antenna deck among them (`runs/power_recovery.rst`). Still to come for the release are `signoff run --release`, the ECO rehearsal on the new layouts, the pictures and the views of a release run. The table below is release 1.2's.
+Release 1.3 is signed off at both levels, at commit efe29b0. It is a power recovery for the next tape-out: both levels laid out again from RTL that does release 1.2's work with the same function, clocks, outlines, floorplan, pin places, I/O budgets, trunk rule and supply taps. Peak power at the top is 216.2 mW against release 1.2's 275.8 mW, 21.6% less, and 18.2 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. One `make signoff` from a fresh clone of efe29b0, with the locked limits beside it, gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them) and passed 36 of its 37 steps in 84 minutes on 15 cores. `signoff run --release` then passed on both levels. The step that failed is the top's trunk check, on 1.14 um of Metal2 in the via stack into one trunk repeater's input pin, listed in `signoff/pending`. The run is recorded in `runs/release_1_3.rst`, its sign-off runs are `part_signoff_12` and `top_signoff_12`, and every figure below comes from them unless its row names another source. The picture above is release 1.3's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
 
-Release 1.2 is signed off at both levels. It fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3, and makes that change as a metal-only ECO of the top on release 1.1's base layers: one spare NOR2 and two moved pins, with the partition unchanged. One `make signoff` run from a clean checkout of commit 8407c8e (RTL 5c2909f with `eco/min_lags_16.patch`, seed 7, 4 threads) rebuilt release 1.1's layout of both levels, made the ECO, gave SIGNOFF PASS for `sos_part` (28 checks) and for the ECO's top with `signoff/sos_top_min_lags_16.toml` (30 checks, `frozen` against release 1.1's DEF among them, with the four partitions placed as hard blocks), and passed 38 of its 40 steps in 73 minutes on 15 cores. `signoff run --release` then passed on both levels with no sign-off check open. The two steps that failed are the top's EM check and the IR and EM report that contains it, on the same row of the sign-off command's current file as in release 1.1, whose current the layout cannot carry. They stay open as `tool:` rows of `signoff/pending`, with the check's own grid figure standing in (below). The run is recorded in `runs/release_1_2.rst`, its sign-off runs are `part_signoff_10` and `top_signoff_10`, and every figure below comes from them unless its row names another source. The rebuilt base equals the build of c6883af on every layer at both levels, so the layout figures of release 1.1 hold for it. Inside `make signoff` the `lock` check had nothing to compare, since the clone's folder had no locked limits beside it; `signoff lock` in the same clone and both `--release` runs checked it and passed. The picture above is release 1.1's routed top (`make picture-top`), which release 1.2's one spare and 8 rerouted nets do not change at this scale; it was not drawn again.
+Power at peak by level and kind (mW, slow corner, the workload between the bench's `peak_start_ns` and `peak_end_ns`), from `scripts/power_breakdown.py` on the sign-off runs' per-instance tables, whose sums equal `power_mw`:
+
+| | release 1.2 (`top_signoff_10`) | release 1.3 (`top_signoff_12`) | change |
+|---|---|---|---|
+| one partition: SRAMs | 26.98 | 20.50 | -6.48 |
+| one partition: registers (of which the history) | 22.23 (14.37) | 15.54 (8.18) | -6.69 (-6.19) |
+| one partition: clock network | 5.85 | 4.71 | -1.14 |
+| one partition: logic and leakage | 4.05 | 3.32 | -0.73 |
+| one partition | 59.11 | 44.08 | -15.03 |
+| top's own cells: SRAMs, clock, registers, logic and leakage | 0.87, 8.23, 19.66, 10.64 | 0.87, 8.34, 19.80, 10.89 | +0.50 |
+| whole block | 275.83 | 216.21 | -59.62 |
+
+The saving comes from one change (3a85a0e, `runs/power_recovery.rst`): at 8 lanes the partition's window runs pair-group first, so a pass shifts only the history columns that it uses, under three clock gates, and reads only the SRAMs that hold them. The top's own cells rose by 0.50 mW with their new synthesis and layout, most of it in the timing repair's remapped gates (`runs/release_1_3.rst`). SRAMs now take 38.3% of the block and standard cells 61.7%.
 
 | target, as the specification states it | limit | measured | source |
 |---|---|---|---|
-| timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.871 ns (func, slow), +6.889 ns (shift, slow); hold +0.097 ns (fast) | `part_signoff_10` |
-| the same, top, partitions as hard blocks | slack at least 0 | setup +0.425 ns (func, slow), +0.159 ns (shift, slow, the recovery bound from `rst_n` into the ring domain); hold +0.102 ns (fast) | `top_signoff_10` |
-| the same, flat across both levels, recovery and removal included | slack at least 0 | func setup +0.424 ns (slow), hold +0.064 ns (fast), removal +0.143 ns (fast); shift setup and recovery +0.402 ns (slow), hold +0.064 ns (fast), removal +0.116 ns (fast); neighbor bus hold margin at least 0.631 ns | `make flat-timing` in the same run, on both sign-off runs' parasitics |
-| I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | `top_signoff_10`, `sdc/sos_top.sdc` |
-| static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.793%, VSS 0.829% (top 0.766% + partition 0.062%); 0.871% on VSS counting the top's drop at `u_part0`'s terminal instead of its worst cell | `make power-integrity` in the same run |
-| the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.613% (VSS, 6.62 mV), partition 0.055% (VDD, 0.60 mV) | both sign-off runs |
-| supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | grid: top Metal1 rails 42.2%, TopMetal2 33.4%, TopMetal1 11.4% (25.4% on `u_part2`'s pin), Metal5 15.8% (Metal4 17.0% on an SRAM's pin), TopVia1 6.0%, Via1 to Via4 3.5%, TopVia2 0.5%; partition Metal1 rails 12.9%, Metal5 1.9%, Via1 to Via4 1.5%, TopVia1 1.2%; via arrays beside the SRAMs at most 2.3% (top) and 1.5% (partition). **The check fails at the top** on one row of the sign-off command's current file, 60.5% on the pin stub of an `sg13g2_nand2_1`, which the file's own currents show to be misplaced (open, below) | `make em-top em-part` in the same run |
-| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | met: top 13,622.6 um of trunk, partition 3,640.5 um, nothing below Metal3 or under twice the minimum width | `make clock-trunks-top clock-trunks-part` |
-| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 2.1% (3.49 of 167.2 mW) | `make idle-power` in the same run |
+| timing at 103 MHz (`clk`) and 25 MHz (`ring_clk`), every mode, slow corner with 5% OCV, hold at the fast corner too: partition | slack at least 0 | setup +0.878 ns (func, slow), +7.296 ns (shift, slow); hold +0.100 ns (fast) | `part_signoff_12` |
+| the same, top, partitions as hard blocks | slack at least 0 | setup +0.631 ns (func, slow), +0.437 ns (shift, slow, the recovery bound from `rst_n` into the ring domain); hold +0.101 ns (fast) | `top_signoff_12` |
+| the same, flat across both levels, recovery and removal included | slack at least 0 | func setup +0.665 ns (slow), hold +0.027 ns (fast), recovery +3.277 ns, removal +0.309 ns (fast); shift setup and recovery +0.645 ns (slow), hold +0.027 ns (fast), removal +0.267 ns (fast); neighbor bus hold margin at least 0.711 ns | `make flat-timing` in the same run, on both sign-off runs' parasitics |
+| I/O budgets: sample streams 5.3 ns in, result stream 3.9 ns out, ring 16 ns of 40 | met in the slack above | met: every port budget is an input or output delay of the top's constraints in both modes | `top_signoff_12`, `sdc/sos_top.sdc` |
+| static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.635%, VSS 0.671% | `make power-integrity` in the same run |
+| the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.496% (VSS, 5.35 mV), partition 0.041% (0.45 mV) | both sign-off runs |
+| supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | top 50.7% on the Metal1 pin stub of a clock leaf inverter, 39.0% on the Metal1 rails, via arrays at most 4.8% (1.8% beside an SRAM); partition 18.5%, via arrays at most 1.4%. The worst row again carries far more than its cell's own current (below) | `make em-top em-part` in the same run |
+| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | partition met, 4,345.3 um of trunk; **top missed by 1.14 um** of Metal2 in the via stack into the input pin of the repeater `clk_part2_trunk14293`, 0.115 um beyond the check's 2 um allowance of pin access, in 13,473.0 um of trunk (open, below) | `make clock-trunks-top clock-trunks-part` |
+| idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 2.7% (3.54 of 133.55 mW) | `make idle-power` in the same run |
 | throughput: `LANES` x cycles per window | at most 9,600 | 8,936 (8 lanes x 1,117 cycles) | bench `+test=workload` |
 | throughput: frame cycles less 48 windows | at most 5,600 | 5,287 (58,903 - 48 x 1,117) | bench `+test=workload` |
 | throughput: fit cycles per window | at most 550 | 448 | bench `+test=workload` |
-| outline: die area | partition at most 3,320,000 um2, top at most 16,420,000 um2 | 3,319,495 um2 (1,629.60 x 2,037.00 um), 16,416,111 um2 (6,785.76 x 2,419.20 um) | both sign-off runs |
-| partition utilization, starting and final | 52% at the start | 51.9% of synthesized cells and SRAMs at the floorplan (54.3% with the tie and spare cells that the floorplan adds), 58.1% routed | flow floorplan and final stages |
-| planned size: cells synthesized (placed and routed) | about 31,000 a partition and 40,000 at the top; locked settings 34,000 and 32,000, taken times 1.5 | partition 30,736 (39,449), top 39,879 (51,046), spare cells included in the placed counts | both sign-off runs |
-| spare cells: an island of the fixed mix within about 150 um of every logic cell | every logic cell | partition 56 islands, 952 cells, farthest logic cell 154.7 um from an island's centre; top 129 islands, 2,193 cells, 159.7 um, one NOR2 (`spare_r01c20_nor2_0`) used by release 1.2's ECO | `make spare-cells-part spare-cells-top` |
-| peak power | | 275.8 mW, of which 59.11 mW in each partition (27.0 mW of it in its SRAMs) | `top_signoff_10` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; the twelve runs under 40 s together | all pass on the patched RTL, the sparse-window case included; top 99.1% lines, 98.5% branches, mutants 27 of 30 (control 19 of 20); partition 98.9% and 97.3%, 29 of 30 (16 of 20); 26.4 s (top) and 24.4 s (partition) of processor time; the two clock gate mutants that survive the draws are caught by `make clock-gates-bad` | both sign-off runs |
-| equivalence of each routed netlist with the RTL | every point proved | release 1.1's layout proved through the stitched netlist, spare flops and clock gates accounted for; the ECO's top proved equal to the patched RTL through its synthesized netlist, and different from release 1.1's RTL at `u_datapath.u_profile.win_few` alone | `make equivalence-final-part equivalence-final-top release-equivalence` |
-| scan shift through every chain, zeros, ones and alternating | pass | pass; chains of 8,744, 8,756, 8,752, 8,752 and 513 flops at the top, 706 spare flops off the chains | `make scan-shift-part scan-shift-top` |
+| outline: die area | partition at most 3,320,000 um2, top at most 16,420,000 um2 | 3,319,495 um2 (1,629.60 x 2,037.00 um), 16,416,111 um2 (6,785.76 x 2,419.20 um), as release 1.2 | both sign-off runs |
+| partition utilization, starting and final | 52% at the start | 52.0% of synthesized cells and SRAMs at the floorplan, 58.1% routed | flow floorplan and final stages, `make floorplan-rules-part` |
+| planned size: cells synthesized (placed and routed) | about 31,000 a partition and 40,000 at the top; locked settings 34,000 and 32,000, taken times 1.5 | partition 31,029 (39,389), top 39,755 (51,994), spare cells included in the placed counts | both sign-off runs |
+| spare cells: an island of the fixed mix within about 150 um of every logic cell | every logic cell | partition 56 islands, 952 cells, farthest logic cell 154.7 um from an island's centre; top 129 islands, 2,193 cells, 159.7 um | `make spare-cells-part spare-cells-top` |
+| peak power | at most 234.4 mW (release 1.3's goal) | 216.2 mW, of which 44.08 mW in each partition (20.50 mW of it in its SRAMs) | `top_signoff_12` |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; the twelve runs under 40 s together | all pass on release 1.3's RTL; top 99.1% lines, 98.5% branches, mutants 90% (control 95%); partition 98.9% and 97.4%, 96.7% (control 70%); 30.3 s (top) and 30.4 s (partition) of processor time in the `--release` runs, and 41.2 s and 37.1 s under the load of `make signoff`, where the sign-off command notes the top's as over 40 s; one partition survivor in new logic is open (below) | both sign-off runs and `part_release_5`, `top_release_5` |
+| equivalence of each routed netlist with the RTL | every point proved | both levels proved through their stitched netlists, spare flops and clock gates accounted for | `make equivalence-final-part equivalence-final-top` |
+| scan shift through every chain, zeros, ones and alternating | pass | pass; chains of 8,756, 8,768, 8,764, 8,764 and 513 flops at the top, 706 spare flops off the chains | `make scan-shift-part scan-shift-top` |
 | control outputs known after reset | all | all, both levels | `make reset-state-part reset-state-top` |
-| reset trees built by script, slew within the Liberty limit | every tree | pass at both levels; worst slew 0.425 ns against 2.507 ns; the core tree reaches the top's registers in 0.77 to 4.48 ns and the partition's in 1.11 to 2.33 ns | `make reset-trees-part reset-trees-top` |
+| reset trees built by script, slew within the Liberty limit | every tree | pass at both levels; worst slew 0.417 ns against 2.507 ns | `make reset-trees-part reset-trees-top` |
 | strict antenna deck on the top's GDS | no marker over 1.1 x the limit | no gate marked | `make antenna-top` |
-| the flow's parasitics against sign-off's, worst 100 setup paths | at most 0.05 ns optimistic, 0.25 ns pessimistic | partition -0.019 to +0.015 ns, top -0.152 to -0.096 ns | `make parasitics-part parasitics-top` |
+| the flow's parasitics against sign-off's, worst 100 setup paths | at most 0.05 ns optimistic, 0.25 ns pessimistic | partition -0.043 to +0.044 ns, top -0.152 to +0.022 ns | `make parasitics-part parasitics-top` |
 
 SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract, which are models, so every timing, power, IR and EM figure above is an estimate on them.
 
@@ -46,25 +58,28 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 | 1.0 | 820b041 | both levels routed, signed off and handed over with their views | `make signoff` at 820b041, 27 of 27 steps, and `signoff run --release` on both levels (`runs/closure_signoff.rst`) |
 | 1.1 | c6883af | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; larger hold margins on the port reset synchronizers in shift and on the top's result outputs; the sample-valid registers kept in the band; the partition's trunk buffers kept off the SRAM column | `make signoff` at c6883af, 33 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
 | 1.2 | 8407c8e | a window fitted only on 16 weighted lags or more (`runs/min_lags_16.rst`), as the RTL patch `eco/min_lags_16.patch` and the metal-only ECO `eco/min_lags_16.eco` of the top on release 1.1's base layers, which the flow rebuilds unchanged; the top's own sign-off configuration with `[frozen]`; the ECO proved equal to the patched RTL; a sparse-window bench case; clock gate assertions for the two surviving gate mutants | `make signoff` at 8407c8e, 38 of 40 steps, and `signoff run --release` on both levels (`runs/release_1_2.rst`) |
+| 1.3 | efe29b0 | peak power 21.6% below release 1.2 (216.2 mW): the partition's window pair-group first at 8 lanes, so a pass shifts only the history columns it uses under three clock gates and reads only the SRAMs that hold them; release 1.2's patch folded into `rtl/`; both levels laid out anew with release 1.2's outlines, floorplan and pins; the top's ECO mends the shift mode's reset removal at the synchronizers' own pins; the ECO rehearsal's change files name register nets | `make signoff` at efe29b0, 36 of 37 steps, and `signoff run --release` on both levels (`runs/release_1_3.rst`) |
 
-A checkout of 820b041 still builds release 1.0 and one of c6883af release 1.1. Neither was built again for release 1.2, and no commit was rewritten. A first release run of 1.1, at commit 0e418ef, passed sign-off at both levels but missed the partition's trunk rule and flat hold on `res_data`; `runs/release_1_1_fixes.rst` gives their causes and the two layout fixes. Main has moved on from 8407c8e toward release 1.3, with new RTL, constraints and flow scripts, and a checkout of 8407c8e still builds release 1.2 with its ECO.
+A checkout of 820b041 builds release 1.0, one of c6883af release 1.1, and one of 8407c8e release 1.2 with its ECO. None was built again for release 1.3, and no commit was rewritten. A first release run of 1.1, at commit 0e418ef, passed sign-off at both levels but missed the partition's trunk rule and flat hold on `res_data`; `runs/release_1_1_fixes.rst` gives their causes and the two layout fixes. A first `make signoff` toward 1.3, at 9330d07, is recorded in `runs/power_recovery.rst`.
 
-Changed from release 1.1 to 1.2:
+Changed from release 1.2 to 1.3 (`runs/release_1_3.rst`):
 
-- the rule: the model, the specification and the interface document give 16 weighted lags, and the bench's `case_settings` run adds the generated case `sparse`, which fails on release 1.1's RTL and passes on the patched one (`runs/min_lags_16.rst`);
-- the patch: `win_few <= weighted < 6'd16` in `top_profile.sv`, applied by make to a copy, while `rtl/` stays release 1.1's;
-- the metal: `spare_r01c20_nor2_0` at (5,069.76, 302.40) um takes `NOR(weighted[4], weighted[5])`, and the B pins of the AOI22 `_68785_` in front of `win_few`'s register move to the load enable and to that gate; 8 nets are routed again, the longest 175.9 um;
-- the base: no instance, fill cell or base layer changed, and the partition's layout and views are release 1.1's.
+- the RTL: release 1.2's 16-lag patch is part of `rtl/` (f04b885); the power change (3a85a0e), whose evidence is the locked bench, since it restructures state; the column groups and banks defined once (7781a68), proved to keep the function (`runs/rtl_groups.rst`);
+- the layout: both levels from the RTL, with release 1.2's outlines, floorplan, pin places, clocks, I/O budgets, trunk rule and supply taps; the top's ECO now takes the hold buffers off the reset ports' chains and mends the synchronizers' removal at their own pins (`runs/top_reset_hold.rst`), which took the shift mode's setup at the top from +0.159 to +0.437 ns;
+- the checks: the clock gate assertions cover the history's three gates; `make equivalence-rtl-part` and `-top` prove an earlier commit's RTL against the current synthesized netlist; release 1.2's ECO machinery is gone from main.
 
-Open in release 1.2, as `tool:` rows of `signoff/pending` with the evidence in `runs/release_1_1.rst` and `runs/release_1_2.rst`:
+Open in release 1.3, as rows of `signoff/pending` with the evidence in `runs/release_1_3.rst`:
 
-- the top's EM check (`make em-top`) and the IR and EM report that contains it (`make power-integrity-top`) fail at 60.5% against 60%, on the row of the sign-off command's current file that runs from the pin stub of `_52979_` (an `sg13g2_nand2_1` of 5.9 nW) to its rail with 125.9 uA. Only the cell's own current can flow in that stub, and the file's rows do not add up at their nodes (along the same rail, rows of 128.7, 1.3 and 128.7 uA follow each other with nothing else at the nodes between them), so a row's current cannot be pinned to its shape. Standing in is the check's own grid figure: the largest current of any Metal1 row held to the 0.44 um rail is 42.2% of the limit. The worst via array is at 6.0%, read from the same file. The check and its verdict are unchanged. The item was tried again with the same sign-off command (1.6d) on release 1.1's layout (`top_ir_retry_1`), where the current files were byte for byte the same, and read again on release 1.2's ECO layout, where the same rows carry the same currents and the check reads 60.5% and 42.2% again.
+- the top's trunk check (`make clock-trunks-top`) fails on 1.14 um of Metal2 in the via stack into the input pin A of the trunk repeater `clk_part2_trunk14293`, whose lower end lies 0.115 um beyond the check's 2.0 um allowance of pin access around that pin. The detailed route made it, before the ECO rounds. The check is unchanged.
+- the partition's mutant survivor 105 (`|(select & PASSES_OF_LANE)` stuck at 1 in `g_peak[15].u_peak.from_lane`) lies in logic that the power change touched and is answered by no test; the mutant check itself passes.
 
-The hand-off is the views that `make views` builds at 8407c8e inside `make signoff`, the top's from the ECO's database, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
+The top's EM check passes on this layout at 50.7%, so its `tool:` rows of release 1.2 are closed. Read again, the sign-off command's current file still puts a rail's current on a pin stub: the worst row, on the stub of `clkbuf_leaf_67_clk_band13976` (an `sg13g2_inv_4` of 3.84 uW, about 3.2 uA), carries 105.5 uA. The check's grid figure for the Metal1 rails is 39.0%.
+
+The hand-off is the views that `make views` builds at efe29b0 inside `make signoff`, whose text views name that commit, the peak-workload IR and EM reports of `make power-integrity`, and the specification in `doc/`. Left to the chip are metal fill and density, which were not run, and the kit's extra DRC rules at the top, which outgrow the machine's memory on the 16.4 mm2 die (see `doc/integration.rst`).
 
 ## RTL freeze
 
-The RTL under `rtl/` carries release 1.2's 16-lag rule natively since f04b885, and it changes for release 1.3's power recovery, each change with its reason from `runs/power_breakdown.rst` and its saving in `runs/power_recovery.rst`. The model, the specification and the bench are unchanged, so every change must pass the bench bit-exact.
+The RTL under `rtl/` is release 1.3's. It carries release 1.2's 16-lag rule natively since f04b885 and the power change of 3a85a0e. The model, the specification and the bench are unchanged, so any later change must pass the bench bit-exact, and one that keeps the registers can be proved against the release's RTL with `make equivalence-rtl-part EQUIVALENCE_RTL_BASE=efe29b0`.
 
 ## Layout of the repository
 
@@ -97,7 +112,7 @@ The full sign-off, outside CI, is
 
     make signoff
 
-It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the spare cells of both levels, the clock gate assertions, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. At 8407c8e, with release 1.2's ECO in it, it took 73 minutes on 15 cores, most of it in the two sign-off runs (19 and 18 minutes) and the strict antenna deck (22 minutes).
+It builds both levels from the checkout to GDS with 4 threads, runs `signoff run --record` on `signoff/sos_part.toml` and then on `signoff/sos_top.toml`, and then runs the project's own checks four at a time: scan shift, reset state, flat timing in both modes at both corners, EM, clock trunks and reset trees at both levels, idle power, the floorplan rules, the strict antenna deck, the peak-workload IR and EM reports, the comparison of the flow's parasitics with sign-off's, the hand-off views, the equivalence of each level's routed netlist with its RTL, the spare cells of both levels, the clock gate assertions, and the failure cases that need a routed layout (reset trees, parasitics, flat timing, equivalence, spare cells, base layers and the ECO stage's change files). A level passes only on SIGNOFF PASS. The run ends with one line naming the steps passed and failed, exits non-zero on any failure, and keeps each step's log in `build/signoff_run/`. At efe29b0 it took 84 minutes on 15 cores, most of it in the two sign-off runs (21 and 24 minutes) and the strict antenna deck (28 minutes).
 
 A metal-only ECO goes onto a level's final database with
 
