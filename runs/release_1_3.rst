@@ -92,7 +92,18 @@ Both mutant checks passed (partition 96.7%). The partition's draw left seven sur
 ECO rehearsal
 -------------
 
-ECO_REHEARSAL_PLACEHOLDER
+``make eco-rehearsal THREADS=4`` ran in the same clone on the release layouts, side by side with the ``--release`` runs. Its change files (``eco/rehearsal_part.eco``, ``eco/rehearsal_top.eco``) put two spare inverters in series ahead of one flop at each level, on a net that the RTL names, so that the files outlive a new synthesis: ``u_energy.weight[100]`` into ``u_peak_bank.held_weight[100]`` in the partition, and ``u_datapath.u_fit.take_1`` into ``u_datapath.u_fit.take_2`` at the top. Runs ``part_eco_rehearsal_4`` and ``top_eco_rehearsal_3``::
+
+    ECO eco/rehearsal_part.eco:4: inv eco_weight100_inverted on spare_r00c02_inv_0 (sg13g2_inv_1) at 550.08 102.06 um, 4.8 um from its 3 pins
+    ECO eco/rehearsal_part.eco:5: inv eco_weight100 on spare_r00c02_inv_1 (sg13g2_inv_4) at 540.48 105.84 um, 23.1 um from its 2 pins
+    ECO 147234 instances kept in place, 2 spares used, 4 nets routed again, no violation
+    ECO eco/rehearsal_top.eco:4: inv eco_take2_inverted on spare_r01c17_inv_0 (sg13g2_inv_1) at 4278.24 313.74 um, 156.3 um from its 2 pins
+    ECO eco/rehearsal_top.eco:5: inv eco_take2 on spare_r01c17_inv_1 (sg13g2_inv_4) at 4286.40 317.52 um, 97.3 um from its 2 pins
+    ECO 198646 instances kept in place, 2 spares used, 4 nets routed again, no violation
+    SIGNOFF PASS sos_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS sos_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Both ECO netlists proved equal to the RTL through the stitched netlists, the base layers equal the released GDS's at both levels, the spare cell check passes with the two spares in use, and ``frozen`` passed all 8 items at both levels. On the flow's extraction the partition's slack after the change is setup +0.864 ns (func, slow) and hold +0.100 ns (fast), and the top's +0.544 ns, +0.322 ns (shift, slow) and +0.109 ns; the moved pin keeps at least 8.30 ns of setup and 0.22 ns of hold in the partition. The top's nearest free inverters lie 156 um from the first gate's pins, so ``u_datapath.u_fit.take_1`` grew from 28.2 to 175.3 um and the new output net is 183.4 um long, mostly on Metal4. ``--record`` wrote the two ECO configurations' rows into ``runs/signoff.csv``.
 
 Not run
 -------

@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.3 is signed off at both levels, at commit efe29b0. It is a power recovery for the next tape-out: both levels laid out again from RTL that does release 1.2's work with the same function, clocks, outlines, floorplan, pin places, I/O budgets, trunk rule and supply taps. Peak power at the top is 216.2 mW against release 1.2's 275.8 mW, 21.6% less, and 18.2 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. One `make signoff` from a fresh clone of efe29b0, with the locked limits beside it, gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them) and passed 36 of its 37 steps in 84 minutes on 15 cores. `signoff run --release` then passed on both levels. The step that failed is the top's trunk check, on 1.14 um of Metal2 in the via stack into one trunk repeater's input pin, listed in `signoff/pending`. The run is recorded in `runs/release_1_3.rst`, its sign-off runs are `part_signoff_12` and `top_signoff_12`, and every figure below comes from them unless its row names another source. The picture above is release 1.3's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
+Release 1.3 is signed off at both levels, at commit efe29b0. It is a power recovery for the next tape-out: both levels laid out again from RTL that does release 1.2's work with the same function, clocks, outlines, floorplan, pin places, I/O budgets, trunk rule and supply taps. Peak power at the top is 216.2 mW against release 1.2's 275.8 mW, 21.6% less, and 18.2 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. One `make signoff` from a fresh clone of efe29b0, with the locked limits beside it, gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them) and passed 36 of its 37 steps in 84 minutes on 15 cores. `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took a function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). The step that failed is the top's trunk check, on 1.14 um of Metal2 in the via stack into one trunk repeater's input pin, listed in `signoff/pending`. The run is recorded in `runs/release_1_3.rst`, its sign-off runs are `part_signoff_12` and `top_signoff_12`, and every figure below comes from them unless its row names another source. The picture above is release 1.3's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
 
 Power at peak by level and kind (mW, slow corner, the workload between the bench's `peak_start_ns` and `peak_end_ns`), from `scripts/power_breakdown.py` on the sign-off runs' per-instance tables, whose sums equal `power_mw`:
 
@@ -58,7 +58,7 @@ SRAM timing, power and supply pins come from the kit's SRAM Liberty and abstract
 | 1.0 | 820b041 | both levels routed, signed off and handed over with their views | `make signoff` at 820b041, 27 of 27 steps, and `signoff run --release` on both levels (`runs/closure_signoff.rst`) |
 | 1.1 | c6883af | spare cells in both levels' base layers and a metal-only ECO stage, rehearsed at both levels; the routed netlists proved equal to the RTL; the mutants that survived 1.0 answered; a shorter bench; views stamped by design files alone and built on sign-off's own extraction; larger hold margins on the port reset synchronizers in shift and on the top's result outputs; the sample-valid registers kept in the band; the partition's trunk buffers kept off the SRAM column | `make signoff` at c6883af, 33 of 35 steps, and `signoff run --release` on both levels (`runs/release_1_1.rst`) |
 | 1.2 | 8407c8e | a window fitted only on 16 weighted lags or more (`runs/min_lags_16.rst`), as the RTL patch `eco/min_lags_16.patch` and the metal-only ECO `eco/min_lags_16.eco` of the top on release 1.1's base layers, which the flow rebuilds unchanged; the top's own sign-off configuration with `[frozen]`; the ECO proved equal to the patched RTL; a sparse-window bench case; clock gate assertions for the two surviving gate mutants | `make signoff` at 8407c8e, 38 of 40 steps, and `signoff run --release` on both levels (`runs/release_1_2.rst`) |
-| 1.3 | efe29b0 | peak power 21.6% below release 1.2 (216.2 mW): the partition's window pair-group first at 8 lanes, so a pass shifts only the history columns it uses under three clock gates and reads only the SRAMs that hold them; release 1.2's patch folded into `rtl/`; both levels laid out anew with release 1.2's outlines, floorplan and pins; the top's ECO mends the shift mode's reset removal at the synchronizers' own pins; the ECO rehearsal's change files name register nets | `make signoff` at efe29b0, 36 of 37 steps, and `signoff run --release` on both levels (`runs/release_1_3.rst`) |
+| 1.3 | efe29b0 | peak power 21.6% below release 1.2 (216.2 mW): the partition's window pair-group first at 8 lanes, so a pass shifts only the history columns it uses under three clock gates and reads only the SRAMs that hold them; release 1.2's patch folded into `rtl/`; both levels laid out anew with release 1.2's outlines, floorplan and pins; the top's ECO mends the shift mode's reset removal at the synchronizers' own pins; the ECO rehearsal's change files name register nets | `make signoff` at efe29b0, 36 of 37 steps, `signoff run --release` on both levels and the ECO rehearsal on its layouts (`runs/release_1_3.rst`) |
 
 A checkout of 820b041 builds release 1.0, one of c6883af release 1.1, and one of 8407c8e release 1.2 with its ECO. None was built again for release 1.3, and no commit was rewritten. A first release run of 1.1, at commit 0e418ef, passed sign-off at both levels but missed the partition's trunk rule and flat hold on `res_data`; `runs/release_1_1_fixes.rst` gives their causes and the two layout fixes. A first `make signoff` toward 1.3, at 9330d07, is recorded in `runs/power_recovery.rst`.
 
