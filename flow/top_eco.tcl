@@ -68,13 +68,6 @@ proc mend_hold_ends {mode} {
     puts "ECO hold $mode: $count delay cells"
 }
 
-# In shift the reset ports' paths carry the removal checks at their
-# synchronizers and the recovery checks into the freeze handshake, which runs
-# across the die. Hold buffers that an earlier repair put on a port's own
-# chain, ahead of its reset tree, delay both, so they are taken out, and the
-# chain's nets are held while the hold repair runs. The synchronizers' removal
-# is then mended ahead of their own pins. Returns the held nets, and keeps
-# each chain net's own dont_touch in ::port_net_held to be set back after.
 # Input pins on a net, antenna diodes left out
 proc net_loads {net} {
     set loads {}
@@ -86,6 +79,13 @@ proc net_loads {net} {
     return $loads
 }
 
+# In shift the reset ports' paths carry the removal checks at their
+# synchronizers and the recovery checks into the freeze handshake, which runs
+# across the die. Hold buffers that an earlier repair put on a port's own
+# chain, ahead of its reset tree, delay both, so they are taken out, and the
+# chain's nets are held while the hold repair runs. The synchronizers' removal
+# is then mended ahead of their own pins. Returns the held nets, and keeps
+# each chain net's own dont_touch in ::port_net_held to be set back after.
 proc clear_reset_port_chain {port} {
     set net [[$::block findBTerm $port] getNet]
     set chain [list $net]
