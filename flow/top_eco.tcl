@@ -34,11 +34,7 @@ proc mend_hold_ends {mode} {
             set setup_before [sta::worst_slack -max]
             # A held net, such as a reset tree's, is released for the insertion,
             # and it and the new net are held again after it.
-            set net_name [get_full_name [get_nets -of_objects [get_pins $name]]]
-            set net [$::block findNet $net_name]
-            if {$net eq "NULL"} {
-                set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]]
-            }
+            set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
             set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
             if {$held} {
                 $net setDoNotTouch 0
@@ -79,45 +75,54 @@ proc net_loads {net} {
     return $loads
 }
 
+# A database instance's output net, NULL if it has none
+proc db_output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Nets from a reset port to its reset tree: the port's net and the net after
+# each lone load on it, up to the net that feeds the tree's root (reset_*)
+proc reset_port_chain {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set chain [list $net]
+    while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1 || [string match reset_* [[[lindex $loads 0] getInst] getName]]} {
+            break
+        }
+        set net [db_output_net [[lindex $loads 0] getInst]]
+        if {$net eq "NULL"} {
+            break
+        }
+        lappend chain $net
+    }
+    return $chain
+}
+
 # In shift the reset ports' paths carry the removal checks at their
 # synchronizers and the recovery checks into the freeze handshake, which runs
 # across the die. Hold buffers that an earlier repair put on a port's own
 # chain, ahead of its reset tree, delay both, so they are taken out, and the
 # chain's nets are held while the hold repair runs. The synchronizers' removal
-# is then mended ahead of their own pins. Returns the held nets, and keeps
-# each chain net's own dont_touch in ::port_net_held to be set back after.
+# is then mended ahead of their own pins. Each chain net's own dont_touch is
+# kept in ::port_net_held, for release_reset_port_chain to set back.
 proc clear_reset_port_chain {port} {
-    set net [[$::block findBTerm $port] getNet]
-    set chain [list $net]
     set removed {}
-    while {1} {
+    foreach net [reset_port_chain $port] {
+        dict set ::port_net_held [$net getName] [$net isDoNotTouch]
+        $net setDoNotTouch 0
         set loads [net_loads $net]
-        if {[llength $loads] != 1} {
-            break
-        }
-        set inst [[lindex $loads 0] getInst]
-        if {![[$inst getMaster] isBlock] && [llength [$inst getITerms]] > 0 && [string match hold* [$inst getName]]} {
-            lappend removed [$inst getName]
-        } elseif {![string match reset_* [$inst getName]]} {
-            # the port's input buffer
-        } else {
-            break
-        }
-        set output {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output [$iterm getNet]
+        if {[llength $loads] == 1} {
+            set inst [[lindex $loads 0] getInst]
+            if {![[$inst getMaster] isBlock] && [string match hold* [$inst getName]]} {
+                lappend removed [$inst getName]
             }
         }
-        if {$output eq "" || $output eq "NULL"} {
-            break
-        }
-        set net $output
-        lappend chain $net
-    }
-    foreach held $chain {
-        dict set ::port_net_held [$held getName] [$held isDoNotTouch]
-        $held setDoNotTouch 0
     }
     if {[llength $removed] > 0} {
         remove_buffers {*}$removed
@@ -129,27 +134,16 @@ proc clear_reset_port_chain {port} {
         }
     }
     puts "ECO reset port $port: [llength $removed] hold buffers named for removal ([join $removed { }]), [llength $left] left in place ([join $left { }])"
-    set held_nets {}
-    set net [[$::block findBTerm $port] getNet]
-    while {1} {
+    foreach net [reset_port_chain $port] {
         $net setDoNotTouch 1
-        lappend held_nets $net
-        set loads [net_loads $net]
-        if {[llength $loads] != 1 || [string match reset_* [[[lindex $loads 0] getInst] getName]]} {
-            break
-        }
-        set next NULL
-        foreach iterm [[[lindex $loads 0] getInst] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set next [$iterm getNet]
-            }
-        }
-        if {$next eq "NULL"} {
-            break
-        }
-        set net $next
     }
-    return $held_nets
+}
+
+proc release_reset_port_chain {port} {
+    foreach net [reset_port_chain $port] {
+        set name [$net getName]
+        $net setDoNotTouch [expr {[dict exists $::port_net_held $name] ? [dict get $::port_net_held $name] : 0}]
+    }
 }
 
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
@@ -163,18 +157,16 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 read_constraints shift
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_size_down -skip_buffer_removal
 read_constraints
-set held_port_nets {}
 set port_net_held {}
 foreach port $reset_ports {
-    lappend held_port_nets {*}[clear_reset_port_chain $port]
+    clear_reset_port_chain $port
 }
 repair_routed_hold
 mend_hold_ends shift
 mend_hold_ends func
 read_constraints
-foreach net $held_port_nets {
-    set name [$net getName]
-    $net setDoNotTouch [expr {[dict exists $port_net_held $name] ? [dict get $port_net_held $name] : 0}]
+foreach port $reset_ports {
+    release_reset_port_chain $port
 }
 detailed_placement
 global_route -end_incremental

@@ -45,3 +45,5 @@ The ECO now first takes the hold buffers out of each reset port's chain ahead of
     TIMING final mode shift hold_ns 0.109
 
 That run's ``ECO reset port`` lines named the buffers chosen for removal as taken out; the tool's own count (RSZ-0026) was 1 of 2 and 2 of 3, with the rest refused as above, and the line now also names the buffers left in place. The rehearsal's timing report on this layout then read shift setup +0.323 ns at the slow corner (was -0.064 ns), func setup +0.547 ns, and hold +0.109 ns at the fast corner in both modes. The sign-off figures of this layout are those of the release run.
+
+After the release, the procedures were restructured without a change of behaviour: one walk of a reset port's chain (``reset_port_chain``) serves the clearing, the holding and the release of its nets, and the held net of a mended end is taken from the pin itself (``sta::sta_to_db_pin``). The top's ECO rounds and final stage, run again with it in main's build folder, printed the same ``ECO`` lines and wrote a final DEF and netlist equal to those of the release run at efe29b0, apart from their headers.

@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.3 is signed off at both levels, at commit efe29b0. It is a power recovery for the next tape-out: both levels laid out again from RTL that does release 1.2's work with the same function, clocks, outlines, floorplan, pin places, I/O budgets, trunk rule and supply taps. Peak power at the top is 216.2 mW against release 1.2's 275.8 mW, 21.6% less, and 18.2 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. One `make signoff` from a fresh clone of efe29b0, with the locked limits beside it, gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them) and passed 36 of its 37 steps in 84 minutes on 15 cores. `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took a function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). The step that failed is the top's trunk check, on 1.14 um of Metal2 in the via stack into one trunk repeater's input pin, listed in `signoff/pending`. The run is recorded in `runs/release_1_3.rst`, its sign-off runs are `part_signoff_12` and `top_signoff_12`, and every figure below comes from them unless its row names another source. The commits after efe29b0 add the run's records and pictures and move one comment in `flow/top_eco.tcl` to its procedure; no command of the flow changed. The picture above is release 1.3's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
+Release 1.3 is signed off at both levels, at commit efe29b0. It is a power recovery for the next tape-out: both levels laid out again from RTL that does release 1.2's work with the same function, clocks, outlines, floorplan, pin places, I/O budgets, trunk rule and supply taps. Peak power at the top is 216.2 mW against release 1.2's 275.8 mW, 21.6% less, and 18.2 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. One `make signoff` from a fresh clone of efe29b0, with the locked limits beside it, gave SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them) and passed 36 of its 37 steps in 84 minutes on 15 cores. `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took a function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). The step that failed is the top's trunk check, on 1.14 um of Metal2 in the via stack into one trunk repeater's input pin, listed in `signoff/pending`. The run is recorded in `runs/release_1_3.rst`, its sign-off runs are `part_signoff_12` and `top_signoff_12`, and every figure below comes from them unless its row names another source. The commits after efe29b0 add the run's records and pictures, and restructure the reset port procedures of `flow/top_eco.tcl` (one chain walk serves the clearing, the holding and the release); the top rebuilt from them in main's build folder gave the release's final DEF and netlist unchanged. The picture above is release 1.3's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
 
 Power at peak by level and kind (mW, slow corner, the workload between the bench's `peak_start_ns` and `peak_end_ns`), from `scripts/power_breakdown.py` on the sign-off runs' per-instance tables, whose sums equal `power_mw`:
 
