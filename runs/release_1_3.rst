@@ -27,6 +27,8 @@ The release run
     SIGNOFF PASS sos_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS sos_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+A first release run, from a fresh clone of 751d39c, was stopped on purpose after its partition sign-off (SIGNOFF PASS, 29 checks, ``power_mw`` 44.076, run ``part_signoff_rel_751d39c``), once the ECO rehearsal's timing report had shown the shift recovery miss of ``runs/top_reset_hold.rst`` on the same top layout. Its top sign-off was never finished, and its build folder is gone.
+
 ``lock`` ran inside both sign-off runs and passed (3 of 3 items each), so the locked bench and limits are those of the specification. The top's seven goals passed, the power goal among them.
 
 ``signoff run --release`` then ran on both levels from the same build folder (``-j 5`` each, side by side with the ECO rehearsal), in runs ``part_release_5`` and ``top_release_5``::

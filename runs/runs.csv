@@ -102,3 +102,4 @@ part_release_5,sos_part,7781a68,signoff --release at efe29b0 (SIGNOFF PASS),0.00
 top_release_5,sos_top,7781a68,signoff --release at efe29b0 (SIGNOFF PASS),0.000,0.00,0.101,0,0,807335,32.9,release_1_3.rst
 part_eco_rehearsal_4,sos_part,7781a68,metal-only ECO rehearsal on the release layout of efe29b0 (SIGNOFF PASS sos_part_eco; equivalence base layers spare cells pass),0.000,0.00,0.100,0,0,770097,58.1,release_1_3.rst
 top_eco_rehearsal_3,sos_top,7781a68,metal-only ECO rehearsal on the release layout of efe29b0 (SIGNOFF PASS sos_top_eco; equivalence base layers spare cells pass),0.000,0.00,0.101,0,0,807335,32.9,release_1_3.rst
+part_signoff_rel_751d39c,sos_part,7781a68,make signoff at 751d39c stopped after the partition's sign-off (SIGNOFF PASS; power_mw 44.076) once the top's shift recovery miss was found,0.000,0.00,0.100,0,0,770100,58.1,release_1_3.rst
