@@ -238,6 +238,11 @@ proc clear_column {x y_low y_high} {
 # keeps off the supply rails at the cell's edges, where the grid's via
 # stacks have Metal2.
 proc clear_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[info exists ::cleared_pins] && $name in $::cleared_pins} {
+        return
+    }
+    lappend ::cleared_pins $name
     set below [layer_below_trunk]
     set gap [expr {round([$below getSpacing] * $::trunk_width_factor)}]
     set pin [$iterm getBBox]
@@ -258,4 +263,41 @@ proc clear_pin {iterm} {
             odb::dbObstruction_create $::block $below {*}$box
         }
     }
+}
+
+# Every trunk buffer's input
+# A trunk buffer that no rule held had no ring, and where the signal wires
+# of a routing channel held the Metal3 tracks over its input pin the router
+# landed the trunk's via on the nearest free track, a row edge 2 um off, and
+# ran Metal2 up to the pin. Every trunk buffer on a trunk net is now held
+# where it stands, off fences, and its input gets the ring once the other
+# cells are legalized round it. The balance buffers are left out, since
+# in their small cells the ring made the router taper the whole hop from the
+# buffer before to default width.
+proc clear_trunk_inputs {} {
+    set inputs {}
+    foreach net [$::block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $::trunk_buffer} {
+                lappend inputs $iterm
+            }
+        }
+    }
+    foreach iterm $inputs {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+            lassign [$inst getLocation] x y
+            hold_at $inst [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+        }
+    }
+    detailed_placement
+    foreach iterm $inputs {
+        clear_pin $iterm
+    }
+    puts "CLOCK [llength $inputs] trunk buffer inputs held and ringed"
 }

@@ -272,7 +272,7 @@ detailed_placement
 dict for {clock trunks} $trunk_nets {
     hold_trunk_ends $clock $trunks
 }
-detailed_placement
+clear_trunk_inputs
 
 # Trees
 clock_tree_synthesis -clk_nets [concat {*}[dict values $tree_nets]] -sink_clustering_size $tree_cluster_size \

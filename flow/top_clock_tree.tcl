@@ -234,6 +234,7 @@ foreach load $ring_loads {
     lassign [pin_xy [get_pins $pin]] x y
     set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pin] -location [list $x $lane_y] \
         -buffer_name ${branch}_tap -net_name ${branch}_tap]
+    dict set pad_rows $branch [list $x $lane_y]
     lappend trunk_nets [output_net $buffer]
     lappend ring_taps [list $x [input_pin $buffer]]
     dict set branches $branch [list ring_clk $pin $tree]
@@ -290,9 +291,9 @@ report_branches "before balance"
 # the corner as the partition's own tree does, so the fast corner stays
 # close. Each one stands balance_pitch east of the one before, so that the
 # wire between them is a trunk wire like the others, on the clock's layers
-# at twice the width. On the core clock they are held in the branch's row,
-# because the legalizer had put some into the row above and the router then
-# joined them through Metal2.
+# at twice the width. They are held in the branch's row, because the
+# legalizer had put some into the row above and the router then joined them
+# through Metal2.
 #
 # The trunks are timed with the resistance and capacitance that their wide
 # wires take once routed, a tenth of the resistance that placement gives
@@ -316,17 +317,12 @@ foreach clock {clk ring_clk} {
                 continue
             }
             set head [dict get $heads $branch]
-            if {[dict exists $pad_rows $branch]} {
-                lassign [dict get $pad_rows $branch] x y
-                dict set pad_rows $branch [list [expr {$x + $balance_pitch}] $y]
-            } else {
-                lassign [pin_xy $head] x y
-            }
+            lassign [dict get $pad_rows $branch] x y
+            set x [expr {$x + $balance_pitch}]
+            dict set pad_rows $branch [list $x $y]
             set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [list $head] \
-                -location [list [expr {$x + $balance_pitch}] $y] -buffer_name ${branch}_delay -net_name ${branch}_delay]
-            if {[dict exists $pad_rows $branch]} {
-                hold_at [sta::sta_to_db_inst $buffer] [expr {$x + $balance_pitch}] $y
-            }
+                -location [list $x $y] -buffer_name ${branch}_delay -net_name ${branch}_delay]
+            hold_at [sta::sta_to_db_inst $buffer] $x $y
             trunk_net [output_net $buffer]
             dict set heads $branch [input_pin $buffer]
             incr added
@@ -338,7 +334,7 @@ foreach clock {clk ring_clk} {
     }
     puts "CLOCK $clock balanced in $round rounds"
 }
-detailed_placement
+clear_trunk_inputs
 estimate_parasitics -placement
 foreach clock {clk ring_clk} {
     foreach corner $corners {

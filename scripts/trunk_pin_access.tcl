@@ -1,0 +1,115 @@
+# Pin access of every clock trunk pin of a routed level
+# A trunk net is one with the clock_trunk rule. Each wire below the trunk's
+# lowest layer or under its width is put to the pin that it lies closest
+# to, and the pin's margin is the access allowance less the farthest such
+# wire reaches beyond the pin's box. A pin reached by vias and full trunk
+# wires alone keeps the whole allowance.
+set lowest_layer Metal3
+set width_factor 2.0
+set access_um 2.0
+
+foreach path [concat $::env(TRUNK_LEF) [list $::env(TRUNK_DEF)]] {
+    if {![file readable $path]} {
+        puts "FAIL trunk_pin_access: cannot read $path"
+        exit 1
+    }
+}
+foreach lef $::env(TRUNK_LEF) {
+    read_lef $lef
+}
+read_def $::env(TRUNK_DEF)
+set block [ord::get_db_block]
+set tech [$block getTech]
+set dbu [$block getDbUnitsPerMicron]
+set lowest_level [[$tech findLayer $lowest_layer] getRoutingLevel]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+# How far a shape reaches beyond a box
+proc reach {shape box} {
+    return [expr {max(0, [$box xMin] - [$shape xMin], [$shape xMax] - [$box xMax],
+        [$box yMin] - [$shape yMin], [$shape yMax] - [$box yMax])}]
+}
+
+set rows {}
+set nets 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+        continue
+    }
+    incr nets
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$iterm getBBox] \
+            [[[$iterm getInst] getMaster] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [list [$bterm getName] [$bterm getBBox] port]
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        puts "FAIL trunk_pin_access: [$net getName] is not routed"
+        exit 1
+    }
+    foreach pin $pins {
+        dict set access [lindex $pin 0] [list 0 0.0 {}]
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isSegment]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            if {[$layer getRoutingLevel] >= $lowest_level && $width >= $width_factor * [$layer getWidth] - 1} {
+                continue
+            }
+            set nearest ""
+            foreach pin $pins {
+                set distance [reach $shape [lindex $pin 1]]
+                if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                    set nearest [list [lindex $pin 0] $distance]
+                }
+            }
+            lassign $nearest name distance
+            lassign [dict get $access $name] farthest longest where
+            set length [um [expr {max([$shape getDX], [$shape getDY]) - $width}]]
+            if {$distance >= $farthest} {
+                set farthest $distance
+                set where [format "%s (%.2f, %.2f) to (%.2f, %.2f)" [$layer getName] [um [$shape xMin]] \
+                    [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+            }
+            dict set access $name [list $farthest [expr {max($longest, $length)}] $where]
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    foreach pin $pins {
+        lassign $pin name box master
+        lassign [dict get $access $name] farthest longest where
+        lappend rows [list [expr {$access_um - [um $farthest]}] [$net getName] $name $master $longest $where]
+    }
+    set access [dict create]
+}
+
+if {$nets == 0} {
+    puts "FAIL trunk_pin_access: no net with the clock_trunk rule in $::env(TRUNK_DEF)"
+    exit 1
+}
+set rows [lsort -real -index 0 $rows]
+set out [open $::env(TRUNK_PIN_REPORT) w]
+puts $out "margin_um,net,pin,cell,longest_low_or_narrow_um,farthest_wire"
+foreach row $rows {
+    lassign $row margin net pin master longest where
+    puts $out [format "%.3f,%s,%s,%s,%.3f,%s" $margin $net $pin $master $longest $where]
+}
+close $out
+puts [format "trunk pin access: %d nets, %d pins, smallest margin %.3f um at %s" $nets [llength $rows] \
+    [lindex $rows 0 0] [lindex $rows 0 2]]
