@@ -203,7 +203,7 @@ equivalence-final-bad: tests/cases/checks_equivalence_spares.sed tests/cases/che
 # Other parts of the project add their own targets to CI_TARGETS
 CI_TARGETS := ci-flow equivalence-part
 -include model/model.mk tb/tb.mk signoff/signoff.mk
--include scripts/checks.mk
+-include scripts/checks.mk scripts/mutant_checks.mk
 ci:
 	bash scripts/run_ci.sh $(CI_TARGETS)
 
