@@ -271,5 +271,6 @@ include flow/views.mk
 # Metal-only ECOs on the final databases
 include flow/metal_eco.mk
 
-# RTL against an earlier commit's: make equivalence-rtl-part EQUIVALENCE_RTL_BASE=COMMIT
-include tools/equivalence_rtl.mk
+# Proofs against the RTL: an earlier commit's (make equivalence-rtl-part EQUIVALENCE_RTL_BASE=COMMIT)
+# and the partition's surviving mutants
+include tools/equivalence_rtl.mk tools/equivalence_mutants.mk
