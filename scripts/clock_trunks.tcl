@@ -1,26 +1,8 @@
 # Clock trunks of a routed level: layer and width of every wire from the root gates to the partitions' clk
 # pins (top), or from the clk pin to the first clock gates (partition)
 set level $::env(TRUNK_LEVEL)
-set lowest_layer Metal3
-set width_factor 2.0
-# A wire that lies within this distance of a pin on its net is taken as the pin's access, on any layer,
-# because the router reaches a cell's Metal1 pin or a narrow port through short default-width pieces.
-set access_um 2.0
-
-foreach path [concat $::env(TRUNK_LEF) [list $::env(TRUNK_DEF)]] {
-    if {![file readable $path]} {
-        puts "FAIL clock_trunks: cannot read $path"
-        exit 1
-    }
-}
-foreach lef $::env(TRUNK_LEF) {
-    read_lef $lef
-}
-read_def $::env(TRUNK_DEF)
-set block [ord::get_db_block]
-set tech [$block getTech]
-set dbu [$block getDbUnitsPerMicron]
-set lowest_level [[$tech findLayer $lowest_layer] getRoutingLevel]
+set check_name clock_trunks
+source [file join [file dirname [info script]] trunk_layout.tcl]
 set access [expr {round($access_um * $dbu)}]
 
 proc kind {inst} {
@@ -160,48 +142,37 @@ foreach net $trunk_nets {
         incr failures
         continue
     }
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {![$shape isSegment]} {
-                continue
+    foreach_segment $net shape {
+        set layer [$shape getTechLayer]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set length [expr {(max([$shape getDX], [$shape getDY]) - $width) / double($dbu)}]
+        set trunk_um [expr {$trunk_um + $length}]
+        set problem ""
+        if {[near_pin $net $shape]} {
+            set access_total [expr {$access_total + $length}]
+        } elseif {[$layer getRoutingLevel] < $lowest_level} {
+            set problem "below $lowest_layer"
+            set low_um [expr {$low_um + $length}]
+        } else {
+            set ratio [expr {double($width) / [$layer getWidth]}]
+            if {$narrowest eq "" || $ratio < [lindex $narrowest 0]} {
+                set narrowest [list $ratio [$layer getName] [$net getName]]
             }
-            set layer [$shape getTechLayer]
-            set width [expr {min([$shape getDX], [$shape getDY])}]
-            set length [expr {(max([$shape getDX], [$shape getDY]) - $width) / double($dbu)}]
-            set trunk_um [expr {$trunk_um + $length}]
-            set problem ""
-            if {[near_pin $net $shape]} {
-                set access_total [expr {$access_total + $length}]
-            } elseif {[$layer getRoutingLevel] < $lowest_level} {
-                set problem "below $lowest_layer"
-                set low_um [expr {$low_um + $length}]
-            } else {
-                set ratio [expr {double($width) / [$layer getWidth]}]
-                if {$narrowest eq "" || $ratio < [lindex $narrowest 0]} {
-                    set narrowest [list $ratio [$layer getName] [$net getName]]
-                }
-                if {$ratio < $width_factor - 1e-6} {
-                    set problem [format "%.2f um wide, %.1f times the minimum" [expr {$width / double($dbu)}] $ratio]
-                    set narrow_um [expr {$narrow_um + $length}]
-                }
+            if {$ratio < $width_factor - 1e-6} {
+                set problem [format "%.2f um wide, %.1f times the minimum" [expr {$width / double($dbu)}] $ratio]
+                set narrow_um [expr {$narrow_um + $length}]
             }
-            if {$problem ne ""} {
-                incr failures
-                incr reported
-                if {$reported <= 20} {
-                    puts [format "  %s: %.2f um on %s at (%.2f, %.2f) to (%.2f, %.2f), %s" [$net getName] $length [$layer getName] \
-                        [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
-                        [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}] $problem]
-                }
+        }
+        if {$problem ne ""} {
+            incr failures
+            incr reported
+            if {$reported <= 20} {
+                puts [format "  %s: %.2f um on %s at (%.2f, %.2f) to (%.2f, %.2f), %s" [$net getName] $length [$layer getName] \
+                    [expr {[$shape xMin] / double($dbu)}] [expr {[$shape yMin] / double($dbu)}] \
+                    [expr {[$shape xMax] / double($dbu)}] [expr {[$shape yMax] / double($dbu)}] $problem]
             }
         }
     }
-    odb::delete_dbWirePathItr $paths
 }
 
 set detail [format "%d nets, %.1f um of trunk and %.1f um of pin access, %.1f um below %s, %.1f um under %.0f times the minimum width" \

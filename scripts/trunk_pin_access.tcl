@@ -4,24 +4,8 @@
 # to, and the pin's margin is the access allowance less the farthest such
 # wire reaches beyond the pin's box. A pin reached by vias and full trunk
 # wires alone keeps the whole allowance.
-set lowest_layer Metal3
-set width_factor 2.0
-set access_um 2.0
-
-foreach path [concat $::env(TRUNK_LEF) [list $::env(TRUNK_DEF)]] {
-    if {![file readable $path]} {
-        puts "FAIL trunk_pin_access: cannot read $path"
-        exit 1
-    }
-}
-foreach lef $::env(TRUNK_LEF) {
-    read_lef $lef
-}
-read_def $::env(TRUNK_DEF)
-set block [ord::get_db_block]
-set tech [$block getTech]
-set dbu [$block getDbUnitsPerMicron]
-set lowest_level [[$tech findLayer $lowest_layer] getRoutingLevel]
+set check_name trunk_pin_access
+source [file join [file dirname [info script]] trunk_layout.tcl]
 
 proc um {value} {
     return [expr {double($value) / $::dbu}]
@@ -57,40 +41,29 @@ foreach net [$block getNets] {
     foreach pin $pins {
         dict set access [lindex $pin 0] [list 0 0.0 {}]
     }
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {![$shape isSegment]} {
-                continue
-            }
-            set layer [$shape getTechLayer]
-            set width [expr {min([$shape getDX], [$shape getDY])}]
-            if {[$layer getRoutingLevel] >= $lowest_level && $width >= $width_factor * [$layer getWidth] - 1} {
-                continue
-            }
-            set nearest ""
-            foreach pin $pins {
-                set distance [reach $shape [lindex $pin 1]]
-                if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-                    set nearest [list [lindex $pin 0] $distance]
-                }
-            }
-            lassign $nearest name distance
-            lassign [dict get $access $name] farthest longest where
-            set length [um [expr {max([$shape getDX], [$shape getDY]) - $width}]]
-            if {$distance >= $farthest} {
-                set farthest $distance
-                set where [format "%s (%.2f, %.2f) to (%.2f, %.2f)" [$layer getName] [um [$shape xMin]] \
-                    [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
-            }
-            dict set access $name [list $farthest [expr {max($longest, $length)}] $where]
+    foreach_segment $net shape {
+        set layer [$shape getTechLayer]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        if {[$layer getRoutingLevel] >= $lowest_level && $width >= $width_factor * [$layer getWidth] - 1} {
+            continue
         }
+        set nearest ""
+        foreach pin $pins {
+            set distance [reach $shape [lindex $pin 1]]
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list [lindex $pin 0] $distance]
+            }
+        }
+        lassign $nearest name distance
+        lassign [dict get $access $name] farthest longest where
+        set length [um [expr {max([$shape getDX], [$shape getDY]) - $width}]]
+        if {$distance >= $farthest} {
+            set farthest $distance
+            set where [format "%s (%.2f, %.2f) to (%.2f, %.2f)" [$layer getName] [um [$shape xMin]] \
+                [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        }
+        dict set access $name [list $farthest [expr {max($longest, $length)}] $where]
     }
-    odb::delete_dbWirePathItr $paths
     foreach pin $pins {
         lassign $pin name box master
         lassign [dict get $access $name] farthest longest where
