@@ -103,3 +103,13 @@ top_release_5,sos_top,7781a68,signoff --release at efe29b0 (SIGNOFF PASS),0.000,
 part_eco_rehearsal_4,sos_part,7781a68,metal-only ECO rehearsal on the release layout of efe29b0 (SIGNOFF PASS sos_part_eco; equivalence base layers spare cells pass),0.000,0.00,0.100,0,0,770097,58.1,release_1_3.rst
 top_eco_rehearsal_3,sos_top,7781a68,metal-only ECO rehearsal on the release layout of efe29b0 (SIGNOFF PASS sos_top_eco; equivalence base layers spare cells pass),0.000,0.00,0.101,0,0,807335,32.9,release_1_3.rst
 part_signoff_rel_751d39c,sos_part,7781a68,make signoff at 751d39c stopped after the partition's sign-off (SIGNOFF PASS; power_mw 44.076) once the top's shift recovery miss was found,0.000,0.00,0.100,0,0,770100,58.1,release_1_3.rst
+top_route_trunk_1,sos_top,7781a68,clock tree with every trunk buffer set FIRM where legalized and its input ringed (stopped: DPL-0033 with two held buffers across a fence),,,,,,,,clock_trunk_pins.rst
+top_route_trunk_2,sos_top,7781a68,to GDS with trunk buffers held off fences and every trunk buffer and balance buffer ringed (clock-trunks-top FAIL: 290.3 um under twice the minimum width on balance buffer hops),0.000,0.00,,,,,,clock_trunk_pins.rst
+part_route_trunk_3,sos_part,7781a68,to GDS with only the trunk buffers ringed and held (clock-trunks-part PASS; DEF equal to part_signoff_13's),0.000,0.00,0.101,0,0,768681,58.0,clock_trunk_pins.rst
+top_route_trunk_3,sos_top,7781a68,to GDS with only the trunk buffers ringed and held (clock-trunks-top PASS; smallest margin on the checked nets +0.905 um),0.000,0.00,0.103,0,0,819193,33.3,clock_trunk_pins.rst
+part_signoff_13,sos_part,7781a68,make signoff at cb8556e (SIGNOFF PASS; power_mw 44.094; 37 of 37 steps),0.000,0.00,0.099,0,0,768681,58.0,release_1_3_1.rst
+top_signoff_13,sos_top,7781a68,make signoff at cb8556e (SIGNOFF PASS; power_mw 219.365; 37 of 37 steps),0.000,0.00,0.103,0,0,825262,33.5,release_1_3_1.rst
+part_release_6,sos_part,7781a68,signoff --release at cb8556e (SIGNOFF PASS),0.000,0.00,0.099,0,0,768681,58.0,release_1_3_1.rst
+top_release_6,sos_top,7781a68,signoff --release at cb8556e (SIGNOFF PASS),0.000,0.00,0.103,0,0,825262,33.5,release_1_3_1.rst
+part_eco_rehearsal_5,sos_part,7781a68,metal-only ECO rehearsal on the release layout of cb8556e (SIGNOFF PASS sos_part_eco; equivalence base layers spare cells pass),0.000,0.00,0.101,0,0,768681,58.0,release_1_3_1.rst
+top_eco_rehearsal_4,sos_top,7781a68,metal-only ECO rehearsal on the release layout of cb8556e (SIGNOFF PASS sos_top_eco; equivalence base layers spare cells pass),0.000,0.00,0.104,0,0,825262,33.5,release_1_3_1.rst
