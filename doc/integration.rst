@@ -178,7 +178,7 @@ The partition's files have the same names with ``sos_part``. In the top's netlis
 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and for ``sos_top`` those in ``TOP_FINAL``, which ``make signoff`` points at release 1.2's ECO in build/eco/sos_top) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean (``runs/view_stamps.rst``).
+``make views`` reads the final database of each level (build/flow/sos_part/sos_part.odb and .def, and for ``sos_top`` those in ``TOP_FINAL``, build/flow/sos_top unless an ECO's database is named) as it stands. It never runs the flow, so a level without its final database fails the target, and ``make route-part`` or ``make route-top`` builds it first. A view is made again when its level's database, the level's constraints, a script that makes it or the commit changes. Every text view opens with a comment line that names the commit it was made from. ``dirty`` is added when a design file differs from that commit: the RTL, the constraints, the flow and check scripts, tools/, the Makefile and every .mk file, the sign-off configurations (signoff/\*.toml) and designs/. Run records, documents and the README do not count, so the figures that ``make signoff`` writes into runs/signoff.csv before it builds the views leave them clean (``runs/view_stamps.rst``).
 
 The steps of each level, the partition first, are these:
 
@@ -305,7 +305,9 @@ These checks hold for a change that keeps the function, such as a timing fix. A 
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3. ``rtl/`` stays as release 1.1 built it, so the flow still builds release 1.1's layout, and the change comes in two files of ``eco/``. ``min_lags_16.patch`` is the RTL change (``weighted < 6'd16`` for ``6'd3`` in ``top_profile.sv``), which make applies to a copy under ``build/eco/min_lags_16/sources``, with copies of both levels' design files that name it. ``min_lags_16.eco`` is the metal change on the top's final database:
+This section describes release 1.2 as a checkout of 8407c8e builds it. Since release 1.3 the rule is part of ``rtl/``, both levels are laid out from it, and main holds neither the patch, the change file nor their targets.
+
+Release 1.2 fits a window only on 16 weighted lags or more, where release 1.1 fitted it on 3. At 8407c8e ``rtl/`` stays as release 1.1 built it, so the flow still builds release 1.1's layout, and the change comes in two files of ``eco/``. ``min_lags_16.patch`` is the RTL change (``weighted < 6'd16`` for ``6'd3`` in ``top_profile.sv``), which make applies to a copy under ``build/eco/min_lags_16/sources``, with copies of both levels' design files that name it. ``min_lags_16.eco`` is the metal change on the top's final database:
 
 .. code-block:: none
 
@@ -317,12 +319,12 @@ It takes one spare, ``spare_r01c20_nor2_0`` at (5,069.76, 302.40) um, 130.9 um f
 
 ``make release-eco`` synthesizes the patched RTL and runs the stage with this change file. ``make release-equivalence`` proves the ECO's netlist equal to the patched RTL and different from release 1.1's RTL at ``win_few``'s register alone, through the two synthesized netlists (``tools/README.rst``). ``signoff/sos_top_min_lags_16.toml`` is the top's sign-off configuration of release 1.2. It takes the ECO's DEF and GDS, the patched RTL's design file and netlist, and a ``[frozen]`` table against release 1.1's DEF that keeps ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. It shares its settings with ``signoff/sos_top.toml`` through ``signoff/sos_top_common.toml``. ``make signoff`` builds release 1.1's layout, makes this ECO, signs off the partition and the ECO's top, and runs every own check and the views on the ECO's top (``TOP_FINAL``).
 
-A following ECO of the top starts from the flow's database, which is release 1.1's, so its change file begins with the three lines above. The stage places them as before, since it takes the gates in the order of the file and always the nearest free spare, and the lines that follow then find ``spare_r01c20_nor2_0`` taken. A spare counts as free only while its inputs hang on its own island's tie nets and its output is open, so no list of used spares has to be kept by hand. ``spares_used.txt`` and ``make spare-cells-top`` name the spares in use.
+At 8407c8e a following ECO of the top starts from the flow's database, which is release 1.1's, so its change file begins with the three lines above. The stage places them as before, since it takes the gates in the order of the file and always the nearest free spare, and the lines that follow then find ``spare_r01c20_nor2_0`` taken. A spare counts as free only while its inputs hang on its own island's tie nets and its output is open, so no list of used spares has to be kept by hand. ``spares_used.txt`` and ``make spare-cells-top`` name the spares in use.
 
 Handing an ECO back
 ~~~~~~~~~~~~~~~~~~~
 
-An ECO is handed back as its change file with these files from ``build/eco/LEVEL``: the GDS, both netlists, the DEF, ``spares_used.txt``, both timing files and the sign-off run's ``report.json``. At the top the GDS holds the partitions' released layout. The LEF abstract does not change, since the pins, the outline and the obstructions stay. ``make views`` reads the top's database in ``TOP_FINAL``, which is ``build/flow/sos_top`` unless named, and ``make signoff`` names ``build/eco/sos_top``, so the views of release 1.2 are those of the ECO's top.
+An ECO is handed back as its change file with these files from ``build/eco/LEVEL``: the GDS, both netlists, the DEF, ``spares_used.txt``, both timing files and the sign-off run's ``report.json``. At the top the GDS holds the partitions' released layout. The LEF abstract does not change, since the pins, the outline and the obstructions stay. ``make views`` reads the top's database in ``TOP_FINAL``, which is ``build/flow/sos_top`` unless named. At 8407c8e ``make signoff`` named ``build/eco/sos_top``, so the views of release 1.2 are those of the ECO's top. Since release 1.3 it takes the flow's database.
 
 Left to the chip
 ----------------
