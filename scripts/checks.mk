@@ -120,32 +120,35 @@ reset-state-chain-end-bad: tests/cases/checks_chain_end_early.awk
 	@echo "the four-state run caught the chains that end on flops without reset"
 
 # Clock gates
-# The bench with tb/sos_clock_checks.sv bound into every partition. The
+# The bench with an assertion file bound into every partition. The
 # sign-off command refuses a bench with a bind, so the assertions run here.
 .PHONY: clock-gates-rtl clock-gates-bad
 CLOCK_GATES := $(CHECKS)/clock_gates
-CLOCK_GATE_BENCH := tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv tb/sos_clock_checks.sv
+BOUND_BENCH := tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv
 
 CLOCK_GATE_RUNS := workload core_reset
-clock_gate_files = $(KIT_MODELS) $(TOP_RTL) $(filter-out $(COMMON_RTL),$(1)) $(CLOCK_GATE_BENCH)
+bound_bench_files = $(KIT_MODELS) $(TOP_RTL) $(filter-out $(COMMON_RTL),$(1)) $(BOUND_BENCH) $(2)
 
-# $(call clock_gate_run,FOLDER,PARTITION_RTL,RUN[,MESSAGE]): a passing run, or with MESSAGE a run
-# that must fail on it
-define clock_gate_run
-	$(if $(4),$(call simulate_bench_fails,sos_tb,$(call clock_gate_files,$(2)),FUNCTIONAL,+test=$(3),$(CLOCK_GATES)/$(1)/$(3).log,$(4)),$(call simulate_bench,sos_tb,$(call clock_gate_files,$(2)),FUNCTIONAL,+test=$(3),$(CLOCK_GATES)/$(1)/$(3).log))
+# $(call bound_bench_run,FOLDER,PARTITION_RTL,ASSERTIONS,RUN[,MESSAGE]): a passing run, or with
+# MESSAGE a run that must fail on it
+define bound_bench_run
+	$(if $(5),$(call simulate_bench_fails,sos_tb,$(call bound_bench_files,$(2),$(3)),FUNCTIONAL,+test=$(4),$(1)/$(4).log,$(5)),$(call simulate_bench,sos_tb,$(call bound_bench_files,$(2),$(3)),FUNCTIONAL,+test=$(4),$(1)/$(4).log))
 
 endef
 
+# $(call clock_gate_run,FOLDER,PARTITION_RTL,RUN[,MESSAGE]) with the clock gate assertions
+clock_gate_run = $(call bound_bench_run,$(1),$(2),tb/sos_clock_checks.sv,$(3),$(4))
+
 clock-gates-rtl:
 	@mkdir -p $(CLOCK_GATES)/rtl
-	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,rtl,$(PART_RTL),$(run)))
+	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,$(CLOCK_GATES)/rtl,$(PART_RTL),$(run)))
 
 # $(call clock_gate_mutant,NAME,SED_EXPRESSION,MESSAGE)
 define clock_gate_mutant
 	@rm -rf $(CLOCK_GATES)/$(1) && mkdir -p $(CLOCK_GATES)/$(1)
 	sed -e $(2) rtl/part/sos_part.sv > $(CLOCK_GATES)/$(1)/sos_part.sv
 	! cmp -s rtl/part/sos_part.sv $(CLOCK_GATES)/$(1)/sos_part.sv
-	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,$(1),$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL)),$(run),$(3)))
+	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,$(CLOCK_GATES)/$(1),$(patsubst rtl/part/sos_part.sv,$(CLOCK_GATES)/$(1)/sos_part.sv,$(PART_RTL)),$(run),$(3)))
 endef
 
 # Copies of the partition with the lanes' gate always open and with the bank's gate closed in reset,

@@ -16,17 +16,10 @@ mutant_rtl = $(patsubst $(2),$(1)/rtl/$(notdir $(2)),$(PART_RTL))
 
 # Peak trackers
 # The bench with tb/sos_peak_checks.sv bound into every partition, in the runs of the clock gate checks.
-# Like those assertions, the sign-off command's bench cannot hold it.
 PEAK_CHECKS := $(MUTANTS)/peak_checks
-PEAK_CHECK_BENCH := tb/sos_tb_pkg.sv tb/sos_ring_host.sv tb/sos_tb.sv tb/sos_peak_checks.sv
-peak_check_files = $(KIT_MODELS) $(TOP_RTL) $(filter-out $(COMMON_RTL),$(1)) $(PEAK_CHECK_BENCH)
 
-# $(call peak_check_run,FOLDER,PARTITION_RTL,RUN[,MESSAGE]): a passing run, or with MESSAGE a run
-# that must fail on it
-define peak_check_run
-	$(if $(4),$(call simulate_bench_fails,sos_tb,$(call peak_check_files,$(2)),FUNCTIONAL,+test=$(3),$(1)/$(3).log,$(4)),$(call simulate_bench,sos_tb,$(call peak_check_files,$(2)),FUNCTIONAL,+test=$(3),$(1)/$(3).log))
-
-endef
+# $(call peak_check_run,FOLDER,PARTITION_RTL,RUN[,MESSAGE])
+peak_check_run = $(call bound_bench_run,$(1),$(2),tb/sos_peak_checks.sv,$(3),$(4))
 
 .PHONY: peak-checks-rtl mutant-survivors-bad
 
@@ -38,12 +31,11 @@ peak-checks-rtl:
 # assertions of tb/sos_clock_checks.sv for group 2. The clock gate case history_open opens all three
 # history gates at once, so survivor 96 gets a copy of its own.
 MUTANT_BENCH := $(MUTANTS)/bench
-mutant-survivors-bad: CLOCK_GATES := $(MUTANT_BENCH)
 mutant-survivors-bad: tests/cases/mutant_peak_15.sed tests/cases/mutant_history_group_2.sed
 	$(call mutant_copy,$(MUTANT_BENCH)/peak_15,rtl/part/part_peak.sv,tests/cases/mutant_peak_15.sed)
 	$(foreach run,$(CLOCK_GATE_RUNS),$(call peak_check_run,$(MUTANT_BENCH)/peak_15,$(call mutant_rtl,$(MUTANT_BENCH)/peak_15,rtl/part/part_peak.sv),$(run),tracker 15 took a sum at the end of pass [0-9]* where no lane held its pair))
 	$(call mutant_copy,$(MUTANT_BENCH)/history_group_2,rtl/part/sos_part.sv,tests/cases/mutant_history_group_2.sed)
-	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,history_group_2,$(call mutant_rtl,$(MUTANT_BENCH)/history_group_2,rtl/part/sos_part.sv),$(run),history group 2's gated clock ran with no row due for it and no reset))
+	$(foreach run,$(CLOCK_GATE_RUNS),$(call clock_gate_run,$(MUTANT_BENCH)/history_group_2,$(call mutant_rtl,$(MUTANT_BENCH)/history_group_2,rtl/part/sos_part.sv),$(run),history group 2's gated clock ran with no row due for it and no reset))
 	@echo "the tracker assertions caught tracker 15 taking a sum in passes without its pair, and the history assertions caught group 2's gate open in every pass"
 
 CI_TARGETS += peak-checks-rtl mutant-survivors-bad

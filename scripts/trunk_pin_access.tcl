@@ -38,6 +38,7 @@ foreach net [$block getNets] {
         puts "FAIL trunk_pin_access: [$net getName] is not routed"
         exit 1
     }
+    set access [dict create]
     foreach pin $pins {
         dict set access [lindex $pin 0] [list 0 0.0 {}]
     }
@@ -69,7 +70,6 @@ foreach net [$block getNets] {
         lassign [dict get $access $name] farthest longest where
         lappend rows [list [expr {$access_um - [um $farthest]}] [$net getName] $name $master $longest $where]
     }
-    set access [dict create]
 }
 
 if {$nets == 0} {
