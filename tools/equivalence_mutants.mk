@@ -9,9 +9,7 @@ MUTANT_PROOFS = $(MUTANTS)/proofs
 define mutant_equivalence
 	$(call mutant_copy,$(MUTANT_PROOFS)/$(1),$(2),$(3))
 	$(call synthesize,sos_part,$(call mutant_rtl,$(MUTANT_PROOFS)/$(1),$(2)),$(PART_SDC),$(MUTANT_PROOFS)/$(1)/synth,,$(call sram_lib,RM_IHPSG13_1P_1024x64_c2_bm_bist))
-	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[4:0\] scan_out;$$/  wire [4:0] scan_out;/' \
-		$(MUTANT_PROOFS)/$(1)/synth/sos_part.v > $(MUTANT_PROOFS)/$(1)/netlist.v
-	! grep -q '^ *output .*scan_out' $(MUTANT_PROOFS)/$(1)/netlist.v
+	$(call netlist_without_scan_out,$(MUTANT_PROOFS)/$(1)/synth/sos_part.v,$(MUTANT_PROOFS)/$(1)/netlist.v)
 	$(call equivalence,sos_part,$(PART_RTL),$(MUTANT_PROOFS)/$(1)/netlist.v,$(MUTANT_PROOFS)/$(1)/synth/stages,$(MUTANT_PROOFS)/$(1)/proof,$(PART_EQUIVALENCE_LIBS))
 endef
 

@@ -10,6 +10,12 @@
 EQUIVALENCE_RTL_BASE ?=
 EQUIVALENCE_RTL := build/equivalence_rtl
 
+# $(call netlist_without_scan_out,NETLIST,OUT): the scan outputs taken off as the stage takes them
+define netlist_without_scan_out
+	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[4:0\] scan_out;$$/  wire [4:0] scan_out;/' $(1) > $(2)
+	! grep -q '^ *output .*scan_out' $(2)
+endef
+
 # $(call equivalence_rtl,TOP,RTL_FILES,BASE_COMMIT,WORK_DIR,NETLIST,STAGES_DIR,LIBRARIES)
 define equivalence_rtl
 	@test -n "$(3)" || { echo "FAIL equivalence: name the base commit, as in EQUIVALENCE_RTL_BASE=COMMIT"; exit 1; }
@@ -19,8 +25,7 @@ define equivalence_rtl
 		test -r $(4)/base/$$file || { echo "FAIL equivalence: $(3) has no $$file"; exit 1; }; \
 	done
 	git rev-parse $(3) > $(4)/base_commit
-	sed -e 's/, scan_out);$$/);/' -e 's/^  output \[4:0\] scan_out;$$/  wire [4:0] scan_out;/' $(5) > $(4)/netlist.v
-	! grep -q '^ *output .*scan_out' $(4)/netlist.v
+	$(call netlist_without_scan_out,$(5),$(4)/netlist.v)
 	$(call equivalence,$(1),$(addprefix $(4)/base/,$(2)),$(4)/netlist.v,$(6),$(4)/proof,$(7))
 endef
 
