@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.3.1 is signed off at both levels, at commit cb8556e. It is release 1.3 with its two open items closed, on release 1.3's RTL, model, bench and limits and with its outlines, floorplan, pin places, clocks, I/O budgets, trunk rule, supply taps and spare-cell rule. Every trunk buffer now stands held with a ring of blocked Metal2 round its input pin, so the router reaches each trunk pin by a via stack, and the trunk check passes at both levels with no wire below Metal3 at any pin of its nets (`runs/clock_trunk_pins.rst`). One `make signoff` from a fresh clone of cb8556e, with the locked limits beside it, passed all 37 of its steps in 89 minutes on 15 cores, with SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them). `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took the release's function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). Peak power at the top is 219.4 mW, 15.0 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`, and 3.2 mW above release 1.3's, from the top's new placement and repair. The run is recorded in `runs/release_1_3_1.rst`, its sign-off runs are `part_signoff_13` and `top_signoff_13`, and every figure below comes from them unless its row names another source. The commits after cb8556e add the run's records and pictures and the own checks that answer the partition's mutant survivors 96 and 105 (`runs/mutant_survivors_1_3.rst`), and let the trunk check and the trunk pin list share their reading of a layout, which gives the release's trunk results unchanged. They change no design or flow file. The picture above is release 1.3.1's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
+Release 1.3.1 is signed off at both levels, at commit cb8556e. It is release 1.3 with its two open items closed, on release 1.3's RTL, model, bench and limits and with its outlines, floorplan, pin places, clocks, I/O budgets, trunk rule, supply taps and spare-cell rule. Every trunk buffer now stands held with a ring of blocked Metal2 round its input pin, so the router reaches each trunk pin by a via stack, and the trunk check passes at both levels with no wire below Metal3 at any pin of its nets (`runs/clock_trunk_pins.rst`). One `make signoff` from a fresh clone of cb8556e, with the locked limits beside it, passed all 37 of its steps in 89 minutes on 15 cores, with SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them). `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took the release's function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). Peak power at the top is 219.4 mW, 15.0 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`, and 3.2 mW above release 1.3's, from the top's new placement and repair. The run is recorded in `runs/release_1_3_1.rst`, its sign-off runs are `part_signoff_13` and `top_signoff_13`, and every figure below comes from them unless its row names another source. The commits after cb8556e add the run's records and pictures and the own checks that answer the partition's mutant survivors 96 and 105 (`runs/mutant_survivors_1_3.rst`), and let the trunk check and the trunk pin list share their reading of a layout, the clock gate and tracker checks share one bench run, and the proofs share one step that takes the scan outputs off. They change no RTL, constraint or flow script, and the check scripts and make files they touch give the release's results unchanged. The picture above is release 1.3.1's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
 
 Power at peak by level and kind (mW, slow corner, the workload between the bench's `peak_start_ns` and `peak_end_ns`), from `scripts/power_breakdown.py` on the sign-off runs' per-instance tables, whose sums equal `power_mw`:
 
@@ -32,7 +32,7 @@ The saving from release 1.2 comes from release 1.3's power change (3a85a0e, `run
 | static IR drop per rail at 1.25 x peak-workload power, both levels added | at most 2% | VDD 0.643%, VSS 0.690% | `make power-integrity` in the same run |
 | the same, each level's share at peak | top 1.0%, partition 0.6% | top 0.511% (VSS, 5.51 mV), partition 0.041% (0.44 mV) | both sign-off runs |
 | supply EM at 1.25 x peak current, every grid wire and via, worst of each layer | at most 60% of the LEF's DC limit | top 48.2% on the Metal1 VDD pin of an `sg13g2_a21o_1`, 36.1% on the Metal1 rails, via arrays at most 4.9% (1.9% beside an SRAM); partition 15.5%, via arrays at most 1.4%. The worst row again carries far more than its cell's own current (below) | `make em-top em-part` in the same run |
-| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | partition met, 3,828.8 um of trunk; top met, 13,696.2 um of trunk. No wire below Metal3 at any pin of the checked nets; the smallest margin to the check's 2 um allowance of pin access is +0.905 um at the top (release 1.3: -0.115 um) and +0.710 um in the partition | `make clock-trunks-top clock-trunks-part trunk-pins` |
+| clock trunks from the root to each partition's `clk` and on to its first gating level, Metal3 or above, at least twice minimum width | every segment | partition met, 3,828.8 um of trunk; top met, 13,696.2 um of trunk. No wire below Metal3 at any pin of the checked nets; the smallest margin to the check's 2 um allowance of pin access is +0.905 um at the top (release 1.3: -0.115 um) and +0.710 um in the partition | `make clock-trunks-top clock-trunks-part` in the same run, and `make trunk-pins` on its layouts |
 | idle power: standard-cell power with no frame in flight and the ring clock running | at most 15% of full load | 2.4% (3.27 of 136.67 mW) | `make idle-power` in the same run |
 | throughput: `LANES` x cycles per window | at most 9,600 | 8,936 (8 lanes x 1,117 cycles) | bench `+test=workload` |
 | throughput: frame cycles less 48 windows | at most 5,600 | 5,287 (58,903 - 48 x 1,117) | bench `+test=workload` |
@@ -69,7 +69,7 @@ Changed from release 1.3 to 1.3.1 (`runs/release_1_3_1.rst`):
 - the layout: on release 1.3's top the router had reached the input pin of a corridor trunk repeater, which no rule held, through 1.14 um of Metal2 from a row edge, because the corridor's signal wires held the Metal3 tracks over the pin. Every `sg13g2_buf_8` on a trunk net at both levels is now held where it stands and its input pin ringed with blocked Metal2, so the trunk reaches it by a via stack. The balance buffers keep no ring, since in their small cells the ring made the router taper whole hops to default width (`runs/clock_trunk_pins.rst`). The partition's layout changed with its six newly ringed buffers and was signed off again.
 - the checks: `make trunk-pins` lists the access of every trunk pin against the trunk check's 2.0 um allowance. After the release commit, `tb/sos_peak_checks.sv` asserts that each peak tracker takes a sum exactly when a lane held its pair, and `make mutant-survivors-bad` fails on copies of the partition carrying survivor 96 or 105 alone, which `make peak-checks-rtl` and `make clock-gates-rtl` pass on the RTL. Neither survivor could be proved equivalent (`runs/mutant_survivors_1_3.rst`).
 
-Open or noticed in release 1.3.1, with nothing in `signoff/pending`:
+Open or noticed in release 1.3.1. `signoff/pending` lists the two own proofs of the mutated partition copies, which fail (`equivalence-mutant-peak-15`, NOT-EQUIVALENT at `lag_data[0]`) or stay undecided (`equivalence-mutant-history-group-2`); both survivors are answered by `make mutant-survivors-bad` instead.
 
 - the trunk nets that the trunk check does not follow, the ring clock's taps and balance buffers, the root stub to the root gates and the free trunk, still leave Metal3 at 16 pins, the ring taps' drops to `u_part0`, `u_part2` and `u_part3`'s `ring_clk` by 23 um of Metal2 among them, as on release 1.3. The architecture gives trunks only to the core clock from the root gates on (`runs/clock_trunk_pins.rst`).
 - the partition's control mutant score stays 70%, since the sign-off command's own draw is unchanged. Survivors 96 and 105 are answered by the own checks above, and 100, 108 and 109 rest on release 1.0's reasoning in `runs/mutant_survivors.rst`.
