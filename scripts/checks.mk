@@ -339,17 +339,30 @@ trunk-pins:
 
 # Each level's fragment passes as drawn, and fails with a Metal2 run or a minimum-width Metal3 run
 TRUNK_CASE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/checks_trunk_block.lef
-clock-trunks-bad: tests/cases/checks_trunk_part_good.def tests/cases/checks_trunk_part_bad.def \
-		tests/cases/checks_trunk_top_good.def tests/cases/checks_trunk_top_bad.def
+TRUNK_CASES := $(addprefix tests/cases/checks_trunk_,part_good.def part_bad.def part_ring_bad.def top_good.def top_bad.def \
+	top_root_bad.def top_ring_bad.def top_no_ring.def)
+clock-trunks-bad: $(TRUNK_CASES)
 	@mkdir -p $(CHECKS)/trunks
 	$(call clock_trunks,part,tests/cases/checks_trunk_part_good.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/part_good.log)
 	$(call clock_trunks,top,tests/cases/checks_trunk_top_good.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_good.log)
 	! $(call clock_trunks,part,tests/cases/checks_trunk_part_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/part_bad.log)
+	! $(call clock_trunks,part,tests/cases/checks_trunk_part_ring_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/part_ring_bad.log)
 	! $(call clock_trunks,top,tests/cases/checks_trunk_top_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_bad.log)
-	grep -q 'on Metal2 .*below Metal3' $(CHECKS)/trunks/part_bad.log
-	grep -q 'on Metal3 .*1.0 times the minimum' $(CHECKS)/trunks/part_bad.log
-	grep -q 'on Metal2 .*below Metal3' $(CHECKS)/trunks/top_bad.log
-	@echo "the trunk rules caught the low and the narrow runs"
+	! $(call clock_trunks,top,tests/cases/checks_trunk_top_root_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_root_bad.log)
+	! $(call clock_trunks,top,tests/cases/checks_trunk_top_ring_bad.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_ring_bad.log)
+	! $(call clock_trunks,top,tests/cases/checks_trunk_top_no_ring.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_no_ring.log)
+	! $(call clock_trunks,top,$(CHECKS)/trunks/missing.def,$(TRUNK_CASE_LEFS),$(CHECKS)/trunks/top_missing.log)
+	grep -q 'PASS clock_trunks' $(CHECKS)/trunks/part_good.log
+	grep -q 'PASS clock_trunks' $(CHECKS)/trunks/top_good.log
+	grep -q 'clock_trunk_0: .* on Metal2 .*below Metal3' $(CHECKS)/trunks/part_bad.log
+	grep -q 'clock_trunk_0: .* on Metal3 .*1.0 times the minimum' $(CHECKS)/trunks/part_bad.log
+	grep -q 'ring_trunk: .* on Metal3 .*1.0 times the minimum' $(CHECKS)/trunks/part_ring_bad.log
+	grep -q 'clock_trunk_part0: .* on Metal2 .*below Metal3' $(CHECKS)/trunks/top_bad.log
+	grep -q 'clk: .* on Metal2 .*below Metal3' $(CHECKS)/trunks/top_root_bad.log
+	grep -q 'ring_clk: .* on Metal2 .*below Metal3' $(CHECKS)/trunks/top_ring_bad.log
+	grep -q 'no trunk leads from the ring_clk port' $(CHECKS)/trunks/top_no_ring.log
+	grep -q 'cannot read' $(CHECKS)/trunks/top_missing.log
+	@echo "the trunk rules caught the low and the narrow runs of both clocks, from the root pins on, and the missing ring clock and layout"
 
 # Reset trees
 # Each level's sign-off extraction at the slow corner, unless RESET_PART_SPEF or RESET_TOP_SPEF names another

@@ -1,5 +1,8 @@
-# Clock trunks of a routed level: layer and width of every wire from the root gates to the partitions' clk
-# pins (top), or from the clk pin to the first clock gates (partition)
+# Clock trunks of a routed level: layer and width of every wire of both clocks' trunks
+# The core clock's trunk runs from the clk port through the root buffer and each partition's root
+# gate to u_partN/clk, and on inside the partition from clk to its first clock gates. The ring
+# clock's runs from the ring_clk port to each u_partN/ring_clk, and on inside the partition from
+# ring_clk to the first clock gates that it reaches (u_gate_ring).
 set level $::env(TRUNK_LEVEL)
 set check_name clock_trunks
 source [file join [file dirname [info script]] trunk_layout.tcl]
@@ -20,15 +23,6 @@ proc kind {inst} {
     return other
 }
 
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -39,74 +33,90 @@ proc output_net {inst} {
 }
 
 # Trunk nets
-set trunk_nets {}
-set failures 0
-if {$level eq "top"} {
-    # Back from each partition's clk pin through buffers to its root gate
-    set blocks 0
-    foreach inst [$block getInsts] {
-        set clock_pin [$inst findITerm clk]
-        if {[kind $inst] ne "block" || $clock_pin eq "NULL"} {
+# A net is trunk when it leads through buffers (and, at the top, through the
+# root gates) to one of the clock's ends: a partition's clk or ring_clk pin
+# at the top, the first clock gates of the clock inside the partition. The
+# branches to ungated registers and the top's own gated trees lead to no end
+# and are tree.
+proc leads_to_end {net depth} {
+    global trunk_nets ends end_pin through_gates
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        incr blocks
-        set net [$clock_pin getNet]
-        set root ""
-        while {$net ne "NULL" && [llength $trunk_nets] < 10000} {
-            lappend trunk_nets $net
-            set source [driver $net]
-            if {$source eq "" || [kind [$source getInst]] ni {gate buffer}} {
-                break
-            }
-            if {[kind [$source getInst]] eq "gate"} {
-                set root [[$source getInst] getName]
-                break
-            }
-            set net [[[$source getInst] findITerm A] getNet]
-        }
-        if {$root eq ""} {
-            puts "FAIL clock_trunks: no clock gate drives [$inst getName]/clk"
-            incr failures
-        } else {
-            puts "trunk from $root to [$inst getName]/clk"
-        }
-    }
-    if {$blocks == 0} {
-        puts "FAIL clock_trunks: no block with a clk pin in $::env(TRUNK_DEF)"
-        exit 1
-    }
-} else {
-    # On from the clk pin through buffers to every clock gate, keeping the nets that lead to one
-    proc reaches_gate {net depth} {
-        global trunk_nets gates
-        set found 0
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            if {[kind $inst] eq "gate" && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend gates [$inst getName]
-                set found 1
-            } elseif {[kind $inst] eq "buffer" && $depth < 64} {
-                set next [output_net $inst]
-                if {$next ne "NULL" && [reaches_gate $next [expr {$depth + 1}]]} {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set next "NULL"
+        switch [kind $inst] {
+            block {
+                if {$pin eq $end_pin} {
+                    lappend ends "[$inst getName]/$pin"
                     set found 1
                 }
             }
+            gate {
+                if {$pin ne "CLK"} {
+                    continue
+                }
+                if {$through_gates} {
+                    set next [output_net $inst]
+                } else {
+                    lappend ends [$inst getName]
+                    set found 1
+                }
+            }
+            buffer {
+                set next [output_net $inst]
+            }
         }
-        if {$found} {
-            lappend trunk_nets $net
+        if {$next ne "NULL" && $depth < 256 && [leads_to_end $next [expr {$depth + 1}]]} {
+            set found 1
         }
-        return $found
     }
-    set gates {}
-    set pin [$block findBTerm clk]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![reaches_gate [$pin getNet] 0]} {
-        puts "FAIL clock_trunks: no clock gate is reached from the clk pin of $::env(TRUNK_DEF)"
+    if {$found} {
+        lappend trunk_nets $net
+    }
+    return $found
+}
+
+set trunk_nets {}
+set failures 0
+if {$level eq "top"} {
+    set through_gates 1
+    set clocks {clk clk ring_clk ring_clk}
+} else {
+    set through_gates 0
+    set clocks {clk {} ring_clk {}}
+}
+foreach {port end_pin} $clocks {
+    set ends {}
+    set before [llength $trunk_nets]
+    set pin [$block findBTerm $port]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![leads_to_end [$pin getNet] 0]} {
+        puts "FAIL clock_trunks: no trunk leads from the $port port of $::env(TRUNK_DEF)"
         exit 1
     }
-    puts "trunk from clk to [llength $gates] clock gates"
+    if {$level eq "top"} {
+        set blocks 0
+        foreach inst [$block getInsts] {
+            if {[kind $inst] ne "block" || [$inst findITerm $end_pin] eq "NULL"} {
+                continue
+            }
+            incr blocks
+            if {"[$inst getName]/$end_pin" ni $ends} {
+                puts "FAIL clock_trunks: no trunk leads from the $port port to [$inst getName]/$end_pin"
+                incr failures
+            }
+        }
+        if {$blocks == 0} {
+            puts "FAIL clock_trunks: no block with a $end_pin pin in $::env(TRUNK_DEF)"
+            exit 1
+        }
+        puts "trunk from the $port port to [llength $ends] partition pins over [expr {[llength $trunk_nets] - $before}] nets"
+    } else {
+        puts "trunk from the $port port to [llength $ends] clock gates over [expr {[llength $trunk_nets] - $before}] nets"
+    }
 }
 set trunk_nets [lsort -unique $trunk_nets]
 

@@ -14,6 +14,14 @@ MACRO checks_trunk_block
         RECT 49.9 0 50.1 0.4 ;
     END
   END clk
+  PIN ring_clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER Metal4 ;
+        RECT 29.9 0 30.1 0.4 ;
+    END
+  END ring_clk
   OBS
     LAYER Metal1 ;
       RECT 0 1 100 100 ;

@@ -18,14 +18,18 @@ COMPONENTS 2 ;
     - u_root_gate sg13g2_slgcp_1 + PLACED ( 10000 10080 ) N ;
     - u_part0 checks_trunk_block + FIXED ( 60000 50000 ) N ;
 END COMPONENTS
-PINS 1 ;
+PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE CLOCK
       + PORT
         + LAYER Metal3 ( 0 -200 ) ( 400 200 )
         + FIXED ( 0 11760 ) N ;
+    - ring_clk + NET ring_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER Metal4 ( -200 0 ) ( 200 400 )
+        + FIXED ( 90000 0 ) N ;
 END PINS
-NETS 2 ;
-    - clk ( PIN clk ) ( u_root_gate CLK ) + USE CLOCK
+NETS 3 ;
+    - clk ( PIN clk ) ( u_root_gate CLK ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED Metal3 ( 200 11760 ) ( 15740 * ) Via2_XX
       NEW Metal2 ( 15740 11760 ) Via1_XX ;
     - clock_trunk_part0 ( u_root_gate GCLK ) ( u_part0 clk ) + USE CLOCK + NONDEFAULTRULE clock_trunk
@@ -33,5 +37,7 @@ NETS 2 ;
       NEW Metal2 ( 17640 12700 ) Via2_XX
       NEW Metal3 ( 17640 12700 ) ( 110000 * ) Via3_XX
       NEW Metal4 ( 110000 12700 ) ( * 50200 ) ;
+    - ring_clk ( PIN ring_clk ) ( u_part0 ring_clk ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+      + ROUTED Metal4 ( 90000 200 ) ( * 50200 ) ;
 END NETS
 END DESIGN
