@@ -188,13 +188,13 @@ Release 1.0 left five survivors at each level. The table gives each one's answer
      - Changes no output of the partition. Every register behind the gate is written in a window before it is read. The lanes' clock runs outside the multiply steps, which the clock gate assertions catch.
    * - partition
      - ``part_divider.sv:131``, ``fifo_full`` stuck at 0 in the logic of ``pair``
-     - Not reachable from the top. The divider skips pairs when the record FIFO is full, but the top drains ``u_part0`` as soon as its records come, so its FIFO never fills.
+     - Not reachable from the top, which drains ``u_part0`` as soon as its records come. The divider skips pairs when the record FIFO is full, which the partition bench catches by holding ``lag_ready`` low (section Partition bench).
    * - partition
      - ``part_divider.sv:99``, ``pair`` never reset
-     - Changes no output of the partition. The copy that starts the divider sets it to 0.
+     - Changes no record, because the copy that starts the divider sets it to 0. It breaks the reset rule, and two scan chains end on bits of ``pair``. The divider reset assertions catch it (section Partition bench).
    * - partition
-     - ``part_window_seq.sv:181``, ``read_pipe[2]`` stuck at 1 in ``fetch_enable``
-     - Not reachable from the top. The open fetch gate changes only ``nbr_out`` between reads, and ``u_part0``'s has no western neighbor to go to.
+     - ``part_window_seq.sv:212``, ``read_pipe[2]`` stuck at 1 in ``fetch_enable``
+     - Not reachable from the top, where ``u_part0``'s ``nbr_out`` goes nowhere. The open fetch gate loads ``nbr_out`` from the SRAM's held output at the first edge after a core reset, which the partition bench catches.
 
 For the nine without a test, a copy of the bench kept a hash of every output at every edge of both clocks, and each mutant gave the same hash as the design in all twelve runs, from a start of all ones and from a random one. With the new test the check catches 27 of 30 and 19 of 20 at the top and 29 of 30 and 16 of 20 in the partition.
 
@@ -203,9 +203,24 @@ Clock gate assertions
 
 ``tb/sos_clock_checks.sv`` binds four assertions into every ``sos_part``. At every edge of the partition's ``clk`` they hold the lanes' and the bank's gated clocks to the enables of *Siberut-SOS partition*, section Clock gates: the lanes' clock runs exactly when a multiply step stands in stage 4, 5 or 6, the bank's at the copy, and both while the partition is in reset. The file is not in the bench lists of the design files, because the sign-off command refuses a bench that reaches inside the design, and its mutant check cannot build such a bench on the flattened mutated design. It runs instead as one of our own checks (``doc/checks.rst``, section Clock gates). ``make clock-gates-rtl`` builds the bench with it on the RTL and runs ``workload`` and ``core_reset`` in the four-state simulator in 5 s, and ``make clock-gates-bad`` shows that both clock gate survivors in the table above fail on their own assertion, in under a second. CI runs both. All twelve runs also passed with the checker added to copies of the design files, and ``runs/mutant_survivors.rst`` has those runs.
 
+Partition bench
+---------------
+
+``tb/sos_part_tb.sv`` drives one ``sos_part`` at its own ports, for the rules that the top never exercises. It feeds ``nbr_in`` from the partition's own ``nbr_out``, writes nothing on the ring, and takes one transmit of random samples. It then runs windows 0 to 2 twice, first with ``lag_ready`` high and then with it low until window 0's records have filled the record FIFO, gives a core reset while the divider works through a window, and sends the transmit again for one more window. It checks that:
+
+* every window gives 16 records, and the held run and the window after the reset give the same records as the free run,
+* window 2 gives no ``ctl_win_done`` while the FIFO is full and the divider holds window 1,
+* ``smp_ready``, ``lag_valid``, ``ctl_captured``, ``ctl_win_done`` and ``nbr_out`` are 0 in a core reset,
+* ``nbr_out`` holds still from a window's ``ctl_win_done``, or from a reset, until the next ``ctl_win_start``.
+
+``tb/sos_divider_checks.sv`` is bound into every ``sos_part`` of this bench and of the runs of ``make peak-checks-rtl``. It asserts that the divider's state, step counter, pair counter and bank flag read 0 at every edge of a core reset.
+
+``make part-bench-rtl`` runs the bench on the RTL in under a second, and ``make mutant-survivors-bad`` runs it on copies carrying survivors 100, 108 and 109 of release 1.3.1's draw, each of which must fail on its own message. CI runs both. The sign-off command still counts the three as survivors, since its bench is the top's. ``runs/mutant_survivors_1_3_2.rst`` has the runs.
+
 What is not checked
 -------------------
 
+* The partition bench's records against the reference model. They are compared only with each other, for one sample sequence on the reset settings, and the bench runs only in the four-state simulator.
 * Lane counts other than the package's value. DR-1 asks for 8, 12 and 16 lanes, which needs ``LANES`` changed in ``sos_pkg``, so CI runs the package's 8 only.
 * Scan. ``scan_en`` and ``scan_in`` are held at 0 and ``scan_out`` is not read, and ``test_mode`` is 1 only around the one reset in ``core_reset``. The chains have their own shift simulation.
 * More than one random start. The bench cannot set the design's initial state, so each random start is a whole run, and CI makes one draw. Eight other draws (Verilator seeds 2 to 9) were run by hand and passed.

@@ -67,12 +67,12 @@ A checkout of 820b041 builds release 1.0, one of c6883af release 1.1, one of 840
 Changed from release 1.3 to 1.3.1 (`runs/release_1_3_1.rst`):
 
 - the layout: on release 1.3's top the router had reached the input pin of a corridor trunk repeater, which no rule held, through 1.14 um of Metal2 from a row edge, because the corridor's signal wires held the Metal3 tracks over the pin. Every `sg13g2_buf_8` on a trunk net at both levels is now held where it stands and its input pin ringed with blocked Metal2, so the trunk reaches it by a via stack. The balance buffers keep no ring, since in their small cells the ring made the router taper whole hops to default width (`runs/clock_trunk_pins.rst`). The partition's layout changed with its six newly ringed buffers and was signed off again.
-- the checks: `make trunk-pins` lists the access of every trunk pin against the trunk check's 2.0 um allowance. After the release commit, `tb/sos_peak_checks.sv` asserts that each peak tracker takes a sum exactly when a lane held its pair, and `make mutant-survivors-bad` fails on copies of the partition carrying survivor 96 or 105 alone, which `make peak-checks-rtl` and `make clock-gates-rtl` pass on the RTL. Neither survivor could be proved equivalent (`runs/mutant_survivors_1_3.rst`).
+- the checks: `make trunk-pins` lists the access of every trunk pin against the trunk check's 2.0 um allowance. After the release commit, `tb/sos_peak_checks.sv` asserts that each peak tracker takes a sum exactly when a lane held its pair, and `make mutant-survivors-bad` fails on copies of the partition carrying survivor 96 or 105 alone, which `make peak-checks-rtl` and `make clock-gates-rtl` pass on the RTL. Neither survivor could be proved equivalent (`runs/mutant_survivors_1_3.rst`). Later, a bench of the partition alone (`tb/sos_part_tb.sv`, `make part-bench-rtl`) and assertions on the divider's reset (`tb/sos_divider_checks.sv`) made `make mutant-survivors-bad` fail on copies carrying survivor 100, 108 or 109 as well (`runs/mutant_survivors_1_3_2.rst`).
 
 Open or noticed in release 1.3.1. `signoff/pending` lists the two own proofs of the mutated partition copies, which fail (`equivalence-mutant-peak-15`, NOT-EQUIVALENT at `lag_data[0]`) or stay undecided (`equivalence-mutant-history-group-2`); both survivors are answered by `make mutant-survivors-bad` instead.
 
 - the trunk nets that the trunk check does not follow, the ring clock's taps and balance buffers, the root stub to the root gates and the free trunk, still leave Metal3 at 16 pins, the ring taps' drops to `u_part0`, `u_part2` and `u_part3`'s `ring_clk` by 23 um of Metal2 among them, as on release 1.3. The architecture gives trunks only to the core clock from the root gates on (`runs/clock_trunk_pins.rst`).
-- the partition's control mutant score stays 70%, since the sign-off command's own draw is unchanged. Survivors 96 and 105 are answered by the own checks above, and 100, 108 and 109 rest on release 1.0's reasoning in `runs/mutant_survivors.rst`.
+- the partition's control mutant score stays 70%, since the sign-off command's own draw is unchanged. Survivors 96, 100, 105, 108 and 109 are answered by the own checks above, which the command's bench cannot hold.
 - the top's own cells draw 3.09 mW more than in release 1.3, with 11% more wire from a new placement and a repair that upsized more gates. We did not find why the placement took another course.
 
 The top's EM check passes at 48.2%. Read again, the sign-off command's current file still puts a rail's current on a pin stub: the worst row, on the VDD pin of `_45460_` (an `sg13g2_a21o_1` of 2.4 nW), carries about 100 uA. The check's grid figure for the Metal1 rails is 36.1%.
