@@ -49,7 +49,7 @@ Survivors
 
 Each mutant is applied by a sed file in ``tests/cases/`` to a copy of its one RTL file, so all instances carry it, and ``make mutant-survivors-bad`` runs the partition bench on each copy and needs the message below.
 
-Survivor 100 (``tests/cases/mutant_fifo_full.sed``) turns the divider's ``if (!fifo_full)`` into ``if (!1'b0)``. ``push`` still waits for room, but the pair counter moves on, so a pair that finds the FIFO full loses its record. In the held run the divider skips all 16 pairs of window 1 and, since ``lag_ready`` is still low, all of window 2 as well. Window 2's ``ctl_win_done`` then comes at once, and only window 0's records leave::
+Survivor 100 (``tests/cases/mutant_fifo_full.sed``) turns the divider's ``if (!fifo_full)`` into ``if (!1'b0)``. ``push`` still waits for room, but the pair counter moves on, so a pair that finds the FIFO full loses its record. In the held run the divider skips all 16 pairs of window 1 and, since ``lag_ready`` is still low, all of window 2 as well. Window 2's ``ctl_win_done`` then comes after the usual window time, and only window 0's records leave::
 
     121.06 us  held run: window 2 finished while window 0's records filled the record FIFO
     160.38 us  held run gave 16 records for 3 windows instead of 48
@@ -64,7 +64,7 @@ Survivor 109 (``tests/cases/mutant_fetch_open.sed``) ties the fetch gate's enabl
     68.06 ns   nbr_out changed from 0000 to xxxx with no window running
     137.10 us  nbr_out changed from 0000 to e3e7 with no window running
 
-``make mutant-survivors-bad`` greps for the known-value lines (8 and a hex word), so the two cases do not rest on the simulator's unknowns. The first lines of every case are kept in ``tools/excerpts/mutant_survivors_1_3_2.txt``. On the same copy of survivor 108, the top bench's ``workload`` and ``core_reset`` runs with the divider assertions fail at power-up too (4.95 ns, all four instances). Its later core resets come between the divider's windows, where the counter has wrapped to 0 after pair 15.
+``make mutant-survivors-bad`` greps for the known-value lines (8 and a hex word), so the two cases do not rest on the simulator's unknowns. The first lines of every case are kept in ``tools/excerpts/mutant_survivors_1_3_2.txt``. On the same copy of survivor 108, the top bench's ``workload`` and ``core_reset`` runs with the divider assertions fail at power-up too (4.95 ns, all four instances). In ``core_reset`` the later core resets come while the divider is idle, where the counter has wrapped to 0 after pair 15, so only the power-up reset shows it there.
 
 .. list-table:: Answers before and after
    :header-rows: 1
