@@ -192,14 +192,16 @@ set south_ports [ports_in_order {
 }]
 spread_pins $south_ports south 40 [expr {$die_width - 40}]
 
-# The clk pin is twice as wide as the top's twice-wide trunk and tall enough
-# for its via. The trunk can then enter it straight from a drop a track off
-# its centre, where at the trunk's own width the router jogged and tapered
-# to default width 2.5 um before the pin.
-set clock_box [[$block findBTerm clk] getBBox]
-set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clock_x 0] \
-    -pin_size [list $clock_pin_width $clock_pin_length] -force_to_die_boundary
+# The clock pins are twice as wide as the top's twice-wide trunk and tall
+# enough for its via. The trunk can then enter them straight from a drop a
+# track off their centre, where at the trunk's own width the router jogged
+# and tapered to default width 2.5 um before the pin.
+foreach clock {clk ring_clk} {
+    set clock_box [[$block findBTerm $clock] getBBox]
+    set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $clock -layer $pin_layer_vertical -location [list $clock_x 0] \
+        -pin_size [list $clock_pin_width $clock_pin_length] -force_to_die_boundary
+}
 
 set placed [expr {[llength $north_ports] + 32 + [llength $south_ports]}]
 if {$placed != [llength [get_ports *]]} {

@@ -144,6 +144,18 @@ proc tree_root {name pins} {
     return [list [input_pin $buffer] [output_net $buffer] [inst_xy [sta::sta_to_db_inst $buffer]]]
 }
 
+# The buffer that drives a partition's clock pin stands under the pin, with
+# a clear column up to it, because the router had joined a legalized buffer
+# 3 um beside the pin through Metal2.
+proc hold_under_pin {part_pin} {
+    set last [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $part_pin] \
+        -filter "direction == output"]]]
+    lassign [pin_xy $part_pin] pin_x pin_y
+    set last_y [lindex [hold_pin [$last findITerm X] $pin_x $pin_y] 1]
+    clear_column $pin_x [expr {$last_y + double([[$last getMaster] getHeight]) / $::dbu}] \
+        [expr {double([[[sta::sta_to_db_inst [get_cells -of_objects $part_pin]] getBBox] yMin]) / $::dbu}]
+}
+
 set free_pins {}
 set gate_pins {}
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"] {
@@ -174,15 +186,7 @@ foreach pin $gate_pins {
         set lane_y [expr {$corridor_y - $lane * $lane_pitch}]
         incr lane
         lassign [build_chain clk_$branch $part_pin $gate_xy $lane_y [pin_xy $part_pin]] nets head taps follower
-        # The buffer at the partition stands under its clk pin, with a clear
-        # column up to the pin, because the router had joined the legalized
-        # buffer 3 um beside the pin through Metal2.
-        set last [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $part_pin] \
-            -filter "direction == output"]]]
-        lassign [pin_xy $part_pin] pin_x pin_y
-        set last_y [lindex [hold_pin [$last findITerm X] $pin_x $pin_y] 1]
-        clear_column $pin_x [expr {$last_y + double([[$last getMaster] getHeight]) / $dbu}] \
-            [expr {double([[[sta::sta_to_db_inst [get_cells -of_objects $part_pin]] getBBox] yMin]) / $dbu}]
+        hold_under_pin $part_pin
         dict set pad_rows $branch [list [lindex $gate_xy 0] $lane_y]
         dict set branches $branch [list clk u_part$index/clk {}]
     } else {
@@ -228,12 +232,26 @@ set ring_root_xy [list [expr {([$ring_pin xMin] + [$ring_pin xMax]) / 2.0 / $dbu
 set lane_y [expr {$corridor_y - $lane * $lane_pitch}]
 incr lane
 
+# A partition's tap drives a buffer under the partition's ring_clk pin, as
+# the core clock's chains do. Fed from the lane alone, the tap's drop had
+# run 23 um on Metal2 to the antenna diode at the pin. The taps are held in
+# the lane's row with their balance buffers, which the router had joined
+# through Metal2 to taps that the legalizer had put a row up.
 set ring_taps {}
 foreach load $ring_loads {
     lassign $load branch pin tree
     lassign [pin_xy [get_pins $pin]] x y
-    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins [get_pins $pin] -location [list $x $lane_y] \
+    set loads [get_pins $pin]
+    if {$tree eq ""} {
+        set drop [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name ${branch}_drop -net_name ${branch}_drop]
+        hold_under_pin [get_pins $pin]
+        lappend trunk_nets [output_net $drop]
+        set loads [input_pin $drop]
+    }
+    set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $lane_y] \
         -buffer_name ${branch}_tap -net_name ${branch}_tap]
+    hold_at [sta::sta_to_db_inst $buffer] $x $lane_y
     dict set pad_rows $branch [list $x $lane_y]
     lappend trunk_nets [output_net $buffer]
     lappend ring_taps [list $x [input_pin $buffer]]
@@ -244,6 +262,13 @@ set ring_taps [lsort -real -index 0 $ring_taps]
 lassign [lindex $ring_taps end] far_x far_pin
 lassign [build_chain ring_spine $far_pin $ring_root_xy $lane_y [list $far_x $lane_y]] nets head spine
 lappend trunk_nets {*}$nets
+
+# The spine's last buffer stands beside the farthest tap in its row, since
+# the legalizer had put it a row up and the router joined the two through
+# Metal2.
+set spine_end [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $far_pin] \
+    -filter "direction == output"]]]
+hold_at $spine_end [expr {$far_x - double([[$spine_end getMaster] getWidth]) / $dbu}] $lane_y
 set rise [expr {$lane_y - [lindex $ring_root_xy 1]}]
 foreach tap [lrange $ring_taps 0 end-1] {
     lassign $tap x pin
@@ -262,6 +287,12 @@ foreach tap [lrange $ring_taps 0 end-1] {
 set ring_root [insert_buffer -buffer_cell $trunk_buffer -load_pins [list $head] -location $ring_root_xy \
     -buffer_name ring_root -net_name ring_root]
 lappend trunk_nets [output_net $ring_root] ring_clk
+
+# The root buffer and the spine's first buffer stand side by side in one
+# row. Legalized a row apart, they were joined through Metal2.
+lassign [hold_at [sta::sta_to_db_inst $ring_root] {*}$ring_root_xy] root_x root_y
+set root_width [expr {double([[[sta::sta_to_db_inst $ring_root] getMaster] getWidth]) / $dbu}]
+hold_at [sta::sta_to_db_inst [get_cells -of_objects $head]] [expr {$root_x + $root_width}] $root_y
 
 foreach net [lsort -unique $trunk_nets] {
     trunk_net $net
@@ -335,6 +366,19 @@ foreach clock {clk ring_clk} {
     puts "CLOCK $clock balanced in $round rounds"
 }
 clear_trunk_inputs
+
+# Root buffer outputs and root gates
+# Each root buffer drives loads in several rows, and the router left its
+# output pin through Metal2 to reach a free Metal3 track a row away. The
+# root gates stand in a column one row apart, and the router joined their
+# clock pins through Metal2 between the rows. The ring round each of these
+# pins makes it take a via stack at the pin.
+foreach buffer [list $root $ring_root] {
+    clear_pin [sta::sta_to_db_pin [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+foreach pin $gate_pins {
+    clear_pin [sta::sta_to_db_pin $pin]
+}
 estimate_parasitics -placement
 foreach clock {clk ring_clk} {
     foreach corner $corners {
