@@ -326,16 +326,16 @@ clock-trunks-top:
 	$(call clock_trunks,top,$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/trunks/top.log)
 
 # Pin access of every trunk pin, closest to the allowance first
-# $(call trunk_pins,DEF,LEFS,REPORT)
+# $(call trunk_pins,LEVEL,DEF,LEFS,REPORT)
 define trunk_pins
-	TRUNK_DEF=$(1) TRUNK_LEF="$(2)" TRUNK_PIN_REPORT=$(3) $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/trunk_pin_access.tcl
+	TRUNK_LEVEL=$(1) TRUNK_DEF=$(2) TRUNK_LEF="$(3)" TRUNK_PIN_REPORT=$(4) $(OPENROAD) -threads $(CHECK_THREADS) -exit scripts/trunk_pin_access.tcl
 endef
 
 .PHONY: trunk-pins
 trunk-pins:
 	@mkdir -p $(CHECKS)/trunks
-	$(call trunk_pins,$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/trunks/part_pins.csv)
-	$(call trunk_pins,$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/trunks/top_pins.csv)
+	$(call trunk_pins,part,$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/trunks/part_pins.csv)
+	$(call trunk_pins,top,$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/trunks/top_pins.csv)
 
 # Each level's fragment passes as drawn, and fails with a Metal2 run or a minimum-width Metal3 run
 TRUNK_CASE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/checks_trunk_block.lef

@@ -1,102 +1,17 @@
 # Clock trunks of a routed level: layer and width of every wire of both clocks' trunks
-# The core clock's trunk runs from the clk port through the root buffer and each partition's root
-# gate to u_partN/clk, and on inside the partition from clk to its first clock gates. The ring
-# clock's runs from the ring_clk port to each u_partN/ring_clk, and on inside the partition from
-# ring_clk to the first clock gates that it reaches (u_gate_ring).
-set level $::env(TRUNK_LEVEL)
 set check_name clock_trunks
 source [file join [file dirname [info script]] trunk_layout.tcl]
 set access [expr {round($access_um * $dbu)}]
 
-proc kind {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        return block
-    }
-    set name [$master getName]
-    if {[regexp {^sg13g2_s?lgcp_} $name]} {
-        return gate
-    }
-    if {[regexp {^sg13g2_(buf|inv)_} $name]} {
-        return buffer
-    }
-    return other
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return "NULL"
-}
-
-# Trunk nets
-# A net is trunk when it leads through buffers (and, at the top, through the
-# root gates) to one of the clock's ends: a partition's clk or ring_clk pin
-# at the top, the first clock gates of the clock inside the partition. The
-# branches to ungated registers and the top's own gated trees lead to no end
-# and are tree.
-proc leads_to_end {net depth} {
-    global trunk_nets ends end_pin through_gates
-    set found 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set next "NULL"
-        switch [kind $inst] {
-            block {
-                if {$pin eq $end_pin} {
-                    lappend ends "[$inst getName]/$pin"
-                    set found 1
-                }
-            }
-            gate {
-                if {$pin ne "CLK"} {
-                    continue
-                }
-                if {$through_gates} {
-                    set next [output_net $inst]
-                } else {
-                    lappend ends [$inst getName]
-                    set found 1
-                }
-            }
-            buffer {
-                set next [output_net $inst]
-            }
-        }
-        if {$next ne "NULL" && $depth < 256 && [leads_to_end $next [expr {$depth + 1}]]} {
-            set found 1
-        }
-    }
-    if {$found} {
-        lappend trunk_nets $net
-    }
-    return $found
-}
-
 set trunk_nets {}
 set failures 0
-if {$level eq "top"} {
-    set through_gates 1
-    set clocks {clk clk ring_clk ring_clk}
-} else {
-    set through_gates 0
-    set clocks {clk {} ring_clk {}}
-}
 foreach {port end_pin} $clocks {
-    set ends {}
-    set before [llength $trunk_nets]
-    set pin [$block findBTerm $port]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![leads_to_end [$pin getNet] 0]} {
+    set nets [follow_trunk $port]
+    if {[llength $nets] == 0} {
         puts "FAIL clock_trunks: no trunk leads from the $port port of $::env(TRUNK_DEF)"
         exit 1
     }
+    lappend trunk_nets {*}$nets
     if {$level eq "top"} {
         set blocks 0
         foreach inst [$block getInsts] {
@@ -113,9 +28,9 @@ foreach {port end_pin} $clocks {
             puts "FAIL clock_trunks: no block with a $end_pin pin in $::env(TRUNK_DEF)"
             exit 1
         }
-        puts "trunk from the $port port to [llength $ends] partition pins over [expr {[llength $trunk_nets] - $before}] nets"
+        puts "trunk from the $port port to [llength $ends] partition pins over [llength $nets] nets"
     } else {
-        puts "trunk from the $port port to [llength $ends] clock gates over [expr {[llength $trunk_nets] - $before}] nets"
+        puts "trunk from the $port port to [llength $ends] clock gates over [llength $nets] nets"
     }
 }
 set trunk_nets [lsort -unique $trunk_nets]

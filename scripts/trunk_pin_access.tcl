@@ -1,5 +1,6 @@
 # Pin access of every clock trunk pin of a routed level
-# A trunk net is one with the clock_trunk rule. Each wire below the trunk's
+# A trunk net is one with the clock_trunk rule, and a pin's clock is the port whose trunk the trunk
+# check follows through it (none for the free and band trunks and the ring clock's own tree). Each wire below the trunk's
 # lowest layer or under its width is put to the pin that it lies closest
 # to, and the pin's margin is the access allowance less the farthest such
 # wire reaches beyond the pin's box. A pin reached by vias and full trunk
@@ -15,6 +16,13 @@ proc um {value} {
 proc reach {shape box} {
     return [expr {max(0, [$box xMin] - [$shape xMin], [$shape xMax] - [$box xMax],
         [$box yMin] - [$shape yMin], [$shape yMax] - [$box yMax])}]
+}
+
+set clock_of [dict create]
+foreach port [dict keys $clocks] {
+    foreach net [follow_trunk $port] {
+        dict set clock_of [$net getName] $port
+    }
 }
 
 set rows {}
@@ -68,7 +76,11 @@ foreach net [$block getNets] {
     foreach pin $pins {
         lassign $pin name box master
         lassign [dict get $access $name] farthest longest where
-        lappend rows [list [expr {$access_um - [um $farthest]}] [$net getName] $name $master $longest $where]
+        set clock -
+        if {[dict exists $clock_of [$net getName]]} {
+            set clock [dict get $clock_of [$net getName]]
+        }
+        lappend rows [list [expr {$access_um - [um $farthest]}] $clock [$net getName] $name $master $longest $where]
     }
 }
 
@@ -78,11 +90,20 @@ if {$nets == 0} {
 }
 set rows [lsort -real -index 0 $rows]
 set out [open $::env(TRUNK_PIN_REPORT) w]
-puts $out "margin_um,net,pin,cell,longest_low_or_narrow_um,farthest_wire"
+puts $out "margin_um,clock,net,pin,cell,longest_low_or_narrow_um,farthest_wire"
 foreach row $rows {
-    lassign $row margin net pin master longest where
-    puts $out [format "%.3f,%s,%s,%s,%.3f,%s" $margin $net $pin $master $longest $where]
+    lassign $row margin clock net pin master longest where
+    puts $out [format "%.3f,%s,%s,%s,%s,%.3f,%s" $margin $clock $net $pin $master $longest $where]
 }
 close $out
 puts [format "trunk pin access: %d nets, %d pins, smallest margin %.3f um at %s" $nets [llength $rows] \
-    [lindex $rows 0 0] [lindex $rows 0 2]]
+    [lindex $rows 0 0] [lindex $rows 0 3]]
+foreach port [concat [dict keys $clocks] -] {
+    foreach row $rows {
+        if {[lindex $row 1] eq $port} {
+            puts [format "trunk pin access of %s: smallest margin %.3f um at %s" \
+                [expr {$port eq "-" ? "the other trunk nets" : "the $port trunk"}] [lindex $row 0] [lindex $row 3]]
+            break
+        }
+    }
+}
