@@ -1,4 +1,9 @@
 # Clock trunks of a routed level: layer and width of every wire of both clocks' trunks
+# The core clock's trunk runs from the clk port through the root buffer and each partition's root
+# gate to u_partN/clk, and on inside the partition from clk to its first clock gates. The ring
+# clock's runs from the ring_clk port to each u_partN/ring_clk, and on inside the partition from
+# ring_clk to the first clock gates that it reaches (u_gate_ring).
+# Branches off a trunk to ungated registers, and the top's free and band trunks, are tree.
 set check_name clock_trunks
 source [file join [file dirname [info script]] trunk_layout.tcl]
 set access [expr {round($access_um * $dbu)}]

@@ -1,8 +1,4 @@
-# A routed level for the trunk scripts, the trunk rule and the trunk nets of each clock
-# The core clock's trunk runs from the clk port through the root buffer and each partition's root
-# gate to u_partN/clk, and on inside the partition from clk to its first clock gates. The ring
-# clock's runs from the ring_clk port to each u_partN/ring_clk, and on inside the partition from
-# ring_clk to the first clock gates that it reaches (u_gate_ring).
+# A routed level for the trunk scripts, the trunk rule and the trunk nets of each clock (see clock_trunks.tcl)
 set lowest_layer Metal3
 set width_factor 2.0
 # A wire that lies within this distance of a pin on its net is taken as the pin's access, on any layer,
