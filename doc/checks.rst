@@ -47,7 +47,7 @@ Until a level has its final netlist, the checks read the placed one and say whic
      - ``clock_trunks.tcl``
      - layer and width of every clock trunk wire
      - Metal3 or above, at least twice the minimum width
-     - a Metal2 run and a minimum-width run (``clock-trunks-bad``)
+     - Metal2 runs and minimum-width runs on both clocks, a missing ``ring_clk`` port and a missing DEF (``clock-trunks-bad``)
    * - ``reset-trees-part``, ``reset-trees-top``
      - ``reset_trees.tcl``
      - insertion delay and slew of every reset tree on the routed layout, slow corner
@@ -222,11 +222,13 @@ The failure case is a hand-made pair of runs (``checks_ir_part`` and ``checks_ir
 Clock trunks
 ------------
 
-``clock_trunks.tcl`` reads a routed DEF and follows the ``clk`` trunk through buffers and inverters. At the top it goes back from each partition's ``clk`` pin to the root clock gate that drives it, and fails if no clock gate does. In the partition it goes forward from the ``clk`` pin to every clock gate's ``CLK`` pin, and keeps the nets that lead to one. Every wire segment of those nets must lie on Metal3 or above and be at least twice the layer's minimum width from the LEF. A wire within 2 um of a pin on its net is counted as that pin's access and is exempt, since the router reaches a cell's Metal1 pin, or a port drawn at minimum width, through short default-width pieces. The length exempted this way is printed beside the trunk's.
+``clock_trunks.tcl`` reads a routed DEF and follows both clocks' trunks forward from their ports through buffers and inverters, keeping the nets that lead to an end. At the top it passes through the root gates and ends at every partition's ``clk`` pin for the ``clk`` port and at every ``ring_clk`` pin for the ``ring_clk`` port, and it fails if a port is missing or a partition pin is not reached. In the partition it ends at the first clock gates' ``CLK`` pins, from ``clk`` and from ``ring_clk``, and fails if either port reaches none. Branches to ungated registers and the top's free and band trunks lead to no end and are not checked. Every wire segment of those nets must lie on Metal3 or above and be at least twice the layer's minimum width from the LEF. A wire within 2 um of a pin on its net is counted as that pin's access and is exempt, since the router reaches a cell's Metal1 pin, or a port drawn at minimum width, through short default-width pieces. The length exempted this way is printed beside the trunk's.
 
 The routed layouts of commit c8a2fc2 failed on pin access, with Metal2 runs of up to 11.2 um into the partition's clock gates (23.5 um in all) and of 2.8 and 3.2 um at two of the top's trunk buffers. The trunk scripts now hold the cells at each end of a trunk in line with the pin they serve and keep Metal2 out of the straight drops between them, and both levels pass: the partition with 1,735.4 um of trunk and 34.2 um of pin access, the top with 13,565.0 um and 62.1 um, nothing below Metal3 and nothing under twice the width (part_route_6 and top_route_11 in ``runs/clock_trunk_access.rst``). After the flow's parasitics changed, a gate placed beside a first-level trunk buffer's input pushed the partition's drop 0.115 um past the allowance. Those buffers now have Metal2 blocked round their input pins, and the partition passes with 4,022.4 um of trunk, more than before because ``u_gate_history`` now shares a cluster with the SRAM branch (part_route_12 in the same record). In the first release run of 1.1 the check failed on 0.48 um of the partition's trunk at minimum width, at two drops beside ``u_mem2``'s edge, where that cluster's buffer had landed between two SRAMs. Such a buffer now stands east of the SRAM column, and the release layout passes with 3,640.5 um of trunk and 40.1 um of pin access (``runs/release_1_1_fixes.rst``).
 
-The failure cases are hand-made DEF fragments of each level using the kit's cells and a stand-in block (``checks_trunk_block.lef``). Each passes as drawn (``*_good.def``), and fails with one trunk run moved to Metal2 or drawn at minimum width on Metal3 (``*_bad.def``).
+The failure cases are hand-made DEF fragments of each level using the kit's cells and a stand-in block (``checks_trunk_block.lef``) with both clock pins. Each good case passes as drawn (``*_good.def``). The bad cases move one trunk run to Metal2 or draw it at minimum width: the partition's core trunk (``part_bad``) and ring trunk (``part_ring_bad``), the top's trunk to a partition (``top_bad``), the stub from the ``clk`` port to the root gate (``top_root_bad``) and the ring clock's drop to ``ring_clk`` (``top_ring_bad``). A top without a ``ring_clk`` port and a missing DEF fail as well. The check before the ring clock and the root stub were added passed ``top_root_bad``, ``top_ring_bad`` and ``part_ring_bad``.
+
+``make trunk-pins`` (``trunk_pin_access.tcl``) lists the access of every pin of every net with the ``clock_trunk`` rule against the 2 um allowance, with the clock whose trunk the check follows through the net, and prints the smallest margin per clock. It is a list to read, not a check.
 
 Reset trees
 -----------

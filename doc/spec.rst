@@ -235,7 +235,9 @@ Clock
 
 ``clk`` enters at the west edge. The root clock gates sit right there, one for each partition and one for each group of top units, so the ungated tree is only the stub from the pin to the gates and the sequencer. This is what keeps idle power inside its budget. From each partition's gate a trunk runs east along the corridor to that partition's ``clk`` pin on its south edge, and inside the partition on to its first gating level. Trunks are routed on Metal3 or above at twice the minimum width, and their delays are matched so that the four partitions and the band see the same insertion delay. ``ring_clk`` enters at the south edge and its branches are not matched, so each partition's constraints give ``ring_in`` a hold margin of 0.5 ns.
 
-The trunk's cells at its ends are held in place, because the router otherwise reaches a pin a few rows off the trunk through Metal2. In the partition the root buffer stands right above the ``clk`` pin, and each clock gate of the first level stands in the row of the trunk buffer that drives it, so the last leg runs along that row and drops to the ``CLK`` pin through a via stack. Inside each of those trunk buffers Metal2 is blocked in a ring round the input pin, so the drop from the root lands on the pin too. At the top the last buffer of each partition's trunk stands right below that partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the balancing buffers of each core clock branch keep to one row. Where the trunk drops straight from a pin to the cell held below or above it, a 6 um wide column of Metal2 is blocked for routing, since the router takes Metal2 as readily as Metal4 for such a drop. The partition's ``clk`` pin is 0.8 um wide, twice the trunk's width, so the trunk enters it straight even when its drop lands a track off the pin's centre. A partition trunk buffer whose loads centre over the SRAM column, or in the strip on an SRAM's side without pins, stands 10 um east of the column's halo instead. Wires from that strip can leave it only round the column's east end on Metal4, and there the router narrowed the trunk beside an SRAM's edge.
+Both clocks have trunks from their ports. The core clock's trunk runs from the ``clk`` port through the root buffer and each partition's root gate to that partition's ``clk`` pin, and inside the partition from ``clk`` to the first clock gates. The ring clock's trunk runs from the ``ring_clk`` port along one spine to each partition's ``ring_clk`` pin, and inside the partition from ``ring_clk`` to the first clock gate that it reaches (``u_gate_ring``). Branches off a trunk to ungated registers, such as the sequencer, the reset synchronizers and the ring's ungated flops, belong to the tree, and so do the free and band trunks to the top's own units.
+
+The trunk's cells at its ends are held in place, because the router otherwise reaches a pin a few rows off the trunk through Metal2. In the partition the root buffer stands right above the ``clk`` pin, and each clock gate of the first level stands in the row of the trunk buffer that drives it, so the last leg runs along that row and drops to the ``CLK`` pin through a via stack. Inside each of those trunk buffers Metal2 is blocked in a ring round the input pin, so the drop from the root lands on the pin too. At the top the last buffer of each partition's trunk stands right below that partition's ``clk`` pin, the first buffer after each root gate stands in the gate's row, and the balancing buffers of each core clock branch keep to one row. Where the trunk drops straight from a pin to the cell held below or above it, a 6 um wide column of Metal2 is blocked for routing, since the router takes Metal2 as readily as Metal4 for such a drop. The partition's ``clk`` and ``ring_clk`` pins are 0.8 um wide, twice the trunk's width, so the trunk enters them straight even when its drop lands a track off the pin's centre. Each ring tap at the top drives a buffer held under its partition's ``ring_clk`` pin, as the core clock's chains do, and the taps stand in the lane's row with their balancing buffers. The root buffers' outputs and the root gates' clock pins get the Metal2 ring as well. A partition trunk buffer whose loads centre over the SRAM column, or in the strip on an SRAM's side without pins, stands 10 um east of the column's halo instead. Wires from that strip can leave it only round the column's east end on Metal4, and there the router narrowed the trunk beside an SRAM's edge.
 
 Budgets
 -------
