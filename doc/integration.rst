@@ -341,7 +341,7 @@ The block is a core-level macro, and the chip provides the rest:
 Measured figures
 ----------------
 
-The figures below come from the ``make signoff`` run that signed off release 1.2 at commit 8407c8e (RTL 5c2909f with ``eco/min_lags_16.patch``), recorded in ``runs/release_1_2.rst``. Runs ``part_signoff_10`` (partition) and ``top_signoff_10`` (the ECO's top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Every figure but the top's shift setup and flat shift setup, each 1 ps lower, equals that of release 1.1. Flat timing, idle power, IR and EM come from the same run's own checks, on its layouts and sign-off parasitics. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
+The figures below come from the ``make signoff`` run that signed off release 1.3.2 at commit caa2583, recorded in ``runs/release_1_3_2.rst``. Runs ``part_signoff_14`` (partition) and ``top_signoff_14`` (top) are its two sign-off runs, which gave SIGNOFF PASS at both levels. Flat timing, idle power, IR and EM come from the same run's own checks, on its layouts and sign-off parasitics. Power, current, drop, electromigration and slack rest on the kit's Liberty models of the SRAMs, so they are estimates. The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C.
 
 .. list-table::
    :header-rows: 1
@@ -350,46 +350,46 @@ The figures below come from the ``make signoff`` run that signed off release 1.2
      - value
      - run
    * - peak power, slow corner (estimate)
-     - 275.8 mW in all: 59.11 mW in each partition (27.0 mW of it in its SRAMs), the rest in the top's own cells and its two SRAMs
-     - ``top_signoff_10``, workload run from 664.9 to 1,129.8 us
+     - 217.9 mW in all: 44.21 mW in each partition (20.5 mW of it in its SRAMs), 41.05 mW in the top's own cells and its two SRAMs
+     - ``top_signoff_14``, workload run from 664.9 to 1,129.8 us
    * - peak supply current at 1.08 V (estimate)
-     - 255 mA, and 319 mA at 1.25 times peak
+     - 202 mA, and 252 mA at 1.25 times peak
      - from the peak power above
    * - idle standard-cell power
-     - 3.49 mW, 2.1% of the 167.2 mW of the standard cells at full load (limit 15%), SRAMs not counted
+     - 3.19 mW, 2.4% of the 135.1 mW of the standard cells at full load (limit 15%), SRAMs not counted
      - ``make idle-power`` with both levels' sign-off parasitics
    * - IR drop of the top at peak (estimate)
-     - VSS 0.613% (6.62 mV), VDD 0.579% (6.26 mV), limit 1.0%
-     - ``top_signoff_10``
+     - VDD 0.477% (5.16 mV), VSS 0.473% (5.11 mV), limit 1.0%
+     - ``top_signoff_14``
    * - IR drop of the partition at peak (estimate)
-     - VDD 0.055% (0.60 mV), VSS 0.050% (0.54 mV), limit 0.6%
-     - ``part_signoff_10``
+     - VDD 0.038% (0.41 mV), VSS 0.053% (0.57 mV), limit 0.6%
+     - ``part_signoff_14``
    * - IR drop of both levels added at 1.25 times peak (estimate)
-     - VDD 0.793%, VSS 0.829%, limit 2%. The top's own solution puts ``u_part0``'s VSS terminal at 0.809%, so the bound with that terminal is 0.871%.
+     - VDD 0.644%, VSS 0.658%, limit 2%
      - ``make power-integrity`` in the same run
    * - supply EM at 1.25 times peak (estimate)
-     - grid wires and vias: top 42.2% (a Metal1 rail), partition 12.9% (a Metal1 rail) of the DC limit, limit 60%. The top's check fails at 60.5% on a row of the sign-off command's current file that runs through a cell's pin stub, whose current the layout cannot carry (``runs/release_1_1.rst``, Open item, and ``runs/release_1_2.rst``); the partition's worst such row is 14.5%
+     - top 44.2%, partition 12.5% of the DC limit, limit 60%, both on Metal1. The top's worst row is a cell's pin stub that the sign-off command's current file gives far more than the cell's own current (``runs/release_1_3_2.rst``); its Metal1 rails reach 34.2% and its via arrays 5.0%
      - ``make em-top``, ``make em-part`` in the same run
    * - ``clk`` arrival at the top's port registers
-     - mean 4.36 ns slow, 2.80 ns typical, 1.93 ns fast, port register skew at most 0.27 ns
-     - ``top_signoff_10``, clocks check
+     - mean 4.16 ns slow, 2.62 ns typical, 1.77 ns fast, port register skew at most 0.31 ns (func) and 0.36 ns (shift)
+     - ``top_signoff_14``, clocks check
    * - ``ring_clk`` arrival at the top's port registers
-     - mean 3.55 ns slow, 2.32 ns typical, 1.61 ns fast
-     - ``top_signoff_10``, clocks check
+     - mean 2.77 ns slow, 1.73 ns typical, 1.18 ns fast
+     - ``top_signoff_14``, clocks check
    * - setup and hold slack of the top (estimate)
-     - functional setup +0.425 ns (slow), shift setup and recovery +0.159 ns (slow), hold +0.102 ns (fast)
-     - ``top_signoff_10``
+     - functional setup +0.624 ns (slow), shift setup +4.149 ns (slow), hold +0.107 ns (fast)
+     - ``top_signoff_14``
    * - setup and hold slack of the partition (estimate)
-     - functional setup +0.871 ns (slow), shift setup +6.889 ns (slow), hold +0.097 ns (fast)
-     - ``part_signoff_10``
+     - functional setup +0.932 ns (slow), shift setup +7.204 ns (slow), hold +0.097 ns (fast)
+     - ``part_signoff_14``
    * - flat timing across both levels (estimate)
-     - functional setup +0.424 ns, hold +0.064 ns (fast), removal +0.143 ns (fast); shift setup and recovery +0.402 ns, hold +0.064 ns, removal +0.116 ns; neighbor bus hold margin at least 0.631 ns
+     - functional setup +0.621 ns, hold +0.079 ns (fast), recovery +3.612 ns, removal +0.272 ns (fast); shift setup and recovery +2.832 ns, hold +0.079 ns, removal +0.238 ns (fast); neighbor bus hold margin at least 0.724 ns
      - ``make flat-timing`` with both levels' sign-off parasitics
    * - scan chains of the partition, chains 0 to 4
-     - 1,844, 1,847, 1,846, 1,846 and 83 flops
+     - 1,848, 1,849, 1,849, 1,849 and 83 flops
      - ``make scan-shift-part``
    * - scan chains of the block, chains 0 to 4
-     - 8,744, 8,756, 8,752, 8,752 and 513 flops, of which 1,368, 1,368, 1,368, 1,368 and 181 are the top's own
+     - 8,760, 8,764, 8,764, 8,764 and 513 flops, of which 1,368, 1,368, 1,368, 1,368 and 181 are the top's own
      - ``make scan-shift-top``
 
 The insertion delay to every port register at each corner is also carried by the Liberty views.
