@@ -113,3 +113,13 @@ part_release_6,sos_part,7781a68,signoff --release at cb8556e (SIGNOFF PASS),0.00
 top_release_6,sos_top,7781a68,signoff --release at cb8556e (SIGNOFF PASS),0.000,0.00,0.103,0,0,825262,33.5,release_1_3_1.rst
 part_eco_rehearsal_5,sos_part,7781a68,metal-only ECO rehearsal on the release layout of cb8556e (SIGNOFF PASS sos_part_eco; equivalence base layers spare cells pass),0.000,0.00,0.101,0,0,768681,58.0,release_1_3_1.rst
 top_eco_rehearsal_4,sos_top,7781a68,metal-only ECO rehearsal on the release layout of cb8556e (SIGNOFF PASS sos_top_eco; equivalence base layers spare cells pass),0.000,0.00,0.104,0,0,825262,33.5,release_1_3_1.rst
+part_route_trunk_4,sos_part,7781a68,to GDS with the ring_clk pin 0.8 um wide (clock-trunks-part PASS on both clocks; DEF equal to part_signoff_14's),0.000,0.00,0.098,0,0,775101,58.2,clock_trunk_roots.rst
+top_route_trunk_4,sos_top,7781a68,to GDS with the ring taps held under the ring_clk pins and the root buffers' outputs ringed (clock-trunks-top FAIL: 7.7 um of Metal2 between the root gates and at the spine's last buffer),0.000,0.00,0.100,0,0,810320,33.0,clock_trunk_roots.rst
+top_route_trunk_5,sos_top,7781a68,to GDS with the root gates' clock pins ringed and the spine's last buffer held beside the farthest tap (clock-trunks-top PASS on both clocks; kept),0.000,0.00,0.104,0,0,805635,32.8,clock_trunk_roots.rst
+top_route_trunk_6,sos_top,7781a68,to GDS with the output of every top trunk buffer ringed as well (clock-trunks-top PASS; free trunk unchanged and hold 9 ps lower; not kept),0.000,0.00,0.095,0,0,805568,32.8,clock_trunk_roots.rst
+part_signoff_14,sos_part,7781a68,make signoff at caa2583 (SIGNOFF PASS; power_mw 44.208; 37 of 37 steps),0.000,0.00,0.097,0,0,775101,58.2,release_1_3_2.rst
+top_signoff_14,sos_top,7781a68,make signoff at caa2583 (SIGNOFF PASS; power_mw 217.885; 37 of 37 steps),0.000,0.00,0.107,0,0,805795,32.8,release_1_3_2.rst
+part_release_7,sos_part,7781a68,signoff --release at caa2583 (SIGNOFF PASS),0.000,0.00,0.097,0,0,775101,58.2,release_1_3_2.rst
+top_release_7,sos_top,7781a68,signoff --release at caa2583 (SIGNOFF PASS),0.000,0.00,0.107,0,0,805795,32.8,release_1_3_2.rst
+part_eco_rehearsal_6,sos_part,7781a68,metal-only ECO rehearsal on the release layout of caa2583 (SIGNOFF PASS sos_part_eco; equivalence base layers spare cells pass),0.000,0.00,0.097,0,0,775101,58.2,release_1_3_2.rst
+top_eco_rehearsal_5,sos_top,7781a68,metal-only ECO rehearsal on the release layout of caa2583 (SIGNOFF PASS sos_top_eco; equivalence base layers spare cells pass),0.000,0.00,0.107,0,0,805795,32.8,release_1_3_2.rst
