@@ -187,6 +187,10 @@ define simulate_bench_fails
 	grep -m 1 "^ERROR: .*: $(6)$$" $(5)
 endef
 
+# $(call simulate_bench_expect,TOP_MODULE,FILES,DEFINES,ARGUMENTS,LOG[,MESSAGE]): simulate_bench, or
+# simulate_bench_fails when MESSAGE is given
+simulate_bench_expect = $(if $(6),$(call simulate_bench_fails,$(1),$(2),$(3),$(4),$(5),$(6)),$(call simulate_bench,$(1),$(2),$(3),$(4),$(5)))
+
 # $(call flat_timing,MODE,LOG,EXTRA_ENVIRONMENT)
 define flat_timing
 	FLAT_MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
