@@ -132,7 +132,7 @@ bound_bench_files = $(KIT_MODELS) $(TOP_RTL) $(filter-out $(COMMON_RTL),$(1)) $(
 # $(call bound_bench_run,FOLDER,PARTITION_RTL,ASSERTIONS,RUN[,MESSAGE]): a passing run, or with
 # MESSAGE a run that must fail on it
 define bound_bench_run
-	$(if $(5),$(call simulate_bench_fails,sos_tb,$(call bound_bench_files,$(2),$(3)),FUNCTIONAL,+test=$(4),$(1)/$(4).log,$(5)),$(call simulate_bench,sos_tb,$(call bound_bench_files,$(2),$(3)),FUNCTIONAL,+test=$(4),$(1)/$(4).log))
+	$(call simulate_bench_expect,sos_tb,$(call bound_bench_files,$(2),$(3)),FUNCTIONAL,+test=$(4),$(1)/$(4).log,$(5))
 
 endef
 
@@ -337,7 +337,8 @@ trunk-pins:
 	$(call trunk_pins,part,$(CHECK_PART_DEF),$(KIT_LEFS),$(CHECKS)/trunks/part_pins.csv)
 	$(call trunk_pins,top,$(CHECK_TOP_DEF),$(KIT_LEFS) $(PART)/sos_part.lef,$(CHECKS)/trunks/top_pins.csv)
 
-# Each level's fragment passes as drawn, and fails with a Metal2 run or a minimum-width Metal3 run
+# Each level's fragment passes as drawn, and fails with a Metal2 or minimum-width run on either clock's trunk,
+# without a ring_clk port, or without a layout
 TRUNK_CASE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef tests/cases/checks_trunk_block.lef
 TRUNK_CASES := $(addprefix tests/cases/checks_trunk_,part_good.def part_bad.def part_ring_bad.def top_good.def top_bad.def \
 	top_root_bad.def top_ring_bad.def top_no_ring.def)

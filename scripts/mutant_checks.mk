@@ -34,7 +34,7 @@ PART_BENCH_FILES := tb/sos_part_tb.sv tb/sos_divider_checks.sv
 # $(call part_bench_run,FOLDER,PARTITION_RTL[,MESSAGE])
 define part_bench_run
 	@mkdir -p $(1)
-	$(if $(3),$(call simulate_bench_fails,sos_part_tb,$(KIT_MODELS) $(2) $(PART_BENCH_FILES),FUNCTIONAL,,$(1)/records.log,$(3)),$(call simulate_bench,sos_part_tb,$(KIT_MODELS) $(2) $(PART_BENCH_FILES),FUNCTIONAL,,$(1)/records.log))
+	$(call simulate_bench_expect,sos_part_tb,$(KIT_MODELS) $(2) $(PART_BENCH_FILES),FUNCTIONAL,,$(1)/records.log,$(3))
 endef
 
 .PHONY: peak-checks-rtl part-bench-rtl mutant-survivors-bad

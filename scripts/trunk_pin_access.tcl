@@ -1,10 +1,9 @@
 # Pin access of every clock trunk pin of a routed level
 # A trunk net is one with the clock_trunk rule, and a pin's clock is the port whose trunk the trunk
-# check follows through it (none for the free and band trunks and the ring clock's own tree). Each wire below the trunk's
-# lowest layer or under its width is put to the pin that it lies closest
-# to, and the pin's margin is the access allowance less the farthest such
-# wire reaches beyond the pin's box. A pin reached by vias and full trunk
-# wires alone keeps the whole allowance.
+# check follows through it (none for the free and band trunks and the ring clock's own tree). Each
+# wire below the trunk's lowest layer or under its width is put to the pin that it lies closest to,
+# and the pin's margin is the access allowance less the farthest such wire reaches beyond the pin's box.
+# A pin reached by vias and full trunk wires alone keeps the whole allowance.
 set check_name trunk_pin_access
 source [file join [file dirname [info script]] trunk_layout.tcl]
 
