@@ -27,7 +27,45 @@ The release run
     SIGNOFF PASS sos_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS sos_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-``lock`` ran inside both sign-off runs and passed (3 of 3 items each), and the top's goals passed, the power goal among them. ``signoff run --release`` then ran on both levels from the same build folder (``-j 5`` each, beside the end of ``make signoff`` and the ECO rehearsal), in runs ``part_release_7`` and ``top_release_7``::
+``lock`` ran inside both sign-off runs and passed (3 of 3 items each), and the top's goals passed, the power goal among them.
+
+The top's verdict table in ``top_signoff_14``, without its notes (the partition's has the same checks but ``levels``, which is not applicable there)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  placement    3 of 3 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 36 s
+    PASS  bench        16 of 16 items passed, 46 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 111 s
+    PASS  parasitics   3 of 3 items passed, 154 s
+    PASS  electrical   19 of 19 items passed, 157 s
+    PASS  slack        48 of 48 items passed, 162 s
+    PASS  corners      12 of 12 items passed, 163 s
+    PASS  crossings    9 of 9 items passed, 168 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  macros       11 of 11 items passed, 224 s
+    PASS  exceptions   3 of 3 items passed, 284 s
+    PASS  constrained  19 of 19 items passed, 284 s
+    PASS  clocks       16 of 16 items passed, 284 s
+    PASS  sdc          21 of 21 items passed, 286 s
+    PASS  coverage     3 of 3 items passed, 288 s
+    PASS  gatesim      24 of 24 items passed, 530 s
+    PASS  power        4 of 4 items passed, 671 s
+    PASS  routing      6 of 6 items passed, 822 s
+    PASS  ir           2 of 2 items passed, 904 s
+    PASS  rtl          7 of 7 items passed, 1055 s
+    PASS  mutants      2 of 2 items passed, 1092 s
+    PASS  drc          3 of 3 items passed, 1218 s
+    PASS  lvs          11 of 11 items passed, 1334 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+ ``signoff run --release`` then ran on both levels from the same build folder (``-j 5`` each, beside the end of ``make signoff`` and the ECO rehearsal), in runs ``part_release_7`` and ``top_release_7``::
 
     SIGNOFF PASS sos_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS sos_top: 31 passed; not applicable: frozen, rebuilt, faults
