@@ -225,7 +225,7 @@ A reset that cuts a ``ring_freeze`` pulse short can leave the frozen registers o
 Status counters
 ---------------
 
-Both counters run on the band clock. The window counter restarts at every ``ctl_win_start`` and counts the cycles for which the sequencer holds the window open, from the cycle of ``ctl_win_start`` to the cycle in which it registers the last ``ctl_win_done``. The fit counter restarts at ``frame_start`` and counts the cycles with ``fit_busy`` at 1, saturating at 65,535. At ``frame_done`` both are copied into the status registers that the ring's capture reads. Note that ``fit_busy`` is 1 whenever any window is in the fit, so while windows arrive more slowly than the fit takes them, the fit counter reads the window interval (see *Siberut-SOS fit engine*, section Cycles per window).
+Both counters run on the band clock. The window counter restarts at every ``ctl_win_start`` and counts the cycles for which the sequencer holds the window open, from the cycle of ``ctl_win_start`` to the cycle in which it registers the last ``ctl_win_done``. The fit counter restarts at ``frame_start`` and adds a quarter of ``fit_windows`` in each cycle, saturating at 65,535. At ``frame_done`` both are copied into the status registers that the ring's capture reads.
 
 Overhead
 --------

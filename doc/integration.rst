@@ -71,7 +71,7 @@ clock         pin     functional          shift        source
 ``ring_clk``  south   40 ns (25 MHz)      40 ns        as ``clk``, asynchronous to it in both modes
 ============  ======  ==================  ===========  ============================================
 
-Both pins are timed as driven by an ``sg13g2_buf_8``, and both clocks with 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation. ``clk`` meets the five root clock gates right at its pin, and from there balanced trunks run east to each partition's ``clk`` pin and into the band. ``ring_clk`` has a separate trunk to the ring logic and the partitions. It must keep running whenever the host may use the ring, and the idle power figure assumes that it does.
+Both pins are timed as driven by an ``sg13g2_buf_8``, and both clocks with 0.3 ns of setup and 0.05 ns of hold uncertainty and 5% on-chip variation. ``clk`` meets the five root clock gates right at its pin, and from there balanced trunks run east to each partition's ``clk`` pin and into the band. ``ring_clk`` has a separate trunk to the ring logic and the partitions. It must keep running whenever the host may use the ring, and the idle power figure assumes that it does. It must also run while ``ring_rst_n`` is high and a frame may start, because each frame's freeze needs it. A frame waits for its freeze while ``ring_clk`` stands still. With ``ring_rst_n`` low the freeze is cancelled at once and the frame runs on the settings it has.
 
 Insertion delay. The clock trees inside the block put its registers a few nanoseconds behind the ``clk`` and ``ring_clk`` pins, and Measured figures gives that delay per corner and branch. The port budgets below are referred to the mean arrival at the block's port registers, so the chip must allow for this latency when it balances its own tree. The block's clock pin has to see the clock earlier than the chip's registers that exchange data with the block, by the insertion delay. For example, with 4.0 ns of insertion delay at the slow corner, if those chip registers see ``clk`` 6.0 ns after the chip's clock root, the block's pin should see it 2.0 ns after the root. Any difference moves time between the two sides. A block clock that comes late gives the block's inputs more setup time and less hold margin, and takes setup time from its outputs.
 
@@ -121,7 +121,7 @@ Each stream carries one partition's 16 elements as 64-bit beats at up to 80 Mbea
 * It starts each transmit at beat 0 and sends exactly 4,096 beats. A stream has no start marker, and the block counts beats from the first one that it takes after it was armed.
 * It starts a new transmit only after the last one was taken whole (``smp<i>_ready`` falls after the 4,096th beat).
 * After a core reset it drops the transmit in progress on all four streams, and the first beat that it offers afterwards is beat 0 of a new transmit.
-* It holds ``smp<i>_valid`` and the beat until the beat is taken. While the block is idle, ``smp<i>_ready`` rises at most 12 cycles after ``smp<i>_valid``, once the partition's clock has started.
+* It holds ``smp<i>_valid`` and the beat until the beat is taken. *Siberut-SOS interface*, section Sample streams, bounds the time until ``smp<i>_ready`` rises.
 
 The four streams may start in different cycles and may pause at any beat. The frame rate of the specification assumes the full 80 Mbeat/s, and a slower front end lengthens the capture in proportion.
 

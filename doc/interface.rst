@@ -118,7 +118,7 @@ One transmit is 1,024 sample times of 16 elements per stream. Sample time ``t`` 
 
 A stream has no start marker. The block counts beats from the first beat it takes after it was armed, and takes exactly 4,096 beats a transmit. Then ``smp<i>_ready`` falls and stays 0 until the block is ready for the next transmit. The front end must start each transmit at beat 0 and must not begin a new transmit before the last one was taken whole. After a core reset the front end must drop the transmit that was in progress on all four streams, and the first beat that it offers afterwards is beat 0 of a new transmit. The four streams may start in different cycles and may pause at any beat.
 
-``smp<i>_ready`` can be 1 before ``smp<i>_valid`` rises only between frames that follow each other closely. While the block is idle, ``smp<i>_ready`` is 0 and the block waits for ``smp<i>_valid``. It then starts the partition's clock, and ``smp<i>_ready`` rises at most 12 cycles after the first cycle in which ``smp<i>_valid`` is 1 at the pins. The front end must hold ``smp<i>_valid`` and the beat until it is taken.
+Stream ``i`` is idle from the end of the last window of its frame, and from a core reset, until ``smp<i>_valid`` rises, and ``smp<i>_ready`` is 0 while it is idle. ``smp<i>_ready`` rises at most 12 cycles after the latest of three points: the first cycle in which ``smp<i>_valid`` is 1 at the pins, the end of that window, and the rise of ``rst_n``. The front end must hold ``smp<i>_valid`` and the beat until it is taken.
 
 Result stream
 -------------
@@ -151,11 +151,11 @@ Frame sequence
 
 A frame is one transmit on all four streams and the results of its windows.
 
-1. Wake. While idle, every partition clock is stopped. When ``smp<i>_valid`` is seen, partition ``i``'s clock starts, and the partition is armed once its reset synchronizer has released.
+1. Wake. While idle, every partition clock is stopped. When ``smp<i>_valid`` is seen, partition ``i``'s clock starts, and the partition is armed once its reset synchronizer has released. A frame's first wake is the ``clk`` cycle after the block registers the first ``smp<i>_valid`` of the frame, or, when a stream already offers the next transmit, the cycle after the previous frame's last window ends.
 2. Capture. Partition ``i`` takes 4,096 beats. Stream ``i`` may start before or after the others.
 3. Settings. At the first wake of a frame the top requests a settings freeze from the ring. Once all four transmits are taken, the freeze has been answered, and the previous frame's last result has been written into the result buffer, the top sends one load pulse to every partition in the same cycle, if the freeze produced a legal set. Every level then uses that set for the whole frame. Without a legal frozen set the levels keep the set they had.
 4. Windows. Windows ``w`` = 0 to ``count``-1 are correlated in order, in all four partitions together. Window ``w+1`` starts when every partition has finished window ``w``, the profile buffer has room, and the result buffer has room.
-5. Fit and results. Each window's 63 lags are profiled and fitted while later windows correlate, and its result is written to the result buffer in window order.
+5. Fit and results. Each window's 63 lags are profiled and fitted while later windows correlate, and its result is written to the result buffer in window order. Each result is written at most 2,600 ``clk`` cycles after its window has been correlated.
 6. Once the last window has been correlated, a partition whose stream already offers the next transmit is armed again at once, because capture writes only the SRAMs while the divider and record FIFO finish the last window. A partition whose stream offers nothing keeps its clock until every record has been taken, and its clock then stops.
 
 The frame time is the capture time (4,096 beats at the front end's rate, about 5,274 cycles at 80 Mbeat/s), the wake and settings overhead (under 100 cycles), and ``count`` windows.
@@ -277,9 +277,9 @@ The host must write the same start, hop and lag limit into all five segments. Th
 
 A set is legal when ``1 <= count <= 48``, ``1 <= L <= 8``, ``start >= L``, ``start + hop*(count-1) + 31 + L <= 1023`` and ``pitch >= 1``, all taken from the top segment. Every level has three copies of its fields: the holding register (written by update), the frozen register (written by the freeze, in the ring domain) and the core register (written by the load pulse, in the ``clk`` domain). Core registers are used by the datapath. Holding and core registers both reset to the values in the tables, and the shift registers reset to 0.
 
-Freeze and load. At the first wake of each frame the core requests a freeze through a toggle handshake (``sync_2ff`` in each direction). If the loaded flag is set, one ``ring_clk`` edge copies every holding register into its frozen register in all five levels. The top then checks its frozen copy. The answer carries one bit, which is 1 when the frozen set is legal. If it is 0 (no update since the last ring reset, or an illegal set), no load pulse is sent, and if the set was illegal the refused status bit is set. A legal freeze clears it. When the answer is 1, the load pulse copies every frozen register into its core register in all five levels in the same ``clk`` cycle. An update that lands during a frame takes effect at the next frame. An update at the same ``ring_clk`` edge as the freeze copy leaves the old holding value in the frozen register.
+Freeze and load. At the first wake of each frame the core requests a freeze through a toggle handshake (``sync_2ff`` in each direction). If the loaded flag is set, one ``ring_clk`` edge copies every holding register into its frozen register in all five levels. The top then checks its frozen copy. The answer carries one bit, which is 1 when the frozen set is legal. If it is 0 (no update since the last ring reset, or an illegal set), no load pulse is sent, and if the set was illegal the refused status bit is set. A legal freeze clears it. When the answer is 1, the load pulse copies every frozen register into its core register in all five levels in the same ``clk`` cycle. An update takes effect at the first frame whose freeze copy comes after it. The copy is made at most six ``ring_clk`` cycles after the frame's first wake, or, if later, seven ``ring_clk`` cycles after the rise of ``rst_n``, and the loaded flag is read two ``ring_clk`` edges before the copy. An update at the same ``ring_clk`` edge as the freeze copy leaves the old holding value in the frozen register.
 
-Status. The loaded flag is set by every update and cleared by a ring reset. The two cycle counters are copied from the core once per frame, when its last result has been written. They must be read between frames, because a capture during that copy can take a mix of old and new bits. The window cycle counter is the number of ``clk`` cycles from the start of the last window of the frame until the last partition finished it. The fit cost counter measures how much of the fit engine the frame used. The engine interleaves four windows, so it adds a quarter of the number of windows in progress in each ``clk`` cycle of the frame (the count of window-cycles divided by 4), saturating at 65,535. Divided by ``count`` it gives the cycles per window that the engine needs when windows arrive back to back, which must stay at or under 550. A single window's fit takes longer than that from start to end, because it shares the engine with three others.
+Status. The loaded flag is set by every update and cleared by a ring reset. The two cycle counters are copied from the core once per frame, when its last result has been written. They must be read between frames, because a capture during that copy can take a mix of old and new bits. The window cycle counter is the number of ``clk`` cycles from the start of the last window of the frame until the last partition finished it. It reads ``32 * passes + 29`` for a window that the divider does not hold up (1,117 at 8 lanes), one more than the window time of *Siberut-SOS partition*, section Cycles per window. The fit cost counter measures how much of the fit engine the frame used. The engine interleaves four windows, so it adds a quarter of the number of windows in progress in each ``clk`` cycle of the frame (the count of window-cycles divided by 4), saturating at 65,535. Divided by ``count`` it gives the cycles per window that the engine needs when windows arrive back to back, which must stay at or under 550. A single window's fit takes longer than that from start to end, because it shares the engine with three others.
 
 Resets
 ------
@@ -288,7 +288,7 @@ Resets
 
 Core reset alone (``rst_n``). All core state returns to its reset value: the streams stop taking beats, results not yet sent are lost, every window's fit state is marked cold, and the core settings return to the reset values in the tables. The ring keeps shifting and keeps its holding and frozen registers, its loaded flag and its status bits. A freeze in progress is abandoned. The next frame requests a freeze as usual, so a set written before the reset is used again from the next frame on.
 
-Ring reset alone (``ring_rst_n``). The shift registers, holding registers, loaded flag and status bits return to their reset values. Frozen registers are not reset. The core is not disturbed: a frame in progress finishes on its own settings. A freeze request that has not been answered when the ring reset arrives is cancelled, and the frame goes on without a load pulse. An answer already received by the core stands, and its load pulse copies the intact frozen registers. Until the next update the loaded flag is 0, so later frames keep the core settings they have.
+Ring reset alone (``ring_rst_n``). The shift registers, holding registers, loaded flag and status bits return to their reset values. Frozen registers are not reset. The core is not disturbed: a frame in progress finishes on its own settings. A freeze request that has not been answered when the ring reset arrives is cancelled, and the frame goes on without a load pulse. So is a request made while ``ring_rst_n`` is low or before the second ``clk`` edge after it rises, while the reset still holds the handshake's core end. An answer already received by the core stands, and its load pulse copies the intact frozen registers. Until the next update the loaded flag is 0, so later frames keep the core settings they have.
 
 Both ends of the freeze handshake are reset by either reset.
 

@@ -23,7 +23,7 @@ Readings of the text
 
 A few points are open in the interface text. The model reads them as follows, and the RTL must do the same.
 
-* A cold window with fewer than 16 weighted lags stays cold, and its results are computed from the nominal cold state (``A = R*R``, ``B = 0``, ``C = Tc*Tc``). An all-zero transmit right after reset therefore reports 1,540.00 m/s and a zero-offset time of half the window centre, with quality 0.
+* A cold window with fewer than 16 weighted lags stays cold, and its results are computed from the nominal cold state (``A = R*R``, ``B = 0``, ``C = Tc*Tc``). An all-zero transmit right after reset therefore reports an average speed of 1,540.00 m/s, a local speed of 1,540.00 m/s or one unit (1/16 m/s) less from the truncation of its operations, a zero-offset time of half the window centre and quality 0.
 * The rule that quality is 0 when any ``ftou`` saturated includes the quality's own ``ftou``.
 * The branch ``D <= 0`` of the peak can never be taken. An interior peak has ``c_0 > c_m`` (the lowest lag wins a tie) and ``c_0 >= c_p``, so ``D >= 2*(c_0 - c_m) > 0``. It is harmless, and a flat correlation ends at ``k = -L`` instead.
 

@@ -106,7 +106,7 @@ Sequencer
 
 The sequencer runs the frame, and it is the only part of the core that is clocked while idle. A frame goes as follows:
 
-1. While idle every partition clock is stopped and ``smp<i>_ready`` is 0. When ``smp<i>_valid`` rises, the sequencer opens partition ``i``'s root clock gate, waits for the partition's reset synchronizer to release and then sends ``ctl_arm``. ``smp<i>_ready`` rises at most 12 cycles after ``smp<i>_valid``.
+1. While idle every partition clock is stopped and ``smp<i>_ready`` is 0. When ``smp<i>_valid`` rises, the sequencer opens partition ``i``'s root clock gate, waits for the partition's reset synchronizer to release and then sends ``ctl_arm``. *Siberut-SOS interface*, section Sample streams, bounds the time until ``smp<i>_ready`` rises.
 2. At the first wake of the frame the sequencer requests a settings freeze from the ring.
 3. Each partition takes its 4,096 beats and answers with ``ctl_captured``. The four streams may start in different cycles.
 4. Once all four transmits are taken, the freeze has been answered and the previous frame's last result has been written, the top sends one ``ctl_load`` pulse to all four partitions and loads its own core registers in the same cycle. This happens only when the freeze answer reports a legal set.
@@ -161,9 +161,9 @@ Settings ring
 
 The ring is one shift register of 180 bits clocked by ``ring_clk``. It runs from ``ring_in`` through the top's segment (76 bits, 42 of settings and 34 of status) and then ``u_part0`` to ``u_part3`` (26 bits each) to ``ring_out``. The host drives two commands, ``ring_shift`` and ``ring_update``. Shift moves every bit one place toward ``ring_out``, update copies the shift register into every holding register, and both together capture the holding registers and the status into the shift register for reading back. Every level registers the commands once, so all five segments act in the same ``ring_clk`` cycle.
 
-The top's settings are window start, hop and count, lag limit, element pitch and fit memory. Its status holds the loaded flag (set by every update, cleared by a ring reset), the refused flag of the last freeze, the cycles of the last correlated window and the fit's busy cycles in the last frame. The two counters are copied once per frame when its last result is written, so they must be read between frames.
+The top's settings are window start, hop and count, lag limit, element pitch and fit memory. Its status holds the loaded flag (set by every update, cleared by a ring reset), the refused flag of the last freeze, the cycles of the last correlated window and the fit cost of the last frame (*Siberut-SOS interface*, section Settings ring). The two counters are copied once per frame when its last result is written, so they must be read between frames.
 
-The settings transfer keeps all five levels on one set for a whole frame. At the first wake of a frame the core requests a freeze through a toggle handshake with a ``sync_2ff`` in each direction. If the loaded flag is set, one ``ring_clk`` edge copies every holding register into its frozen register in all five segments (``ring_freeze`` carries the edge to the partitions). The top checks its frozen copy, and the answer carries one bit that is 1 when the set is legal. Without an update since the last ring reset, or with an illegal set, the answer is 0, no load pulse follows and the levels keep their core settings. An illegal set also sets the refused flag. An update during a frame takes effect at the next frame. The legal ranges are those given above under Windows, with the count from 1 to 48, the lag limit from 1 to 8 and a pitch of at least 1. A count of 0 is refused like any other illegal value.
+The settings transfer keeps all five levels on one set for a whole frame. At the first wake of a frame the core requests a freeze through a toggle handshake with a ``sync_2ff`` in each direction. If the loaded flag is set, one ``ring_clk`` edge copies every holding register into its frozen register in all five segments (``ring_freeze`` carries the edge to the partitions). The top checks its frozen copy, and the answer carries one bit that is 1 when the set is legal. Without an update since the last ring reset, or with an illegal set, the answer is 0, no load pulse follows and the levels keep their core settings. An illegal set also sets the refused flag. *Siberut-SOS interface*, section Settings ring, says which frame an update reaches. The legal ranges are those given above under Windows, with the count from 1 to 48, the lag limit from 1 to 8 and a pitch of at least 1. A count of 0 is refused like any other illegal value.
 
 Ports
 -----
@@ -269,7 +269,7 @@ The 1024x64 SRAM gives its data 7.27 ns after its clock at the slow corner (the 
 Neighbor bus
 ~~~~~~~~~~~~
 
-The neighbor bus runs from a port register in one partition to a port register in the next, 40 to 60 um away, with each end on its own partition's clock tree. Each partition's constraints give ``nbr_out`` and ``nbr_in`` 5.0 ns of outside delay. Together the two budgets must cover the period less uncertainty, the wire and the skew between the two trees, 9.408 + 0.05 + 0.15 = 9.61 ns. They come to 10.0 ns, so 0.4 ns is spare. Hold is the tighter side. Each end has about 1.4 ns of clock tree, 5% variation on each can shift the two clocks by about 0.14 ns against each other, and the path is only a register and a short wire. The hold margin at the fast corner is estimated at about 0.05 ns. The partition's constraints ask for 0.3 ns of hold margin on ``nbr_in``, and the flat timing across the hierarchy watches the real path.
+The neighbor bus runs from a port register in one partition to a port register in the next, 40 to 60 um away, with each end on its own partition's clock tree. Each partition's constraints give ``nbr_out`` and ``nbr_in`` 5.0 ns of outside delay. The constraints count 0.25 ns of skew between the two trees: 5% variation on about 1.4 ns of clock tree at each end, plus 0.1 ns of trunk mismatch. The two budgets must cover the period less uncertainty, the wire and that skew, 9.408 + 0.05 + 0.25 = 9.708 ns. They come to 10.0 ns, so 0.29 ns is spare. Hold is the tighter side, because the path is only a register and a short wire. The partition's constraints ask for 0.3 ns of hold margin on ``nbr_in``, which covers that 0.25 ns, and the flat timing across the hierarchy watches the real path.
 
 Port budgets
 ~~~~~~~~~~~~
