@@ -6,7 +6,7 @@ Siberut-SOS is the speed-of-sound estimator of a point-of-care ultrasound ASIC, 
 
 ## Status
 
-Release 1.3.2 is signed off at both levels, at commit caa2583. It is release 1.3.1 with the specification's clock trunk rule read in full, on release 1.3's RTL, model, bench and limits and with its outlines, floorplan, pin places, I/O budgets, supply taps and spare-cell rule. The trunk check now follows both clocks from their ports: the core clock from `clk` through the root buffer and root gates to every partition's `clk` pin, the ring clock from `ring_clk` to every partition's `ring_clk` pin, and each on inside the partition to its first clock gates. On release 1.3.1's top it fails on the ring clock's taps and the root buffers' outputs, and the layout now mends each cause: the partition's `ring_clk` pin is drawn as wide as `clk`, each ring tap drives a buffer held under its partition's pin, the ring clock's buffers are held in their rows, and the root buffers' outputs and the root gates' clock pins get the ring of blocked Metal2 (`runs/clock_trunk_roots.rst`). One `make signoff` from a fresh clone of caa2583, with the locked limits beside it, passed all 37 of its steps in 84 minutes on 15 cores, with SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them). `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took the release's function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). Peak power at the top is 217.9 mW, 16.5 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. The run is recorded in `runs/release_1_3_2.rst`, its sign-off runs are `part_signoff_14` and `top_signoff_14`, and every figure below comes from them unless its row names another source. The commits after caa2583 add the run's records, pictures and this README, let the bench runs share one pass-or-fail step (5259fde), and correct the documents' statements on the sample streams' wake, the freeze, the status counters, the result latency, the all-zero transmit and the neighbor bus budget. They change no RTL, constraint or flow script, and the make files and check script they touch give the same commands and results. The picture above is release 1.3.2's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
+Release 1.3.2 is signed off at both levels, at commit caa2583. It is release 1.3.1 with the specification's clock trunk rule read in full, on release 1.3's RTL, model, bench and limits and with its outlines, floorplan, pin places, I/O budgets, supply taps and spare-cell rule. The trunk check now follows both clocks from their ports: the core clock from `clk` through the root buffer and root gates to every partition's `clk` pin, the ring clock from `ring_clk` to every partition's `ring_clk` pin, and each on inside the partition to its first clock gates. On release 1.3.1's top it fails on the ring clock's taps and the root buffers' outputs, and the layout now mends each cause: the partition's `ring_clk` pin is drawn as wide as `clk`, each ring tap drives a buffer held under its partition's pin, the ring clock's buffers are held in their rows, and the root buffers' outputs and the root gates' clock pins get the ring of blocked Metal2 (`runs/clock_trunk_roots.rst`). One `make signoff` from a fresh clone of caa2583, with the locked limits beside it, passed all 37 of its steps in 84 minutes on 15 cores, with SIGNOFF PASS for `sos_part` (29 checks) and `sos_top` (30 checks, `lock` and the power goal among them). `signoff run --release` then passed on both levels (30 and 31 checks), and `make eco-rehearsal` took the release's function-keeping change of two spare inverters through the metal-only ECO stage and every ECO check at both levels, with SIGNOFF PASS for `sos_part_eco` and `sos_top_eco` (`frozen` among their checks). Peak power at the top is 217.9 mW, 16.5 mW under the goal of 234.4 mW that `signoff/sos_top.toml` holds as a `[[goal]]` on `power_mw`. The run is recorded in `runs/release_1_3_2.rst`, its sign-off runs are `part_signoff_14` and `top_signoff_14`, and every figure below comes from them unless its row names another source. The commits after caa2583 add the run's records, pictures and this README, let the bench runs share one pass-or-fail step (5259fde), and correct the documents' statements on the sample streams' wake, the freeze, the status counters, the result latency, the all-zero transmit and the neighbor bus budget, with the runs behind them in `runs/interface_figures.rst`. They change no RTL, constraint or flow script, and the make files and check script they touch give the same commands and results. The picture above is release 1.3.2's routed top, drawn from the release run's layout (`make picture-top`), as are `doc/pictures/sos_part_routed.png` and `doc/pictures/sos_top_placed.png`.
 
 Power at peak by level and kind (mW, slow corner, the workload between the bench's `peak_start_ns` and `peak_end_ns`), from `scripts/power_breakdown.py` on the sign-off runs' per-instance tables, whose sums equal `power_mw`:
 
@@ -77,6 +77,7 @@ Open or noticed in release 1.3.2. `signoff/pending` lists the two own proofs of 
 - the partition's control mutant score stays 70%, since the sign-off command's own draw is unchanged. All six of its control survivors are answered by own checks that the command's bench cannot hold: 96, 100, 105, 108 and 109 by `make mutant-survivors-bad`, and 99 by the clock gate assertions.
 - the top's own cells draw 1.15 mW more than in release 1.3, with 9.9% more placement wire. We did not find why release 1.3.1's placement took another course.
 - `doc/integration.rst` describes the views' build time and release 1.2's ECO as they were at release 1.2.
+- the interface's bound of 2,600 cycles from a window's correlation to its result, and its 12-cycle wake bound, rest on the bench's eleven runs at 8, 12, 15 and 16 lanes and on reading the RTL, not on a proof (`runs/interface_figures.rst`). In those runs the fit cost counter read 449.5 to 450.5 cycles a window, not 448, for the 14-window frames at 16 lanes, which `doc/fit.rst` does not allow for.
 
 The top's EM check passes at 44.2%. Read again, the sign-off command's current file still puts a rail's current on a pin stub: the worst row, on the VSS pin of `u_datapath.u_fit.v0[2][25]` (an `sg13g2_sdfrbpq_1` of 2.9 uW, about 2.4 uA), carries about 81 uA. The check's grid figure for the Metal1 rails is 34.2%.
 
